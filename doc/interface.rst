@@ -1,0 +1,381 @@
+Lampasas-LSV interface description
+==================================
+
+This page gives what is seen at the ports and registers of ``lsv``, fully
+enough to verify the block from. Every time step the area-solver tiles send
+a step-data packet (64 voltages and a page index) on the input stream and
+then pulse ``step_strobe``. The block solves and returns a current packet (a
+header beat and 64 currents) on the output stream. Matrix pages and the
+configuration are written through the same input stream, between steps or
+during a solve.
+
+All signals are synchronous to the rising edge of ``clk`` except ``rst_n``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Budget (ps)
+     - Function
+   * - ``clk``
+     - in
+     - north
+     -
+     - Clock, 909 ps (10 ns in scan shift)
+   * - ``rst_n``
+     - in
+     - north
+     -
+     - Asynchronous reset, active low
+   * - ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - west
+     - 410
+     - Input stream
+   * - ``s_axis_tready``
+     - out
+     - west
+     - 410
+     - Input stream ready
+   * - ``m_axis_tdata[127:0]``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - east
+     - 455
+     - Output stream
+   * - ``m_axis_tready``
+     - in
+     - east
+     - 455
+     - Output stream ready
+   * - ``step_strobe``
+     - in
+     - north
+     - 500
+     - Time-step strobe
+   * - ``status_busy``, ``status_done``, ``status_fallback``,
+       ``status_error``
+     - out
+     - north
+     - 320
+     - Status
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``
+     - in
+     - south
+     - 450
+     - Scan controls and chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - south
+     - 450
+     - Chain outputs (tied low in the RTL)
+   * - ``bist_mode``, ``bist_start``
+     - in
+     - south
+     - 450
+     - Memory BIST controls
+   * - ``bist_done``, ``bist_pass``
+     - out
+     - south
+     - 450
+     - Memory BIST result
+
+The budget is the external delay, counted from the mean clock arrival at the
+registers, with a minimum of 0 ps. Every functional input goes to a register
+in the strip next to its pin, and every output comes from a register.
+``scan_en``, ``scan_mode`` and ``bist_mode`` are static and go straight to
+their loads.
+
+Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
+``tvalid`` and ``tready`` are both high. A packet is a run of beats ending
+with ``tlast``. The first beat of every packet is a header whose bits
+127:120 hold its type.
+
+Input packets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type (127:120)
+     - Packet
+     - Header fields
+     - Beats after the header
+   * - ``0x01``
+     - Step data
+     - page (1:0)
+     - 16
+   * - ``0x02``
+     - Page write
+     - page (1:0), first row (13:8), row count (22:16), 1 to 64
+     - 16 for each row
+   * - ``0x03``
+     - Configuration write
+     - address (15:8), data (63:32)
+     - none
+   * - ``0x04``
+     - Configuration read
+     - address (15:8)
+     - none
+
+Header bits not named are ignored. In every data beat, lane ``i`` (0 to 3)
+of the beat is bits ``32 i + 31`` to ``32 i``.
+
+Step data. Data beat ``t`` (1 to 16) carries the voltages ``b`` of rows
+``4 (t - 1) + i`` in its lane ``i``. The page index names the matrix page
+that the next solve uses.
+
+Page write. For each row from the first row on, 16 data beats carry its 64
+coefficients, beat ``t`` (0 to 15) holding columns ``4 t + i`` in lane
+``i``. The host stores ``1 / A_rr`` in the diagonal slot. Each data beat is
+written into one macro as two 64-bit words, so data beats are accepted at
+most every second cycle.
+
+A packet is well formed when its ``tlast`` comes exactly on its last beat,
+its type is known and, for a page write, the row count is 1 or more and
+first row plus row count is at most 64. Otherwise the sticky error flag
+``PACKET`` is set and:
+
+- a packet with an unknown type or a bad row range is dropped through its
+  ``tlast`` beat;
+- a packet whose ``tlast`` comes early ends there;
+- a packet whose last beat lacks ``tlast`` ends at that beat, and the beats
+  that follow are dropped through the next ``tlast``;
+- coefficients already written stay written, a configuration write or read
+  is not carried out, and step data does not become ready.
+
+Output packets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type (127:120)
+     - Packet
+     - Header fields
+     - Beats after the header
+   * - ``0x81``
+     - Currents
+     - step number (95:64), residual of the last sweep (63:32), sweeps run
+       (11:8), cold start (4), nonfinite (3), fallback (2), page (1:0)
+     - 16
+   * - ``0x84``
+     - Configuration response
+     - data (63:32), address (15:8)
+     - none
+
+Header bits not named are zero. Data beat ``t`` (1 to 16) of a current
+packet carries the final currents of rows ``4 (t - 1) + i`` in its lane
+``i``. The step number is the value of ``STEP_COUNT`` after this step was
+counted. The residual is ``R_s`` of the last sweep that ran, and the sweeps
+field holds 6 to 10.
+
+Packets never interleave. A configuration response that becomes ready while
+a current packet is being sent waits until that packet's last beat. When
+both are waiting at a packet boundary, the current packet goes first.
+``m_axis_tvalid`` holds, with its data, until the beat is taken.
+
+Registers
+---------
+
+Registers are 32 bits wide, reached by configuration packets at an 8-bit
+address. Unlisted addresses read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - ``0x00``
+     - ``ID``
+     - read
+     - ``0x4C535631``
+     - Block identifier
+   * - ``0x01``
+     - ``CONTROL``
+     - write
+     -
+     - Bit 0: the next accepted step is a cold start. Bit 1: clear
+       ``ERRORS``. Bit 2: clear the three counters. Reads zero.
+   * - ``0x02``
+     - ``THRESHOLD``
+     - read, write
+     - ``0x358637BD`` (1.0e-6)
+     - Residual threshold as an FP32 pattern. Bit 31 is always zero.
+   * - ``0x03``
+     - ``STATUS``
+     - read
+     - ``0x00000004``
+     - Bit 0: busy. Bit 1: step data ready. Bit 2: cold start pending.
+       Bit 3: a BIST run has completed since reset.
+   * - ``0x04``
+     - ``ERRORS``
+     - read
+     - 0
+     - Sticky flags. Bit 0: ``OVERRUN``. Bit 1: ``NONFINITE``.
+       Bit 2: ``PACKET``.
+   * - ``0x05``
+     - ``STEP_COUNT``
+     - read
+     - 0
+     - Accepted strobes, wrapping at 32 bits
+   * - ``0x06``
+     - ``FALLBACK_COUNT``
+     - read
+     - 0
+     - Steps that ran more than six sweeps
+   * - ``0x07``
+     - ``OVERRUN_COUNT``
+     - read
+     - 0
+     - Strobes ignored as overruns
+   * - ``0x10``
+     - ``BIST_FAIL_COEF``
+     - read
+     - 0
+     - Bit ``8 l + m``: coefficient macro ``m`` of lane ``l`` failed
+   * - ``0x11``
+     - ``BIST_FAIL_VEC``
+     - read
+     - 0
+     - Bit ``l``: the vector macro of lane ``l`` failed
+
+A write to ``THRESHOLD`` during a solve takes effect at the next accepted
+strobe. A cold-start command during a solve applies to the next step.
+
+Status outputs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Meaning
+   * - ``status_busy``
+     - High from the cycle after an accepted strobe until the last beat of
+       that step's current packet has been transferred
+   * - ``status_done``
+     - High for one cycle, the cycle after the last beat of a current packet
+       has been transferred
+   * - ``status_fallback``
+     - The last completed step ran more than six sweeps. Updated when each
+       solve ends.
+   * - ``status_error``
+     - The OR of the ``ERRORS`` flags
+
+The step strobe
+---------------
+
+Each cycle in which ``step_strobe`` is high is one strobe; the tiles give a
+one-cycle pulse. A strobe is accepted, and the solve of the loaded step
+starts, when all of the following hold:
+
+- ``bist_mode`` is 0;
+- no solve is running and no current packet is waiting or being sent;
+- the step data is ready: a complete, well-formed step-data packet has been
+  received since the last accepted strobe (since reset, at first);
+- no page write to the step's page is in progress.
+
+Otherwise the strobe is an overrun. It is ignored, counted in
+``OVERRUN_COUNT``, and sets ``OVERRUN``, which raises ``status_error``. The
+header beat of a step-data packet clears the ready state, so a strobe that
+arrives inside a step-data packet is an overrun, and so is a strobe with no
+new step data since the last solve. Strobes during reset are ignored and
+not counted.
+
+The solve uses the page named by the step data and the threshold in force
+at the strobe.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Strobe during a solve or while its current packet is waiting or
+       being sent
+     - Overrun
+   * - Strobe while a step-data packet is partly received, or with no new
+       step data
+     - Overrun
+   * - Strobe while a page write to the step's page is in progress
+     - Overrun
+   * - Strobe while a page write to another page is in progress
+     - Accepted. The solve starts and the page write continues beside it,
+       since the two use different macros.
+   * - Step-data packet during a solve
+     - Held at its header (``s_axis_tready`` low) until the solve ends, then
+       accepted, also while the current packet is being sent
+   * - Page write to the page of the running solve
+     - Held at its header until the solve ends
+   * - Page write to another page during a solve
+     - Accepted
+   * - Configuration write during a solve
+     - Accepted. ``THRESHOLD`` and cold start apply from the next accepted
+       strobe.
+   * - Configuration read during a solve
+     - Accepted, and answered at once if no current packet is being sent
+   * - Configuration read during a current packet
+     - The response follows the current packet's last beat
+   * - Configuration read while an earlier response is still waiting
+     - Held at its header until the earlier response has been sent
+   * - Input traffic while ``bist_mode`` is 1
+     - Held (``s_axis_tready`` low). Strobes are overruns.
+   * - ``bist_mode`` raised during a solve
+     - Not allowed. The step completes with its packet and counters, but its
+       currents are undefined.
+
+A solve ends when the sequencer stops its last sweep. The current packet
+follows it.
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 4 rising edges of ``clk``. The block
+stays in reset for at most 3 further cycles after ``rst_n`` rises. While in
+reset:
+
+- ``s_axis_tready``, ``m_axis_tvalid``, the status outputs, ``bist_done`` and
+  ``bist_pass`` are low, so no port accepts or offers a transfer;
+- strobes and ``bist_start`` are ignored.
+
+A reset clears all control state, the registers to their reset values, the
+step-data ready state and the BIST results, and makes the next step a cold
+start. A packet in progress on either stream is abandoned: after reset the
+block takes the next input beat as a header, and a current packet that was
+being sent is not finished. The coefficient pages keep their contents, and
+the vector memories are not used before they are written again. The first
+input beat offered in the first cycle out of reset is taken as a header.
+
+Memory BIST
+-----------
+
+BIST runs only with ``bist_mode`` at 1. A ``bist_start`` pulse then starts a
+run unless one is in progress. A start clears all 36 fail flags. When the
+run ends, ``bist_done`` rises and stays high until ``bist_mode`` falls or a
+new run starts, and ``bist_pass`` is high with it when no macro failed. The
+run takes at most 12,000 cycles from the ``bist_start`` cycle to the rise of
+``bist_done``.
+
+The fail flags survive the return to ``bist_mode = 0`` and are read through
+``BIST_FAIL_COEF`` and ``BIST_FAIL_VEC``. They are cleared only by reset or
+a new run. A BIST run overwrites every coefficient page and both copies of
+the currents. The pages must be loaded again, and the first step after
+``bist_mode`` returns to 0 is a cold start.
+
+Scan
+----
+
+``scan_mode = 1`` bypasses the reset synchronizer, so ``rst_n`` drives the
+internal reset directly. With ``scan_en = 1`` every flop shifts, and chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chain lengths and order
+are listed in the scan description that the flow writes with the netlist.

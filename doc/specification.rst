@@ -1,0 +1,360 @@
+Lampasas-LSV link solver specification
+======================================
+
+Lampasas-LSV is the link solver of the MATE real-time EMT accelerator. The
+accelerator splits a power network into 16 areas, each simulated by an
+area-solver tile, and joins the areas through 64 link branches. Every time
+step (10 us at four lanes) the tiles send the block 64 projected Thevenin
+voltages and the index of a matrix page. The block solves the dense 64 x 64
+link system in IEEE binary32 and returns 64 link currents, which the tiles
+inject before the next step.
+
+The block is one flat ASAP7 module, ``lsv``, clocked by ``clk`` at 1.1 GHz
+(909 ps). It holds about 80,000 standard cells and 36 SRAM macros, with full
+scan and memory BIST. The ports, packets and registers are given in the
+Lampasas-LSV interface description. This document covers what the block
+computes, how it is built and the budgets it is held to.
+
+Units
+-----
+
+Data moves west to east across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input parser
+     - ``lsv_parser``
+     - Decodes the input stream (step data, page writes, configuration
+       writes and reads) and sends voltages and coefficients to the owning
+       lane over a pipelined load bus.
+   * - Solver lane (x4)
+     - ``lsv_lane``
+     - Owns 16 rows. Reads one coefficient and one current a cycle,
+       multiplies and accumulates in FP32, and produces each row's new
+       current and its change.
+   * - Exchange bus
+     - ``lsv_exchange``
+     - Writes every new current into every lane's vector memory, with the
+       same fixed latency from every lane.
+   * - Sweep sequencer
+     - ``lsv_sequencer``
+     - Starts the lanes, counts sweeps, runs the residual check, decides
+       extra sweeps and drives the status outputs.
+   * - Output packer
+     - ``lsv_packer``
+     - Sends the current packet and configuration read responses on the
+       output stream.
+   * - Configuration
+     - ``lsv_config``
+     - Threshold, counters, error flags and BIST results.
+   * - Memory BIST
+     - ``lsv_bist``
+     - March C- controller. The collars sit in the memory wrappers.
+   * - Wrappers
+     - ``lsv_coef_ram``, ``lsv_vec_ram``, ``lsv_clock_gate``, ``lsv_sync``
+     - Macros with their collars, clock gates and the reset synchronizer.
+
+The solve
+---------
+
+Rows and lanes
+~~~~~~~~~~~~~~
+
+The system is ``A x = b`` with 64 rows. The host stores each row's
+coefficients with the reciprocal of the diagonal, ``d_r = 1 / A_rr``, in the
+diagonal slot, so the block never divides. We write ``A_rr`` below for what
+the slot holds, which is ``d_r``.
+
+Lane ``l`` (0 to 3) owns rows ``16 l`` to ``16 l + 15``. Row ``r = 16 l + k``
+is local row ``k`` of lane ``l``. A lane updates its rows in order, ``k`` = 0
+to 15, one row every 64 cycles, so a sweep over all 64 rows takes 1,024
+cycles. All four lanes work on the same sweep at once.
+
+Each row is updated from the currents of every other row. A row uses the
+current of column ``j`` from the present sweep when ``j`` is a row of its own
+lane that has already been updated in this sweep (Gauss-Seidel within the
+lane), and from the previous sweep otherwise (Jacobi between lanes). So for
+row ``k`` of lane ``l`` in sweep ``s``:
+
+- a column of another lane reads its sweep ``s - 1`` value,
+- a column of the own lane with local row ``g < k`` reads its sweep ``s``
+  value,
+- a column of the own lane with local row ``g > k`` reads its sweep ``s - 1``
+  value.
+
+The sweep ``-1`` values of a step are the final currents of the last
+completed step, or zero in a cold start (after reset, after the cold-start
+command, and after BIST mode). The choice depends only on indices, never on
+pipeline timing.
+
+Column order
+~~~~~~~~~~~~
+
+Row ``k`` of lane ``l`` reads its 64 columns in a fixed order of positions
+``n`` = 0 to 63. The columns are grouped by local row, starting with the
+row's own group: ``k, k + 1, ..., 15, 0, ..., k - 1``. Within a group the
+other lanes come first, in the order ``l + 1, l + 2, l + 3`` (mod 4), and the
+own lane's column last. In the first group the own column is the diagonal,
+which moves to the very end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position ``n``
+     - Column
+   * - 0 to 2
+     - ``16 ((l + 1 + n) mod 4) + k``
+   * - 3 to 62, with ``m = (n - 3) div 4``, ``i = (n - 3) mod 4`` and
+       ``g = (k + 1 + m) mod 16``
+     - ``16 ((l + 1 + i) mod 4) + g`` for ``i`` < 3, ``16 l + g`` for
+       ``i`` = 3
+   * - 63
+     - the diagonal, ``16 l + k``
+
+For example, row 17 (lane 1, local row 1) reads columns 33, 49, 1, then
+34, 50, 2, 18, then 35, 51, 3, 19, and so on, ending with 32, 48, 0, 16 and
+the diagonal 17.
+
+The order puts the freshest value that a row needs, its own lane's previous
+row, at position 62. The last rows of the previous sweep (local row 15 of
+every lane) fall at positions 59 to 62 of local row 0 in the next sweep.
+This is what lets sweeps follow one another with no gap (see the cycle
+budget below).
+
+Arithmetic
+~~~~~~~~~~
+
+Every operation is an IEEE binary32 addition or multiplication, each
+rounded on its own (no fused multiply-add), with these rules:
+
+- A subnormal operand is taken as zero of the same sign.
+- A NaN operand, ``inf - inf`` and ``0 x inf`` give the canonical NaN,
+  ``0x7FC00000``. Every NaN that the block produces is this one.
+- Otherwise the exact result is rounded to 24 significant bits, to
+  nearest with ties to even, as if the exponent range were unbounded.
+- A rounded magnitude of ``2^128`` or more gives infinity of the result's
+  sign.
+- A nonzero rounded magnitude below ``2^-126`` is flushed to zero with the
+  sign of the exact result.
+- An exact zero keeps IEEE's signs: a product's sign is the exclusive OR of
+  the operands' signs, and a sum of zero is ``+0`` unless both addends are
+  ``-0``.
+
+Subtraction ``a - b`` is the addition of ``a`` and ``b`` with its sign bit
+inverted.
+
+Note that the flush decision is made after rounding with an unbounded
+exponent, not after IEEE's gradual underflow. The two differ only for exact
+results within half an ulp of ``2^-126``.
+
+A row update computes, for row ``r`` with positions ``n`` = 0 to 62 reading
+columns ``c_n`` with current values ``v_n``:
+
+#. ``q_n = A_r,c_n x v_n`` for ``n`` = 0 to 62.
+#. Eight partial sums ``p_0`` to ``p_7``, each starting at ``+0``. Product
+   ``q_n`` is added to ``p_(n mod 8)``, in increasing ``n``:
+   ``p_i = (((+0 + q_i) + q_(i+8)) + q_(i+16)) + ...``.
+#. The tree ``S = ((p_0 + p_1) + (p_2 + p_3)) + ((p_4 + p_5) + (p_6 + p_7))``.
+#. ``y = b_r - S``.
+#. ``x_new = y x A_rr`` (the stored reciprocal).
+#. ``delta = x_new - x_old``, where ``x_old`` is the row's sweep ``s - 1``
+   value (read at the diagonal position, the one position where the row
+   needs no current), and ``|delta|`` is ``delta`` with its sign bit cleared.
+
+The number of partial sums, eight, is a constant of the specification and
+not the adder's latency, so retiming the adder never changes a result. The
+reference model in ``model/`` follows these steps exactly and is bit-exact
+with the RTL.
+
+Sweeps and the residual check
+-----------------------------
+
+A solve runs six sweeps (0 to 5) and then up to four extra ones. The
+residual of sweep ``s``, ``R_s``, is the largest ``|delta|`` over its 64
+rows, compared as unsigned 32-bit patterns, which orders non-negative
+floats (infinity is ``0x7F800000`` and the canonical NaN ``0x7FC00000``
+lies above it). After sweep ``s`` for ``s`` = 5 to 8, sweep ``s + 1`` runs
+when ``R_s`` is greater than the threshold (strictly) or ``R_s`` is
+``0x7F800000`` or more. The threshold is the configuration register
+``THRESHOLD``, compared as an unsigned pattern with bit 31 always zero; it is
+taken at the strobe, so a new threshold applies from the next accepted
+strobe. At most ten sweeps run.
+
+A step that runs more than six sweeps is a fallback. It is counted in
+``FALLBACK_COUNT`` and flagged in its packet header and on
+``status_fallback``. A step in which any row's ``|delta|`` of any sweep is
+``0x7F800000`` or more (a NaN or an infinite change) sets the sticky error
+flag ``NONFINITE`` and the flag in its packet header. A zero diagonal, for
+example, stores ``d = +inf`` and turns the currents into infinities and NaN
+within two sweeps; the step then runs all ten sweeps and raises the error.
+
+Copies of the current vector
+----------------------------
+
+Each lane's vector memory holds two copies of the 64 currents: copy 0 in bits
+31:0 and copy 1 in bits 63:32 of word ``j`` for element ``j``. Sweeps
+alternate between the copies. A sweep reads its sweep ``s - 1`` values from
+one copy and writes its results into the other. Every result carries the
+copy bit of the sweep that made it, because the last rows of a sweep land
+after the next sweep has started.
+
+A single flop records which copy holds the last completed sweep. It
+survives from step to step, so the next step's first sweep reads the
+previous step's final currents whatever number of sweeps that step ran, and
+the packer reads the same copy. In a cold start, sweep 0 reads ``+0`` in
+place of every sweep ``-1`` value, ``x_old`` included, and the memory
+contents are never used.
+
+Timing of a solve
+-----------------
+
+Lane ``l`` starts each sweep ``l`` cycles after lane 0 and reads position
+``n`` of local row ``k`` at cycle ``T_s + l + 64 k + n``, where ``T_s`` is
+the start of sweep ``s`` in lane 0 and ``T_(s+1) = T_s + 1024``.
+
+The row-result latency ``L`` is the number of cycles from a row's last
+coefficient read (position 63) to its new current being readable in every
+lane's vector memory. ``K`` of those cycles are on the exchange bus, which
+has the same latency, at most 5 cycles, from every lane's output register to
+every vector memory, its own included. Because of the one-cycle stagger,
+results of different lanes land in different cycles, and each vector
+memory takes at most one write a cycle.
+
+A row reads its own lane's previous row at position 62, 63 cycles after
+that row's last read, and the previous sweep's last rows at positions 59 to
+62 of the next sweep. With the three-cycle stagger, sweeps follow one
+another with no gap while ``L`` is at most 55. The RTL keeps ``L`` at most
+48 and asserts it.
+
+The residual of a sweep is known a little after its last row lands. From
+the sixth sweep on, the next sweep is started at once and cancelled if the
+residual is not above the threshold. The decision comes before that sweep's
+first result lands (``64 + L`` cycles after it starts), so a cancelled sweep
+writes nothing and the final currents stay in the copy of the last sweep
+that ran.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A solve of ``S`` sweeps takes ``1024 S + 3 + L + C`` cycles from the
+accepted strobe to the first output beat, where ``C`` covers the strobe
+register, the start, the residual decision and the packer's first read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sweep cycles
+     - Limit
+     - With ``L`` = 48, ``C`` = 40
+   * - Six sweeps, strobe to first output beat
+     - 6,144
+     - 6,400
+     - 6,235
+   * - Ten sweeps, strobe to first output beat
+     - 10,240
+     - 10,500
+     - 10,331
+
+The measured figures are ``solve_cycles`` and ``fallback_cycles`` of the
+testbench's workload run. A step at four lanes leaves about 500 cycles of
+the 11,000-cycle time step for the step packet (17 beats), the current
+packet (17 beats) and margin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Per lane
+     - Total
+     - Contents
+   * - Coefficients
+     - ``fakeram_256x64`` (16.72 x 42.0 um, single port)
+     - 8
+     - 32
+     - Four pages. Page ``p`` of lane ``l`` is in its macros ``2p``
+       (local rows 0 to 7) and ``2p + 1`` (local rows 8 to 15). Row
+       ``16 l + k``, column ``c`` is word ``(k mod 8) x 32 + c div 2``, bits
+       31:0 for an even column and 63:32 for an odd one.
+   * - Currents
+     - ``fakeregfile_64x64`` (8.36 x 28.0 um, 1R1W)
+     - 1
+     - 4
+     - Element ``j`` at address ``j``, copy 0 in bits 31:0, copy 1 in
+       bits 63:32, written through the bit mask.
+
+A lane reads one 64-bit coefficient word a cycle and keeps the half that
+holds the column. A page write takes two cycles a beat, because a beat
+carries two words of one macro. A read and a write of the same vector
+address in one cycle return unknown data on the written bits, and the
+design never uses those bits.
+
+Each page pair of a lane has its own clock gate, enabled while the pair is
+read by a solve, written by a page write or under BIST, and each vector
+macro's write clock is gated by its write enable. An idle macro then draws
+only leakage, and an active one about 3 mW from its Liberty clock-pin
+energy (1.345 pJ an edge), which is the specification's figure.
+
+Memory BIST
+-----------
+
+March C- (``{w0}; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0);
+{r0}``, ten operations an address, all-zero and all-one words) runs on all
+36 macros in four groups of nine, one group after another. Group ``g`` holds
+page ``g``'s two coefficient macros in every lane and lane ``g``'s vector
+macro, so the nine active macros are spread over the whole die. The nine
+macros of a group run in lock step over addresses 0 to 255, one operation a
+cycle. The vector macro takes part only at addresses below 64, which is
+still a complete March C- on it. A group takes 2,560 cycles and the whole
+run about 10,300 cycles from ``bist_start`` to ``bist_done``, against the
+specification's 12,000.
+
+Each collar has exactly one 2:1 multiplexer on every macro input, selected
+by ``bist_mode``, and a comparator that taps the read data in parallel with
+the functional path and sets a sticky fail flop for its macro. Nothing sits
+in series between a macro's read data and its functional capture register.
+
+Clocks, reset and test
+----------------------
+
+``clk`` is the only clock. ``rst_n`` is asynchronous at the pin and passes
+through a two-flop synchronizer, and every register has a synchronous reset
+or none (datapath registers have none). No ASAP7 scan flop has an
+asynchronous reset. The reset's behaviour and minimum length are in the
+interface description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clock period
+   * - ``func``
+     - ``scan_mode = 0``, ``scan_en = 0``, ``bist_mode = 0``
+     - 909 ps
+   * - ``shift``
+     - ``scan_mode = 1``, ``scan_en = 1``, ``bist_mode = 0``
+     - 10 ns
+   * - ``bist``
+     - ``scan_mode = 0``, ``scan_en = 0``, ``bist_mode = 1``
+     - 909 ps
+
+The static test controls ``scan_en``, ``scan_mode`` and ``bist_mode`` are
+buffered straight to their loads and never registered, so that shift works
+from its first edge and case analysis on the port reaches the scan flops,
+clock gates and collars. Every clock gate is an ``lsv_clock_gate`` with its
+test enable on ``scan_en``.
+
+Scan is full scan. The synthesized flops are swapped for ``SDFHx*`` scan
+flops after the floorplan and stitched in placement order after global
+placement into 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the
+south edge, with lengths within 10 flops of each other. The scan ports
+stand in the RTL with ``scan_out`` tied low.
