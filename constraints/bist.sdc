@@ -1,0 +1,11 @@
+# Memory BIST at speed
+create_clock -name clk -period 909 [get_ports clk]
+
+# Scan muxes select functional data
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates and the reset follow the functional logic
+set_case_analysis 0 [get_ports scan_mode]
+# Memory collars drive the macro inputs from the BIST controller
+set_case_analysis 1 [get_ports bist_mode]
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,12 @@
+# Functional mode
+create_clock -name clk -period 909 [get_ports clk]
+
+# The test controls are static pins, and in this mode they stay at their functional values.
+# Scan muxes select functional data
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates and the reset follow the functional logic
+set_case_analysis 0 [get_ports scan_mode]
+# Memory collars pass the functional inputs
+set_case_analysis 0 [get_ports bist_mode]
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,68 @@
+# Lampasas-LSV link solver, flat block
+include = "signoff/lsv.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/lsv.v"
+def = "build/final/lsv.def"
+gds = "build/final/lsv.gds"
+
+# Modes; func is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Macros from the kit, simulated by the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# Scan flops and chains are added by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The reset pin has no budget, but it is driven like every other input.
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Reset synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and passes through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["bist"]
+reason = "BIST runs with scan off, so the synchronizer works as in the functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes the reset straight from the pin past the synchronizer, and the tester holds it during shift"
+
+# Macro power beside their clock-pin energy
+# The Liberty gives an active macro about 3 mW from its clock pin and an idle one nothing, so
+# 0.17 mW on each brings an idle macro to the specification's 0.3 mW.
+[power]
+macro_mw = { fakeram_256x64 = 0.17, fakeregfile_64x64 = 0.17 }
