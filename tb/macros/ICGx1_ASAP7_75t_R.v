@@ -1,0 +1,20 @@
+// Behavioural model of the ASAP7 ICGx1 clock gate, from its Liberty state table
+
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE
+);
+
+  reg enable_latched;
+
+  // Latch open while CLK is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
