@@ -1,7 +1,7 @@
 #!/bin/sh
 # Memory BIST unit testbench in Verilator and in the four-state simulator.
-# FOUR_STATE_SIM is the four-state simulator's run command, set by the tool
-# settings under tools/.
+# SIM is the four-state simulator's command, as the tool settings under
+# tools/ define it.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -53,14 +53,14 @@ for run in "pass" "coef" "vec" "late" "coef +expect=pass"; do
 done
 
 # Four-state simulator
-if [ -z "${FOUR_STATE_SIM:-}" ]; then
-  echo "FAIL four-state runs: FOUR_STATE_SIM is not set"
+if [ -z "${SIM:-}" ]; then
+  echo "FAIL four-state runs: SIM is not set"
   failures=$((failures + 1))
 else
   for run in "models" "pass" "coef" "vec" "late" "coef +expect=pass"; do
     name=$(echo "$run" | tr ' +=' '___')
     log="$out/four-state-$name.log"
-    $FOUR_STATE_SIM --timescale 1ns/1ps -f "$out/files.f" --top lsv_bist_tb +test=$run > "$log" 2>&1 || true
+    $SIM --timescale 1ns/1ps -f "$out/files.f" --top lsv_bist_tb --seed 1 +test=$run > "$log" 2>&1 || true
     case "$run" in
       *expect=pass*) expect "four-state $run" fail "$log" ;;
       *) expect "four-state $run" pass "$log" ;;
