@@ -358,3 +358,404 @@ flops after the floorplan and stitched in placement order after global
 placement into 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the
 south edge, with lengths within 10 flops of each other. The scan ports
 stand in the RTL with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The core is cut into vertical strips,
+so that the input stream enters on the west edge, crosses the four lanes and
+leaves on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip, west to east
+     - Width (um)
+     - Contents
+   * - Parser
+     - 25
+     - Input parser and the input stream's registers
+   * - Lane 0 to 3
+     - 61 each
+     - Two stacks of four coefficient macros, the logic channel between
+       them and the vector macro
+   * - Packer
+     - 20
+     - Output packer and the output stream's registers
+
+The widths are scaled with the core width when the outline changes. The
+sequencer, the configuration registers and the BIST controller have no strip
+of their own and are placed with the logic they drive.
+
+Lane strips
+~~~~~~~~~~~
+
+A lane strip holds two stacks of four ``fakeram_256x64`` (16.72 um wide)
+and a logic channel of about 27.6 um between them. The west stack is placed
+in orientation ``FN`` and the east stack in ``N``, so that the pin edges of
+both face the channel. The lane's datapath, page select, collars and clock
+gates sit in the channel, with the coefficient capture register near
+mid-height, within about 80 um of wire of every macro's read pins.
+Neighbouring lanes' stacks stand back to back, so no pin edge faces a macro.
+
+Each stack is split in two halves, one flush with the north core edge and
+one with the south edge. Macros 0 to 3 of a lane (pages 0 and 1) form the
+west stack and macros 4 to 7 (pages 2 and 3) the east stack, in order from
+the north. A page's two macros are therefore neighbours in one half-stack,
+and the page pair's clock gate sits beside their clock pins. Each macro has
+a keep-out of 3 um along its pin edge and 1 um on its other sides.
+
+The vector macro (8.36 x 28.0 um, orientation ``N``) stands in the middle of
+the channel at mid-height, beside the exchange bus. Slivers between it and
+the stacks that are too narrow for a tapped row are blocked for cells.
+
+Traffic from west to east (the load bus, the exchange bus and the clock
+branches) runs through the gap between the half-stacks at mid-height when
+the gap is 10 um or more, and crosses the stacks on M6 otherwise.
+
+Core size
+~~~~~~~~~
+
+The core area comes from the macros and the standard cells at the
+specification's starting utilization ``u`` = 0.62, and the outline from the
+1.6:1 aspect ratio, with the long side west to east::
+
+    A = (A_macro + A_cells) / u
+    W = sqrt(1.6 A)
+    H = sqrt(A / 1.6)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - ``A_macro``, 32 x 702.2 + 4 x 234.1 um2
+     - 23,408 um2
+   * - ``A_cells``, standard cells (estimate)
+     - about 9,000 um2
+   * - ``A``
+     - about 52,300 um2
+   * - ``W`` x ``H``
+     - about 289 x 181 um
+
+The standard-cell area is an estimate. The floorplan takes it from the
+synthesized netlist, and the first synthesis figure replaces the one above.
+The strips add up to the planned width (25 + 4 x 61 + 20 = 289 um). Outside
+the macros the core leaves about 28,900 um2 for 9,000 um2 of cells, and the
+lane channels, which hold the densest logic, offer about 4,750 um2 each
+before keep-outs.
+
+A stack is 4 x 42.0 = 168 um tall and must fit the core height. Because
+``H`` falls with the cell area, the stack check is a bound on ``A_cells``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``A_cells`` (um2)
+     - ``H`` (um)
+     - Gap between half-stacks
+   * - 9,000 (estimate)
+     - 180.7
+     - 12.7 um, used by the buses and clock branches
+   * - 8,020
+     - 178.0
+     - 10 um. Below this the buses and branches cross the stacks on M6.
+   * - 4,590
+     - 168.0
+     - None. Below this the stacks do not fit, and the floorplan must be
+       planned again before the outline is frozen.
+
+Pins
+~~~~
+
+Every pin stands over a logic channel or a strip, never over a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placement
+   * - West
+     - 131
+     - ``s_axis_*`` in bit order, in a 40 um span at mid-height
+   * - East
+     - 131
+     - ``m_axis_*`` in bit order, in a 40 um span at mid-height
+   * - North
+     - 7
+     - ``clk`` and ``rst_n`` over lane 1's channel, ``step_strobe`` and
+       ``status_*`` over lane 2's
+   * - South
+     - 38
+     - ``scan_en``, ``scan_mode`` and ``bist_mode`` over lane 1's channel,
+       the other BIST pins over lane 2's, and the two pins of each scan
+       chain together, spread evenly over the channels from west to east
+
+Clock tree
+----------
+
+``clk`` enters on the north edge over lane 1's logic channel, the channel
+nearest the middle, with its first buffer right under the pin. A pin over a
+macro would leave the trunk no place for a buffer for the 84 um of the
+stack (the Lampasas-LSV design review, row R10). The trunk runs down lane 1's channel to
+mid-height. From there branches run west and east on M6 to every logic
+channel and to the parser and packer strips, and a spine on M5 and M7 runs
+along each channel to feed its flops and clock gates.
+
+Insertion delay must stay at or below 380 ps at the slow corner, over every
+register and macro clock pin, so that the block's registers are clocked with
+those of the area-solver tiles.
+
+The macros' clock pins are planned about 50 ps ahead of the registers around
+them. The macros' Liberty asks for 50 ps of hold at every input pin, and the
+clock adds 8 ps of hold uncertainty. With the macro clocks arriving together
+with their registers, each of the 2,936 macro input pins (32 x 74 + 4 x 142)
+behind its collar mux would need about 58 ps of minimum delay beyond the
+launching flop's clock-to-output time, which takes several thousand hold
+buffers (the Lampasas-LSV design review, row R11). With the macro clock
+50 ps early the need falls to about 8 ps, which the launching flop covers.
+The early edge also gives the read path 50 ps more, taken from the macro
+input paths, which have time to spare (see Macro paths below).
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - Standard-cell rails
+   * - M5, M6
+     - Straps over the whole core, the macros included, reaching the
+       macros' M4 supply pins
+   * - M7
+     - Vias only, where the M6 and M8 straps cross
+   * - M8, M9
+     - Mesh. The M9 straps are the block's supply pins (``VDD``, ``VSS``).
+
+Signals stay on M7 and below. The strap pitches are set in the power grid
+script and judged by the static IR check.
+
+Macro power
+~~~~~~~~~~~
+
+The specification limits static IR drop to 3% per rail, assuming 3 mW for
+an active macro and 0.3 mW for an idle one. The sign-off check judges the
+drop at the power of the functional workload, in which each macro's power
+comes from its Liberty plus a fixed figure that we add to every macro. The
+Liberty gives 1.345 pJ for each edge at a clock pin and 0.129 mW of leakage,
+so a clock pin toggling every cycle at 1.1 GHz draws 2 x 1.345 pJ x 1.1 GHz
+= 2.96 mW. Each page pair's clock and each vector macro's write clock is
+gated, and an idle macro draws its leakage only. We add 0.17 mW to every
+macro, which brings an idle one to the specification's 0.3 mW and leaves
+every active one above 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro state
+     - Power (mW)
+   * - Idle
+     - 0.13 + 0.17 = 0.30
+   * - Coefficient macro, clocked every cycle
+     - 2.96 + 0.13 + 0.17 = 3.26
+   * - Vector macro in a solve (read clock every cycle, write clock in one
+       cycle of 16, since a sweep writes 64 results in 1,024 cycles)
+     - 2.96 + 0.18 + 0.13 + 0.17 = 3.44
+   * - Vector macro under BIST (read clock every cycle, write clock in 320
+       of the group's 2,560 cycles)
+     - 2.96 + 0.37 + 0.13 + 0.17 = 3.63
+
+The Liberty also gives 0.013 pJ for each transition on an input pin. A
+macro written with random data every cycle would draw about 0.5 mW more from
+it and a macro being read much less, so we leave it out.
+
+Functional and BIST cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a solve every lane reads one page, so its page pair and its vector macro
+are active. Under BIST, group ``g`` runs page ``g``'s pair in every lane and
+lane ``g``'s vector macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Active macros
+     - With 3 and 0.3 mW (mW)
+     - With the Liberty and 0.17 mW (mW)
+   * - Solve
+     - 8 coefficient, 4 vector, 24 idle
+     - 12 x 3 + 24 x 0.3 = 43.2
+     - 8 x 3.26 + 4 x 3.44 + 24 x 0.30 = 47.0
+   * - BIST, one group
+     - 8 coefficient, 1 vector, 27 idle
+     - 9 x 3 + 27 x 0.3 = 35.1
+     - 8 x 3.26 + 3.63 + 27 x 0.30 = 37.8
+
+The solve draws more macro power than BIST by either count, and far more
+logic power, because under BIST the lanes' datapaths, the parser and the
+packer are stopped and only the BIST controller and the collars run. BIST is
+also spread the same way, two coefficient macros in each lane. Only lane
+``g``'s vector macro draws more under BIST than in a solve, by 0.19 mW, and
+that lane's stopped datapath more than makes up for it. So the functional
+workload bounds the BIST case, and the IR drop is judged on the functional
+workload only.
+
+Note these limits of the argument:
+
+- The figures are for cycles inside a solve. Idle cycles in the workload
+  lower its average, so the power window of the IR check must lie inside
+  the solves.
+- A page write beside a solve clocks one more page pair and adds 5.9 mW for
+  the length of the write.
+- The arithmetic takes the vector macro's read clock to stop while its lane
+  neither solves nor is under test. If it runs ungated, the three other
+  vector macros add 3 x 2.96 = 8.9 mW to the BIST case, which then draws
+  46.7 mW, still below the solve's 47.0 mW.
+- Every macro figure rests on the macros' typical-only Liberty and is an
+  estimate.
+
+Derived sizes and margins
+-------------------------
+
+The solve's cycle budget is given under Timing of a solve.
+
+BIST run
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - One group, 256 addresses x 10 operations
+     - 2,560
+   * - Four groups
+     - 10,240
+   * - Start, group changes, the compare pipeline and the result (planned)
+     - about 60
+   * - ``bist_start`` to ``bist_done``
+     - about 10,300
+   * - Specification's limit
+     - 12,000
+
+The overhead can grow to 1,760 cycles before the limit is reached. No more
+than nine macros run at once, since a group holds nine. The testbench
+measures the run as the figure ``bench_bist_cycles``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port's external delay is the specification's, counted from the mean
+clock arrival at the registers. What is left inside the block in the
+functional and BIST modes is the 909 ps period less the external delay and
+the 30 ps setup uncertainty. It covers the wire and buffers between the pin
+and its register, and the register's setup time or clock-to-output time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Direction
+     - External (ps)
+     - Inside (ps)
+   * - West
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 410
+     - 469
+   * - West
+     - ``s_axis_tready``
+     - out
+     - 410
+     - 469
+   * - East
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 455
+     - 424
+   * - East
+     - ``m_axis_tready``
+     - in
+     - 455
+     - 424
+   * - North
+     - ``step_strobe``
+     - in
+     - 500
+     - 379
+   * - North
+     - ``status_*``
+     - out
+     - 320
+     - 559
+   * - South
+     - ``scan_in``, ``bist_start``
+     - in
+     - 450
+     - 429
+   * - South
+     - ``scan_out``, ``bist_done``, ``bist_pass``
+     - out
+     - 450
+     - 429
+
+``scan_en``, ``scan_mode`` and ``bist_mode`` carry the south edge's budget
+as well, but are held constant in every mode. In the shift mode the 10 ns
+period leaves 9,520 ps to the scan pins. The
+tightest figure, 379 ps for ``step_strobe``, still holds a buffer and a
+short wire from the pin to its register, which stands right under the pin.
+A port register whose clock arrives later than the mean loses that much of
+an output's budget and of an input's hold margin (the minimum external delay
+is 0 ps), so port registers are kept near the mean arrival.
+
+Macro paths
+~~~~~~~~~~~
+
+The macros' Liberty is typical only and the constraints derate its delays
+by 10%, so these figures are estimates. The macro clock is taken as 50 ps
+early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic (ps)
+     - Left (ps)
+   * - Coefficient read, macro clock to capture register, for page select,
+       wire and setup
+     - 909 + 50 - 1.1 x 218 - 30
+     - 689
+   * - Register to macro input, through the collar mux, for logic, wire and
+       the launching flop
+     - 909 - 50 - 50 - 30
+     - 779
+   * - Hold at a macro input, minimum path delay
+     - 50 + 8 - 50
+     - 8
+
+The exchange bus carries a result at most about 183 um, from lane 0's
+channel to lane 3's, within its latency of at most 5 cycles.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The cap is 380 ps at the slow corner, and the macros' clock pins arrive
+about 50 ps before the registers. The longest route from the pin to a leaf
+runs to the north and south ends of the packer strip: about 90 um of trunk,
+163 um of branch and 90 um of spine, 343 um in all. The cap is measured on
+the routed database by a project script.
+
+Status
+------
+
+The RTL is not frozen yet. The outline and every figure above that rests on
+the standard-cell area are planned values until the first synthesis, and
+the macro timing and power figures rest on the macros' typical-only
+Liberty. The outline joins the specification's limits when the RTL is
+frozen.

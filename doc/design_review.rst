@@ -1,0 +1,172 @@
+Lampasas-LSV design review
+==========================
+
+The plan of the link solver was reviewed before design work began. The
+review worked concrete cases through the plan, recomputed its budgets and
+kept only faults that it could show with a failing case. Each row gives that
+case, its severity, the change made to the plan, and the testbench run or
+layout check that covers it. Rows R13 to R15 came from a second reading of
+the amended plan.
+
+A run marked planned is not yet in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With columns read in the order ``r + 1``, ``r + 2``, ..., the first
+       row of a lane in a sweep read the lane's own last row of the
+       previous sweep 15 cycles before it was written (at ``L`` = 40). It
+       got the old copy, or X on the first step after reset, and NaN
+       spread to all 64 currents. The gap needed to close this took ten
+       sweeps past 10,500 cycles.
+     - High
+     - Columns are read in groups by local row, the other lanes first and
+       the own column last in each group, with the diagonal at the very
+       end. Every last row of the previous sweep then falls at positions
+       59 to 62, so sweeps run back to back while ``L`` is at most 55.
+       Results carry their sweep's copy bit.
+     - Runs ``workload`` and ``cold``, bit-exact against the reference
+       model, and an assertion in the vector memory model that every read
+       returns the copy named by the index rule (planned)
+   * - R2
+     - The residual of a sweep is known ``L + C`` cycles after the sweep
+       ends. Waiting for it before each of sweeps 6 to 9 cost about 200
+       cycles and took a ten-sweep solve to 10,540 cycles.
+     - High
+     - From the sixth sweep on, the next sweep starts at once and is
+       cancelled if the residual is not above the threshold. The decision
+       comes before the sweep's first write, so a cancelled sweep writes
+       nothing.
+     - Run ``workload`` with steps of 6, 7 and 10 sweeps, bit-exact against
+       the model, and the figure ``bench_fallback_cycles`` (planned)
+   * - R3
+     - With one register per lane hop on the exchange bus, the one-cycle
+       lane stagger cancelled out, and rows 0, 16, 32 and 48 reached lane
+       3's vector memory in the same cycle, four writes on one write port.
+     - Medium
+     - The bus has the same fixed latency, at most 5 cycles, from every
+       lane's output register to every vector memory, its own included.
+     - Assertion of at most one write a cycle on each vector memory, and
+       the latency checked against 5 cycles, in every run (planned)
+   * - R4
+     - Which copy held the final currents was not fixed. A step of 7
+       sweeps ends in the other copy, and a parity kept per step made the
+       next step warm-start from sweep 5 and the packer send sweep 5.
+     - Medium
+     - One flop holds the copy of the last completed sweep across steps,
+       and both the packer and the next step's first sweep read it.
+     - Run ``workload`` with steps of 7, 6, 10 and 6 sweeps in a row
+       (planned)
+   * - R5
+     - A strobe inside a step-data packet solved with half old and half new
+       voltages. A strobe during a write to the step's page put reads and
+       writes on one single-port macro in the same cycles. Neither was held
+       or flagged.
+     - High
+     - A solve starts only with its step data complete and no write to its
+       page in progress. Otherwise the strobe is an overrun (ignored,
+       counted and flagged).
+     - Run ``overrun`` (planned)
+   * - R6
+     - Registering ``scan_en`` like a functional input made a flop shift
+       its own enable, so shift stopped after one edge when that bit was
+       0, and case analysis on the port no longer reached the scan muxes
+       and collars.
+     - Medium
+     - ``scan_en``, ``scan_mode`` and ``bist_mode`` are buffered straight
+       to their loads and never registered.
+     - Scan shift simulation through all 16 chains (planned), and timing
+       in the ``shift`` and ``bist`` modes
+   * - R7
+     - At 5 and 6 lanes the memory map gives 45 and 54 macros, and March C-
+       on nine at a time takes 12,800 and 15,360 cycles, over the 12,000
+       allowed. At 3, 5 and 6 lanes the rows do not divide evenly.
+     - Medium
+     - ``LANES`` stays at 4 (36 macros) unless trial synthesis shows
+       another count nearer 80,000 cells without breaking a target, and a
+       new memory map and BIST grouping then come with it.
+     - Trial synthesis record in the run table, and run ``bist`` with the
+       figure ``bench_bist_cycles`` (planned)
+   * - R8
+     - A zero diagonal (``d = +inf``) turns the currents into infinities
+       and NaN within two sweeps. An ordered maximum skipped the NaN, so
+       the step stopped after six sweeps with NaN currents, no fallback and
+       no error.
+     - Medium
+     - A NaN or infinite change counts as above the threshold and sets the
+       sticky ``NONFINITE`` flag. Every NaN is the canonical one, and the
+       comparison is strictly greater.
+     - A run with a zero diagonal and a change exactly at the threshold
+       (planned)
+   * - R9
+     - The macros' Liberty gives 1.345 pJ for each clock edge, about
+       3.1 mW for a ``fakeram_256x64`` and 6 mW for a
+       ``fakeregfile_64x64`` clocked every cycle, 123 mW for all 36
+       ungated. Adding 3 mW a macro on top would have judged IR drop at
+       231 mW, against 43 mW from the specification's figures.
+     - Medium
+     - Every page pair's clock and every vector macro's write clock is
+       gated, so an idle macro draws leakage only. The power check adds
+       0.17 mW to every macro, which brings an idle one to 0.3 mW. The
+       specification, section Power and IR drop, shows that the functional
+       case bounds BIST.
+     - Sign-off power and IR checks on the functional workload, and a
+       report of macro power in both cases (planned)
+   * - R10
+     - A clock pin at the middle of the north edge (x = 144.5 um) sat over
+       lane 1's east stack, and the trunk crossed 84 um of macro with no
+       place for a buffer. That cost about 60 ps of the 380 ps insertion
+       cap.
+     - Medium
+     - ``clk`` enters over lane 1's logic channel with its first buffer
+       under the pin, and the trunk runs down that channel.
+     - Insertion delay measured on the routed database at the slow corner
+       (planned)
+   * - R11
+     - The 2,936 macro input pins each need 50 ps of hold and 8 ps of
+       uncertainty behind a collar mux. With the macro clocks arriving with
+       their registers, that takes several thousand hold buffers.
+     - Low
+     - The macros' clock pins are planned about 50 ps ahead of the
+       registers around them.
+     - Hold buffer count and macro input hold slack in the run records
+       (planned)
+   * - R12
+     - Configuration responses and current packets shared the output
+       stream with no stated order and no way to tell them apart.
+     - Low
+     - Every output packet begins with a header beat naming its type, and
+       packets never interleave.
+     - Run ``config`` with a configuration read during a current packet
+       (planned)
+   * - R13
+     - A strobe with no new step data since the last solve solved the old
+       voltages again, and nothing reported an error.
+     - Medium
+     - Such a strobe is an overrun. The step data must be complete since
+       the last accepted strobe.
+     - Run ``overrun`` (planned)
+   * - R14
+     - A solve could start only at a packet boundary, so a strobe during a
+       64-row write to an unused page waited up to 2,048 cycles. A
+       ten-sweep solve then ran past the next strobe, which became an
+       overrun, and the next step was lost.
+     - High
+     - The solve starts at the strobe once its own step data and any write
+       to its own page have drained. Writes to other pages go on beside the
+       solve.
+     - A run with a page write to another page during a solve (planned)
+   * - R15
+     - Stream traffic during BIST was lost, and the next step warm-started
+       from the test patterns left in the vector memories.
+     - Medium
+     - The input stream is held while ``bist_mode`` is 1, strobes are then
+       overruns, and the first step after BIST is a cold start.
+     - Run ``bist`` (planned)
