@@ -498,10 +498,10 @@ Clock tree
 ``clk`` enters on the north edge over lane 1's logic channel, the channel
 nearest the middle, with its first buffer right under the pin. A pin over a
 macro would leave the trunk no place for a buffer for the 84 um of the
-stack (the Lampasas-LSV design review, row R10). The trunk runs down lane 1's channel to
-mid-height. From there branches run west and east on M6 to every logic
-channel and to the parser and packer strips, and a spine on M5 and M7 runs
-along each channel to feed its flops and clock gates.
+stack (the Lampasas-LSV design review, row R10). The trunk runs down lane
+1's channel to mid-height. From there branches run west and east on M6 to
+every logic channel and to the parser and packer strips, and a spine on M5
+and M7 runs along each channel to feed its flops and clock gates.
 
 Insertion delay must stay at or below 380 ps at the slow corner, over every
 register and macro clock pin, so that the block's registers are clocked with
