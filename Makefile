@@ -22,15 +22,16 @@ all: synth
 # again only when that sum changes or an output is missing, so a file that is written anew with
 # the same content, or only gets a new date, redoes nothing. Every stamp rule depends on FORCE,
 # and the comparison takes the place of make's dates.
-# Use: $(call stage,COMMAND,OUTPUTS) in the recipe of STAGE_DIR/stamp.
+# Use: $(call stage,COMMAND,OUTPUTS) in the recipe of DIR/NAME.stamp.
+stage_name = $(notdir $(basename $@))
 stage_sum = { sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(subst ','\'',$(1))' | sha256sum; }
 define stage
 @mkdir -p $(@D)
 @$(call stage_sum,$(1)) > $@.new
 @if cmp -s $@.new $@ $(foreach output,$(2),&& test -e $(output)); then \
-    rm $@.new; echo "$(@D): inputs unchanged"; \
+    rm $@.new; echo "$(stage_name): inputs unchanged"; \
 else \
-    rm -f $@; echo "$(@D): running"; ($(1)) && mv $@.new $@; \
+    rm -f $@; echo "$(stage_name): running"; ($(1)) && mv $@.new $@; \
 fi
 endef
 
@@ -39,11 +40,11 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC := constraints/flow.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/lsv.v
 
-$(SYNTH_DIR)/stamp: $(RTL) $(SYNTH_SDC) constraints/common.sdc $(SYNTH_SCRIPT) FORCE
+$(SYNTH_DIR)/synth.stamp: $(RTL) $(SYNTH_SDC) constraints/common.sdc $(SYNTH_SCRIPT) FORCE
 	$(call stage,$(SYNTH) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log,$(SYNTH_NETLIST))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/stamp ;
-synth: $(SYNTH_DIR)/stamp
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp ;
+synth: $(SYNTH_DIR)/synth.stamp
 
 # Layout stages
 # flow/flow.mk adds the stages from the floorplan on, each a stamp rule like the one above that
