@@ -1,0 +1,18 @@
+# Global placement, timing-driven where it converges
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage scan_swap
+read_timing
+
+if {[catch {
+  global_placement -timing_driven -density $place_density -random_seed $place_seed
+} message]} {
+  puts "Timing-driven placement stopped ($message); placing by wire length"
+  global_placement -density $place_density -random_seed $place_seed
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage place_global

@@ -1,0 +1,150 @@
+# Layout settings for lsv, by stage
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Run
+set thread_count 4
+set build_dir [env_or FLOW_BUILD build/flow]
+set netlist [env_or FLOW_NETLIST build/synth/lsv.v]
+set sdc_file [env_or FLOW_SDC constraints/flow.sdc]
+set func_sdc_file constraints/func.sdc
+set top_module lsv
+set_thread_count $thread_count
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+# Every Vt's cells are known to the database, but only RVT and LVT have timing
+# views here, so placement repairs never reach for SLVT.
+set cell_lefs {}
+foreach tag {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set slow_libs {}
+foreach vt {RVT LVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+set coef_master fakeram_256x64
+set vector_master fakeregfile_64x64
+set macro_lefs [list $platform_dir/lef/$coef_master.lef $platform_dir/lef/$vector_master.lef]
+set macro_libs [list $platform_dir/lib/NLDM/$coef_master.lib $platform_dir/lib/NLDM/$vector_master.lib]
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low_master TIELOx1_ASAP7_75t_R
+
+# Floorplan: outline
+set core_utilization 0.62
+set core_aspect 1.6
+set core_margin 2.16
+# Core height and origin are kept on a 2.16 um step, the common multiple of
+# the 0.27 um row and the 0.048 um M4 track. Macros flush with either core
+# edge then have their M4 pins on track.
+set core_height_step 2.16
+
+# Floorplan: strips west to east, scaled with the core width
+set parser_strip 25.0
+set lane_strip 61.0
+set packer_strip 20.0
+set west_stack_orientation FN
+set east_stack_orientation N
+set vector_orientation N
+
+# Floorplan: keep-outs (um); the pin side of a macro faces the channel
+set halo_pin_side 3.0
+set halo_other_side 1.0
+set vector_halo 1.5
+set row_min_width 14.0
+# Taps go in at 25 um, inside the kit's reach of 30 um from any cell to a tap
+# along each of its wells
+set tap_distance 25.0
+set tap_reach 30.0
+
+# Floorplan: pins by edge; the clock and reset enter over lane 1's channel,
+# the one nearest the middle
+set pin_edges {
+  west {^s_axis_}
+  east {^m_axis_}
+  north {^(clk|rst_n|step_|status_)}
+  south {^(scan_|bist_)}
+}
+set clock_pin_lane 1
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_step 0.192
+set stream_pin_span 40.0
+
+# Layers
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set clock_layer_max M7
+
+# Scan
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set reset_port rst_n
+set scan_column_width 5.0
+array set scan_twin {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# Power grid (um; offsets are strap centres). M8 straps run centred in the
+# gaps between M6 pairs, so that the stacked vias from M6 up to M9 land their
+# M7 and M8 pads clear of them.
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+set pdn_mesh_width 1.6
+set pdn_mesh_pitch 21.6
+set pdn_mesh_spacing [expr {$pdn_mesh_pitch / 2 - $pdn_mesh_width}]
+set pdn_m8_offset [expr {$pdn_m6_offset + ($pdn_m6_width + $pdn_m6_spacing + $pdn_m6_pitch) / 2}]
+set pdn_m9_offset 5.0
+set pdn_stack_cut_pitch 0.114
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place_density 0.60
+set place_seed 1
+
+proc read_kit {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  foreach lef $::macro_lefs { read_lef $lef }
+  foreach lib $::slow_libs { read_liberty $lib }
+  foreach lib $::macro_libs { read_liberty $lib }
+}
+
+proc load_stage {name} {
+  foreach lib $::slow_libs { read_liberty $lib }
+  foreach lib $::macro_libs { read_liberty $lib }
+  read_db $::build_dir/$name.odb
+}
+
+proc read_timing {{sdc {}}} {
+  if {$sdc eq ""} { set sdc $::sdc_file }
+  read_sdc $sdc
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layer_min-$::signal_layer_max \
+    -clock $::clock_layer_min-$::clock_layer_max
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+}

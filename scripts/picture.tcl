@@ -1,0 +1,16 @@
+# Layout picture of the placed design
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+read_def $build_dir/placed.def
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -resolution [expr {$width / 1200.0}] -area [list 0 0 $width $height] $build_dir/placed.png
+exit
