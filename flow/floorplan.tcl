@@ -90,7 +90,8 @@ set per_stack_end [expr {$per_lane / 4}]
 if {$per_lane * $lanes != [llength $coef_macros] || $per_stack_end * 4 != $per_lane} {
   error "coefficient macros do not split into two stacks per lane"
 }
-set crossing_gap [expr {$core_height - 2 * $per_stack_end * $coef_height}]
+set stack_end_height [expr {$per_stack_end * $coef_height + ($per_stack_end - 1) * $stack_gap}]
+set crossing_gap [expr {$core_height - 2 * $stack_end_height}]
 if {$crossing_gap < 0} {
   error [format "stacks of %d macros do not fit a core %.2f um tall" [expr {2 * $per_stack_end}] $core_height]
 }
@@ -109,7 +110,6 @@ proc set_halo {inst pin_side other_side} {
 }
 
 # Coefficient stacks: macros 0..n/2-1 west, the rest east, top down
-set channels {}
 set lane_channel {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set members {}
@@ -120,16 +120,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     error "lane $lane has [llength $members] coefficient macros, not $per_lane"
   }
   set members [lsort -command {apply {{a b} {compare_keys [$a getName] [$b getName]}}} $members]
-  set west_x [snap [expr {$lane_origin + $lane * $lane_width}] 0.001]
-  set east_x [snap [expr {$lane_origin + ($lane + 1) * $lane_width - $coef_width}] 0.001]
+  set west_x [snap [expr {$lane_origin + $lane * $lane_width + $back_gap / 2}] 0.001]
+  set east_x [snap [expr {$lane_origin + ($lane + 1) * $lane_width - $coef_width - $back_gap / 2}] 0.001]
   set stack_size [expr {2 * $per_stack_end}]
   for {set index 0} {$index < $per_lane} {incr index} {
     set inst [lindex $members $index]
     set stack_index [expr {$index % $stack_size}]
     if {$stack_index < $per_stack_end} {
-      set y [expr {$core_uy - ($stack_index + 1) * $coef_height}]
+      set y [expr {$core_uy - ($stack_index + 1) * $coef_height - $stack_index * $stack_gap}]
     } else {
-      set y [expr {$core_ly + ($stack_size - 1 - $stack_index) * $coef_height}]
+      set y [expr {$core_ly + ($stack_size - 1 - $stack_index) * ($coef_height + $stack_gap)}]
     }
     if {$index < $stack_size} {
       place_fixed $inst $west_x $y $west_stack_orientation
@@ -161,8 +161,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set vector_ly [expr {$vy - $vector_halo}]
   set vector_uy [expr {$vy + $vector_height + $vector_halo}]
   set stack_spans [list \
-    [list $core_ly [expr {$core_ly + $per_stack_end * $coef_height + $halo_other_side}]] \
-    [list [expr {$core_uy - $per_stack_end * $coef_height - $halo_other_side}] $core_uy]]
+    [list $core_ly [expr {$core_ly + $stack_end_height + $halo_other_side}]] \
+    [list [expr {$core_uy - $stack_end_height - $halo_other_side}] $core_uy]]
   foreach span $stack_spans {
     set ly [expr {max($vector_ly, [lindex $span 0])}]
     set uy [expr {min($vector_uy, [lindex $span 1])}]
@@ -308,6 +308,7 @@ foreach {edge prefix} {west s_axis_ east m_axis_} {
     lappend placed $name
   }
 }
+
 # Every port on its planned edge
 foreach name $ports {
   set edge {}

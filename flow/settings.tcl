@@ -55,6 +55,11 @@ set packer_strip 20.0
 set west_stack_orientation FN
 set east_stack_orientation N
 set vector_orientation N
+# Macros stand apart by two M4 tracks in a pair and two sites back to back,
+# because their M4 obstructions cover the whole outline and wide M4 needs
+# 72 nm of spacing.
+set stack_gap 0.096
+set back_gap 0.108
 
 # Floorplan: keep-outs (um); the pin side of a macro faces the channel
 set halo_pin_side 3.0
