@@ -1,0 +1,125 @@
+#!/bin/sh
+# Unit testbenches of the parser, the packer and the configuration block in Verilator.
+# Each bench also runs once on a copy of its module with a known fault, and must fail there.
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/rtl-io"
+mkdir -p "$out/faults"
+cd "$root"
+
+passes=0
+failures=0
+
+# expect NAME OUTCOME LOG: the log must end as OUTCOME (pass or fail)
+expect() {
+  if [ "$(tail -n 5 "$3" | grep -c '^BENCH PASS')" -eq 1 ] && ! grep -q 'BENCH FAIL' "$3"; then
+    seen=pass
+  else
+    seen=fail
+  fi
+  if [ "$seen" = "$2" ]; then
+    echo "ok   $1 ($seen as expected)"
+    passes=$((passes + 1))
+  else
+    echo "FAIL $1 (expected $2, saw $seen, log $3)"
+    failures=$((failures + 1))
+  fi
+}
+
+# build NAME TOP FILES...: one Verilator build a bench
+build() {
+  name=$1
+  top=$2
+  shift 2
+  if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint \
+    --x-initial unique --x-assign unique \
+    --top-module "$top" -Mdir "$out/$name" -o "$top" "$@" > "$out/$name-build.log" 2>&1; then
+    echo "FAIL build of $name (log $out/$name-build.log)"
+    failures=$((failures + 1))
+    return 1
+  fi
+}
+
+# run NAME TOP OUTCOME PLUSARGS...
+run() {
+  name=$1
+  top=$2
+  outcome=$3
+  shift 3
+  label="$name $*"
+  log="$out/$name-$(echo "$*" | tr ' +=' '___').log"
+  if [ -x "$out/$name/$top" ]; then
+    "$out/$name/$top" +verilator+rand+reset+2 "$@" > "$log" 2>&1 || true
+  else
+    echo "no binary" > "$log"
+  fi
+  expect "$label" "$outcome" "$log"
+  grep -E '^(parser|packer|config|solve_done)' "$log" | sed 's/^/     /' || true
+}
+
+# fault NAME SOURCE PATTERN REPLACEMENT: a copy of SOURCE with one line changed
+fault() {
+  copy="$out/faults/$1.sv"
+  sed "s/$3/$4/" "$2" > "$copy"
+  if cmp -s "$2" "$copy"; then
+    echo "FAIL fault $1 does not apply to $2"
+    failures=$((failures + 1))
+  fi
+}
+
+# Parser
+if build parser parser_tb rtl/lsv_parser.sv tests/unit/io/parser_tb.sv; then
+  for test in basic errors holds reset; do
+    run parser parser_tb pass +test=$test
+  done
+  for seed in 1 2 3 4; do
+    run parser parser_tb pass +test=random +verilator+seed+$seed
+  done
+fi
+
+fault parser_pacing rtl/lsv_parser.sv '~s_axis_tready | (~frame_page_next \&' '~s_axis_tready | (1'"'"'b1 \&'
+if build parser_pacing parser_tb "$out/faults/parser_pacing.sv" tests/unit/io/parser_tb.sv; then
+  run parser_pacing parser_tb fail +test=basic
+fi
+
+fault parser_hold rtl/lsv_parser.sv 'header_clear = ~step_conflict;' 'header_clear = 1'"'"'b1;'
+if build parser_hold parser_tb "$out/faults/parser_hold.sv" tests/unit/io/parser_tb.sv; then
+  run parser_hold parser_tb fail +test=holds
+fi
+
+# Packer
+if build packer packer_tb rtl/lsv_packer.sv tests/unit/io/packer_tb.sv; then
+  for test in basic order backpressure reset; do
+    run packer packer_tb pass +test=$test
+  done
+  run packer packer_tb pass +test=backpressure +verilator+seed+2
+fi
+
+if build packer_two packer_tb -GLANES=2 rtl/lsv_packer.sv tests/unit/io/packer_tb.sv; then
+  run packer_two packer_tb pass +test=backpressure
+fi
+
+fault packer_done rtl/lsv_packer.sv 'packet_done = m_axis_tvalid \& out_final \& m_axis_tready' 'packet_done = m_axis_tvalid \& out_final'
+if build packer_done packer_tb "$out/faults/packer_done.sv" tests/unit/io/packer_tb.sv; then
+  run packer_done packer_tb fail +test=backpressure
+fi
+
+fault packer_credit rtl/lsv_packer.sv '< 3'"'"'(DEPTH))' '< 3'"'"'(DEPTH + 1))'
+if build packer_credit packer_tb "$out/faults/packer_credit.sv" tests/unit/io/packer_tb.sv; then
+  run packer_credit packer_tb fail +test=backpressure
+fi
+
+# Configuration
+if build config config_tb rtl/lsv_config.sv tests/unit/io/config_tb.sv; then
+  run config config_tb pass
+  run config config_tb pass +verilator+seed+2
+fi
+
+fault config_clear rtl/lsv_config.sv 'event_overrun | (flag_overrun \& ~clear_errors)' 'event_overrun | flag_overrun'
+if build config_clear config_tb "$out/faults/config_clear.sv" tests/unit/io/config_tb.sv; then
+  run config_clear config_tb fail
+fi
+
+echo "$passes passed, $failures failed"
+[ "$failures" -eq 0 ]
