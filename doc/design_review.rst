@@ -8,7 +8,8 @@ case, its severity, the change made to the plan, and the testbench run or
 layout check that covers it. Rows R13 to R15 came from a second reading of
 the amended plan.
 
-A run marked planned is not yet in the testbench.
+Runs are named after the testbench's ``test`` argument. A check marked
+planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,10 @@ A run marked planned is not yet in the testbench.
        59 to 62, so sweeps run back to back while ``L`` is at most 55.
        Results carry their sweep's copy bit.
      - Runs ``workload`` and ``cold``, bit-exact against the reference
-       model, and an assertion in the vector memory model that every read
-       returns the copy named by the index rule (planned)
+       model on cold and warm steps, with the vector macro model giving X
+       on a read that meets a write. The RTL asserts ``L`` <= 48. An
+       assertion that every read returns the copy named by the index rule
+       (planned).
    * - R2
      - The residual of a sweep is known ``L + C`` cycles after the sweep
        ends. Waiting for it before each of sweeps 6 to 9 cost about 200
@@ -44,8 +47,9 @@ A run marked planned is not yet in the testbench.
        cancelled if the residual is not above the threshold. The decision
        comes before the sweep's first write, so a cancelled sweep writes
        nothing.
-     - Run ``workload`` with steps of 6, 7 and 10 sweeps, bit-exact against
-       the model, and the figure ``bench_fallback_cycles`` (planned)
+     - Run ``workload`` with steps of 6, 7, 8 and 10 sweeps, bit-exact
+       against the model, and its figures ``solve_cycles`` and
+       ``fallback_cycles``
    * - R3
      - With one register per lane hop on the exchange bus, the one-cycle
        lane stagger cancelled out, and rows 0, 16, 32 and 48 reached lane
@@ -53,8 +57,9 @@ A run marked planned is not yet in the testbench.
      - Medium
      - The bus has the same fixed latency, at most 5 cycles, from every
        lane's output register to every vector memory, its own included.
-     - Assertion of at most one write a cycle on each vector memory, and
-       the latency checked against 5 cycles, in every run (planned)
+     - Exchange bus assertions of at most one result a cycle and the same
+       write into every vector memory, in every run. The latency is a
+       constant of the RTL.
    * - R4
      - Which copy held the final currents was not fixed. A step of 7
        sweeps ends in the other copy, and a parity kept per step made the
@@ -62,8 +67,8 @@ A run marked planned is not yet in the testbench.
      - Medium
      - One flop holds the copy of the last completed sweep across steps,
        and both the packer and the next step's first sweep read it.
-     - Run ``workload`` with steps of 7, 6, 10 and 6 sweeps in a row
-       (planned)
+     - Runs ``workload`` and ``config``, each with steps of 7, 6, 10 and 6
+       sweeps in a row
    * - R5
      - A strobe inside a step-data packet solved with half old and half new
        voltages. A strobe during a write to the step's page put reads and
@@ -73,7 +78,7 @@ A run marked planned is not yet in the testbench.
      - A solve starts only with its step data complete and no write to its
        page in progress. Otherwise the strobe is an overrun (ignored,
        counted and flagged).
-     - Run ``overrun`` (planned)
+     - Run ``overrun``
    * - R6
      - Registering ``scan_en`` like a functional input made a flop shift
        its own enable, so shift stopped after one edge when that bit was
@@ -92,8 +97,8 @@ A run marked planned is not yet in the testbench.
      - ``LANES`` stays at 4 (36 macros) unless trial synthesis shows
        another count nearer 80,000 cells without breaking a target, and a
        new memory map and BIST grouping then come with it.
-     - Trial synthesis record in the run table, and run ``bist`` with the
-       figure ``bench_bist_cycles`` (planned)
+     - Run ``bist`` and its figure ``bist_cycles``. Trial synthesis record
+       in the run table (planned).
    * - R8
      - A zero diagonal (``d = +inf``) turns the currents into infinities
        and NaN within two sweeps. An ordered maximum skipped the NaN, so
@@ -103,8 +108,8 @@ A run marked planned is not yet in the testbench.
      - A NaN or infinite change counts as above the threshold and sets the
        sticky ``NONFINITE`` flag. Every NaN is the canonical one, and the
        comparison is strictly greater.
-     - A run with a zero diagonal and a change exactly at the threshold
-       (planned)
+     - Run ``cold``, with a zero diagonal and residuals exactly at the
+       threshold
    * - R9
      - The macros' Liberty gives 1.345 pJ for each clock edge, about
        3.1 mW for a ``fakeram_256x64`` and 6 mW for a
@@ -144,15 +149,14 @@ A run marked planned is not yet in the testbench.
      - Low
      - Every output packet begins with a header beat naming its type, and
        packets never interleave.
-     - Run ``config`` with a configuration read during a current packet
-       (planned)
+     - Run ``config``, with a configuration read during a current packet
    * - R13
      - A strobe with no new step data since the last solve solved the old
        voltages again, and nothing reported an error.
      - Medium
      - Such a strobe is an overrun. The step data must be complete since
        the last accepted strobe.
-     - Run ``overrun`` (planned)
+     - Run ``overrun``
    * - R14
      - A solve could start only at a packet boundary, so a strobe during a
        64-row write to an unused page waited up to 2,048 cycles. A
@@ -162,11 +166,12 @@ A run marked planned is not yet in the testbench.
      - The solve starts at the strobe once its own step data and any write
        to its own page have drained. Writes to other pages go on beside the
        solve.
-     - A run with a page write to another page during a solve (planned)
+     - Run ``overrun``, with a page write to another page across the
+       strobe, and run ``workload``, with page loads beside the solves
    * - R15
      - Stream traffic during BIST was lost, and the next step warm-started
        from the test patterns left in the vector memories.
      - Medium
      - The input stream is held while ``bist_mode`` is 1, strobes are then
        overruns, and the first step after BIST is a cold start.
-     - Run ``bist`` (planned)
+     - Run ``bist``

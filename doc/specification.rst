@@ -403,11 +403,15 @@ one with the south edge. Macros 0 to 3 of a lane (pages 0 and 1) form the
 west stack and macros 4 to 7 (pages 2 and 3) the east stack, in order from
 the north. A page's two macros are therefore neighbours in one half-stack,
 and the page pair's clock gate sits beside their clock pins. Each macro has
-a keep-out of 3 um along its pin edge and 1 um on its other sides.
+a keep-out of 3 um along its pin edge and 1 um on its other sides. Macros
+whose edges meet stand two M4 tracks apart in a half-stack and two sites
+apart back to back, because their M4 obstructions cover the whole outline
+and wide M4 needs 72 nm of spacing.
 
 The vector macro (8.36 x 28.0 um, orientation ``N``) stands in the middle of
-the channel at mid-height, beside the exchange bus. Slivers between it and
-the stacks that are too narrow for a tapped row are blocked for cells.
+the channel at mid-height, beside the exchange bus. Where it stands beside
+a stack, the slivers between them are too narrow for a tapped row and are
+blocked for cells.
 
 Traffic from west to east (the load bus, the exchange bus and the clock
 branches) runs through the gap between the half-stacks at mid-height when
@@ -445,8 +449,10 @@ the macros the core leaves about 28,900 um2 for 9,000 um2 of cells, and the
 lane channels, which hold the densest logic, offer about 4,750 um2 each
 before keep-outs.
 
-A stack is 4 x 42.0 = 168 um tall and must fit the core height. Because
-``H`` falls with the cell area, the stack check is a bound on ``A_cells``.
+A stack is 4 x 42.0 = 168 um tall, 168.2 um with the gaps between its
+macros, and must fit the core height. Because ``H`` falls with the cell
+area, the stack check is a bound on ``A_cells``. The floorplan rounds ``H``
+up to a step of 2.16 um, which only adds to the gap.
 
 .. list-table::
    :header-rows: 1
@@ -456,12 +462,12 @@ A stack is 4 x 42.0 = 168 um tall and must fit the core height. Because
      - Gap between half-stacks
    * - 9,000 (estimate)
      - 180.7
-     - 12.7 um, used by the buses and clock branches
-   * - 8,020
-     - 178.0
+     - 12.5 um, used by the buses and clock branches
+   * - 8,090
+     - 178.2
      - 10 um. Below this the buses and branches cross the stacks on M6.
-   * - 4,590
-     - 168.0
+   * - 4,650
+     - 168.2
      - None. Below this the stacks do not fit, and the floorplan must be
        planned again before the outline is frozen.
 
@@ -532,7 +538,7 @@ Power and IR drop
      - Straps over the whole core, the macros included, reaching the
        macros' M4 supply pins
    * - M7
-     - Vias only, where the M6 and M8 straps cross
+     - Vias only, in the stacks from M6 up to the mesh
    * - M8, M9
      - Mesh. The M9 straps are the block's supply pins (``VDD``, ``VSS``).
 
