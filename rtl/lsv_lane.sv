@@ -370,19 +370,16 @@ module lsv_lane #(
     end
 
     // Read selects, one stage behind the addresses so that they change with the read data
-    logic                      address_issue;
-    logic                      address_pack;
+    logic                  address_pack;
     logic [MACRO_BITS-1:0] address_macro;
-    logic                      address_half;
-    logic                      address_copy;
-    logic                      address_zero;
+    logic                  address_half;
+    logic                  address_copy;
+    logic                  address_zero;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            address_issue <= 1'b0;
             address_pack <= 1'b0;
         end else begin
-            address_issue <= issue_active;
             address_pack <= pack_request;
         end
     end
@@ -400,18 +397,19 @@ module lsv_lane #(
     logic                capture_pack;
 
     always_ff @(posedge clk) begin
+        for (int m = 0; m < MACROS; m++) begin
+            coef_select[2 * m] <= address_macro == MACRO_BITS'(m) && !address_half;
+            coef_select[2 * m + 1] <= address_macro == MACRO_BITS'(m) && address_half;
+        end
+        vec_select[0] <= !address_zero && !address_copy;
+        vec_select[1] <= !address_zero && address_copy;
+    end
+
+    always_ff @(posedge clk) begin
         if (reset) begin
-            coef_select <= '0;
-            vec_select <= '0;
             data_pack <= 1'b0;
             capture_pack <= 1'b0;
         end else begin
-            for (int m = 0; m < MACROS; m++) begin
-                coef_select[2 * m] <= address_issue && address_macro == MACRO_BITS'(m) && !address_half;
-                coef_select[2 * m + 1] <= address_issue && address_macro == MACRO_BITS'(m) && address_half;
-            end
-            vec_select[0] <= (address_issue || address_pack) && !address_zero && !address_copy;
-            vec_select[1] <= (address_issue || address_pack) && !address_zero && address_copy;
             data_pack <= address_pack;
             capture_pack <= data_pack;
         end
