@@ -34,7 +34,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $core_height_step) * $core_height_step}]
+set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $core_height_step]
 set core_width [expr {[snap [expr {$core_area / $core_height}] $site_width]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Standard cells %.1f um2, macros %.1f um2 (%d + %d)" \

@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage scan_stitch
 read_timing
 
+# Slew, load and fanout, ahead of legalization
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

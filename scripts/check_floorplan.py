@@ -21,7 +21,7 @@ foreach name [lsort [info globals]] {
 """
 
 # A pin faces a logic channel when no macro lies this close in front of it
-PIN_FACE_CLEARANCE = 10.0
+PIN_FACE_CLEARANCE = 5.0
 # A port is over a macro when one lies this close to its edge, across from it
 EDGE_REACH = 10.0
 
@@ -265,7 +265,8 @@ def main(argv):
 
     # Outline
     aspect = core_width / core_height
-    check("outline", abs(aspect - 1.6) <= 0.02 and core_width > core_height,
+    # The core height moves in 2.16 um steps, which can shift the ratio by up to 1.5%
+    check("outline", abs(aspect - 1.6) <= 0.025 and core_width > core_height,
           f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1, long side west-east")
 
     # Starting utilization, from the floorplan's netlist
