@@ -322,5 +322,104 @@ foreach name $ports {
   if {![dict get $on_edge $edge]} { error "port $name is not on the $edge edge" }
 }
 
+# Port registers stand in the strip or channel next to their pins: the stream
+# registers in the parser and packer strips, the others under their pin.
+proc single_input_cell {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+  }
+  if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+    return [list [lindex $inputs 0] [lindex $outputs 0]]
+  }
+  return {}
+}
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+proc port_flops {bterm} {
+  set flops {}
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} { continue }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+          if {[is_flop $inst] && $pin eq "D"} {
+            lappend flops $inst
+          } elseif {[set pair [single_input_cell $inst]] ne ""} {
+            lappend next [[lindex $pair 1] getNet]
+          } elseif {![is_flop $inst] && ![[$inst getMaster] isBlock] && [llength [$net getITerms]] == 1} {
+            # A gate alone on the pin's net, such as a synchronous reset
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal]} { lappend next [$output getNet] }
+            }
+          }
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+          if {[is_flop $inst]} {
+            lappend flops $inst
+          } elseif {[set pair [single_input_cell $inst]] ne ""} {
+            lappend next [[lindex $pair 0] getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $flops
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+set stream_ly [expr {$middle - $stream_pin_span / 2 - $port_region_depth}]
+set stream_uy [expr {$middle + $stream_pin_span / 2 + $port_region_depth}]
+set parser_edge [expr {[lindex $lane_channel 0 0] - $coef_width - $halo_other_side}]
+set packer_edge [expr {[lindex $lane_channel end 1] + $coef_width + $halo_other_side}]
+set port_groups {}
+foreach bterm [$block getBTerms] {
+  set flops [port_flops $bterm]
+  if {![llength $flops]} { continue }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[$box xMin] == 0} {
+    set key west
+    set region [list $core_lx $stream_ly $parser_edge $stream_uy]
+  } elseif {[$box xMax] == [um $die_ux]} {
+    set key east
+    set region [list $packer_edge $stream_ly $core_ux $stream_uy]
+  } else {
+    set span {}
+    foreach interval $pin_intervals {
+      if {$x >= [lindex $interval 0] && $x <= [lindex $interval 1]} { set span $interval }
+    }
+    if {$span eq ""} { error "port [$bterm getName] is over no channel" }
+    lassign $span lx ux
+    if {[$box yMin] == 0} {
+      set key south_[expr {round($lx)}]
+      set region [list $lx $core_ly $ux [expr {$core_ly + $port_region_depth}]]
+    } else {
+      set key north_[expr {round($lx)}]
+      set region [list $lx [expr {$core_uy - $port_region_depth}] $ux $core_uy]
+    }
+  }
+  if {![dict exists $port_groups $key]} {
+    set odb_region [odb::dbRegion_create $block ports_$key]
+    $odb_region setRegionType INCLUSIVE
+    lassign $region lx ly ux uy
+    odb::dbBox_create $odb_region [um $lx] [um $ly] [um $ux] [um $uy]
+    dict set port_groups $key [odb::dbGroup_create $odb_region ports_$key]
+  }
+  foreach flop $flops { [dict get $port_groups $key] addInst $flop }
+}
+dict for {key group} $port_groups {
+  puts "Port registers $key: [llength [$group getInsts]]"
+}
+
 save_stage floorplan
 write_def $build_dir/floorplan.def

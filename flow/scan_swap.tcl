@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL"} { error "no master $twin_name" }
 
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -38,6 +39,7 @@ foreach inst [$block getInsts] {
   dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
   [$scan_flop findITerm SE] connect $scan_enable
   [$scan_flop findITerm SI] connect $tie_net
+  if {$group ne "NULL"} { $group addInst $scan_flop }
   incr swapped
 }
 global_connect

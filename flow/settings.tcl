@@ -84,6 +84,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_step 0.192
 set stream_pin_span 40.0
+set port_region_depth 12.0
 
 # Layers
 set signal_layer_min M2
