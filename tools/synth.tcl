@@ -33,6 +33,11 @@ set_keep_registers
 
 read_rtl -top lsv -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+
+# Margin for layout
+# Wires, repair and the scan swap cost time that the estimate does not see, so synthesis
+# builds under a further 5% late derate on top of the SDC's.
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/lsv.v
