@@ -47,21 +47,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp ;
 synth: $(SYNTH_DIR)/synth.stamp
 
 # Layout stages
-# flow/flow.mk adds the stages from the floorplan on, each a stamp rule like the one above that
-# reads the synthesized netlist or an earlier stage's database. It lists them in FLOW_STAGES,
-# names the placed DEF in PLACED_DEF, and names in FLOW_CI the stages that CI runs.
--include flow/flow.mk
+# flow/flow.mk adds the stages from the floorplan on, each a stamp rule like the one above. It
+# lists them in FLOW_STAGES, names the placed DEF in PLACED_DEF, and the targets that CI runs in
+# FLOW_CI. Each stage can be made by its name (make floorplan, make place_global, ...).
+include flow/flow.mk
+FLOW_NAMES := $(notdir $(basename $(FLOW_STAGES)))
+.PHONY: $(FLOW_NAMES)
+$(foreach stamp,$(FLOW_STAGES),$(eval $(notdir $(basename $(stamp))): $(stamp)))
 all: $(FLOW_STAGES)
 
 # Sign-off
-# The early check runs on the placed DEF once the flow gives one, else on the netlist.
-EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
-
 bench:
 	signoff run signoff/lsv.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j 4
 
-early: $(EARLY_INPUT)
-	signoff run signoff/lsv.toml --early $(EARLY_INPUT) -j 4
+early: $(PLACED_DEF)
+	signoff run signoff/lsv.toml --early $(PLACED_DEF) -j 4
 
 signoff: all
 	signoff run signoff/lsv.toml -j 4
