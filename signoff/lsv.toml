@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lsv.v"
-def = "build/final/lsv.def"
-gds = "build/final/lsv.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Modes; func is the main one
 [[mode]]
