@@ -30,41 +30,19 @@ module lsv_fp_mul (
     assign a_inf = a_max_exp && a[22:0] == 23'd0;
     assign b_inf = b_max_exp && b[22:0] == 23'd0;
 
-    // Stage 1: special cases, exponent sum, and the significand product in carry-save form
+    // Stage 1: special cases, exponent sum and four 24 x 6 partial products
     logic [23:0] a_significand;
     logic [23:0] b_significand;
-    logic [29:0] part [4];
-    logic [47:0] row [4];
-    logic [47:0] first_sum;
-    logic [47:0] first_carry;
-    logic [47:0] second_sum;
-    logic [47:0] second_carry;
 
     assign a_significand = {1'b1, a[22:0]};
     assign b_significand = {1'b1, b[22:0]};
-
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            part[i] = a_significand * b_significand[6 * i +: 6];
-        end
-    end
-
-    assign row[0] = {18'd0, part[0]};
-    assign row[1] = {12'd0, part[1], 6'd0};
-    assign row[2] = {6'd0, part[2], 12'd0};
-    assign row[3] = {part[3], 18'd0};
-    assign first_sum = row[0] ^ row[1] ^ row[2];
-    assign first_carry = {(row[0][46:0] & row[1][46:0]) | (row[0][46:0] & row[2][46:0]) | (row[1][46:0] & row[2][46:0]), 1'b0};
-    assign second_sum = first_sum ^ first_carry ^ row[3];
-    assign second_carry = {(first_sum[46:0] & first_carry[46:0]) | (first_sum[46:0] & row[3][46:0]) | (first_carry[46:0] & row[3][46:0]), 1'b0};
 
     logic              s1_nan;
     logic              s1_inf;
     logic              s1_zero;
     logic              s1_sign;
     logic signed [9:0] s1_exponent;
-    logic [47:0]       s1_sum;
-    logic [47:0]       s1_carry;
+    logic [29:0]       s1_part [4];
 
     always_ff @(posedge clk) begin
         s1_nan <= a_nan || b_nan || (a_zero && b_inf) || (a_inf && b_zero);
@@ -72,22 +50,33 @@ module lsv_fp_mul (
         s1_zero <= a_zero || b_zero;
         s1_sign <= a[31] ^ b[31];
         s1_exponent <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
-        s1_sum <= second_sum;
-        s1_carry <= second_carry;
+        for (int i = 0; i < 4; i++) begin
+            s1_part[i] <= a_significand * b_significand[6 * i +: 6];
+        end
     end
 
-    // Stage 2: 48-bit significand product and the sticky bits below the guard
-    logic [47:0] significand;
+    // Stage 2: carry-save sum of the partial products and the 48-bit significand product
+    logic [47:0] row [4];
+    logic [47:0] first_sum;
+    logic [47:0] first_carry;
+    logic [47:0] second_sum;
+    logic [47:0] second_carry;
 
-    assign significand = s1_sum + s1_carry;
+    assign row[0] = {18'd0, s1_part[0]};
+    assign row[1] = {12'd0, s1_part[1], 6'd0};
+    assign row[2] = {6'd0, s1_part[2], 12'd0};
+    assign row[3] = {s1_part[3], 18'd0};
+    assign first_sum = row[0] ^ row[1] ^ row[2];
+    assign first_carry = {(row[0][46:0] & row[1][46:0]) | (row[0][46:0] & row[2][46:0]) | (row[1][46:0] & row[2][46:0]), 1'b0};
+    assign second_sum = first_sum ^ first_carry ^ row[3];
+    assign second_carry = {(first_sum[46:0] & first_carry[46:0]) | (first_sum[46:0] & row[3][46:0]) | (first_carry[46:0] & row[3][46:0]), 1'b0};
 
     logic              s2_nan;
     logic              s2_inf;
     logic              s2_zero;
     logic              s2_sign;
     logic signed [9:0] s2_exponent;
-    logic [47:22]      s2_significand;
-    logic              s2_sticky;
+    logic [47:0]       s2_significand;
 
     always_ff @(posedge clk) begin
         s2_nan <= s1_nan;
@@ -95,8 +84,7 @@ module lsv_fp_mul (
         s2_zero <= s1_zero;
         s2_sign <= s1_sign;
         s2_exponent <= s1_exponent;
-        s2_significand <= significand[47:22];
-        s2_sticky <= significand[21:0] != 22'd0;
+        s2_significand <= second_sum + second_carry;
     end
 
     // Stage 3: normalize, round to nearest even, range check and pack. Only the fraction is kept,
@@ -112,7 +100,7 @@ module lsv_fp_mul (
     assign top_bit = s2_significand[47];
     assign kept = top_bit ? s2_significand[46:24] : s2_significand[45:23];
     assign guard = top_bit ? s2_significand[23] : s2_significand[22];
-    assign sticky = s2_sticky || (top_bit && s2_significand[22]);
+    assign sticky = s2_significand[21:0] != 22'd0 || (top_bit && s2_significand[22]);
     assign round_up = guard && (sticky || kept[0]);
     assign rounded = {1'b0, kept} + {23'd0, round_up};
     assign exponent = s2_exponent + $signed({8'd0, top_bit}) + $signed({8'd0, rounded[23]});
