@@ -29,9 +29,29 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "lsv_tb",
+    "files": [
+      "tb/lsv_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=overrun",
+      "+test=cold",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lsv_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"

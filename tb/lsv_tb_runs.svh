@@ -1,0 +1,664 @@
+// Scenarios of the testbench runs, included in lsv_tb
+
+task automatic start_run(longint limit);
+  cycle_limit = limit;
+  reset_block(8);
+  wait_released();
+endtask
+
+// Sustained steps at the 10 us step rate, with page loads beside the solves
+task automatic run_workload();
+  longint strobe_edge;
+  longint next_strobe;
+  longint offered;
+  longint latency;
+  longint solve_cycles;
+  longint fallback_cycles;
+  int     data_packet;
+  int     page_packet;
+  logic   fallback;
+  real    power_from_ns;
+  real    power_to_ns;
+
+  start_run(STEP_PERIOD * (record_count + 1) + 10000);
+  step_name = "page load";
+  void'(page_write(0, IMAGE_A, 0, 64));
+  void'(config_write(REG_THRESHOLD, step_threshold(0)));
+  data_packet = step_data(0);
+  wait_sent(data_packet, 4000);
+  read_check(REG_STATUS, STATUS_READY | STATUS_COLD);
+
+  solve_cycles = 0;
+  fallback_cycles = 0;
+  fallback = 1'b0;
+  next_strobe = cycle + 10;
+  for (int step = 0; step < record_count; step++) begin
+    step_name = $sformatf("step %0d", step);
+    wait_until_cycle(next_strobe - 2);
+    check_pins(1'b0, fallback);
+    strobe_step(strobe_edge);
+
+    // a page for a later step, then the next step's threshold and data, held behind the solve
+    page_packet = 0;
+    case (step)
+      0: page_packet = page_write(1, IMAGE_B, 0, 64);
+      2: page_packet = page_write(2, IMAGE_C, 0, 64);
+      4: page_packet = page_write(3, IMAGE_D, 0, 64);
+      default: page_packet = 0;
+    endcase
+    data_packet = 0;
+    if (step + 1 < record_count) begin
+      void'(config_write(REG_THRESHOLD, step_threshold(step + 1)));
+      data_packet = step_data(step + 1);
+    end
+
+    wait_cycles(1000);
+    check_bit("status_fallback during the next solve", status_fallback, fallback);
+    if (page_packet > 0) begin
+      wait_sent(page_packet, 4000);
+      if (end_edge[page_packet] >= strobe_edge + SWEEP_CYCLES * 6)
+        fail("a page write to another page was not taken beside the solve");
+    end
+
+    await_step(step, strobe_edge, latency);
+    offered = current_offer[step];
+    if (step_sweeps(step) == 6 && latency > solve_cycles)
+      solve_cycles = latency;
+    if (step_sweeps(step) == 10 && latency > fallback_cycles)
+      fallback_cycles = latency;
+    if (data_packet > 0) begin
+      wait_sent(data_packet, 2000);
+      check_hold("step data during a solve", data_packet, strobe_edge, step);
+      if (header_edge[data_packet] > offered + 64)
+        fail("held step data was not taken when the solve ended");
+    end
+    fallback = step_sweeps(step) > 6;
+    check_pins(1'b0, fallback);
+    next_strobe = strobe_edge + STEP_PERIOD;
+
+    // power window inside the solve of step 2, which has a page write beside it
+    if (step == 2) begin
+      power_from_ns = (real'(strobe_edge + 64) - 0.5) * period_ns;
+      power_to_ns = (real'(strobe_edge + SWEEP_CYCLES * 6 - 64) - 0.5) * period_ns;
+    end
+  end
+
+  step_name = "counters";
+  read_check(REG_STEP_COUNT, 32'(record_count));
+  read_check(REG_FALLBACK_COUNT, 3);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_ERRORS, 0);
+  $display("FIGURE solve_cycles %0d", solve_cycles);
+  $display("FIGURE fallback_cycles %0d", fallback_cycles);
+  $display("FIGURE power_from_ns %0.1f", power_from_ns);
+  $display("FIGURE power_to_ns %0.1f", power_to_ns);
+endtask
+
+// Memory BIST, traffic held under it, and the cold step that follows
+task automatic run_bist();
+  longint start_edge;
+  longint done_edge;
+  longint deadline;
+  logic   done_pass;
+  int     held;
+
+  start_run(50000);
+  step_name = "bist_start in functional mode";
+  @(negedge clk);
+  bist_start = 1'b1;
+  @(negedge clk);
+  bist_start = 1'b0;
+  for (int count = 0; count < 100 && bist_done !== 1'b1; count++)
+    @(negedge clk);
+  check_bit("bist_done with bist_mode 0", bist_done, 1'b0);
+
+  void'(page_write(0, IMAGE_A, 0, 64));
+  solve_step(0);
+
+  step_name = "bist";
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(4);
+  held = config_read(REG_ID);
+  wait_cycles(30);
+  check_bit("s_axis_tready with bist_mode 1", s_axis_tready, 1'b0);
+  strobe_overrun();
+  wait_cycles(10);
+
+  @(negedge clk);
+  bist_start = 1'b1;
+  start_edge = cycle + 1;
+  @(negedge clk);
+  bist_start = 1'b0;
+  deadline = start_edge + 14000;
+  while (bist_done !== 1'b1 && cycle < deadline)
+    @(negedge clk);
+  if (bist_done !== 1'b1)
+    stop_run("bist_done did not rise");
+  done_edge = cycle;
+  done_pass = bist_pass;
+  check_bit("bist_pass with bist_done", bist_pass, 1'b1);
+  for (int count = 0; count < 50 && bist_done === 1'b1 && bist_pass === done_pass; count++)
+    @(negedge clk);
+  check_bit("bist_done held while bist_mode is 1", bist_done, 1'b1);
+  check_bit("bist_pass held with bist_done", bist_pass, done_pass);
+  if (header_edge.exists(held))
+    fail("a read was taken while bist_mode was 1");
+  if (expected.size() > 0 || m_axis_tvalid === 1'b1)
+    fail("output while bist_mode was 1");
+  check_bit("s_axis_tready with bist_mode 1", s_axis_tready, 1'b0);
+
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(3);
+  check_bit("bist_done after bist_mode fell", bist_done, 1'b0);
+  check_bit("bist_pass after bist_mode fell", bist_pass, 1'b0);
+  expect_response(REG_ID, BLOCK_ID);
+  wait_drained();
+  read_check(REG_BIST_FAIL_COEF, 0);
+  read_check(REG_BIST_FAIL_VEC, 0);
+  read_check(REG_STATUS, STATUS_COLD | STATUS_BIST);
+  read_check(REG_OVERRUN_COUNT, 1);
+  read_check(REG_ERRORS, ERROR_OVERRUN);
+  check_pins(1'b1, 1'b0);
+  $display("FIGURE bist_cycles %0d", done_edge - start_edge);
+
+  // pages are gone and the next step is cold
+  step_name = "after bist";
+  void'(page_write(0, IMAGE_C, 0, 64));
+  solve_step(1);
+  solve_step(2);
+  read_check(REG_STEP_COUNT, 3);
+endtask
+
+// Strobes that are overruns, requests held behind a solve, and a page write beside one
+task automatic run_overrun();
+  longint strobe_edge;
+  longint alone;
+  longint latency;
+  int     data_packet;
+  int     page_packet;
+  int     held_page;
+  int     again;
+
+  start_run(75000);
+  void'(page_write(0, IMAGE_A, 0, 64));
+  page_packet = page_write(1, IMAGE_B, 0, 64);
+  wait_sent(page_packet, 6000);
+
+  step_name = "strobe with no step data since reset";
+  strobe_overrun();
+  wait_cycles(8);
+  read_check(REG_OVERRUN_COUNT, 1);
+  read_check(REG_STATUS, STATUS_COLD);
+  check_pins(1'b1, 1'b0);
+
+  step_name = "strobe inside a step-data packet";
+  void'(config_write(REG_THRESHOLD, step_threshold(0)));
+  data_packet = step_data(0);
+  wait_sent(data_packet);
+  read_check(REG_STATUS, STATUS_READY | STATUS_COLD);
+  in_gap_percent = 100;
+  again = step_data(0);
+  in_gap_percent = 0;
+  wait_header(again);
+  strobe_overrun();
+  if (end_edge.exists(again))
+    fail("bench: the step data ended before the strobe");
+  wait_sent(again);
+  read_check(REG_OVERRUN_COUNT, 2);
+
+  step_name = "step 0";
+  strobe_step(strobe_edge);
+  wait_cycles(500);
+  step_name = "strobe during a solve";
+  strobe_overrun();
+
+  // the write to the solve's page and the next step data wait for the solve
+  step_name = "page write to the solve's page";
+  ready_mode = READY_HOLD;
+  held_page = page_write(0, IMAGE_C, 0, 64);
+  void'(config_write(REG_THRESHOLD, step_threshold(1)));
+  data_packet = step_data(1);
+  wait_offer(8000);
+  step_name = "strobe while the current packet waits";
+  strobe_overrun();
+  wait_sent(data_packet, 4000);
+  check_hold("page write to the solve's page", held_page, strobe_edge, 0);
+  check_hold("step data during a solve", data_packet, strobe_edge, 0);
+  ready_mode = READY_ALWAYS;
+  step_name = "step 0";
+  await_step(0, strobe_edge, alone);
+  check_pins(1'b1, 1'b0);
+
+  step_name = "step 1";
+  strobe_step(strobe_edge);
+  await_step(1, strobe_edge, latency);
+  step_name = "strobe with no new step data";
+  strobe_overrun();
+  wait_cycles(8);
+  read_check(REG_OVERRUN_COUNT, 5);
+  read_check(REG_STEP_COUNT, 2);
+
+  step_name = "page write to another page across the strobe";
+  void'(config_write(REG_THRESHOLD, step_threshold(2)));
+  data_packet = step_data(2);
+  wait_sent(data_packet);
+  page_packet = page_write(2, IMAGE_D, 0, 64);
+  wait_header(page_packet);
+  wait_cycles(100);
+  strobe_step(strobe_edge);
+  if (end_edge.exists(page_packet))
+    fail("bench: the page write ended before the strobe");
+  await_step(2, strobe_edge, latency);
+  check_figure("solve beside a page write", latency, alone);
+  if (!end_edge.exists(page_packet) || end_edge[page_packet] > current_offer[2])
+    fail("the page write to another page did not go on beside the solve");
+
+  step_name = "strobe during a write to the step's page";
+  void'(config_write(REG_THRESHOLD, step_threshold(3)));
+  data_packet = step_data(3);
+  wait_sent(data_packet);
+  page_packet = page_write(3, IMAGE_A, 0, 64);
+  wait_header(page_packet);
+  wait_cycles(100);
+  strobe_overrun();
+  if (end_edge.exists(page_packet))
+    fail("bench: the page write ended before the strobe");
+  wait_sent(page_packet);
+  read_check(REG_STATUS, STATUS_READY);
+  step_name = "step 3";
+  strobe_step(strobe_edge);
+  await_step(3, strobe_edge, latency);
+  check_figure("step after a write to its page", latency, alone);
+
+  solve_step(4);
+  solve_step(5);
+  step_name = "counters";
+  read_check(REG_OVERRUN_COUNT, 6);
+  read_check(REG_STEP_COUNT, 6);
+  read_check(REG_FALLBACK_COUNT, 1);
+  read_check(REG_ERRORS, ERROR_OVERRUN);
+  check_pins(1'b1, 1'b1);
+endtask
+
+// Cold starts, thresholds met exactly, and a zero diagonal
+task automatic run_cold();
+  longint strobe_edge;
+  longint latency;
+  int     packet;
+
+  start_run(110000);
+  void'(page_write(0, IMAGE_A, 0, 64));
+  packet = page_write(1, IMAGE_E, 0, 64);
+  wait_sent(packet, 6000);
+  read_check(REG_STATUS, STATUS_COLD);
+  solve_step(0);
+  read_check(REG_STATUS, 0);
+  solve_step(1);
+
+  // a cold-start command during a solve applies to the next step
+  step_name = "step 2";
+  void'(config_write(REG_THRESHOLD, step_threshold(2)));
+  packet = step_data(2);
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+  wait_cycles(200);
+  void'(config_write(REG_CONTROL, 1));
+  read_check(REG_STATUS, STATUS_BUSY | STATUS_COLD);
+  await_step(2, strobe_edge, latency);
+  solve_step(3);
+
+  // residual equal to the threshold stops the solve
+  solve_step(4);
+  solve_step(5);
+  solve_step(6);
+
+  step_name = "zero diagonal";
+  void'(page_write(0, IMAGE_A, 37, 1, 37, 32'h7F800000));
+  solve_step(7);
+  read_check(REG_ERRORS, ERROR_NONFINITE);
+  check_pins(1'b1, 1'b1);
+  void'(page_write(0, IMAGE_A, 37, 1));
+  void'(config_write(REG_CONTROL, 1));
+  solve_step(8);
+  read_check(REG_ERRORS, ERROR_NONFINITE);
+  void'(config_write(REG_CONTROL, 2));
+  read_check(REG_ERRORS, 0);
+  check_pins(1'b0, 1'b0);
+
+  // special values on page 1
+  solve_step(9);
+  solve_step(10);
+  step_name = "counters";
+  read_check(REG_STEP_COUNT, 11);
+  read_check(REG_FALLBACK_COUNT, 4);
+  read_check(REG_OVERRUN_COUNT, 0);
+endtask
+
+// Registers, malformed packets and the order of responses
+task automatic run_config();
+  logic [7:0]   unlisted [6] = '{8'h08, 8'h0F, 8'h12, 8'h7F, 8'h80, 8'hFF};
+  logic [7:0]   read_only [8] = '{REG_ID, REG_STATUS, REG_ERRORS, REG_STEP_COUNT, REG_FALLBACK_COUNT,
+                                  REG_OVERRUN_COUNT, REG_BIST_FAIL_COEF, REG_BIST_FAIL_VEC};
+  logic [7:0]   unknown [4] = '{8'h00, 8'h05, 8'h83, 8'hFF};
+  int           bad_first [4] = '{60, 0, 10, 63};
+  int           bad_count [4] = '{5, 0, 65, 2};
+  longint       strobe_edge;
+  longint       latency;
+  longint       deadline;
+  int           packet;
+  int           first_read;
+  int           second_read;
+
+  start_run(80000);
+  step_name = "reset values";
+  read_check(REG_ID, BLOCK_ID);
+  read_check(REG_CONTROL, 0);
+  read_check(REG_THRESHOLD, THRESHOLD_RESET);
+  read_check(REG_STATUS, STATUS_COLD);
+  read_check(REG_ERRORS, 0);
+  read_check(REG_STEP_COUNT, 0);
+  read_check(REG_FALLBACK_COUNT, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_BIST_FAIL_COEF, 0);
+  read_check(REG_BIST_FAIL_VEC, 0);
+  foreach (unlisted[index])
+    read_check(unlisted[index], 0);
+  check_pins(1'b0, 1'b0);
+
+  step_name = "writes to read-only and unlisted registers";
+  foreach (read_only[index])
+    void'(config_write(read_only[index], 32'hFFFFFFFF));
+  foreach (unlisted[index])
+    void'(config_write(unlisted[index], 32'hFFFFFFFF));
+  read_check(REG_ID, BLOCK_ID);
+  read_check(REG_STATUS, STATUS_COLD);
+  read_check(REG_ERRORS, 0);
+  read_check(REG_STEP_COUNT, 0);
+  read_check(REG_FALLBACK_COUNT, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_BIST_FAIL_COEF, 0);
+  read_check(REG_BIST_FAIL_VEC, 0);
+  foreach (unlisted[index])
+    read_check(unlisted[index], 0);
+  check_pins(1'b0, 1'b0);
+
+  step_name = "threshold";
+  void'(config_write(REG_THRESHOLD, 32'hFFFFFFFF));
+  read_check(REG_THRESHOLD, 32'h7FFFFFFF);
+  void'(config_write(REG_THRESHOLD, 32'h3F800000));
+  read_check(REG_THRESHOLD, 32'h3F800000);
+  void'(config_write(REG_CONTROL, 0));
+  read_check(REG_CONTROL, 0);
+
+  // Dropped packets carry read headers as data, so a beat wrongly taken as a header shows as a response.
+  step_name = "unknown packet types";
+  foreach (unknown[index]) begin
+    packet = send_header({unknown[index], 104'd0, REG_ID, 8'd0}, 1'b0, 1'b0);
+    send(FROM_HEADER, read_header(REG_ID), 0, 0, 1, 1'b0, 1'b0, 1'b0, packet, 1);
+    send(FROM_HEADER, read_header(REG_ID), 0, 0, 1, 1'b1, 1'b1, 1'b0, packet, 2);
+  end
+  read_check(REG_ERRORS, ERROR_PACKET);
+  check_pins(1'b1, 1'b0);
+  void'(config_write(REG_CONTROL, 2));
+  read_check(REG_ERRORS, 0);
+  check_pins(1'b0, 1'b0);
+
+  step_name = "bad row ranges";
+  void'(page_write(0, IMAGE_A, 0, 64));
+  foreach (bad_first[index]) begin
+    packet = send_header(page_header(0, bad_first[index], bad_count[index]), 1'b0, 1'b0);
+    send(FROM_IMAGE, 128'd0, IMAGE_C, 16 * 8, 16, 1'b1, 1'b1, 1'b0, packet, 1);
+  end
+  read_check(REG_ERRORS, ERROR_PACKET);
+
+  // Row 5 is written and stays written; the four beats of row 6 hold what the page has already.
+  step_name = "early tlast in a page write";
+  packet = send_header(page_header(0, 5, 3), 1'b0, 1'b0);
+  send(FROM_IMAGE, 128'd0, IMAGE_B, 16 * 5, 16, 1'b0, 1'b0, 1'b1, packet, 1);
+  send(FROM_IMAGE, 128'd0, IMAGE_A, 16 * 6, 4, 1'b1, 1'b1, 1'b1, packet, 17);
+
+  step_name = "missing tlast in a page write";
+  packet = send_header(page_header(0, 7, 1), 1'b0, 1'b0);
+  send(FROM_IMAGE, 128'd0, IMAGE_C, 16 * 7, 16, 1'b0, 1'b1, 1'b1, packet, 1);
+  packet = send_header(read_header(REG_ID), 1'b0, 1'b0);
+  send(FROM_HEADER, read_header(REG_ID), 0, 0, 1, 1'b0, 1'b0, 1'b0, packet, 1);
+  send(FROM_HEADER, read_header(REG_ID), 0, 0, 1, 1'b1, 1'b1, 1'b0, packet, 2);
+  read_check(REG_ERRORS, ERROR_PACKET);
+
+  step_name = "early tlast in step data";
+  packet = send_header(step_header(0), 1'b0, 1'b0);
+  send(FROM_RECORD, 128'd0, 0, 0, 10, 1'b1, 1'b1, 1'b0, packet, 1);
+  read_check(REG_STATUS, STATUS_COLD);
+  strobe_overrun();
+
+  step_name = "missing tlast in step data";
+  packet = send_header(step_header(0), 1'b0, 1'b0);
+  send(FROM_RECORD, 128'd0, 0, 0, 16, 1'b0, 1'b1, 1'b0, packet, 1);
+  void'(send_header(read_header(REG_ID), 1'b1, 1'b1));
+  read_check(REG_STATUS, STATUS_COLD);
+  strobe_overrun();
+
+  step_name = "missing tlast in configuration packets";
+  void'(send_header(read_header(REG_ID), 1'b0, 1'b1));
+  void'(send_header(read_header(REG_STEP_COUNT), 1'b1, 1'b1));
+  void'(send_header(write_header(REG_THRESHOLD, 32'h12345678), 1'b0, 1'b1));
+  void'(send_header(write_header(REG_THRESHOLD, 32'h11111111), 1'b1, 1'b1));
+  read_check(REG_THRESHOLD, 32'h3F800000);
+  read_check(REG_ERRORS, ERROR_PACKET | ERROR_OVERRUN);
+  read_check(REG_OVERRUN_COUNT, 2);
+  read_check(REG_STEP_COUNT, 0);
+  check_pins(1'b1, 1'b0);
+
+  // A new threshold during a solve counts from the next strobe, and a read during a
+  // current packet is answered after its last beat.
+  step_name = "step 0";
+  void'(config_write(REG_THRESHOLD, step_threshold(0)));
+  packet = step_data(0);
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+  wait_cycles(100);
+  void'(config_write(REG_THRESHOLD, step_threshold(1)));
+  read_check(REG_THRESHOLD, step_threshold(1));
+  read_check(REG_STATUS, STATUS_BUSY);
+  packet = step_data(1);
+  ready_mode = READY_RANDOM;
+  ready_percent = 25;
+  expect_step(0);
+  deadline = cycle + 12000;
+  while (expected_beat < 3 && cycle < deadline)
+    @(negedge clk);
+  first_read = config_read(REG_STEP_COUNT);
+  expect_response(REG_STEP_COUNT, 1);
+  wait_drained();
+  if (!header_edge.exists(first_read) || header_edge[first_read] >= current_taken[0])
+    fail("bench: the read was not taken during the current packet");
+  if (response_taken <= current_taken[0])
+    fail("the response came before the current packet ended");
+  ready_mode = READY_ALWAYS;
+  wait_sent(packet);
+  check_hold("step data during a solve", packet, strobe_edge, 0);
+  step_name = "step 1";
+  strobe_step(strobe_edge);
+  await_step(1, strobe_edge, latency);
+
+  step_name = "read while a response waits";
+  ready_mode = READY_HOLD;
+  first_read = config_read(REG_ID);
+  expect_response(REG_ID, BLOCK_ID);
+  wait_offer(200);
+  second_read = config_read(REG_THRESHOLD);
+  expect_response(REG_THRESHOLD, step_threshold(1));
+  wait_cycles(60);
+  if (header_edge.exists(second_read))
+    fail("a read was taken while an earlier response waited");
+  ready_mode = READY_ALWAYS;
+  wait_drained();
+
+  step_name = "clear errors";
+  void'(config_write(REG_CONTROL, 2));
+  read_check(REG_ERRORS, 0);
+  check_pins(1'b0, 1'b0);
+  solve_step(2);
+  read_check(REG_FALLBACK_COUNT, 2);
+  read_check(REG_STEP_COUNT, 3);
+  read_check(REG_OVERRUN_COUNT, 2);
+
+  step_name = "clear counters";
+  void'(config_write(REG_CONTROL, 4));
+  read_check(REG_STEP_COUNT, 0);
+  read_check(REG_FALLBACK_COUNT, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  check_pins(1'b0, 1'b1);
+  solve_step(3);
+  read_check(REG_STEP_COUNT, 1);
+endtask
+
+// Random gaps on the input, random and long back-pressure on the output
+task automatic run_backpressure();
+  longint strobe_edge;
+  longint latency;
+  int     packet;
+
+  start_run(60000);
+  in_gap_percent = 30;
+  ready_mode = READY_RANDOM;
+  ready_percent = 35;
+  void'(page_write(0, IMAGE_A, 0, 64));
+  read_check(REG_STATUS, STATUS_COLD);
+
+  step_name = "step 0";
+  void'(config_write(REG_THRESHOLD, step_threshold(0)));
+  packet = step_data(0);
+  wait_sent(packet, 6000);
+  strobe_step(strobe_edge);
+  void'(page_write(1, IMAGE_B, 0, 64));
+  void'(config_write(REG_THRESHOLD, step_threshold(1)));
+  packet = step_data(1);
+  await_step(0, strobe_edge, latency);
+  wait_sent(packet, 6000);
+  step_name = "step 1";
+  strobe_step(strobe_edge);
+  await_step(1, strobe_edge, latency);
+
+  step_name = "step 2";
+  void'(config_write(REG_THRESHOLD, step_threshold(2)));
+  packet = step_data(2);
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+  ready_mode = READY_HOLD;
+  wait_offer(8000);
+  wait_cycles(300);
+  ready_mode = READY_RANDOM;
+  await_step(2, strobe_edge, latency);
+
+  solve_step(3);
+  step_name = "counters";
+  read_check(REG_STEP_COUNT, 4);
+  read_check(REG_FALLBACK_COUNT, 2);
+  read_check(REG_ERRORS, 0);
+  in_gap_percent = 0;
+  ready_mode = READY_ALWAYS;
+endtask
+
+// Resets at the minimum length: alone, in an input packet, in a solve and in a current packet
+task automatic run_reset();
+  longint strobe_edge;
+  int     packet;
+
+  // The first reset holds rst_n low from time 0 for exactly the minimum number of edges, with a
+  // strobe inside it and a read offered in its last cycle, which must be taken once it ends.
+  cycle_limit = 90000;
+  step_name = "first reset";
+  while (reset_low_edges < 2)
+    @(negedge clk);
+  step_strobe = 1'b1;
+  @(negedge clk);
+  step_strobe = 1'b0;
+  while (reset_low_edges < RESET_EDGES)
+    @(negedge clk);
+  reset_read = config_read(REG_ID);
+  #(period_ns / 4.0);
+  rst_n = 1'b1;
+  release_cycle = cycle;
+  wait_released();
+  expect_response(REG_ID, BLOCK_ID);
+  wait_drained();
+  check_first_access();
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_STEP_COUNT, 0);
+  read_check(REG_STATUS, STATUS_COLD);
+  check_pins(1'b0, 1'b0);
+
+  step_name = "steps after reset";
+  void'(page_write(0, IMAGE_A, 0, 64));
+  solve_step(0);
+  solve_step(1);
+  void'(config_write(REG_THRESHOLD, 32'h3F800000));
+
+  step_name = "reset in a page write";
+  packet = page_write(1, IMAGE_B, 0, 64);
+  wait_header(packet);
+  wait_cycles(100);
+  reset_block(RESET_EDGES, REG_THRESHOLD);
+  wait_released();
+  expect_response(REG_THRESHOLD, THRESHOLD_RESET);
+  wait_drained();
+  check_first_access();
+  read_check(REG_STEP_COUNT, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_ERRORS, 0);
+  read_check(REG_STATUS, STATUS_COLD);
+  solve_step(2);
+
+  step_name = "reset in a solve";
+  void'(config_write(REG_THRESHOLD, step_threshold(3)));
+  packet = step_data(3);
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+  wait_cycles(3000);
+  reset_block(RESET_EDGES, REG_STATUS);
+  wait_released();
+  expect_response(REG_STATUS, STATUS_COLD);
+  wait_drained();
+  check_first_access();
+  expect_no_output(6000);
+  solve_step(3);
+
+  step_name = "reset in a current packet";
+  void'(config_write(REG_THRESHOLD, step_threshold(4)));
+  packet = step_data(4);
+  wait_sent(packet);
+  ready_mode = READY_BUDGET;
+  ready_budget = 8;
+  strobe_step(strobe_edge);
+  expect_step(4, 8);
+  wait_drained();
+  wait_cycles(20);
+  reset_block(RESET_EDGES, REG_STEP_COUNT);
+  ready_mode = READY_ALWAYS;
+  wait_released();
+  expect_response(REG_STEP_COUNT, 0);
+  wait_drained();
+  check_first_access();
+  expect_no_output(200);
+
+  step_name = "reset after step data";
+  void'(config_write(REG_THRESHOLD, step_threshold(5)));
+  packet = step_data(5);
+  wait_sent(packet);
+  reset_block(RESET_EDGES, REG_STATUS);
+  wait_released();
+  expect_response(REG_STATUS, STATUS_COLD);
+  wait_drained();
+  check_first_access();
+  strobe_overrun();
+  wait_cycles(8);
+  read_check(REG_OVERRUN_COUNT, 1);
+  void'(config_write(REG_CONTROL, 6));
+  read_check(REG_ERRORS, 0);
+  solve_step(5);
+  solve_step(6);
+  read_check(REG_STEP_COUNT, 2);
+endtask
