@@ -74,6 +74,7 @@ module lsv #(
         end
     end
 
+    logic strobe_accept;
     logic busy;
     logic packet_done;
     logic fallback_last;
@@ -86,7 +87,9 @@ module lsv #(
             status_fallback <= 1'b0;
             status_error <= 1'b0;
         end else begin
-            status_busy <= busy;
+            // busy one cycle ahead, so that the output follows the accepting cycle and the
+            // packet's last beat by its own register only
+            status_busy <= strobe_accept || (busy && !packet_done);
             status_done <= packet_done;
             status_fallback <= fallback_last;
             status_error <= error_any;
@@ -105,7 +108,6 @@ module lsv #(
     logic [1:0]           step_page;
     logic                 page_write_active;
     logic [1:0]           page_write_page;
-    logic                 strobe_accept;
     logic                 solve_running;
     logic [1:0]           solve_page;
     logic                 cfg_write;
