@@ -169,6 +169,14 @@ task automatic run_bist();
   solve_step(1);
   solve_step(2);
   read_check(REG_STEP_COUNT, 3);
+
+  // a reset clears the record of the BIST run
+  step_name = "reset after bist";
+  reset_block(RESET_EDGES, REG_STATUS);
+  wait_released();
+  expect_response(REG_STATUS, STATUS_COLD);
+  wait_drained();
+  check_first_access();
 endtask
 
 // Strobes that are overruns, requests held behind a solve, and a page write beside one
