@@ -71,8 +71,10 @@ class Voltages:
         self.generator = numpy.random.default_rng(seed)
         self.base = self.generator.uniform(5.0, 100.0, model.ROWS)
 
-    def next(self, corner=False):
+    def next(self, corner=False, mixed=False):
         values = (self.base + self.generator.uniform(-8.0, 8.0, model.ROWS)).astype(numpy.float32)
+        if mixed:
+            values[::3] = -values[::3]
         bits = [int(value) for value in values.view(numpy.uint32)]
         if corner:
             bits[3] = model.SIGN
@@ -127,10 +129,14 @@ class Run:
         for (row, column), value in (patch or {}).items():
             self.pages[page][row][column] = value
 
-    def step(self, page, step_number, sweeps, cold=False, rule=None, corner=False):
+    def clear_pages(self):
+        """March C- ends with a write of all-zero words, so BIST leaves every page at +0."""
+        self.pages = [[[0] * model.ROWS for _ in range(model.ROWS)] for _ in range(4)]
+
+    def step(self, page, step_number, sweeps, cold=False, rule=None, corner=False, mixed=False):
         contents = self.pages[page]
         assert contents is not None and all(row is not None for row in contents), f"{self.name}: page {page} is not loaded"
-        voltages = self.voltages.next(corner)
+        voltages = self.voltages.next(corner, mixed)
         start = None if cold else self.last
         assert cold or start is not None, f"{self.name}: a warm step needs a completed one before it"
         residuals = model.all_residuals(contents, voltages, start)
@@ -176,9 +182,13 @@ def bist():
     run.page(0, "a")
     run.step(0, 1, 6, cold=True)
     run.forget()
+    run.clear_pages()
+    run.step(0, 2, 6, cold=True, mixed=True)
+    for page in range(1, 4):
+        run.step(page, 2 + page, 6, mixed=True)
     run.page(0, "c")
-    run.step(0, 2, 6, cold=True)
-    run.step(0, 3, 6)
+    run.step(0, 6, 6)
+    run.step(0, 7, 6)
     return run
 
 

@@ -267,6 +267,9 @@ module lsv_tb;
   longint       end_edge [int];
   longint       last_page_data_edge;
   int           bist_mode_cycles;
+  int           strobe_packet;
+  int           strobe_offset;
+  longint       strobe_planned;
 
   always @(negedge clk) begin
     logic [127:0] data;
@@ -324,6 +327,18 @@ module lsv_tb;
     end
     in_ready_seen = s_axis_tready === 1'b1;
     bist_mode_cycles = bist_mode ? bist_mode_cycles + 1 : 0;
+
+    // a strobe sampled a set number of edges after the edge that takes a chosen header
+    if (in_offering && in_ready_seen && in_offered_index == 0 && in_offered_packet == strobe_packet) begin
+      strobe_planned = cycle + 1 + strobe_offset;
+      strobe_packet = 0;
+    end
+    if (strobe_planned == cycle + 1) begin
+      step_strobe = 1'b1;
+    end else if (strobe_planned == cycle) begin
+      step_strobe = 1'b0;
+      strobe_planned = 0;
+    end
   end
 
   // Drop what is queued or offered, as a reset abandons the packet in progress.
@@ -795,6 +810,9 @@ module lsv_tb;
     in_gap_left = -1;
     in_gap_percent = 0;
     wait_deadline = 0;
+    strobe_packet = 0;
+    strobe_offset = 0;
+    strobe_planned = 0;
     last_page_data_edge = -10;
     bist_mode_cycles = 0;
     ready_mode = READY_ALWAYS;

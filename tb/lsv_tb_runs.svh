@@ -102,7 +102,7 @@ task automatic run_bist();
   logic   done_pass;
   int     held;
 
-  start_run(50000);
+  start_run(80000);
   step_name = "bist_start in functional mode";
   @(negedge clk);
   bist_start = 1'b1;
@@ -163,12 +163,15 @@ task automatic run_bist();
   check_pins(1'b1, 1'b0);
   $display("FIGURE bist_cycles %0d", done_edge - start_edge);
 
-  // pages are gone and the next step is cold
+  // March C- ends by writing all-zero words, so every page now holds +0 and every current is a
+  // zero with its voltage's sign. The first step after BIST is cold.
   step_name = "after bist";
+  for (int step = 1; step <= 4; step++)
+    solve_step(step);
   void'(page_write(0, IMAGE_C, 0, 64));
-  solve_step(1);
-  solve_step(2);
-  read_check(REG_STEP_COUNT, 3);
+  solve_step(5);
+  solve_step(6);
+  read_check(REG_STEP_COUNT, 7);
 
   // a reset clears the record of the BIST run
   step_name = "reset after bist";
@@ -214,7 +217,15 @@ task automatic run_overrun();
   if (end_edge.exists(again))
     fail("bench: the step data ended before the strobe");
   wait_sent(again);
-  read_check(REG_OVERRUN_COUNT, 2);
+
+  // strobes sampled on the edge that takes the header of new step data, and one edge later
+  for (int offset = 0; offset < 2; offset++) begin
+    again = step_data(0);
+    strobe_offset = offset;
+    strobe_packet = again;
+    wait_sent(again);
+  end
+  read_check(REG_OVERRUN_COUNT, 4);
 
   step_name = "step 0";
   strobe_step(strobe_edge);
@@ -245,7 +256,7 @@ task automatic run_overrun();
   step_name = "strobe with no new step data";
   strobe_overrun();
   wait_cycles(8);
-  read_check(REG_OVERRUN_COUNT, 5);
+  read_check(REG_OVERRUN_COUNT, 7);
   read_check(REG_STEP_COUNT, 2);
 
   step_name = "page write to another page across the strobe";
@@ -280,10 +291,27 @@ task automatic run_overrun();
   await_step(3, strobe_edge, latency);
   check_figure("step after a write to its page", latency, alone);
 
-  solve_step(4);
+  // strobes sampled on the edge that takes the header of a write to the step's page, and one
+  // and two edges later
+  step_name = "strobe as a write to the step's page starts";
+  void'(config_write(REG_THRESHOLD, step_threshold(4)));
+  data_packet = step_data(4);
+  wait_sent(data_packet);
+  for (int offset = 0; offset < 3; offset++) begin
+    page_packet = page_write(2, IMAGE_D, 0, 64);
+    strobe_offset = offset;
+    strobe_packet = page_packet;
+    wait_sent(page_packet);
+  end
+  read_check(REG_OVERRUN_COUNT, 11);
+  read_check(REG_STATUS, STATUS_READY);
+  step_name = "step 4";
+  strobe_step(strobe_edge);
+  await_step(4, strobe_edge, latency);
+
   solve_step(5);
   step_name = "counters";
-  read_check(REG_OVERRUN_COUNT, 6);
+  read_check(REG_OVERRUN_COUNT, 11);
   read_check(REG_STEP_COUNT, 6);
   read_check(REG_FALLBACK_COUNT, 1);
   read_check(REG_ERRORS, ERROR_OVERRUN);
@@ -508,7 +536,28 @@ task automatic run_config();
   void'(config_write(REG_CONTROL, 2));
   read_check(REG_ERRORS, 0);
   check_pins(1'b0, 1'b0);
-  solve_step(2);
+
+  // A response is offered and held when the solve ends, and a second read waits at its header.
+  // Once the first response is taken, the current packet goes ahead of the second response.
+  step_name = "response and current packet waiting";
+  void'(config_write(REG_THRESHOLD, step_threshold(2)));
+  packet = step_data(2);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  wait_until_cycle(strobe_edge + SWEEP_CYCLES * step_sweeps(2) - 200);
+  first_read = config_read(REG_ID);
+  expect_response(REG_ID, BLOCK_ID);
+  wait_offer(400);
+  second_read = config_read(REG_STEP_COUNT);
+  expect_step(2);
+  expect_response(REG_STEP_COUNT, 3);
+  wait_until_cycle(strobe_edge + SWEEP_CYCLES * step_sweeps(2) + 400);
+  if (header_edge.exists(second_read))
+    fail("a read was taken while an earlier response waited");
+  ready_mode = READY_ALWAYS;
+  wait_drained();
+  check_bit("status_fallback after the step", status_fallback, 1'b1);
   read_check(REG_FALLBACK_COUNT, 2);
   read_check(REG_STEP_COUNT, 3);
   read_check(REG_OVERRUN_COUNT, 2);
@@ -644,6 +693,24 @@ task automatic run_reset();
   expect_step(4, 8);
   wait_drained();
   wait_cycles(20);
+  reset_block(RESET_EDGES, REG_STEP_COUNT);
+  ready_mode = READY_ALWAYS;
+  wait_released();
+  expect_response(REG_STEP_COUNT, 0);
+  wait_drained();
+  check_first_access();
+  expect_no_output(200);
+
+  // the packet of a cold solve of step 5's data, cut after two beats
+  step_name = "reset as a current packet starts";
+  void'(config_write(REG_THRESHOLD, step_threshold(5)));
+  packet = step_data(5);
+  wait_sent(packet);
+  ready_mode = READY_BUDGET;
+  ready_budget = 2;
+  strobe_step(strobe_edge);
+  expect_step(5, 2);
+  wait_drained();
   reset_block(RESET_EDGES, REG_STEP_COUNT);
   ready_mode = READY_ALWAYS;
   wait_released();
