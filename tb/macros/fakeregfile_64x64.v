@@ -25,63 +25,59 @@ module fakeregfile_64x64 (
     end
   endfunction
 
-  // Last read and last write
+  // Last access of each port
   reg [63:0] read_word;
   reg        read_valid;
   reg [5:0]  read_address;
-  time       read_time;
+  realtime   read_time;
+  reg        write_valid;
   reg [5:0]  write_address;
   reg [63:0] write_mask;
-  time       write_time;
-
-  // Bits blotted by a write that came after a read in the same time step
-  reg [63:0] late_mask;
-  time       late_time;
+  realtime   write_time;
 
   initial begin
     read_valid = 1'b0;
-    read_time = 0;
-    write_time = 0;
-    late_time = 0;
+    read_address = 6'd0;
+    read_time = -1.0;
+    write_valid = 1'b0;
     write_address = 6'd0;
     write_mask = 64'd0;
-    late_mask = 64'd0;
+    write_time = -2.0;
   end
 
-  // The write clock may be a gated copy of the read clock, so a collision is
-  // found by comparing time stamps. They are blocking so that the other port
-  // sees them in the same time step, whichever port runs first.
+  // Each port keeps its own record, written only with nonblocking
+  // assignments, so a collision is judged on settled values whichever port
+  // runs first. The stamps are real time, because $time counts whole
+  // nanoseconds and two edges 909 ps apart can share one.
 
   // Read port
   always @(posedge rclk) begin
-    read_valid = (ren_in === 1'b1) && !$isunknown(raddr_in);
-    read_address = raddr_in;
-    read_time = $time;
-    if (!read_valid)
-      read_word <= {64{1'bx}};
-    else if (write_time == $time && write_address == raddr_in)
-      read_word <= blot(mem[raddr_in], write_mask);
-    else
+    read_valid <= (ren_in === 1'b1) && !$isunknown(raddr_in);
+    read_address <= raddr_in;
+    read_time <= $realtime;
+    if ((ren_in === 1'b1) && !$isunknown(raddr_in))
       read_word <= mem[raddr_in];
+    else
+      read_word <= {64{1'bx}};
   end
 
   // Write port
   always @(posedge wclk) begin
+    write_valid <= 1'b0;
+    write_time <= $realtime;
     if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      write_address = waddr_in;
-      write_mask = wmask_in;
-      write_time = $time;
-      if (read_valid && read_time == $time && read_address == waddr_in) begin
-        late_mask <= wmask_in;
-        late_time <= $time;
-      end
+      write_valid <= 1'b1;
+      write_address <= waddr_in;
+      write_mask <= wmask_in;
     end else if (wen_in !== 1'b0) begin
       for (i = 0; i < 64; i = i + 1)
         mem[i] <= {64{1'bx}};
     end
   end
 
-  assign rdata_out = (late_time == read_time) ? blot(read_word, late_mask) : read_word;
+  // A read and a write of one address on the same edge: the written bits are unknown
+  assign rdata_out = (read_valid && write_valid && read_time == write_time && read_address == write_address) ?
+                     blot(read_word, write_mask) : read_word;
 
 endmodule

@@ -16,7 +16,21 @@ module lsv_bist_tb;
   logic bist_start;
   logic scan_en = 1'b0;
 
-  always #0.5 clk = ~clk;
+  // Clock at the block's period unless a run names another
+  real period_ns;
+  real high_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
 
   lsv_sync u_sync (
     .clk        (clk),
@@ -401,6 +415,49 @@ module lsv_bist_tb;
     model_ren = 1'b0;
     @(negedge clk);
     check(model_rdata[0] === 1'bx, "regfile output unknown while idle");
+    model_edges();
+  endtask
+
+  // Accesses on neighbouring edges are not collisions. Over 24 edges at
+  // 909 ps, some two edges fall within the same whole nanosecond.
+  task automatic model_edges;
+    model_wmask = 64'hffff_ffff_ffff_ffff;
+    for (int address = 0; address <= 24; address++) begin
+      model_wen = address < 24;
+      model_waddr = 6'(address);
+      model_wdata = {2{26'd0, 6'(address)}};
+      model_ren = address > 0;
+      model_raddr = 6'(address - 1);
+      @(negedge clk);
+      if (address > 0)
+        check(model_rdata === {2{26'd0, 6'(address - 1)}},
+              $sformatf("regfile read of address %0d, written on the edge before: %h", address - 1, model_rdata));
+    end
+    for (int address = 0; address <= 24; address++) begin
+      model_wen = address > 0;
+      model_waddr = 6'(address - 1);
+      model_wdata = {2{26'd1, 6'(address - 1)}};
+      model_ren = address < 24;
+      model_raddr = 6'(address);
+      @(negedge clk);
+      if (address < 24)
+        check(model_rdata === {2{26'd0, 6'(address)}},
+              $sformatf("regfile read of address %0d beside a write of the one read before: %h", address, model_rdata));
+    end
+    for (int address = 0; address < 24; address++) begin
+      model_wen = 1'b1;
+      model_waddr = 6'(address);
+      model_wdata = {2{26'd2, 6'(address)}};
+      model_ren = 1'b0;
+      @(negedge clk);
+      model_wen = 1'b0;
+      model_ren = 1'b1;
+      model_raddr = 6'(address);
+      @(negedge clk);
+      check(model_rdata === {2{26'd2, 6'(address)}},
+            $sformatf("regfile read of address %0d alone, written alone on the edge before: %h", address, model_rdata));
+    end
+    model_ren = 1'b0;
   endtask
 
   // Test selection
@@ -414,7 +471,7 @@ module lsv_bist_tb;
     if (!$value$plusargs("test=%s", test))
       test = "pass";
     if (!$value$plusargs("expect=%s", expect_result))
-      expect_result = (test == "pass" || test == "models") ? "pass" : "fail";
+      expect_result = (test == "pass" || test == "models" || test == "edges") ? "pass" : "fail";
     expected_flag = -1;
 
     rst_n = 1'b0;
@@ -431,6 +488,8 @@ module lsv_bist_tb;
 
     if (test == "models") begin
       model_checks();
+    end else if (test == "edges") begin
+      model_edges();
     end else begin
       // No start outside the BIST mode
       clear_counts();

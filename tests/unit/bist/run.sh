@@ -1,11 +1,11 @@
 #!/bin/sh
 # Memory BIST unit testbench in Verilator and in the four-state simulator.
 # SIM is the four-state simulator's command, as the tool settings under
-# tools/ define it.
+# tools/ define it. BUILD_DIR, an absolute path, moves the output out of build/.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/unit-bist"
+out="${BUILD_DIR:-$root/build}/unit-bist"
 mkdir -p "$out"
 cd "$root"
 
@@ -41,7 +41,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint \
   echo "FAIL verilator build (log $out/verilator-build.log)"
   failures=$((failures + 1))
 fi
-for run in "pass" "coef" "vec" "late" "coef +expect=pass"; do
+for run in "edges" "pass" "coef" "vec" "late" "coef +expect=pass"; do
   name=$(echo "$run" | tr ' +=' '___')
   log="$out/verilator-$name.log"
   "$out/verilator/lsv_bist_tb" +verilator+rand+reset+2 +verilator+seed+1 +test=$run > "$log" 2>&1 || true
@@ -57,7 +57,7 @@ if [ -z "${SIM:-}" ]; then
   echo "FAIL four-state runs: SIM is not set"
   failures=$((failures + 1))
 else
-  for run in "models" "pass" "coef" "vec" "late" "coef +expect=pass"; do
+  for run in "models" "edges" "pass" "coef" "vec" "late" "coef +expect=pass"; do
     name=$(echo "$run" | tr ' +=' '___')
     log="$out/four-state-$name.log"
     $SIM --timescale 1ns/1ps -f "$out/files.f" --top lsv_bist_tb --seed 1 +test=$run > "$log" 2>&1 || true
@@ -67,6 +67,27 @@ else
     esac
     grep -E '^(bist cycles|most macros|ERROR)' "$log" | sed 's/^/     /' || true
   done
+fi
+
+# fault NAME SOURCE PATTERN REPLACEMENT TEST: with one line of SOURCE changed, TEST must fail
+fault() {
+  mkdir -p "$out/faults/$1"
+  copy="$out/faults/$1/$(basename "$2")"
+  sed "s/$3/$4/" "$2" > "$copy"
+  if cmp -s "$2" "$copy"; then
+    echo "FAIL fault $1 does not apply to $2"
+    failures=$((failures + 1))
+    return
+  fi
+  sed "s#^$2\$#$copy#" "$out/files.f" > "$out/faults/$1/files.f"
+  log="$out/four-state-fault-$1.log"
+  $SIM --timescale 1ns/1ps -f "$out/faults/$1/files.f" --top lsv_bist_tb --seed 1 +test=$5 > "$log" 2>&1 || true
+  expect "four-state $5 with fault $1" fail "$log"
+  grep -E '^ERROR' "$log" | head -n 3 | sed 's/^/     /' || true
+}
+
+if [ -n "${SIM:-}" ]; then
+  fault whole_nanoseconds tb/macros/fakeregfile_64x64.v '\$realtime' '$time' edges
 fi
 
 echo "$passes passed, $failures failed"
