@@ -53,7 +53,7 @@ module lsv_coef_ram #(
   assign bist_clock_request = access;
 
   // Macro with one test mux on each input
-  fakeram_256x64 u_ram (
+  fakeram_256x64 u_macro (
     .clk     (macro_clk),
     .ce_in   (bist_mode ? access : ce),
     .we_in   (bist_mode ? write : we),

@@ -67,7 +67,7 @@ module lsv_vec_ram #(
   );
 
   // Macro with one test mux on each input
-  fakeregfile_64x64 u_ram (
+  fakeregfile_64x64 u_macro (
     .rclk      (clk),
     .ren_in    (bist_mode ? read_access : ren),
     .raddr_in  (bist_mode ? address : raddr),

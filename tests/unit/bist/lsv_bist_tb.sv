@@ -219,10 +219,10 @@ module lsv_bist_tb;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : taps
     for (genvar macro = 0; macro < 8; macro++) begin : coef_taps
-      assign coef_accessing[lane][macro] = lanes[lane].coefs[macro].u_coef.u_ram.ce_in === 1'b1;
+      assign coef_accessing[lane][macro] = lanes[lane].coefs[macro].u_coef.u_macro.ce_in === 1'b1;
     end
-    assign vec_accessing[lane] = lanes[lane].u_vec.u_ram.ren_in === 1'b1 || lanes[lane].u_vec.u_ram.wen_in === 1'b1;
-    assign vec_write_clk[lane] = lanes[lane].u_vec.u_ram.wclk;
+    assign vec_accessing[lane] = lanes[lane].u_vec.u_macro.ren_in === 1'b1 || lanes[lane].u_vec.u_macro.wen_in === 1'b1;
+    assign vec_write_clk[lane] = lanes[lane].u_vec.u_macro.wclk;
   end
 
   always @(posedge clk) begin
@@ -500,10 +500,10 @@ module lsv_bist_tb;
       check(operations == 0 && bist_run === 1'b0, "start taken with bist_mode low");
 
       if (test == "coef") begin
-        force lanes[2].coefs[5].u_coef.u_ram.rd_out[17] = 1'b0;
+        force lanes[2].coefs[5].u_coef.u_macro.rd_out[17] = 1'b0;
         expected_flag = 8 * 2 + 5;
       end else if (test == "vec") begin
-        force lanes[1].u_vec.u_ram.rdata_out[40] = 1'b1;
+        force lanes[1].u_vec.u_macro.rdata_out[40] = 1'b1;
         expected_flag = 32 + 1;
       end else if (test == "late") begin
         expected_flag = 8 * 3 + 7;
@@ -515,7 +515,7 @@ module lsv_bist_tb;
             @(posedge clk);
             @(posedge clk);
             #0.1;
-            force lanes[3].coefs[7].u_coef.u_ram.rd_out[63] = 1'b1;
+            force lanes[3].coefs[7].u_coef.u_macro.rd_out[63] = 1'b1;
           end
         join_none
       end
@@ -552,9 +552,9 @@ module lsv_bist_tb;
 
       // A second run with the fault gone clears the flags
       if (expect_result != "pass") begin
-        release lanes[2].coefs[5].u_coef.u_ram.rd_out[17];
-        release lanes[1].u_vec.u_ram.rdata_out[40];
-        release lanes[3].coefs[7].u_coef.u_ram.rd_out[63];
+        release lanes[2].coefs[5].u_coef.u_macro.rd_out[17];
+        release lanes[1].u_vec.u_macro.rdata_out[40];
+        release lanes[3].coefs[7].u_coef.u_macro.rd_out[63];
         bist_mode = 1'b1;
         repeat (2) @(negedge clk);
         run_bist(second_cycles);
