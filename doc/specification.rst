@@ -299,9 +299,10 @@ design never uses those bits.
 
 Each page pair of a lane has its own clock gate, enabled while the pair is
 read by a solve, written by a page write or under BIST, and each vector
-macro's write clock is gated by its write enable. An idle macro then draws
-only leakage, and an active one about 3 mW from its Liberty clock-pin
-energy (1.345 pJ an edge), which is the specification's figure.
+macro's read and write clocks are gated by its read and write enables. An
+idle macro then draws only leakage, and an active one about 3 mW from its
+Liberty clock-pin energy (1.345 pJ an edge), which is the specification's
+figure.
 
 Memory BIST
 -----------

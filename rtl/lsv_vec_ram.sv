@@ -1,4 +1,4 @@
-// Vector macro with its BIST collar and write-clock gate
+// Vector macro with its BIST collar and its read and write clock gates
 
 module lsv_vec_ram #(
   parameter int GROUP = 0
@@ -53,11 +53,21 @@ module lsv_vec_ram #(
     data <= bist_data;
   end
 
-  // Write clock runs only for writes
+  // Read and write clocks run only for accesses
+  logic read_enable;
+  logic read_clk;
   logic write_enable;
   logic write_clk;
 
+  assign read_enable = bist_mode ? read_access : ren;
   assign write_enable = bist_mode ? write_access : wen;
+
+  lsv_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   lsv_clock_gate u_write_gate (
     .clk         (clk),
@@ -68,8 +78,8 @@ module lsv_vec_ram #(
 
   // Macro with one test mux on each input
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .ren_in    (bist_mode ? read_access : ren),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
     .raddr_in  (bist_mode ? address : raddr),
     .rdata_out (rdata),
     .wclk      (write_clk),

@@ -203,6 +203,8 @@ module lsv_bist_tb;
   int operations = 0;
   int coef_accesses [LANES][8];
   int vec_accesses [LANES];
+  int vec_read_clocks [LANES];
+  int vec_write_clocks [LANES];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -215,6 +217,7 @@ module lsv_bist_tb;
   // Macro activity, as the macros see it
   logic [LANES-1:0][7:0] coef_accessing;
   logic [LANES-1:0]      vec_accessing;
+  logic [LANES-1:0]      vec_read_clk;
   logic [LANES-1:0]      vec_write_clk;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : taps
@@ -222,7 +225,14 @@ module lsv_bist_tb;
       assign coef_accessing[lane][macro] = lanes[lane].coefs[macro].u_coef.u_macro.ce_in === 1'b1;
     end
     assign vec_accessing[lane] = lanes[lane].u_vec.u_macro.ren_in === 1'b1 || lanes[lane].u_vec.u_macro.wen_in === 1'b1;
+    assign vec_read_clk[lane] = lanes[lane].u_vec.u_macro.rclk;
     assign vec_write_clk[lane] = lanes[lane].u_vec.u_macro.wclk;
+
+    always @(posedge vec_read_clk[lane])
+      vec_read_clocks[lane]++;
+
+    always @(posedge vec_write_clk[lane])
+      vec_write_clocks[lane]++;
   end
 
   always @(posedge clk) begin
@@ -254,7 +264,7 @@ module lsv_bist_tb;
         if (pair_clk[lane][page] === 1'b1)
           clocked += 2;
       end
-      if (vec_write_clk[lane] === 1'b1)
+      if (vec_read_clk[lane] === 1'b1 || vec_write_clk[lane] === 1'b1)
         clocked += 1;
     end
     if (clocked > most_clocked)
@@ -299,6 +309,8 @@ module lsv_bist_tb;
     operations = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       vec_accesses[lane] = 0;
+      vec_read_clocks[lane] = 0;
+      vec_write_clocks[lane] = 0;
       for (int macro = 0; macro < 8; macro++)
         coef_accesses[lane][macro] = 0;
     end
@@ -326,6 +338,9 @@ module lsv_bist_tb;
   task automatic check_coverage;
     for (int lane = 0; lane < LANES; lane++) begin
       check(vec_accesses[lane] == 640, $sformatf("vector macro of lane %0d took %0d accesses, not 640", lane, vec_accesses[lane]));
+      check(vec_read_clocks[lane] == 320 && vec_write_clocks[lane] == 320,
+            $sformatf("vector macro of lane %0d got %0d read and %0d write clock edges, not 320 each", lane,
+                      vec_read_clocks[lane], vec_write_clocks[lane]));
       for (int macro = 0; macro < 8; macro++)
         check(coef_accesses[lane][macro] == 2560, $sformatf("coefficient macro %0d of lane %0d took %0d accesses, not 2560", macro, lane, coef_accesses[lane][macro]));
     end
@@ -498,6 +513,9 @@ module lsv_bist_tb;
       bist_start = 1'b0;
       repeat (8) @(negedge clk);
       check(operations == 0 && bist_run === 1'b0, "start taken with bist_mode low");
+      for (int lane = 0; lane < LANES; lane++)
+        check(vec_read_clocks[lane] == 0 && vec_write_clocks[lane] == 0,
+              $sformatf("idle vector macro of lane %0d clocked", lane));
 
       if (test == "coef") begin
         force lanes[2].coefs[5].u_coef.u_macro.rd_out[17] = 1'b0;

@@ -88,6 +88,7 @@ fault() {
 
 if [ -n "${SIM:-}" ]; then
   fault whole_nanoseconds tb/macros/fakeregfile_64x64.v '\$realtime' '$time' edges
+  fault free_read_clock rtl/lsv_vec_ram.sv '\.rclk *(read_clk)' '.rclk (clk)' pass
 fi
 
 echo "$passes passed, $failures failed"
