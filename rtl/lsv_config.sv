@@ -154,7 +154,7 @@ module lsv_config (
   end
 
   // Checks
-  one_response: assert property (@(posedge clk) disable iff (reset)
+  one_response: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(cfg_read && resp_valid));
 
 endmodule

@@ -283,10 +283,10 @@ module lsv_packer #(
   end
 
   // Checks
-  one_packet: assert property (@(posedge clk) disable iff (reset)
+  one_packet: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(solve_done && packet_open));
 
-  answer_room: assert property (@(posedge clk) disable iff (reset)
+  answer_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !answer_overflow);
 
 endmodule

@@ -530,16 +530,19 @@ module lsv_parser #(
   end
 
   // Checks
-  no_coefficient_to_solve: assert property (@(posedge clk) disable iff (reset)
-    !(load_valid && !load_kind && solve_running && load_page == solve_page));
+  //
+  // The last quad of the step data, or the last word of a write to its page, can still be on the
+  // load bus in the cycle that accepts the strobe. The lanes take it before the solve reads it.
+  no_coefficient_to_solve: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(load_valid && !load_kind && solve_running && !strobe_accept && load_page == solve_page));
 
-  no_voltage_in_solve: assert property (@(posedge clk) disable iff (reset)
-    !(load_valid && load_kind && solve_running));
+  no_voltage_in_solve: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(load_valid && load_kind && solve_running && !strobe_accept));
 
-  one_response: assert property (@(posedge clk) disable iff (reset)
+  one_response: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(cfg_read && cfg_read_busy));
 
-  queue_room: assert property (@(posedge clk) disable iff (reset)
+  queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(entry_push && queue_count == 2'(DEPTH) && !queue_pop));
 
 endmodule

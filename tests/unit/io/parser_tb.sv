@@ -70,12 +70,17 @@ module parser_tb;
   end
 
   // Sequencer stand-in: accepts a strobe by the interface's rules and runs a solve of fixed length.
-  logic strobe;
-  int   solve_length;
-  int   solve_left;
-  int   strobes_accepted;
+  // Like the sequencer, it shows the solve and its page in the accepting cycle already.
+  logic       strobe;
+  logic       solving;
+  logic [1:0] solving_page;
+  int         solve_length;
+  int         solve_left;
+  int         strobes_accepted;
 
-  assign strobe_accept = strobe & ~bist_mode & ~solve_running & step_ready & ~(page_write_active & (page_write_page == step_page));
+  assign strobe_accept = strobe & ~bist_mode & ~solving & step_ready & ~(page_write_active & (page_write_page == step_page));
+  assign solve_running = solving | strobe_accept;
+  assign solve_page = strobe_accept ? step_page : solving_page;
 
   // Configuration stand-in: a response is sent some cycles after the read.
   int response_left;
@@ -300,8 +305,8 @@ module parser_tb;
     s_axis_tdata = offering ? offered.data : {$urandom, $urandom, $urandom, $urandom};
     s_axis_tlast = offering ? offered.last : 1'($urandom);
     ready_seen = s_axis_tready === 1'b1;
-    running_seen = solve_running;
-    running_page_seen = solve_page;
+    running_seen = solving;
+    running_page_seen = solving_page;
     busy_seen = reads_outstanding > 0;
     bist_cycles = bist_mode ? bist_cycles + 1 : 0;
   end
@@ -322,9 +327,9 @@ module parser_tb;
       load.half = load_kind ? 1'b0 : load_half;
       load.addr = load_addr;
       load.data = load_kind ? load_data : {64'd0, load_data[63:0]};
-      if (load_kind && solve_running)
+      if (load_kind && solving)
         fail("voltage quad sent during a solve");
-      if (!load_kind && solve_running && load_page == solve_page)
+      if (!load_kind && solving && load_page == solving_page)
         fail("coefficient word sent to the page of the running solve");
       if (bist_cycles > 2)
         fail("load bus active in BIST mode");
@@ -367,15 +372,15 @@ module parser_tb;
   // Stand-ins for the sequencer and the configuration block
   always @(posedge clk) begin
     if (reset) begin
-      solve_running <= 1'b0;
+      solving <= 1'b0;
       solve_left <= 0;
       cfg_read_busy <= 1'b0;
       response_left <= 0;
     end else begin
       if (strobe_accept) begin
         strobes_accepted++;
-        solve_running <= 1'b1;
-        solve_page <= step_page;
+        solving <= 1'b1;
+        solving_page <= step_page;
         solve_left <= solve_length;
         if (step_page !== model_ready_page)
           fail($sformatf("solve on page %0d, the step data named page %0d", step_page, model_ready_page));
@@ -385,10 +390,10 @@ module parser_tb;
             break;
           end
         end
-      end else if (solve_running) begin
+      end else if (solving) begin
         solve_left <= solve_left - 1;
         if (solve_left == 1)
-          solve_running <= 1'b0;
+          solving <= 1'b0;
       end
       if (cfg_read) begin
         cfg_read_busy <= 1'b1;
@@ -482,7 +487,7 @@ module parser_tb;
   endtask
 
   task automatic wait_solve_end();
-    while (solve_running)
+    while (solving)
       @(negedge clk);
   endtask
 
@@ -495,6 +500,18 @@ module parser_tb;
     strobe = 1'b0;
     accepted = strobes_accepted != accepted_before;
     if (accepted)
+      model_ready = 1'b0;
+  endtask
+
+  // A strobe from this falling edge, for a cycle that the caller has waited for
+  task automatic strobe_now(logic accept, string what);
+    int accepted_before = strobes_accepted;
+    strobe = 1'b1;
+    @(negedge clk);
+    strobe = 1'b0;
+    if ((strobes_accepted != accepted_before) !== accept)
+      fail($sformatf("%s: strobe %s", what, accept ? "refused" : "accepted"));
+    if (strobes_accepted != accepted_before)
       model_ready = 1'b0;
   endtask
 
@@ -577,7 +594,7 @@ module parser_tb;
     send_config(TYPE_READ, 8'h05, 32'd0);
     send_step(2'd0);
     wait_cycles(200);
-    if (!solve_running)
+    if (!solving)
       fail("solve ended too early for the test");
     if (source.size() == 0)
       fail("the page write to the solve's page was not held");
@@ -585,7 +602,7 @@ module parser_tb;
     expect_strobe(1'b1, "step data held through the solve");
     send_step(2'd3);
     wait_cycles(100);
-    if (!solve_running || source.size() == 0)
+    if (!solving || source.size() == 0)
       fail("step data not held during the solve");
     drain();
     expect_strobe(1'b1, "step data sent during the solve");
@@ -613,6 +630,28 @@ module parser_tb;
     expect_strobe(1'b0, "inside a step-data packet");
     drain();
     expect_strobe(1'b1, "after the step-data packet");
+    wait_solve_end();
+
+    // The last quad, or the last word of a write to the step's page, may still be on the load
+    // bus in the cycle that accepts the strobe.
+    send_step(2'd1);
+    while (step_ready !== 1'b1)
+      @(negedge clk);
+    if (!(load_valid === 1'b1 && load_kind === 1'b1))
+      fail("the last quad is not on the load bus as step_ready rises");
+    strobe_now(1'b1, "the last quad on the load bus");
+    wait_solve_end();
+    send_step(2'd2);
+    drain();
+    send_page(2'd2, 40, 1);
+    while (page_write_active !== 1'b1)
+      @(negedge clk);
+    while (page_write_active !== 1'b0)
+      @(negedge clk);
+    if (!(load_valid === 1'b1 && load_kind === 1'b0 && load_page === 2'd2))
+      fail("the last word is not on the load bus as page_write_active falls");
+    strobe_now(1'b1, "the last word of a write to the step's page on the load bus");
+    drain();
     wait_solve_end();
 
     // BIST mode holds everything
@@ -691,7 +730,7 @@ module parser_tb;
     reset = 1'b1;
     bist_mode = 1'b0;
     strobe = 1'b0;
-    solve_page = 2'd0;
+    solving_page = 2'd0;
     solve_length = 100;
     response_delay = 5;
     s_axis_tvalid = 1'b0;

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Unit testbenches of the parser, the packer and the configuration block in Verilator.
 # Each bench also runs once on a copy of its module with a known fault, and must fail there.
+# BUILD_DIR, an absolute path, moves the output out of build/.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/rtl-io"
+out="${BUILD_DIR:-$root/build}/rtl-io"
 mkdir -p "$out/faults"
 cd "$root"
 
@@ -58,6 +59,27 @@ run() {
   grep -E '^(parser|packer|config|solve_done)' "$log" | sed 's/^/     /' || true
 }
 
+# run_assertion NAME TOP ASSERTION PLUSARGS...: the run must stop on ASSERTION
+run_assertion() {
+  name=$1
+  top=$2
+  assertion=$3
+  shift 3
+  log="$out/$name-$(echo "$*" | tr ' +=' '___').log"
+  if [ -x "$out/$name/$top" ]; then
+    "$out/$name/$top" +verilator+rand+reset+2 "$@" > "$log" 2>&1 || true
+  else
+    echo "no binary" > "$log"
+  fi
+  if grep -q "Assertion failed in .*\.$assertion" "$log"; then
+    echo "ok   $name $* (stopped on $assertion as expected)"
+    passes=$((passes + 1))
+  else
+    echo "FAIL $name $* (expected $assertion to fail, log $log)"
+    failures=$((failures + 1))
+  fi
+}
+
 # fault NAME SOURCE PATTERN REPLACEMENT: a copy of SOURCE with one line changed
 fault() {
   copy="$out/faults/$1.sv"
@@ -86,6 +108,16 @@ fi
 fault parser_hold rtl/lsv_parser.sv 'header_clear = ~step_conflict;' 'header_clear = 1'"'"'b1;'
 if build parser_hold parser_tb "$out/faults/parser_hold.sv" tests/unit/io/parser_tb.sv; then
   run parser_hold parser_tb fail +test=holds
+fi
+
+fault parser_voltage_hold rtl/lsv_parser.sv 'assign step_conflict = solve_running | strobe_accept;' 'assign step_conflict = 1'"'"'b0;'
+if build parser_voltage_hold parser_tb "$out/faults/parser_voltage_hold.sv" tests/unit/io/parser_tb.sv; then
+  run_assertion parser_voltage_hold parser_tb no_voltage_in_solve +test=holds
+fi
+
+fault parser_coefficient_page rtl/lsv_parser.sv 'load_page <= write_page;' 'load_page <= solve_page;'
+if build parser_coefficient_page parser_tb "$out/faults/parser_coefficient_page.sv" tests/unit/io/parser_tb.sv; then
+  run_assertion parser_coefficient_page parser_tb no_coefficient_to_solve +test=holds
 fi
 
 # Packer
