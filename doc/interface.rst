@@ -287,8 +287,9 @@ Otherwise the strobe is an overrun. It is ignored, counted in
 ``OVERRUN_COUNT``, and sets ``OVERRUN``, which raises ``status_error``. The
 header beat of a step-data packet clears the ready state, so a strobe that
 arrives inside a step-data packet is an overrun, and so is a strobe with no
-new step data since the last solve. Strobes during reset are ignored and
-not counted.
+new step data since the last solve. A strobe sampled on the edge that takes
+a step-data header, or the header of a write to the step's page, is an
+overrun. Strobes during reset are ignored and not counted.
 
 The solve uses the page named by the step data and the threshold in force
 at the strobe.

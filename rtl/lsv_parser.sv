@@ -63,24 +63,53 @@ module lsv_parser #(
   localparam logic [2:0] ENTRY_WRITE = 3'd4;
   localparam logic [2:0] ENTRY_READ = 3'd5;
 
+  // Header decode at the pins
+  logic [7:0] pin_type;
+  logic [7:0] pin_row_end;
+  logic       pin_page_good;
+  logic       pin_header;
+
+  assign pin_type = s_axis_tdata[127:120];
+  assign pin_row_end = {2'b00, s_axis_tdata[13:8]} + {1'b0, s_axis_tdata[22:16]};
+  assign pin_page_good = (pin_type == TYPE_PAGE) & (s_axis_tdata[22:16] != 7'd0) & (pin_row_end <= 8'd64);
+
   // Pin registers
   logic [127:0] beat_data;
   logic         beat_last;
   logic         beat_valid;
   logic         beat_ready;
+  logic         type_step;
+  logic         type_page;
+  logic         type_write;
+  logic         type_read;
+  logic         page_good;
+  logic         step_header_taken;
+  logic         page_header_taken;
 
   always_ff @(posedge clk) begin
     beat_data <= s_axis_tdata;
     beat_last <= s_axis_tlast;
+    type_step <= pin_type == TYPE_STEP;
+    type_page <= pin_type == TYPE_PAGE;
+    type_write <= pin_type == TYPE_WRITE;
+    type_read <= pin_type == TYPE_READ;
+    page_good <= pin_page_good;
   end
 
+  // A strobe sampled on the edge that takes a header reaches the sequencer one cycle later, when
+  // the header is only just being framed. These two flags mark a step-data header and a good
+  // page-write header taken on that edge, so the sequencer sees them through one gate.
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
       beat_ready <= 1'b0;
+      step_header_taken <= 1'b0;
+      page_header_taken <= 1'b0;
     end else begin
       beat_valid <= s_axis_tvalid;
       beat_ready <= s_axis_tready;
+      step_header_taken <= pin_header & (pin_type == TYPE_STEP);
+      page_header_taken <= pin_header & pin_page_good & ~s_axis_tlast;
     end
   end
 
@@ -92,27 +121,11 @@ module lsv_parser #(
   assign beat_offered = beat_valid & ~beat_ready;
 
   // Header fields
-  logic [7:0] beat_type;
-  logic       type_step;
-  logic       type_page;
-  logic       type_write;
-  logic       type_read;
   logic [1:0] header_page;
-  logic [5:0] header_first_row;
   logic [6:0] header_row_count;
-  logic [7:0] header_row_end;
-  logic       page_good;
 
-  assign beat_type = beat_data[127:120];
-  assign type_step = beat_type == TYPE_STEP;
-  assign type_page = beat_type == TYPE_PAGE;
-  assign type_write = beat_type == TYPE_WRITE;
-  assign type_read = beat_type == TYPE_READ;
   assign header_page = beat_data[1:0];
-  assign header_first_row = beat_data[13:8];
   assign header_row_count = beat_data[22:16];
-  assign header_row_end = {2'b00, header_first_row} + {1'b0, header_row_count};
-  assign page_good = type_page & (header_row_count != 7'd0) & (header_row_end <= 8'd64);
 
   // Framing
   logic [1:0]  frame_state;
@@ -129,6 +142,7 @@ module lsv_parser #(
   logic        entry_good;
 
   assign body_end = frame_remaining == 11'd1;
+  assign pin_header = s_axis_tvalid & s_axis_tready & (frame_state_next == FRAME_HEADER);
 
   always_comb begin
     frame_state_next = frame_state;
@@ -424,8 +438,11 @@ module lsv_parser #(
   end
 
   // Step data and page-write state seen by the sequencer
-  logic last_voltage;
-  logic last_coefficient;
+  logic       last_voltage;
+  logic       last_coefficient;
+  logic       step_ready_held;
+  logic       page_write_held;
+  logic [1:0] page_write_page_held;
 
   assign last_voltage = send_voltage & head_final & head_good;
   assign last_coefficient = queue_pop & (head_kind == ENTRY_COEFFICIENT) & head_final;
@@ -434,27 +451,32 @@ module lsv_parser #(
   // the packet ahead of it must not set it again.
   always_ff @(posedge clk) begin
     if (reset) begin
-      step_ready <= 1'b0;
+      step_ready_held <= 1'b0;
       step_page <= 2'd0;
     end else if (step_header_framed || strobe_accept) begin
-      step_ready <= 1'b0;
+      step_ready_held <= 1'b0;
     end else if (last_voltage && !step_header_queued) begin
-      step_ready <= 1'b1;
+      step_ready_held <= 1'b1;
       step_page <= step_page_loaded;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      page_write_active <= 1'b0;
-      page_write_page <= 2'd0;
+      page_write_held <= 1'b0;
+      page_write_page_held <= 2'd0;
     end else if (page_header_framed) begin
-      page_write_active <= 1'b1;
-      page_write_page <= header_page;
+      page_write_held <= 1'b1;
+      page_write_page_held <= header_page;
     end else if (last_coefficient && !page_header_queued) begin
-      page_write_active <= 1'b0;
+      page_write_held <= 1'b0;
     end
   end
+
+  // seen from the cycle after the header's edge
+  assign step_ready = step_ready_held & ~step_header_taken;
+  assign page_write_active = page_write_held | page_header_taken;
+  assign page_write_page = page_header_taken ? header_page : page_write_page_held;
 
   // Configuration port
   always_ff @(posedge clk) begin
@@ -541,6 +563,9 @@ module lsv_parser #(
 
   one_response: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(cfg_read && cfg_read_busy));
+
+  header_flags_framed: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (step_header_taken == step_header_framed) && (page_header_taken == page_header_framed));
 
   queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(entry_push && queue_count == 2'(DEPTH) && !queue_pop));

@@ -379,6 +379,10 @@ module parser_tb;
     end else begin
       if (strobe_accept) begin
         strobes_accepted++;
+        if (!model_ready)
+          fail("strobe accepted without new step data");
+        if (model_state == MODEL_PAGE && model_page == step_page)
+          fail("strobe accepted during a write to the step's page");
         solving <= 1'b1;
         solving_page <= step_page;
         solve_left <= solve_length;
@@ -513,6 +517,25 @@ module parser_tb;
       fail($sformatf("%s: strobe %s", what, accept ? "refused" : "accepted"));
     if (strobes_accepted != accepted_before)
       model_ready = 1'b0;
+  endtask
+
+  // Returns at the falling edge before the rising edge that takes the header of this type and
+  // page, after the driver has offered it.
+  task automatic wait_header_offer(logic [7:0] packet_type, logic [1:0] page);
+    do begin
+      @(negedge clk);
+      #1;
+    end while (!(offering && ready_seen && model_state == MODEL_HEADER &&
+                 offered.data[127:120] == packet_type && offered.data[1:0] == page));
+  endtask
+
+  // A strobe in the cycle after the edge that takes the header is the one that the top's input
+  // register samples on that edge (offset 0). Offset -1 is sampled one edge earlier.
+  task automatic strobe_at_header(logic [7:0] packet_type, logic [1:0] page, int offset, logic accept, string what);
+    wait_header_offer(packet_type, page);
+    repeat (offset + 1)
+      @(negedge clk);
+    strobe_now(accept, what);
   endtask
 
   task automatic expect_strobe(logic accept, string what);
@@ -667,6 +690,73 @@ module parser_tb;
     wait_solve_end();
   endtask
 
+  task automatic run_edge();
+    solve_length = 40;
+
+    // step-data header
+    send_step(2'd1);
+    drain();
+    for (int offset = 0; offset < 2; offset++) begin
+      send_step(2'd2);
+      strobe_at_header(TYPE_STEP, 2'd2, offset, 1'b0, $sformatf("%0d edges after the edge that takes a step-data header", offset));
+      drain();
+    end
+    send_step(2'd3);
+    strobe_at_header(TYPE_STEP, 2'd3, -1, 1'b1, "one edge before the edge that takes a step-data header");
+    drain();
+    wait_solve_end();
+    expect_strobe(1'b1, "step data taken as a solve started");
+    wait_solve_end();
+
+    // header of a write to the step's page, and to another page
+    send_step(2'd1);
+    drain();
+    for (int offset = 0; offset < 2; offset++) begin
+      send_page(2'd1, 8 * offset, 2);
+      strobe_at_header(TYPE_PAGE, 2'd1, offset, 1'b0, $sformatf("%0d edges after the edge that takes the header of a write to the step's page", offset));
+      drain();
+    end
+    send_page(2'd1, 20, 2);
+    strobe_at_header(TYPE_PAGE, 2'd1, -1, 1'b1, "one edge before the edge that takes the header of a write to the step's page");
+    drain();
+    wait_solve_end();
+    send_step(2'd1);
+    drain();
+    send_page(2'd2, 0, 2);
+    strobe_at_header(TYPE_PAGE, 2'd2, 0, 1'b1, "on the edge that takes the header of a write to another page");
+    drain();
+    wait_solve_end();
+    send_step(2'd3);
+    drain();
+    send_page(2'd3, 60, 5);
+    strobe_at_header(TYPE_PAGE, 2'd3, 0, 1'b1, "on the edge that takes a page-write header with a bad row range");
+    drain();
+    wait_solve_end();
+
+    // headers taken right after a packet that ended early or lacked its tlast, while that
+    // packet's entries can still be queued
+    send_step(2'd0);
+    drain();
+    send_page(2'd2, 0, 2, 5);
+    send_step(2'd1);
+    strobe_at_header(TYPE_STEP, 2'd1, 0, 1'b0, "on the edge that takes a step-data header after a page write that ended early");
+    drain();
+    send_page(2'd2, 0, 1, 16, 2);
+    send_step(2'd2);
+    strobe_at_header(TYPE_STEP, 2'd2, 0, 1'b0, "on the edge that takes a step-data header after a page write without tlast");
+    drain();
+    send_config(TYPE_WRITE, 8'h02, 32'h0000_0003, 2);
+    send_page(2'd2, 4, 1);
+    strobe_at_header(TYPE_PAGE, 2'd2, 0, 1'b0, "on the edge that takes the header of a write to the step's page after a dropped packet");
+    drain();
+    send_page(2'd0, 0, 1, 16, 1);
+    send_page(2'd2, 6, 1);
+    strobe_at_header(TYPE_PAGE, 2'd2, 0, 1'b0, "on the edge that takes the header of a write to the step's page after a page write without tlast");
+    drain();
+    expect_strobe(1'b1, "after the page writes");
+    wait_solve_end();
+  endtask
+
   task automatic run_random();
     int choice;
     logic accepted;
@@ -761,6 +851,7 @@ module parser_tb;
       "basic": run_basic();
       "errors": run_errors();
       "holds": run_holds();
+      "edge": run_edge();
       "random": run_random();
       "reset": run_reset();
       default: fail({"unknown test ", test});

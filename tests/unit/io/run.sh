@@ -92,7 +92,7 @@ fault() {
 
 # Parser
 if build parser parser_tb rtl/lsv_parser.sv tests/unit/io/parser_tb.sv; then
-  for test in basic errors holds reset; do
+  for test in basic errors holds edge reset; do
     run parser parser_tb pass +test=$test
   done
   for seed in 1 2 3 4; do
@@ -118,6 +118,16 @@ fi
 fault parser_coefficient_page rtl/lsv_parser.sv 'load_page <= write_page;' 'load_page <= solve_page;'
 if build parser_coefficient_page parser_tb "$out/faults/parser_coefficient_page.sv" tests/unit/io/parser_tb.sv; then
   run_assertion parser_coefficient_page parser_tb no_coefficient_to_solve +test=holds
+fi
+
+fault parser_step_edge rtl/lsv_parser.sv 'step_ready = step_ready_held \& ~step_header_taken;' 'step_ready = step_ready_held;'
+if build parser_step_edge parser_tb "$out/faults/parser_step_edge.sv" tests/unit/io/parser_tb.sv; then
+  run parser_step_edge parser_tb fail +test=edge
+fi
+
+fault parser_page_edge rtl/lsv_parser.sv 'page_write_active = page_write_held | page_header_taken;' 'page_write_active = page_write_held;'
+if build parser_page_edge parser_tb "$out/faults/parser_page_edge.sv" tests/unit/io/parser_tb.sv; then
+  run parser_page_edge parser_tb fail +test=edge
 fi
 
 # Packer
