@@ -52,7 +52,8 @@ check_floorplan: $(PLACED_DEF)
 	grep -q '^FAIL macro orientation' $(FLOW_DIR)/turned_macro.log
 
 picture: $(FLOW_DIR)/placed.png
-$(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/picture.tcl
+$(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/picture.tcl scripts/shrink_png.py
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	$(PYTHON) scripts/shrink_png.py $(FLOW_DIR)/placed_full.png $@ 2
 
 FLOW_CI := $(FLOW_STAGES) check_floorplan

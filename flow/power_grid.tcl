@@ -32,4 +32,11 @@ define_pdn_grid -name macros -macro -default -halo $halo_other_side
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen -failed_via_report $build_dir/power_grid_failed_vias.rpt
+
+# The grid alone against the technology rules
+set report $build_dir/power_grid_drc.rpt
+drt::check_drc -output_file $report
+set violations [regexp -all {violation type} [read [open $report]]]
+if {$violations} { error "power grid: $violations rule violations, see $report" }
+
 save_stage power_grid

@@ -12,5 +12,7 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution [expr {$width / 1200.0}] -area [list 0 0 $width $height] $build_dir/placed.png
+# Cells are drawn only where a row is a pixel or more tall, so the picture is
+# taken at 1600 pixels across and halved afterwards
+save_image -resolution [expr {$width / 1600.0}] -area [list 0 0 $width $height] $build_dir/placed_full.png
 exit
