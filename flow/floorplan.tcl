@@ -322,9 +322,8 @@ foreach name $ports {
   if {![dict get $on_edge $edge]} { error "port $name is not on the $edge edge" }
 }
 
-# Registers in their strips: the stream registers with the rest of the parser
-# and packer in the west and east strips, the other port registers in the
-# channel under their pin
+# Port registers stand in the strip or channel next to their pins: the stream
+# registers in the parser and packer strips, the others under their pin.
 proc single_input_cell {inst} {
   set inputs {}
   set outputs {}
@@ -378,6 +377,8 @@ proc port_flops {bterm} {
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
+set stream_ly [expr {$middle - $stream_pin_span / 2 - $port_region_depth}]
+set stream_uy [expr {$middle + $stream_pin_span / 2 + $port_region_depth}]
 set parser_edge [expr {[lindex $lane_channel 0 0] - $coef_width - $halo_other_side}]
 set packer_edge [expr {[lindex $lane_channel end 1] + $coef_width + $halo_other_side}]
 set port_groups {}
@@ -387,11 +388,11 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   if {[$box xMin] == 0} {
-    set key parser
-    set region [list $core_lx $core_ly $parser_edge $core_uy]
+    set key west
+    set region [list $core_lx $stream_ly $parser_edge $stream_uy]
   } elseif {[$box xMax] == [um $die_ux]} {
-    set key packer
-    set region [list $packer_edge $core_ly $core_ux $core_uy]
+    set key east
+    set region [list $packer_edge $stream_ly $core_ux $stream_uy]
   } else {
     set span {}
     foreach interval $pin_intervals {
@@ -417,15 +418,6 @@ foreach bterm [$block getBTerms] {
   foreach flop $flops { [dict get $port_groups $key] addInst $flop }
 }
 
-# The rest of the parser and packer join the stream registers in their strips
-foreach {key module} [list parser $parser_module packer $packer_module] {
-  set group [dict get $port_groups $key]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [string match "${module}.*" [$inst getName]]} {
-      $group addInst $inst
-    }
-  }
-}
 dict for {key group} $port_groups {
   puts "Region $key: [llength [$group getInsts]] registers"
 }

@@ -85,9 +85,6 @@ set pin_layer_vertical M5
 set pin_step 0.192
 set stream_pin_span 40.0
 set port_region_depth 12.0
-# Instances of these modules keep to the parser and packer strips
-set parser_module u_parser
-set packer_module u_packer
 
 # Layers
 set signal_layer_min M2
