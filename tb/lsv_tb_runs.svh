@@ -303,7 +303,16 @@ task automatic run_overrun();
     strobe_packet = page_packet;
     wait_sent(page_packet);
   end
-  read_check(REG_OVERRUN_COUNT, 11);
+
+  // the same right behind a one-row write to another page, whose words are still being written
+  for (int offset = 0; offset < 3; offset++) begin
+    void'(page_write(3, IMAGE_A, 20, 1));
+    page_packet = page_write(2, IMAGE_D, 0, 64);
+    strobe_offset = offset;
+    strobe_packet = page_packet;
+    wait_sent(page_packet);
+  end
+  read_check(REG_OVERRUN_COUNT, 14);
   read_check(REG_STATUS, STATUS_READY);
   step_name = "step 4";
   strobe_step(strobe_edge);
@@ -311,7 +320,7 @@ task automatic run_overrun();
 
   solve_step(5);
   step_name = "counters";
-  read_check(REG_OVERRUN_COUNT, 11);
+  read_check(REG_OVERRUN_COUNT, 14);
   read_check(REG_STEP_COUNT, 6);
   read_check(REG_FALLBACK_COUNT, 1);
   read_check(REG_ERRORS, ERROR_OVERRUN);
@@ -326,10 +335,20 @@ task automatic run_cold();
 
   start_run(110000);
   void'(page_write(0, IMAGE_A, 0, 64));
-  packet = page_write(1, IMAGE_E, 0, 64);
-  wait_sent(packet, 6000);
   read_check(REG_STATUS, STATUS_COLD);
-  solve_step(0);
+  step_name = "step 0";
+  void'(config_write(REG_THRESHOLD, step_threshold(0)));
+  packet = step_data(0);
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+
+  // Page 1 gets the special values beside the solve. Six of its data beats begin with the step-data
+  // type, which must not be taken for a header and held.
+  packet = page_write(1, IMAGE_E, 0, 64);
+  wait_sent(packet, 4000);
+  if (end_edge[packet] >= strobe_edge + SWEEP_CYCLES * 6)
+    fail("a page write to another page was not taken beside the solve");
+  await_step(0, strobe_edge, latency);
   read_check(REG_STATUS, 0);
   solve_step(1);
 
