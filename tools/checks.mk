@@ -1,0 +1,9 @@
+# Equivalence and four-state commands of the project's checks
+
+# $(EQUIV_CHECK) WORK NETLIST STAGES RTL...: exit 0 only when equivalent
+EQUIV_CHECK := tools/equiv.sh
+export EQUIV_THREADS := 4
+export EQUIV_BUDGET_S := 1800
+
+# $(call xcheck_run,FILE_LIST): the four-state reset check, one seed, four threads
+xcheck_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --top lsv_xcheck_tb --seed 1
