@@ -66,4 +66,84 @@ early: $(PLACED_DEF)
 signoff: all
 	signoff run signoff/lsv.toml -j 4
 
-ci: bench early $(FLOW_CI)
+# Checks of the project's own
+include tools/checks.mk
+.PHONY: mutants coverage xcheck unit check_flow equiv
+
+mutants:
+	signoff run signoff/lsv.toml --only mutants --out $(BUILD)/signoff-mutants -j 4
+
+coverage:
+	signoff run signoff/lsv.toml --only coverage --out $(BUILD)/signoff-coverage -j 4
+
+# Four-state reset check
+XCHECK_DIR := $(BUILD)/ci-xcheck
+xcheck: $(RTL) tb/lsv_xcheck_tb.sv
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL) tb/macros/*.v tb/lsv_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call xcheck_run,$(XCHECK_DIR)/files.f) > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; false; }
+	tail -n 1 $(XCHECK_DIR)/xcheck.log | grep -q '^BENCH PASS'
+
+# Unit testbenches, each script counting its own runs
+UNIT_DIR := $(BUILD)/ci-unit
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	for script in tests/unit/*/run.sh; do \
+	    echo "== $$script"; \
+	    SIM="$(SIM)" BUILD_DIR=$(abspath $(UNIT_DIR)) sh $$script || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Placed design against the flow's rules, and the same check seen to fail on a
+# copy with one coefficient macro moved out of the core
+CHECK_FLOW_DIR := $(BUILD)/ci-check-flow
+check_flow_run = CHECK_DEF=$(1) CHECK_PENDING=signoff/pending \
+    $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/check_flow.tcl > $(2) 2>&1
+check_flow: $(PLACED_DEF) scripts/check_flow.tcl
+	@mkdir -p $(CHECK_FLOW_DIR)
+	$(call check_flow_run,$(PLACED_DEF),$(CHECK_FLOW_DIR)/placed.log) || true
+	grep -E '^(FAIL|open|note|check_flow|placed setup|macros|supply|endpoints)' $(CHECK_FLOW_DIR)/placed.log
+	tail -n 1 $(CHECK_FLOW_DIR)/placed.log | grep -q '^check_flow: passed'
+	sed '0,/fakeram_256x64 + FIXED ( [0-9]* [0-9]* )/s//fakeram_256x64 + FIXED ( 0 0 )/' \
+	    $(PLACED_DEF) > $(CHECK_FLOW_DIR)/moved_macro.def
+	! cmp -s $(PLACED_DEF) $(CHECK_FLOW_DIR)/moved_macro.def
+	! $(call check_flow_run,$(CHECK_FLOW_DIR)/moved_macro.def,$(CHECK_FLOW_DIR)/moved_macro.log)
+	grep -q '^FAIL macro .* lies outside the core' $(CHECK_FLOW_DIR)/moved_macro.log
+
+# Equivalence of the placed netlist, scan stitched and held off, with the RTL. The
+# check must also find the difference in a copy with one NAND2 turned into an AND2.
+EQUIV_DIR := $(BUILD)/equiv
+PLACED_NETLIST := $(EQUIV_DIR)/placed.v
+equiv: $(FLOW_DIR)/place_detail.stamp $(SYNTH_DIR)/synth.stamp flow/write_netlist.tcl
+	@mkdir -p $(EQUIV_DIR)
+	PLACED_NETLIST=$(PLACED_NETLIST) $(PNR) flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/write_netlist.log; false; }
+	$(EQUIV_CHECK) $(EQUIV_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(RTL)
+	sed '0,/ NAND2xp33_ASAP7_75t_R /s// AND2x2_ASAP7_75t_R /' $(PLACED_NETLIST) > $(EQUIV_DIR)/swapped_gate.v
+	! cmp -s $(PLACED_NETLIST) $(EQUIV_DIR)/swapped_gate.v
+	$(EQUIV_CHECK) $(EQUIV_DIR)/swapped_gate $(EQUIV_DIR)/swapped_gate.v $(SYNTH_DIR)/stages $(RTL); \
+	    test $$? -eq 1
+
+# Continuous integration
+# Every part runs, also after one has failed, with its output in $(CI_DIR). The
+# closing line counts the parts. Making the folder here also gives a fresh clone
+# its build folder.
+CI_DIR := $(BUILD)/ci-parts
+CI_PARTS := bench mutants coverage xcheck unit flow check_floorplan check_flow early equiv
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	    case $$part in flow) targets="$(FLOW_STAGES)" ;; *) targets=$$part ;; esac; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$targets > $(CI_DIR)/$$part.log 2>&1; then \
+	        result=pass; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-16s %-4s %6d s\n' $$part $$result $$(( $$(date +%s) - start )); \
+	    if [ $$result = FAIL ]; then tail -n 30 $(CI_DIR)/$$part.log | sed 's/^/    /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
