@@ -65,4 +65,8 @@ reason = "scan_mode takes the reset straight from the pin past the synchronizer,
 # The Liberty gives an active macro about 3 mW from its clock pin and a gated one about
 # 0.13 mW of leakage, so 0.17 mW on each brings an idle macro to the specification's 0.3 mW.
 [power]
+workload = "test=workload"
+# The workload prints a window that lies inside its solves, so the drop is judged at solve power
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 macro_mw = { fakeram_256x64 = 0.17, fakeregfile_64x64 = 0.17 }
