@@ -71,10 +71,10 @@ include tools/checks.mk
 .PHONY: mutants coverage xcheck unit check_flow equiv
 
 mutants:
-	signoff run signoff/lsv.toml --only mutants --out $(BUILD)/signoff-mutants -j 4
+	signoff run signoff/lsv.toml --only mutants --out $(BUILD)/ci-mutants -j 4
 
 coverage:
-	signoff run signoff/lsv.toml --only coverage --out $(BUILD)/signoff-coverage -j 4
+	signoff run signoff/lsv.toml --only coverage --out $(BUILD)/ci-coverage -j 4
 
 # Four-state reset check
 XCHECK_DIR := $(BUILD)/ci-xcheck
