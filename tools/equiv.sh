@@ -1,10 +1,6 @@
 #!/bin/sh
 # Equivalence of a netlist of lsv with its RTL, scan held off
-# Use: tools/equiv.sh WORK NETLIST STAGES RTL...
-#   WORK     folder of the check (created; may lie behind a link)
-#   NETLIST  netlist with the scan chains stitched
-#   STAGES   the synthesis stages folder, given to eqcheck as hints
-# Exits as eqcheck does: 0 equivalent, 1 not equivalent, 2 no answer, 3 and up refused or not run.
+# Use: tools/equiv.sh WORK NETLIST STAGES RTL... (STAGES is the synthesis stages folder)
 set -eu
 
 work=$1
