@@ -86,7 +86,7 @@ module lsv_lane #(
 
     // Pipeline depths. A row's position n is issued at step n, counted from its position 0.
     localparam int READ_LATENCY = 3;
-    localparam int MUL_LATENCY = 3;
+    localparam int MUL_LATENCY = 5;
     localparam int ADD_LATENCY = 5;
     localparam int PRODUCT_STEP = READ_LATENCY + MUL_LATENCY;
     localparam int SUM_STEP = PRODUCT_STEP + ADD_LATENCY;
@@ -554,29 +554,46 @@ module lsv_lane #(
     );
 
     // A product of positions 0 to 7 starts its partial sum from +0
-    logic [PRODUCT_STEP-1:0] first_pipe;
+    logic [PRODUCT_STEP-2:0] first_pipe;
 
     always_ff @(posedge datapath_clk) begin
-        first_pipe <= {first_pipe[PRODUCT_STEP-2:0], issue_position < 6'd8};
+        first_pipe <= {first_pipe[PRODUCT_STEP-3:0], issue_position < 6'd8};
     end
 
-    // Accumulator: the adder and a ring of delay registers hold the eight partial sums
-    logic [31:0] ring [8 - ADD_LATENCY];
+    // Accumulator: the adder, a ring of delay registers and the adder's operand register hold the
+    // eight partial sums. The operand register loads +0 in place of the sum for the first product
+    // of a partial sum, so that the adder's operand comes straight from a register.
+    localparam int RING = 8 - ADD_LATENCY;
+
     logic [31:0] partial;
     logic [31:0] partial_previous;
+    logic [31:0] ring_last;
+    logic [31:0] sum_operand;
 
     lsv_fp_add u_accumulate (
         .clk(datapath_clk),
         .a(product),
-        .b(first_pipe[PRODUCT_STEP-1] ? 32'd0 : ring[8 - ADD_LATENCY - 1]),
+        .b(sum_operand),
         .sum(partial)
     );
 
-    always_ff @(posedge datapath_clk) begin
-        ring[0] <= partial;
-        for (int i = 1; i < 8 - ADD_LATENCY; i++) begin
-            ring[i] <= ring[i - 1];
+    if (RING == 1) begin : short_ring
+        assign ring_last = partial;
+    end else begin : long_ring
+        logic [31:0] ring [RING - 1];
+
+        always_ff @(posedge datapath_clk) begin
+            ring[0] <= partial;
+            for (int i = 1; i < RING - 1; i++) begin
+                ring[i] <= ring[i - 1];
+            end
         end
+
+        assign ring_last = ring[RING - 2];
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        sum_operand <= first_pipe[PRODUCT_STEP-2] ? 32'd0 : ring_last;
         partial_previous <= partial;
     end
 
@@ -620,29 +637,36 @@ module lsv_lane #(
     logic        tree_clk;
     logic [31:0] current_new;
 
+    // Operand selects, decoded a cycle ahead from the schedule counter
+    logic select_seven;
+    logic select_tree;
+    logic select_voltage;
+    logic select_change;
+
+    always_ff @(posedge clk) begin
+        select_seven <= finish_valid && finish_step == 7'(PAIR67_STEP - 1);
+        select_tree <= finish_valid && (finish_step == 7'(LOW_HALF_STEP - 1) || finish_step == 7'(HIGH_HALF_STEP - 1) || finish_step == 7'(TOTAL_STEP - 1));
+        select_voltage <= finish_valid && finish_step == 7'(VOLTAGE_STEP - 1);
+        select_change <= finish_valid && finish_step == 7'(RESULT_STEP - 1);
+    end
+
     always_comb begin
-        case (finish_step)
-            7'(PAIR67_STEP): begin
-                row_a = partial;
-                row_b = partial_seven;
-            end
-            7'(LOW_HALF_STEP), 7'(HIGH_HALF_STEP), 7'(TOTAL_STEP): begin
-                row_a = row_sum;
-                row_b = tree_hold;
-            end
-            7'(VOLTAGE_STEP): begin
-                row_a = row_voltage;
-                row_b = {!row_sum[31], row_sum[30:0]};
-            end
-            7'(RESULT_STEP): begin
-                row_a = current_new;
-                row_b = {!current_old[31], current_old[30:0]};
-            end
-            default: begin
-                row_a = partial;
-                row_b = partial_previous;
-            end
-        endcase
+        if (select_seven) begin
+            row_a = partial;
+            row_b = partial_seven;
+        end else if (select_tree) begin
+            row_a = row_sum;
+            row_b = tree_hold;
+        end else if (select_voltage) begin
+            row_a = row_voltage;
+            row_b = {!row_sum[31], row_sum[30:0]};
+        end else if (select_change) begin
+            row_a = current_new;
+            row_b = {!current_old[31], current_old[30:0]};
+        end else begin
+            row_a = partial;
+            row_b = partial_previous;
+        end
     end
 
     lsv_fp_add u_row_add (
