@@ -2,7 +2,8 @@
 // output stream. After a solve it sends the header at once and reads the
 // final currents out of the lanes' vector memories, issuing a read only when
 // every lane has room to queue its answer, so no answer is ever lost to
-// back-pressure. The stream leaves through a two-entry register slice.
+// back-pressure. Each beat is built into a beat register and leaves through a
+// two-entry register slice, so the port registers load from registers only.
 module lsv_packer #(
   parameter int LANES = 4
 ) (
@@ -55,7 +56,7 @@ module lsv_packer #(
   logic [2:0]        reads_outstanding;
   logic              response_sent;
   logic [31:0]       step_number;
-  logic              slice_ready;
+  logic              build_ready;
 
   logic              packet_starting;
   logic              body_open;
@@ -67,9 +68,9 @@ module lsv_packer #(
 
   assign packet_starting = packet_open | solve_done;
   assign body_open = packet_open & header_sent & (beats_sent != 5'd16);
-  assign send_header = slice_ready & packet_starting & ~header_sent;
-  assign send_beat = slice_ready & body_open & beat_available;
-  assign send_response = slice_ready & resp_valid & ~response_sent & ~body_open & ~(packet_starting & ~header_sent);
+  assign send_header = build_ready & packet_starting & ~header_sent;
+  assign send_beat = build_ready & body_open & beat_available;
+  assign send_response = build_ready & resp_valid & ~response_sent & ~body_open & ~(packet_starting & ~header_sent);
 
   // Reads to the lanes
   logic [2:0] reads_returned;
@@ -214,40 +215,70 @@ module lsv_packer #(
   assign offer_final = send_beat & (beats_sent == 5'd15);
   assign offer_response = send_response;
 
+  // Beat register
+  logic [127:0] beat_data;
+  logic         beat_last;
+  logic         beat_final;
+  logic         beat_response;
+  logic         beat_valid;
+  logic         beat_move;
+  logic         spare_valid;
+
+  assign beat_move = beat_valid & ~spare_valid;
+  assign build_ready = ~beat_valid | ~spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else if (offer_valid) begin
+      beat_valid <= 1'b1;
+    end else if (beat_move) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_valid) begin
+      beat_data <= offer_data;
+      beat_last <= offer_last;
+      beat_final <= offer_final;
+      beat_response <= offer_response;
+    end
+  end
+
   // Output register slice
   //
   // m_axis_tready only selects what the output registers load, because a taken
   // beat has to be replaced on the very next edge. The spare register copies
-  // every beat offered to the slice, so its own load never waits for tready.
+  // every beat that leaves the beat register, so its own load never waits for
+  // tready.
   logic [127:0] spare_data;
   logic         spare_last;
   logic         spare_final;
   logic         spare_response;
-  logic         spare_valid;
   logic         out_final;
   logic         out_response;
   logic         out_free;
   logic         out_load;
 
   assign out_free = ~m_axis_tvalid | m_axis_tready;
-  assign out_load = (spare_valid | offer_valid) & out_free;
-  assign slice_ready = ~spare_valid;
+  assign out_load = (spare_valid | beat_valid) & out_free;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       m_axis_tvalid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (out_free) begin
-      m_axis_tvalid <= spare_valid | offer_valid;
+      m_axis_tvalid <= spare_valid | beat_valid;
       spare_valid <= 1'b0;
-    end else if (offer_valid) begin
+    end else if (beat_move) begin
       spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      m_axis_tdata <= spare_valid ? spare_data : offer_data;
+      m_axis_tdata <= spare_valid ? spare_data : beat_data;
     end
   end
 
@@ -257,28 +288,29 @@ module lsv_packer #(
       out_final <= 1'b0;
       out_response <= 1'b0;
     end else if (out_free) begin
-      m_axis_tlast <= spare_valid ? spare_last : offer_last;
-      out_final <= spare_valid ? spare_final : offer_final;
-      out_response <= spare_valid ? spare_response : offer_response;
+      m_axis_tlast <= spare_valid ? spare_last : beat_valid & beat_last;
+      out_final <= spare_valid ? spare_final : beat_valid & beat_final;
+      out_response <= spare_valid ? spare_response : beat_valid & beat_response;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (offer_valid) begin
-      spare_data <= offer_data;
-      spare_last <= offer_last;
-      spare_final <= offer_final;
-      spare_response <= offer_response;
+    if (beat_move) begin
+      spare_data <= beat_data;
+      spare_last <= beat_last;
+      spare_final <= beat_final;
+      spare_response <= beat_response;
     end
   end
 
-  assign packet_done = m_axis_tvalid & out_final & m_axis_tready;
+  // out_final and out_response are only set together with m_axis_tvalid
+  assign packet_done = out_final & m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       resp_taken <= 1'b0;
     end else begin
-      resp_taken <= m_axis_tvalid & out_response & m_axis_tready;
+      resp_taken <= out_response & m_axis_tready;
     end
   end
 
