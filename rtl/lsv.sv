@@ -222,6 +222,7 @@ module lsv #(
         .page_write_active(page_write_active),
         .page_write_page(page_write_page),
         .packet_busy(packet_busy),
+        .packet_done(packet_done),
         .threshold(threshold),
         .cold_command(cold_command),
         .strobe_accept(strobe_accept),

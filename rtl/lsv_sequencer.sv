@@ -16,6 +16,7 @@ module lsv_sequencer #(
     input  logic        page_write_active,
     input  logic [1:0]  page_write_page,
     input  logic        packet_busy,
+    input  logic        packet_done,
     input  logic [31:0] threshold,
     input  logic        cold_command,
 
@@ -94,7 +95,21 @@ module lsv_sequencer #(
     assign hdr_page = page;
 
     // Busy from the cycle after the strobe until the packet's last beat, and cold start
-    assign busy = solving || packet_busy;
+    //
+    // The packer's own packet flag sits at the east edge, and strobe acceptance reaches the
+    // parser at the west edge. This copy of the flag is kept here, so that the path across the
+    // die runs from the output stream's ready to a register rather than through acceptance.
+    logic packet_open;
+
+    always_ff @(posedge clk) begin
+        if (reset || packet_done) begin
+            packet_open <= 1'b0;
+        end else if (solve_done) begin
+            packet_open <= 1'b1;
+        end
+    end
+
+    assign busy = solving || packet_open || solve_done;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -223,5 +238,8 @@ module lsv_sequencer #(
             hdr_fallback <= sweeps_done > 4'(FIXED_SWEEPS);
         end
     end
+
+    packet_copy: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        (packet_open || solve_done) == packet_busy);
 
 endmodule
