@@ -8,6 +8,24 @@ read_timing
 estimate_parasitics -placement
 repair_design
 
+# Setup, before the clock tree
+repair_timing -setup -setup_margin $setup_margin_placement \
+  -max_utilization $repair_max_utilization
+
+# Repair buffers join the region of the register that they serve, and
+# legalization then drags them to the pin strip, up to 155 um from their
+# logic. Only the port registers themselves stay held.
+set freed 0
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      $group removeInst $inst
+      incr freed
+    }
+  }
+}
+puts "Cells other than registers taken out of port regions: $freed"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -16,6 +34,18 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
+
+# Vt mix of the standard cells, taps and ties left out
+set cell_count 0
+set slvt_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
+  incr cell_count
+  if {[string match *_SL [$master getName]]} { incr slvt_count }
+}
+puts [format "SLVT cells: %d of %d (%.1f %%)" $slvt_count $cell_count \
+  [expr {100.0 * $slvt_count / $cell_count}]]
 
 save_stage place_detail
 write_def $build_dir/placed.def

@@ -19,14 +19,14 @@ set_thread_count $thread_count
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-# Every Vt's cells are known to the database, but only RVT and LVT have timing
-# views here, so placement repairs never reach for SLVT.
+# Repairs may swap cells to every Vt. SLVT is held to 28% of the cells by
+# the specification, so the placed report counts it.
 set cell_lefs {}
 foreach tag {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 set slow_libs {}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
@@ -125,8 +125,19 @@ set pdn_stack_cut_pitch 0.114
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set place_density 0.60
+# Each lane's logic needs about 58% of its channel's free rows, above the
+# core's mean of 50%. At a target density of 0.60 the channels overflowed into
+# their neighbours and the lanes drifted outwards into the parser and packer
+# strips, so the target is set to leave each channel room for its own lane.
+set place_density 0.72
 set place_seed 1
+
+# Timing repair at placement (ps, percent of the core). The margin covers part
+# of what the clock tree and routed wires take later, and the cap keeps the
+# buffers and upsizing within what the rows can take with room for the tree
+# and hold repair.
+set setup_margin_placement 15
+set repair_max_utilization 72
 
 proc read_kit {} {
   read_lef $::tech_lef
