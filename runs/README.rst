@@ -40,6 +40,14 @@ reached does not give.
      - 0.098
      - 0 on the power grid
      - 32,189
+   * - Placement with repair and SLVT, RTL 04db1a1 (placement-repair.rst)
+     - detailed placement
+     - -9.43
+     - -0.01
+     - n/r
+     - n/r
+     - not run
+     - 31,984
 
 Overflow is the global placer's final density overflow. Area is the design
 area after detailed placement, macros included.
