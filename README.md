@@ -6,8 +6,9 @@ matrix page index from the area-solver tiles, solves the dense 64-branch
 link system by six to ten Gauss-Seidel/Jacobi sweeps in IEEE binary32, and
 returns 64 link currents. It is one flat ASAP7 block, `lsv`, at 1.1 GHz
 (909 ps), with 36 SRAM macros, full scan and memory BIST. The design is
-described in `doc/specification.rst` and its ports, packets and registers in
-`doc/interface.rst`.
+described in the Lampasas-LSV link solver specification and its ports,
+packets and registers in the Lampasas-LSV interface description, both under
+`doc/`.
 
 ![Placed layout](runs/placement.png)
 
