@@ -20,8 +20,8 @@ signed off: no whole sign-off run has been made yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,199 | testbench workload run |
-| Ten-sweep solve | 10,500 cycles | 10,295 | testbench workload run |
+| Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | testbench workload run |
+| Ten-sweep solve | 10,500 cycles | 10,300 | testbench workload run |
 | Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | testbench bist run |
 | Cells at LANES = 4 | about 80,000 | 52,551 synthesized | `runs/synthesis-trial.rst`, RTL 04db1a1 |
 | Starting utilization, outline | 62%, 1.6:1 | 62.00%, 279.67 x 174.96 um | `runs/placement.rst` |
