@@ -20,10 +20,10 @@ threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-1800}
 
 # Libraries
-# The same slow RVT and LVT cells as synthesis, the macros' Liberty last
+# The slow RVT, LVT and SLVT cells (placement repair may swap to SLVT), the macros' Liberty last
 platform=$FLOW_HOME/platforms/asap7
 libraries=""
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
   for group in SIMPLE AO OA INVBUF SEQ; do
     for lib in "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*; do
       libraries="$libraries $lib"
