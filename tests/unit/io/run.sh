@@ -142,7 +142,7 @@ if build packer_two packer_tb -GLANES=2 rtl/lsv_packer.sv tests/unit/io/packer_t
   run packer_two packer_tb pass +test=backpressure
 fi
 
-fault packer_done rtl/lsv_packer.sv 'packet_done = m_axis_tvalid \& out_final \& m_axis_tready' 'packet_done = m_axis_tvalid \& out_final'
+fault packer_done rtl/lsv_packer.sv 'assign packet_done = out_final \& m_axis_tready' 'assign packet_done = out_final'
 if build packer_done packer_tb "$out/faults/packer_done.sv" tests/unit/io/packer_tb.sv; then
   run packer_done packer_tb fail +test=backpressure
 fi
