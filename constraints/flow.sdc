@@ -6,3 +6,11 @@ create_clock -name clk -period 909 [get_ports clk]
 # rate, which covers the slower shift clock.
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Static test controls
+# scan_en, scan_mode and bist_mode are held at a constant in every mode that sign-off
+# times (case analysis in func.sdc, shift.sdc and bist.sdc), and the tester changes them
+# only with the clock stopped. Their paths are cut here so that repair does not chase
+# a full-rate path that no mode has, such as scan_en at the test pins of the clock gates.
+# Their nets still get buffered for slew and load.
+set_false_path -from [get_ports {scan_en scan_mode bist_mode}]
