@@ -1,0 +1,46 @@
+# Clock insertion and SLVT share of the final layout
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_ODB ?= $(FLOW_DIR)/route_detail.odb
+CHECK_DEF ?= $(FLOW_DIR)/final.def
+# extract on a routed database, global_route on one that is routed globally only
+CHECK_PARASITICS ?= extract
+CHECK_CORNERS := slow fast
+
+.PHONY: check_clock check_clock_bad check_vt check_vt_bad
+
+# $(call clock_run,CORNER,FOLDER[,ENVIRONMENT]): one session per corner, log and
+# sink table in FOLDER
+clock_run = $(3) CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(1) \
+    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_WORK=$(2) \
+    $(PNR) scripts/check_clock.tcl > $(2)/clock_$(1).log 2>&1
+
+check_clock: $(CHECK_ODB) scripts/check_clock.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call clock_run,$$corner,$(CHECKS_DIR)) || failed=1; \
+	    grep -E '^(FAIL|corner|register|macro|insertion|check_clock)' $(CHECKS_DIR)/clock_$$corner.log; \
+	    tail -n 1 $(CHECKS_DIR)/clock_$$corner.log | grep -q '^check_clock: passed' || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The slow corner again with the limit lowered to 200 ps, under the measured figure, must fail
+check_clock_bad: $(CHECK_ODB) scripts/check_clock.tcl
+	@mkdir -p $(CHECKS_DIR)/low_limit
+	! $(call clock_run,slow,$(CHECKS_DIR)/low_limit,CLOCK_INSERTION_LIMIT_PS=200)
+	grep '^FAIL insertion delay .* over the limit of 200 ps' $(CHECKS_DIR)/low_limit/clock_slow.log
+
+check_vt: $(CHECK_DEF) scripts/check_vt.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_vt.py $(CHECK_DEF) > $(CHECKS_DIR)/vt.log; \
+	status=$$?; cat $(CHECKS_DIR)/vt.log; exit $$status
+
+# A copy with every RVT logic cell turned into its SLVT twin must fail
+check_vt_bad: $(CHECK_DEF) scripts/check_vt.py
+	@mkdir -p $(CHECKS_DIR)
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/ \(TAPCELL\|FILLER\|DECAP\)/!s/_ASAP7_75t_R /_ASAP7_75t_SL /}' \
+	    $(CHECK_DEF) > $(CHECKS_DIR)/slvt.def
+	! cmp -s $(CHECK_DEF) $(CHECKS_DIR)/slvt.def
+	! $(PYTHON) scripts/check_vt.py $(CHECKS_DIR)/slvt.def > $(CHECKS_DIR)/slvt.log
+	grep '^FAIL SLVT share' $(CHECKS_DIR)/slvt.log
