@@ -7,3 +7,6 @@ export EQUIV_BUDGET_S := 1800
 
 # $(call xcheck_run,FILE_LIST): the four-state reset check, one seed, four threads
 xcheck_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --top lsv_xcheck_tb --seed 1
+
+# $(call scan_run,FILE_LIST): the scan shift bench on a netlist, one seed, four threads
+scan_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --top scan_flush_tb --seed 1
