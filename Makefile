@@ -51,6 +51,10 @@ synth: $(SYNTH_DIR)/synth.stamp
 # lists them in FLOW_STAGES, names the placed DEF in PLACED_DEF, and the targets that CI runs in
 # FLOW_CI. Each stage can be made by its name (make floorplan, make place_global, ...).
 include flow/flow.mk
+include flow/route.mk
+include scripts/scan.mk
+CHECK_ODB := $(FLOW_DIR)/route_eco.odb
+include scripts/checks.mk
 FLOW_NAMES := $(notdir $(basename $(FLOW_STAGES)))
 .PHONY: $(FLOW_NAMES)
 $(foreach stamp,$(FLOW_STAGES),$(eval $(notdir $(basename $(stamp))): $(stamp)))
@@ -95,33 +99,35 @@ unit:
 	done; \
 	test $$failed -eq 0
 
-# Placed design against the flow's rules, and the same check seen to fail on a
-# copy with one coefficient macro moved out of the core
+# Routed design against the flow's rules at both corners, and the same check seen
+# to fail on a copy of the placed design with one coefficient macro moved out of the core
 CHECK_FLOW_DIR := $(BUILD)/ci-check-flow
-check_flow_run = CHECK_DEF=$(1) CHECK_PENDING=signoff/pending \
+check_flow_run = CHECK_DEF=$(1) CHECK_PENDING=signoff/pending CHECK_CORNER=$(3) \
+    CHECK_DRC=$(FLOW_DIR)/route_eco_drc.rpt \
     $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/check_flow.tcl > $(2) 2>&1
-check_flow: $(PLACED_DEF) scripts/check_flow.tcl
+check_flow: $(FLOW_DIR)/fill.stamp scripts/check_flow.tcl
 	@mkdir -p $(CHECK_FLOW_DIR)
-	$(call check_flow_run,$(PLACED_DEF),$(CHECK_FLOW_DIR)/placed.log) || true
-	grep -E '^(FAIL|open|note|check_flow|placed setup|macros|supply|endpoints)' $(CHECK_FLOW_DIR)/placed.log
-	tail -n 1 $(CHECK_FLOW_DIR)/placed.log | grep -q '^check_flow: passed'
+	@failed=0; \
+	for corner in slow fast; do \
+	    $(call check_flow_run,$(FINAL_DEF),$(CHECK_FLOW_DIR)/final_$$corner.log,$$corner) || true; \
+	    grep -E '^(FAIL|open|note|check_flow|routed|router|macros|supply|endpoints|signal)' $(CHECK_FLOW_DIR)/final_$$corner.log; \
+	    tail -n 1 $(CHECK_FLOW_DIR)/final_$$corner.log | grep -q '^check_flow: passed' || failed=1; \
+	done; \
+	test $$failed -eq 0
 	sed '0,/fakeram_256x64 + FIXED ( [0-9]* [0-9]* )/s//fakeram_256x64 + FIXED ( 0 0 )/' \
 	    $(PLACED_DEF) > $(CHECK_FLOW_DIR)/moved_macro.def
 	! cmp -s $(PLACED_DEF) $(CHECK_FLOW_DIR)/moved_macro.def
-	! $(call check_flow_run,$(CHECK_FLOW_DIR)/moved_macro.def,$(CHECK_FLOW_DIR)/moved_macro.log)
+	! $(call check_flow_run,$(CHECK_FLOW_DIR)/moved_macro.def,$(CHECK_FLOW_DIR)/moved_macro.log,slow)
 	grep -q '^FAIL macro .* lies outside the core' $(CHECK_FLOW_DIR)/moved_macro.log
 
-# Equivalence of the placed netlist, scan stitched and held off, with the RTL. The
+# Equivalence of the final netlist, scan stitched and held off, with the RTL. The
 # check must also find the difference in a copy with one NAND2 turned into an AND2.
 EQUIV_DIR := $(BUILD)/equiv
-PLACED_NETLIST := $(EQUIV_DIR)/placed.v
-equiv: $(FLOW_DIR)/place_detail.stamp $(SYNTH_DIR)/synth.stamp flow/write_netlist.tcl
+equiv: $(FLOW_DIR)/fill.stamp $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(EQUIV_DIR)
-	PLACED_NETLIST=$(PLACED_NETLIST) $(PNR) flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
-	    || { tail -20 $(EQUIV_DIR)/write_netlist.log; false; }
-	$(EQUIV_CHECK) $(EQUIV_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(RTL)
-	sed '0,/ NAND2xp33_ASAP7_75t_R /s// AND2x2_ASAP7_75t_R /' $(PLACED_NETLIST) > $(EQUIV_DIR)/swapped_gate.v
-	! cmp -s $(PLACED_NETLIST) $(EQUIV_DIR)/swapped_gate.v
+	$(EQUIV_CHECK) $(EQUIV_DIR)/final $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL)
+	sed '0,/ NAND2xp33_ASAP7_75t_R /s// AND2x2_ASAP7_75t_R /' $(FINAL_NETLIST) > $(EQUIV_DIR)/swapped_gate.v
+	! cmp -s $(FINAL_NETLIST) $(EQUIV_DIR)/swapped_gate.v
 	$(EQUIV_CHECK) $(EQUIV_DIR)/swapped_gate $(EQUIV_DIR)/swapped_gate.v $(SYNTH_DIR)/stages $(RTL); \
 	    test $$? -eq 1
 
@@ -130,12 +136,13 @@ equiv: $(FLOW_DIR)/place_detail.stamp $(SYNTH_DIR)/synth.stamp flow/write_netlis
 # closing line counts the parts. Making the folder here also gives a fresh clone
 # its build folder.
 CI_DIR := $(BUILD)/ci-parts
-CI_PARTS := bench mutants coverage xcheck unit flow check_floorplan check_flow early equiv
+CI_PARTS := bench mutants coverage xcheck unit flow check_floorplan check_flow early equiv \
+    scan_flush scan_flush_broken check_clock check_clock_bad check_vt check_vt_bad
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
-	    case $$part in flow) targets="$(FLOW_STAGES)" ;; *) targets=$$part ;; esac; \
+	    case $$part in flow) targets="$(FLOW_STAGES) $(ROUTE_STAGES)" ;; *) targets=$$part ;; esac; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$targets > $(CI_DIR)/$$part.log 2>&1; then \
 	        result=pass; passed=$$((passed + 1)); \

@@ -7,15 +7,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Tree over every register and macro clock pin
 # The tree is built without non-default rules, because repair after a tree
-# with them stops on a database error.
+# with them stops on a database error. The lanes' datapath gates drive a few
+# thousand registers each, so they may be copied, which lets each copy sit
+# near its own registers and later in the tree.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -apply_ndr none -clone_clock_gates
+
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival
-set ::clock_tree_built 1
-read_timing
-set_wire_rc -clock -layer $clock_wire_layer
+clocked_timing
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -32,16 +33,8 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_checks -path_delay max -corner $corner -format end
-  report_checks -path_delay min -corner $corner -format end
-}
+report_stage
 report_clock_skew
-report_design_area
+report_failing_paths -format tsv -max_count 40 -file $build_dir/clock_tree_failing.tsv
 
-save_route_stage clock_tree
+save_stage clock_tree

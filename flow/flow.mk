@@ -53,7 +53,8 @@ check_floorplan: $(PLACED_DEF)
 
 picture: $(FLOW_DIR)/placed.png
 $(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/picture.tcl scripts/shrink_png.py
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -gui scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	$(PYTHON) scripts/shrink_png.py $(FLOW_DIR)/placed_full.png $@ 2
 
 FLOW_CI := $(FLOW_STAGES) check_floorplan

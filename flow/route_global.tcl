@@ -1,18 +1,29 @@
-# Global route of the clocked design
+# Global route of the clocked design, with setup and hold repair on its wires
 source [file join [file dirname [info script]] route_settings.tcl]
 
 load_corners clock_tree
-read_timing
-set_wire_rc -clock -layer $clock_wire_layer
+clocked_timing
 
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_layer_adjustment
-global_route -congestion_iterations $route_iterations -verbose
+global_route -congestion_iterations $route_iterations -verbose \
+  -congestion_report_file $build_dir/route_global_congestion.rpt
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
+report_stage
 
-save_route_stage route_global
+# Repair on global-route wires, then route the changed nets again
+repair_design
+repair_timing -setup -setup_margin $setup_margin_clocked \
+  -max_utilization $repair_max_utilization_clocked
+repair_timing -hold -hold_margin $hold_margin \
+  -max_utilization $repair_max_utilization_clocked
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations $route_iterations -verbose \
+  -congestion_report_file $build_dir/route_global_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage
+report_failing_paths -format tsv -max_count 40 -file $build_dir/route_global_failing.tsv
+
+save_stage route_global

@@ -1,7 +1,6 @@
 # Settings of the clock tree, routing and final stages
 
 source [file join [file dirname [info script]] settings.tcl]
-set route_dir [env_or ROUTE_BUILD build/route]
 
 # Corners: the macros have a typical view only, which both corners take
 set fast_libs {}
@@ -10,17 +9,20 @@ foreach vt {RVT LVT SLVT} {
     lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
   }
 }
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # Clock tree (ps). Clock wires are estimated on M5, whose resistance is well
-# under the platform's mean figure for clock nets.
+# under the platform's mean figure for clock nets. The tree is built from LVT
+# buffers, which take about a fifth off the insertion delay of an RVT tree at
+# the same size.
 set clock_wire_layer M5
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set insertion_limit 380
 
 # Repair after the tree (ps)
-set setup_margin_clocked 0
+set setup_margin_clocked 10
 set hold_margin 10
 set repair_max_utilization_clocked 78
 
@@ -28,13 +30,44 @@ set repair_max_utilization_clocked 78
 set route_layer_adjustment 0.3
 set route_iterations 64
 
+# Detailed route and the routed repair. The router runs on eight threads,
+# pinned so that a rerun gives the same wires.
+set route_thread_count 8
+set route_iterations_detailed 64
+set routed_repair_rounds 3
+
+# Fill: fillers of each Vt, since a gap takes one of its neighbours' implant
+set filler_masters {}
+foreach tag {R L SL} {
+  lappend filler_masters FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+
 proc load_corners {name} {
   define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] { read_liberty -corner slow $lib }
   foreach lib [concat $::fast_libs $::macro_libs] { read_liberty -corner fast $lib }
-  read_db $::route_dir/$name.odb
+  read_db $::build_dir/$name.odb
 }
 
-proc save_route_stage {name} {
-  write_db $::route_dir/$name.odb
+proc clocked_timing {} {
+  set ::clock_tree_built 1
+  read_timing
+  set_wire_rc -clock -layer $::clock_wire_layer
 }
+
+proc report_stage {} {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay max -corner $corner -format end -group_path_count 5
+    report_checks -path_delay min -corner $corner -format end -group_path_count 5
+  }
+  report_design_area
+}
+
+# Routed repair (ps)
+set setup_margin_routed 5
+set hold_margin_routed 5

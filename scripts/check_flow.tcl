@@ -1,6 +1,7 @@
-# Placed design against the flow's rules: constraints, placement, supplies, routing, setup slack
-# Run by openroad with CHECK_DEF (the DEF to judge) and CHECK_PENDING (the pending list) set.
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# Placed or routed design against the flow's rules: constraints, placement, supplies,
+# routing, router DRC and slack. Run by openroad with CHECK_DEF (the DEF to judge),
+# CHECK_PENDING (the pending list) and, for a routed design, CHECK_DRC set.
+source [file join [file dirname [info script]] .. flow route_settings.tcl]
 
 set failures 0
 proc fail {message} {
@@ -15,10 +16,23 @@ foreach name {CHECK_DEF CHECK_PENDING} {
   }
 }
 
-read_kit
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] $macro_libs] { read_liberty $lib }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
-read_sdc $func_sdc_file
+
+# Constraints that match nothing
+proc read_constraints {} {
+  sta::redirect_string_begin
+  read_sdc $::func_sdc_file
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {not found|no valid objects} $line]} { fail "constraint matches nothing: $line" }
+  }
+}
+read_constraints
 source $platform_dir/setRC.tcl
 
 # Constraints
@@ -133,26 +147,61 @@ if {$routed == 0} {
   puts "signal nets routed: $routed, unrouted: [llength $unrouted]"
 }
 
-# Setup slack
-# Negative slack is allowed only while the pending list holds the project key
-# placed_setup_slack with its figure in ps.
-estimate_parasitics -placement
-set slack [sta::worst_slack -max]
-puts [format "placed setup slack: %.2f ps" $slack]
+# Router DRC
+# CHECK_DRC names the router's violation report of the last routing step; a
+# routed design without one fails.
+if {$routed > 0} {
+  if {![info exists ::env(CHECK_DRC)] || ![file exists $::env(CHECK_DRC)]} {
+    fail "the design is routed but CHECK_DRC names no router violation report"
+  } else {
+    set report [open $::env(CHECK_DRC)]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$markers > 0} { fail "$markers router DRC violations in $::env(CHECK_DRC)" }
+    puts "router DRC violations: $markers"
+  }
+}
+
+# Slack
+# The slow corner judges setup and the fast corner hold (CHECK_CORNER, default
+# slow). Routed designs are extracted, placed ones estimated. Negative slack is
+# allowed only while the pending list holds the project key STAGE_CHECK_slack
+# (such as routed_hold_slack) with its figure in ps.
+if {$routed > 0} {
+  set stage routed
+  set ::clock_tree_built 1
+  read_constraints
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join [file dirname $::env(CHECK_DEF)] check_flow_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
+  set stage placed
+  estimate_parasitics -placement
+}
+if {$corner eq "slow"} {
+  set check setup
+  set slack [sta::worst_slack -max]
+} else {
+  set check hold
+  set slack [sta::worst_slack -min]
+}
+set key ${stage}_${check}_slack
+puts [format "%s %s slack: %.2f ps" $stage $check $slack]
 set pending_row ""
 set pending_file [open $::env(CHECK_PENDING)]
 foreach line [split [read $pending_file] "\n"] {
-  if {[lindex [split [string trim $line]] 0] eq "placed_setup_slack"} { set pending_row $line }
+  if {[lindex [split [string trim $line]] 0] eq $key} { set pending_row $line }
 }
 close $pending_file
 if {$pending_row eq ""} {
-  if {$slack < 0} { fail [format "negative placed setup slack %.2f ps, not listed as pending" $slack] }
+  if {$slack < 0} { fail [format "negative %s %s slack %.2f ps, not listed as pending" $stage $check $slack] }
 } elseif {![regexp {(-?[0-9.]+) ps} $pending_row -> listed_slack]} {
-  fail "the pending row placed_setup_slack gives no figure in ps"
+  fail "the pending row $key gives no figure in ps"
 } elseif {$slack >= 0} {
-  fail "placed setup slack is met, so the pending row placed_setup_slack must go"
+  fail "$stage $check slack is met, so the pending row $key must go"
 } else {
-  puts [format "open: placed setup slack %.2f ps, listed as pending at %s ps" $slack $listed_slack]
+  puts [format "open: %s %s slack %.2f ps, listed as pending at %s ps" $stage $check $slack $listed_slack]
 }
 
 if {$failures} {

@@ -7,12 +7,9 @@ SCAN_SEED ?= 1
 SCAN_SOURCES := scripts/scan_flush.py tests/scan/scan_flush_tb.sv tb/macros/fakeram_256x64.v \
     tb/macros/fakeregfile_64x64.v
 
-# The simulator runs as in the four-state reset check, with the shift bench as top.
-scan_sim = $(subst lsv_xcheck_tb,scan_flush_tb,$(call xcheck_run,$(1)))
-
 # $(call scan_check,NETLIST,NAME): flush every chain of NETLIST, working in $(SCAN_DIR)/NAME
 scan_check = $(PYTHON) scripts/scan_flush.py check --netlist $(1) --chains $(SCAN_CHAINS) \
-    --work $(SCAN_DIR)/$(2) --seed $(SCAN_SEED) --sim '$(call scan_sim,$(SCAN_DIR)/$(2)/files.f)'
+    --work $(SCAN_DIR)/$(2) --seed $(SCAN_SEED) --sim '$(call scan_run,$(SCAN_DIR)/$(2)/files.f)'
 
 .PHONY: scan_flush scan_flush_broken
 
