@@ -47,7 +47,8 @@
       "+test=cold",
       "+test=config",
       "+test=backpressure",
-      "+test=reset"
+      "+test=reset",
+      "+test=bist_fault +fakeram_fault=1.5 +fakeregfile_fault=3"
     ]
   },
   "spec": "doc/specification.rst",

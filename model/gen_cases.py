@@ -53,12 +53,41 @@ def corner_page(seed):
     return page
 
 
+TIE = 0x800  # fraction bits of 1 + 2**-12, whose square lies exactly halfway between two patterns
+
+
+def tie_page():
+    """Diagonal slots of 1.0, and in every other row one term, in the column of its lane's first row.
+
+    The terms and those rows' voltages all have the significand 1 + 2**-12, so every product that a
+    lane forms from them is a tie that round to nearest even takes down.
+    """
+    page = [[0] * model.ROWS for _ in range(model.ROWS)]
+    for row in range(model.ROWS):
+        page[row][row] = 0x3F800000
+        first = row - row % model.ROWS_PER_LANE
+        if row != first:
+            sign = model.SIGN if row % 2 else 0
+            page[row][first] = sign | ((120 + row % 7) << 23) | TIE
+    return page
+
+
+def tie_voltages():
+    """Voltages of 1 + 2**-12 times a power of two in each lane's first row, and +0 elsewhere."""
+    bits = [0] * model.ROWS
+    for lane in range(model.LANES):
+        sign = model.SIGN if lane % 2 else 0
+        bits[lane * model.ROWS_PER_LANE] = sign | ((127 + lane) << 23) | TIE
+    return bits
+
+
 IMAGES = {
     "a": dominant_page(101, 2.0),
     "b": dominant_page(202, 1.8),
     "c": dominant_page(303, 2.2),
     "d": dominant_page(404, 2.0),
     "e": corner_page(505),
+    "f": tie_page(),
 }
 
 
@@ -133,10 +162,11 @@ class Run:
         """March C- ends with a write of all-zero words, so BIST leaves every page at +0."""
         self.pages = [[[0] * model.ROWS for _ in range(model.ROWS)] for _ in range(4)]
 
-    def step(self, page, step_number, sweeps, cold=False, rule=None, corner=False, mixed=False):
+    def step(self, page, step_number, sweeps, cold=False, rule=None, corner=False, mixed=False, voltages=None):
         contents = self.pages[page]
         assert contents is not None and all(row is not None for row in contents), f"{self.name}: page {page} is not loaded"
-        voltages = self.voltages.next(corner, mixed)
+        if voltages is None:
+            voltages = self.voltages.next(corner, mixed)
         start = None if cold else self.last
         assert cold or start is not None, f"{self.name}: a warm step needs a completed one before it"
         residuals = model.all_residuals(contents, voltages, start)
@@ -226,6 +256,8 @@ def cold():
     run.step(0, 9, 6, cold=True)
     run.step(1, 10, 6, corner=True)
     run.step(1, 11, 7, corner=True)
+    run.page(2, "f")
+    run.step(2, 12, 6, voltages=tie_voltages())
     return run
 
 
@@ -238,6 +270,8 @@ def config():
     run.step(0, 2, 6)
     run.step(0, 3, 10)
     run.step(0, 1, 6)
+    for number in range(2, 7):
+        run.step(0, number, 6)
     return run
 
 
@@ -265,10 +299,18 @@ def reset():
     run.forget()
     run.step(0, 1, 6, cold=True)
     run.step(0, 2, 6)
+    run.forget()
+    run.step(0, 1, 6, cold=True)
+    run.step(0, 2, 6)
     return run
 
 
-RUNS = [workload, bist, overrun, cold, config, backpressure, reset]
+def bist_fault():
+    """BIST alone, with faulty macros, so no steps."""
+    return Run("bist_fault", 18)
+
+
+RUNS = [workload, bist, overrun, cold, config, backpressure, reset, bist_fault]
 
 
 def page_lines(image):

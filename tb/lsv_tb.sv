@@ -42,7 +42,7 @@ module lsv_tb;
   localparam int RECORD_LINES = 34;
   localparam int MOST_RECORDS = 16;
   localparam int PAGE_BEATS = 1024;
-  localparam int IMAGES = 5;
+  localparam int IMAGES = 6;
   localparam int MOST_PRINTED = 40;
 
   localparam int IMAGE_A = 0;
@@ -50,6 +50,7 @@ module lsv_tb;
   localparam int IMAGE_C = 2;
   localparam int IMAGE_D = 3;
   localparam int IMAGE_E = 4;
+  localparam int IMAGE_F = 5;
 
   // Ports
   logic         clk;
@@ -174,6 +175,7 @@ module lsv_tb;
   logic [127:0] image_c [0:PAGE_BEATS];
   logic [127:0] image_d [0:PAGE_BEATS];
   logic [127:0] image_e [0:PAGE_BEATS];
+  logic [127:0] image_f [0:PAGE_BEATS];
   int           record_count;
 
   function automatic logic [127:0] image_beat(int image, int index);
@@ -182,7 +184,8 @@ module lsv_tb;
       IMAGE_B: return image_b[index];
       IMAGE_C: return image_c[index];
       IMAGE_D: return image_d[index];
-      default: return image_e[index];
+      IMAGE_E: return image_e[index];
+      default: return image_f[index];
     endcase
   endfunction
 
@@ -194,6 +197,7 @@ module lsv_tb;
     $readmemh("tests/cases/page_c.hex", image_c);
     $readmemh("tests/cases/page_d.hex", image_d);
     $readmemh("tests/cases/page_e.hex", image_e);
+    $readmemh("tests/cases/page_f.hex", image_f);
     $readmemh({"tests/cases/", test, ".hex"}, records);
     for (int image = 0; image < IMAGES; image++) begin
       mark = image_beat(image, PAGE_BEATS);
@@ -224,6 +228,15 @@ module lsv_tb;
     logic [127:0] control = record_line(step, 0);
     return int'(control[11:8]);
   endfunction
+
+  // Status expectations
+  localparam int BUSY_IDLE = 0;
+  localparam int BUSY_STARTING = 1;
+  localparam int BUSY_HIGH = 2;
+  localparam int BUSY_UNKNOWN = 3;
+
+  int           busy_state;
+  longint       busy_from;
 
   // Input stream driver
   // The scenario queues requests, each a header beat or a run of data beats from a page image or
@@ -267,9 +280,15 @@ module lsv_tb;
   longint       end_edge [int];
   longint       last_page_data_edge;
   int           bist_mode_cycles;
+  int           mode_packet;
+  int           mode_cycles;
+  longint       mode_until;
   int           strobe_packet;
+  int           strobe_index;
   int           strobe_offset;
+  logic         strobe_starts;
   longint       strobe_planned;
+  longint       strobe_planned_edge;
 
   always @(negedge clk) begin
     logic [127:0] data;
@@ -326,12 +345,27 @@ module lsv_tb;
       s_axis_tlast = 1'b0;
     end
     in_ready_seen = s_axis_tready === 1'b1;
+
+    // bist_mode raised for a set number of cycles from the cycle whose edge takes a chosen header
+    if (in_offering && in_ready_seen && in_offered_index == 0 && in_offered_packet == mode_packet) begin
+      bist_mode = 1'b1;
+      mode_until = cycle + mode_cycles;
+      mode_packet = 0;
+    end else if (mode_until > 0 && cycle >= mode_until) begin
+      bist_mode = 1'b0;
+      mode_until = 0;
+    end
     bist_mode_cycles = bist_mode ? bist_mode_cycles + 1 : 0;
 
-    // a strobe sampled a set number of edges after the edge that takes a chosen header
-    if (in_offering && in_ready_seen && in_offered_index == 0 && in_offered_packet == strobe_packet) begin
+    // a strobe sampled a set number of edges after the edge that takes a chosen beat
+    if (in_offering && in_ready_seen && in_offered_packet == strobe_packet && in_offered_index == 16'(strobe_index)) begin
       strobe_planned = cycle + 1 + strobe_offset;
+      strobe_planned_edge = strobe_planned;
       strobe_packet = 0;
+      if (strobe_starts) begin
+        busy_state = BUSY_STARTING;
+        busy_from = strobe_planned + 1;
+      end
     end
     if (strobe_planned == cycle + 1) begin
       step_strobe = 1'b1;
@@ -445,6 +479,8 @@ module lsv_tb;
   longint       current_offer [int];
   longint       current_taken [int];
   longint       response_taken;
+  longint       response_offer;
+  longint       step_latency;
   int           ready_mode;
   int           ready_percent;
   int           ready_budget;
@@ -457,13 +493,6 @@ module lsv_tb;
   logic         out_in_currents;
   int           out_beats_taken;
 
-  localparam int BUSY_IDLE = 0;
-  localparam int BUSY_STARTING = 1;
-  localparam int BUSY_HIGH = 2;
-  localparam int BUSY_UNKNOWN = 3;
-
-  int           busy_state;
-  longint       busy_from;
   int           reset_low_edges;
   int           since_release;
   logic         reset_released;
@@ -481,6 +510,7 @@ module lsv_tb;
                  {TYPE_RESPONSE, 56'd0, head.data, 16'd0, head.address, 8'd0});
       check_bit("tlast of a response", last, 1'b1);
       response_taken = cycle;
+      response_offer = out_offer_seen;
       void'(expected.pop_front());
       return;
     end
@@ -663,6 +693,22 @@ module lsv_tb;
     step_strobe = 1'b0;
   endtask
 
+  // A strobe that must start a step, sampled on the edge that takes beat number index of a packet
+  task automatic strobe_step_on_beat(int packet, int index, output longint edge_number);
+    strobe_index = index;
+    strobe_offset = 0;
+    strobe_starts = 1'b1;
+    strobe_packet = packet;
+    arm(12000, "the input beat chosen for a strobe");
+    while (strobe_packet != 0)
+      @(negedge clk);
+    wait_deadline = 0;
+    edge_number = strobe_planned_edge;
+    strobe_index = 0;
+    strobe_starts = 1'b0;
+    wait_until_cycle(edge_number + 1);
+  endtask
+
   function automatic void expect_step(int step, int beats = 17);
     expect_t entry;
     entry.kind = EXPECT_CURRENTS;
@@ -754,6 +800,7 @@ module lsv_tb;
     expect_step(step);
     wait_drained(limit);
     latency = current_offer[step] - strobe_edge;
+    step_latency = latency;
   endtask
 
   // Full step: threshold, step data and strobe, then its packet
@@ -811,10 +858,16 @@ module lsv_tb;
     in_gap_percent = 0;
     wait_deadline = 0;
     strobe_packet = 0;
+    strobe_index = 0;
     strobe_offset = 0;
+    strobe_starts = 1'b0;
     strobe_planned = 0;
+    strobe_planned_edge = 0;
     last_page_data_edge = -10;
     bist_mode_cycles = 0;
+    mode_packet = 0;
+    mode_cycles = 0;
+    mode_until = 0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
     ready_budget = 0;
@@ -825,6 +878,8 @@ module lsv_tb;
     expected.delete();
     expected_beat = 0;
     response_taken = -1;
+    response_offer = -1;
+    step_latency = 0;
     out_beats_taken = 0;
     busy_state = BUSY_UNKNOWN;
     busy_from = 0;
@@ -845,6 +900,7 @@ module lsv_tb;
       "config": run_config();
       "backpressure": run_backpressure();
       "reset": run_reset();
+      "bist_fault": run_bist_fault();
       default: stop_run({"unknown test ", test});
     endcase
 

@@ -94,12 +94,37 @@ task automatic run_workload();
   $display("FIGURE power_to_ns %0.1f", power_to_ns);
 endtask
 
+// One BIST run under bist_mode: a result still shown from an earlier run must clear, bist_done
+// must rise in time with bist_pass as given, and both must hold while bist_mode stays 1. Gives the
+// cycles from bist_start to bist_done.
+task automatic march(logic pass, output longint cycles);
+  longint start_edge;
+  longint deadline;
+
+  @(negedge clk);
+  bist_start = 1'b1;
+  start_edge = cycle + 1;
+  @(negedge clk);
+  bist_start = 1'b0;
+  wait_cycles(2);
+  check_bit("bist_done as a run starts", bist_done, 1'b0);
+  check_bit("bist_pass as a run starts", bist_pass, 1'b0);
+  deadline = start_edge + 14000;
+  while (bist_done !== 1'b1 && cycle < deadline)
+    @(negedge clk);
+  if (bist_done !== 1'b1)
+    stop_run("bist_done did not rise");
+  cycles = cycle - start_edge;
+  check_bit("bist_pass with bist_done", bist_pass, pass);
+  for (int count = 0; count < 50 && bist_done === 1'b1 && bist_pass === pass; count++)
+    @(negedge clk);
+  check_bit("bist_done held while bist_mode is 1", bist_done, 1'b1);
+  check_bit("bist_pass held with bist_done", bist_pass, pass);
+endtask
+
 // Memory BIST, traffic held under it, and the cold step that follows
 task automatic run_bist();
-  longint start_edge;
-  longint done_edge;
-  longint deadline;
-  logic   done_pass;
+  longint bist_cycles;
   int     held;
 
   start_run(80000);
@@ -125,23 +150,7 @@ task automatic run_bist();
   strobe_overrun();
   wait_cycles(10);
 
-  @(negedge clk);
-  bist_start = 1'b1;
-  start_edge = cycle + 1;
-  @(negedge clk);
-  bist_start = 1'b0;
-  deadline = start_edge + 14000;
-  while (bist_done !== 1'b1 && cycle < deadline)
-    @(negedge clk);
-  if (bist_done !== 1'b1)
-    stop_run("bist_done did not rise");
-  done_edge = cycle;
-  done_pass = bist_pass;
-  check_bit("bist_pass with bist_done", bist_pass, 1'b1);
-  for (int count = 0; count < 50 && bist_done === 1'b1 && bist_pass === done_pass; count++)
-    @(negedge clk);
-  check_bit("bist_done held while bist_mode is 1", bist_done, 1'b1);
-  check_bit("bist_pass held with bist_done", bist_pass, done_pass);
+  march(1'b1, bist_cycles);
   if (header_edge.exists(held))
     fail("a read was taken while bist_mode was 1");
   if (expected.size() > 0 || m_axis_tvalid === 1'b1)
@@ -161,7 +170,7 @@ task automatic run_bist();
   read_check(REG_OVERRUN_COUNT, 1);
   read_check(REG_ERRORS, ERROR_OVERRUN);
   check_pins(1'b1, 1'b0);
-  $display("FIGURE bist_cycles %0d", done_edge - start_edge);
+  $display("FIGURE bist_cycles %0d", bist_cycles);
 
   // March C- ends by writing all-zero words, so every page now holds +0 and every current is a
   // zero with its voltage's sign. The first step after BIST is cold.
@@ -180,6 +189,58 @@ task automatic run_bist();
   expect_response(REG_STATUS, STATUS_COLD);
   wait_drained();
   check_first_access();
+endtask
+
+// BIST with one faulty coefficient macro and one faulty vector macro, named by the same plusargs
+// that give the macro models their fault
+task automatic run_bist_fault();
+  string       key;
+  int          lane;
+  int          macro;
+  logic [31:0] coef_failed;
+  logic [31:0] vec_failed;
+  longint      bist_cycles;
+
+  coef_failed = 32'd0;
+  vec_failed = 32'd0;
+  if ($value$plusargs("fakeram_fault=%s", key) && $sscanf(key, "%d.%d", lane, macro) == 2)
+    coef_failed[8 * lane + macro] = 1'b1;
+  if ($value$plusargs("fakeregfile_fault=%d", lane))
+    vec_failed[lane] = 1'b1;
+  if (coef_failed == 32'd0 || vec_failed == 32'd0)
+    stop_run("bench: the run needs +fakeram_fault=LANE.MACRO and +fakeregfile_fault=LANE");
+
+  start_run(40000);
+  step_name = "bist with faulty macros";
+  read_check(REG_BIST_FAIL_COEF, 0);
+  read_check(REG_BIST_FAIL_VEC, 0);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(4);
+  march(1'b0, bist_cycles);
+
+  // a new run while the result is shown finds the same macros
+  step_name = "second bist run";
+  march(1'b0, bist_cycles);
+
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(3);
+  check_bit("bist_done after bist_mode fell", bist_done, 1'b0);
+  check_bit("bist_pass after bist_mode fell", bist_pass, 1'b0);
+  read_check(REG_BIST_FAIL_COEF, coef_failed);
+  read_check(REG_BIST_FAIL_VEC, vec_failed);
+  read_check(REG_STATUS, STATUS_COLD | STATUS_BIST);
+  check_pins(1'b0, 1'b0);
+
+  step_name = "reset after bist";
+  reset_block(RESET_EDGES, REG_BIST_FAIL_COEF);
+  wait_released();
+  expect_response(REG_BIST_FAIL_COEF, 0);
+  wait_drained();
+  check_first_access();
+  read_check(REG_BIST_FAIL_VEC, 0);
+  read_check(REG_STATUS, STATUS_COLD);
 endtask
 
 // Strobes that are overruns, requests held behind a solve, and a page write beside one
@@ -332,6 +393,7 @@ task automatic run_cold();
   longint strobe_edge;
   longint latency;
   int     packet;
+  int     typed_beat;
 
   start_run(110000);
   void'(page_write(0, IMAGE_A, 0, 64));
@@ -340,11 +402,17 @@ task automatic run_cold();
   void'(config_write(REG_THRESHOLD, step_threshold(0)));
   packet = step_data(0);
   wait_sent(packet);
-  strobe_step(strobe_edge);
 
   // Page 1 gets the special values beside the solve. Six of its data beats begin with the step-data
-  // type, which must not be taken for a header and held.
+  // type, which must not be taken for a header and held. The strobe is sampled on the edge that
+  // takes the first of them, so that beat must not clear the ready state either.
   packet = page_write(1, IMAGE_E, 0, 64);
+  typed_beat = 0;
+  while (typed_beat < PAGE_BEATS && image_e[typed_beat][127:120] != TYPE_STEP)
+    typed_beat++;
+  if (typed_beat == PAGE_BEATS)
+    stop_run("bench: no beat of the special page begins with the step-data type");
+  strobe_step_on_beat(packet, 1 + typed_beat, strobe_edge);
   wait_sent(packet, 4000);
   if (end_edge[packet] >= strobe_edge + SWEEP_CYCLES * 6)
     fail("a page write to another page was not taken beside the solve");
@@ -385,8 +453,12 @@ task automatic run_cold();
   // special values on page 1
   solve_step(9);
   solve_step(10);
+
+  // Every nonzero product on the page of ties lies exactly halfway between two patterns.
+  void'(page_write(2, IMAGE_F, 0, 64));
+  solve_step(11);
   step_name = "counters";
-  read_check(REG_STEP_COUNT, 11);
+  read_check(REG_STEP_COUNT, 12);
   read_check(REG_FALLBACK_COUNT, 4);
   read_check(REG_OVERRUN_COUNT, 0);
 endtask
@@ -402,11 +474,15 @@ task automatic run_config();
   longint       strobe_edge;
   longint       latency;
   longint       deadline;
+  longint       alone;
+  longint       queued;
+  longint       read_delay;
   int           packet;
+  int           step;
   int           first_read;
   int           second_read;
 
-  start_run(80000);
+  start_run(110000);
   step_name = "reset values";
   read_check(REG_ID, BLOCK_ID);
   read_check(REG_CONTROL, 0);
@@ -482,6 +558,28 @@ task automatic run_config();
   send(FROM_HEADER, read_header(REG_ID), 0, 0, 1, 1'b1, 1'b1, 1'b0, packet, 2);
   read_check(REG_ERRORS, ERROR_PACKET);
 
+  // A write to the step's page right behind a page write without tlast and the one beat dropped
+  // after it, so its header is taken without being seen first. bist_mode is raised in the cycle
+  // that takes that header and held for 20 cycles, so the header waits behind the first write's
+  // last words. The write is still in progress when they leave, and a strobe in its middle is an
+  // overrun. The three rounds put the header in each position of the parser's queue.
+  step_name = "page write behind a missing tlast";
+  packet = step_data(0);
+  wait_sent(packet);
+  for (int round = 0; round < 3; round++) begin
+    packet = send_header(page_header(0, 7, 1), 1'b0, 1'b0);
+    send(FROM_IMAGE, 128'd0, IMAGE_C, 16 * 7, 16, 1'b0, 1'b1, 1'b1, packet, 1);
+    void'(send_header(read_header(REG_ID), 1'b1, 1'b1));
+    packet = page_write(0, IMAGE_B, 5, 1);
+    mode_cycles = 20;
+    mode_packet = packet;
+    strobe_offset = 40;
+    strobe_packet = packet;
+    wait_sent(packet);
+  end
+  read_check(REG_OVERRUN_COUNT, 3);
+  read_check(REG_STATUS, STATUS_READY | STATUS_COLD);
+
   step_name = "early tlast in step data";
   packet = send_header(step_header(0), 1'b0, 1'b0);
   send(FROM_RECORD, 128'd0, 0, 0, 10, 1'b1, 1'b1, 1'b0, packet, 1);
@@ -502,7 +600,7 @@ task automatic run_config();
   void'(send_header(write_header(REG_THRESHOLD, 32'h11111111), 1'b1, 1'b1));
   read_check(REG_THRESHOLD, 32'h3F800000);
   read_check(REG_ERRORS, ERROR_PACKET | ERROR_OVERRUN);
-  read_check(REG_OVERRUN_COUNT, 2);
+  read_check(REG_OVERRUN_COUNT, 5);
   read_check(REG_STEP_COUNT, 0);
   check_pins(1'b1, 1'b0);
 
@@ -579,7 +677,7 @@ task automatic run_config();
   check_bit("status_fallback after the step", status_fallback, 1'b1);
   read_check(REG_FALLBACK_COUNT, 2);
   read_check(REG_STEP_COUNT, 3);
-  read_check(REG_OVERRUN_COUNT, 2);
+  read_check(REG_OVERRUN_COUNT, 5);
 
   step_name = "clear counters";
   void'(config_write(REG_CONTROL, 4));
@@ -589,6 +687,37 @@ task automatic run_config();
   check_pins(1'b0, 1'b1);
   solve_step(3);
   read_check(REG_STEP_COUNT, 1);
+
+  // A read whose response is ready within two cycles of the end of a solve. The delay from
+  // queueing a read to its response is measured in the same solve, and the read is queued so that
+  // its response would be offered from two cycles before the current packet's header to two after.
+  // A response ready before the solve ends goes first. From the cycle in which the solve ends, both
+  // wait at a packet boundary and the current packet goes first.
+  alone = step_latency;
+  for (int offset = -2; offset <= 2; offset++) begin
+    step = 6 + offset;
+    step_name = $sformatf("read as step %0d ends", step);
+    void'(config_write(REG_THRESHOLD, step_threshold(step)));
+    packet = step_data(step);
+    wait_sent(packet);
+    strobe_step(strobe_edge);
+    wait_cycles(1000);
+    queued = cycle;
+    read_check(REG_ID, BLOCK_ID);
+    read_delay = response_offer - queued;
+    wait_until_cycle(strobe_edge + alone - read_delay + offset);
+    void'(config_read(REG_STEP_COUNT));
+    if (offset < 0) begin
+      expect_response(REG_STEP_COUNT, step - 2);
+      expect_step(step);
+    end else begin
+      expect_step(step);
+      expect_response(REG_STEP_COUNT, step - 2);
+    end
+    wait_drained();
+    check_figure("step with a read at its end", current_offer[step] - strobe_edge, alone);
+  end
+  read_check(REG_STEP_COUNT, 6);
 endtask
 
 // Random gaps on the input, random and long back-pressure on the output
@@ -645,7 +774,7 @@ task automatic run_reset();
 
   // The first reset holds rst_n low from time 0 for exactly the minimum number of edges, with a
   // strobe inside it and a read offered in its last cycle, which must be taken once it ends.
-  cycle_limit = 90000;
+  cycle_limit = 110000;
   step_name = "first reset";
   while (reset_low_edges < 2)
     @(negedge clk);
@@ -720,15 +849,30 @@ task automatic run_reset();
   check_first_access();
   expect_no_output(200);
 
-  // the packet of a cold solve of step 5's data, cut after two beats
-  step_name = "reset as a current packet starts";
+  // The reset above came while every lane's queue of answers from the vector memories was full
+  // behind the held packet. The next packet is held until those queues fill again, and must then
+  // come whole.
+  step_name = "held packet after a reset";
   void'(config_write(REG_THRESHOLD, step_threshold(5)));
   packet = step_data(5);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  wait_offer(8000);
+  wait_cycles(100);
+  ready_mode = READY_ALWAYS;
+  expect_step(5);
+  wait_drained();
+
+  // the packet of step 6, cut after two beats
+  step_name = "reset as a current packet starts";
+  void'(config_write(REG_THRESHOLD, step_threshold(6)));
+  packet = step_data(6);
   wait_sent(packet);
   ready_mode = READY_BUDGET;
   ready_budget = 2;
   strobe_step(strobe_edge);
-  expect_step(5, 2);
+  expect_step(6, 2);
   wait_drained();
   reset_block(RESET_EDGES, REG_STEP_COUNT);
   ready_mode = READY_ALWAYS;
@@ -739,8 +883,8 @@ task automatic run_reset();
   expect_no_output(200);
 
   step_name = "reset after step data";
-  void'(config_write(REG_THRESHOLD, step_threshold(5)));
-  packet = step_data(5);
+  void'(config_write(REG_THRESHOLD, step_threshold(7)));
+  packet = step_data(7);
   wait_sent(packet);
   reset_block(RESET_EDGES, REG_STATUS);
   wait_released();
@@ -752,7 +896,7 @@ task automatic run_reset();
   read_check(REG_OVERRUN_COUNT, 1);
   void'(config_write(REG_CONTROL, 6));
   read_check(REG_ERRORS, 0);
-  solve_step(5);
-  solve_step(6);
+  solve_step(7);
+  solve_step(8);
   read_check(REG_STEP_COUNT, 2);
 endtask

@@ -15,6 +15,47 @@ module fakeregfile_64x64 (
   reg [63:0] mem [0:63];
   integer    i;
 
+  // Optional stuck-at-1 bit, for the BIST fault run
+  // +fakeregfile_fault=L picks the macro whose instance path holds the number L (its lane). Only
+  // the numbers are compared, so RTL and netlist names match alike. Without the plusarg the model
+  // has no fault.
+  localparam [5:0] FAULT_WORD = 6'd45;
+  localparam       FAULT_BIT = 50;
+
+  reg [63:0]      fault_mask;
+  reg [8*256-1:0] instance_path;
+  reg [8*32-1:0]  fault_key;
+
+  function [8*32-1:0] path_numbers;
+    input [8*256-1:0] path;
+    integer           c;
+    reg [7:0]         character;
+    reg               in_number;
+    begin
+      path_numbers = 0;
+      in_number = 1'b0;
+      for (c = 255; c >= 0; c = c - 1) begin
+        character = path[8*c +: 8];
+        if (character >= "0" && character <= "9") begin
+          if (!in_number && path_numbers != 0)
+            path_numbers = {path_numbers[8*31-1:0], "."};
+          path_numbers = {path_numbers[8*31-1:0], character};
+          in_number = 1'b1;
+        end else begin
+          in_number = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  initial begin
+    fault_mask = 64'd0;
+    fault_key = 0;
+    $sformat(instance_path, "%m");
+    if ($value$plusargs("fakeregfile_fault=%s", fault_key) && fault_key == path_numbers(instance_path))
+      fault_mask[FAULT_BIT] = 1'b1;
+  end
+
   function [63:0] blot;
     input [63:0] word;
     input [63:0] mask;
@@ -56,7 +97,7 @@ module fakeregfile_64x64 (
     read_address <= raddr_in;
     read_time <= $realtime;
     if ((ren_in === 1'b1) && !$isunknown(raddr_in))
-      read_word <= mem[raddr_in];
+      read_word <= (raddr_in == FAULT_WORD) ? (mem[raddr_in] | fault_mask) : mem[raddr_in];
     else
       read_word <= {64{1'bx}};
   end
