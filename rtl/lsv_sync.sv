@@ -15,6 +15,13 @@ module lsv_sync (
   end
 
   // Test takes reset straight from the pin
-  assign rst_sync_n = scan_mode ? rst_n : stages[1];
+  // The two arms are kept as separate nets. As one mux, synthesis added the
+  // consensus term of rst_n and the last stage, which no scan_mode value
+  // blocks, so the raw pin reached every register past the synchronizer.
+  (* keep *) logic pin_reset_n;
+  (* keep *) logic synced_reset_n;
+  assign pin_reset_n = scan_mode & rst_n;
+  assign synced_reset_n = !scan_mode & stages[1];
+  assign rst_sync_n = pin_reset_n | synced_reset_n;
 
 endmodule
