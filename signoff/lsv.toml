@@ -55,12 +55,6 @@ from = ["rst_n"]
 modes = ["bist"]
 reason = "BIST runs with scan off, so the synchronizer works as in the functional mode"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode takes the reset straight from the pin past the synchronizer, and the tester holds it during shift"
-
 # Macro power beside their clock-pin energy
 # The Liberty gives an active macro about 3 mW from its clock pin and a gated one about
 # 0.13 mW of leakage, so 0.17 mW on each brings an idle macro to the specification's 0.3 mW.
