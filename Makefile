@@ -67,8 +67,18 @@ bench:
 early: $(PLACED_DEF)
 	signoff run signoff/lsv.toml --early $(PLACED_DEF) -j 4
 
-signoff: all
-	signoff run signoff/lsv.toml -j 4
+# The whole sign-off on the routed layout, then the project's own checks of the
+# targets that it does not measure. Every check runs, also after one has failed.
+SIGNOFF_CHECKS := check_floorplan check_flow check_clock check_clock_bad check_vt check_vt_bad \
+    scan_flush scan_flush_broken
+signoff: $(ROUTE_STAGES)
+	@status=0; \
+	signoff run signoff/lsv.toml -j 4 || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # Checks of the project's own
 include tools/checks.mk

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage scan_stitch
 read_timing
 
+# A buffer on every port but the clock, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Slew, load and fanout, ahead of legalization
 estimate_parasitics -placement
 repair_design

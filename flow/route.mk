@@ -48,3 +48,4 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/fill.stamp scripts/picture.tcl scripts/shrink
 $(FINAL_DEF) $(FINAL_NETLIST) $(FLOW_DIR)/route_eco.odb: $(FLOW_DIR)/fill.stamp ;
 $(FINAL_GDS): $(FLOW_DIR)/gds.stamp ;
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_stitch.stamp ;
+all: $(ROUTE_STAGES) $(FLOW_DIR)/final.png

@@ -2,11 +2,15 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Corners: the macros have a typical view only, which both corners take
+# Corners: the macros have a typical view only, which both corners take. The
+# kit has a second, later FF view of the RVT SIMPLE cells; the platform's own
+# list, which the slow corner matches, takes the earlier one.
 set fast_libs {}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*] {
+      if {![string match *_250407.* $lib]} { lappend fast_libs $lib }
+    }
   }
 }
 set rc_rules $platform_dir/rcx_patterns.rules
