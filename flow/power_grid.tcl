@@ -1,4 +1,4 @@
-# Power grid: rails, M5/M6 straps over core and macros, M8/M9 mesh
+# Power grid: rails, M5/M6 straps over core and macros, M7 straps, M8/M9 mesh
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage floorplan
@@ -16,6 +16,8 @@ add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacin
   -pitch $pdn_m5_pitch -offset $pdn_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
   -pitch $pdn_m6_pitch -offset $pdn_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
+  -pitch $pdn_mesh_pitch -offset $pdn_m7_offset
 add_pdn_stripe -grid core -layer M8 -width $pdn_mesh_width -spacing $pdn_mesh_spacing \
   -pitch $pdn_mesh_pitch -offset $pdn_m8_offset
 add_pdn_stripe -grid core -layer M9 -width $pdn_mesh_width -spacing $pdn_mesh_spacing \
@@ -23,8 +25,8 @@ add_pdn_stripe -grid core -layer M9 -width $pdn_mesh_width -spacing $pdn_mesh_sp
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M7 carries no straps: it only lands the stacked vias from M6 up to M9
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $pdn_stack_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $pdn_stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_stack_cut_pitch
 
 # Macros: their M4 supply pins meet the M5 straps

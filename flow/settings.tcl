@@ -122,6 +122,13 @@ set pdn_mesh_spacing [expr {$pdn_mesh_pitch / 2 - $pdn_mesh_width}]
 set pdn_m8_offset [expr {$pdn_m6_offset + ($pdn_m6_width + $pdn_m6_spacing + $pdn_m6_pitch) / 2}]
 set pdn_m9_offset 5.0
 set pdn_stack_cut_pitch 0.114
+# M7 straps lie under the M9 straps and carry the stack from M6 to M8. At
+# 0.544 um they stay within M7's widest allowed wire, which a via pad the width
+# of an M9 strap broke. Vias from M6 to M7 are spread to keep V6 spacing.
+set pdn_m7_width 0.544
+set pdn_m7_spacing [expr {$pdn_mesh_pitch / 2 - $pdn_m7_width}]
+set pdn_m7_offset [expr {$pdn_m9_offset + ($pdn_mesh_width - $pdn_m7_width) / 2}]
+set pdn_m7_cut_pitch 0.078
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
