@@ -122,8 +122,9 @@ planned does not exist yet.
        0.17 mW to every macro, which brings an idle one to 0.3 mW. The
        specification, section Power and IR drop, shows that the functional
        case bounds BIST.
-     - Sign-off power and IR checks on the functional workload, and a
-       report of macro power in both cases (planned)
+     - Sign-off power and IR checks on the functional workload, and the
+       project's BIST drop check (``make check_ir_bist``), which scales the
+       functional drop by each BIST group's power, also by location
    * - R10
      - A clock pin at the middle of the north edge (x = 144.5 um) sat over
        lane 1's east stack, and the trunk crossed 84 um of macro with no
