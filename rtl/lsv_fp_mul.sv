@@ -61,8 +61,10 @@ module lsv_fp_mul (
 
     // Stage 2: each group's six rows reduced to a sum and a carry word. Every word of a carry-save
     // step is bounded by the exact total, which is below 2^30, so no bit is lost at that width.
-    logic [PART_BITS-1:0] group_sum [GROUPS];
-    logic [PART_BITS-1:0] group_carry [GROUPS];
+    // The words that the stage registers take are kept, because synthesis otherwise builds its
+    // own split of each total, and the registers then hold other values than the RTL's.
+    (* keep *) logic [PART_BITS-1:0] group_sum [GROUPS];
+    (* keep *) logic [PART_BITS-1:0] group_carry [GROUPS];
 
     for (genvar g = 0; g < GROUPS; g++) begin : group
         logic [PART_BITS-1:0] row [GROUP_BITS];
@@ -115,8 +117,8 @@ module lsv_fp_mul (
     logic [47:0] second_carry;
     logic [47:0] third_sum;
     logic [47:0] third_carry;
-    logic [47:0] final_sum;
-    logic [47:0] final_carry;
+    (* keep *) logic [47:0] final_sum;
+    (* keep *) logic [47:0] final_carry;
 
     for (genvar g = 0; g < GROUPS; g++) begin : place
         assign word[2 * g] = 48'(s2_sum[g]) << (GROUP_BITS * g);
