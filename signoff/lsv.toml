@@ -65,11 +65,3 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 macro_mw = { fakeram_256x64 = 0.17, fakeregfile_64x64 = 0.17 }
 
-# Carry-save words of the multipliers and the adders' last stage
-[[retimed]]
-registers = ["*.u_product.*", "*.u_scale.*"]
-reason = "synthesis splits each carry-save word of the two multipliers into another pair of sum and carry registers with the same total, so the registers have no one-to-one partner; the equivalence check proves the netlist equal to the RTL"
-
-[[retimed]]
-registers = ["*.u_accumulate.s3_total*", "*.u_row_add.s3_total*"]
-reason = "the register comparison leaves a few bits of the adders' last-stage totals undecided; the equivalence check proves the netlist equal to the RTL"
