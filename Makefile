@@ -132,14 +132,16 @@ check_flow: $(FLOW_DIR)/fill.stamp scripts/check_flow.tcl
 	grep -q '^FAIL macro .* lies outside the core' $(CHECK_FLOW_DIR)/moved_macro.log
 
 # Equivalence of the final netlist, scan stitched and held off, with the RTL. The
-# check must also find the difference in a copy with one NAND2 turned into an AND2.
+# check must also find the difference in a copy whose bist_pass port buffer is
+# turned into an inverter.
 EQUIV_DIR := $(BUILD)/equiv
 equiv: $(FLOW_DIR)/fill.stamp $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(EQUIV_DIR)
 	$(EQUIV_CHECK) $(EQUIV_DIR)/final $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL)
-	sed '0,/ NAND2xp33_ASAP7_75t_R /s// AND2x2_ASAP7_75t_R /' $(FINAL_NETLIST) > $(EQUIV_DIR)/swapped_gate.v
-	! cmp -s $(FINAL_NETLIST) $(EQUIV_DIR)/swapped_gate.v
-	$(EQUIV_CHECK) $(EQUIV_DIR)/swapped_gate $(EQUIV_DIR)/swapped_gate.v $(SYNTH_DIR)/stages $(RTL); \
+	perl -0pe 's/ BUFx(\d+)_ASAP7_75t_(\w+)( \S+ \(\.A\([^()]*\),\s*\.Y\(bist_pass\)\);)/ INVx$$1_ASAP7_75t_$$2$$3/' \
+	    $(FINAL_NETLIST) > $(EQUIV_DIR)/inverted_port.v
+	! cmp -s $(FINAL_NETLIST) $(EQUIV_DIR)/inverted_port.v
+	$(EQUIV_CHECK) $(EQUIV_DIR)/inverted_port $(EQUIV_DIR)/inverted_port.v $(SYNTH_DIR)/stages $(RTL); \
 	    test $$? -eq 1
 
 # Continuous integration
