@@ -61,10 +61,8 @@ module lsv_fp_mul (
 
     // Stage 2: each group's six rows reduced to a sum and a carry word. Every word of a carry-save
     // step is bounded by the exact total, which is below 2^30, so no bit is lost at that width.
-    // The words that the stage registers take are kept, because synthesis otherwise builds its
-    // own split of each total, and the registers then hold other values than the RTL's.
-    (* keep *) logic [PART_BITS-1:0] group_sum [GROUPS];
-    (* keep *) logic [PART_BITS-1:0] group_carry [GROUPS];
+    logic [PART_BITS-1:0] group_sum [GROUPS];
+    logic [PART_BITS-1:0] group_carry [GROUPS];
 
     for (genvar g = 0; g < GROUPS; g++) begin : group
         logic [PART_BITS-1:0] row [GROUP_BITS];
@@ -95,7 +93,9 @@ module lsv_fp_mul (
     logic                 s2_sign;
     logic signed [9:0]    s2_exponent;
     logic [PART_BITS-1:0] s2_sum [GROUPS];
-    logic [PART_BITS-1:1] s2_carry [GROUPS];
+    // Carry words drop their bit 0, which is always zero. Their registers count from bit 0, so that
+    // register bits are named alike in the RTL and the netlist.
+    logic [PART_BITS-2:0] s2_carry [GROUPS];
 
     always_ff @(posedge clk) begin
         s2_nan <= s1_nan;
@@ -117,8 +117,8 @@ module lsv_fp_mul (
     logic [47:0] second_carry;
     logic [47:0] third_sum;
     logic [47:0] third_carry;
-    (* keep *) logic [47:0] final_sum;
-    (* keep *) logic [47:0] final_carry;
+    logic [47:0] final_sum;
+    logic [47:0] final_carry;
 
     for (genvar g = 0; g < GROUPS; g++) begin : place
         assign word[2 * g] = 48'(s2_sum[g]) << (GROUP_BITS * g);
@@ -149,7 +149,7 @@ module lsv_fp_mul (
     logic              s3_sign;
     logic signed [9:0] s3_exponent;
     logic [47:0]       s3_sum;
-    logic [47:1]       s3_carry;
+    logic [46:0]       s3_carry;
 
     always_ff @(posedge clk) begin
         s3_nan <= s2_nan;
@@ -184,7 +184,7 @@ module lsv_fp_mul (
         s4_zero <= s3_zero;
         s4_sign <= s3_sign;
         s4_significand <= significand[47:22];
-        s4_low_sticky <= s3_sum[21:0] != 22'd0 || s3_carry[21:1] != 21'd0;
+        s4_low_sticky <= s3_sum[21:0] != 22'd0 || s3_carry[20:0] != 21'd0;
         s4_exponent[0] <= s3_exponent;
         s4_exponent[1] <= s3_exponent + 10'sd1;
         s4_exponent[2] <= s3_exponent + 10'sd2;
