@@ -48,6 +48,40 @@ reached does not give.
      - n/r
      - not run
      - 31,984
+   * - First tree and global route, RTL 04db1a1, RVT tree (route.rst)
+     - global route
+     - -36.15
+     - -0.05
+     - +15.86
+     - 21 edges
+     - not run
+     - 33,751
+   * - First full pass, layout 76ff9a4 (route.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +95.28
+     - 0
+     - +10.98
+     - none over real tracks
+     - router 0, sign-off drc 2 rules
+     - 33,645
+   * - First full pass, layout d843c1f (route.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +58.34
+     - 0
+     - +9.26
+     - none over real tracks
+     - router 0
+     - 33,616
+   * - First full pass, layout 6f3e2a2 (route.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +83.56
+     - 0
+     - +8.01
+     - none over real tracks
+     - router 0
+     - 33,615
 
-Overflow is the global placer's final density overflow. Area is the design
-area after detailed placement, macros included.
+Overflow is the global placer's final density overflow up to placement and
+the global router's after that. Routed slacks are the router's own on its
+extraction; sign-off's are in signoff.rst. Area is the design area at the
+last stage, macros included.

@@ -1,81 +1,115 @@
-Clock tree and global route, first pass
-=======================================
+First full pass to GDS
+======================
 
-We built the clock tree, repaired setup and hold at both corners and ran
-global route on the detailed placement of the four-lane netlist
-(``flow/clock_tree.tcl`` and ``flow/route_global.tcl``, four threads). The
-slow corner uses the SS Liberty and the fast corner the FF Liberty, with the
-macros' typical views in both. Wires are estimated, from placement for the
-tree and from global routing afterwards, so all slacks below are estimates.
-Detailed route, fill and the final stage were not run.
+We took the four-lane netlist from detailed placement through the clock
+tree, global and detailed route, a routed ECO stage, fill and the GDS merge
+(``make route``, four threads, eight in the router), and ran the whole
+sign-off on it. The slow corner uses the SS Liberty, the fast corner the FF
+Liberty, with the macros' typical views in both. Slacks in the table are the
+router's own, on estimated wires up to global route and on its extraction
+after detailed route. Sign-off's own figures follow below.
 
 Clock tree
 ----------
 
-The tree was built over all 14,610 clock sinks in one pass, with the macros'
-clock pins left on their clock gates and clock wires estimated on M5. It
-took 876 buffers.
+The first tree, built from RVT buffers, had 385 to 411 ps of insertion
+against the 380 ps limit. Built from LVT buffers with clock wires estimated
+on M5, the tree over 14,743 sinks has 665 buffers and the tree builder
+reports 296 to 321 ps. On the routed database the project's clock check
+(``make check_clock``) measures:
 
 .. code-block:: text
 
-   Clock net "clk" has 14610 sinks.
-   Latency 385.1 - 410.9 ps, skew 25.8 ps, largest slew at a register 65.7 ps
-   clk reaches a clock gate or divider 233.1 ps before its last register.
+   corner slow: register insertion min 307.4 max 334.8 mean 316.9 ps
+                register skew 27.3 ps, macro insertion 310.0 to 329.0 ps
+                macro lead min -12.1 mean -1.8 max 6.9 ps
+   corner fast: register insertion min 184.2 max 209.5 ps, skew 25.3 ps
 
-The insertion delay misses the 380 ps limit by up to 31 ps. The timer also
-sees 252 ps between the earliest and latest register clock pins, because the
-clock gates sit near the root and the registers behind them are not balanced
-against the free registers. The root buffer was not placed under the clock
-pin, and the macro clock pins were not moved onto the register tree, so the
-planned 50 ps macro lead was not built.
+The macros are clocked with their registers, not 50 ps ahead as planned.
+We tried moving each macro clock gate's clock pin up the tree, a buffer level
+at a time, until its macros came 50 ps early. Placement-based estimates
+then gave setup +3.8 ps after repair (against +36 ps without the move) and
+4,699 hold buffers (against 3,687), because the higher tree nets are long and
+some gates overshot to 150 ps early, so the move was not kept. Hold at the
+macro inputs is met with buffers instead.
 
-Results
--------
+Stages
+------
+
+Run on the layout of commit 6f3e2a2, the last of the pass:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - After tree
-     - After repair
-     - After global route
-   * - Setup WNS (ps)
-     - -194.96
-     - -65.42
-     - -36.15
-   * - Setup TNS (ps)
-     - 
-     - -16,657.81
-     - -53.94
-   * - Hold WNS (ps)
-     - -95.90
-     - 4.96
-     - 15.86
-   * - Hold TNS (ps)
-     - 
-     - 0.00
-     - 0.00
-   * - Design area (um2)
-     - 
-     - 33,751 (67%)
-     - 33,751 (67%)
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Added
+     - Design area (um2)
+   * - Detailed placement, ideal clock
+     - -42.20
+     - n/r
+     - 170 port buffers, 748 repair buffers
+     - 32,984 (65%)
+   * - Clock tree, before repair
+     - -42.37
+     - -48.11
+     - 665 clock buffers
+     -
+   * - Clock tree, after repair
+     - +40.67
+     - +9.54
+     - 3,686 hold buffers
+     - 33,464 (66%)
+   * - Global route, before repair
+     - +10.52
+     - -4.26
+     -
+     -
+   * - Global route, after repair
+     - +79.71
+     - +4.91
+     - 1,620 hold buffers
+     - 33,615 (67%)
+   * - Detailed route and ECO, extracted
+     - +83.56
+     - +8.01
+     - none
+     - 33,615 (67%)
 
-Per corner after repair, the worst setup path at the slow corner is
-``lane[1].u_lane.u_datapath_gate.g_x1.u_icg/SE`` at -65.42 ps, and the worst
-hold at the fast corner is ``u_parser.beat_data[17]`` at +4.96 ps. Repair
-inserted 2,830 setup buffers and 5,880 hold buffers and removed 4,887
-buffers. The worst setup path ends at the lane's clock gate, which is clocked
-about 160 ps ahead of the registers, so the remaining miss comes from the
-tree's imbalance more than from the logic.
+Global route ends with no edge over its real track count. 8 gcell edges
+exceed the capacity left after the reduction of 0.3 on M2 to M7, each with
+free tracks, and detailed route converges to no violation in six passes and
+about 40 s. The routed ECO stage
+found no setup or hold miss to repair. Fillers of each Vt fill every free
+site, and the GDS is the final DEF streamed by KLayout with the kit's cell
+layouts merged in. The macros have no layout in the kit and stay empty
+cells.
 
-Global route ended with 21 tracks of overflow on 21 gcell edges (0.3 layer
-adjustment, M2 to M7), so it does not meet the no-overflow target and detailed
-route was not started. Each stage ran in about 30 s (tree and repair) and
-3 s (global route).
+Sign-off, first pass
+--------------------
 
-Not done
---------
+The first whole sign-off ran on the layout of commit 76ff9a4 (RVT port
+drivers unbuffered, stacked vias from M6 to M9). Timing passed in all three
+modes at both corners, and so did LVS, routing, grid, power, IR drop,
+coverage and the bench. These failed, each with its fix in the next pass:
 
-Detailed route, fill, final DEF, netlist and GDS, the clock check script and
-the make rules for these stages were not written or run. The signoff timing
-run was not made.
+.. code-block:: text
+
+   FAIL crossings  rst_n to lane[0].u_lane.capture_pack: stage 1 of 2 must feed
+                   one flip-flop of its own clock and nothing else
+   FAIL electrical port_buffers: 24 ports meet logic with no buffer or pad between
+   FAIL rtl        1552 of 14727 registers' next states differ from the RTL:
+                   lane[0].u_lane.u_product.s2_carry[0][10] ...
+   FAIL drc        rule/M7.W.2: 213 of 'Max. horizontal width of M7 : 640nm'
+                   rule/V6.S.1-2-3: 2151 of 'Min. spacing between V6 : 45nm'
+   FAIL gatesim    test=reset on the final netlist (a testbench step that was
+                   still being written when the run started)
+
+Synthesis had built the reset synchronizer's scan bypass as an OA222 whose
+consensus term passes rst_n whatever scan_mode is, so the two arms are now
+kept as separate nets in the RTL. Every port now gets a buffer at placement.
+The multipliers' carry-save registers, which synthesis splits differently,
+are listed as retimed, since the equivalence check proves the whole netlist.
+The power grid now has 0.544 um M7 straps in place of the stacked vias, whose
+M7 pads were as wide as the M9 straps.
