@@ -7,6 +7,22 @@ read_timing
 # A buffer on every port but the clock, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
+# The port buffers are held, because setup repair took out the one on rst_n,
+# whose only path is its max delay bound, to gain a few ps.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "Port buffers held: $held"
+
 # Slew, load and fanout, ahead of legalization
 estimate_parasitics -placement
 repair_design
