@@ -761,8 +761,26 @@ the routed database by a project script.
 Status
 ------
 
-The RTL is not frozen yet. The outline and every figure above that rests on
-the standard-cell area are planned values until the first synthesis, and
-the macro timing and power figures rest on the macros' typical-only
-Liberty. The outline joins the specification's limits when the RTL is
-frozen.
+The RTL is frozen at commit 6f3e2a2. It was frozen after the first full pass
+to GDS, in which the whole sign-off ran on the routed layout in all three
+modes. Any later RTL change needs a reason from a report, a review or a
+failing test, and its commit gives that reason.
+
+The frozen outline comes from the synthesized netlist of the frozen RTL
+(54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at
+62% starting utilization and 1.6:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core, west to east x south to north
+     - 284.634 x 177.120 um (50,414 um2), aspect 1.607
+   * - Die, with a 2.16 um margin on each side
+     - 288.954 x 181.440 um (52,428 um2)
+   * - Starting utilization
+     - 62.00%
+
+The macro timing and power figures rest on the macros' typical-only
+Liberty.
