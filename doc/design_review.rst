@@ -142,11 +142,11 @@ planned does not exist yet.
      - Low
      - The macros' clock pins are planned about 50 ps ahead of the
        registers around them. The first full pass clocks them with their
-       registers (-12.1 to +6.9 ps), because moving their clock gates up
+       registers (-9.5 to +3.8 ps), because moving their clock gates up
        the tree cost setup and hold buffers, and meets hold at the macro
        inputs with buffers instead. Open in the pending list.
      - ``make check_clock`` (macro lead) and the hold buffer count and hold
-       slack of runs/route.rst
+       slack in the run record of the first full pass
    * - R12
      - Configuration responses and current packets shared the output
        stream with no stated order and no way to tell them apart.

@@ -80,6 +80,14 @@ reached does not give.
      - none over real tracks
      - router 0
      - 33,615
+   * - First full pass, layout ec9ae74 (route.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +31.00
+     - 0
+     - +9.46
+     - none over real tracks
+     - router 0
+     - 33,630
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

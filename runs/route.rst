@@ -14,16 +14,16 @@ Clock tree
 
 The first tree, built from RVT buffers, had 385 to 411 ps of insertion
 against the 380 ps limit. Built from LVT buffers with clock wires estimated
-on M5, the tree over 14,743 sinks has 665 buffers and the tree builder
-reports 296 to 321 ps. On the routed database the project's clock check
+on M5, the tree over 14,743 sinks has 645 buffers and the tree builder
+reports 307 to 326 ps. On the routed database the project's clock check
 (``make check_clock``) measures:
 
 .. code-block:: text
 
-   corner slow: register insertion min 307.4 max 334.8 mean 316.9 ps
-                register skew 27.3 ps, macro insertion 310.0 to 329.0 ps
-                macro lead min -12.1 mean -1.8 max 6.9 ps
-   corner fast: register insertion min 184.2 max 209.5 ps, skew 25.3 ps
+   corner slow: register insertion min 312.3 max 339.7 mean 324.3 ps
+                register skew 27.4 ps, macro insertion 320.6 to 333.9 ps
+                macro lead min -9.5 mean -1.0 max 3.8 ps
+   corner fast: register insertion min 189.8 max 212.1 ps, skew 22.2 ps
 
 The macros are clocked with their registers, not 50 ps ahead as planned.
 We tried moving each macro clock gate's clock pin up the tree, a buffer level
@@ -36,7 +36,7 @@ macro inputs is met with buffers instead.
 Stages
 ------
 
-Run on the layout of commit 6f3e2a2, the last of the pass:
+Run on the layout of commit ec9ae74, the last of the pass:
 
 .. list-table::
    :header-rows: 1
@@ -47,37 +47,37 @@ Run on the layout of commit 6f3e2a2, the last of the pass:
      - Added
      - Design area (um2)
    * - Detailed placement, ideal clock
-     - -42.20
+     - -12.78
      - n/r
-     - 170 port buffers, 748 repair buffers
-     - 32,984 (65%)
+     - 170 port buffers, 835 repair buffers
+     - 32,965 (65%)
    * - Clock tree, before repair
-     - -42.37
-     - -48.11
-     - 665 clock buffers
+     - -52.91
+     - -55.31
+     - 645 clock buffers
      -
    * - Clock tree, after repair
-     - +40.67
-     - +9.54
-     - 3,686 hold buffers
-     - 33,464 (66%)
+     - +17.38
+     - +9.86
+     - 3,708 hold buffers
+     - 33,446 (66%)
    * - Global route, before repair
-     - +10.52
-     - -4.26
+     - -23.47
+     - +0.80
      -
      -
    * - Global route, after repair
-     - +79.71
-     - +4.91
-     - 1,620 hold buffers
-     - 33,615 (67%)
+     - +18.64
+     - +10.16
+     - 2,047 hold buffers
+     - 33,630 (67%)
    * - Detailed route and ECO, extracted
-     - +83.56
-     - +8.01
+     - +31.00
+     - +9.46
      - none
-     - 33,615 (67%)
+     - 33,630 (67%)
 
-Global route ends with no edge over its real track count. 8 gcell edges
+Global route ends with no edge over its real track count. 19 gcell edges
 exceed the capacity left after the reduction of 0.3 on M2 to M7, each with
 free tracks, and detailed route converges to no violation in six passes and
 about 40 s. The routed ECO stage
