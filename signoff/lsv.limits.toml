@@ -2,9 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 80,000 cells; this ceiling is twice that, because
-# synthesis settings alone move the count by half.
-cells = 160000
+# Planned size, corrected after trial synthesis at four lanes: about 55,000
+# synthesized cells. The ceiling is twice that, because synthesis settings
+# alone move the count by half.
+cells = 110000
 
 [limits]
 ir_drop_pct = 3
@@ -95,3 +96,9 @@ max = 10500
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# Outline frozen with the RTL: 1.6:1, long side west to east, 62% starting
+# utilization, die 288.954 x 181.440 um.
+[[goal]]
+figure = "die_area_um2"
+max = 52430
