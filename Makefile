@@ -71,7 +71,8 @@ early: $(PLACED_DEF)
 # The whole sign-off on the routed layout, then the project's own checks of the
 # targets that it does not measure. Every check runs, also after one has failed.
 SIGNOFF_CHECKS := check_floorplan check_flow check_clock check_clock_bad check_vt check_vt_bad \
-    scan_flush scan_flush_broken check_collar check_collar_bad check_ir_bist check_ir_bist_bad
+    scan_flush scan_flush_broken check_collar check_collar_bad check_ir_bist check_ir_bist_bad \
+    copy_check copy_check_bad
 signoff: $(ROUTE_STAGES)
 	@status=0; \
 	signoff run signoff/lsv.toml -j 4 || status=1; \
@@ -83,6 +84,7 @@ signoff: $(ROUTE_STAGES)
 
 # Checks of the project's own
 include tools/checks.mk
+include tb/copy_check.mk
 .PHONY: mutants coverage xcheck unit check_flow equiv
 
 mutants:
@@ -93,9 +95,9 @@ coverage:
 
 # Four-state reset check
 XCHECK_DIR := $(BUILD)/ci-xcheck
-xcheck: $(RTL) tb/lsv_xcheck_tb.sv
+xcheck: $(RTL) tb/lsv_xcheck_tb.sv tb/lsv_copy_check.sv
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(RTL) tb/macros/*.v tb/lsv_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(RTL) tb/macros/*.v tb/lsv_xcheck_tb.sv tb/lsv_copy_check.sv > $(XCHECK_DIR)/files.f
 	$(call xcheck_run,$(XCHECK_DIR)/files.f) > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; false; }
 	tail -n 1 $(XCHECK_DIR)/xcheck.log | grep -q '^BENCH PASS'
 
@@ -149,9 +151,9 @@ equiv: $(FLOW_DIR)/fill.stamp $(SYNTH_DIR)/synth.stamp
 # closing line counts the parts. Making the folder here also gives a fresh clone
 # its build folder.
 CI_DIR := $(BUILD)/ci-parts
-CI_PARTS := bench mutants coverage xcheck unit flow check_floorplan check_flow early equiv \
-    scan_flush scan_flush_broken check_clock check_clock_bad check_vt check_vt_bad \
-    check_collar check_collar_bad
+CI_PARTS := bench mutants coverage xcheck copy_check copy_check_bad unit flow check_floorplan \
+    check_flow early equiv scan_flush scan_flush_broken check_clock check_clock_bad check_vt \
+    check_vt_bad check_collar check_collar_bad
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \

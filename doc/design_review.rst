@@ -8,8 +8,7 @@ case, its severity, the change made to the plan, and the testbench run or
 layout check that covers it. Rows R13 to R15 came from a second reading of
 the amended plan.
 
-Runs are named after the testbench's ``test`` argument. A check marked
-planned does not exist yet.
+Runs are named after the testbench's ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +34,22 @@ planned does not exist yet.
        Results carry their sweep's copy bit.
      - Runs ``workload`` and ``cold``, bit-exact against the reference
        model on cold and warm steps, with the vector macro model giving X
-       on a read that meets a write. The RTL asserts ``L`` <= 48. An
-       assertion that every read returns the copy named by the index rule
-       (planned).
+       on a read that meets a write. The RTL asserts ``L`` <= 48. A copy
+       checker (``tb/lsv_copy_check.sv``), bound into every lane, checks
+       each vector read of a sweep: the element against the column order,
+       the copy that the lane takes against the index rule (none for the
+       previous sweep in a cold start), and that this copy was last
+       written by the sweep that the rule names. It also checks the
+       packer's reads against the last completed sweep, and that every
+       result lands in its sweep's copy within 48 cycles of its row's last
+       read. It runs in the four-state check (``make xcheck``, one cold
+       step of six sweeps and the cancelled seventh). The sign-off's
+       testbench may not reach inside the design, so it cannot carry the
+       checker. Runs ``workload`` and ``cold`` with the checker added
+       passed in Verilator and in the simulator on the frozen RTL
+       (commit 6f3e2a2). ``make copy_check_bad`` runs the four-state check
+       with lane 2's checker expecting the other copy, and passes only
+       when lane 2 fails.
    * - R2
      - The residual of a sweep is known ``L + C`` cycles after the sweep
        ends. Waiting for it before each of sweeps 6 to 9 cost about 200
@@ -87,8 +99,13 @@ planned does not exist yet.
      - Medium
      - ``scan_en``, ``scan_mode`` and ``bist_mode`` are buffered straight
        to their loads and never registered.
-     - Scan shift simulation through all 16 chains (planned), and timing
-       in the ``shift`` and ``bist`` modes
+     - ``make scan_flush``, which shifts a pattern through all 16 chains
+       of the final netlist in the simulator, with the test controls held
+       at their ports from the first edge, and compares every bit out of
+       each chain with the bit shifted in one chain length earlier. On the
+       layout of commit ec9ae74 it passed with 16 chains of 918 and 919
+       flops. ``make scan_flush_broken`` must fail on two copies with a
+       chain cut. Timing in the ``shift`` and ``bist`` modes.
    * - R7
      - At 5 and 6 lanes the memory map gives 45 and 54 macros, and March C-
        on nine at a time takes 12,800 and 15,360 cycles, over the 12,000
@@ -97,8 +114,11 @@ planned does not exist yet.
      - ``LANES`` stays at 4 (36 macros) unless trial synthesis shows
        another count nearer 80,000 cells without breaking a target, and a
        new memory map and BIST grouping then come with it.
-     - Run ``bist`` and its figure ``bist_cycles``. Trial synthesis record
-       in the run table (planned).
+     - Run ``bist`` and its figure ``bist_cycles``. The run record Trial
+       synthesis at four lanes, on the RTL of commit 0b4b92f, gives 53,456
+       cells at four lanes and 34,629 at two, and by extrapolation about
+       62,900 at five lanes and 72,300 at six, which were not synthesized.
+       Both would break the BIST limit, so ``LANES`` stays at 4.
    * - R8
      - A zero diagonal (``d = +inf``) turns the currents into infinities
        and NaN within two sweeps. An ordered maximum skipped the NaN, so
@@ -133,8 +153,13 @@ planned does not exist yet.
      - Medium
      - ``clk`` enters over lane 1's logic channel with its first buffer
        under the pin, and the trunk runs down that channel.
-     - Insertion delay measured on the routed database at the slow corner
-       (planned)
+     - ``make check_clock``, which reads the late arrival of the rising
+       edge from the ``clk`` port at every register and macro clock pin of
+       the routed database with extracted parasitics, at the slow and the
+       fast corner, and fails when the latest at the slow corner is over
+       380 ps. It measured 312.3 to 339.7 ps at the slow corner on the
+       layout of commit ec9ae74.
+       ``make check_clock_bad`` must fail with the limit lowered to 200 ps.
    * - R11
      - The 2,936 macro input pins each need 50 ps of hold and 8 ps of
        uncertainty behind a collar mux. With the macro clocks arriving with
