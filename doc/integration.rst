@@ -4,16 +4,19 @@ Lampasas-LSV integration notes
 ``lsv`` is a flat hard block that sits on the chip beside the 16 area-solver
 tiles. Every time step the tiles send it step data on one AXI4-Stream port
 and pulse ``step_strobe``, and it returns the link currents on a second
-stream, all on the one clock ``clk``. Its core is planned at about
-289 x 181 um, an estimate until the first synthesis (the Lampasas-LSV link
-solver specification, section Floorplan). The ports, packets and registers
-are given in the Lampasas-LSV interface description, and this page covers
-what the chip needs to place, clock, reset, test and power the block.
+stream, all on the one clock ``clk``. The ports, packets and registers are
+given in the Lampasas-LSV interface description, and the scan and BIST
+procedures in the Lampasas-LSV test description. Figures on this page come
+from the layout of commit eea4d6d, the routed layout that passed the whole
+sign-off in the first full pass, unless a figure names another run.
 
-Ports and edges
----------------
+Outline and pins
+----------------
 
-Each group of ports sits on the edge that faces its partner on the chip.
+The die is 288.954 x 181.440 um (52,428 um2), with its long side west to
+east and the core 2.16 um inside it on every side. Coordinates below are in
+um from the south-west corner, with the block in orientation N. Each group of
+ports sits on the edge that faces its partner on the chip.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +27,11 @@ Each group of ports sits on the edge that faces its partner on the chip.
    * - West
      - ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tlast`` in,
        ``s_axis_tready`` out
-     - Area-solver tiles, step data, page writes and configuration
+     - Area-solver tiles: step data, page writes and configuration
    * - East
      - ``m_axis_tdata[127:0]``, ``m_axis_tvalid``, ``m_axis_tlast`` out,
        ``m_axis_tready`` in
-     - Area-solver tiles, link currents and configuration responses
+     - Area-solver tiles: link currents and configuration responses
    * - North
      - ``clk``, ``rst_n``, ``step_strobe`` in, ``status_busy``,
        ``status_done``, ``status_fallback``, ``status_error`` out
@@ -39,47 +42,150 @@ Each group of ports sits on the edge that faces its partner on the chip.
        out
      - Test controller
 
+Every signal pin is a shape of 0.084 by 0.024 um that touches the die edge,
+on M4 on the west and east edges and on M5 on the north and south edges, with
+neighbouring pins 0.192 um apart. The stream pins stand in bit order at
+mid-height, followed by ``tlast``, ``tready`` and ``tvalid``. On the north
+edge ``clk`` and ``rst_n`` stand over lane 1's logic channel and the strobe
+and status pins over lane 2's. On the south edge the three static test pins
+stand over lane 1's channel and the other BIST pins over lane 2's, while each
+chain's ``scan_in`` and ``scan_out`` stand together over the band of flops
+that the chain walks.
+
+The tables below are generated from the final DEF. The last one gives the
+supply pins.
+
+.. include:: pins.inc
+
 Every functional input goes to a register next to its pin and every output
-comes from a register, so the block has no path from an input to an
-output. The chip's path between a tile's register and a pin must fit in the
-external delay that the interface description gives for that port, counted
-from the mean clock arrival at the block's registers. The stream pins stand
-in bit order in a 40 um span at mid-height on the west and east edges.
+comes from a register, so the block has no path from an input to an output.
+The chip's path between a tile's register and a pin must fit in the external
+delay that the interface description gives for that port, counted from the
+mean clock arrival at the block's registers (see Clock). The block was timed
+with every input driven by a ``BUFx2_ASAP7_75t_R``, ``clk`` by a
+``BUFx4_ASAP7_75t_R``, and a load of 10 fF on every output.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh. Chip
-signals must not cross it.
+Keep-outs
+---------
 
-Clocking
---------
+The block uses M1 to M7 for its signals, and its power grid runs from the
+cells' rails on M1 and M2 up to an M8 and M9 mesh that covers the whole
+block. No chip signal may cross the block on any layer. The chip's grid
+connects only to the M9 supply straps, from the layer above.
 
-``clk`` runs at 1.1 GHz (909 ps) in operation and in BIST, and at up to
-100 MHz in scan shift. The block's tree reaches every register and macro
-clock pin within 380 ps of the ``clk`` pin at the slow corner, which matches
-the area-solver tiles. The exchange with the tiles is synchronous, so the
-chip's tree must bring ``clk`` to the pin early enough that the block's mean
-register arrival lines up with the tiles' registers. The block's timing
-models carry the insertion delay at each corner. Nothing in the block
-crosses between clocks.
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 13 of each,
+1.6 um wide and running south to north from y = 2.151 to 179.289 um. They
+alternate every 10.8 um, so each net repeats at a pitch of 21.6 um. Under
+them the block has horizontal M8 straps at the same pitch, M7 straps under
+the M9 straps, M5 and M6 straps at a pitch of 5.4 um over the whole core,
+the macros included, and the cells' M1 and M2 rails.
+
+The specification limits static IR drop to 3% per rail. The sign-off's IR
+check holds every M9 strap at the supply over its whole length (0.7 V on
+``VDD``, 0 V on ``VSS``) and loads the grid with the power of the functional
+workload inside its solves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - Worst drop
+     - Source
+   * - Operation
+     - 87.6 mW, 49.2 mW of it in the macros
+     - 1.78% (12.5 mV) on ``VSS``, 1.60% (11.2 mV) on ``VDD``
+     - Sign-off power and IR checks
+   * - Memory BIST, worst group (2)
+     - 75.8 mW, 37.4 mW of it in the macros (estimate)
+     - 2.30% on ``VDD`` (estimate)
+     - ``make check_ir_bist``, which scales the functional drop by each
+       group's power
+
+The macro figures are estimates, because the macros' Liberty is typical only
+and carries no power beyond clock-pin energy, input-pin energy and leakage
+(the specification, section Power and IR drop). The chip's drop from its
+supply to the straps adds to the block's, so the specification's 3% must be
+shared out between the two levels. On the figures above, a chip that holds
+the sum to 3% can allow its own grid 0.70% (4.9 mV) at the straps while BIST
+runs and 1.22% (8.5 mV) in operation. The check assumes that every strap is
+held at the supply along its whole length, so the chip's grid must connect to
+all 26 straps along their length, not at their ends only.
+
+Clock
+-----
+
+``clk`` runs at 909 ps (1.1 GHz) in operation and in BIST, and at 10 ns
+(100 MHz) in scan shift. It enters on the north edge over lane 1's logic
+channel, and its tree reaches 14,703 register clock pins and 40 macro clock
+pins (one on each coefficient macro, two on each vector macro). The
+specification caps the insertion delay at 380 ps at the slow corner, so that
+the block's registers can be clocked with those of the area-solver tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers, min
+     - Registers, max
+     - Registers, mean
+     - Macros, min
+     - Macros, max
+     - Register skew
+   * - Slow
+     - 312.3 ps
+     - 339.7 ps
+     - 324.3 ps
+     - 320.6 ps
+     - 333.9 ps
+     - 27.4 ps
+   * - Fast
+     - 189.8 ps
+     - 212.1 ps
+     - 197.7 ps
+     - 191.4 ps
+     - 200.5 ps
+     - 22.2 ps
+
+These are from the project's clock check (``make check_clock``), which
+extracts the routed database and takes the late arrival of the rising edge
+from the ``clk`` pin to every sink, with the 5% late derate. The sign-off
+counts the port budgets from the mean clock arrival on its own extraction,
+which it gives as 301.4 ps at the slow corner and 186.1 ps at the fast corner
+(its figure ``clock_arrival_clk``).
+
+The exchange with the tiles is synchronous, so the chip's tree must balance
+the block against the tiles. To line the block's registers up with the
+tiles', the chip delivers ``clk`` to the block's pin earlier than to the
+tiles' registers by the block's mean insertion, 324.3 ps at the slow corner
+and 197.7 ps at the fast corner. The two corners differ by 126.6 ps, so the
+balance must be checked at both. Nothing in the block crosses between
+clocks.
 
 Reset
 -----
 
 ``rst_n`` is active low and asynchronous at the pin, and passes through a
-two-flop synchronizer inside the block. The clock must run while it is low,
-because every register has a synchronous reset. The minimum length and what
-the block does in reset are given in the interface description, section
-Reset. The path from the pin to the synchronizer is held to one functional
-period.
+two-flop synchronizer inside the block. The registers are reset synchronously,
+so ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at
+least four rising edges of ``clk`` (the interface description, section Reset,
+which also gives what the block does in reset). The path from the pin to the
+synchronizer is bounded to one functional period and has no hold requirement,
+so the chip can drive ``rst_n`` from any clock or none. While ``scan_mode`` is
+1 the synchronizer is bypassed and ``rst_n`` drives the internal reset
+directly.
 
-Modes
------
+Test modes
+----------
 
-The three test controls are static. They drive buffer trees straight to
-their loads and are never registered. Raising ``bist_mode`` during a solve
-is not allowed, so we raise it only while the block is idle
-(``status_busy`` low and no packet in progress on either stream). Scan test
-can start from any state, but it leaves the block's state undefined, and
-the block must be reset before it runs again.
+``scan_mode``, ``scan_en`` and ``bist_mode`` are static. They drive buffer
+trees straight to their loads (the scan flops, the clock gates, the reset
+bypass and the memory collars), are never registered and are not timed in
+any mode. The chip must hold them steady from a register or a fixed level,
+because a glitch reaches those loads at once.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +194,7 @@ the block must be reset before it runs again.
      - ``scan_mode``
      - ``scan_en``
      - ``bist_mode``
-     - Clock
+     - ``clk``
    * - Operation
      - 0
      - 0
@@ -99,87 +205,65 @@ the block must be reset before it runs again.
      - 1
      - 0
      - 10 ns
+   * - Scan capture (not timed)
+     - 1
+     - 0
+     - 0
+     - 10 ns
    * - Memory BIST
      - 0
      - 0
      - 1
      - 909 ps
 
-These are the three modes that the block is signed off in. A scan capture
-cycle (``scan_en`` low with ``scan_mode`` still high) is not a timing mode
-of its own, so the tester should run it at the shift clock too.
-
-Scan
-----
-
-The block has full scan, with its flops swapped for scan flops after the
-floorplan and stitched in placement order into 16 chains. Chain ``i`` runs
-from ``scan_in[i]`` to ``scan_out[i]``, and the lengths differ by at most
-10 flops. With ``scan_mode`` at 1 the reset synchronizer is bypassed and
-``rst_n`` drives the internal reset directly, so the tester controls reset
-during test. The chains exist only in the netlist after scan insertion, and
-the RTL ties ``scan_out`` low. Chain lengths and order are listed in the
-scan description that the flow writes with the netlist.
-
-Memory BIST
------------
-
-BIST runs March C- on all 36 macros, nine at a time, at the functional
-clock. A run goes as follows:
-
-#. Wait until the block is idle, then set ``bist_mode`` to 1. The input
-   stream is now held and strobes are overruns.
-#. Pulse ``bist_start`` for one cycle.
-#. Wait for ``bist_done``, at most 12,000 cycles after the start.
-   ``bist_pass`` high with it means that every macro passed.
-#. Set ``bist_mode`` back to 0, which lowers ``bist_done``.
-#. If the run failed, read ``BIST_FAIL_COEF`` and ``BIST_FAIL_VEC`` by
-   configuration read to find the failing macros. The flags stay until the
-   next reset or run.
-#. Load every coefficient page again. The first step after BIST is a cold
-   start.
+Operation, scan shift and memory BIST are the three modes that the block is
+signed off in. Memory BIST is entered with the block idle and left by
+lowering ``bist_mode``, after which the coefficient pages must be loaded
+again. Scan test can start from any state but leaves the block's state and
+memories undefined, so it is left by setting ``scan_en`` and ``scan_mode`` to
+0 and resetting the block. The test description gives both sequences, with
+the settling time that each control needs.
 
 Hand-off views
 --------------
+
+``make views`` builds the hand-off views from the routed layout into
+``build/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Status
    * - GDS
-     - Routed layout merged with the standard cells. The kit has no layout
-       for the two SRAM macros, so they stand as empty cells of their own
-       names.
-     - To be produced by the flow
-   * - LEF
-     - Abstract with pins, obstructions and the M9 supply straps
-     - To be produced by the flow
+     - The routed layout merged with the standard cells' layouts. The kit has
+       no layout for the two SRAM macros, so they stand as empty cells of
+       their own names.
+   * - LEF abstract
+     - The outline, the signal pins and the M9 supply straps of the pin
+       tables above, and obstructions over the whole block
    * - Liberty
-     - Timing models for the functional and BIST modes, at the slow and
-       fast corners, with the clock insertion delay
-     - To be produced by the flow
+     - Timing models for the functional and BIST modes, at the slow and fast
+       corners, with the port timing against ``clk`` and the clock insertion
+       delay
    * - Netlist
-     - Final netlist with scan and BIST inserted
-     - To be produced by the flow
+     - The final netlist with scan and BIST inserted, once without the
+       physical cells (taps and fill) for simulation and timing, and once
+       with them and their supply connections for LVS
    * - SPEF
-     - Extracted parasitics of the final netlist
-     - To be produced by the flow
+     - Parasitics of the final netlist for the slow and fast corners. The
+       kit's extraction rules have a single corner, so the two files hold
+       the same parasitics.
    * - SDC
-     - Constraints for the ``func``, ``shift`` and ``bist`` modes
-     - To be produced by the flow
+     - One self-contained file for each of the ``func``, ``shift`` and
+       ``bist`` modes, with the shared constraints and the port delays in
+       place
    * - Scan and BIST description
-     - Chain lengths and order, and the BIST ports' use
-     - To be produced by the flow
+     - The Lampasas-LSV test description, with the chain table generated
+       from the final netlist
 
-Power
------
-
-The supply pins are the M9 straps of the block's mesh, ``VDD`` and ``VSS``,
-across the whole block, and the chip's grid must connect to every one of
-them. The specification's IR drop limit applies inside the block, measured
-from these pins on the functional workload, which bounds the BIST case. The
-chip grid's own drop to the pins adds to it, so the chip's IR budget must
-leave room for both. The macros' power is an estimate, since their Liberty
-carries only clock-pin energy, input-pin energy and leakage.
+Each view must agree with the layout that it came from: the LEF with the
+final DEF and the pin tables above, the Liberty with the sign-off's timing of
+the same ports and corners, the netlist with the one that the sign-off
+simulated and proved equal to the RTL, and each SDC with the constraints of
+its mode, read in a fresh timing session with the netlist and SPEF.

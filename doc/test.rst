@@ -1,0 +1,384 @@
+Lampasas-LSV test description
+=============================
+
+``lsv`` has full scan and a memory BIST. Every one of its 14,703 flops is a
+scan flop on one of 16 chains, which run between pin pairs on the south edge,
+and a March C- controller tests the 36 SRAM macros at the functional clock,
+nine at a time. Three static pins select the mode. The ports, packets and
+registers of the block are given in the Lampasas-LSV interface description.
+Figures on this page come from the layout of commit eea4d6d, the routed
+layout that passed the whole sign-off in the first full pass, unless a
+figure names another run.
+
+Test pins and modes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Use
+   * - ``scan_mode``
+     - in
+     - 1 for scan shift and capture. It bypasses the reset synchronizer, so
+       ``rst_n`` drives the internal reset directly.
+   * - ``scan_en``
+     - in
+     - 1 to shift. It selects the scan input of every scan flop and is the
+       test enable of every clock gate.
+   * - ``scan_in[15:0]``
+     - in
+     - Chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - Chain outputs
+   * - ``bist_mode``
+     - in
+     - 1 for memory BIST. It switches the macro inputs to the collars and
+       holds the input stream.
+   * - ``bist_start``
+     - in
+     - A rising edge starts a BIST run
+   * - ``bist_done``
+     - out
+     - The run has ended
+   * - ``bist_pass``
+     - out
+     - High with ``bist_done`` when no macro failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``bist_mode``
+     - ``clk`` period
+     - Timing
+   * - Operation (``func``)
+     - 0
+     - 0
+     - 0
+     - 909 ps
+     - Signed off
+   * - Scan shift (``shift``)
+     - 1
+     - 1
+     - 0
+     - 10 ns (100 MHz)
+     - Signed off
+   * - Scan capture
+     - 1
+     - 0
+     - 0
+     - 10 ns
+     - Not timed
+   * - Memory BIST (``bist``)
+     - 0
+     - 0
+     - 1
+     - 909 ps
+     - Signed off
+
+``scan_mode``, ``scan_en`` and ``bist_mode`` are buffered straight to their
+loads and never registered. They are constants in every signed-off mode, so
+the delay of their buffer trees was never timed, and each change needs time
+to settle, as given below. Combinations other than the four above are not
+supported.
+
+Scan
+----
+
+Chains
+~~~~~~
+
+The synthesized flops are swapped for ``SDFH`` scan flops after the
+floorplan. After global placement the stitch sorts them from west to east,
+cuts them into 16 bands of equal count and walks each band in columns, up one
+and down the next, so that every chain starts and ends near the south edge.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, whose pins stand
+next to each other over the chain's band. Every flop takes the rising edge of
+``clk``. Flops behind a clock gate shift as well, because ``scan_en`` is the
+gates' test enable. The macros are on no chain.
+
+The table is traced through the final netlist, from each ``scan_in`` pin
+through its port buffer and every flop to the ``scan_out`` pin, and compared
+flop by flop with the order that the stitch wrote
+(``build/flow/scan_chains.txt``), which lists every chain in full. The first
+flop is the one next to ``scan_in``.
+
+.. include:: scan_chains.inc
+
+Each ``SDFH`` flop drives its scan output, ``QN``, with the inverse of the bit
+that it took in, so a bit is inverted at every flop. The inverters that stand
+between some neighbouring flops come in pairs (see the line under the table),
+and the port buffers do not invert. A chain of even length delivers a pattern
+at ``scan_out`` as it was shifted in, and a chain of odd length delivers it
+inverted (column At ``scan_out``). For example, chain 3 has 919 flops. Bits 1,
+1, 0, 0 put on ``scan_in[3]`` at four rising edges come out on ``scan_out[3]``
+as 0, 0, 1, 1, the first one just after the 919th of those edges, counted from
+the edge that takes it. To load a value into one flop, note that the ``QN`` of
+flop ``k``, counted from 1 at ``scan_in``, shows the bit put on ``scan_in``
+inverted ``k`` times.
+
+The scan shift simulation of the final netlist (``make scan_flush``) shifts
+3,932 cycles through all 16 chains at once and compares every bit at the
+``scan_out`` pins with the lengths and polarities above. It passed on the
+layout of commit eea4d6d, with no wrong or unknown bit.
+
+Shift
+~~~~~
+
+Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1, ``bist_mode`` = 0 and
+``clk`` at 100 MHz or less. A pattern takes 919 shift cycles, and the unload
+of one pattern overlaps the load of the next. Hold ``rst_n`` high. It reaches
+the registers' reset logic directly while ``scan_mode`` is 1, which does not
+disturb the shift but resets the block at a capture edge.
+
+``scan_in`` and ``scan_out`` keep the south edge's external delay of 450 ps
+in the shift mode, with a minimum of 0 ps, counted from the mean clock arrival
+at the registers (the integration notes give it). The tester must change
+``scan_in`` within 450 ps after that arrival, and may sample ``scan_out`` in
+the last 450 ps before the next clock arrival at the registers.
+
+Sign-off timed the shift mode at setup and hold at the slow, typical and fast
+corners with 5% OCV. The worst hold slack is +9.0 ps (fast corner) and the
+worst setup slack is +253.5 ps (slow corner), on the bound of one functional
+period that ``rst_n`` keeps to the registers.
+
+The clock gates pass the clock through the whole shift, the macros' gates
+included, while the collars pass the functional inputs. The macros are
+therefore clocked with enables and addresses that change with the chain
+contents, and scan test leaves random data in them.
+
+Capture
+~~~~~~~
+
+Capture has no mode in the constraints or in the sign-off, and it was not
+timed. It is meant to run at the shift clock. After the last shift edge of a
+pattern, ``scan_en`` falls with ``scan_mode`` still at 1, one rising edge of
+``clk`` captures the response, and ``scan_en`` rises again before the unload
+begins. Capture at the functional clock is not supported.
+
+Because ``scan_en`` is not timed, it must change at least one full 10 ns
+period before the capture edge and before the first shift edge after it. In
+capture the clock gates follow their functional enables and the collars pass
+the functional inputs. The macros' contents are whatever the shift left, so
+their read data must be taken as unknown.
+
+After scan test
+~~~~~~~~~~~~~~~
+
+Scan leaves every register and every macro with arbitrary contents. The BIST
+fail flags are on the chains too, so read them before a scan test. To return
+to operation, set ``scan_en`` and ``scan_mode`` to 0, reset the block through
+``rst_n`` (the interface description, section Reset) and load the coefficient
+pages again. The first step after reset is a cold start.
+
+Memory BIST
+-----------
+
+Groups and cycle count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs March C- (``{w0}; up(r0, w1); up(r1, w0); down(r0,
+w1); down(r1, w0); {r0}``) with all-zero and all-one words, one operation a
+cycle, on four groups of nine macros in turn. The nine macros of a group
+run in lock step over addresses 0 to 255. A vector macro takes part only at
+addresses below 64, which is still a complete March C- on its 64 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Coefficient macros, in every lane
+     - Vector macro
+     - Cycles
+   * - 0
+     - ``coef[0]``, ``coef[1]`` (page 0)
+     - lane 0
+     - 2,560
+   * - 1
+     - ``coef[2]``, ``coef[3]`` (page 1)
+     - lane 1
+     - 2,560
+   * - 2
+     - ``coef[4]``, ``coef[5]`` (page 2)
+     - lane 2
+     - 2,560
+   * - 3
+     - ``coef[6]``, ``coef[7]`` (page 3)
+     - lane 3
+     - 2,560
+
+A run takes 10,245 cycles from the rising edge of ``clk`` that samples
+``bist_start`` high to the edge after which ``bist_done`` is high: one cycle
+in the pin register, 10,240 operations, and four cycles in which the last
+compares reach the fail flags and the result is taken. The testbench's
+``bist`` run measures the same 10,245 cycles (its figure ``bist_cycles``) on
+the RTL and on the final netlist of the layout of commit eea4d6d, against
+the specification's limit of 12,000.
+
+Port sequence
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action at the pins
+     - Timing
+   * - 1
+     - Wait until the block is idle: ``status_busy`` low and no packet in
+       progress on either stream.
+     -
+   * - 2
+     - Set ``bist_mode`` to 1.
+     - At least 4 cycles before step 3
+   * - 3
+     - Raise ``bist_start`` for one cycle or longer.
+     - Sampled at a rising edge of ``clk``
+   * - 4
+     - Wait for ``bist_done``. ``bist_pass`` is high with it when every
+       macro passed. Both stay until ``bist_mode`` falls or a new run starts.
+     - 10,245 cycles after the edge that samples ``bist_start``
+   * - 5
+     - Set ``bist_mode`` back to 0.
+     - ``bist_done`` and ``bist_pass`` fall at the next rising edge
+   * - 6
+     - If ``bist_pass`` was low, read ``BIST_FAIL_COEF`` and
+       ``BIST_FAIL_VEC`` by configuration packets (see below).
+     - Once ``s_axis_tready`` is high again
+   * - 7
+     - Load every coefficient page again.
+     - Before the next strobe
+
+The wait in step 2 gives the untimed ``bist_mode`` tree time to reach the
+collars, and is the one the testbench uses.
+
+Only a rising edge of ``bist_start`` starts a run, and only while
+``bist_mode`` is 1 and no run or its last four cycles are in progress. A
+level held high starts one run, and ``bist_start`` that is already high when
+``bist_mode`` rises starts none. ``bist_start`` with ``bist_mode`` at 0 is
+ignored. A new rising edge after ``bist_done`` starts a new run, which lowers
+``bist_done`` and ``bist_pass`` and clears all 36 fail flags.
+
+Lowering ``bist_mode`` during a run abandons it. The controller stops at
+once and ``bist_done`` stays low. The fail flags of an abandoned run do not
+mean anything, so a new run must follow. A reset clears the fail flags and
+stops a run as well.
+
+Stream traffic during and after a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stream traffic is held, not lost, while ``bist_mode`` is 1 (the Lampasas-LSV
+design review, row R15).
+
+- ``s_axis_tready`` falls at the first rising edge after ``bist_mode``
+  rises and stays low while it is 1. A beat offered in the cycle in which
+  ``bist_mode`` rises can still be taken. The parser keeps it and acts on it
+  only after ``bist_mode`` falls.
+- A ``step_strobe`` is an overrun. It is ignored, counted in
+  ``OVERRUN_COUNT`` and sets ``OVERRUN`` in ``ERRORS``, which raises
+  ``status_error``. Bit 1 of ``CONTROL`` clears it afterwards.
+- No packet starts on the output stream.
+
+After ``bist_mode`` falls, ``s_axis_tready`` rises again and the held beats
+are taken. After a complete run every coefficient page and both copies of the
+currents hold all-zero words, since March C- ends by writing zeros and reading
+them back. The first step accepted after the run is a cold start. Step data
+loaded before the run stays ready, so a strobe before the pages are loaded
+again starts a solve on zero coefficients. Bit 3 of ``STATUS`` shows that a
+run has completed since reset.
+
+Results by macro
+~~~~~~~~~~~~~~~~
+
+Each collar has a sticky fail flag, which a mismatch on any of the 64 read
+bits sets. The flags survive the return to ``bist_mode`` = 0 and are cleared
+only by a reset or a new run. They are read as two registers through a
+configuration read packet (type ``0x04``, the address in bits 15:8, a single
+beat with ``tlast``). The response (type ``0x84``) carries the address in
+bits 15:8 and the register in bits 63:32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+   * - ``0x10``
+     - ``BIST_FAIL_COEF``
+     - Bit ``8 l + m``: coefficient macro ``m`` of lane ``l``
+   * - ``0x11``
+     - ``BIST_FAIL_VEC``
+     - Bit ``l``: the vector macro of lane ``l``. Bits 31:4 read zero.
+
+The macro instances are ``lane[l].u_lane.coef[m].u_coef_ram.u_macro`` and
+``lane[l].u_lane.u_vec_ram.u_macro``. In each lane, ``coef[0]`` to
+``coef[3]`` form the west stack and ``coef[4]`` to ``coef[7]`` the east stack,
+each in order from north to south. Macro ``coef[m]`` holds page ``m div 2``,
+local rows 0 to 7 for an even ``m`` and 8 to 15 for an odd one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - ``coef[0]``
+     - ``0x10`` bit 0
+     - ``0x10`` bit 8
+     - ``0x10`` bit 16
+     - ``0x10`` bit 24
+   * - ``coef[1]``
+     - ``0x10`` bit 1
+     - ``0x10`` bit 9
+     - ``0x10`` bit 17
+     - ``0x10`` bit 25
+   * - ``coef[2]``
+     - ``0x10`` bit 2
+     - ``0x10`` bit 10
+     - ``0x10`` bit 18
+     - ``0x10`` bit 26
+   * - ``coef[3]``
+     - ``0x10`` bit 3
+     - ``0x10`` bit 11
+     - ``0x10`` bit 19
+     - ``0x10`` bit 27
+   * - ``coef[4]``
+     - ``0x10`` bit 4
+     - ``0x10`` bit 12
+     - ``0x10`` bit 20
+     - ``0x10`` bit 28
+   * - ``coef[5]``
+     - ``0x10`` bit 5
+     - ``0x10`` bit 13
+     - ``0x10`` bit 21
+     - ``0x10`` bit 29
+   * - ``coef[6]``
+     - ``0x10`` bit 6
+     - ``0x10`` bit 14
+     - ``0x10`` bit 22
+     - ``0x10`` bit 30
+   * - ``coef[7]``
+     - ``0x10`` bit 7
+     - ``0x10`` bit 15
+     - ``0x10`` bit 23
+     - ``0x10`` bit 31
+   * - ``u_vec_ram``
+     - ``0x11`` bit 0
+     - ``0x11`` bit 1
+     - ``0x11`` bit 2
+     - ``0x11`` bit 3
+
+For example, the read of ``BIST_FAIL_COEF`` is the single input beat
+``0x04000000_00000000_00000000_00001000``. The testbench's ``bist_fault`` run
+gives ``coef[5]`` of lane 1 and the vector macro of lane 3 a fault. Its run
+ends with ``bist_pass`` low, and the two reads answer
+``0x84000000_00000000_00002000_00001000`` and
+``0x84000000_00000000_00000008_00001100``. The run passes on the RTL and on
+the final netlist of the layout of commit eea4d6d.
