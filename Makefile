@@ -56,6 +56,8 @@ include scripts/scan.mk
 CHECK_ODB := $(FLOW_DIR)/route_eco.odb
 include scripts/checks.mk
 include scripts/collar.mk
+include scripts/docs.mk
+include scripts/paths.mk
 FLOW_NAMES := $(notdir $(basename $(FLOW_STAGES)))
 .PHONY: $(FLOW_NAMES)
 $(foreach stamp,$(FLOW_STAGES),$(eval $(notdir $(basename $(stamp))): $(stamp)))
@@ -72,7 +74,7 @@ early: $(PLACED_DEF)
 # targets that it does not measure. Every check runs, also after one has failed.
 SIGNOFF_CHECKS := check_floorplan check_flow check_clock check_clock_bad check_vt check_vt_bad \
     scan_flush scan_flush_broken check_collar check_collar_bad check_ir_bist check_ir_bist_bad \
-    copy_check copy_check_bad
+    copy_check copy_check_bad docs docs_bad worst_paths worst_paths_bad
 signoff: $(ROUTE_STAGES)
 	@status=0; \
 	signoff run signoff/lsv.toml -j 4 || status=1; \
@@ -153,7 +155,7 @@ equiv: $(FLOW_DIR)/fill.stamp $(SYNTH_DIR)/synth.stamp
 CI_DIR := $(BUILD)/ci-parts
 CI_PARTS := bench mutants coverage xcheck copy_check copy_check_bad unit flow check_floorplan \
     check_flow early equiv scan_flush scan_flush_broken check_clock check_clock_bad check_vt \
-    check_vt_bad check_collar check_collar_bad
+    check_vt_bad check_collar check_collar_bad docs_bad
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
