@@ -7,6 +7,9 @@ SYNTH := gatesyn $(SYNTH_SCRIPT)
 # Layout: OpenROAD command line, four threads on the shared machine
 PNR := laypnr -exit -no_init -no_splash -threads 4
 
+# Layout steps that use the router's own commands, sourced by the route stages
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # Simulation in four states; the bench adds its own file list, top and seed.
 SIM := poppy sim
 
