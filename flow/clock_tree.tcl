@@ -35,6 +35,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage
 report_clock_skew
-report_failing_paths -format tsv -max_count 40 -file $build_dir/clock_tree_failing.tsv
+flow_failing_paths $build_dir/clock_tree_failing.tsv
 
 save_stage clock_tree

@@ -7,10 +7,10 @@ set_thread_count $route_thread_count
 
 detailed_route -output_drc $build_dir/route_detail_drc.rpt \
   -droute_end_iter $route_iterations_detailed -verbose 1
-check_wiring
+flow_check_wiring
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+flow_extract
 report_stage
-report_failing_paths -format tsv -max_count 40 -file $build_dir/route_detail_failing.tsv
+flow_failing_paths $build_dir/route_detail_failing.tsv
 
 save_stage route_detail

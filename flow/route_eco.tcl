@@ -6,18 +6,16 @@ load_corners route_detail
 clocked_timing
 set_thread_count $route_thread_count
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+flow_extract
 report_stage
 
-repair_routed_timing -rounds $routed_repair_rounds \
-  -setup_margin $setup_margin_routed -hold_margin $hold_margin_routed \
-  -extract_args [list -ext_model_file $rc_rules] \
-  -route_args [list -output_drc $build_dir/route_eco_drc.rpt]
-check_wiring
+flow_routed_repair $routed_repair_rounds $setup_margin_routed $hold_margin_routed \
+  $build_dir/route_eco_drc.rpt
+flow_check_wiring
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+flow_extract
 report_stage
 report_clock_skew
-report_failing_paths -format tsv -max_count 40 -file $build_dir/route_eco_failing.tsv
+flow_failing_paths $build_dir/route_eco_failing.tsv
 
 save_stage route_eco

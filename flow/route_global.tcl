@@ -24,6 +24,6 @@ global_route -congestion_iterations $route_iterations -verbose \
 
 estimate_parasitics -global_routing
 report_stage
-report_failing_paths -format tsv -max_count 40 -file $build_dir/route_global_failing.tsv
+flow_failing_paths $build_dir/route_global_failing.tsv
 
 save_stage route_global

@@ -1,6 +1,7 @@
 # Settings of the clock tree, routing and final stages
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_HOOKS)
 
 # Corners: the macros have a typical view only, which both corners take. The
 # kit has a second, later FF view of the RVT SIMPLE cells; the platform's own
