@@ -15,6 +15,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 detailed_placement
 
+# Scan chains by leaf clock net
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Port budgets now count from the tree's mean arrival
 clocked_timing
 estimate_parasitics -placement

@@ -3,8 +3,8 @@
 ROUTE_SETTINGS := flow/route_settings.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS)
 CLOCKED_SDC_FILES := $(FLOW_SDC_FILES)
 
-$(FLOW_DIR)/clock_tree.stamp: flow/clock_tree.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/place_detail.stamp FORCE
-	$(call flow_stage,clock_tree,$(FLOW_DIR)/clock_tree.odb)
+$(FLOW_DIR)/clock_tree.stamp: flow/clock_tree.tcl flow/scan_order.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/place_detail.stamp FORCE
+	$(call flow_stage,clock_tree,$(FLOW_DIR)/clock_tree.odb $(FLOW_DIR)/scan_order.txt)
 
 $(FLOW_DIR)/route_global.stamp: flow/route_global.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/clock_tree.stamp FORCE
 	$(call flow_stage,route_global,$(FLOW_DIR)/route_global.odb)
@@ -48,4 +48,5 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/fill.stamp scripts/picture.tcl scripts/shrink
 $(FINAL_DEF) $(FINAL_NETLIST) $(FLOW_DIR)/route_eco.odb: $(FLOW_DIR)/fill.stamp ;
 $(FINAL_GDS): $(FLOW_DIR)/gds.stamp ;
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/scan_stitch.stamp ;
+$(FLOW_DIR)/scan_order.txt: $(FLOW_DIR)/clock_tree.stamp ;
 all: $(ROUTE_STAGES) $(FLOW_DIR)/final.png

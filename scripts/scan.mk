@@ -2,7 +2,7 @@
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_order.txt
 SCAN_SEED ?= 1
 SCAN_SOURCES := scripts/scan_flush.py tests/scan/scan_flush_tb.sv tb/macros/fakeram_256x64.v \
     tb/macros/fakeregfile_64x64.v
