@@ -20,6 +20,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 
 # Port budgets now count from the tree's mean arrival
 clocked_timing
+source [file join [file dirname [info script]] macro_clock.tcl]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

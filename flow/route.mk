@@ -3,7 +3,7 @@
 ROUTE_SETTINGS := flow/route_settings.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS)
 CLOCKED_SDC_FILES := $(FLOW_SDC_FILES)
 
-$(FLOW_DIR)/clock_tree.stamp: flow/clock_tree.tcl flow/scan_order.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/place_detail.stamp FORCE
+$(FLOW_DIR)/clock_tree.stamp: flow/clock_tree.tcl flow/scan_order.tcl flow/macro_clock.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/place_detail.stamp FORCE
 	$(call flow_stage,clock_tree,$(FLOW_DIR)/clock_tree.odb $(FLOW_DIR)/scan_order.txt)
 
 $(FLOW_DIR)/route_global.stamp: flow/route_global.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/clock_tree.stamp FORCE

@@ -26,6 +26,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_max_skew 30
 set insertion_limit 380
 
+# Macro clock lead (ps): the macros' clock pins come this much ahead of the
+# registers' mean arrival at the slow corner, which covers their 50 ps hold
+set macro_clock_pins {clk wclk rclk}
+set macro_lead_min 40
+set macro_lead_max 60
+set macro_lead_levels 3
+set macro_lead_tap_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set macro_gate_master ICGx5_ASAP7_75t_L
+
 # Repair after the tree (ps)
 set setup_margin_clocked 10
 set hold_margin 10
