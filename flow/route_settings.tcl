@@ -40,7 +40,11 @@ set setup_margin_clocked 10
 set hold_margin 10
 set repair_max_utilization_clocked 78
 
-# Global route
+# Global route. Clock nets get twice the width and spacing from M3 up, and
+# twice the spacing on M2, against crosstalk and wear at 1.1 GHz.
+set clock_ndr_name clock_double
+set clock_ndr_spacing {M2:M7 *2}
+set clock_ndr_width {M3:M7 *2}
 set route_layer_adjustment 0.3
 set route_iterations 64
 
