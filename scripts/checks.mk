@@ -44,3 +44,23 @@ check_vt_bad: $(CHECK_DEF) scripts/check_vt.py
 	! cmp -s $(CHECK_DEF) $(CHECKS_DIR)/slvt.def
 	! $(PYTHON) scripts/check_vt.py $(CHECKS_DIR)/slvt.def > $(CHECKS_DIR)/slvt.log
 	grep '^FAIL SLVT share' $(CHECKS_DIR)/slvt.log
+
+# Hold buffers of the routed database by endpoint class, one session a corner
+.PHONY: hold_classes hold_classes_bad
+hold_run = HOLD_ODB=$(CHECK_ODB) HOLD_CORNER=$(1) HOLD_TABLE=$(CHECKS_DIR)/hold_$(1).tsv \
+    $(PNR) scripts/hold_paths.tcl > $(CHECKS_DIR)/hold_$(1).log 2>&1
+hold_classes: $(CHECK_ODB) scripts/hold_paths.tcl scripts/hold_classes.py
+	@mkdir -p $(CHECKS_DIR)
+	$(call hold_run,slow)
+	$(call hold_run,fast)
+	$(PYTHON) scripts/hold_classes.py $(CHECKS_DIR)/hold_slow.tsv $(CHECKS_DIR)/hold_fast.tsv \
+	    | tee $(CHECKS_DIR)/hold_classes.txt
+
+# A fast-corner table with one slack that is no number must fail
+hold_classes_bad: hold_classes
+	@mkdir -p $(CHECKS_DIR)/bad
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$3 = "n/a" } { print }' $(CHECKS_DIR)/hold_fast.tsv \
+	    > $(CHECKS_DIR)/bad/hold_fast.tsv
+	! $(PYTHON) scripts/hold_classes.py $(CHECKS_DIR)/hold_slow.tsv $(CHECKS_DIR)/bad/hold_fast.tsv \
+	    > $(CHECKS_DIR)/bad/hold_classes.log 2>&1
+	grep '^FAIL .*slack .* is no number' $(CHECKS_DIR)/bad/hold_classes.log
