@@ -10,7 +10,7 @@ link system in IEEE binary32 and returns 64 link currents, which the tiles
 inject before the next step.
 
 The block is one flat ASAP7 module, ``lsv``, clocked by ``clk`` at 1.1 GHz
-(909 ps). It holds about 80,000 standard cells and 36 SRAM macros, with full
+(909 ps). It holds about 55,000 standard cells and 36 SRAM macros, with full
 scan and memory BIST. The ports, packets and registers are given in the
 Lampasas-LSV interface description. This document covers what the block
 computes, how it is built and the budgets it is held to.
@@ -443,8 +443,9 @@ specification's starting utilization ``u`` = 0.62, and the outline from the
    * - ``W`` x ``H``
      - about 289 x 181 um
 
-The standard-cell area is an estimate. The floorplan takes it from the
-synthesized netlist, and the first synthesis figure replaces the one above.
+The standard-cell area above was the planning estimate. The floorplan takes
+it from the synthesized netlist, and the frozen outline in section Status
+rests on 7,848 um2 of standard cells, which gives a core of 284.6 x 177.1 um.
 The strips add up to the planned width (25 + 4 x 61 + 20 = 289 um). Outside
 the macros the core leaves about 28,900 um2 for 9,000 um2 of cells, and the
 lane channels, which hold the densest logic, offer about 4,750 um2 each
@@ -524,6 +525,22 @@ buffers (the Lampasas-LSV design review, row R11). With the macro clock
 50 ps early the need falls to about 8 ps, which the launching flop covers.
 The early edge also gives the read path 50 ps more, taken from the macro
 input paths, which have time to spare (see Macro paths below).
+
+The tree builder balances the macro clock pins with the registers, so the
+lead is made after the tree. The buffers that the tree puts behind each
+macro clock gate are taken out, and the gate is sized up (``ICGx5``) to
+drive its macros itself. A gate whose macros still arrive less than 40 ps
+ahead at the slow corner is hung on a higher tree net, through a tap buffer
+at that net's driver, so that the upper net carries one more pin and no
+long wire. The level and the tap's size are the ones whose lead comes
+nearest 50 ps. Because the lead is made of cell and wire delay, it scales
+with the corner, and at the fast corner it is about two thirds of the slow
+corner's.
+
+Scan chains are walked one leaf clock net at a time once the tree is built
+(each chain keeps its flops and its first and last flop). A scan hop
+between two leaf nets launches on one branch and captures on another,
+while a hop inside one leaf net needs no hold buffer.
 
 Power and IR drop
 -----------------
@@ -781,6 +798,21 @@ The frozen outline comes from the synthesized netlist of the frozen RTL
      - 288.954 x 181.440 um (52,428 um2)
    * - Starting utilization
      - 62.00%
+
+The limits hold the frozen outline as a goal, a die area of at most
+52,430 um2.
+
+The plan counted about 80,000 cells. Trial synthesis at four lanes gave
+53,456 cells on the RTL of commit 0b4b92f (the run record Trial synthesis at
+four lanes), and the frozen RTL gives 54,751, so the planned size is now about
+55,000 synthesized cells, with a ceiling of 110,000 in the limits because
+synthesis settings alone move the count by half. ``LANES`` stays at 4, since
+no other count meets the rest of the plan. Four lanes is the only count that
+keeps the 36 macros of the memory map, splits the 64 rows evenly (16 a lane)
+and keeps March C- on nine macros at a time inside the 12,000-cycle BIST
+limit. Five and six lanes would need 45 and 54 macros and 12,800 and 15,360
+cycles, and three lanes leave an uneven row split (the Lampasas-LSV design
+review, row R7). No cell is added or removed to reach a count.
 
 The macro timing and power figures rest on the macros' typical-only
 Liberty.
