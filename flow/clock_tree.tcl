@@ -15,8 +15,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 detailed_placement
 
+# Scan chains by leaf clock net
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Port budgets now count from the tree's mean arrival
 clocked_timing
+source [file join [file dirname [info script]] macro_clock.tcl]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -35,6 +39,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage
 report_clock_skew
-report_failing_paths -format tsv -max_count 40 -file $build_dir/clock_tree_failing.tsv
+flow_failing_paths $build_dir/clock_tree_failing.tsv
 
 save_stage clock_tree

@@ -1,6 +1,7 @@
 # Settings of the clock tree, routing and final stages
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_HOOKS)
 
 # Corners: the macros have a typical view only, which both corners take. The
 # kit has a second, later FF view of the RVT SIMPLE cells; the platform's own
@@ -25,12 +26,25 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_max_skew 30
 set insertion_limit 380
 
+# Macro clock lead (ps): the macros' clock pins come this much ahead of the
+# registers' mean arrival at the slow corner, which covers their 50 ps hold
+set macro_clock_pins {clk wclk rclk}
+set macro_lead_min 40
+set macro_lead_max 60
+set macro_lead_levels 3
+set macro_lead_tap_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set macro_gate_master ICGx5_ASAP7_75t_L
+
 # Repair after the tree (ps)
 set setup_margin_clocked 10
 set hold_margin 10
 set repair_max_utilization_clocked 78
 
-# Global route
+# Global route. Clock nets get twice the width and spacing from M3 up, and
+# twice the spacing on M2, against crosstalk and wear at 1.1 GHz.
+set clock_ndr_name clock_double
+set clock_ndr_spacing {M2:M7 *2}
+set clock_ndr_width {M3:M7 *2}
 set route_layer_adjustment 0.3
 set route_iterations 64
 
