@@ -74,10 +74,11 @@ early: $(PLACED_DEF)
 # targets that it does not measure. Every check runs, also after one has failed.
 SIGNOFF_CHECKS := check_floorplan check_flow check_clock check_clock_bad check_vt check_vt_bad \
     scan_flush scan_flush_broken check_collar check_collar_bad check_ir_bist check_ir_bist_bad \
-    copy_check copy_check_bad docs docs_bad worst_paths worst_paths_bad
+    copy_check copy_check_bad docs docs_bad worst_paths worst_paths_bad hold_classes hold_classes_bad
+SIGNOFF_FLAGS ?= -j 4
 signoff: $(ROUTE_STAGES)
 	@status=0; \
-	signoff run signoff/lsv.toml -j 4 || status=1; \
+	signoff run signoff/lsv.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \

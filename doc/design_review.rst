@@ -47,7 +47,8 @@ Runs are named after the testbench's ``test`` argument.
        testbench may not reach inside the design, so it cannot carry the
        checker. Runs ``workload`` and ``cold`` with the checker added
        passed in Verilator and in the simulator on the frozen RTL
-       (commit 6f3e2a2). ``make copy_check_bad`` runs the four-state check
+       (commit 6f3e2a2), and ``make copy_check`` runs them so in CI.
+       ``make copy_check_bad`` runs the four-state check
        with lane 2's checker expecting the other copy, and passes only
        when lane 2 fails.
    * - R2
@@ -165,13 +166,14 @@ Runs are named after the testbench's ``test`` argument.
        uncertainty behind a collar mux. With the macro clocks arriving with
        their registers, that takes several thousand hold buffers.
      - Low
-     - The macros' clock pins are planned about 50 ps ahead of the
-       registers around them. The first full pass clocks them with their
-       registers (-9.5 to +3.8 ps), because moving their clock gates up
-       the tree cost setup and hold buffers, and meets hold at the macro
-       inputs with buffers instead. Open in the pending list.
-     - ``make check_clock`` (macro lead) and the hold buffer count and hold
-       slack in the run record of the first full pass
+     - The macros' clock pins are clocked about 50 ps ahead of the
+       registers around them. After the tree, each macro clock gate drives
+       its macros without the tree's buffers and hangs on the tree net that
+       gives a lead of 40 to 60 ps at the slow corner (the specification,
+       section Clock tree).
+     - ``make check_clock`` (macro lead at both corners) and ``make
+       hold_classes`` (hold buffers by endpoint class), with figures in the
+       run record Closure at the frozen outline
    * - R12
      - Configuration responses and current packets shared the output
        stream with no stated order and no way to tell them apart.
