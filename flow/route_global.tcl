@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] route_settings.tcl]
 load_corners clock_tree
 clocked_timing
 
+# Clock nets at double width and spacing
+# The rule comes after the tree's repair, because repair on a tree built with
+# its own rules stopped on a database error.
+create_ndr -name $clock_ndr_name -spacing $clock_ndr_spacing -width $clock_ndr_width
+assign_ndr -ndr $clock_ndr_name -all_clocks
+
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_layer_adjustment
 global_route -congestion_iterations $route_iterations -verbose \
   -congestion_report_file $build_dir/route_global_congestion.rpt
