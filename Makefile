@@ -88,6 +88,7 @@ signoff: $(ROUTE_STAGES)
 # Checks of the project's own
 include tools/checks.mk
 include tb/copy_check.mk
+include views/views.mk
 .PHONY: mutants coverage xcheck unit check_flow equiv
 
 mutants:

@@ -1,0 +1,102 @@
+# Self-contained constraints of one mode for chip integration
+source [file join [file dirname [info script]] .. flow route_settings.tcl]
+
+set mode $::env(VIEW_MODE)
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+
+# Routed layout at the slow corner
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+read_def $::env(VIEW_DEF)
+read_spef $::env(VIEW_SPEF)
+
+# The mode's own constraints choose the register that the port budgets count
+# from. The session runs in the sign-off's timer at the slow corner, because the
+# router's timer spreads early and late clock arrivals differently and picked
+# a register whose late arrival was 2.7 ps earlier.
+set ::clock_tree_built 1
+read_sdc $constraints_dir/$mode.sdc
+
+# Commands of a file, with comments and blank lines as commands of their own
+proc read_commands {path} {
+  set handle [open $path]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set commands {}
+  set pending ""
+  foreach line $lines {
+    append pending $line
+    if {[info complete "$pending\n"]} {
+      lappend commands $pending
+      set pending ""
+    } else {
+      append pending "\n"
+    }
+  }
+  if {$pending ne ""} { error "$path ends inside a command" }
+  return $commands
+}
+
+# Object and option lists held in variables are written out in full
+proc expand {command} {
+  foreach name [regexp -all -inline {\$[A-Za-z_:]\w*} $command] {
+    if {![dict exists $::expansions [string range $name 1 end]]} {
+      error "no value known for $name in: $command"
+    }
+  }
+  dict for {name text} $::expansions {
+    set command [string map [list "{*}\$$name" $text] $command]
+    regsub -all "\\\$${name}(?!\\w)" $command [string map {\\ \\\\ & \\&} $text] command
+  }
+  return $command
+}
+
+# Reference pin by its name
+proc reference_text {words} {
+  set text {}
+  foreach {option value} $words {
+    if {$option eq "-reference_pin"} {
+      set name [get_full_name $value]
+      if {[llength [get_pins -quiet $name]] != 1} { error "reference pin $name is not found by name" }
+      lappend text -reference_pin "\[get_pins {$name}\]"
+    } else {
+      lappend text $option $value
+    }
+  }
+  return [join $text]
+}
+
+set expansions {}
+proc flatten {path} {
+  set lines {}
+  foreach command [read_commands $path] {
+    set trimmed [string trim $command]
+    if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
+      lappend lines $command
+    } elseif {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $trimmed -> name]} {
+      lappend lines {*}[flatten [file join [file dirname $path] $name]]
+    } elseif {[regexp {^source /\S+$} $trimmed]} {
+      # The helper only defines the mean-arrival procedures, resolved below
+      continue
+    } elseif {[regexp {^set (\w+) \[at_mean_arrival \w+\]$} $trimmed -> name]} {
+      dict set ::expansions $name [reference_text [set ::$name]]
+      lappend lines "# The register clock pin nearest that mean at the slow corner stands for it"
+    } elseif {[regexp {^set (\w+) (\[get_\w+ .*\])$} $trimmed -> name text]} {
+      dict set ::expansions $name $text
+    } elseif {[regexp {^if \{[^\}]*clock_tree_built[^\}]*\} \{\n(.*)\n\}$} $trimmed -> body]} {
+      foreach line [split $body "\n"] { lappend lines [expand [string trim $line]] }
+    } else {
+      lappend lines [expand $command]
+    }
+  }
+  return $lines
+}
+
+set lines [flatten $constraints_dir/$mode.sdc]
+set handle [open $::env(VIEW_SDC) w]
+puts $handle "# lsv, $mode mode, routed layout, in ps and fF"
+puts $handle "set_units -time ps -capacitance fF"
+puts $handle ""
+puts $handle [join $lines "\n"]
+close $handle

@@ -1,0 +1,208 @@
+# Hand-off views of the final layout, and their checks
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_MODES := func bist
+VIEW_CORNERS := slow fast
+VIEW_SDC_MODES := func bist shift
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_SDC_MODES),constraints/$(mode).sdc) constraints/common.sdc
+VIEW_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 4
+
+VIEW_GDS := $(VIEWS_DIR)/lsv.gds
+VIEW_LEF := $(VIEWS_DIR)/lsv.lef
+VIEW_NETLIST := $(VIEWS_DIR)/lsv.v
+VIEW_PHYSICAL_NETLIST := $(VIEWS_DIR)/lsv_physical.v
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lsv_$(corner).spef)
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lsv_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(VIEW_SDC_MODES),$(VIEWS_DIR)/lsv_$(mode).sdc)
+VIEW_STAGES := $(foreach name,gds layout parasitics models constraints,$(VIEWS_WORK)/view_$(name).stamp)
+
+.PHONY: views
+views: $(VIEW_STAGES)
+
+# $(call view_run,TOOL,SCRIPT,LOG): one session, its log kept and its tail shown on failure
+view_run = $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); false; }
+
+# GDS as sign-off reads it
+$(VIEWS_WORK)/view_gds.stamp: $(FINAL_GDS) FORCE
+	$(call stage,cp $(FINAL_GDS) $(VIEW_GDS),$(VIEW_GDS))
+
+# LEF abstract and the two netlists
+$(VIEWS_WORK)/view_layout.stamp: views/layout.tcl $(ROUTE_SETTINGS) $(FINAL_DEF) FORCE
+	$(call stage,VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEWS_DIR) \
+	    $(call view_run,$(PNR),views/layout.tcl,$(VIEWS_WORK)/layout.log),$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST))
+
+# Parasitics at both corners
+$(VIEWS_WORK)/view_parasitics.stamp: views/parasitics.tcl $(ROUTE_SETTINGS) $(FINAL_DEF) FORCE
+	$(call stage,VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEWS_DIR) \
+	    $(call view_run,$(VIEW_OPENROAD),views/parasitics.tcl,$(VIEWS_WORK)/parasitics.log),$(VIEW_SPEFS))
+
+# Timing models, one session for each mode and corner, from run-time copies of
+# the constraints without set_driving_cell
+VIEW_MODEL_SDC := $(VIEWS_WORK)/model_sdc
+$(VIEWS_WORK)/view_models.stamp: views/timing_model.tcl $(ROUTE_SETTINGS) $(VIEW_CONSTRAINTS) $(FINAL_DEF) \
+    $(VIEWS_WORK)/view_parasitics.stamp FORCE
+	$(call stage,mkdir -p $(VIEW_MODEL_SDC) && \
+	    for file in $(VIEW_CONSTRAINTS); do sed '/^set_driving_cell/d' $$file > $(VIEW_MODEL_SDC)/$$(basename $$file); done && \
+	    for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/lsv_$$corner.spef \
+	        VIEW_SDC_DIR=$(VIEW_MODEL_SDC) VIEW_LIB=$(VIEWS_DIR)/lsv_$${mode}_$$corner.lib \
+	        $(call view_run,$(PNR),views/timing_model.tcl,$(VIEWS_WORK)/model_$${mode}_$$corner.log) || exit 1; \
+	    done; done,$(VIEW_LIBS))
+
+# Constraints of every mode for chip integration, with the port budgets' reference
+# register chosen as the sign-off's timer chooses it at the slow corner
+$(VIEWS_WORK)/view_constraints.stamp: views/constraints.tcl $(ROUTE_SETTINGS) $(VIEW_CONSTRAINTS) $(FINAL_DEF) \
+    $(VIEWS_WORK)/view_parasitics.stamp FORCE
+	$(call stage,for mode in $(VIEW_SDC_MODES); do \
+	    VIEW_MODE=$$mode VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/lsv_slow.spef VIEW_SDC=$(VIEWS_DIR)/lsv_$$mode.sdc \
+	    $(call view_run,$(VIEW_OPENROAD),views/constraints.tcl,$(VIEWS_WORK)/constraints_$$mode.log) || exit 1; \
+	done,$(VIEW_SDCS))
+
+# Checks of the views
+# Each check prints a PASS or FAIL line an item and fails on any FAIL. Each
+# also has a bad input, on which it must fail with the line that the target
+# looks for.
+VIEWS_CHECKS := $(VIEWS_DIR)/checks
+VIEW_CHECKS := check_view_gds check_view_lef check_view_netlist check_view_spef check_view_liberty check_view_sdc
+VIEW_CHECK_SCRIPTS := views/checks.py views/reports.py
+.PHONY: check_views check_views_bad $(VIEW_CHECKS) $(addsuffix _bad,$(VIEW_CHECKS))
+
+# Every check runs, also after one has failed
+check_views check_views_bad:
+	@failed=0; \
+	for check in $(if $(filter %_bad,$@),$(addsuffix _bad,$(VIEW_CHECKS)),$(VIEW_CHECKS)); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# $(call view_check,SCRIPT AND ARGUMENTS,LOG): a check, its output shown and kept
+view_check = $(PYTHON) $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+# $(call view_flat,NETLIST,SPEF,CORNER,SDC,STEM,PORTS): a flat timing session for a
+# check, its report in STEM.rpt and its log in STEM.log
+view_flat = VIEW_NETLIST=$(1) VIEW_SPEF=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(4) VIEW_REPORT=$(5).rpt \
+    VIEW_PORTS=$(6) $(VIEW_OPENROAD) views/flat_timing.tcl > $(5).log 2>&1
+
+# GDS
+check_view_gds: $(VIEWS_WORK)/view_gds.stamp views/check_gds.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)
+	@$(call view_check,views/check_gds.py $(VIEW_GDS) --final $(FINAL_GDS) --def $(FINAL_DEF),$(VIEWS_CHECKS)/gds.log)
+
+# A copy cut off after its first megabyte
+check_view_gds_bad: $(VIEWS_WORK)/view_gds.stamp views/check_gds.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)/bad
+	head -c 1000000 $(VIEW_GDS) > $(VIEWS_CHECKS)/bad/cut.gds
+	! $(PYTHON) views/check_gds.py $(VIEWS_CHECKS)/bad/cut.gds --final $(FINAL_GDS) --def $(FINAL_DEF) \
+	    > $(VIEWS_CHECKS)/bad/cut_gds.log 2>&1
+	grep '^FAIL .*cut.gds: Unexpected end-of-file' $(VIEWS_CHECKS)/bad/cut_gds.log
+
+# LEF abstract
+check_view_lef: $(VIEWS_WORK)/view_layout.stamp views/check_lef.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)
+	@$(call view_check,views/check_lef.py $(VIEW_LEF) --def $(FINAL_DEF) --rtl rtl/lsv.sv \
+	    --settings $(FLOW_SETTINGS),$(VIEWS_CHECKS)/lef.log)
+
+# A copy with the pin s_axis_tdata[0] moved from the west edge to the east edge
+check_view_lef_bad: $(VIEWS_WORK)/view_layout.stamp views/check_lef.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)/bad
+	awk '$$1 == "SIZE" { width = $$2 } \
+	    $$1 == "PIN" && $$2 == "s_axis_tdata[0]" { inside = 1 } \
+	    inside && $$1 == "RECT" { depth = $$4 - $$2; $$2 = width - depth; $$4 = width } \
+	    $$1 == "END" && $$2 == "s_axis_tdata[0]" { inside = 0 } { print }' $(VIEW_LEF) > $(VIEWS_CHECKS)/bad/moved_pin.lef
+	! cmp -s $(VIEW_LEF) $(VIEWS_CHECKS)/bad/moved_pin.lef
+	! $(PYTHON) views/check_lef.py $(VIEWS_CHECKS)/bad/moved_pin.lef --def $(FINAL_DEF) --rtl rtl/lsv.sv \
+	    --settings $(FLOW_SETTINGS) > $(VIEWS_CHECKS)/bad/moved_pin.log 2>&1
+	grep '^FAIL pin s_axis_tdata\[0\]: on the east edge, planned west' $(VIEWS_CHECKS)/bad/moved_pin.log
+
+# Netlists
+check_view_netlist: $(VIEWS_WORK)/view_layout.stamp $(FINAL_NETLIST) views/check_netlist.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)
+	@$(call view_check,views/check_netlist.py $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) \
+	    --final $(FINAL_NETLIST) --def $(FINAL_DEF),$(VIEWS_CHECKS)/netlist.log)
+
+# A copy with one BUFx2 turned into a BUFx3
+check_view_netlist_bad: $(VIEWS_WORK)/view_layout.stamp $(FINAL_NETLIST) views/check_netlist.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)/bad
+	sed '0,/^ BUFx2_ASAP7_75t_R /s// BUFx3_ASAP7_75t_R /' $(VIEW_NETLIST) > $(VIEWS_CHECKS)/bad/resized.v
+	! cmp -s $(VIEW_NETLIST) $(VIEWS_CHECKS)/bad/resized.v
+	! $(PYTHON) views/check_netlist.py $(VIEWS_CHECKS)/bad/resized.v $(VIEW_PHYSICAL_NETLIST) \
+	    --final $(FINAL_NETLIST) --def $(FINAL_DEF) > $(VIEWS_CHECKS)/bad/resized.log 2>&1
+	grep '^FAIL .*resized.v: .* counted as the final netlist: 2 masters differ (BUFx2_ASAP7_75t_R, BUFx3_ASAP7_75t_R)' \
+	    $(VIEWS_CHECKS)/bad/resized.log
+
+# Parasitics
+check_view_spef: $(VIEWS_WORK)/view_parasitics.stamp $(VIEWS_WORK)/view_layout.stamp views/check_spef.py \
+    $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)
+	@$(call view_check,views/check_spef.py $(VIEW_SPEFS) --netlist $(VIEW_NETLIST),$(VIEWS_CHECKS)/spef.log)
+
+# A copy of the slow file without its first net
+check_view_spef_bad: $(VIEWS_WORK)/view_parasitics.stamp $(VIEWS_WORK)/view_layout.stamp views/check_spef.py \
+    $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)/bad
+	awk '/^\*D_NET/ && !dropped { skip = 1 } skip && /^\*END/ { skip = 0; dropped = 1; next } !skip' \
+	    $(VIEWS_DIR)/lsv_slow.spef > $(VIEWS_CHECKS)/bad/missing_net.spef
+	! cmp -s $(VIEWS_DIR)/lsv_slow.spef $(VIEWS_CHECKS)/bad/missing_net.spef
+	! $(PYTHON) views/check_spef.py $(VIEWS_CHECKS)/bad/missing_net.spef --netlist $(VIEW_NETLIST) \
+	    > $(VIEWS_CHECKS)/bad/missing_net.log 2>&1
+	rm $(VIEWS_CHECKS)/bad/missing_net.spef
+	grep '^FAIL .*missing_net.spef: [0-9]* nets, .*, 1 missing' $(VIEWS_CHECKS)/bad/missing_net.log
+
+# Timing models against the flat timing of the same mode, corner, parasitics and
+# constraints
+check_view_liberty: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
+    views/check_liberty.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)
+	@failed=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    stem=$(VIEWS_CHECKS)/flat_$${mode}_$$corner; \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_$$corner.spef,$$corner,$(VIEW_MODEL_SDC)/$$mode.sdc,$$stem,1) \
+	        || failed=1; \
+	    $(PYTHON) views/check_liberty.py $(VIEWS_DIR)/lsv_$${mode}_$$corner.lib $$stem.rpt \
+	        --sdc $(VIEW_MODEL_SDC)/$$mode.sdc --name "$$mode $$corner" | tee $$stem.check || failed=1; \
+	done; done; \
+	test $$failed -eq 0
+
+# The functional model at the slow corner with bist_start's setup arc 20 ps later
+check_view_liberty_bad: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
+    views/check_liberty.py views/shift_arc.py $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)/bad
+	$(PYTHON) views/shift_arc.py $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib \
+	    --pin bist_start --timing-type setup_rising --shift 20
+	! cmp -s $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib
+	$(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEW_MODEL_SDC)/func.sdc,$(VIEWS_CHECKS)/bad/flat_func_slow,1)
+	! $(PYTHON) views/check_liberty.py $(VIEWS_CHECKS)/bad/shifted_arc.lib $(VIEWS_CHECKS)/bad/flat_func_slow.rpt \
+	    --sdc $(VIEW_MODEL_SDC)/func.sdc --name "func slow" > $(VIEWS_CHECKS)/bad/shifted_arc.log 2>&1
+	grep '^FAIL func slow bist_start setup bist_start: .* difference +20\.' $(VIEWS_CHECKS)/bad/shifted_arc.log
+
+# Constraints, each read alone and against the project's own at the slow corner
+check_view_sdc: $(VIEWS_WORK)/view_constraints.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
+    views/check_sdc.py $(VIEW_CONSTRAINTS) $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)
+	@failed=0; \
+	for mode in $(VIEW_SDC_MODES); do \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEWS_DIR)/lsv_$$mode.sdc,$(VIEWS_CHECKS)/sdc_$$mode,0) \
+	        || failed=1; \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/$$mode.sdc,$(VIEWS_CHECKS)/project_$$mode,0) \
+	        || failed=1; \
+	    $(PYTHON) views/check_sdc.py $(VIEWS_DIR)/lsv_$$mode.sdc --written $(VIEWS_CHECKS)/sdc_$$mode.rpt \
+	        --project $(VIEWS_CHECKS)/project_$$mode.rpt --mode $$mode | tee $(VIEWS_CHECKS)/sdc_$$mode.check || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# A copy of the functional constraints with the period typed as 899 ps and one
+# port misspelled
+check_view_sdc_bad: $(VIEWS_WORK)/view_constraints.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
+    views/check_sdc.py $(VIEW_CONSTRAINTS) $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEWS_CHECKS)/bad
+	sed -e 's/-period 909 /-period 899 /' -e '0,/s_axis_tvalid/s//s_axis_valid/' $(VIEWS_DIR)/lsv_func.sdc \
+	    > $(VIEWS_CHECKS)/bad/typed.sdc
+	! cmp -s $(VIEWS_DIR)/lsv_func.sdc $(VIEWS_CHECKS)/bad/typed.sdc
+	$(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEWS_CHECKS)/bad/typed.sdc,$(VIEWS_CHECKS)/bad/typed,0)
+	$(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/func.sdc,$(VIEWS_CHECKS)/bad/project_func,0)
+	! $(PYTHON) views/check_sdc.py $(VIEWS_CHECKS)/bad/typed.sdc --written $(VIEWS_CHECKS)/bad/typed.rpt \
+	    --project $(VIEWS_CHECKS)/bad/project_func.rpt --mode func > $(VIEWS_CHECKS)/bad/typed.log 2>&1
+	grep '^FAIL func: read alone with no message, not: .*s_axis_valid.* not found' $(VIEWS_CHECKS)/bad/typed.log
+	grep '^FAIL func worst setup slack' $(VIEWS_CHECKS)/bad/typed.log
