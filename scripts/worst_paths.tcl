@@ -125,7 +125,10 @@ set setup_groups {
 }
 set hold_groups {
   overall {func bist shift} "Worst overall" {}
-  macro_inputs {func bist shift} "Macro inputs" {
+  # In the shift mode scan_en holds every clock gate's test enable at 1, and
+  # this timer then passes no edge through the gate, so the macros and the
+  # gated registers are unclocked there and only the sign-off times them
+  macro_inputs {func bist} "Macro inputs" {
     -to {pins lane*.u_lane.*u_macro/*_in*}
   }
   scan_hops {func bist shift} "Scan-in hops (SI pins)" {
