@@ -7,8 +7,8 @@ and pulse ``step_strobe``, and it returns the link currents on a second
 stream, all on the one clock ``clk``. The ports, packets and registers are
 given in the Lampasas-LSV interface description, and the scan and BIST
 procedures in the Lampasas-LSV test description. Figures on this page come
-from the layout of commit eea4d6d, the routed layout that passed the whole
-sign-off in the first full pass, unless a figure names another run.
+from the layout of commit 0aed6ae, which passed the whole sign-off from a
+clean checkout (the run record Sign-off), unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -96,12 +96,12 @@ workload inside its solves.
      - Worst drop
      - Source
    * - Operation
-     - 87.6 mW, 49.2 mW of it in the macros
-     - 1.78% (12.5 mV) on ``VSS``, 1.60% (11.2 mV) on ``VDD``
+     - 87.5 mW, 49.2 mW of it in the macros
+     - 1.78% (12.4 mV) on ``VSS``, 1.60% (11.2 mV) on ``VDD``
      - Sign-off power and IR checks
-   * - Memory BIST, worst group (2)
-     - 75.8 mW, 37.4 mW of it in the macros (estimate)
-     - 2.30% on ``VDD`` (estimate)
+   * - Memory BIST, worst group (0)
+     - 75.7 mW, 37.4 mW of it in the macros (estimate)
+     - 3.02% on ``VDD`` (estimate), over the 3% limit and open
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
 
@@ -110,8 +110,10 @@ and carries no power beyond clock-pin energy, input-pin energy and leakage
 (the specification, section Power and IR drop). The chip's drop from its
 supply to the straps adds to the block's, so the specification's 3% must be
 shared out between the two levels. On the figures above, a chip that holds
-the sum to 3% can allow its own grid 0.70% (4.9 mV) at the straps while BIST
-runs and 1.22% (8.5 mV) in operation. The check assumes that every strap is
+the sum to 3% can allow its own grid 1.22% (8.5 mV) at the straps in
+operation. In BIST the block's own estimate already exceeds 3% by the
+north-west corner of lane 0's west stack, so BIST leaves the chip's grid no
+share until that item is closed (the pending list). The check assumes that every strap is
 held at the supply along its whole length, so the chip's grid must connect to
 all 26 straps along their length, not at their ends only.
 
@@ -136,32 +138,35 @@ the block's registers can be clocked with those of the area-solver tiles.
      - Macros, max
      - Register skew
    * - Slow
-     - 312.3 ps
-     - 339.7 ps
-     - 324.3 ps
-     - 320.6 ps
-     - 333.9 ps
-     - 27.4 ps
+     - 316.0 ps
+     - 353.7 ps
+     - 327.9 ps
+     - 262.9 ps
+     - 283.3 ps
+     - 37.8 ps
    * - Fast
-     - 189.8 ps
-     - 212.1 ps
-     - 197.7 ps
-     - 191.4 ps
-     - 200.5 ps
-     - 22.2 ps
+     - 192.2 ps
+     - 213.4 ps
+     - 200.7 ps
+     - 158.3 ps
+     - 172.9 ps
+     - 21.2 ps
 
 These are from the project's clock check (``make check_clock``), which
 extracts the routed database and takes the late arrival of the rising edge
 from the ``clk`` pin to every sink, with the 5% late derate. The sign-off
 counts the port budgets from the mean clock arrival on its own extraction,
-which it gives as 301.4 ps at the slow corner and 186.1 ps at the fast corner
-(its figure ``clock_arrival_clk``).
+which it gives as 304.5 ps at the slow corner and 188.1 ps at the fast corner
+(its figure ``clock_arrival_clk``). The macros are clocked ahead of the
+registers on purpose, 44.6 to 65.0 ps at the slow corner and 27.8 to 42.4 ps
+at the fast corner, to cover their hold time (the specification, section
+Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 324.3 ps at the slow corner
-and 197.7 ps at the fast corner. The two corners differ by 126.6 ps, so the
+tiles' registers by the block's mean insertion, 327.9 ps at the slow corner
+and 200.7 ps at the fast corner. The two corners differ by 127.2 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
 

@@ -6,8 +6,8 @@ scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit eea4d6d, the routed
-layout that passed the whole sign-off in the first full pass, unless a
+Figures on this page come from the layout of commit 0aed6ae, the routed
+layout that passed the whole sign-off from a clean checkout, unless a
 figure names another run.
 
 Test pins and modes
@@ -125,7 +125,7 @@ inverted ``k`` times.
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
 3,932 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit eea4d6d, with no wrong or unknown bit.
+layout of commit 0aed6ae, with no wrong or unknown bit.
 
 Shift
 ~~~~~
@@ -143,8 +143,8 @@ at the registers (the integration notes give it). The tester must change
 the last 450 ps before the next clock arrival at the registers.
 
 Sign-off timed the shift mode at setup and hold at the slow, typical and fast
-corners with 5% OCV. The worst hold slack is +9.0 ps (fast corner) and the
-worst setup slack is +253.5 ps (slow corner), on the bound of one functional
+corners with 5% OCV. The worst hold slack is +9.8 ps (fast corner) and the
+worst setup slack is +233.7 ps (slow corner), on the bound of one functional
 period that ``rst_n`` keeps to the registers.
 
 The clock gates pass the clock through the whole shift, the macros' gates
@@ -217,7 +217,7 @@ A run takes 10,245 cycles from the rising edge of ``clk`` that samples
 in the pin register, 10,240 operations, and four cycles in which the last
 compares reach the fail flags and the result is taken. The testbench's
 ``bist`` run measures the same 10,245 cycles (its figure ``bist_cycles``) on
-the RTL and on the final netlist of the layout of commit eea4d6d, against
+the RTL and on the final netlist of the layout of commit 0aed6ae, against
 the specification's limit of 12,000.
 
 Port sequence
@@ -381,4 +381,4 @@ gives ``coef[5]`` of lane 1 and the vector macro of lane 3 a fault. Its run
 ends with ``bist_pass`` low, and the two reads answer
 ``0x84000000_00000000_00002000_00001000`` and
 ``0x84000000_00000000_00000008_00001100``. The run passes on the RTL and on
-the final netlist of the layout of commit eea4d6d.
+the final netlist of the layout of commit 0aed6ae.

@@ -88,6 +88,14 @@ reached does not give.
      - none over real tracks
      - router 0
      - 33,630
+   * - Closure, layout 0aed6ae from a clean checkout (closure.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +34.87
+     - 0
+     - +10.68
+     - none over real tracks
+     - router 0
+     - 33,264
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

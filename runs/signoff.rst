@@ -27,6 +27,9 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - ec9ae74
      - PASS
      - none
+   * - 0aed6ae, clean checkout (``make signoff``)
+     - PASS
+     - none
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -42,19 +45,21 @@ out, so the port buffers are now held.
 Last run
 --------
 
-Layout ec9ae74, RTL frozen at 6f3e2a2, 40 minutes on four jobs:
+Layout of commit 0aed6ae, built by ``make signoff SIGNOFF_FLAGS="-j 4
+--record"`` from a clean checkout with ``build/`` empty, RTL frozen at
+6f3e2a2. The route took 12 minutes and the sign-off 41 minutes on four jobs:
 
 .. code-block:: text
 
-   PASS  lock, size, structure, design, placement, equiv, lvs, grid
+   PASS  size, placement, structure, design, equiv, grid, lvs, crossings
+   PASS  rtl          6 of 6 items
    PASS  coverage     lines 99.6%, branches 98.7%
-   PASS  rtl          6 of 6 items (scan_en = 0)
-   PASS  parasitics, electrical (19 of 19), corners (14 of 14)
+   PASS  bench (11 of 11), macros (11 of 11), parasitics, electrical (19 of 19)
    PASS  slack        54 of 54 items, func, shift and bist at slow and fast
-   PASS  macros, routing, power, bench (11 of 11), ir, exceptions, clocks
-   PASS  constrained, sdc, gatesim (16 of 16), drc (3 of 3), mutants, goals
-   SIGNOFF PASS lsv: 28 passed; not applicable: frozen, antenna, rebuilt,
-                levels, faults, record
+   PASS  corners, power, ir, routing, exceptions, constrained, clocks, sdc
+   PASS  gatesim (16 of 16), drc (3 of 3), mutants, goals (4 of 4)
+   SIGNOFF PASS lsv: 27 passed; not applicable: lock, frozen, antenna,
+                rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -62,25 +67,33 @@ Layout ec9ae74, RTL frozen at 6f3e2a2, 40 minutes on four jobs:
    * - Figure
      - Value
    * - Setup slack, worst mode and corner
-     - +39.5 ps
+     - +35.9 ps (``s_axis_tdata[16]`` to ``u_parser.page_good``)
    * - Hold slack, worst mode and corner
-     - +9.0 ps
+     - +9.8 ps (a scan-in hop in lane 2)
+   * - Die area, goal at most 52,430 um2
+     - 52,428 um2
    * - Power, functional workload
-     - 87.6 mW (clock 7.7 mW, leakage 4.7 mW)
+     - 87.5 mW (clock 7.8 mW, leakage 4.7 mW, macros 49.2 mW)
    * - Static IR drop, functional
-     - 1.78% (12.5 mV on VSS)
+     - 1.78% (12.4 mV on VSS)
    * - Static IR drop, BIST, project check
-     - 2.30% at worst (group 2, weighted by location)
-   * - Utilization, cells, taps and macros over the core
-     - 66.7%
+     - 3.02% at worst (group 0, weighted by location), over the 3% limit
+   * - Design area, cells and macros
+     - 33,264 um2 (66% of the core)
    * - Mutants caught
      - 93.3% of all, 95.0% in control logic
 
-The timing of paths through the macros rests on their typical-only views,
-and the drc deck ran on 111 of the die's 551 windows, as it does by default
-for a die of this size; 51,417 markers in 13 rules that stock blocks also
-break are not judged. The record check compares nothing on a run that writes
-the file. The shift mode is not searched for crossings, since it only shifts
-chains. The project's own checks ran on the same layout (make signoff):
-insertion delay, Vt share, collars, scan flush, flow and BIST drop all
-passed; the macro clock lead stays open in the pending list.
+The lock check is not applicable in a checkout outside the project's own
+tree, and was run there with ``signoff lock`` (LOCK PASS). The timing of
+paths through the macros rests on their typical-only views, and the drc deck
+ran on 111 of the die's 551 windows, as it does by default for a die of this
+size; 51,776 markers in 13 rules that stock blocks also break are not judged.
+The shift mode is not searched for crossings, since it only shifts chains.
+
+The project's own checks ran on the same layout in the same ``make signoff``:
+floorplan, flow at both corners, clock insertion and lead, Vt share, scan
+flush, collars, copy checker, document tables, worst paths and hold classes
+passed, each with its bad input failing as it must. The BIST IR estimate
+(``make check_ir_bist``) failed at 3.02% and stands in the pending list; the
+worst paths failed in the shift mode on a group that that timer cannot see,
+and passed once the group was dropped there (commit 98da537).
