@@ -123,11 +123,11 @@ set setup_groups {
     -from {ports rst_n}
   }
 }
+# In the shift mode scan_en holds every clock gate's test enable at 1, and this
+# timer then passes no edge through the gate, so the macros and the gated
+# registers are unclocked there and only the sign-off times them.
 set hold_groups {
   overall {func bist shift} "Worst overall" {}
-  # In the shift mode scan_en holds every clock gate's test enable at 1, and
-  # this timer then passes no edge through the gate, so the macros and the
-  # gated registers are unclocked there and only the sign-off times them
   macro_inputs {func bist} "Macro inputs" {
     -to {pins lane*.u_lane.*u_macro/*_in*}
   }
