@@ -1,0 +1,77 @@
+Hand-off test figures
+=====================
+
+These are the test figures of the final database that chip integration and
+the test engineers take with the views. All come from the layout of commit
+0aed6ae, built by ``make signoff`` from a clean checkout (signoff.rst).
+
+Memory BIST on the final netlist
+--------------------------------
+
+The sign-off's gate-level simulation runs every testbench run on the
+synthesized and on the final netlist (``build/flow/final.v``, with scan and
+BIST inserted and the macros' models), from three random start states and
+from all ones. Its items for the two BIST runs on the final netlist:
+
+.. code-block:: text
+
+   final/test=bist                                            pass  passes from seed1, seed2, seed3, ones
+   final/test=bist_fault,fakeram_fault=1.5,fakeregfile_fault=3 pass  passes from seed1, seed2, seed3, ones
+
+   run.test=bist.seed1.log:
+   FIGURE bist_cycles 10245
+   BENCH PASS
+
+A ``bist`` run passes only when ``bist_done`` and ``bist_pass`` rise and the
+two fail registers (``BIST_FAIL_COEF``, ``BIST_FAIL_VEC``), read by
+configuration packet, hold zero in all 36 bits, so every macro reads a pass.
+The ``bist_fault`` run plants a stuck bit in coefficient macro 5 of lane 1
+and in the vector macro of lane 3, and passes only when ``bist_pass`` stays
+low and the two registers hold exactly those two macros' bits (the
+testbench notes, runs ``bist`` and ``bist_fault``). The testbench prints no
+line for each macro; the 36 results are read as the two registers' words.
+
+Scan chains on the final netlist
+--------------------------------
+
+``make scan_flush`` traces the chains listed by the flow through the final
+netlist and shifts a pattern through all 16 at once in the simulator,
+comparing every bit at ``scan_out``:
+
+.. code-block:: text
+
+   chain length listed   output checked wrong unknown
+       0    918    918     true    3014     0       0
+       1    919    919 inverted    3013     0       0
+     ...
+      15    919    919 inverted    3013     0       0
+   lengths 918 to 919, 14703 flops on chains, 14703 scan flops in the netlist
+   scan_flush: passed, 16 chains, 3932 shift cycles, seed 1
+
+``make scan_flush_broken`` failed as it must on a copy with one scan input
+tied high (chain 7, 1,496 wrong bits) and on one with two neighbouring scan
+inputs swapped (chain 3, 918 flops shifted for 919 listed).
+
+Memory collars on the final netlist
+-----------------------------------
+
+``make check_collar`` checks that each macro input sees exactly one
+multiplexer selected by ``bist_mode`` and that nothing sits in series between
+a macro's read data and its functional capture register:
+
+.. code-block:: text
+
+   macro                                        inputs passed 1 cell 2 cells  read passed depth  taps
+   lane[0].u_lane.coef[0].u_coef_ram.u_macro        74     74     10      64    64     64     2    64
+   ...
+   36 macros: 2936 of 2936 input pins and 2304 of 2304 read-data bits pass
+   check_collar: passed
+
+``make check_collar_bad`` failed as it must on a copy with one collar
+multiplexer removed and on one with a gate put in series on a read bit.
+
+Not shown here
+--------------
+
+Capture in scan mode is not simulated or timed (the test description,
+section Scan). The BIST IR drop estimate is open (the pending list).
