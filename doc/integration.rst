@@ -267,8 +267,43 @@ Hand-off views
      - The Lampasas-LSV test description, with the chain table generated
        from the final netlist
 
-Each view must agree with the layout that it came from: the LEF with the
-final DEF and the pin tables above, the Liberty with the sign-off's timing of
-the same ports and corners, the netlist with the one that the sign-off
-simulated and proved equal to the RTL, and each SDC with the constraints of
-its mode, read in a fresh timing session with the netlist and SPEF.
+The files are ``lsv.gds``, ``lsv.lef``, ``lsv_{func,bist}_{slow,fast}.lib``,
+``lsv.v`` and ``lsv_physical.v``, ``lsv_{slow,fast}.spef`` and
+``lsv_{func,bist,shift}.sdc``. ``make check_views`` checks each against the
+layout it came from, and ``make check_views_bad`` shows each check failing on
+a bad copy (``views/README.rst``). On the layout of commit 0aed6ae every check
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - What is checked
+   * - GDS
+     - Same bytes as the final GDS, top cell ``lsv``, the die outline and the
+       DEF's cells and masters
+   * - LEF
+     - Size equal to the die on the site grid, every port's name, direction,
+       edge and layer against the floorplan (131 west and 131 east on M4, 7
+       north and 38 south on M5), 13 ``VDD`` and 13 ``VSS`` straps on M9,
+       obstructions on M1 to M9
+   * - Netlists
+     - Ports, cells and every connection against the final netlist, every
+       flop a scan flop, the physical netlist against the DEF's components
+       and supplies
+   * - SPEF
+     - The same nets and terminals as the netlist at both corners
+   * - Liberty
+     - For the worst port of every group, setup, hold and clock-to-output
+       arcs against the block's flat timing with the same parasitics and
+       constraints, within 5 ps; the clock pin's insertion and capacitance
+   * - SDC
+     - Read alone in a fresh session with no message and no file read, port
+       delays and case values as numbers, and the same worst setup and hold
+       slack as the project's constraints within 1 ps
+
+The Liberty and SDC were written from run-time copies of the constraints
+without ``set_driving_cell``, so the chip's own drivers are counted once.
+Figures through the macros rest on their typical-only views and are
+estimates. The LEF's M9 obstruction also covers the M9 supply pins, which
+some chip-level grid tools may not connect through.
