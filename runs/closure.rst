@@ -212,6 +212,7 @@ Not checked
 -----------
 
 The clock rule's effect on crosstalk and electromigration is not measured,
-since neither the flow nor the sign-off judges them. The scan order was
+since neither the flow nor the sign-off judges them, and the sign-off's
+routing check holds nets with a rule to the LEF's spacing, not the rule's. The scan order was
 judged by hold buffers and scan wire only. The hold buffer count reads the
 flow's constraints, not each sign-off mode's own.

@@ -30,6 +30,9 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - 0aed6ae, clean checkout (``make signoff``)
      - PASS
      - none
+   * - 0aed6ae, ``--release`` (run at 9cdd0d9)
+     - PASS
+     - none (28 passed, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the

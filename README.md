@@ -12,6 +12,28 @@ packets and registers in the Lampasas-LSV interface description, both under
 
 ![Routed layout](runs/route.png)
 
+## Release 1.0
+
+Release 1.0 is the layout of commit 0aed6ae, with the RTL frozen at 6f3e2a2.
+In one clean checkout with `build/` empty, `make signoff SIGNOFF_FLAGS="-j 4
+--record"` built it to the GDS at 0aed6ae and ended SIGNOFF PASS. The same
+checkout, brought forward to commits that change records and documents but
+no input of the layout (its stages were not redone), then ran `make views
+check_views check_views_bad`, which passed, and `signoff run
+signoff/lsv.toml --release` at commit 9cdd0d9, which ended SIGNOFF PASS
+(28 passed, the record's 20 figures matching). The run records are
+`runs/signoff.rst`, `runs/closure.rst`, `runs/paths.rst` and
+`runs/handoff.rst`.
+
+Closed in this release: the frozen outline as a goal, the macro clock lead,
+the scan order by leaf clock net (hold buffers from 5,755 to 1,400), the
+clock nets' double width and spacing rule, the hand-off views with their
+checks, and the test and integration descriptions. Open: the project's BIST
+IR estimate is 3.02% against the 3% limit (`signoff/pending`). The sign-off
+does not judge the clock rule's wider spacing, its drc reads 111 of the
+die's 551 windows by default, and scan capture is neither simulated nor
+timed.
+
 ## Targets and measured results
 
 Figures come from the runs named beside them (see `runs/`), on the layout
