@@ -191,8 +191,15 @@ The BIST IR estimate rose from 2.30% to 3.02% between the first full pass
 and attempt 3, at the rail of row 594 by the north-west corner of lane 0's
 west stack (23.1, 162.8 um). The functional drop there went from 5.9 to
 7.6 mV while the power within 15 um stayed at 0.47 mW, and the power grid
-script did not change, so the cause lies outside that spot and was not
-found in this pass. The item stands in the pending list.
+did not change. The worst pin is a BUFx16f of lane 0's datapath clock tree,
+which the legalizer moved from x 19.98 to 23.22 um. Its own drop rose from
+4.85 to 7.57 mV while the tree's other buffers around it stay near 3.8 mV.
+The rail's M5 via columns stand at x 18.66 and 24.06 um, and the second lies
+over the stack's halo, so the last 5 um of each rail before the stack are
+fed from one side only. A clock buffer, which draws current every cycle, at
+that open end sags the most. Closing it needs a new layout (an M2 to M5
+connection at the rail ends beside the stacks, or keeping clock buffers off
+them), so the item stands in the pending list.
 
 Clock nets
 ----------
