@@ -18,7 +18,7 @@ flow_stage = $(call stage,$(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { 
 $(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_DIR)/synth.stamp FORCE
 	$(call flow_stage,floorplan,$(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def)
 
-$(FLOW_DIR)/power_grid.stamp: flow/power_grid.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/floorplan.stamp FORCE
+$(FLOW_DIR)/power_grid.stamp: flow/power_grid.tcl flow/rail_ends.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/floorplan.stamp FORCE
 	$(call flow_stage,power_grid,$(FLOW_DIR)/power_grid.odb)
 
 $(FLOW_DIR)/scan_swap.stamp: flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/power_grid.stamp FORCE

@@ -1,5 +1,7 @@
-# Power grid: rails, M5/M6 straps over core and macros, M7 straps, M8/M9 mesh
+# Power grid: rails, M5/M6 straps over core and macros, M7 straps, M8/M9 mesh,
+# and M5 straps at the rail ends beside the macros
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] rail_ends.tcl]
 
 load_stage floorplan
 
@@ -34,6 +36,7 @@ define_pdn_grid -name macros -macro -default -halo $halo_other_side
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen -failed_via_report $build_dir/power_grid_failed_vias.rpt
+rail_ends
 
 # The grid alone against the technology rules
 set report $build_dir/power_grid_drc.rpt

@@ -129,6 +129,14 @@ set pdn_m7_width 0.544
 set pdn_m7_spacing [expr {$pdn_mesh_pitch / 2 - $pdn_m7_width}]
 set pdn_m7_offset [expr {$pdn_m9_offset + ($pdn_mesh_width - $pdn_m7_width) / 2}]
 set pdn_m7_cut_pitch 0.078
+# Rows end at the macros' keep-outs wherever the M5 pitch leaves them, so a
+# rail's last via up to M5 could lie 5.3 um before its end, and the cells
+# there were fed from one side only (the BIST IR estimate's worst pin, a
+# clock buffer at lane 0's west stack). Where the last via lies more than
+# rail_end_overhang from a rail's end, flow/rail_ends.tcl adds an M5 strap of
+# that net rail_end_inset inside the end.
+set rail_end_overhang 1.0
+set rail_end_inset 0.05
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
