@@ -66,7 +66,7 @@ Rows and lanes
 
 The system is ``A x = b`` with 64 rows. The host stores each row's
 coefficients with the reciprocal of the diagonal, ``d_r = 1 / A_rr``, in the
-diagonal slot, so the block never divides. We write ``A_rr`` below for what
+diagonal slot, so the block never divides. ``A_rr`` below stands for what
 the slot holds, which is ``d_r``.
 
 Lane ``l`` (0 to 3) owns rows ``16 l`` to ``16 l + 15``. Row ``r = 16 l + k``
@@ -569,13 +569,13 @@ Macro power
 The specification limits static IR drop to 3% per rail, assuming 3 mW for
 an active macro and 0.3 mW for an idle one. The sign-off check judges the
 drop at the power of the functional workload, in which each macro's power
-comes from its Liberty plus a fixed figure that we add to every macro. The
+comes from its Liberty plus a fixed figure added to every macro. The
 Liberty gives 1.345 pJ for each edge at a clock pin and 0.129 mW of leakage,
 so a clock pin toggling every cycle at 1.1 GHz draws 2 x 1.345 pJ x 1.1 GHz
 = 2.96 mW. Each page pair's clock and each vector macro's write clock is
-gated, and an idle macro draws its leakage only. We add 0.17 mW to every
-macro, which brings an idle one to the specification's 0.3 mW and leaves
-every active one above 3 mW.
+gated, and an idle macro draws its leakage only. The sign-off adds 0.17 mW
+to every macro, which brings an idle one to the specification's 0.3 mW
+and leaves every active one above 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +595,7 @@ every active one above 3 mW.
 
 The Liberty also gives 0.013 pJ for each transition on an input pin. A
 macro written with random data every cycle would draw about 0.5 mW more from
-it and a macro being read much less, so we leave it out.
+it and a macro being read much less, so it is left out.
 
 Functional and BIST cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Placement of the four-lane netlist
 ==================================
 
-We ran the layout stages from the floorplan to detailed placement
+The layout stages from the floorplan to detailed placement ran
 (``make check_floorplan``, then the functional timing report of
 ``flow/place_report.tcl``) on the netlist of the RTL at commit 04db1a1:
 52,551 cells, 11,718 of them flops, 6,931 um2 of standard cells. Timing is
@@ -66,8 +66,8 @@ under the BIST pins and the reset synchronizer's first stage under
 ``rst_n``).
 
 Holding all of the parser's and packer's registers in their strips looked
-better at placement but crowded the strips' routing, so it was dropped. We
-judged it by a global route of the placed design under
+better at placement but crowded the strips' routing, so it was dropped. It
+was judged by a global route of the placed design under
 ``constraints/flow.sdc``.
 
 .. list-table::

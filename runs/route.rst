@@ -1,10 +1,10 @@
 First full pass to GDS
 ======================
 
-We took the four-lane netlist from detailed placement through the clock
+The four-lane netlist went from detailed placement through the clock
 tree, global and detailed route, a routed ECO stage, fill and the GDS merge
-(``make route``, four threads, eight in the router), and ran the whole
-sign-off on it. The slow corner uses the SS Liberty, the fast corner the FF
+(``make route``, four threads, eight in the router), and the whole
+sign-off ran on it. The slow corner uses the SS Liberty, the fast corner the FF
 Liberty, with the macros' typical views in both. Slacks in the table are the
 router's own, on estimated wires up to global route and on its extraction
 after detailed route. Sign-off's own figures follow below.
@@ -26,7 +26,7 @@ reports 307 to 326 ps. On the routed database the project's clock check
    corner fast: register insertion min 189.8 max 212.1 ps, skew 22.2 ps
 
 The macros are clocked with their registers, not 50 ps ahead as planned.
-We tried moving each macro clock gate's clock pin up the tree, a buffer level
+One attempt moved each macro clock gate's clock pin up the tree, a buffer level
 at a time, until its macros came 50 ps early. Placement-based estimates
 then gave setup +3.8 ps after repair (against +36 ps without the move) and
 4,699 hold buffers (against 3,687), because the higher tree nets are long and

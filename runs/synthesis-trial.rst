@@ -1,7 +1,7 @@
 Trial synthesis at four lanes
 =============================
 
-We synthesized the complete RTL of commit 0b4b92f at ``LANES = 4`` with
+The complete RTL of commit 0b4b92f was synthesized at ``LANES = 4`` with
 ``make synth``, which maps to the slow-corner RVT and LVT libraries under
 ``constraints/flow.sdc`` (909 ps, test controls free) and writes
 ``build/synth/lsv.v``. The same script at ``LANES = 2`` ran with
