@@ -102,11 +102,11 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Halo in master coordinates, pins on the master's left edge
-proc set_halo {inst pin_side other_side} {
+# The same halo on all four sides (see macro_halo in the settings)
+proc set_halo {inst halo} {
   set dbu [[ord::get_db_block] getDefUnits]
-  odb::dbBox_create $inst [expr {round($pin_side * $dbu)}] [expr {round($other_side * $dbu)}] \
-    [expr {round($other_side * $dbu)}] [expr {round($other_side * $dbu)}]
+  set width [expr {round($halo * $dbu)}]
+  odb::dbBox_create $inst $width $width $width $width
 }
 
 # Coefficient stacks: macros 0..n/2-1 west, the rest east, top down
@@ -136,7 +136,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     } else {
       place_fixed $inst $east_x $y $east_stack_orientation
     }
-    set_halo $inst $halo_pin_side $halo_other_side
+    set_halo $inst $macro_halo
   }
   set channel_lx [expr {$west_x + $coef_width}]
   set channel_ux $east_x
@@ -154,15 +154,15 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set vx [snap [expr {($channel_lx + $channel_ux - $vector_width) / 2}] $site_width]
   set vy [snap [expr {($core_ly + $core_uy - $vector_height) / 2}] 0.048]
   place_fixed $vector $vx $vy $vector_orientation
-  set_halo $vector $vector_halo $vector_halo
+  set_halo $vector $vector_halo
 
   # Where the vector macro stands beside a stack, the slivers between them are
   # too narrow for a tapped row and keep no cells
   set vector_ly [expr {$vy - $vector_halo}]
   set vector_uy [expr {$vy + $vector_height + $vector_halo}]
   set stack_spans [list \
-    [list $core_ly [expr {$core_ly + $stack_end_height + $halo_other_side}]] \
-    [list [expr {$core_uy - $stack_end_height - $halo_other_side}] $core_uy]]
+    [list $core_ly [expr {$core_ly + $stack_end_height + $macro_halo}]] \
+    [list [expr {$core_uy - $stack_end_height - $macro_halo}] $core_uy]]
   foreach span $stack_spans {
     set ly [expr {max($vector_ly, [lindex $span 0])}]
     set uy [expr {min($vector_uy, [lindex $span 1])}]
@@ -250,7 +250,7 @@ proc pin_at {name edge position} {
 set pin_intervals {}
 foreach span $channels {
   lassign $span lx ux
-  lappend pin_intervals [list [expr {$lx + $halo_pin_side}] [expr {$ux - $halo_pin_side}]]
+  lappend pin_intervals [list [expr {$lx + $pin_clearance}] [expr {$ux - $pin_clearance}]]
 }
 proc channel_center {index} {
   lassign [lindex $::pin_intervals $index] lx ux
@@ -379,8 +379,8 @@ proc um {value} {
 }
 set stream_ly [expr {$middle - $stream_pin_span / 2 - $port_region_depth}]
 set stream_uy [expr {$middle + $stream_pin_span / 2 + $port_region_depth}]
-set parser_edge [expr {[lindex $lane_channel 0 0] - $coef_width - $halo_other_side}]
-set packer_edge [expr {[lindex $lane_channel end 1] + $coef_width + $halo_other_side}]
+set parser_edge [expr {[lindex $lane_channel 0 0] - $coef_width - $macro_halo}]
+set packer_edge [expr {[lindex $lane_channel end 1] + $coef_width + $macro_halo}]
 set port_groups {}
 foreach bterm [$block getBTerms] {
   set flops [port_flops $bterm]

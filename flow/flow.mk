@@ -42,7 +42,9 @@ PLACED_DEF := $(FLOW_DIR)/placed.def
 $(PLACED_DEF): $(FLOW_DIR)/place_detail.stamp ;
 
 # Floorplan and scan targets on the placed design, and the same check seen to
-# fail on a copy with one west-stack macro turned to the east stack's orientation
+# fail on a copy with one west-stack macro turned to the east stack's
+# orientation, and on a copy with the first row piece east of lane 0's west
+# stack started ten sites (0.54 um) further west, inside the stack's keep-out
 .PHONY: check_floorplan picture
 check_floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_SETTINGS)
@@ -50,6 +52,13 @@ check_floorplan: $(PLACED_DEF)
 	! $(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/turned_macro.def $(FLOW_SETTINGS) \
 	    $(FLOW_DIR)/floorplan.def > $(FLOW_DIR)/turned_macro.log
 	grep -q '^FAIL macro orientation' $(FLOW_DIR)/turned_macro.log
+	awk '$$1 == "ROW" && $$4 == 44604 && !done { $$4 -= 540; $$8 += 10; done = 1 } { print }' $(PLACED_DEF) \
+	    > $(FLOW_DIR)/row_in_halo.def
+	! cmp -s $(PLACED_DEF) $(FLOW_DIR)/row_in_halo.def
+	! $(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/row_in_halo.def $(FLOW_SETTINGS) \
+	    > $(FLOW_DIR)/row_in_halo.log
+	grep -q '^FAIL keep-outs: lane\\\[0\\\]\.u_lane\.coef.*: the row at (44\.064, .* stands 0\.508 um from it, inside its 1\.0 um keep-out' \
+	    $(FLOW_DIR)/row_in_halo.log
 
 picture: $(FLOW_DIR)/placed.png
 $(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/picture.tcl scripts/shrink_png.py

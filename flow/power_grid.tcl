@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $pdn_stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_stack_cut_pitch
 
 # Macros: their M4 supply pins meet the M5 straps
-define_pdn_grid -name macros -macro -default -halo $halo_other_side
+define_pdn_grid -name macros -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen -failed_via_report $build_dir/power_grid_failed_vias.rpt

@@ -61,10 +61,17 @@ set vector_orientation N
 set stack_gap 0.096
 set back_gap 0.108
 
-# Floorplan: keep-outs (um); the pin side of a macro faces the channel
-set halo_pin_side 3.0
-set halo_other_side 1.0
+# Floorplan: keep-outs (um). Halos of 3 um on the pin edge and 1 um
+# elsewhere left rows 1 um from every coefficient macro's pin edge and 3 um
+# from the west stacks' far edges in every layout up to release 1.0, and so
+# did the same halo with its left and right values swapped: the row cutting
+# does not give one x side more than the other as set. Those layouts routed
+# without a violation, so every coefficient macro keeps macro_halo on all
+# four sides, and the ports stay pin_clearance from the macro edges at the
+# ends of each channel.
+set macro_halo 1.0
 set vector_halo 1.5
+set pin_clearance 3.0
 set row_min_width 14.0
 # Taps go in at 25 um, inside the kit's reach of 30 um from any cell to a tap
 # along each of its wells

@@ -22,6 +22,7 @@ foreach name [lsort [info globals]] {
 
 # A pin faces a logic channel when no macro lies this close in front of it
 PIN_FACE_CLEARANCE = 5.0
+ROW_HEIGHT = 0.27
 # A port is over a macro when one lies this close to its edge, across from it
 EDGE_REACH = 10.0
 
@@ -308,13 +309,11 @@ def main(argv):
             orientation_faults.append(f"{name} stands in lane strip {strip}")
         if component["master"] == vector_master:
             planned = settings["vector_orientation"]
-            pin_halo = float(settings["vector_halo"])
-            other_halo = float(settings["vector_halo"])
+            planned_halo = float(settings["vector_halo"])
         else:
             west = centre < lane_origin + (strip + 0.5) * lane_width
             planned = settings["west_stack_orientation" if west else "east_stack_orientation"]
-            pin_halo = float(settings["halo_pin_side"])
-            other_halo = float(settings["halo_other_side"])
+            planned_halo = float(settings["macro_halo"])
         if component["orient"] != planned:
             orientation_faults.append(f"{name} is {component['orient']}, planned {planned}")
         if component["status"] != "FIXED":
@@ -330,17 +329,24 @@ def main(argv):
         halo = component["halo"]
         if halo is None:
             halo_faults.append(f"{name} has no halo")
-        else:
-            # DEF halo is in master coordinates: left, bottom, right, top; pins on the left
-            left, bottom, right, top = (value / units for value in halo)
-            if left < pin_halo - 1e-6 or min(bottom, right, top) < other_halo - 1e-6:
-                halo_faults.append(f"{name} halo {left} {bottom} {right} {top}")
+        elif any(abs(value / units - planned_halo) > 1e-6 for value in halo):
+            halo_faults.append(f"{name} halo {' '.join(str(value / units) for value in halo)},"
+                               f" planned {planned_halo} on each side")
+        # What the rows keep: no row piece within the planned halo of the macro
+        keep = (box[0] - planned_halo, box[1] - planned_halo, box[2] + planned_halo, box[3] + planned_halo)
+        for x1, y, x2 in design["rows"]:
+            row = (x1 / units, y / units, x2 / units, y / units + ROW_HEIGHT)
+            if overlaps(row, (keep[0] + 1e-6, keep[1] + 1e-6, keep[2] - 1e-6, keep[3] - 1e-6)):
+                gap = max(box[0] - row[2], row[0] - box[2], box[1] - row[3], row[1] - box[3])
+                halo_faults.append(f"{name}: the row at ({row[0]:.3f}, {row[1]:.3f}) to {row[2]:.3f} um"
+                                   f" stands {gap:.3f} um from it, inside its {planned_halo} um keep-out")
+                break
     check("macro orientation", not orientation_faults, "; ".join(orientation_faults[:4]) or
           f"west stacks {settings['west_stack_orientation']}, east stacks {settings['east_stack_orientation']}")
     check("macro pins face channels", not facing_faults, "; ".join(facing_faults[:4]) or
           f"{len(macros)} macros with a clear channel in front of their pins")
     check("keep-outs", not halo_faults, "; ".join(halo_faults[:4]) or
-          f"{len(macros)} halos, {len(design['blockages'])} placement blockages")
+          f"{len(macros)} halos, no row piece inside one, {len(design['blockages'])} placement blockages")
 
     # Pins
     edges = {}
