@@ -81,7 +81,8 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 13 of each,
 alternate every 10.8 um, so each net repeats at a pitch of 21.6 um. Under
 them the block has horizontal M8 straps at the same pitch, M7 straps under
 the M9 straps, M5 and M6 straps at a pitch of 5.4 um over the whole core,
-the macros included, and the cells' M1 and M2 rails.
+the macros included, further M5 straps just inside the row ends beside the
+macros, and the cells' M1 and M2 rails.
 
 The specification limits static IR drop to 3% per rail. The sign-off's IR
 check holds every M9 strap at the supply over its whole length (0.7 V on

@@ -392,9 +392,9 @@ Lane strips
 ~~~~~~~~~~~
 
 A lane strip holds two stacks of four ``fakeram_256x64`` (16.72 um wide)
-and a logic channel of about 27.6 um between them. The west stack is placed
-in orientation ``FN`` and the east stack in ``N``, so that the pin edges of
-both face the channel. The lane's datapath, page select, collars and clock
+and a logic channel of 26.53 um between them (the floorplan stage's log).
+The west stack is placed in orientation ``FN`` and the east stack in ``N``,
+so that the pin edges of both face the channel. The lane's datapath, page select, collars and clock
 gates sit in the channel, with the coefficient capture register near
 mid-height, within about 80 um of wire of every macro's read pins.
 Neighbouring lanes' stacks stand back to back, so no pin edge faces a macro.
@@ -403,8 +403,14 @@ Each stack is split in two halves, one flush with the north core edge and
 one with the south edge. Macros 0 to 3 of a lane (pages 0 and 1) form the
 west stack and macros 4 to 7 (pages 2 and 3) the east stack, in order from
 the north. A page's two macros are therefore neighbours in one half-stack,
-and the page pair's clock gate sits beside their clock pins. Each macro has
-a keep-out of 3 um along its pin edge and 1 um on its other sides. Macros
+and the page pair's clock gate sits beside their clock pins. Each
+coefficient macro has a keep-out of 1 um on every side, the vector macro
+1.5 um. The plan had 3 um along the pin edge, but the rows cut by the
+layout tools kept 1 um from every coefficient macro's pin edge in every
+layout up to release 1.0, whichever of the halo's left and right values
+held the 3 um (both were tried), and those layouts routed without a
+violation and met hold at the macro inputs. The ports still stand 3 um
+clear of the macro edges at the ends of each channel. Macros
 whose edges meet stand two M4 tracks apart in a half-stack and two sites
 apart back to back, because their M4 obstructions cover the whole outline
 and wide M4 needs 72 nm of spacing.
@@ -553,8 +559,12 @@ Power and IR drop
    * - M1, M2
      - Standard-cell rails
    * - M5, M6
-     - Straps over the whole core, the macros included, reaching the
-       macros' M4 supply pins
+     - Straps over the whole core at a pitch of 5.4 um, the macros
+       included, reaching the macros' M4 supply pins. Where a row ends at a
+       macro's keep-out more than 1 um past its rail's last via up to M5,
+       an M5 strap of that rail's net stands just inside the end, joined to
+       every such rail and to the M6 straps that cross it, so that no rail
+       end is fed from one side only.
    * - M7
      - Vias only, in the stacks from M6 up to the mesh
    * - M8, M9
