@@ -19,6 +19,27 @@ def read_tokens(path):
     return text.split()
 
 
+def union_area(rectangles, width, height):
+    """Area of the union of rectangles, clipped to the block."""
+    clipped = [(max(x1, 0.0), max(y1, 0.0), min(x2, width), min(y2, height)) for x1, y1, x2, y2 in rectangles]
+    clipped = [shape for shape in clipped if shape[2] > shape[0] and shape[3] > shape[1]]
+    xs = sorted({x for shape in clipped for x in (shape[0], shape[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((shape[1], shape[3]) for shape in clipped if shape[0] <= left and shape[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
 def parse_lef(path):
     """The one macro of an abstract: size, class, pins and obstructions."""
     words = read_tokens(path)
@@ -268,12 +289,26 @@ def main():
                      f"supply pin {name}: use {pin['use']}, {len(straps)} straps on {SUPPLY_LAYER} "
                      f"across the block, {len(full)} of them full height")
 
-    # Obstructions over every layer the block uses
+    # Obstructions over every layer the block uses; on the supply layer they
+    # cover the block with the supply pins and leave the pins open
     for layer in METAL_LAYERS:
         shapes = macro["obstructions"].get(layer, [])
-        covers = any(x1 <= EPSILON and y1 <= EPSILON and x2 >= width - EPSILON and y2 >= height - EPSILON
-                     for x1, y1, x2, y2 in shapes)
-        checks.judge(covers, f"obstruction on {layer} {'covers' if covers else 'does not cover'} the block")
+        if layer != SUPPLY_LAYER:
+            covers = any(x1 <= EPSILON and y1 <= EPSILON and x2 >= width - EPSILON and y2 >= height - EPSILON
+                         for x1, y1, x2, y2 in shapes)
+            checks.judge(covers, f"obstruction on {layer} {'covers' if covers else 'does not cover'} the block")
+            continue
+        pins = [(name, shape) for name in ("VDD", "VSS") if name in macro["pins"]
+                for shape in macro["pins"][name]["shapes"].get(layer, [])]
+        overlaps = sorted({name for name, pin in pins for shape in shapes
+                           if min(pin[2], shape[2]) - max(pin[0], shape[0]) > EPSILON
+                           and min(pin[3], shape[3]) - max(pin[1], shape[1]) > EPSILON})
+        covered = union_area(shapes + [pin for _, pin in pins], width, height)
+        checks.judge(abs(covered - width * height) <= EPSILON * (width + height) and not overlaps,
+                     f"obstruction on {layer} with the supply pins covers {covered:.3f} of the block's"
+                     f" {width * height:.3f} um2"
+                     + (f", and overlaps supply pin {', '.join(overlaps)}" if overlaps else
+                        f", and leaves the {len(pins)} supply pin shapes open"))
 
     return checks.finish()
 

@@ -27,10 +27,12 @@ view_run = $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); false; }
 $(VIEWS_WORK)/view_gds.stamp: $(FINAL_GDS) FORCE
 	$(call stage,cp $(FINAL_GDS) $(VIEW_GDS),$(VIEW_GDS))
 
-# LEF abstract and the two netlists
-$(VIEWS_WORK)/view_layout.stamp: views/layout.tcl $(ROUTE_SETTINGS) $(FINAL_DEF) FORCE
+# LEF abstract and the two netlists; the abstract's M9 obstruction is then
+# opened over the supply pins
+$(VIEWS_WORK)/view_layout.stamp: views/layout.tcl views/lef_openings.py $(ROUTE_SETTINGS) $(FINAL_DEF) FORCE
 	$(call stage,VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEWS_DIR) \
-	    $(call view_run,$(PNR),views/layout.tcl,$(VIEWS_WORK)/layout.log),$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST))
+	    $(call view_run,$(PNR),views/layout.tcl,$(VIEWS_WORK)/layout.log) && \
+	    $(PYTHON) views/lef_openings.py $(VIEW_LEF) >> $(VIEWS_WORK)/layout.log,$(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST))
 
 # Parasitics at both corners
 $(VIEWS_WORK)/view_parasitics.stamp: views/parasitics.tcl $(ROUTE_SETTINGS) $(FINAL_DEF) FORCE
@@ -104,7 +106,8 @@ check_view_lef: $(VIEWS_WORK)/view_layout.stamp views/check_lef.py $(VIEW_CHECK_
 	@$(call view_check,views/check_lef.py $(VIEW_LEF) --def $(FINAL_DEF) --rtl rtl/lsv.sv \
 	    --settings $(FLOW_SETTINGS),$(VIEWS_CHECKS)/lef.log)
 
-# A copy with the pin s_axis_tdata[0] moved from the west edge to the east edge
+# A copy with the pin s_axis_tdata[0] moved from the west edge to the east edge,
+# and one whose M9 obstruction covers the whole die, supply pins too
 check_view_lef_bad: $(VIEWS_WORK)/view_layout.stamp views/check_lef.py $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)/bad
 	awk '$$1 == "SIZE" { width = $$2 } \
@@ -115,6 +118,13 @@ check_view_lef_bad: $(VIEWS_WORK)/view_layout.stamp views/check_lef.py $(VIEW_CH
 	! $(PYTHON) views/check_lef.py $(VIEWS_CHECKS)/bad/moved_pin.lef --def $(FINAL_DEF) --rtl rtl/lsv.sv \
 	    --settings $(FLOW_SETTINGS) > $(VIEWS_CHECKS)/bad/moved_pin.log 2>&1
 	grep '^FAIL pin s_axis_tdata\[0\]: on the east edge, planned west' $(VIEWS_CHECKS)/bad/moved_pin.log
+	awk '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { layer = $$2 } \
+	    inside && layer == "M9" && $$1 == "RECT" { if (!done) print "     RECT  0 0 " width " " height " ;"; done = 1; next } \
+	    $$1 == "SIZE" { width = $$2; height = $$4 } { print }' $(VIEW_LEF) > $(VIEWS_CHECKS)/bad/closed_supply.lef
+	! cmp -s $(VIEW_LEF) $(VIEWS_CHECKS)/bad/closed_supply.lef
+	! $(PYTHON) views/check_lef.py $(VIEWS_CHECKS)/bad/closed_supply.lef --def $(FINAL_DEF) --rtl rtl/lsv.sv \
+	    --settings $(FLOW_SETTINGS) > $(VIEWS_CHECKS)/bad/closed_supply.log 2>&1
+	grep '^FAIL obstruction on M9 .* overlaps supply pin VDD' $(VIEWS_CHECKS)/bad/closed_supply.log
 
 # Netlists
 check_view_netlist: $(VIEWS_WORK)/view_layout.stamp $(FINAL_NETLIST) views/check_netlist.py $(VIEW_CHECK_SCRIPTS)
