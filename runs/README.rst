@@ -96,6 +96,22 @@ reached does not give.
      - none over real tracks
      - router 0
      - 33,264
+   * - Rail-end straps, layout c7cb21a (rail-ends.rst)
+     - GDS, power and IR
+     - +43.26
+     - 0
+     - +10.08
+     - not read
+     - router 0
+     - 33,304
+   * - Release 1.1, layout a430f23 from a clean checkout (rail-ends.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +43.94
+     - 0
+     - +11.25
+     - 49 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,243
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

@@ -199,7 +199,9 @@ over the stack's halo, so the last 5 um of each rail before the stack are
 fed from one side only. A clock buffer, which draws current every cycle, at
 that open end sags the most. Closing it needs a new layout (an M2 to M5
 connection at the rail ends beside the stacks, or keeping clock buffers off
-them), so the item stands in the pending list.
+them), so the item stood in the pending list. It was closed after release
+1.0 by M5 straps at the rail ends, which brought the estimate to 1.70% on
+the layout of a430f23 (rail-ends.rst).
 
 Clock nets
 ----------

@@ -3,7 +3,8 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-0aed6ae, built by ``make signoff`` from a clean checkout (signoff.rst).
+a430f23 (release 1.1), built by ``make signoff`` from a clean checkout
+(signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
@@ -74,4 +75,5 @@ Not shown here
 --------------
 
 Capture in scan mode is not simulated or timed (the test description,
-section Scan). The BIST IR drop estimate is open (the pending list).
+section Scan). The BIST IR drop estimate (``make check_ir_bist``) gives
+1.70% on this layout (rail-ends.rst).

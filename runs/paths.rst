@@ -1,10 +1,11 @@
 Worst paths of the signed-off layout
 ====================================
 
-The layout of commit 0aed6ae passes the whole sign-off from a clean checkout
-(signoff.rst) with +35.9 ps of setup slack and +9.8 ps of hold slack. This
-record keeps the worst path of each group, so that the coefficient read, the
-row update, the exchange bus and the ports can be seen side by side.
+The layout of commit a430f23 (release 1.1) passes the whole sign-off from a
+clean checkout (signoff.rst) with +47.2 ps of setup slack and +10.2 ps of
+hold slack. This record keeps the worst path of each group, so that the
+coefficient read, the row update, the exchange bus and the ports can be
+seen side by side.
 
 ``make worst_paths`` runs ``scripts/worst_paths.tcl`` in OpenROAD, whose
 timer gives the sign-off's slacks on the same inputs, once for each corner and
@@ -14,7 +15,7 @@ own corner's libraries, the parasitics that the sign-off extracted from the
 same layout and the mode's own constraints, and first checks that the DEF has
 the sha256 that the sign-off report lists. The five sessions take about four
 minutes. The excerpts it writes are kept in ``paths-excerpts.rst``; the lines
-below on what limits each path are ours.
+below on what limits each path were written from those excerpts.
 
 Setup, slow corner
 ------------------
@@ -30,61 +31,62 @@ that only one of them has.
      - Slack (ps)
      - What limits it
    * - Worst overall, input stream
-     - ``s_axis_tdata[16]`` to ``u_parser.page_good``
-     - +35.9
-     - The 410 ps input budget leaves 500 ps for the page header's range
-       check, a full-adder compare and a NAND5 tree, plus one hold buffer
-       that the port's 0 ps minimum budget needs
-   * - Row update
-     - ``u_product.s3_sum[2]`` to ``s4_significand[39]`` (lane 3)
-     - +63.4
-     - The multiplier's final carry-propagate stage, a chain of full adders
+     - ``s_axis_tdata[8]`` to ``u_parser.page_header_taken``
+     - +47.2
+     - The 410 ps input budget, counted from the registers' mean clock
+       arrival (308.3 ps), against a capture flop clocked at 262.7 ps; the
+       page header's compare (a majority gate and a NAND5 tree) and one
+       hold buffer that the port's 0 ps minimum budget needs
    * - Output stream ready in
-     - ``m_axis_tready`` to ``u_packer.reads_issued[4]``
-     - +75.7
-     - The 455 ps input budget ahead of the packer's read counter
+     - ``m_axis_tready`` to ``u_packer.m_axis_tdata[124]``
+     - +57.3
+     - The 455 ps input budget ahead of the output register's load enable,
+       which fans out to all 128 data bits
+   * - Row update
+     - ``u_product.s3_carry[11]`` to ``s4_significand[47]`` (lane 2)
+     - +87.3
+     - The multiplier's final carry-propagate stage, a chain of full adders
    * - Step strobe in
      - ``step_strobe`` to ``strobe``
-     - +130.2
+     - +129.0
      - The 500 ps input budget and the wire from the north edge
    * - Scan chain inputs
-     - ``scan_in[10]`` to its first flop
-     - +137.6
+     - ``scan_in[9]`` to ``bist_start_taken/SI``
+     - +145.6
      - The 450 ps south-edge budget, at the functional clock in this mode
-   * - Exchange bus (functional)
-     - ``u_exchange.write_copy[0]`` to a vector macro's ``wmask_in[9]``
-     - +169.2
-     - One copy bit drives 32 mask pins of every vector macro through a
-       string of BUFx5 with 150 ps slews, and the macro's clock is 50 ps
-       early
    * - BIST start in
      - ``bist_start`` to ``bist_start_taken``
-     - +179.7
+     - +175.1
      - The 450 ps south-edge budget
+   * - Output stream, scan and BIST outputs
+     - ``m_axis_tvalid``, ``scan_out[4]``, ``bist_pass``
+     - +195.3 to +253.8
+     - The 455 and 450 ps output budgets
    * - Stream ready out
      - ``u_parser.s_axis_tready`` to ``s_axis_tready``
-     - +191.7
+     - +222.7
      - The 410 ps output budget
+   * - Exchange bus (functional)
+     - ``u_exchange.write_copy[1]`` to a vector macro's ``wmask_in[26]``
+     - +236.4
+     - One copy bit drives 32 mask pins of every vector macro through a
+       string of buffers with 150 ps slews, and the macro's clock is early
    * - Coefficient read
-     - coefficient macro ``rd_out[27]`` to ``lane[0].u_lane.coefficient[27]``
-     - +195.0
+     - coefficient macro ``rd_out[3]`` to ``lane[1].u_lane.coefficient[3]``
+     - +246.2
      - The macro's 240 ps read (typical view with its 10% derate) and the
-       page select's AND4 and NAND5, after an early macro clock
-   * - Output stream, scan and BIST outputs
-     - ``m_axis_tdata[7]``, ``scan_out[13]``, ``bist_done``
-     - +202.1 to +211.9
-     - The 455 and 450 ps output budgets
+       page select's AND4, after an early macro clock
    * - BIST collars (BIST only)
-     - a collar's data register to ``wd_in[56]`` (lane 3, ``coef[4]``)
-     - +264.5
-     - The controller's write data fan-out across the stacks
+     - a collar's data register to ``wd_in[3]`` (lane 1, ``coef[3]``)
+     - +281.9
+     - The controller's write data across the stacks
    * - Status out
-     - ``status_done``
-     - +406.5
+     - ``status_fallback``
+     - +369.7
      - The 320 ps output budget
    * - Reset to the synchronizer
      - ``rst_n`` to ``u_sync.stages[0]``
-     - +822.2
+     - +830.4
      - The one-period bound on the pin
 
 Hold, fast corner
@@ -97,36 +99,37 @@ Hold, fast corner
      - Worst path
      - Slack (ps)
      - What limits it
-   * - Worst overall and scan-in hops, func and bist
-     - ``partial_previous[31]`` to ``partial_previous[27]/SI`` (lane 2)
-     - +9.8
-     - A hop inside one leaf net, with the 8 ps hold uncertainty and the
-       SI pin's 7 ps hold against a 36 ps clock-to-output; the flow
+   * - Worst overall and scan-in hops, all three modes
+     - ``coef_select[14]`` to ``coef_select[15]/SI`` (lane 0)
+     - +10.2
+     - A hop between two leaf nets whose clocks arrive 32 ps apart (10.7 ps
+       after the common-path credit), with the 8 ps hold uncertainty and
+       the SI pin's 7 ps hold against a 36 ps clock-to-output; the flow
        repairs to 10 ps
    * - Functional D pins, func and bist
-     - ``load_data[115]`` to ``quad_voltage[3][19]`` (lane 1)
-     - +14.2
+     - ``load_data[127]`` to ``quad_voltage[3][31]`` (lane 2)
+     - +13.5
      - A direct register-to-register copy across two leaf nets
    * - Macro inputs, func
-     - ``u_exchange.write_row[21]`` to a vector macro's ``waddr_in[3]``
-     - +17.7
-     - The macros' 50 ps hold, less the 35 ps clock lead at this corner
+     - ``u_exchange.write_row[8]`` to a vector macro's ``waddr_in[2]``
+     - +18.1
+     - The macros' 50 ps hold, less the macro's clock lead at this corner
    * - Macro inputs, bist
-     - ``lane[0].u_lane.u_vec_ram.address[0]`` to ``waddr_in[0]``
-     - +17.9
+     - ``lane[2].u_lane.u_vec_ram.write_access`` to ``wen_in``
+     - +23.2
      - As above
-   * - Worst overall, shift
-     - ``u_packer.beats_sent[1]`` to ``lane[2].u_lane.load_half/SI``
-     - +14.1
-     - A scan hop across leaf nets; the sign-off's own shift figure is
-       +9.8 ps on the lane 2 hop above
+   * - Functional D pins, shift
+     - ``pack_request_beat[2]`` to ``vec_raddr[4]`` (lane 0)
+     - +17.2
+     - A register-to-register path that stays live in the shift mode
 
 The sign-off's worst setup and hold paths are the same paths with the same
-slacks (+35.86 ps, +9.80 ps). In the shift mode ``scan_en`` holds every clock
+slacks (+47.18 ps, +10.22 ps). In the shift mode ``scan_en`` holds every clock
 gate's test enable at 1, and OpenROAD's timer then passes no edge through a
 gate, so the macros and the gated registers are unclocked in that session and
 have no macro group there. The sign-off times them, and its shift figures
-(hold +9.8 ps, setup +233.7 ps) stand in for them.
+(hold +10.2 ps at the fast corner, setup +300.3 ps at the slow corner) stand
+in for them.
 
 Not checked
 -----------

@@ -33,6 +33,9 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - 0aed6ae, ``--release`` (run at 9cdd0d9)
      - PASS
      - none (28 passed, record 20 of 20)
+   * - a430f23, clean checkout (``make signoff``), release 1.1
+     - PASS
+     - none
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -48,9 +51,10 @@ out, so the port buffers are now held.
 Last run
 --------
 
-Layout of commit 0aed6ae, built by ``make signoff SIGNOFF_FLAGS="-j 4
---record"`` from a clean checkout with ``build/`` empty, RTL frozen at
-6f3e2a2. The route took 12 minutes and the sign-off 41 minutes on four jobs:
+Layout of commit a430f23 (release 1.1), built by ``make signoff
+SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout with ``build/`` empty,
+RTL frozen at 6f3e2a2. Synthesis and the layout to the GDS took 2 minutes
+and the sign-off 40 minutes on four jobs:
 
 .. code-block:: text
 
@@ -60,7 +64,7 @@ Layout of commit 0aed6ae, built by ``make signoff SIGNOFF_FLAGS="-j 4
    PASS  bench (11 of 11), macros (11 of 11), parasitics, electrical (19 of 19)
    PASS  slack        54 of 54 items, func, shift and bist at slow and fast
    PASS  corners, power, ir, routing, exceptions, constrained, clocks, sdc
-   PASS  gatesim (16 of 16), drc (3 of 3), mutants, goals (4 of 4)
+   PASS  gatesim (16 of 16), drc (3 of 3), mutants, goals
    SIGNOFF PASS lsv: 27 passed; not applicable: lock, frozen, antenna,
                 rebuilt, levels, faults, record
 
@@ -70,19 +74,21 @@ Layout of commit 0aed6ae, built by ``make signoff SIGNOFF_FLAGS="-j 4
    * - Figure
      - Value
    * - Setup slack, worst mode and corner
-     - +35.9 ps (``s_axis_tdata[16]`` to ``u_parser.page_good``)
+     - +47.2 ps (``s_axis_tdata[8]`` to ``u_parser.page_header_taken``)
    * - Hold slack, worst mode and corner
-     - +9.8 ps (a scan-in hop in lane 2)
+     - +10.2 ps (a scan-in hop in lane 0)
    * - Die area, goal at most 52,430 um2
      - 52,428 um2
    * - Power, functional workload
-     - 87.5 mW (clock 7.8 mW, leakage 4.7 mW, macros 49.2 mW)
+     - 87.2 mW (clock 7.8 mW, leakage 4.7 mW, macros 49.2 mW)
    * - Static IR drop, functional
-     - 1.78% (12.4 mV on VSS)
+     - 1.80% (12.6 mV on VSS)
    * - Static IR drop, BIST, project check
-     - 3.02% at worst (group 0, weighted by location), over the 3% limit
+     - 1.70% at worst (group 0, weighted by location)
    * - Design area, cells and macros
-     - 33,264 um2 (66% of the core)
+     - 33,243 um2 (66% of the core)
+   * - Wire length
+     - 582,940 um (630,768 um on 0aed6ae)
    * - Mutants caught
      - 93.3% of all, 95.0% in control logic
 
@@ -90,13 +96,18 @@ The lock check is not applicable in a checkout outside the project's own
 tree, and was run there with ``signoff lock`` (LOCK PASS). The timing of
 paths through the macros rests on their typical-only views, and the drc deck
 ran on 111 of the die's 551 windows, as it does by default for a die of this
-size; 51,776 markers in 13 rules that stock blocks also break are not judged.
-The shift mode is not searched for crossings, since it only shifts chains.
+size; 58,819 markers in 14 rules that stock blocks also break are not
+judged. One of those rules is new against 0aed6ae: GATE.S.1, with 11
+markers at one place in the crossing channel beside lane 0's west stack
+(x 27.7 um, y 87.5 um), where an OA332x1 abuts a mirrored INVx1. The shift mode
+is not searched for crossings, since it only shifts chains.
 
-The project's own checks ran on the same layout in the same ``make signoff``:
-floorplan, flow at both corners, clock insertion and lead, Vt share, scan
-flush, collars, copy checker, document tables, worst paths and hold classes
-passed, each with its bad input failing as it must. The BIST IR estimate
-(``make check_ir_bist``) failed at 3.02% and stands in the pending list; the
-worst paths failed in the shift mode on a group that that timer cannot see,
-and passed once the group was dropped there (commit 98da537).
+The project's own checks ran on the same layout in the same ``make
+signoff``: floorplan, flow at both corners, clock insertion and lead, Vt
+share, scan flush, collars, BIST IR estimate, copy checker, document
+tables, worst paths and hold classes passed, each with its bad input failing
+as it must (``make signoff`` ended with status 0).
+
+The run before, on the layout of 0aed6ae (release 1.0), ended SIGNOFF PASS
+with setup +35.9 ps and hold +9.8 ps, and the project's BIST IR estimate
+failed at 3.02% (rail-ends.rst).
