@@ -104,7 +104,7 @@ Runs are named after the testbench's ``test`` argument.
        of the final netlist in the simulator, with the test controls held
        at their ports from the first edge, and compares every bit out of
        each chain with the bit shifted in one chain length earlier. On the
-       layout of commit 0aed6ae it passed with 16 chains of 918 and 919
+       layout of commit a430f23 it passed with 16 chains of 918 and 919
        flops. ``make scan_flush_broken`` must fail on two copies with a
        chain cut. Timing in the ``shift`` and ``bist`` modes.
    * - R7
@@ -158,9 +158,9 @@ Runs are named after the testbench's ``test`` argument.
        edge from the ``clk`` port at every register and macro clock pin of
        the routed database with extracted parasitics, at the slow and the
        fast corner, and fails when the latest at the slow corner is over
-       380 ps. It measured 262.9 to 353.7 ps at the slow corner (macros
-       from 262.9 ps, registers from 316.0 ps) on the layout of commit
-       0aed6ae.
+       380 ps. It measured 237.8 to 327.3 ps at the slow corner (macros
+       from 237.8 ps, registers from 292.7 ps) on the layout of commit
+       a430f23.
        ``make check_clock_bad`` must fail with the limit lowered to 200 ps.
    * - R11
      - The 2,936 macro input pins each need 50 ps of hold and 8 ps of

@@ -7,8 +7,9 @@ and pulse ``step_strobe``, and it returns the link currents on a second
 stream, all on the one clock ``clk``. The ports, packets and registers are
 given in the Lampasas-LSV interface description, and the scan and BIST
 procedures in the Lampasas-LSV test description. Figures on this page come
-from the layout of commit 0aed6ae, which passed the whole sign-off from a
-clean checkout (the run record Sign-off), unless a figure names another run.
+from the layout of commit a430f23 (release 1.1), which passed the whole
+sign-off from a clean checkout (the run record Sign-off), unless a figure
+names another run.
 
 Outline and pins
 ----------------
@@ -97,12 +98,12 @@ workload inside its solves.
      - Worst drop
      - Source
    * - Operation
-     - 87.5 mW, 49.2 mW of it in the macros
-     - 1.78% (12.4 mV) on ``VSS``, 1.60% (11.2 mV) on ``VDD``
+     - 87.2 mW, 49.2 mW of it in the macros
+     - 1.80% (12.6 mV) on ``VSS``, 1.62% (11.3 mV) on ``VDD``
      - Sign-off power and IR checks
    * - Memory BIST, worst group (0)
-     - 75.7 mW, 37.4 mW of it in the macros (estimate)
-     - 3.02% on ``VDD`` (estimate), over the 3% limit and open
+     - 75.4 mW, 37.4 mW of it in the macros (estimate)
+     - 1.70% on ``VDD`` (estimate), by lane 0's vector macro
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
 
@@ -111,10 +112,9 @@ and carries no power beyond clock-pin energy, input-pin energy and leakage
 (the specification, section Power and IR drop). The chip's drop from its
 supply to the straps adds to the block's, so the specification's 3% must be
 shared out between the two levels. On the figures above, a chip that holds
-the sum to 3% can allow its own grid 1.22% (8.5 mV) at the straps in
-operation. In BIST the block's own estimate already exceeds 3% by the
-north-west corner of lane 0's west stack, so BIST leaves the chip's grid no
-share until that item is closed (the pending list). The check assumes that every strap is
+the sum to 3% can allow its own grid 1.20% (8.4 mV) at the straps in
+operation and 1.30% (9.1 mV) in BIST, so operation sets its share. The
+check assumes that every strap is
 held at the supply along its whole length, so the chip's grid must connect to
 all 26 straps along their length, not at their ends only.
 
@@ -139,35 +139,35 @@ the block's registers can be clocked with those of the area-solver tiles.
      - Macros, max
      - Register skew
    * - Slow
-     - 316.0 ps
-     - 353.7 ps
-     - 327.9 ps
-     - 262.9 ps
-     - 283.3 ps
-     - 37.8 ps
+     - 292.7 ps
+     - 327.3 ps
+     - 308.4 ps
+     - 237.8 ps
+     - 260.8 ps
+     - 34.6 ps
    * - Fast
-     - 192.2 ps
-     - 213.4 ps
-     - 200.7 ps
-     - 158.3 ps
-     - 172.9 ps
-     - 21.2 ps
+     - 171.4 ps
+     - 195.0 ps
+     - 184.5 ps
+     - 132.9 ps
+     - 153.8 ps
+     - 23.6 ps
 
 These are from the project's clock check (``make check_clock``), which
 extracts the routed database and takes the late arrival of the rising edge
 from the ``clk`` pin to every sink, with the 5% late derate. The sign-off
 counts the port budgets from the mean clock arrival on its own extraction,
-which it gives as 304.5 ps at the slow corner and 188.1 ps at the fast corner
+which it gives as 284.3 ps at the slow corner and 172.0 ps at the fast corner
 (its figure ``clock_arrival_clk``). The macros are clocked ahead of the
-registers on purpose, 44.6 to 65.0 ps at the slow corner and 27.8 to 42.4 ps
+registers on purpose, 47.6 to 70.6 ps at the slow corner and 30.7 to 51.7 ps
 at the fast corner, to cover their hold time (the specification, section
 Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 327.9 ps at the slow corner
-and 200.7 ps at the fast corner. The two corners differ by 127.2 ps, so the
+tiles' registers by the block's mean insertion, 308.4 ps at the slow corner
+and 184.5 ps at the fast corner. The two corners differ by 123.9 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
 
@@ -247,7 +247,8 @@ Hand-off views
        their own names.
    * - LEF abstract
      - The outline, the signal pins and the M9 supply straps of the pin
-       tables above, and obstructions over the whole block
+       tables above, and obstructions over the whole block, on M9 all but
+       the supply straps
    * - Liberty
      - Timing models for the functional and BIST modes, at the slow and fast
        corners, with the port timing against ``clk`` and the clock insertion
@@ -272,8 +273,8 @@ The files are ``lsv.gds``, ``lsv.lef``, ``lsv_{func,bist}_{slow,fast}.lib``,
 ``lsv.v`` and ``lsv_physical.v``, ``lsv_{slow,fast}.spef`` and
 ``lsv_{func,bist,shift}.sdc``. ``make check_views`` checks each against the
 layout it came from, and ``make check_views_bad`` shows each check failing on
-a bad copy (``views/README.rst``). On the layout of commit 0aed6ae every check
-passed:
+a bad copy (``views/README.rst``). On the layout of commit a430f23 every
+check passed but the Liberty check, which failed on one arc (below):
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +288,8 @@ passed:
      - Size equal to the die on the site grid, every port's name, direction,
        edge and layer against the floorplan (131 west and 131 east on M4, 7
        north and 38 south on M5), 13 ``VDD`` and 13 ``VSS`` straps on M9,
-       obstructions on M1 to M9
+       obstructions on M1 to M8, and on M9 one that covers the block with
+       the supply straps and overlaps neither
    * - Netlists
      - Ports, cells and every connection against the final netlist, every
        flop a scan flop, the physical netlist against the DEF's components
@@ -306,5 +308,9 @@ passed:
 The Liberty and SDC were written from run-time copies of the constraints
 without ``set_driving_cell``, so the chip's own drivers are counted once.
 Figures through the macros rest on their typical-only views and are
-estimates. The LEF's M9 obstruction also covers the M9 supply pins, which
-some chip-level grid tools may not connect through.
+estimates. The timing models are written by the router's timer, which
+treats a gate whose inputs carry one signal differently from the
+sign-off's timer: at the slow corner both models ask a hold of 173.2 ps at
+``m_axis_tready`` where the flat timing needs 168.1 ps, 5.1 ps more than the
+check's tolerance of 5 ps (the pending list). That arc errs on the safe
+side; the check reads the worst port of each group only.

@@ -6,7 +6,7 @@ scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit 0aed6ae, the routed
+Figures on this page come from the layout of commit a430f23, the routed
 layout that passed the whole sign-off from a clean checkout, unless a
 figure names another run.
 
@@ -125,7 +125,7 @@ inverted ``k`` times.
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
 3,932 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit 0aed6ae, with no wrong or unknown bit.
+layout of commit a430f23, with no wrong or unknown bit.
 
 Shift
 ~~~~~
@@ -217,7 +217,7 @@ A run takes 10,245 cycles from the rising edge of ``clk`` that samples
 in the pin register, 10,240 operations, and four cycles in which the last
 compares reach the fail flags and the result is taken. The testbench's
 ``bist`` run measures the same 10,245 cycles (its figure ``bist_cycles``) on
-the RTL and on the final netlist of the layout of commit 0aed6ae, against
+the RTL and on the final netlist of the layout of commit a430f23, against
 the specification's limit of 12,000.
 
 Port sequence
@@ -381,4 +381,4 @@ gives ``coef[5]`` of lane 1 and the vector macro of lane 3 a fault. Its run
 ends with ``bist_pass`` low, and the two reads answer
 ``0x84000000_00000000_00002000_00001000`` and
 ``0x84000000_00000000_00000008_00001100``. The run passes on the RTL and on
-the final netlist of the layout of commit 0aed6ae.
+the final netlist of the layout of commit a430f23.
