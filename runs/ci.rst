@@ -5,7 +5,9 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-(commit df302da) with an empty home folder, held to four processor cores.
+of commit 32fbe4d (release 1.1, the layout of a430f23) with an empty home
+folder, while a release run of the sign-off and the view checks ran beside
+it on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -15,57 +17,102 @@ calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
      - Result
      - Wall time (s)
    * - ``bench``
-     - sign-off lock, design and testbench (7 runs)
+     - sign-off lock, design and testbench runs
      - pass
-     - 30
+     - 38
    * - ``mutants``
      - sign-off mutants
-     - pass, open on the pending row (25 of 30 caught)
-     - 296
+     - pass
+     - 321
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 31
+     - 44
    * - ``xcheck``
      - four-state reset check
      - pass
-     - 1
+     - 0
+   * - ``copy_check``
+     - the vector copy bound checker on the bench
+     - pass
+     - 3
+   * - ``copy_check_bad``
+     - the checker in lane 2 set to expect the other copy, which must fail there
+     - pass
+     - 0
    * - ``unit``
-     - unit testbenches with their fault runs (26 in all)
+     - unit testbenches with their fault runs
      - pass
-     - 150
+     - 167
    * - ``flow``
-     - synthesis, floorplan to detailed placement, placed timing report
+     - synthesis and every layout stage to the GDS
      - pass
-     - 21
+     - 172
    * - ``check_floorplan``
-     - floorplan and scan targets, and its fault run
+     - floorplan and scan targets, and its two fault runs
      - pass
-     - 6
+     - 11
    * - ``check_flow``
-     - placed design against the flow's rules, and its fault run
-     - pass, open on the pending row (-334.29 ps)
-     - 55
+     - routed design against the flow's rules at both corners, and its fault run
+     - pass
+     - 248
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 153
+     - 194
    * - ``equiv``
-     - equivalence of the placed netlist, and its fault run
+     - equivalence of the final netlist, and its fault run
      - pass
-     - 72
+     - 87
+   * - ``scan_flush``
+     - scan shift simulation of all 16 chains on the final netlist
+     - pass
+     - 3
+   * - ``scan_flush_broken``
+     - the same on two broken copies, which must fail
+     - pass
+     - 8
+   * - ``check_clock``
+     - clock insertion and macro lead at both corners
+     - pass
+     - 11
+   * - ``check_clock_bad``
+     - the same with the limit lowered to 200 ps, which must fail
+     - pass
+     - 5
+   * - ``check_vt``
+     - SLVT share of the routed cells
+     - pass
+     - 2
+   * - ``check_vt_bad``
+     - the same on a copy with the RVT cells swapped to SLVT, which must fail
+     - pass
+     - 4
+   * - ``check_collar``
+     - memory collar structure on the final netlist
+     - pass
+     - 14
+   * - ``check_collar_bad``
+     - the same on two broken copies, which must fail
+     - pass
+     - 23
+   * - ``docs_bad``
+     - pin and chain table scripts on broken inputs, which must fail
+     - pass
+     - 4
 
-The whole run took 816 s. The closing line was ``10 passed, 0 failed``.
+The whole run took 1,360 s (22 min 40 s). The closing line was ``21 passed,
+0 failed``.
 
-The flow check (``scripts/check_flow.tcl``) reads the placed DEF in OpenROAD.
-On the placed design it found every endpoint constrained, the first reset
-synchronizer flop being timed by the reset pin's ``set_max_delay`` alone, all
-36 macros placed inside the core, and all 132,952 supply pins connected. No
-net is routed yet, so unrouted nets were not judged. The worst functional
-setup slack was -334.29 ps, which stands in the pending list. On the copy of
-the DEF with one coefficient macro moved to the die origin the check failed,
-as it must::
+The flow check (``scripts/check_flow.tcl``) reads the routed DEF in
+OpenROAD at each corner. It found every endpoint constrained, the first
+reset synchronizer flop being timed by the reset pin's ``set_max_delay``
+alone, all 36 macros placed, every supply pin connected, all 69,268 signal
+nets routed and no router violation, with a routed setup slack of +50.05 ps
+at the slow corner and a hold slack of +10.22 ps at the fast corner. On the
+copy of the placed DEF with one coefficient macro moved to the die origin
+the check failed, as it must (``FAIL macro ... lies outside the core``).
 
-   FAIL check_placement: DPL-0033
-   FAIL macro lane\[0\].u_lane.coef\[0\].u_coef_ram.u_macro lies outside the core
-   check_flow: 2 failed
+The parts leave out the whole sign-off, the views and their checks, the BIST
+IR estimate, the worst paths and the hold classes, which ``make signoff`` and
+``make views check_views`` run (signoff.rst, ``views/README.rst``).
