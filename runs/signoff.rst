@@ -36,6 +36,9 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - a430f23, clean checkout (``make signoff``), release 1.1
      - PASS
      - none
+   * - a430f23, ``--release`` (run at 32fbe4d), release 1.1
+     - PASS
+     - none (28 passed, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -100,7 +103,11 @@ size; 58,819 markers in 14 rules that stock blocks also break are not
 judged. One of those rules is new against 0aed6ae: GATE.S.1, with 11
 markers at one place in the crossing channel beside lane 0's west stack
 (x 27.7 um, y 87.5 um), where an OA332x1 abuts a mirrored INVx1. The shift mode
-is not searched for crossings, since it only shifts chains.
+is not searched for crossings, since it only shifts chains. A second draw
+of 111 windows, ``signoff run signoff/lsv.toml --only drc --seed 7`` on the
+same layout, also passed (3 of 3 items; 58,702 markers in 15 stock rules,
+V1.S.4 with one marker the new one). Two draws of 111 of the die's 551
+windows have thus been read; they may overlap.
 
 The project's own checks ran on the same layout in the same ``make
 signoff``: floorplan, flow at both corners, clock insertion and lead, Vt

@@ -26,8 +26,12 @@ from every coefficient macro's pin edge, not the 3 um planned, so the plan
 now says 1 um on every side and the check measures the rows. The hand-off
 LEF now leaves its M9 supply pins open. The run records are
 `runs/signoff.rst`, `runs/rail-ends.rst`, `runs/paths.rst` and
-`runs/handoff.rst`; views and the release run are in `views/README.rst` and
-`runs/signoff.rst`.
+`runs/handoff.rst`. A clone of commit 32fbe4d, which changes no layout input
+since a430f23, with that layout copied in, then ran `signoff run
+signoff/lsv.toml --release`, which ended SIGNOFF PASS (28 passed, the
+record's 20 figures matching), and `make views check_views
+check_views_bad`, in which every view was built and every check passed but
+the one Liberty arc below (`views/README.rst`).
 
 Open: the hand-off timing models' hold arc at `m_axis_tready` is 5.1 ps over
 the flat timing at the slow corner, against the view check's 5 ps, because
