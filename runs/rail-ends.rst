@@ -16,9 +16,10 @@ tree at the rail of row 594, just west of lane 0's west stack (23.1,
 162.8 um; closure.rst). The M5 straps stand at a fixed pitch of 5.4 um over
 the whole core, and each M2 rail joins them only where it crosses one. A
 row that ends at a macro's keep-out ends wherever that pitch leaves it, so
-the rail's last via up to M5 can lie up to one pitch before its end. A
-script over the routed DEF of 0aed6ae (rail ends against the M2 to M3 vias
-on each rail) gave these distances from each rail end to its last via:
+the rail's last via up to M5 can lie up to one pitch before its end.
+``scripts/rail_overhang.py`` on the routed DEF of 0aed6ae (each rail's ends
+against the M2 to M3 vias on it) gave these distances from each rail end to
+its last via:
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,7 @@ check in the same stage found no violation.
 On the new layout the stage adds 49 straps and leaves out 2, those at the
 core's east edge, where the M6 straps stop 3.5 um short of the core edge.
 Every rail end beside a macro now has its last via within 0.726 um
-(``power_grid.log``; the same script on the new DEF).
+(``power_grid.log``; ``scripts/rail_overhang.py`` on the DEF of a430f23).
 
 Keep-outs
 ---------
