@@ -40,7 +40,7 @@ route: $(ROUTE_STAGES)
 # Picture of the routed layout
 picture: $(FLOW_DIR)/final.png
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/fill.stamp scripts/picture.tcl scripts/shrink_png.py
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/final_full.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final_full.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -gui scripts/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
 	$(PYTHON) scripts/shrink_png.py $(FLOW_DIR)/final_full.png $@ 2
 
