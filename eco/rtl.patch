@@ -1,31 +1,34 @@
 diff -ruN a/rtl/lsv.sv b/rtl/lsv.sv
 --- a/rtl/lsv.sv
 +++ b/rtl/lsv.sv
-@@ -106,6 +106,7 @@
+@@ -106,6 +106,8 @@
      logic [127:0]         load_data;
      logic                 step_ready;
      logic [1:0]           step_page;
++    logic                 step_queued;
 +    logic                 step_loading;
      logic                 page_write_active;
      logic [1:0]           page_write_page;
      logic                 solve_running;
-@@ -136,6 +137,7 @@
+@@ -136,6 +138,8 @@
          .load_data(load_data),
          .step_ready(step_ready),
          .step_page(step_page),
++        .step_queued(step_queued),
 +        .step_loading(step_loading),
          .page_write_active(page_write_active),
          .page_write_page(page_write_page),
          .strobe_accept(strobe_accept),
-@@ -219,6 +221,7 @@
+@@ -219,6 +223,8 @@
          .strobe(strobe),
          .step_ready(step_ready),
          .step_page(step_page),
++        .step_queued(step_queued),
 +        .step_loading(step_loading),
          .page_write_active(page_write_active),
          .page_write_page(page_write_page),
          .packet_busy(packet_busy),
-@@ -415,6 +418,7 @@
+@@ -415,6 +421,7 @@
          .hdr_page(hdr_page),
          .final_copy(final_copy),
          .step_count(step_count),
@@ -81,15 +84,16 @@ diff -ruN a/rtl/lsv_packer.sv b/rtl/lsv_packer.sv
 diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
 --- a/rtl/lsv_parser.sv
 +++ b/rtl/lsv_parser.sv
-@@ -27,6 +27,7 @@
+@@ -27,6 +27,8 @@
  
    output logic                          step_ready,
    output logic [1:0]                    step_page,
++  output logic                          step_queued,
 +  output logic                          step_loading,
    output logic                          page_write_active,
    output logic [1:0]                    page_write_page,
    input  logic                          strobe_accept,
-@@ -239,10 +240,10 @@
+@@ -239,10 +241,10 @@
    assign read_header_framed = entry_push & (entry_kind == ENTRY_READ);
  
    // Queue
@@ -102,7 +106,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
    logic         queue_valid [DEPTH];
    logic [1:0]   queue_write_slot;
    logic [1:0]   queue_read_slot;
-@@ -254,8 +255,7 @@
+@@ -254,8 +256,7 @@
        if (entry_push && queue_write_slot == 2'(slot)) begin
          queue_data[slot] <= beat_data;
          queue_kind[slot] <= entry_kind;
@@ -112,7 +116,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
        end
      end
    end
-@@ -286,21 +286,11 @@
+@@ -286,21 +287,11 @@
      end
    end
  
@@ -134,7 +138,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
        if (queue_valid[slot] && queue_kind[slot] == ENTRY_READ) begin
          read_header_queued = 1'b1;
        end
-@@ -310,22 +300,16 @@
+@@ -310,22 +301,16 @@
    // Queue head
    logic [127:0] head_data;
    logic [2:0]   head_kind;
@@ -157,7 +161,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
          head_valid = queue_valid[slot];
        end
      end
-@@ -335,22 +319,20 @@
+@@ -335,22 +320,20 @@
    logic [1:0] write_page;
    logic       word_phase;
    logic       step_conflict;
@@ -182,7 +186,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
        ENTRY_PAGE: head_conflict = page_header_conflict;
        ENTRY_READ: head_conflict = read_conflict;
        default: head_conflict = 1'b0;
-@@ -438,26 +420,36 @@
+@@ -438,26 +421,35 @@
    end
  
    // Step data and page-write state seen by the sequencer
@@ -192,8 +196,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
 +  // Both follow the framing, so a strobe is accepted from the edge after the one that takes the
 +  // last beat of the step data, or of a write to the step's page. Up to three entries of that
 +  // packet can then still be queued, and the sequencer starts the first sweep once they have
-+  // left. No later entry of either kind can join them, because such headers are held during a
-+  // solve.
++  // left.
 +  logic       last_voltage_framed;
 +  logic       last_coefficient_framed;
    logic       step_ready_held;
@@ -228,7 +231,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
      end
    end
  
-@@ -468,11 +460,21 @@
+@@ -468,11 +460,48 @@
      end else if (page_header_framed) begin
        page_write_held <= 1'b1;
        page_write_page_held <= header_page;
@@ -238,11 +241,38 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
      end
    end
  
++  // Entries queued at acceptance are marked, so that the next step's data,
++  // which can follow its header into the queue while that header waits there,
++  // never holds up the first sweep.
++  logic queue_accepted [DEPTH];
++  logic queue_step_entry [DEPTH];
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      for (int slot = 0; slot < DEPTH; slot++) begin
++        queue_accepted[slot] <= 1'b0;
++      end
++    end else begin
++      for (int slot = 0; slot < DEPTH; slot++) begin
++        if (entry_push && queue_write_slot == 2'(slot)) begin
++          queue_accepted[slot] <= 1'b0;
++        end else if (strobe_accept) begin
++          queue_accepted[slot] <= queue_valid[slot];
++        end
++      end
++    end
++  end
++
 +  always_comb begin
++    step_queued = 1'b0;
 +    step_loading = 1'b0;
 +    for (int slot = 0; slot < DEPTH; slot++) begin
-+      if (queue_valid[slot] && (queue_kind[slot] == ENTRY_VOLTAGE
-+          || (queue_kind[slot] == ENTRY_COEFFICIENT && queue_page[slot] == step_page))) begin
++      queue_step_entry[slot] = queue_valid[slot] && (queue_kind[slot] == ENTRY_VOLTAGE
++          || (queue_kind[slot] == ENTRY_COEFFICIENT && queue_page[slot] == step_page));
++      if (queue_step_entry[slot]) begin
++        step_queued = 1'b1;
++      end
++      if (queue_step_entry[slot] && queue_accepted[slot]) begin
 +        step_loading = 1'b1;
 +      end
 +    end
@@ -251,7 +281,7 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
    // seen from the cycle after the header's edge
    assign step_ready = step_ready_held & ~step_header_taken;
    assign page_write_active = page_write_held | page_header_taken;
-@@ -556,10 +558,11 @@
+@@ -556,10 +585,11 @@
    // The last quad of the step data, or the last word of a write to its page, can still be on the
    // load bus in the cycle that accepts the strobe. The lanes take it before the solve reads it.
    no_coefficient_to_solve: assert property (@(posedge clk) disable iff (reset !== 1'b0)
@@ -268,15 +298,16 @@ diff -ruN a/rtl/lsv_parser.sv b/rtl/lsv_parser.sv
 diff -ruN a/rtl/lsv_sequencer.sv b/rtl/lsv_sequencer.sv
 --- a/rtl/lsv_sequencer.sv
 +++ b/rtl/lsv_sequencer.sv
-@@ -13,6 +13,7 @@
+@@ -13,6 +13,8 @@
      // Step data, page writes, packer and configuration
      input  logic        step_ready,
      input  logic [1:0]  step_page,
++    input  logic        step_queued,
 +    input  logic        step_loading,
      input  logic        page_write_active,
      input  logic [1:0]  page_write_page,
      input  logic        packet_busy,
-@@ -119,12 +120,30 @@
+@@ -119,12 +121,30 @@
          end
      end
  
@@ -292,11 +323,11 @@ diff -ruN a/rtl/lsv_sequencer.sv b/rtl/lsv_sequencer.sv
 +        if (reset) begin
 +            start_wait <= 1'b0;
 +        end else begin
-+            start_wait <= (strobe_accept || start_wait) && step_loading;
++            start_wait <= (strobe_accept && step_queued) || (start_wait && step_loading);
 +        end
 +    end
 +
-+    assign first_sweep = (strobe_accept || start_wait) && !step_loading;
++    assign first_sweep = (strobe_accept && !step_queued) || (start_wait && !step_loading);
 +
      // Sweep timing
      logic [TIMER_BITS-1:0] sweep_timer;
@@ -308,7 +339,7 @@ diff -ruN a/rtl/lsv_sequencer.sv b/rtl/lsv_sequencer.sv
  
      always_ff @(posedge clk) begin
          if (reset) begin
-@@ -132,11 +151,11 @@
+@@ -132,11 +152,11 @@
              sweeps_started <= '0;
              sweep_timer <= '0;
          end else begin
