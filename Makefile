@@ -170,7 +170,7 @@ equiv: $(ECO_DIR)/layout.stamp $(ECO_SYNTH_DIR)/synth.stamp
 # closing line counts the parts. Making the folder here also gives a fresh clone
 # its build folder.
 CI_DIR := $(BUILD)/ci-parts
-CI_PARTS := bench mutants coverage xcheck copy_check copy_check_bad unit flow check_floorplan \
+CI_PARTS := bench eco_fails_base mutants coverage xcheck copy_check copy_check_bad unit flow check_floorplan \
     check_flow early equiv scan_flush scan_flush_broken check_clock check_clock_bad check_vt \
     check_vt_bad check_collar check_collar_bad docs_bad
 ci:

@@ -76,3 +76,23 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/layout.stamp scripts/picture.tcl scripts/shrink
 $(ECO_SRC)/rtl/%: $(ECO_DIR)/src.stamp ;
 $(ECO_SRC)/tb/%: $(ECO_DIR)/src.stamp ;
 $(ECO_SRC)/tests/%: $(ECO_DIR)/src.stamp ;
+
+# The cases that check the two faults, run on release 1.1's RTL, must fail
+# there with exactly the lines of eco/fails-release-1.1.txt, the reason for the
+# RTL change
+ECO_FAIL_RUNS := strobe_window config
+.PHONY: eco_fails_base
+eco_fails_base: $(ECO_DIR)/src.stamp eco/fails-release-1.1.txt
+	@mkdir -p $(ECO_DIR)/fails
+	@for run in $(ECO_FAIL_RUNS); do \
+	    printf '%s\n' $(BASE_RTL) $(ECO_SRC)/tb/macros/*.v $(ECO_SRC)/tb/lsv_tb.sv +incdir+$(ECO_SRC)/tb \
+	        +test=$$run > $(ECO_DIR)/fails/$$run.f; \
+	    $(call bench_run,$(ECO_DIR)/fails/$$run.f) > $(ECO_DIR)/fails/$$run.log 2>&1; \
+	    grep '^BENCH FAIL' $(ECO_DIR)/fails/$$run.log; \
+	done > $(ECO_DIR)/fails/lines.txt; \
+	cat $(ECO_DIR)/fails/lines.txt; \
+	if diff eco/fails-release-1.1.txt $(ECO_DIR)/fails/lines.txt; then \
+	    echo "eco_fails_base: the new cases fail on release 1.1's RTL as recorded"; \
+	else \
+	    echo "eco_fails_base: FAIL, the lines differ from eco/fails-release-1.1.txt"; false; \
+	fi
