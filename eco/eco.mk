@@ -32,7 +32,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp ;
 # The base is the released layout: its DEF and GDS must carry the digests that
 # the sign-off run of release 1.1 read
 $(ECO_DIR)/base.stamp: eco/base.sha256 $(FLOW_DIR)/gds.stamp FORCE
-	$(call stage,mkdir -p $(ECO_DIR) && cd $(FLOW_DIR) && sha256sum --check --strict $(abspath eco/base.sha256),)
+	$(call stage,mkdir -p $(ECO_DIR) && sed 's#  #  $(FLOW_DIR)/#' eco/base.sha256 | sha256sum --check --strict,)
 
 # The patch, computed from the released netlist and the new one, must equal the
 # committed eco/patch.tcl, which the layout applies, and the sign-off's [frozen]

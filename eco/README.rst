@@ -1,0 +1,79 @@
+ECO of release 1.1
+==================
+
+Release 1.2 is release 1.1's routed layout with a functional ECO for two
+faults against the interface description (the design review, rows R16 and
+R17). ``rtl/``, ``tb/``, ``tests/``, ``model/`` and the flow stay as release
+1.1 had them, so ``make`` still builds release 1.1's layout, and the ECO is
+applied on top of it by ``eco/eco.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+     - Files
+   * - ``src``
+     - Copies the sources to ``build/eco/src`` and applies the RTL fix and
+       the new test cases
+     - ``rtl.patch``, ``bench.patch``
+   * - ``base``
+     - Checks that the rebuilt layout of release 1.1 is the released one,
+       by the DEF and GDS digests that release 1.1's sign-off run read
+     - ``base.sha256``
+   * - ``synth``
+     - Synthesizes the new RTL with the flow's own script
+     -
+   * - ``patch``
+     - Compares the new netlist with the released one register by register
+       and writes the patch, which must equal the committed one. The
+       ``[frozen]`` table of ``signoff/lsv.toml`` must list what the patch
+       adds and removes.
+     - ``eco_patch.py``, ``patch.tcl``, ``frozen_except.py``
+   * - ``layout``
+     - Applies the patch to the routed, filled database of release 1.1,
+       places and routes the new cells and repairs the changed paths
+     - ``layout.tcl``
+   * - ``gds``
+     - Merges the cells' layouts into the ECO'd GDS
+     -
+
+``eco/design.json`` names the patched sources for the sign-off.
+``make eco_fails_base`` runs the new cases of the two faults on release
+1.1's RTL, where they must fail with the lines of ``fails-release-1.1.txt``.
+
+The patch
+---------
+
+``eco_patch.py`` simulates both netlists on 65,536 random patterns, with the
+state of every register, port and macro output free and the same in both,
+and compares every register's data input, macro input, clock-gate enable and
+output port. A point whose signatures differ is changed. For each changed
+point and new register it copies the fan-in cone from the new netlist, and
+stops at register outputs, ports, macro outputs and at any net whose
+signature equals a net of the released netlist (or its complement, through
+an inverter). Gates that nothing reads afterwards are swept. Equal
+signatures are no proof, so the ECO'd layout is proved equal to the new RTL
+by the equivalence check and the sign-off's ``equiv`` and ``rtl`` checks.
+The script then applies the patch to a copy of the released netlist and
+requires every compare point to match on two sets of patterns.
+
+After a change to the RTL fix, the committed patch is renewed by copying
+``build/eco/patch.tcl`` over ``eco/patch.tcl`` and the except list by
+``python3 eco/frozen_except.py eco/patch.tcl``.
+
+The layout
+----------
+
+``layout.tcl`` reads ``build/flow/fill.odb``. New registers are scan flops,
+clocked from the leaf net of the nearest flop under the same clock source,
+given that flop's scan enable, and placed in its chain ahead of it. A
+removed register leaves its chain, which is joined across it. The chain
+table is written again as ``build/eco/scan_order.txt``. New cells go to the
+mean place of the pins on their nets, and the fillers are taken out while
+they are legalized with every start cell locked. The nets whose pins
+changed lose their wires and are routed again, globally and then in
+detail. Setup and hold repair, on global-route wires and again on extracted
+ones, may change only those nets and the cells on them, with the start cells
+locked. Each filler then comes back under its own name wherever its sites
+are still free, and new fillers fill the rest.
