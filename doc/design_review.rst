@@ -6,7 +6,9 @@ review worked concrete cases through the plan, recomputed its budgets and
 kept only faults that it could show with a failing case. Each row gives that
 case, its severity, the change made to the plan, and the testbench run or
 layout check that covers it. Rows R13 to R15 came from a second reading of
-the amended plan.
+the amended plan. Rows R16 and R17 came from a reading of the interface
+description against the RTL of release 1.1, as a tile designer would read
+it, and were fixed in release 1.2 by a functional ECO.
 
 Runs are named after the testbench's ``test`` argument.
 
@@ -207,3 +209,28 @@ Runs are named after the testbench's ``test`` argument.
      - The input stream is held while ``bist_mode`` is 1, strobes are then
        overruns, and the first step after BIST is a cold start.
      - Run ``bist``
+   * - R16
+     - A tile that pulsed ``step_strobe`` on the edge after the one that
+       took the last step-data beat, as the description allows, lost every
+       step as an overrun. The ready state was set only when the last
+       voltage entry left the parser's queue, two edges later or more.
+     - High
+     - The ready state, and the end of a write to the step's page, follow
+       the framing, so the strobe is accepted from the edge after the last
+       beat. Entries still queued at acceptance are marked, and the first
+       sweep waits up to six cycles for them.
+     - Run ``strobe_window``, with the strobe on edges ``E`` to ``E + 4``
+       at full rate, behind a write to another page, behind a held read
+       and after a write to the step's own page. It fails on release 1.1's
+       RTL (``make eco_fails_base``). Parser unit runs ``edge`` and
+       ``holds``.
+   * - R17
+     - A ``CONTROL`` write that cleared the counters during a solve put 0,
+       not the step's own number, into its current packet's header,
+       because the packer took ``STEP_COUNT`` at the end of the solve.
+     - Medium
+     - The packer takes the step number in the cycle after the strobe is
+       counted.
+     - Run ``config``, with a clear in mid-solve, which fails on release
+       1.1's RTL. Packer unit run ``basic`` with the fault
+       ``packer_step_number``.

@@ -171,7 +171,8 @@ Output packets
 Header bits not named are zero. Data beat ``t`` (1 to 16) of a current
 packet carries the final currents of rows ``4 (t - 1) + i`` in its lane
 ``i``. The step number is the value of ``STEP_COUNT`` after this step was
-counted. The residual is ``R_s`` of the last sweep that ran, and the sweeps
+counted, so a clear of the counters during the solve does not change it.
+The residual is ``R_s`` of the last sweep that ran, and the sweeps
 field holds 6 to 10.
 
 Packets never interleave. A configuration response that becomes ready while
@@ -259,8 +260,10 @@ Status outputs
    * - Output
      - Meaning
    * - ``status_busy``
-     - High from the cycle after an accepted strobe until the last beat of
-       that step's current packet has been transferred
+     - Rises in the second cycle after the edge that samples an accepted
+       strobe (it is high from the first rising edge after the strobe edge)
+       and stays high until the last beat of that step's current packet has
+       been transferred
    * - ``status_done``
      - High for one cycle, the cycle after the last beat of a current packet
        has been transferred
@@ -279,9 +282,12 @@ starts, when all of the following hold:
 
 - ``bist_mode`` is 0;
 - no solve is running and no current packet is waiting or being sent;
-- the step data is ready: a complete, well-formed step-data packet has been
-  received since the last accepted strobe (since reset, at first);
-- no page write to the step's page is in progress.
+- the step data is ready: the last beat of a complete, well-formed
+  step-data packet was taken on an edge before the strobe edge, and after
+  the last accepted strobe (after reset, at first);
+- no page write to the step's page is in progress: every write to that page
+  whose header was taken before the strobe edge had its last beat taken on
+  an edge before the strobe edge.
 
 Otherwise the strobe is an overrun. It is ignored, counted in
 ``OVERRUN_COUNT``, and sets ``OVERRUN``, which raises ``status_error``. The
@@ -291,8 +297,19 @@ new step data since the last solve. A strobe sampled on the edge that takes
 a step-data header, or the header of a write to the step's page, is an
 overrun. Strobes during reset are ignored and not counted.
 
+A tile may therefore pulse the strobe on the edge after the one that takes
+the last beat of its step data, or of a write to the step's page. A strobe
+on that very edge is an overrun. For example, with the last voltage beat
+taken on edge 100, a strobe sampled on edge 100 is an overrun, and one
+sampled on edge 101 is accepted.
+
 The solve uses the page named by the step data and the threshold in force
-at the strobe.
+at the strobe. Up to three beats of the packet can still be on their way to
+the memories when the strobe is accepted. Acceptance, the counters and
+``status_busy`` do not wait for them, but the first sweep starts only once
+they are written, at most six cycles later. Only a configuration read taken
+ahead of them whose response is still waiting on the output stream can hold
+them longer.
 
 Requests on one resource
 ------------------------
@@ -334,16 +351,33 @@ Requests on one resource
    * - ``bist_mode`` raised during a solve
      - Not allowed. The step completes with its packet and counters, but its
        currents are undefined.
+   * - ``bist_mode`` raised while a current packet is waiting or being sent
+     - The packet is still sent whole, with its header, 16 data beats and
+       ``tlast``, and ``status_done``, ``status_busy`` and the counters
+       behave as for any packet. The vector memories' read port belongs to
+       the BIST collar from then on, so data beats whose currents are read
+       after ``bist_mode`` rose carry stale data. The next step is a cold
+       start.
 
 A solve ends when the sequencer stops its last sweep. The current packet
 follows it.
 
+The block does not hold the collar's read select off until the packer is
+idle. BIST is entered from idle, and a packet cut short by ``bist_mode``
+still keeps its framing, so a tile can recognize and discard it. A hold would
+put logic on the mode path, which is timed in both the functional and the
+BIST mode.
+
 Reset
 -----
 
-``rst_n`` must be held low for at least 4 rising edges of ``clk``. The block
-stays in reset for at most 3 further cycles after ``rst_n`` rises. While in
-reset:
+``rst_n`` must be held low for at least 4 rising edges of ``clk``. It passes
+through a two-stage synchronizer, so the registers take the reset on the
+third rising edge with ``rst_n`` low. A transfer on that edge or on the two
+before it still completes at the ports, since ``tvalid`` and ``tready`` were
+high through the cycle before it, and is then abandoned. The block stays in
+reset for at most 3 further cycles after ``rst_n`` rises. From the cycle
+after the third edge, while in reset:
 
 - ``s_axis_tready``, ``m_axis_tvalid``, the status outputs, ``bist_done`` and
   ``bist_pass`` are low, so no port accepts or offers a transfer;

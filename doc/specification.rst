@@ -242,7 +242,11 @@ Cycle budget
 
 A solve of ``S`` sweeps takes ``1024 S + 3 + L + C`` cycles from the
 accepted strobe to the first output beat, where ``C`` covers the strobe
-register, the start, the residual decision and the packer's first read.
+register, the start, the residual decision and the packer's first read. A
+strobe pulsed right after the last beat of its step data, or of a write to
+its page, can find up to three entries of that packet still queued in the
+parser, and the first sweep then waits up to six cycles for them, which ``C``
+covers too.
 
 .. list-table::
    :header-rows: 1
@@ -792,6 +796,15 @@ The RTL is frozen at commit 6f3e2a2. It was frozen after the first full pass
 to GDS, in which the whole sign-off ran on the routed layout in all three
 modes. Any later RTL change needs a reason from a report, a review or a
 failing test, and its commit gives that reason.
+
+Release 1.2 changes the RTL by a functional ECO on the routed layout of
+release 1.1, for two faults against the interface description: a strobe
+right after the last step-data beat was lost as an overrun, and a counter
+clear during a solve put 0 into that step's packet header. The frozen RTL,
+testbench and flow stay as they are, so that they rebuild release 1.1. The
+fix and its test cases are patches under ``eco/``, applied to a copy of the
+sources, and the ECO is a script on the routed database (the run record ECO
+of release 1.1).
 
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at
