@@ -71,11 +71,21 @@ proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# The database keeps the brackets of a flattened name escaped, and a new cell's
+# name must look the same in the DEF, where a bare bracket is a bus index.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\ ""} $name]
+}
+
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
 proc eco_cell {name master pins} {
   set cell_master [$::db findMaster $master]
   if {$cell_master eq "NULL"} { error "ECO: no master $master" }
   if {[$::block findInst $name] ne "NULL"} { error "ECO: instance $name exists already" }
-  set inst [odb::dbInst_create $::block $cell_master $name]
+  set inst [odb::dbInst_create $::block $cell_master [db_name $name]]
   foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "ECO: $master has no pin $pin" }
@@ -234,7 +244,7 @@ foreach entry $new_registers {
   foreach other [$block getInsts] {
     if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} { continue }
     if {[dict exists $is_new $other]} { continue }
-    set name [$other getName]
+    set name [plain_name $other]
     if {![dict exists $flop_chain $name] || [dict exists $chain_starts $name]} { continue }
     if {[clock_source [[$other findITerm CLK] getNet]] ne $source} { continue }
     lassign [inst_centre $other] ox oy
@@ -256,13 +266,13 @@ foreach entry $new_registers {
   $best_si disconnect
   $best_si connect [[$inst findITerm QN] getNet]
   eco_touch $chain_in
-  set chain [dict get $flop_chain [$best getName]]
+  set chain [dict get $flop_chain [plain_name $best]]
   set members [dict get $chain_members $chain]
-  set index [lsearch -exact $members [$best getName]]
-  dict set chain_members $chain [linsert $members $index [$inst getName]]
-  dict set flop_chain [$inst getName] $chain
-  puts [format "ECO register %s: clock net %s, chain %d ahead of %s" [$inst getName] \
-    [[[$inst findITerm CLK] getNet] getName] $chain [$best getName]]
+  set index [lsearch -exact $members [plain_name $best]]
+  dict set chain_members $chain [linsert $members $index [plain_name $inst]]
+  dict set flop_chain [plain_name $inst] $chain
+  puts [format "ECO register %s: clock net %s, chain %d ahead of %s" [plain_name $inst] \
+    [[[$inst findITerm CLK] getNet] getName] $chain [plain_name $best]]
 }
 
 # Fillers out of the way while cells are placed. Each comes back later under
