@@ -29,10 +29,11 @@ $(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DIR)/src.stamp $(SYNTH_SDC) constraints/comm
 	    2>&1 | tee $(ECO_SYNTH_DIR)/synth.log,$(ECO_SYNTH_NETLIST))
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp ;
 
-# The base is the released layout: its DEF and GDS must carry the digests that
-# the sign-off run of release 1.1 read
-$(ECO_DIR)/base.stamp: eco/base.sha256 $(FLOW_DIR)/gds.stamp FORCE
-	$(call stage,mkdir -p $(ECO_DIR) && sed 's#  #  $(FLOW_DIR)/#' eco/base.sha256 | sha256sum --check --strict,)
+# The base is the released layout: its DEF and synthesized netlist must carry
+# the digests that the sign-off run of release 1.1 read. Its GDS cannot, since
+# the merge of release 1.1 wrote the time of writing into the GDS headers.
+$(ECO_DIR)/base.stamp: eco/base.sha256 $(FLOW_DIR)/fill.stamp FORCE
+	$(call stage,mkdir -p $(ECO_DIR) && sed 's#  #  $(BUILD)/#' eco/base.sha256 | sha256sum --check --strict,)
 
 # The patch, computed from the released netlist and the new one, must equal the
 # committed eco/patch.tcl, which the layout applies, and the sign-off's [frozen]

@@ -55,7 +55,10 @@ def main():
         print(f"merge_gds: {len(empty)} cells have no layout, such as {sorted(empty)[:5]}")
         return 1
 
-    layout.write(args.out)
+    # No time of writing in the headers, so that the same DEF gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge_gds: {args.out}, top {top.name}, {len(used)} cell masters")
     return 0
 
