@@ -135,7 +135,7 @@ unit: $(ECO_DIR)/src.stamp
 # to fail on a copy of the placed design with one coefficient macro moved out of the core
 CHECK_FLOW_DIR := $(BUILD)/ci-check-flow
 check_flow_run = CHECK_DEF=$(1) CHECK_PENDING=signoff/pending CHECK_CORNER=$(3) \
-    CHECK_DRC=$(ECO_DIR)/eco_repair_drc.rpt \
+    CHECK_DRC=$(ECO_DIR)/eco_drc.rpt \
     $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/check_flow.tcl > $(2) 2>&1
 check_flow: $(ECO_DIR)/layout.stamp scripts/check_flow.tcl
 	@mkdir -p $(CHECK_FLOW_DIR)

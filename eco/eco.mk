@@ -54,7 +54,8 @@ $(ECO_DIR)/layout.stamp: eco/layout.tcl eco/patch.tcl $(ROUTE_SETTINGS) $(ECO_DI
     $(ECO_DIR)/patch.stamp FORCE
 	$(call stage,ECO_BUILD=$(ECO_DIR) ECO_PATCH=eco/patch.tcl $(PNR) eco/layout.tcl > $(ECO_DIR)/layout.log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/layout.log; false; },\
-	    $(ECO_DIR)/eco.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/scan_order.txt)
+	    $(ECO_DIR)/eco.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/scan_order.txt \
+	    $(ECO_DIR)/eco_drc.rpt)
 
 $(ECO_DIR)/gds.stamp: scripts/merge_gds.py $(ECO_DIR)/layout.stamp FORCE
 	$(call stage,$(PYTHON) scripts/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \

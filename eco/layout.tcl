@@ -406,12 +406,21 @@ flow_extract
 report_stage
 hold_others
 lock_start_cells
+file delete $eco_dir/eco_repair_drc.rpt
 flow_routed_repair $routed_repair_rounds $setup_margin_routed $hold_margin_routed \
   $eco_dir/eco_repair_drc.rpt
 unlock_start_cells
 release_others
 note_repairs
 flow_check_wiring
+
+# The router's violation report of the last detailed route, which the routed
+# repair writes only when it routes again
+if {[file exists $eco_dir/eco_repair_drc.rpt]} {
+  file copy -force $eco_dir/eco_repair_drc.rpt $eco_dir/eco_drc.rpt
+} else {
+  file copy -force $eco_dir/eco_route_drc.rpt $eco_dir/eco_drc.rpt
+}
 
 # Fillers back where their sites are free, and new ones in the gaps left
 set occupied {}
