@@ -43,7 +43,9 @@ set report_channel [open $report_file]
 set signoff_report [read $report_channel]
 close $report_channel
 set def_sum [lindex [exec sha256sum $def_file] 0]
-if {![regexp {"[^"]*flow/final\.def": "([0-9a-f]{64})"} $signoff_report -> signoff_sum]} {
+# The report also names the start layout of an ECO, so the DEF is looked up by its own path.
+set def_key [string map {. \\. / \\/} $def_file]
+if {![regexp "\"$def_key\": \"(\[0-9a-f\]{64})\"" $signoff_report -> signoff_sum]} {
   fail "the sign-off report names no final DEF among its inputs"
 } elseif {$signoff_sum ne $def_sum} {
   fail "$def_file is not the layout that the last sign-off read, so its parasitics do not belong to it"
