@@ -7,9 +7,11 @@ and pulse ``step_strobe``, and it returns the link currents on a second
 stream, all on the one clock ``clk``. The ports, packets and registers are
 given in the Lampasas-LSV interface description, and the scan and BIST
 procedures in the Lampasas-LSV test description. Figures on this page come
-from the layout of commit a430f23 (release 1.1), which passed the whole
-sign-off from a clean checkout (the run record Sign-off), unless a figure
-names another run.
+from the layout of commit 723b4c3 (release 1.2, the functional ECO of
+release 1.1's layout), which passed the whole sign-off from a clean
+checkout (the run record Sign-off), unless a figure names another run. The
+ECO kept every port, pin shape, pin order, the outline and the clock tree,
+so a chip built around release 1.1 takes release 1.2 without change.
 
 Outline and pins
 ----------------
@@ -98,11 +100,11 @@ workload inside its solves.
      - Worst drop
      - Source
    * - Operation
-     - 87.2 mW, 49.2 mW of it in the macros
+     - 87.3 mW, 49.2 mW of it in the macros
      - 1.80% (12.6 mV) on ``VSS``, 1.62% (11.3 mV) on ``VDD``
      - Sign-off power and IR checks
    * - Memory BIST, worst group (0)
-     - 75.4 mW, 37.4 mW of it in the macros (estimate)
+     - 75.5 mW, 37.4 mW of it in the macros (estimate)
      - 1.70% on ``VDD`` (estimate), by lane 0's vector macro
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
@@ -123,7 +125,7 @@ Clock
 
 ``clk`` runs at 909 ps (1.1 GHz) in operation and in BIST, and at 10 ns
 (100 MHz) in scan shift. It enters on the north edge over lane 1's logic
-channel, and its tree reaches 14,703 register clock pins and 40 macro clock
+channel, and its tree reaches 14,710 register clock pins and 40 macro clock
 pins (one on each coefficient macro, two on each vector macro). The
 specification caps the insertion delay at 380 ps at the slow corner, so that
 the block's registers can be clocked with those of the area-solver tiles.
@@ -139,35 +141,35 @@ the block's registers can be clocked with those of the area-solver tiles.
      - Macros, max
      - Register skew
    * - Slow
-     - 292.7 ps
-     - 327.3 ps
-     - 308.4 ps
-     - 237.8 ps
-     - 260.8 ps
-     - 34.6 ps
+     - 292.9 ps
+     - 328.9 ps
+     - 308.9 ps
+     - 237.9 ps
+     - 261.1 ps
+     - 36.0 ps
    * - Fast
-     - 171.4 ps
-     - 195.0 ps
-     - 184.5 ps
+     - 171.5 ps
+     - 196.0 ps
+     - 184.8 ps
      - 132.9 ps
      - 153.8 ps
-     - 23.6 ps
+     - 24.5 ps
 
 These are from the project's clock check (``make check_clock``), which
 extracts the routed database and takes the late arrival of the rising edge
 from the ``clk`` pin to every sink, with the 5% late derate. The sign-off
 counts the port budgets from the mean clock arrival on its own extraction,
-which it gives as 284.3 ps at the slow corner and 172.0 ps at the fast corner
+which it gives as 284.7 ps at the slow corner and 172.1 ps at the fast corner
 (its figure ``clock_arrival_clk``). The macros are clocked ahead of the
-registers on purpose, 47.6 to 70.6 ps at the slow corner and 30.7 to 51.7 ps
+registers on purpose, 47.8 to 71.0 ps at the slow corner and 30.9 to 51.9 ps
 at the fast corner, to cover their hold time (the specification, section
 Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 308.4 ps at the slow corner
-and 184.5 ps at the fast corner. The two corners differ by 123.9 ps, so the
+tiles' registers by the block's mean insertion, 308.9 ps at the slow corner
+and 184.8 ps at the fast corner. The two corners differ by 124.1 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
 
@@ -273,7 +275,7 @@ The files are ``lsv.gds``, ``lsv.lef``, ``lsv_{func,bist}_{slow,fast}.lib``,
 ``lsv.v`` and ``lsv_physical.v``, ``lsv_{slow,fast}.spef`` and
 ``lsv_{func,bist,shift}.sdc``. ``make check_views`` checks each against the
 layout it came from, and ``make check_views_bad`` shows each check failing on
-a bad copy (``views/README.rst``). On the layout of commit a430f23 every
+a bad copy (``views/README.rst``). On the layout of commit 723b4c3 every
 check passed but the Liberty check, which failed on one arc (below):
 
 .. list-table::
@@ -310,7 +312,7 @@ without ``set_driving_cell``, so the chip's own drivers are counted once.
 Figures through the macros rest on their typical-only views and are
 estimates. The timing models are written by the router's timer, which
 treats a gate whose inputs carry one signal differently from the
-sign-off's timer: at the slow corner both models ask a hold of 173.2 ps at
-``m_axis_tready`` where the flat timing needs 168.1 ps, 5.1 ps more than the
+sign-off's timer: at the slow corner both models ask a hold of 173.4 ps at
+``m_axis_tready`` where the flat timing needs 168.3 ps, 5.1 ps more, over the
 check's tolerance of 5 ps (the pending list). That arc errs on the safe
 side; the check reads the worst port of each group only.

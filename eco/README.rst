@@ -19,7 +19,9 @@ applied on top of it by ``eco/eco.mk``:
      - ``rtl.patch``, ``bench.patch``
    * - ``base``
      - Checks that the rebuilt layout of release 1.1 is the released one,
-       by the DEF and GDS digests that release 1.1's sign-off run read
+       by the digests of the DEF and the synthesized netlist that release
+       1.1's sign-off run read. Its GDS cannot be checked so, because the
+       merge then wrote the time of writing into the GDS headers.
      - ``base.sha256``
    * - ``synth``
      - Synthesizes the new RTL with the flow's own script

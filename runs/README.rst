@@ -113,6 +113,24 @@ reached does not give.
      - router 0
      - 33,243
 
+   * - ECO of release 1.1, repair free to move start cells (eco.rst)
+     - detailed route, routed repair
+     - +7.02
+     - 0
+     - +11.25
+     - not read
+     - router 0
+     - n/r
+   * - ECO of release 1.1, start cells locked, release 1.2 at 723b4c3 from a
+       clean checkout (eco.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +44.71
+     - 0
+     - +11.25
+     - 4 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,268
+
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its
 extraction; sign-off's are in signoff.rst. Area is the design area at the

@@ -5,9 +5,10 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit 32fbe4d (release 1.1, the layout of a430f23) with an empty home
-folder, while a release run of the sign-off and the view checks ran beside
-it on the same machine.
+of commit 9016467 (release 1.2, the ECO of release 1.1's layout, whose
+layout inputs equal those of the release commit 723b4c3) with an empty home
+folder, while a clean-checkout run of the whole sign-off ran beside it on
+the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -17,25 +18,30 @@ it on the same machine.
      - Result
      - Wall time (s)
    * - ``bench``
-     - sign-off lock, design and testbench runs
+     - sign-off lock, design and testbench runs, on the ECO's sources
      - pass
-     - 38
+     - 34
+   * - ``eco_fails_base``
+     - the new strobe-window and config runs on release 1.1's RTL, which
+       must fail with the recorded lines
+     - pass
+     - 1
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 321
+     - 293
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 44
+     - 45
    * - ``xcheck``
      - four-state reset check
      - pass
-     - 0
+     - 1
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
-     - 3
+     - 2
    * - ``copy_check_bad``
      - the checker in lane 2 set to expect the other copy, which must fail there
      - pass
@@ -43,43 +49,44 @@ it on the same machine.
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 167
+     - 222
    * - ``flow``
-     - synthesis and every layout stage to the GDS
+     - synthesis and every layout stage of release 1.1 to the GDS, then
+       the ECO (sources, base digests, synthesis, patch, layout, GDS)
      - pass
-     - 172
+     - 230
    * - ``check_floorplan``
      - floorplan and scan targets, and its two fault runs
      - pass
-     - 11
+     - 9
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 248
+     - 191
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 194
+     - 136
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 87
+     - 63
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
-     - 3
+     - 2
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
-     - 8
+     - 5
    * - ``check_clock``
      - clock insertion and macro lead at both corners
      - pass
-     - 11
+     - 8
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
-     - 5
+     - 4
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
@@ -87,29 +94,34 @@ it on the same machine.
    * - ``check_vt_bad``
      - the same on a copy with the RVT cells swapped to SLVT, which must fail
      - pass
-     - 4
+     - 2
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 14
+     - 10
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
-     - 23
+     - 18
    * - ``docs_bad``
      - pin and chain table scripts on broken inputs, which must fail
      - pass
-     - 4
+     - 3
 
-The whole run took 1,360 s (22 min 40 s). The closing line was ``21 passed,
-0 failed``.
+The whole run took 1,281 s (21 min 21 s). The closing line was ``22 passed,
+0 failed``. The run before it, on commit 26df156, failed ``check_flow``
+alone: the flow check names the router's violation report, and the ECO's
+routed repair writes its report only when it routes again, so a fresh
+build had none. The ECO stage now writes the report of its last detailed
+route as ``eco_drc.rpt``.
 
 The flow check (``scripts/check_flow.tcl``) reads the routed DEF in
 OpenROAD at each corner. It found every endpoint constrained, the first
 reset synchronizer flop being timed by the reset pin's ``set_max_delay``
-alone, all 36 macros placed, every supply pin connected, all 69,268 signal
-nets routed and no router violation, with a routed setup slack of +50.05 ps
-at the slow corner and a hold slack of +10.22 ps at the fast corner. On the
+alone, all 36 macros placed, every supply pin connected, all 69,449 signal
+nets of the ECO'd layout routed and no router violation, with a routed setup
+slack of +50.58 ps at the slow corner and a hold slack of +10.22 ps at the
+fast corner. On the
 copy of the placed DEF with one coefficient macro moved to the die origin
 the check failed, as it must (``FAIL macro ... lies outside the core``).
 

@@ -3,14 +3,14 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-a430f23 (release 1.1), built by ``make signoff`` from a clean checkout
-(signoff.rst).
+723b4c3 (release 1.2, the ECO of release 1.1's layout), built by ``make
+signoff`` from a clean checkout (signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
 
 The sign-off's gate-level simulation runs every testbench run on the
-synthesized and on the final netlist (``build/flow/final.v``, with scan and
+synthesized and on the final netlist (``build/eco/final.v``, with scan and
 BIST inserted and the macros' models), from three random start states and
 from all ones. Its items for the two BIST runs on the final netlist:
 
@@ -18,6 +18,7 @@ from all ones. Its items for the two BIST runs on the final netlist:
 
    final/test=bist                                            pass  passes from seed1, seed2, seed3, ones
    final/test=bist_fault,fakeram_fault=1.5,fakeregfile_fault=3 pass  passes from seed1, seed2, seed3, ones
+   final/test=bist_packet                                     pass  passes from seed1, seed2, seed3, ones
 
    run.test=bist.seed1.log:
    FIGURE bist_cycles 10245
@@ -35,23 +36,23 @@ line for each macro; the 36 results are read as the two registers' words.
 Scan chains on the final netlist
 --------------------------------
 
-``make scan_flush`` traces the chains listed by the flow through the final
+``make scan_flush`` traces the chains listed by the ECO through the final
 netlist and shifts a pattern through all 16 at once in the simulator,
 comparing every bit at ``scan_out``:
 
 .. code-block:: text
 
    chain length listed   output checked wrong unknown
-       0    918    918     true    3014     0       0
-       1    919    919 inverted    3013     0       0
+       0    920    920     true    3020     0       0
+       1    921    921 inverted    3019     0       0
      ...
-      15    919    919 inverted    3013     0       0
-   lengths 918 to 919, 14703 flops on chains, 14703 scan flops in the netlist
-   scan_flush: passed, 16 chains, 3932 shift cycles, seed 1
+      15    919    919 inverted    3021     0       0
+   lengths 919 to 921, 14710 flops on chains, 14710 scan flops in the netlist
+   scan_flush: passed, 16 chains, 3940 shift cycles, seed 1
 
 ``make scan_flush_broken`` failed as it must on a copy with one scan input
-tied high (chain 7, 1,496 wrong bits) and on one with two neighbouring scan
-inputs swapped (chain 3, 918 flops shifted for 919 listed).
+tied high (chain 7, 1,500 wrong bits) and on one with two neighbouring scan
+inputs swapped (chain 3, 920 flops shifted for 921 listed).
 
 Memory collars on the final netlist
 -----------------------------------
@@ -76,4 +77,4 @@ Not shown here
 
 Capture in scan mode is not simulated or timed (the test description,
 section Scan). The BIST IR drop estimate (``make check_ir_bist``) gives
-1.70% on this layout (rail-ends.rst).
+1.70% on this layout (signoff.rst).

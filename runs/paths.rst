@@ -7,6 +7,12 @@ hold slack. This record keeps the worst path of each group, so that the
 coefficient read, the row update, the exchange bus and the ports can be
 seen side by side.
 
+On the layout of release 1.2 (commit 723b4c3, the ECO of this layout),
+the same ``make worst_paths`` passed in the clean-checkout ``make
+signoff``. Its worst functional setup slacks at the slow corner were, for
+the whole design and the input stream 45.33 ps, the coefficient read 244.94 ps, the row update
+87.28 ps and the exchange bus 235.84 ps. The groups below are release 1.1's.
+
 ``make worst_paths`` runs ``scripts/worst_paths.tcl`` in OpenROAD, whose
 timer gives the sign-off's slacks on the same inputs, once for each corner and
 mode: setup at the slow corner in the functional and BIST modes, and hold at

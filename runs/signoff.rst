@@ -39,6 +39,19 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - a430f23, ``--release`` (run at 32fbe4d), release 1.1
      - PASS
      - none (28 passed, record 20 of 20)
+   * - ECO of a430f23, first run (layout of 1a1f344's tree)
+     - FAIL
+     - parasitics (28 nets on new registers partial: bare brackets in the
+       new names)
+   * - ECO of a430f23 at 26df156, clean checkout (``make signoff``)
+     - PASS
+     - none in the sign-off (28 passed); the project checks ``check_flow``
+       (no router report in a fresh build) and ``worst_paths`` (the base
+       DEF's digest taken for the ECO's) failed
+   * - ECO of a430f23 at 723b4c3, clean checkout (``make signoff``),
+       release 1.2
+     - PASS
+     - none
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -54,22 +67,27 @@ out, so the port buffers are now held.
 Last run
 --------
 
-Layout of commit a430f23 (release 1.1), built by ``make signoff
-SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout with ``build/`` empty,
-RTL frozen at 6f3e2a2. Synthesis and the layout to the GDS took 2 minutes
-and the sign-off 40 minutes on four jobs:
+Layout of commit 723b4c3 (release 1.2, the ECO of release 1.1's layout),
+built by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean
+checkout with ``build/`` empty. The same make first rebuilt release 1.1's
+layout and checked its DEF and netlist digests, then ran the ECO. The
+sign-off read the ECO'd layout with the ``[frozen]`` table against release
+1.1's DEF and the new RTL's synthesized netlist as ``files.synth``:
 
 .. code-block:: text
 
-   PASS  size, placement, structure, design, equiv, grid, lvs, crossings
+   PASS  size, placement, structure, design, frozen, equiv, grid, lvs, crossings
+   PASS  frozen       7 of 7 items
+           note: clock_tree: frozen.except allows 19 changes
+           note: placement: frozen.except allows 569 changes
    PASS  rtl          6 of 6 items
    PASS  coverage     lines 99.6%, branches 98.7%
-   PASS  bench (11 of 11), macros (11 of 11), parasitics, electrical (19 of 19)
+   PASS  bench (13 of 13), macros (11 of 11), parasitics, electrical (19 of 19)
    PASS  slack        54 of 54 items, func, shift and bist at slow and fast
    PASS  corners, power, ir, routing, exceptions, constrained, clocks, sdc
-   PASS  gatesim (16 of 16), drc (3 of 3), mutants, goals
-   SIGNOFF PASS lsv: 27 passed; not applicable: lock, frozen, antenna,
-                rebuilt, levels, faults, record
+   PASS  gatesim (20 of 20), drc (3 of 3), mutants, goals
+   SIGNOFF PASS lsv: 28 passed; not applicable: lock, antenna, rebuilt,
+                levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -77,43 +95,45 @@ and the sign-off 40 minutes on four jobs:
    * - Figure
      - Value
    * - Setup slack, worst mode and corner
-     - +47.2 ps (``s_axis_tdata[8]`` to ``u_parser.page_header_taken``)
+     - +45.3 ps (``s_axis_tdata[8]`` to ``u_parser.page_header_taken``)
    * - Hold slack, worst mode and corner
      - +10.2 ps (a scan-in hop in lane 0)
    * - Die area, goal at most 52,430 um2
      - 52,428 um2
    * - Power, functional workload
-     - 87.2 mW (clock 7.8 mW, leakage 4.7 mW, macros 49.2 mW)
+     - 87.3 mW (clock 7.8 mW, leakage 4.7 mW, macros 49.2 mW)
    * - Static IR drop, functional
      - 1.80% (12.6 mV on VSS)
    * - Static IR drop, BIST, project check
      - 1.70% at worst (group 0, weighted by location)
-   * - Design area, cells and macros
-     - 33,243 um2 (66% of the core)
+   * - Cells added, removed, resized, moved against release 1.1
+     - 751, 569, 0, 0; 2,235 nets rerouted
    * - Wire length
-     - 582,940 um (630,768 um on 0aed6ae)
+     - 598,746 um (582,940 um in release 1.1)
    * - Mutants caught
-     - 93.3% of all, 95.0% in control logic
+     - 90.0% of all, 85.0% in control logic
 
 The lock check is not applicable in a checkout outside the project's own
-tree, and was run there with ``signoff lock`` (LOCK PASS). The timing of
-paths through the macros rests on their typical-only views, and the drc deck
-ran on 111 of the die's 551 windows, as it does by default for a die of this
-size; 58,819 markers in 14 rules that stock blocks also break are not
-judged. One of those rules is new against 0aed6ae: GATE.S.1, with 11
-markers at one place in the crossing channel beside lane 0's west stack
-(x 27.7 um, y 87.5 um), where an OA332x1 abuts a mirrored INVx1. The shift mode
-is not searched for crossings, since it only shifts chains. A second draw
-of 111 windows, ``signoff run signoff/lsv.toml --only drc --seed 7`` on the
-same layout, also passed (3 of 3 items; 58,702 markers in 15 stock rules,
-V1.S.4 with one marker the new one). Two draws of 111 of the die's 551
-windows have thus been read; they may overlap.
+tree, and was run in the project's tree with ``signoff lock`` (LOCK PASS).
+The drc deck ran on 111 of the die's 551 windows, as by default, and its
+59,863 markers in rules that stock blocks also break are not judged. The
+project's own checks ran on the same layout in the same ``make signoff``
+and passed, each with its bad input failing as it must. The comparison
+with release 1.1 is in eco.rst.
 
-The project's own checks ran on the same layout in the same ``make
-signoff``: floorplan, flow at both corners, clock insertion and lead, Vt
-share, scan flush, collars, BIST IR estimate, copy checker, document
-tables, worst paths and hold classes passed, each with its bad input failing
-as it must (``make signoff`` ended with status 0).
+Release 1.1
+-----------
+
+Layout of commit a430f23, built by ``make signoff SIGNOFF_FLAGS="-j 4
+--record"`` from a clean checkout, ended SIGNOFF PASS (27 passed) with
+setup +47.2 ps, hold +10.2 ps, power 87.2 mW, functional IR drop 1.80%, the
+BIST estimate 1.70% and 93.3% and 95.0% of the mutants caught. Its drc read
+111 windows with 58,819 stock markers in 14 rules, among them GATE.S.1 with
+11 markers at one place in the crossing channel beside lane 0's west stack
+(x 27.7 um, y 87.5 um), where an OA332x1 abuts a mirrored INVx1. A second
+draw, ``--only drc --seed 7``, also passed (58,702 markers in 15 stock
+rules). Its release run (``--release`` at 32fbe4d) passed with 28 checks and
+the record's 20 figures matching.
 
 The run before, on the layout of 0aed6ae (release 1.0), ended SIGNOFF PASS
 with setup +35.9 ps and hold +9.8 ps, and the project's BIST IR estimate

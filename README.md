@@ -12,6 +12,48 @@ packets and registers in the Lampasas-LSV interface description, both under
 
 ![Routed layout](runs/route.png)
 
+## Release 1.2
+
+Release 1.2 is the layout of commit 723b4c3, a functional ECO on the routed
+database of release 1.1 for two faults against the interface description:
+a strobe on the edge after the one that took the last step-data beat was
+lost as an overrun, and a counter clear during a solve put 0 into that
+step's packet header (the design review, rows R16 and R17). As the
+specification's status asks, `rtl/`, `tb/`, `tests/`, `model/` and the flow
+stay as release 1.1 had them and rebuild its layout, which `make` checks
+against the digests that release 1.1's sign-off read. The fix and its new
+test cases are patches in `eco/`, applied to a copy of the sources. The new
+RTL is synthesized and compared with the released netlist register by
+register, and `eco/patch.tcl` (computed by `eco/eco_patch.py`) copies the
+251 changed and 13 new registers' cones into the routed database and sweeps
+569 dead cells. The layout stage places the new cells near their loads with
+every start cell locked, routes the 1,509 touched nets again and repairs
+only their paths (`eco/README.rst`, `runs/eco.rst`). The new cases fail on
+release 1.1's RTL with the recorded lines (`make eco_fails_base`) and pass
+on the new RTL and the ECO'd netlist.
+
+In one clean checkout with `build/` empty, `make signoff SIGNOFF_FLAGS="-j 4
+--record"` built release 1.1's layout and the ECO to the GDS at 723b4c3 and
+ended SIGNOFF PASS, with the `[frozen]` table (no change of ports, pins,
+outline, clock tree or placement but the 19 sinks and 569 cells it names;
+751 cells added, none resized or moved, 2,235 nets rerouted), `equiv` and
+`rtl` against the new RTL, and every project check passing. Setup is
++45.3 ps (release 1.1 +47.2 ps), hold +10.2 ps, power 87.3 mW, functional
+IR drop 1.80% and the BIST estimate 1.70%; the comparison with release 1.1
+is in `runs/eco.rst`. `make -k views check_views check_views_bad` built every
+view and passed every check but the one Liberty arc below, and `signoff run
+signoff/lsv.toml --release` ended as `runs/signoff.rst` records.
+
+Open: the timing models' hold arc at `m_axis_tready` is still 5.1 ps over
+the flat timing (model 173.4 ps, flat 168.3 ps) against the view check's
+5 ps (`signoff/pending`). The ECO leaves three new survivors in the
+sign-off's mutant draw (27 of 30 and 17 of 20 caught, against 28 and 19 in
+release 1.1), all in the first sweep's wait for entries queued at
+acceptance, which no legal port input can expose; the parser's unit bench
+catches them (`runs/eco.rst`). The sign-off does not judge the clock rule's
+wider spacing, its drc reads 111 of the die's 551 windows by default, and
+scan capture is neither simulated nor timed.
+
 ## Release 1.1
 
 Release 1.1 is the layout of commit a430f23, with the RTL frozen at 6f3e2a2.
@@ -46,9 +88,10 @@ the BIST IR estimate open.
 ## Targets and measured results
 
 Figures come from the runs named beside them (see `runs/`), on the layout
-of commit a430f23, built and signed off by `make signoff` from a clean
-checkout with the RTL frozen at 6f3e2a2 (the specification, section Status).
-The whole sign-off passes on that layout (SIGNOFF PASS, all three modes).
+of commit 723b4c3 (release 1.2), built and signed off by `make signoff` from
+a clean checkout, with the RTL frozen at 6f3e2a2 and changed by the ECO's
+patch (the specification, section Status). The whole sign-off passes on that
+layout (SIGNOFF PASS, all three modes).
 Timing through the macros rests on their typical-only views.
 
 | Target | Specification | Measured | Source |
@@ -56,20 +99,20 @@ Timing through the macros rests on their typical-only views.
 | Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | testbench workload run |
 | Ten-sweep solve | 10,500 cycles | 10,300 | testbench workload run |
 | Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | testbench bist run, RTL and final netlist |
-| Cells at LANES = 4 | about 55,000, at most 110,000 | 54,715 synthesized, 62,456 routed | sign-off size, `make check_vt` |
+| Cells at LANES = 4 | about 55,000, at most 110,000 | 54,668 synthesized, 62,638 routed | sign-off size, `make check_vt` |
 | Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 62.00%, core 284.634 x 177.120 um, die 288.954 x 181.440 um (52,428 um2) | floorplan log, sign-off goals |
-| Insertion delay, slow corner | at most 380 ps | 237.8 to 327.3 ps | `make check_clock` |
-| Macro clock lead | about 50 ps | 47.6 to 70.6 ps slow, 30.7 to 51.7 ps fast | `make check_clock`, `runs/closure.rst` |
-| Hold buffers | (none set) | 1,427, down from 5,755 | `make hold_classes`, `runs/closure.rst` |
-| SLVT share | at most 28% of cells | 1.6% | `make check_vt` |
-| Scan chains | 16, lengths within 10 | 16 of 918 and 919 flops, flushed on the final netlist | `make scan_flush` |
-| Setup and hold, all modes and corners | met | +47.2 ps, +10.2 ps | `runs/signoff.rst`, `runs/paths.rst` |
+| Insertion delay, slow corner | at most 380 ps | 237.9 to 328.9 ps | `make check_clock` |
+| Macro clock lead | about 50 ps | 47.8 to 71.0 ps slow, 30.9 to 51.9 ps fast | `make check_clock`, `runs/closure.rst` |
+| Hold buffers | (none set) | 1,428, down from 5,755 | `make hold_classes`, `runs/closure.rst` |
+| SLVT share | at most 28% of cells | 2.0% | `make check_vt` |
+| Scan chains | 16, lengths within 10 | 16 of 919 to 921 flops, flushed on the final netlist | `make scan_flush` |
+| Setup and hold, all modes and corners | met | +45.3 ps, +10.2 ps | `runs/signoff.rst`, `runs/eco.rst` |
 | Router violations, DRC, LVS | none | none | `runs/signoff.rst` |
 | Static IR drop, functional | at most 3% | 1.80% | sign-off ir |
 | Static IR drop, BIST | at most 3% | 1.70% (estimate) | `make check_ir_bist` |
 | Line and branch coverage | 90% | 99.6%, 98.7% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants |
-| Equivalence, final netlist against RTL | proved | proved | sign-off equiv, `make equiv` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants |
+| Equivalence, final netlist against RTL | proved | proved, against the new RTL | sign-off equiv and rtl, `make equiv` |
 
 Open items stand in `signoff/pending`: the timing models' hold arc at
 `m_axis_tready`, 5.1 ps over the flat timing against the view check's 5 ps.
@@ -77,11 +120,13 @@ Open items stand in `signoff/pending`: the timing models' hold arc at
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
-testbench, mutants, coverage, the four-state reset check, the unit benches,
-the vector copy checker, the whole flow through the GDS, the flow,
+testbench, the new cases on release 1.1's RTL, mutants, coverage, the
+four-state reset check, the unit benches, the vector copy checker, the
+whole flow of release 1.1 through the GDS and the ECO on it, the flow,
 floorplan, clock, Vt, collar, scan and document-table checks, `signoff run
---early` on the placed design and equivalence of the final netlist. `make` rebuilds every result from the committed files into
-`build/`. `make signoff` builds through the GDS, runs the whole sign-off and
+--early` on the placed design and equivalence of the final netlist with the
+new RTL. `make` rebuilds every result from the committed files into
+`build/`, the ECO's in `build/eco/`. `make signoff` builds through the GDS, runs the whole sign-off and
 then every project check of a target that the sign-off does not measure.
 `make views check_views` builds the hand-off views (GDS, LEF, Liberty,
 netlists, SPEF, SDC) into `build/views/` and checks each one (`views/`).
@@ -89,7 +134,7 @@ The test description and the integration notes are under `doc/`.
 Only SIGNOFF PASS counts as signed off.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD,
-Yosys, Verilator, KLayout, Python 3 with NumPy, and the synthesis,
+Yosys, Verilator, KLayout, Python 3 with NumPy, `patch`, and the synthesis,
 place-and-route, simulation and equivalence tools named in `tools/`, which
 also gives their versions and which tool runs each step.
 
