@@ -108,7 +108,9 @@ the same machine.
      - pass
      - 3
 
-The whole run took 1,281 s (21 min 21 s). The closing line was ``22 passed,
+A second run, on a fresh clone of 836f749 (records and notes only since),
+also ended ``22 passed, 0 failed``, in 25 min 35 s beside a release run of
+the sign-off. The whole run of 9016467 took 1,281 s (21 min 21 s). The closing line was ``22 passed,
 0 failed``. The run before it, on commit 26df156, failed ``check_flow``
 alone: the flow check names the router's violation report, and the ECO's
 routed repair writes its report only when it routes again, so a fresh

@@ -52,6 +52,9 @@ and bist) at the slow and fast corners. The figures of the last run stand in
        release 1.2
      - PASS
      - none
+   * - 723b4c3, ``--release`` (run at 836f749), release 1.2
+     - PASS
+     - none (29 passed, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -119,7 +122,10 @@ The drc deck ran on 111 of the die's 551 windows, as by default, and its
 59,863 markers in rules that stock blocks also break are not judged. The
 project's own checks ran on the same layout in the same ``make signoff``
 and passed, each with its bad input failing as it must. The comparison
-with release 1.1 is in eco.rst.
+with release 1.1 is in eco.rst. A clone of commit 836f749, which changes no
+layout input since 723b4c3, with that layout copied in, then ran ``signoff
+run signoff/lsv.toml --release``: SIGNOFF PASS, 29 passed (frozen and the
+record among them, the record's 20 figures matching).
 
 Release 1.1
 -----------

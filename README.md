@@ -41,8 +41,12 @@ outline, clock tree or placement but the 19 sinks and 569 cells it names;
 +45.3 ps (release 1.1 +47.2 ps), hold +10.2 ps, power 87.3 mW, functional
 IR drop 1.80% and the BIST estimate 1.70%; the comparison with release 1.1
 is in `runs/eco.rst`. `make -k views check_views check_views_bad` built every
-view and passed every check but the one Liberty arc below, and `signoff run
-signoff/lsv.toml --release` ended as `runs/signoff.rst` records.
+view and passed every check but the one Liberty arc below, and every bad
+copy failed as it must. A clone of commit 836f749, which changes no layout
+input since 723b4c3, with that layout copied in, then ran `signoff run
+signoff/lsv.toml --release`: SIGNOFF PASS, 29 passed, the record's 20
+figures matching. CI on a fresh clone of 836f749 passed all 22 parts in
+26 minutes.
 
 Open: the timing models' hold arc at `m_axis_tready` is still 5.1 ps over
 the flat timing (model 173.4 ps, flat 168.3 ps) against the view check's
