@@ -48,7 +48,9 @@
       "+test=config",
       "+test=backpressure",
       "+test=reset",
-      "+test=bist_fault +fakeram_fault=1.5 +fakeregfile_fault=3"
+      "+test=bist_fault +fakeram_fault=1.5 +fakeregfile_fault=3",
+      "+test=strobe_window",
+      "+test=bist_packet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,11 +1,18 @@
-ECO of release 1.1
-==================
+ECO tools
+=========
 
-Release 1.2 is release 1.1's routed layout with a functional ECO for two
+Release 1.2 was release 1.1's routed layout with a functional ECO for two
 faults against the interface description (the design review, rows R16 and
-R17). ``rtl/``, ``tb/``, ``tests/``, ``model/`` and the flow stay as release
-1.1 had them, so ``make`` still builds release 1.1's layout, and the ECO is
-applied on top of it by ``eco/eco.mk``:
+R17). Since release 1.3 the fix is part of ``rtl/`` and the tests, and the
+flow builds it as a whole layout. Release 1.2 itself is built from its own
+commit (see the README).
+
+The scripts here stay as the project's ECO tools. ``eco.mk`` holds the
+stages that built release 1.2; the Makefile does not include it. An ECO on a
+later release includes it and commits its own RTL and bench patches, the
+digests of the released DEF and synthesized netlist (``base.sha256``) and
+the computed patch (``patch.tcl``). ``fails-release-1.1.txt`` keeps the
+lines with which the new cases of release 1.2 failed on release 1.1's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +47,9 @@ applied on top of it by ``eco/eco.mk``:
      - Merges the cells' layouts into the ECO'd GDS
      -
 
-``eco/design.json`` names the patched sources for the sign-off.
-``make eco_fails_base`` runs the new cases of the two faults on release
-1.1's RTL, where they must fail with the lines of ``fails-release-1.1.txt``.
+Release 1.2 also had its own ``eco/design.json``, naming the patched
+sources for the sign-off, and ``make eco_fails_base``, which ran the new
+cases of the two faults on release 1.1's RTL.
 
 The patch
 ---------

@@ -1,11 +1,14 @@
-# Release 1.2: a functional ECO on the routed database of release 1.1
+# ECO stages on a routed release: sources, base check, synthesis, patch,
+# layout and GDS
 #
-# rtl/, tb/, tests/, model/ and the flow stay as release 1.1 built them, so the
-# base is rebuilt by the stages above and checked against the release's
-# digests. The RTL fix and the new test cases are patches, applied here to a
-# copy of the sources. The new RTL is synthesized, compared with the released
-# netlist register by register (eco/eco_patch.py), and the computed patch is
-# applied to the base by eco/layout.tcl.
+# Not included by the Makefile. Release 1.2 was built by these stages as the
+# functional ECO of release 1.1 (the commit of release 1.2 holds the patch
+# files that they read: eco/rtl.patch, eco/bench.patch, eco/patch.tcl and
+# eco/base.sha256). An ECO on a later release includes this file from the
+# Makefile and commits its own four files: the RTL and bench patches, the
+# released DEF's and netlist's digests, and the computed patch. The new RTL is
+# synthesized, compared with the released netlist register by register
+# (eco/eco_patch.py), and the patch is applied to the base by eco/layout.tcl.
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -18,7 +21,7 @@ $(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(ECO_SOURCE_FILES) FORCE
 	    && for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done,\
 	    $(ECO_SRC)/rtl/lsv.sv)
 
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 $(ECO_RTL): $(ECO_DIR)/src.stamp ;
 
 # Synthesis of the new RTL, as for the base
@@ -78,23 +81,3 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/layout.stamp scripts/picture.tcl scripts/shrink
 $(ECO_SRC)/rtl/%: $(ECO_DIR)/src.stamp ;
 $(ECO_SRC)/tb/%: $(ECO_DIR)/src.stamp ;
 $(ECO_SRC)/tests/%: $(ECO_DIR)/src.stamp ;
-
-# The cases that check the two faults, run on release 1.1's RTL, must fail
-# there with exactly the lines of eco/fails-release-1.1.txt, the reason for the
-# RTL change
-ECO_FAIL_RUNS := strobe_window config
-.PHONY: eco_fails_base
-eco_fails_base: $(ECO_DIR)/src.stamp eco/fails-release-1.1.txt
-	@mkdir -p $(ECO_DIR)/fails
-	@for run in $(ECO_FAIL_RUNS); do \
-	    printf '%s\n' $(BASE_RTL) $(ECO_SRC)/tb/macros/*.v $(ECO_SRC)/tb/lsv_tb.sv +incdir+$(ECO_SRC)/tb \
-	        +test=$$run > $(ECO_DIR)/fails/$$run.f; \
-	    $(call bench_run,$(ECO_DIR)/fails/$$run.f) > $(ECO_DIR)/fails/$$run.log 2>&1; \
-	    grep '^BENCH FAIL' $(ECO_DIR)/fails/$$run.log; \
-	done > $(ECO_DIR)/fails/lines.txt; \
-	cat $(ECO_DIR)/fails/lines.txt; \
-	if diff eco/fails-release-1.1.txt $(ECO_DIR)/fails/lines.txt; then \
-	    echo "eco_fails_base: the new cases fail on release 1.1's RTL as recorded"; \
-	else \
-	    echo "eco_fails_base: FAIL, the lines differ from eco/fails-release-1.1.txt"; false; \
-	fi

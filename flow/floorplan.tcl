@@ -36,9 +36,12 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $core_height_step]
 set core_width [expr {[snap [expr {$core_area / $core_height}] $site_width]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Standard cells %.1f um2, macros %.1f um2 (%d + %d)" \
   $cell_area $macro_area [llength $coef_macros] [llength $vector_macros]]
+puts [format "Outline from this netlist: core %.3f x %.3f um" $core_width $core_height]
+set core_width $core_frozen_width
+set core_height $core_frozen_height
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Core %.3f x %.3f um, aspect %.3f, starting utilization %.2f %%" \
   $core_width $core_height [expr {$core_width / $core_height}] $utilization]
 

@@ -47,6 +47,10 @@ set core_margin 2.16
 # the 0.27 um row and the 0.048 um M4 track. Macros flush with either core
 # edge then have their M4 pins on track.
 set core_height_step 2.16
+# The outline was frozen with the RTL. Later netlists keep it, and the stage
+# reports the utilization that they give in it.
+set core_frozen_width 284.634
+set core_frozen_height 177.120
 
 # Floorplan: strips west to east, scaled with the core width
 set parser_strip 25.0

@@ -272,6 +272,9 @@ def config():
     run.step(0, 1, 6)
     for number in range(2, 7):
         run.step(0, number, 6)
+    # counters cleared during this solve: the header keeps the step's own number
+    run.step(0, 7, 6)
+    run.step(0, 1, 6)
     return run
 
 
@@ -301,6 +304,8 @@ def reset():
     run.step(0, 2, 6)
     run.forget()
     run.step(0, 1, 6, cold=True)
+    run.forget()
+    run.step(0, 1, 6, cold=True)
     run.step(0, 2, 6)
     return run
 
@@ -310,7 +315,46 @@ def bist_fault():
     return Run("bist_fault", 18)
 
 
-RUNS = [workload, bist, overrun, cold, config, backpressure, reset, bist_fault]
+# Rows of page 0 that the window run rewrites from page c, one for each strobe offset
+WINDOW_ROWS = [0, 16, 32, 48, 5]
+
+
+def strobe_window():
+    """Four situations of five strobe offsets each, all on page 0.
+
+    The last situation writes one row of page c to page 0 right after the step data, and the
+    step must solve with it.
+    """
+    run = Run("strobe_window", 19)
+    run.page(0, "a")
+    run.page(1, "b")
+    number = 0
+    for situation in range(4):
+        for offset, row in enumerate(WINDOW_ROWS):
+            if situation == 1:
+                run.page(1, "b", row, 1)
+            if situation == 3:
+                run.page(0, "c", row, 1)
+            number += 1
+            run.step(0, number, 6, cold=number == 1)
+    return run
+
+
+def bist_packet():
+    """bist_mode during the packets of steps 1 and 2 makes the step after each a cold start."""
+    run = Run("bist_packet", 20)
+    run.page(0, "a")
+    run.step(0, 1, 6, cold=True)
+    run.step(0, 2, 6)
+    run.forget()
+    run.step(0, 3, 6, cold=True)
+    run.forget()
+    run.step(0, 4, 6, cold=True)
+    run.step(0, 5, 6)
+    return run
+
+
+RUNS = [workload, bist, overrun, cold, config, backpressure, reset, bist_fault, strobe_window, bist_packet]
 
 
 def page_lines(image):

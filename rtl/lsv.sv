@@ -106,6 +106,8 @@ module lsv #(
     logic [127:0]         load_data;
     logic                 step_ready;
     logic [1:0]           step_page;
+    logic                 step_queued;
+    logic                 step_loading;
     logic                 page_write_active;
     logic [1:0]           page_write_page;
     logic                 solve_running;
@@ -136,6 +138,8 @@ module lsv #(
         .load_data(load_data),
         .step_ready(step_ready),
         .step_page(step_page),
+        .step_queued(step_queued),
+        .step_loading(step_loading),
         .page_write_active(page_write_active),
         .page_write_page(page_write_page),
         .strobe_accept(strobe_accept),
@@ -219,6 +223,8 @@ module lsv #(
         .strobe(strobe),
         .step_ready(step_ready),
         .step_page(step_page),
+        .step_queued(step_queued),
+        .step_loading(step_loading),
         .page_write_active(page_write_active),
         .page_write_page(page_write_page),
         .packet_busy(packet_busy),
@@ -415,6 +421,7 @@ module lsv #(
         .hdr_page(hdr_page),
         .final_copy(final_copy),
         .step_count(step_count),
+        .step_counted(event_step),
         .pack_read_valid(pack_read_valid),
         .pack_read_beat(pack_read_beat),
         .pack_read_copy(pack_read_copy),

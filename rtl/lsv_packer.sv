@@ -19,6 +19,7 @@ module lsv_packer #(
   input  logic [1:0]                    hdr_page,
   input  logic                          final_copy,
   input  logic [31:0]                   step_count,
+  input  logic                          step_counted,
 
   output logic                          pack_read_valid,
   output logic [$clog2(64/LANES)-1:0]   pack_read_beat,
@@ -93,8 +94,20 @@ module lsv_packer #(
     end
   end
 
+  // The step's own number, taken in the cycle after its strobe was counted, so that a clear of
+  // the counters during the solve leaves the header alone
+  logic step_count_updated;
+
   always_ff @(posedge clk) begin
-    if (solve_done) begin
+    if (reset) begin
+      step_count_updated <= 1'b0;
+    end else begin
+      step_count_updated <= step_counted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_count_updated) begin
       step_number <= step_count;
     end
   end
@@ -190,10 +203,8 @@ module lsv_packer #(
   logic [127:0] header_beat;
   logic [127:0] current_beat;
   logic [127:0] response_beat;
-  logic [31:0]  header_step;
 
-  assign header_step = solve_done ? step_count : step_number;
-  assign header_beat = {TYPE_CURRENTS, 24'd0, header_step, hdr_residual, 20'd0, hdr_sweeps, 3'd0, hdr_cold, hdr_nonfinite, hdr_fallback, hdr_page};
+  assign header_beat = {TYPE_CURRENTS, 24'd0, step_number, hdr_residual, 20'd0, hdr_sweeps, 3'd0, hdr_cold, hdr_nonfinite, hdr_fallback, hdr_page};
   assign response_beat = {TYPE_RESPONSE, 56'd0, resp_data, 16'd0, resp_addr, 8'd0};
 
   // Element 4t + s comes from lane s mod LANES, read s div LANES of the beat.

@@ -27,6 +27,8 @@ module lsv_parser #(
 
   output logic                          step_ready,
   output logic [1:0]                    step_page,
+  output logic                          step_queued,
+  output logic                          step_loading,
   output logic                          page_write_active,
   output logic [1:0]                    page_write_page,
   input  logic                          strobe_accept,
@@ -239,10 +241,10 @@ module lsv_parser #(
   assign read_header_framed = entry_push & (entry_kind == ENTRY_READ);
 
   // Queue
+  logic [1:0]   page_write_page_held;
   logic [127:0] queue_data [DEPTH];
   logic [2:0]   queue_kind [DEPTH];
-  logic         queue_final [DEPTH];
-  logic         queue_good [DEPTH];
+  logic [1:0]   queue_page [DEPTH];
   logic         queue_valid [DEPTH];
   logic [1:0]   queue_write_slot;
   logic [1:0]   queue_read_slot;
@@ -254,8 +256,7 @@ module lsv_parser #(
       if (entry_push && queue_write_slot == 2'(slot)) begin
         queue_data[slot] <= beat_data;
         queue_kind[slot] <= entry_kind;
-        queue_final[slot] <= entry_final;
-        queue_good[slot] <= entry_good;
+        queue_page[slot] <= page_write_page_held;
       end
     end
   end
@@ -286,21 +287,11 @@ module lsv_parser #(
     end
   end
 
-  logic step_header_queued;
-  logic page_header_queued;
   logic read_header_queued;
 
   always_comb begin
-    step_header_queued = 1'b0;
-    page_header_queued = 1'b0;
     read_header_queued = 1'b0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (queue_valid[slot] && queue_kind[slot] == ENTRY_STEP) begin
-        step_header_queued = 1'b1;
-      end
-      if (queue_valid[slot] && queue_kind[slot] == ENTRY_PAGE) begin
-        page_header_queued = 1'b1;
-      end
       if (queue_valid[slot] && queue_kind[slot] == ENTRY_READ) begin
         read_header_queued = 1'b1;
       end
@@ -310,22 +301,16 @@ module lsv_parser #(
   // Queue head
   logic [127:0] head_data;
   logic [2:0]   head_kind;
-  logic         head_final;
-  logic         head_good;
   logic         head_valid;
 
   always_comb begin
     head_data = queue_data[0];
     head_kind = queue_kind[0];
-    head_final = queue_final[0];
-    head_good = queue_good[0];
     head_valid = queue_valid[0];
     for (int slot = 1; slot < DEPTH; slot++) begin
       if (queue_read_slot == 2'(slot)) begin
         head_data = queue_data[slot];
         head_kind = queue_kind[slot];
-        head_final = queue_final[slot];
-        head_good = queue_good[slot];
         head_valid = queue_valid[slot];
       end
     end
@@ -335,22 +320,20 @@ module lsv_parser #(
   logic [1:0] write_page;
   logic       word_phase;
   logic       step_conflict;
-  logic       coefficient_conflict;
   logic       page_header_conflict;
   logic       read_conflict;
   logic       head_conflict;
   logic       head_allowed;
 
   assign step_conflict = solve_running | strobe_accept;
-  assign coefficient_conflict = (solve_running & (write_page == solve_page)) | (strobe_accept & (write_page == step_page));
   assign page_header_conflict = (solve_running & (head_data[1:0] == solve_page)) | (strobe_accept & (head_data[1:0] == step_page));
   assign read_conflict = cfg_read_busy | cfg_read;
 
   always_comb begin
     case (head_kind)
-      ENTRY_VOLTAGE: head_conflict = step_conflict;
+      ENTRY_VOLTAGE: head_conflict = 1'b0;
       ENTRY_STEP: head_conflict = step_conflict;
-      ENTRY_COEFFICIENT: head_conflict = coefficient_conflict;
+      ENTRY_COEFFICIENT: head_conflict = 1'b0;
       ENTRY_PAGE: head_conflict = page_header_conflict;
       ENTRY_READ: head_conflict = read_conflict;
       default: head_conflict = 1'b0;
@@ -438,26 +421,35 @@ module lsv_parser #(
   end
 
   // Step data and page-write state seen by the sequencer
-  logic       last_voltage;
-  logic       last_coefficient;
+  //
+  // Both follow the framing, so a strobe is accepted from the edge after the one that takes the
+  // last beat of the step data, or of a write to the step's page. Up to three entries of that
+  // packet can then still be queued, and the sequencer starts the first sweep once they have
+  // left.
+  logic       last_voltage_framed;
+  logic       last_coefficient_framed;
   logic       step_ready_held;
+  logic [1:0] frame_step_page;
   logic       page_write_held;
-  logic [1:0] page_write_page_held;
 
-  assign last_voltage = send_voltage & head_final & head_good;
-  assign last_coefficient = queue_pop & (head_kind == ENTRY_COEFFICIENT) & head_final;
+  assign last_voltage_framed = entry_push & (entry_kind == ENTRY_VOLTAGE) & entry_final & entry_good;
+  assign last_coefficient_framed = entry_push & (entry_kind == ENTRY_COEFFICIENT) & entry_final;
 
-  // A newer step header in the queue has already cleared the ready state, so
-  // the packet ahead of it must not set it again.
+  always_ff @(posedge clk) begin
+    if (step_header_framed) begin
+      frame_step_page <= header_page;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       step_ready_held <= 1'b0;
       step_page <= 2'd0;
     end else if (step_header_framed || strobe_accept) begin
       step_ready_held <= 1'b0;
-    end else if (last_voltage && !step_header_queued) begin
+    end else if (last_voltage_framed) begin
       step_ready_held <= 1'b1;
-      step_page <= step_page_loaded;
+      step_page <= frame_step_page;
     end
   end
 
@@ -468,8 +460,45 @@ module lsv_parser #(
     end else if (page_header_framed) begin
       page_write_held <= 1'b1;
       page_write_page_held <= header_page;
-    end else if (last_coefficient && !page_header_queued) begin
+    end else if (last_coefficient_framed) begin
       page_write_held <= 1'b0;
+    end
+  end
+
+  // Entries queued at acceptance are marked, so that the next step's data,
+  // which can follow its header into the queue while that header waits there,
+  // never holds up the first sweep.
+  logic queue_accepted [DEPTH];
+  logic queue_step_entry [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        queue_accepted[slot] <= 1'b0;
+      end
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (entry_push && queue_write_slot == 2'(slot)) begin
+          queue_accepted[slot] <= 1'b0;
+        end else if (strobe_accept) begin
+          queue_accepted[slot] <= queue_valid[slot];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    step_queued = 1'b0;
+    step_loading = 1'b0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      queue_step_entry[slot] = queue_valid[slot] && (queue_kind[slot] == ENTRY_VOLTAGE
+          || (queue_kind[slot] == ENTRY_COEFFICIENT && queue_page[slot] == step_page));
+      if (queue_step_entry[slot]) begin
+        step_queued = 1'b1;
+      end
+      if (queue_step_entry[slot] && queue_accepted[slot]) begin
+        step_loading = 1'b1;
+      end
     end
   end
 
@@ -556,10 +585,11 @@ module lsv_parser #(
   // The last quad of the step data, or the last word of a write to its page, can still be on the
   // load bus in the cycle that accepts the strobe. The lanes take it before the solve reads it.
   no_coefficient_to_solve: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(load_valid && !load_kind && solve_running && !strobe_accept && load_page == solve_page));
+    !(load_valid && !load_kind && solve_running && !strobe_accept && load_page == solve_page
+      && !$past(step_loading || strobe_accept)));
 
   no_voltage_in_solve: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(load_valid && load_kind && solve_running && !strobe_accept));
+    !(load_valid && load_kind && solve_running && !strobe_accept && !$past(step_loading || strobe_accept)));
 
   one_response: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(cfg_read && cfg_read_busy));

@@ -13,6 +13,8 @@ module lsv_sequencer #(
     // Step data, page writes, packer and configuration
     input  logic        step_ready,
     input  logic [1:0]  step_page,
+    input  logic        step_queued,
+    input  logic        step_loading,
     input  logic        page_write_active,
     input  logic [1:0]  page_write_page,
     input  logic        packet_busy,
@@ -119,12 +121,30 @@ module lsv_sequencer #(
         end
     end
 
+    // First sweep
+    //
+    // The last entries of the step data, or of a write to its page, can still be in the parser's
+    // queue at acceptance. The first sweep waits until they have left, so that the lanes hold the
+    // whole step before they read it.
+    logic start_wait;
+    logic first_sweep;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            start_wait <= 1'b0;
+        end else begin
+            start_wait <= (strobe_accept && step_queued) || (start_wait && step_loading);
+        end
+    end
+
+    assign first_sweep = (strobe_accept && !step_queued) || (start_wait && !step_loading);
+
     // Sweep timing
     logic [TIMER_BITS-1:0] sweep_timer;
     logic [3:0]            sweeps_started;
     logic                  next_sweep;
 
-    assign next_sweep = solving && sweep_timer == TIMER_BITS'(SWEEP_CYCLES - 1) && sweeps_started < 4'(MAX_SWEEPS);
+    assign next_sweep = solving && !start_wait && sweep_timer == TIMER_BITS'(SWEEP_CYCLES - 1) && sweeps_started < 4'(MAX_SWEEPS);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -132,11 +152,11 @@ module lsv_sequencer #(
             sweeps_started <= '0;
             sweep_timer <= '0;
         end else begin
-            sweep_start <= strobe_accept || next_sweep;
+            sweep_start <= first_sweep || next_sweep;
             if (strobe_accept) begin
                 sweeps_started <= 4'd1;
                 sweep_timer <= '0;
-            end else if (solving) begin
+            end else if (solving && !start_wait) begin
                 sweeps_started <= sweeps_started + 4'(next_sweep);
                 sweep_timer <= sweep_timer + 1'b1;
             end

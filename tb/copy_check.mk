@@ -8,9 +8,9 @@ COPY_CHECK_LANE := 2
 # The four-state bench with lane 2's checker expecting the other copy on every read. Lane 2 must
 # fail and end the run with a failure line. The other lanes and the bench's own checks must pass,
 # so that the failure comes from the bad input alone.
-copy_check_bad: $(ECO_DIR)/src.stamp $(SRC)/tb/lsv_xcheck_tb.sv $(SRC)/tb/lsv_copy_check.sv
+copy_check_bad: $(RTL) tb/lsv_xcheck_tb.sv tb/lsv_copy_check.sv
 	@mkdir -p $(COPY_CHECK_DIR)
-	printf '%s\n' $(RTL) $(SRC)/tb/macros/*.v $(SRC)/tb/lsv_xcheck_tb.sv $(SRC)/tb/lsv_copy_check.sv \
+	printf '%s\n' $(RTL) tb/macros/*.v tb/lsv_xcheck_tb.sv tb/lsv_copy_check.sv \
 	    +copy_check_fault=$(COPY_CHECK_LANE) > $(COPY_CHECK_DIR)/fault.f
 	$(call xcheck_run,$(COPY_CHECK_DIR)/fault.f) > $(COPY_CHECK_DIR)/fault.log 2>&1 || true
 	grep -m 4 '^BENCH FAIL copy lane $(COPY_CHECK_LANE) cycle' $(COPY_CHECK_DIR)/fault.log
@@ -23,11 +23,11 @@ copy_check_bad: $(ECO_DIR)/src.stamp $(SRC)/tb/lsv_xcheck_tb.sv $(SRC)/tb/lsv_co
 # The port-level bench with the checker bound in, on the runs that cover warm starts and
 # steps of six to ten sweeps. Each run must pass with no checker failure.
 COPY_CHECK_RUNS := workload cold
-copy_check: $(ECO_DIR)/src.stamp $(SRC)/tb/lsv_tb.sv $(SRC)/tb/lsv_copy_check.sv
+copy_check: $(RTL) tb/lsv_tb.sv tb/lsv_copy_check.sv
 	@mkdir -p $(COPY_CHECK_DIR)
 	@failed=0; \
 	for run in $(COPY_CHECK_RUNS); do \
-	    printf '%s\n' $(RTL) $(SRC)/tb/macros/*.v $(SRC)/tb/lsv_tb.sv $(SRC)/tb/lsv_copy_check.sv +incdir+$(SRC)/tb +test=$$run \
+	    printf '%s\n' $(RTL) tb/macros/*.v tb/lsv_tb.sv tb/lsv_copy_check.sv +incdir+tb +test=$$run \
 	        > $(COPY_CHECK_DIR)/$$run.f; \
 	    $(call bench_run,$(COPY_CHECK_DIR)/$$run.f) > $(COPY_CHECK_DIR)/$$run.log 2>&1; \
 	    if tail -n 1 $(COPY_CHECK_DIR)/$$run.log | grep -q '^BENCH PASS' \

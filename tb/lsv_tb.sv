@@ -36,11 +36,12 @@ module lsv_tb;
   localparam logic [31:0] ERROR_PACKET = 32'h4;
 
   localparam int RESET_EDGES = 4;
+  localparam int RESET_TAKEN_EDGE = 3;
   localparam int RESET_RELEASE_EDGES = 5;
   localparam int SWEEP_CYCLES = 1024;
   localparam int STEP_PERIOD = 11000;
   localparam int RECORD_LINES = 34;
-  localparam int MOST_RECORDS = 16;
+  localparam int MOST_RECORDS = 24;
   localparam int PAGE_BEATS = 1024;
   localparam int IMAGES = 6;
   localparam int MOST_PRINTED = 40;
@@ -189,16 +190,28 @@ module lsv_tb;
     endcase
   endfunction
 
+  // The cases lie in tests/cases beside this file's folder, so that a copy of the
+  // sources elsewhere reads its own.
+  function automatic string cases_folder();
+    automatic string here = `__FILE__;
+    automatic int cut = 0;
+    for (int i = 0; i < here.len(); i++) begin
+      if (here[i] == "/") cut = i + 1;
+    end
+    return {here.substr(0, cut - 1), "../tests/cases/"};
+  endfunction
+
   // A marking line (the last of a page image, the first of a run's file) shows that a file loaded whole.
   task automatic load_data();
     logic [127:0] mark;
-    $readmemh("tests/cases/page_a.hex", image_a);
-    $readmemh("tests/cases/page_b.hex", image_b);
-    $readmemh("tests/cases/page_c.hex", image_c);
-    $readmemh("tests/cases/page_d.hex", image_d);
-    $readmemh("tests/cases/page_e.hex", image_e);
-    $readmemh("tests/cases/page_f.hex", image_f);
-    $readmemh({"tests/cases/", test, ".hex"}, records);
+    automatic string cases = cases_folder();
+    $readmemh({cases, "page_a.hex"}, image_a);
+    $readmemh({cases, "page_b.hex"}, image_b);
+    $readmemh({cases, "page_c.hex"}, image_c);
+    $readmemh({cases, "page_d.hex"}, image_d);
+    $readmemh({cases, "page_e.hex"}, image_e);
+    $readmemh({cases, "page_f.hex"}, image_f);
+    $readmemh({cases, test, ".hex"}, records);
     for (int image = 0; image < IMAGES; image++) begin
       mark = image_beat(image, PAGE_BEATS);
       if (mark[127:96] !== BLOCK_ID || mark[31:0] !== 32'(image))
@@ -206,7 +219,7 @@ module lsv_tb;
     end
     mark = records[0];
     if (mark[127:96] !== BLOCK_ID || mark[31:0] > MOST_RECORDS)
-      stop_run({"tests/cases/", test, ".hex did not load"});
+      stop_run({cases, test, ".hex did not load"});
     record_count = int'(mark[31:0]);
   endtask
 
@@ -276,6 +289,7 @@ module lsv_tb;
   int           in_gap_left;
   int           in_gap_percent;
   int           packet_count;
+  int           in_beats_taken;
   longint       header_edge [int];
   longint       end_edge [int];
   longint       last_page_data_edge;
@@ -306,6 +320,7 @@ module lsv_tb;
       end
       if (bist_mode_cycles > 2)
         fail("an input beat was taken while bist_mode was 1");
+      in_beats_taken++;
       in_offering = 1'b0;
       in_request_beat++;
       if (in_request_beat == int'(requests[0].count)) begin
@@ -468,6 +483,7 @@ module lsv_tb;
 
   typedef struct packed {
     logic         kind;
+    logic         loose;
     logic [15:0]  step;
     logic [7:0]   beats;
     logic [7:0]   address;
@@ -491,6 +507,7 @@ module lsv_tb;
   longint       out_offer_seen;
   logic         out_first_beat;
   logic         out_in_currents;
+  logic         out_live;
   int           out_beats_taken;
 
   int           reset_low_edges;
@@ -519,7 +536,7 @@ module lsv_tb;
     if (expected_beat == 0) begin
       current_offer[int'(head.step)] = out_offer_seen;
       check_word($sformatf("header of step %0d", head.step), data, want);
-    end else begin
+    end else if (!head.loose) begin
       for (int lane = 0; lane < 4; lane++)
         if (data[32 * lane +: 32] !== want[32 * lane +: 32])
           fail($sformatf("step %0d current of row %0d expected %h got %h", head.step,
@@ -536,6 +553,7 @@ module lsv_tb;
   always @(negedge clk) begin
     logic taken;
     logic current_ended;
+    string busy_what;
 
     // beat taken on the last rising edge
     taken = out_ready && out_valid_seen;
@@ -549,7 +567,12 @@ module lsv_tb;
       out_first_beat = out_last_seen;
       compare_beat(out_data_seen, out_last_seen);
     end
-    if (!rst_n) begin
+    // A reset takes effect on its third edge, so beats taken up to that edge still count.
+    if (!rst_n && reset_low_edges >= RESET_TAKEN_EDGE)
+      out_live = 1'b0;
+    else if (rst_n && reset_released)
+      out_live = 1'b1;
+    if (!out_live) begin
       out_first_beat = 1'b1;
       out_in_currents = 1'b0;
     end
@@ -563,16 +586,23 @@ module lsv_tb;
     end
 
     // status_done and status_busy
+    // After a wrong status_busy the step is not checked further, so that one fault gives one line.
     if (rst_n && reset_released) begin
       check_bit(current_ended ? "status_done after the last current beat" : "status_done", status_done, current_ended);
       if (busy_state == BUSY_STARTING && cycle >= busy_from)
         busy_state = BUSY_HIGH;
       if (current_ended)
         busy_state = BUSY_IDLE;
-      if (busy_state == BUSY_IDLE)
-        check_bit("status_busy while idle", status_busy, 1'b0);
-      else if (busy_state == BUSY_HIGH)
-        check_bit("status_busy during a step", status_busy, 1'b1);
+      case (busy_state)
+        BUSY_IDLE: busy_what = "status_busy while idle";
+        BUSY_STARTING: busy_what = "status_busy before the first edge after the strobe edge";
+        BUSY_HIGH: busy_what = "status_busy during a step";
+        default: busy_what = "";
+      endcase
+      if (busy_what != "" && status_busy !== (busy_state == BUSY_HIGH)) begin
+        check_bit(busy_what, status_busy, busy_state == BUSY_HIGH);
+        busy_state = BUSY_UNKNOWN;
+      end
     end
 
     // tready for this cycle
@@ -588,22 +618,30 @@ module lsv_tb;
 
     if (m_axis_tvalid === 1'b1 && !(out_valid_seen && !taken))
       out_offer_seen = cycle;
-    out_valid_seen = m_axis_tvalid === 1'b1 && rst_n && reset_released;
+    out_valid_seen = m_axis_tvalid === 1'b1 && out_live;
     out_data_seen = m_axis_tdata;
     out_last_seen = m_axis_tlast;
   end
 
   // Reset monitor
-  // From the fourth rising edge with rst_n low no port may offer or accept a transfer. The block
-  // leaves reset at most three cycles after rst_n rises, and its registered outputs follow one
-  // edge later, so the checks of a running block start RESET_RELEASE_EDGES edges after the rise,
-  // or earlier once s_axis_tready is high.
+  // The registers take the reset on R3, the third rising edge with rst_n low. On R1 and R2 the
+  // block runs on, so its status outputs keep the values they had before rst_n fell, and from R3
+  // on every output shows its reset value. The block leaves reset at most three cycles after
+  // rst_n rises, and its registered outputs follow one edge later, so the checks of a running
+  // block start RESET_RELEASE_EDGES edges after the rise, or earlier once s_axis_tready is high.
+  logic         status_kept;
+  logic [2:0]   status_before;
+
   always @(negedge clk) begin
     if (!rst_n) begin
       since_release = 0;
       reset_released = 1'b0;
       busy_state = BUSY_UNKNOWN;
-      if (reset_low_edges >= RESET_EDGES) begin
+      if (status_kept && reset_low_edges < RESET_TAKEN_EDGE && {status_busy, status_error, status_fallback} !== status_before)
+        fail($sformatf("busy, error and fallback on edge %0d of a reset expected %b got %b", reset_low_edges,
+                       status_before, {status_busy, status_error, status_fallback}));
+      if (reset_low_edges >= RESET_TAKEN_EDGE) begin
+        status_kept = 1'b0;
         check_bit("s_axis_tready in reset", s_axis_tready, 1'b0);
         check_bit("m_axis_tvalid in reset", m_axis_tvalid, 1'b0);
         check_bit("status_busy in reset", status_busy, 1'b0);
@@ -613,7 +651,10 @@ module lsv_tb;
         check_bit("bist_done in reset", bist_done, 1'b0);
         check_bit("bist_pass in reset", bist_pass, 1'b0);
       end
-    end else if (!reset_released) begin
+    end else if (reset_released) begin
+      status_kept = 1'b1;
+      status_before = {status_busy, status_error, status_fallback};
+    end else begin
       since_release++;
       if (busy_state == BUSY_UNKNOWN)
         busy_state = BUSY_IDLE;
@@ -693,11 +734,12 @@ module lsv_tb;
     step_strobe = 1'b0;
   endtask
 
-  // A strobe that must start a step, sampled on the edge that takes beat number index of a packet
-  task automatic strobe_step_on_beat(int packet, int index, output longint edge_number);
+  // A strobe sampled offset edges after the edge that takes beat number index of a packet. With
+  // starts set it must start a step, and status_busy is checked from the edge after it.
+  task automatic strobe_after_beat(int packet, int index, int offset, logic starts, output longint edge_number);
     strobe_index = index;
-    strobe_offset = 0;
-    strobe_starts = 1'b1;
+    strobe_offset = offset;
+    strobe_starts = starts;
     strobe_packet = packet;
     arm(12000, "the input beat chosen for a strobe");
     while (strobe_packet != 0)
@@ -705,13 +747,20 @@ module lsv_tb;
     wait_deadline = 0;
     edge_number = strobe_planned_edge;
     strobe_index = 0;
+    strobe_offset = 0;
     strobe_starts = 1'b0;
     wait_until_cycle(edge_number + 1);
   endtask
 
-  function automatic void expect_step(int step, int beats = 17);
+  task automatic strobe_step_on_beat(int packet, int index, output longint edge_number);
+    strobe_after_beat(packet, index, 0, 1'b1, edge_number);
+  endtask
+
+  // A loose packet is checked in its header, length and tlast, but not in its currents.
+  function automatic void expect_step(int step, int beats = 17, logic loose = 1'b0);
     expect_t entry;
     entry.kind = EXPECT_CURRENTS;
+    entry.loose = loose;
     entry.step = 16'(step);
     entry.beats = 8'(beats);
     entry.address = 8'd0;
@@ -722,6 +771,7 @@ module lsv_tb;
   function automatic void expect_response(logic [7:0] address, logic [31:0] data);
     expect_t entry;
     entry.kind = EXPECT_RESPONSE;
+    entry.loose = 1'b0;
     entry.step = 16'd0;
     entry.beats = 8'd1;
     entry.address = address;
@@ -759,19 +809,32 @@ module lsv_tb;
 
   // Reset
   // rst_n changes a quarter period after the falling edge, so every monitor sees one level in a cycle.
-  // A strobe is pulsed inside the reset. A read can be offered from the last cycle of the reset, when
-  // the block must already be in reset, so that it is the first beat taken afterwards.
+  // The input stream goes on until the block takes the reset on R3 and is then abandoned, and the
+  // beats taken on R1 to R3 on either stream are counted. A strobe is pulsed inside the reset. A
+  // read can be offered from the last cycle of the reset, when the block must already be in reset,
+  // so that it is the first beat taken afterwards.
   int           reset_read;
   longint       release_cycle;
+  longint       reset_fall_cycle;
+  int           reset_beats_in;
+  int           reset_beats_out;
 
   task automatic reset_block(int edges, int read_address = -1);
     @(negedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b0;
-    abandon_input();
+    reset_fall_cycle = cycle;
+    reset_beats_in = in_beats_taken;
+    reset_beats_out = out_beats_taken;
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       @(negedge clk);
       step_strobe = edge_number == 2;
+      if (edge_number == RESET_TAKEN_EDGE) begin
+        #(period_ns / 4.0);
+        abandon_input();
+        reset_beats_in = in_beats_taken - reset_beats_in;
+        reset_beats_out = out_beats_taken - reset_beats_out;
+      end
     end
     reset_read = read_address >= 0 ? config_read(8'(read_address)) : 0;
     #(period_ns / 4.0);
@@ -875,6 +938,7 @@ module lsv_tb;
     out_valid_seen = 1'b0;
     out_first_beat = 1'b1;
     out_in_currents = 1'b0;
+    out_live = 1'b0;
     expected.delete();
     expected_beat = 0;
     response_taken = -1;
@@ -888,6 +952,12 @@ module lsv_tb;
     reset_released = 1'b0;
     reset_read = 0;
     release_cycle = 0;
+    reset_fall_cycle = 0;
+    reset_beats_in = 0;
+    reset_beats_out = 0;
+    status_kept = 1'b0;
+    status_before = 3'd0;
+    in_beats_taken = 0;
     step_name = "setup";
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -901,6 +971,8 @@ module lsv_tb;
       "backpressure": run_backpressure();
       "reset": run_reset();
       "bist_fault": run_bist_fault();
+      "strobe_window": run_strobe_window();
+      "bist_packet": run_bist_packet();
       default: stop_run({"unknown test ", test});
     endcase
 

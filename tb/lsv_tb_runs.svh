@@ -718,6 +718,27 @@ task automatic run_config();
     check_figure("step with a read at its end", current_offer[step] - strobe_edge, alone);
   end
   read_check(REG_STEP_COUNT, 6);
+
+  // A clear of the counters in the middle of a solve leaves the step's own number in its header,
+  // and the step after it is number 1.
+  step_name = "clear counters during a solve";
+  void'(config_write(REG_THRESHOLD, step_threshold(9)));
+  packet = step_data(9);
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+  wait_cycles(2000);
+  strobe_overrun();
+  read_check(REG_OVERRUN_COUNT, 1);
+  void'(config_write(REG_CONTROL, 4));
+  read_check(REG_STEP_COUNT, 0);
+  read_check(REG_FALLBACK_COUNT, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_STATUS, STATUS_BUSY);
+  await_step(9, strobe_edge, latency);
+  read_check(REG_STEP_COUNT, 0);
+  solve_step(10);
+  read_check(REG_STEP_COUNT, 1);
+  read_check(REG_OVERRUN_COUNT, 0);
 endtask
 
 // Random gaps on the input, random and long back-pressure on the output
@@ -882,9 +903,52 @@ task automatic run_reset();
   check_first_access();
   expect_no_output(200);
 
-  step_name = "reset after step data";
+  // The packet of step 7 waits until the answer queues are full, and tready rises in the cycle
+  // before R1, so R1, R2 and R3 each take one of its beats and R4 none. ready_mode is changed
+  // between two falling edges, so that the output monitor drives tready from the next one.
+  step_name = "reset while a current packet is taken";
   void'(config_write(REG_THRESHOLD, step_threshold(7)));
   packet = step_data(7);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  wait_offer(8000);
+  wait_cycles(100);
+  expect_step(7, RESET_TAKEN_EDGE);
+  @(negedge clk);
+  #(period_ns / 8.0);
+  ready_mode = READY_ALWAYS;
+  reset_block(RESET_EDGES, REG_STEP_COUNT);
+  if (reset_beats_out != RESET_TAKEN_EDGE)
+    fail($sformatf("%0d current beats taken on the edges R1 to R3 of a reset, expected %0d", reset_beats_out,
+                   RESET_TAKEN_EDGE));
+  if (!current_taken.exists(7) || current_taken[7] != reset_fall_cycle + RESET_TAKEN_EDGE)
+    fail("the cut current packet did not end on R3");
+  wait_released();
+  expect_response(REG_STEP_COUNT, 0);
+  wait_drained();
+  check_first_access();
+  expect_no_output(200);
+
+  // Step data goes in at full rate when the reset starts, so R1 to R3 take three more of its beats.
+  step_name = "reset inside step data";
+  packet = step_data(8);
+  wait_header(packet);
+  wait_cycles(4);
+  reset_block(RESET_EDGES, REG_STATUS);
+  if (end_edge.exists(packet))
+    fail("bench: the step data ended before the reset");
+  if (reset_beats_in != RESET_TAKEN_EDGE)
+    fail($sformatf("%0d input beats taken on the edges R1 to R3 of a reset, expected %0d", reset_beats_in,
+                   RESET_TAKEN_EDGE));
+  wait_released();
+  expect_response(REG_STATUS, STATUS_COLD);
+  wait_drained();
+  check_first_access();
+
+  step_name = "reset after step data";
+  void'(config_write(REG_THRESHOLD, step_threshold(8)));
+  packet = step_data(8);
   wait_sent(packet);
   reset_block(RESET_EDGES, REG_STATUS);
   wait_released();
@@ -896,7 +960,145 @@ task automatic run_reset();
   read_check(REG_OVERRUN_COUNT, 1);
   void'(config_write(REG_CONTROL, 6));
   read_check(REG_ERRORS, 0);
-  solve_step(7);
   solve_step(8);
+  solve_step(9);
   read_check(REG_STEP_COUNT, 2);
+endtask
+
+// Strobes from the edge E that takes the last beat of complete step data to four edges after it,
+// one step each: E is an overrun, E + 1 to E + 4 start the solve. Four situations: step data at
+// full rate, right behind a one-row write to another page, right behind a read whose response
+// is held, and complete step data followed by a one-row write to its own page, where E is the
+// edge that takes the write's last beat and the solve must use the new row.
+localparam int WINDOW_OFFSETS = 5;
+localparam int WINDOW_SITUATIONS = 4;
+localparam int WINDOW_FULL_RATE = 0;
+localparam int WINDOW_BEHIND_WRITE = 1;
+localparam int WINDOW_BEHIND_READ = 2;
+localparam int WINDOW_OWN_PAGE = 3;
+localparam int WINDOW_ROWS [WINDOW_OFFSETS] = '{0, 16, 32, 48, 5};
+
+task automatic run_strobe_window();
+  string  situations [WINDOW_SITUATIONS] = '{"full rate", "behind a write to another page",
+                                             "behind a held read", "after a write to the step's page"};
+  longint strobe_edge;
+  longint latency;
+  int     step;
+  int     packet;
+  int     overruns;
+  logic   accepted;
+
+  start_run(160000);
+  void'(page_write(0, IMAGE_A, 0, 64));
+  void'(page_write(1, IMAGE_B, 0, 64));
+  read_check(REG_STATUS, STATUS_COLD);
+  overruns = 0;
+
+  for (int situation = 0; situation < WINDOW_SITUATIONS; situation++) begin
+    for (int offset = 0; offset < WINDOW_OFFSETS; offset++) begin
+      step = WINDOW_OFFSETS * situation + offset;
+      step_name = $sformatf("step %0d, %s, strobe on E + %0d", step, situations[situation], offset);
+      void'(config_write(REG_THRESHOLD, step_threshold(step)));
+      case (situation)
+        WINDOW_BEHIND_WRITE: void'(page_write(1, IMAGE_B, WINDOW_ROWS[offset], 1));
+        WINDOW_BEHIND_READ: begin
+          ready_mode = READY_HOLD;
+          void'(config_read(REG_ID));
+          expect_response(REG_ID, BLOCK_ID);
+        end
+        default: ;
+      endcase
+      packet = step_data(step);
+      if (situation == WINDOW_OWN_PAGE)
+        packet = page_write(0, IMAGE_C, WINDOW_ROWS[offset], 1);
+
+      strobe_after_beat(packet, 16, offset, offset > 0, strobe_edge);
+      wait_until_cycle(strobe_edge + 2);
+      accepted = status_busy === 1'b1;
+      if (offset == 0 && accepted)
+        fail("a strobe on the edge E was accepted");
+      if (offset > 0 && !accepted)
+        fail("the strobe was not accepted");
+      ready_mode = READY_ALWAYS;
+
+      // A refused strobe counts as an overrun and leaves the step data ready, so a second strobe
+      // solves the same step and the reads below check only this step.
+      if (!accepted) begin
+        overruns++;
+        wait_cycles(8);
+        strobe_step(strobe_edge);
+      end
+      await_step(step, strobe_edge, latency);
+      read_check(REG_STEP_COUNT, step + 1);
+      read_check(REG_OVERRUN_COUNT, overruns);
+    end
+  end
+  read_check(REG_FALLBACK_COUNT, 0);
+  read_check(REG_ERRORS, overruns > 0 ? ERROR_OVERRUN : 0);
+endtask
+
+// bist_mode raised while a current packet waits and while it is being sent. The vector memories
+// then answer the BIST collar, so the currents are not checked, but the packet must still come
+// whole with its header, the counters must count the step, and the next steps must run as cold
+// starts.
+task automatic run_bist_packet();
+  longint strobe_edge;
+  longint latency;
+  int     packet;
+
+  start_run(50000);
+  void'(page_write(0, IMAGE_A, 0, 64));
+  solve_step(0);
+
+  step_name = "bist_mode while the current packet waits";
+  void'(config_write(REG_THRESHOLD, step_threshold(1)));
+  packet = step_data(1);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  wait_offer(8000);
+  wait_cycles(100);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(50);
+  check_bit("s_axis_tready with bist_mode 1", s_axis_tready, 1'b0);
+  expect_step(1, 17, 1'b1);
+  ready_mode = READY_ALWAYS;
+  wait_drained(400);
+  wait_cycles(20);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(4);
+  read_check(REG_STEP_COUNT, 2);
+  read_check(REG_STATUS, STATUS_COLD);
+
+  step_name = "bist_mode while the current packet is sent";
+  void'(config_write(REG_THRESHOLD, step_threshold(2)));
+  packet = step_data(2);
+  wait_sent(packet);
+  ready_mode = READY_BUDGET;
+  ready_budget = 5;
+  strobe_step(strobe_edge);
+  expect_step(2, 17, 1'b1);
+  wait_offer(8000);
+  wait_cycles(40);
+  if (expected_beat != 5)
+    fail($sformatf("bench: %0d beats taken before bist_mode, not 5", expected_beat));
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(20);
+  ready_mode = READY_ALWAYS;
+  wait_drained(400);
+  wait_cycles(20);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(4);
+  read_check(REG_STATUS, STATUS_COLD);
+
+  solve_step(3);
+  solve_step(4);
+  step_name = "counters";
+  read_check(REG_STEP_COUNT, 5);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_ERRORS, 0);
 endtask

@@ -5,6 +5,7 @@
 module lsv_xcheck_tb;
 
   localparam int RESET_EDGES = 4;
+  localparam int RESET_TAKEN_EDGE = 3;
   localparam int PAGE_BEATS = 1024;
   localparam int RECORD_LINES = 34;
   localparam int STEP_LIMIT = 7000;
@@ -141,6 +142,16 @@ module lsv_xcheck_tb;
     $finish;
   endtask
 
+  // The cases lie in tests/cases beside this file's folder
+  function automatic string cases_folder();
+    automatic string here = `__FILE__;
+    automatic int cut = 0;
+    for (int i = 0; i < here.len(); i++) begin
+      if (here[i] == "/") cut = i + 1;
+    end
+    return {here.substr(0, cut - 1), "../tests/cases/"};
+  endfunction
+
   initial begin
     logic [127:0] data;
     logic         last;
@@ -160,18 +171,20 @@ module lsv_xcheck_tb;
     scan_in = 16'd0;
     bist_mode = 1'b0;
     bist_start = 1'b0;
-    $readmemh("tests/cases/page_a.hex", image);
-    $readmemh("tests/cases/workload.hex", records);
+    $readmemh({cases_folder(), "page_a.hex"}, image);
+    $readmemh({cases_folder(), "workload.hex"}, records);
     if (image[PAGE_BEATS][127:96] !== BLOCK_ID || records[0][127:96] !== BLOCK_ID) begin
       fail("test data did not load");
       finish_run();
     end
     control = records[1];
 
-    // reset at the minimum length; outputs are judged from its last edge
-    repeat (RESET_EDGES) @(posedge clk);
+    // reset at the minimum length; outputs are judged from its third edge, which the registers take
+    repeat (RESET_TAKEN_EDGE) @(posedge clk);
     @(negedge clk);
     checking = 1'b1;
+    repeat (RESET_EDGES - RESET_TAKEN_EDGE) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (8) @(negedge clk);
 

@@ -103,7 +103,7 @@ check_view_gds_bad: $(VIEWS_WORK)/view_gds.stamp views/check_gds.py $(VIEW_CHECK
 # LEF abstract
 check_view_lef: $(VIEWS_WORK)/view_layout.stamp views/check_lef.py $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)
-	@$(call view_check,views/check_lef.py $(VIEW_LEF) --def $(FINAL_DEF) --rtl $(SRC)/rtl/lsv.sv \
+	@$(call view_check,views/check_lef.py $(VIEW_LEF) --def $(FINAL_DEF) --rtl rtl/lsv.sv \
 	    --settings $(FLOW_SETTINGS),$(VIEWS_CHECKS)/lef.log)
 
 # A copy with the pin s_axis_tdata[0] moved from the west edge to the east edge,
@@ -115,14 +115,14 @@ check_view_lef_bad: $(VIEWS_WORK)/view_layout.stamp views/check_lef.py $(VIEW_CH
 	    inside && $$1 == "RECT" { depth = $$4 - $$2; $$2 = width - depth; $$4 = width } \
 	    $$1 == "END" && $$2 == "s_axis_tdata[0]" { inside = 0 } { print }' $(VIEW_LEF) > $(VIEWS_CHECKS)/bad/moved_pin.lef
 	! cmp -s $(VIEW_LEF) $(VIEWS_CHECKS)/bad/moved_pin.lef
-	! $(PYTHON) views/check_lef.py $(VIEWS_CHECKS)/bad/moved_pin.lef --def $(FINAL_DEF) --rtl $(SRC)/rtl/lsv.sv \
+	! $(PYTHON) views/check_lef.py $(VIEWS_CHECKS)/bad/moved_pin.lef --def $(FINAL_DEF) --rtl rtl/lsv.sv \
 	    --settings $(FLOW_SETTINGS) > $(VIEWS_CHECKS)/bad/moved_pin.log 2>&1
 	grep '^FAIL pin s_axis_tdata\[0\]: on the east edge, planned west' $(VIEWS_CHECKS)/bad/moved_pin.log
 	awk '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { layer = $$2 } \
 	    inside && layer == "M9" && $$1 == "RECT" { if (!done) print "     RECT  0 0 " width " " height " ;"; done = 1; next } \
 	    $$1 == "SIZE" { width = $$2; height = $$4 } { print }' $(VIEW_LEF) > $(VIEWS_CHECKS)/bad/closed_supply.lef
 	! cmp -s $(VIEW_LEF) $(VIEWS_CHECKS)/bad/closed_supply.lef
-	! $(PYTHON) views/check_lef.py $(VIEWS_CHECKS)/bad/closed_supply.lef --def $(FINAL_DEF) --rtl $(SRC)/rtl/lsv.sv \
+	! $(PYTHON) views/check_lef.py $(VIEWS_CHECKS)/bad/closed_supply.lef --def $(FINAL_DEF) --rtl rtl/lsv.sv \
 	    --settings $(FLOW_SETTINGS) > $(VIEWS_CHECKS)/bad/closed_supply.log 2>&1
 	grep '^FAIL obstruction on M9 .* overlaps supply pin VDD' $(VIEWS_CHECKS)/bad/closed_supply.log
 

@@ -22,6 +22,7 @@ module packer_tb #(
   logic [1:0]         hdr_page;
   logic               final_copy;
   logic [31:0]        step_count;
+  logic               step_counted;
   logic               pack_read_valid;
   logic [$clog2(64/LANES)-1:0] pack_read_beat;
   logic               pack_read_copy;
@@ -96,7 +97,10 @@ module packer_tb #(
     end
   end
 
-  // Sequencer stand-in: header fields are held from solve_done until packet_done.
+  // Sequencer and configuration stand-in. The step is counted in one cycle, and step_count takes
+  // the step's number on the next edge. During the solve the counters may be cleared or written,
+  // but the header must carry the step's own number. Header fields are held from solve_done until
+  // packet_done.
   logic [127:0] expected_header;
   logic         expected_copy;
   logic         packet_open;
@@ -109,7 +113,16 @@ module packer_tb #(
   logic         response_first_wanted;
 
   task automatic start_solve();
+    logic [31:0] number;
     @(negedge clk);
+    number = $urandom;
+    step_counted = 1'b1;
+    @(negedge clk);
+    step_counted = 1'b0;
+    step_count = number;
+    wait_cycles(int'($urandom_range(8, 1)));
+    step_count = $urandom_range(1) == 0 ? 32'd0 : $urandom;
+    wait_cycles(int'($urandom_range(8)));
     hdr_sweeps = 4'($urandom_range(10, 6));
     hdr_residual = $urandom;
     hdr_cold = 1'($urandom);
@@ -117,12 +130,11 @@ module packer_tb #(
     hdr_fallback = 1'($urandom);
     hdr_page = 2'($urandom);
     final_copy = 1'($urandom);
-    step_count = $urandom;
     for (int element = 0; element < 64; element++) begin
       currents[0][element] = $urandom;
       currents[1][element] = $urandom;
     end
-    expected_header = {TYPE_CURRENTS, 24'd0, step_count, hdr_residual, 20'd0, hdr_sweeps, 3'd0,
+    expected_header = {TYPE_CURRENTS, 24'd0, number, hdr_residual, 20'd0, hdr_sweeps, 3'd0,
                        hdr_cold, hdr_nonfinite, hdr_fallback, hdr_page};
     expected_copy = final_copy;
     solve_done = 1'b1;
@@ -373,6 +385,7 @@ module packer_tb #(
     hdr_page = 2'd0;
     final_copy = 1'b0;
     step_count = 32'd0;
+    step_counted = 1'b0;
     resp_valid = 1'b0;
     resp_addr = 8'd0;
     resp_data = 32'd0;

@@ -31,6 +31,8 @@ module parser_tb;
   logic [127:0] load_data;
   logic         step_ready;
   logic [1:0]   step_page;
+  logic         step_queued;
+  logic         step_loading;
   logic         page_write_active;
   logic [1:0]   page_write_page;
   logic         strobe_accept;
@@ -70,9 +72,12 @@ module parser_tb;
   end
 
   // Sequencer stand-in: accepts a strobe by the interface's rules and runs a solve of fixed length.
-  // Like the sequencer, it shows the solve and its page in the accepting cycle already.
+  // Like the sequencer, it shows the solve and its page in the accepting cycle already, and it
+  // starts the first sweep only once the step's last entries have left the queue: step_queued
+  // tells in the accepting cycle, step_loading after it.
   logic       strobe;
   logic       solving;
+  logic       sweeping;
   logic [1:0] solving_page;
   int         solve_length;
   int         solve_left;
@@ -327,9 +332,9 @@ module parser_tb;
       load.half = load_kind ? 1'b0 : load_half;
       load.addr = load_addr;
       load.data = load_kind ? load_data : {64'd0, load_data[63:0]};
-      if (load_kind && solving)
+      if (load_kind && sweeping)
         fail("voltage quad sent during a solve");
-      if (!load_kind && solving && load_page == solving_page)
+      if (!load_kind && sweeping && load_page == solving_page)
         fail("coefficient word sent to the page of the running solve");
       if (bist_cycles > 2)
         fail("load bus active in BIST mode");
@@ -369,10 +374,22 @@ module parser_tb;
     reset_seen = reset;
   end
 
+  // The lanes must hold the whole step when the first sweep starts.
+  function automatic void check_voltages();
+    for (int row = 0; row < 64; row++) begin
+      if (lane_voltages[row] !== ready_voltages[row]) begin
+        fail($sformatf("voltage of row %0d at the first sweep is %h, expected %h", row, lane_voltages[row],
+                       ready_voltages[row]));
+        break;
+      end
+    end
+  endfunction
+
   // Stand-ins for the sequencer and the configuration block
   always @(posedge clk) begin
     if (reset) begin
       solving <= 1'b0;
+      sweeping <= 1'b0;
       solve_left <= 0;
       cfg_read_busy <= 1'b0;
       response_left <= 0;
@@ -384,20 +401,24 @@ module parser_tb;
         if (model_state == MODEL_PAGE && model_page == step_page)
           fail("strobe accepted during a write to the step's page");
         solving <= 1'b1;
+        sweeping <= !step_queued;
         solving_page <= step_page;
         solve_left <= solve_length;
         if (step_page !== model_ready_page)
           fail($sformatf("solve on page %0d, the step data named page %0d", step_page, model_ready_page));
-        for (int row = 0; row < 64; row++) begin
-          if (lane_voltages[row] !== ready_voltages[row]) begin
-            fail($sformatf("voltage of row %0d at the strobe is %h, expected %h", row, lane_voltages[row], ready_voltages[row]));
-            break;
-          end
+        if (!step_queued)
+          check_voltages();
+      end else if (solving && !sweeping) begin
+        if (!step_loading) begin
+          sweeping <= 1'b1;
+          check_voltages();
         end
       end else if (solving) begin
         solve_left <= solve_left - 1;
-        if (solve_left == 1)
+        if (solve_left == 1) begin
           solving <= 1'b0;
+          sweeping <= 1'b0;
+        end
       end
       if (cfg_read) begin
         cfg_read_busy <= 1'b1;
@@ -529,6 +550,24 @@ module parser_tb;
                  offered.data[127:120] == packet_type && offered.data[1:0] == page));
   endtask
 
+  // Returns at the falling edge before the rising edge that takes the last beat of the step data
+  // or page write being received, after the driver has offered it.
+  task automatic wait_last_offer(int state);
+    do begin
+      @(negedge clk);
+      #1;
+    end while (!(offering && ready_seen && offered.last && model_state == state && model_left == 1));
+  endtask
+
+  // A strobe sampled offset edges after the edge that takes the last beat of a step-data packet
+  // or page write, by the top's input register as below
+  task automatic strobe_at_last(int state, int offset, logic accept, string what);
+    wait_last_offer(state);
+    repeat (offset + 1)
+      @(negedge clk);
+    strobe_now(accept, what);
+  endtask
+
   // A strobe in the cycle after the edge that takes the header is the one that the top's input
   // register samples on that edge (offset 0). Offset -1 is sampled one edge earlier.
   task automatic strobe_at_header(logic [7:0] packet_type, logic [1:0] page, int offset, logic accept, string what);
@@ -655,14 +694,14 @@ module parser_tb;
     expect_strobe(1'b1, "after the step-data packet");
     wait_solve_end();
 
-    // The last quad, or the last word of a write to the step's page, may still be on the load
-    // bus in the cycle that accepts the strobe.
+    // The last quad, or the last word of a write to the step's page, may still be queued in the
+    // cycle that accepts the strobe, and the first sweep then waits for it.
     send_step(2'd1);
     while (step_ready !== 1'b1)
       @(negedge clk);
-    if (!(load_valid === 1'b1 && load_kind === 1'b1))
-      fail("the last quad is not on the load bus as step_ready rises");
-    strobe_now(1'b1, "the last quad on the load bus");
+    if (step_queued !== 1'b1)
+      fail("bench: no step data left in the queue as step_ready rises");
+    strobe_now(1'b1, "the last quad still queued");
     wait_solve_end();
     send_step(2'd2);
     drain();
@@ -671,9 +710,9 @@ module parser_tb;
       @(negedge clk);
     while (page_write_active !== 1'b0)
       @(negedge clk);
-    if (!(load_valid === 1'b1 && load_kind === 1'b0 && load_page === 2'd2))
-      fail("the last word is not on the load bus as page_write_active falls");
-    strobe_now(1'b1, "the last word of a write to the step's page on the load bus");
+    if (step_queued !== 1'b1)
+      fail("bench: no word of the write left in the queue as page_write_active falls");
+    strobe_now(1'b1, "the last word of a write to the step's page still queued");
     drain();
     wait_solve_end();
 
@@ -755,6 +794,29 @@ module parser_tb;
     drain();
     expect_strobe(1'b1, "after the page writes");
     wait_solve_end();
+
+    // The last beat of step data, and of a write to the step's page after it, each complete only
+    // after the edge that takes them. A strobe on that edge is refused and leaves the step data
+    // ready, and one on any of the four edges after it is accepted.
+    for (int offset = 0; offset < 5; offset++) begin
+      send_step(2'(offset));
+      strobe_at_last(MODEL_STEP, offset, offset > 0,
+                     $sformatf("%0d edges after the edge that takes the last step-data beat", offset));
+      if (offset == 0)
+        expect_strobe(1'b1, "after a strobe on the edge that takes the last step-data beat");
+      drain();
+      wait_solve_end();
+    end
+    for (int offset = 0; offset < 5; offset++) begin
+      send_step(2'(offset));
+      send_page(2'(offset), 8 * offset, 1);
+      strobe_at_last(MODEL_PAGE, offset, offset > 0,
+                     $sformatf("%0d edges after the edge that takes the last beat of a write to the step's page", offset));
+      if (offset == 0)
+        expect_strobe(1'b1, "after a strobe on the edge that takes the last beat of a write to the step's page");
+      drain();
+      wait_solve_end();
+    end
   endtask
 
   task automatic run_random();

@@ -125,6 +125,21 @@ if build parser_step_edge parser_tb "$out/faults/parser_step_edge.sv" tests/unit
   run parser_step_edge parser_tb fail +test=edge
 fi
 
+fault parser_loading rtl/lsv_parser.sv 'step_loading = 1'"'"'b1;' 'step_loading = 1'"'"'b0;'
+if build parser_loading parser_tb "$out/faults/parser_loading.sv" tests/unit/io/parser_tb.sv; then
+  run parser_loading parser_tb fail +test=edge
+fi
+
+fault parser_accepted_mark rtl/lsv_parser.sv 'queue_accepted\[slot\] <= queue_valid\[slot\];' 'queue_accepted[slot] <= 1'"'"'b0;'
+if build parser_accepted_mark parser_tb "$out/faults/parser_accepted_mark.sv" tests/unit/io/parser_tb.sv; then
+  run parser_accepted_mark parser_tb fail +test=edge
+fi
+
+fault parser_voltage_entry rtl/lsv_parser.sv '(queue_kind\[slot\] == ENTRY_VOLTAGE$' '(1'"'"'b0'
+if build parser_voltage_entry parser_tb "$out/faults/parser_voltage_entry.sv" tests/unit/io/parser_tb.sv; then
+  run parser_voltage_entry parser_tb fail +test=edge
+fi
+
 fault parser_page_edge rtl/lsv_parser.sv 'page_write_active = page_write_held | page_header_taken;' 'page_write_active = page_write_held;'
 if build parser_page_edge parser_tb "$out/faults/parser_page_edge.sv" tests/unit/io/parser_tb.sv; then
   run parser_page_edge parser_tb fail +test=edge
@@ -150,6 +165,11 @@ fi
 fault packer_credit rtl/lsv_packer.sv '< 3'"'"'(DEPTH))' '< 3'"'"'(DEPTH + 1))'
 if build packer_credit packer_tb "$out/faults/packer_credit.sv" tests/unit/io/packer_tb.sv; then
   run packer_credit packer_tb fail +test=backpressure
+fi
+
+fault packer_step_number rtl/lsv_packer.sv 'if (step_count_updated) begin' 'if (solve_done) begin'
+if build packer_step_number packer_tb "$out/faults/packer_step_number.sv" tests/unit/io/packer_tb.sv; then
+  run packer_step_number packer_tb fail +test=basic
 fi
 
 # Configuration
