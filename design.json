@@ -50,7 +50,8 @@
       "+test=reset",
       "+test=bist_fault +fakeram_fault=1.5 +fakeregfile_fault=3",
       "+test=strobe_window",
-      "+test=bist_packet"
+      "+test=bist_packet",
+      "+test=clear_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -251,6 +251,33 @@ address. Unlisted addresses read zero and ignore writes.
 A write to ``THRESHOLD`` during a solve takes effect at the next accepted
 strobe. A cold-start command during a solve applies to the next step.
 
+A counter clear (``CONTROL`` bit 2) and an event that the block counts in the
+same cycle leave the counter at 1, since the event is counted after the
+clear. At the ports this gives the edges below, where ``W`` is the edge that
+takes the write, ``S`` the strobe edge and ``H`` the edge after which the
+step's header is first offered on an idle output stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counted after the clear (reads 1)
+     - Cleared with the rest (reads 0)
+   * - ``STEP_COUNT``, accepted strobe
+     - ``W`` up to ``S - 2``
+     - ``W`` from ``S - 1``
+   * - ``OVERRUN_COUNT``, overrun strobe
+     - ``W`` up to ``S - 2``
+     - ``W`` from ``S - 1``
+   * - ``FALLBACK_COUNT``, step of more than six sweeps
+     - ``W`` up to ``H - 4``
+     - ``W`` from ``H - 3``
+
+The step number in the header follows ``STEP_COUNT``. For example, with
+``STEP_COUNT`` at 5 and a strobe accepted on edge 200, a clear taken on edge
+198 gives the step number 1 and leaves ``STEP_COUNT`` at 1, and a clear
+taken on edge 199 gives the step number 6 and leaves ``STEP_COUNT`` at 0.
+
 Status outputs
 --------------
 
@@ -358,6 +385,18 @@ Requests on one resource
        the BIST collar from then on, so data beats whose currents are read
        after ``bist_mode`` rose carry stale data. The next step is a cold
        start.
+   * - ``bist_mode`` raised and lowered again while a current packet is
+       held by ``m_axis_tready`` low
+     - The packet is sent whole as above, and the next step is a cold start.
+       Only data beats whose currents are read while ``bist_mode`` is 1 can
+       be stale. A held packet reads ahead only as far as it can queue, so a
+       pulse that starts 40 cycles or more after the packet last moved (its
+       header offered or a beat taken) leaves every data beat correct.
+   * - A configuration response waiting when ``bist_mode`` rises
+     - Sent in its turn, with its address and data, also while ``bist_mode``
+       is 1. An offered response stays offered until it is taken, and one
+       behind a current packet follows that packet's last beat. No input is
+       taken until ``bist_mode`` falls.
 
 A solve ends when the sequencer stops its last sweep. The current packet
 follows it.

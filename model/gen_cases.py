@@ -341,7 +341,10 @@ def strobe_window():
 
 
 def bist_packet():
-    """bist_mode during the packets of steps 1 and 2 makes the step after each a cold start."""
+    """bist_mode during the packets of steps 1, 2, 5, 6 and 7, and twice between steps 6 and 7.
+
+    Every step after a bist_mode pulse is a cold start.
+    """
     run = Run("bist_packet", 20)
     run.page(0, "a")
     run.step(0, 1, 6, cold=True)
@@ -351,10 +354,37 @@ def bist_packet():
     run.forget()
     run.step(0, 4, 6, cold=True)
     run.step(0, 5, 6)
+    run.step(0, 6, 6)
+    run.forget()
+    run.step(0, 7, 6, cold=True)
+    run.forget()
+    run.step(0, 8, 6, cold=True)
+    run.forget()
+    run.step(0, 9, 6, cold=True)
     return run
 
 
-RUNS = [workload, bist, overrun, cold, config, backpressure, reset, bist_fault, strobe_window, bist_packet]
+# Steps of the clear window run: six sweeps for the clears at the strobe, seven for those at the end
+# of the solve, with three to spare for writes that land late
+CLEAR_STEP_OFFSETS = 6
+CLEAR_END_OFFSETS = 6 + 3
+
+
+def clear_window():
+    """Steps on page 0 with a counter clear near each strobe, then near each solve's end.
+
+    The testbench sets the step number of every header, since it depends on where the clear lands.
+    """
+    run = Run("clear_window", 21)
+    run.page(0, "a")
+    run.step(0, 1, 6, cold=True)
+    for index in range(CLEAR_STEP_OFFSETS + CLEAR_END_OFFSETS):
+        run.step(0, index + 2, 6 if index < CLEAR_STEP_OFFSETS else 7)
+    return run
+
+
+RUNS = [workload, bist, overrun, cold, config, backpressure, reset, bist_fault, strobe_window, bist_packet,
+        clear_window]
 
 
 def page_lines(image):

@@ -275,6 +275,7 @@ module lsv_tb;
     logic [31:0]  patch;
     logic [31:0]  packet;
     logic [15:0]  index;
+    logic [31:0]  earliest;
   } request_t;
 
   request_t     requests [$];
@@ -329,8 +330,8 @@ module lsv_tb;
       end
     end
 
-    // next beat, after a random gap when gaps are on
-    if (!in_offering && requests.size() > 0) begin
+    // next beat, after a random gap when gaps are on, and not before the request's earliest edge
+    if (!in_offering && requests.size() > 0 && cycle + 1 >= longint'(requests[0].earliest)) begin
       if (in_gap_left < 0)
         in_gap_left = (in_gap_percent > 0 && $urandom_range(99) < in_gap_percent) ? int'($urandom_range(4, 1)) : 0;
       if (in_gap_left > 0) begin
@@ -406,7 +407,8 @@ module lsv_tb;
 
   function automatic void send(logic [1:0] source, logic [127:0] header, int image, int start, int count,
                                logic tlast, logic ends, logic page_data, int packet, int index,
-                               int patch_beat = NO_PATCH, int patch_lane = 0, logic [31:0] patch = 32'd0);
+                               int patch_beat = NO_PATCH, int patch_lane = 0, logic [31:0] patch = 32'd0,
+                               longint earliest = 0);
     request_t request;
     request.source = source;
     request.header = header;
@@ -421,6 +423,7 @@ module lsv_tb;
     request.patch = patch;
     request.packet = 32'(packet);
     request.index = 16'(index);
+    request.earliest = 32'(earliest);
     requests.push_back(request);
   endfunction
 
@@ -449,6 +452,14 @@ module lsv_tb;
 
   function automatic int config_write(logic [7:0] address, logic [31:0] data);
     return send_header(write_header(address, data), 1'b1, 1'b1);
+  endfunction
+
+  // A write whose beat is offered so that the edge given is the first that can take it
+  function automatic int config_write_on(logic [7:0] address, logic [31:0] data, longint edge_number);
+    int packet = new_packet();
+    send(FROM_HEADER, write_header(address, data), 0, 0, 1, 1'b1, 1'b1, 1'b0, packet, 0, NO_PATCH, 0, 32'd0,
+         edge_number);
+    return packet;
   endfunction
 
   function automatic int config_read(logic [7:0] address);
@@ -488,6 +499,7 @@ module lsv_tb;
     logic [7:0]   beats;
     logic [7:0]   address;
     logic [31:0]  data;
+    logic [31:0]  number;
   } expect_t;
 
   expect_t      expected [$];
@@ -532,6 +544,8 @@ module lsv_tb;
       return;
     end
     want = record_line(int'(head.step), 17 + expected_beat);
+    if (expected_beat == 0 && head.number != 0)
+      want[95:64] = head.number;
     check_bit($sformatf("tlast of current beat %0d of step %0d", expected_beat, head.step), last, expected_beat == 16);
     if (expected_beat == 0) begin
       current_offer[int'(head.step)] = out_offer_seen;
@@ -756,8 +770,21 @@ module lsv_tb;
     strobe_after_beat(packet, index, 0, 1'b1, edge_number);
   endtask
 
-  // A loose packet is checked in its header, length and tlast, but not in its currents.
-  function automatic void expect_step(int step, int beats = 17, logic loose = 1'b0);
+  // A strobe sampled on a given edge, planned at least two edges ahead so that the driver raises it
+  task automatic strobe_on(longint edge_number, logic starts);
+    if (edge_number < cycle + 2)
+      stop_run("bench: a strobe was planned too late");
+    strobe_planned = edge_number;
+    strobe_planned_edge = edge_number;
+    if (starts) begin
+      busy_state = BUSY_STARTING;
+      busy_from = edge_number + 1;
+    end
+  endtask
+
+  // A loose packet is checked in its header, length and tlast, but not in its currents. A number
+  // other than 0 replaces the record's step number in the header.
+  function automatic void expect_step(int step, int beats = 17, logic loose = 1'b0, int number = 0);
     expect_t entry;
     entry.kind = EXPECT_CURRENTS;
     entry.loose = loose;
@@ -765,6 +792,7 @@ module lsv_tb;
     entry.beats = 8'(beats);
     entry.address = 8'd0;
     entry.data = 32'd0;
+    entry.number = 32'(number);
     expected.push_back(entry);
   endfunction
 
@@ -776,6 +804,7 @@ module lsv_tb;
     entry.beats = 8'd1;
     entry.address = address;
     entry.data = data;
+    entry.number = 32'd0;
     expected.push_back(entry);
   endfunction
 
@@ -973,6 +1002,7 @@ module lsv_tb;
       "bist_fault": run_bist_fault();
       "strobe_window": run_strobe_window();
       "bist_packet": run_bist_packet();
+      "clear_window": run_clear_window();
       default: stop_run({"unknown test ", test});
     endcase
 

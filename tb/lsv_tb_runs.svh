@@ -1040,13 +1040,16 @@ endtask
 // bist_mode raised while a current packet waits and while it is being sent. The vector memories
 // then answer the BIST collar, so the currents are not checked, but the packet must still come
 // whole with its header, the counters must count the step, and the next steps must run as cold
-// starts.
+// starts. A bist_mode pulse that ends while the packet is still held leaves every current correct,
+// and a configuration response accepted before bist_mode rose is still sent in its turn.
 task automatic run_bist_packet();
   longint strobe_edge;
   longint latency;
   int     packet;
+  int     read;
+  int     held;
 
-  start_run(50000);
+  start_run(80000);
   void'(page_write(0, IMAGE_A, 0, 64));
   solve_step(0);
 
@@ -1101,4 +1104,257 @@ task automatic run_bist_packet();
   read_check(REG_STEP_COUNT, 5);
   read_check(REG_OVERRUN_COUNT, 0);
   read_check(REG_ERRORS, 0);
+
+  // The pulse comes 100 cycles into the wait, when the packet has read as far ahead as it can, and
+  // ends before tready rises. The memories were not written, so every current must be right. The
+  // read taken during the wait is answered after the packet. The second pulse comes 40 cycles
+  // after the fifth beat was taken.
+  step_name = "bist_mode pulse while the current packet waits";
+  void'(config_write(REG_THRESHOLD, step_threshold(5)));
+  packet = step_data(5);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  wait_offer(8000);
+  read = config_read(REG_STEP_COUNT);
+  wait_header(read, 100);
+  wait_cycles(100);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(50);
+  check_bit("s_axis_tready with bist_mode 1", s_axis_tready, 1'b0);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(20);
+  expect_step(5);
+  expect_response(REG_STEP_COUNT, 6);
+  ready_mode = READY_ALWAYS;
+  wait_drained(400);
+  read_check(REG_STATUS, STATUS_COLD);
+
+  step_name = "bist_mode pulse while the current packet is held after five beats";
+  void'(config_write(REG_THRESHOLD, step_threshold(6)));
+  packet = step_data(6);
+  wait_sent(packet);
+  ready_mode = READY_BUDGET;
+  ready_budget = 5;
+  strobe_step(strobe_edge);
+  expect_step(6);
+  wait_offer(8000);
+  arm(100, "five beats of the current packet");
+  while (expected_beat < 5)
+    @(negedge clk);
+  wait_deadline = 0;
+  wait_cycles(40);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(50);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(20);
+  if (expected_beat != 5)
+    fail($sformatf("bench: %0d beats taken before tready rose, not 5", expected_beat));
+  ready_mode = READY_ALWAYS;
+  wait_drained(400);
+  read_check(REG_STATUS, STATUS_COLD);
+
+  // A response offered before bist_mode rose must stay offered and is taken while bist_mode is
+  // still 1. A read offered after that is held until bist_mode falls.
+  step_name = "response taken while bist_mode is 1";
+  ready_mode = READY_HOLD;
+  void'(config_read(REG_ID));
+  expect_response(REG_ID, BLOCK_ID);
+  wait_offer(200);
+  wait_cycles(20);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(20);
+  ready_mode = READY_ALWAYS;
+  wait_drained(100);
+  held = config_read(REG_THRESHOLD);
+  wait_cycles(50);
+  if (header_edge.exists(held))
+    fail("a read was taken while bist_mode was 1");
+  check_bit("m_axis_tvalid with bist_mode 1 and nothing accepted", m_axis_tvalid, 1'b0);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  expect_response(REG_THRESHOLD, step_threshold(6));
+  wait_drained(100);
+
+  step_name = "response taken after a bist_mode pulse";
+  ready_mode = READY_HOLD;
+  void'(config_read(REG_THRESHOLD));
+  expect_response(REG_THRESHOLD, step_threshold(6));
+  wait_offer(200);
+  wait_cycles(20);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(50);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(10);
+  ready_mode = READY_ALWAYS;
+  wait_drained(100);
+  read_check(REG_STATUS, STATUS_COLD);
+
+  // A response queued behind a held current packet follows the packet while bist_mode is 1.
+  step_name = "response behind a current packet while bist_mode is 1";
+  void'(config_write(REG_THRESHOLD, step_threshold(7)));
+  packet = step_data(7);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  wait_offer(8000);
+  read = config_read(REG_STEP_COUNT);
+  wait_header(read, 100);
+  wait_cycles(100);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(20);
+  expect_step(7, 17, 1'b1);
+  expect_response(REG_STEP_COUNT, 8);
+  ready_mode = READY_ALWAYS;
+  wait_drained(400);
+  held = config_read(REG_ID);
+  wait_cycles(50);
+  if (header_edge.exists(held))
+    fail("a read was taken while bist_mode was 1");
+  @(negedge clk);
+  bist_mode = 1'b0;
+  expect_response(REG_ID, BLOCK_ID);
+  wait_drained(100);
+  read_check(REG_STATUS, STATUS_COLD);
+  solve_step(8);
+
+  step_name = "counters after the pulses";
+  read_check(REG_STEP_COUNT, 9);
+  read_check(REG_FALLBACK_COUNT, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_ERRORS, 0);
+endtask
+
+
+// Counter clears (CONTROL bit 2) swept across the edge on which each counter counts. W is the
+// edge that takes the write, S the strobe edge and H the edge after which a step's header is first
+// offered. An event counted in the same cycle as the clear is counted after it, and each
+// CLEAR_*_EDGE is the last W - S or W - H at which the counter then reads 1. A later clear leaves
+// 0. The header carries STEP_COUNT as it stood once its step was counted. Each window runs from
+// early to late, so that the counter holds 1 or more before the clear where the two meet, and a
+// lost clear reads 2.
+localparam int CLEAR_LEAD = 12;
+localparam int CLEAR_STEP_FIRST = -4;
+localparam int CLEAR_STEP_EDGE = -2;
+localparam int CLEAR_END_FIRST = -6;
+localparam int CLEAR_END_LAST = -1;
+localparam int CLEAR_END_EDGE = -4;
+localparam int CLEAR_OVERRUN_FIRST = -4;
+localparam int CLEAR_OVERRUN_EDGE = -2;
+
+// A clear on edge S + offset. Up to offset 0 the strobe is placed from the edge that takes the
+// write, which the driver sees a cycle ahead. After the strobe the driver cannot tell when tready
+// will take the write, so it is offered from S + offset and the step is judged by the edge that
+// took it.
+task automatic clear_beside_strobe(int offset, longint ready_edge, logic starts, output longint strobe_edge,
+                                   output longint write_edge);
+  int write;
+  if (offset <= 0) begin
+    write = config_write_on(REG_CONTROL, 4, ready_edge);
+    strobe_after_beat(write, 0, -offset, starts, strobe_edge);
+  end else begin
+    strobe_edge = ready_edge + CLEAR_LEAD;
+    strobe_on(strobe_edge, starts);
+    write = config_write_on(REG_CONTROL, 4, strobe_edge + offset);
+  end
+  wait_sent(write);
+  write_edge = header_edge[write];
+  if (offset <= 0 ? write_edge - strobe_edge != offset : write_edge - strobe_edge < offset)
+    fail($sformatf("bench: the clear was taken on S %0d, not S %0d", write_edge - strobe_edge, offset));
+endtask
+
+task automatic run_clear_window();
+  longint strobe_edge;
+  longint write_edge;
+  longint earliest;
+  longint alone;
+  longint lag;
+  int     offset;
+  int     step;
+  int     packet;
+  int     write;
+  int     number;
+  int     reached;
+  logic   after;
+
+  start_run(120000);
+  void'(page_write(0, IMAGE_A, 0, 64));
+  solve_step(0);
+  alone = step_latency;
+  number = 1;
+  step = 1;
+
+  // around the strobe of a six-sweep step
+  for (int target = CLEAR_STEP_FIRST; target <= 1; target++) begin
+    step_name = $sformatf("step %0d, clear on S %0d", step, target);
+    void'(config_write(REG_THRESHOLD, step_threshold(step)));
+    packet = step_data(step);
+    wait_sent(packet);
+    clear_beside_strobe(target, end_edge[packet] + 1, 1'b1, strobe_edge, write_edge);
+    after = write_edge - strobe_edge <= CLEAR_STEP_EDGE;
+    number = after ? 1 : number + 1;
+    expect_step(step, 17, 1'b0, number);
+    wait_drained();
+    check_figure("step with a clear at its strobe", current_offer[step] - strobe_edge, alone);
+    read_check(REG_STEP_COUNT, after ? 1 : 0);
+    read_check(REG_FALLBACK_COUNT, 0);
+    read_check(REG_OVERRUN_COUNT, 0);
+    number = after ? 1 : 0;
+    step++;
+  end
+
+  // Around the end of a seven-sweep solve, which takes one sweep more than the steps above. Until
+  // the write lands on its target edge, the next step offers it earlier by as many edges as it
+  // came late.
+  alone += SWEEP_CYCLES;
+  lag = 0;
+  reached = CLEAR_END_FIRST - 1;
+  while (reached < CLEAR_END_LAST) begin
+    if (step == record_count)
+      stop_run($sformatf("bench: the steps ran out with the clear reached up to H %0d", reached));
+    step_name = $sformatf("step %0d, clear on H %0d", step, reached + 1);
+    void'(config_write(REG_THRESHOLD, step_threshold(step)));
+    packet = step_data(step);
+    wait_sent(packet);
+    strobe_edge = end_edge[packet] + CLEAR_LEAD;
+    strobe_on(strobe_edge, 1'b1);
+    earliest = strobe_edge + alone + reached + 1 - lag;
+    write = config_write_on(REG_CONTROL, 4, earliest);
+    number++;
+    expect_step(step, 17, 1'b0, number);
+    wait_sent(write);
+    wait_drained();
+    check_figure("step with a clear at its end", current_offer[step] - strobe_edge, alone);
+    write_edge = header_edge[write];
+    offset = write_edge - strobe_edge - alone;
+    step_name = $sformatf("step %0d, clear on H %0d", step, offset);
+    after = offset <= CLEAR_END_EDGE;
+    read_check(REG_FALLBACK_COUNT, after ? 1 : 0);
+    read_check(REG_STEP_COUNT, 0);
+    read_check(REG_OVERRUN_COUNT, 0);
+    if (offset == reached + 1)
+      reached++;
+    lag = write_edge - earliest;
+    number = 0;
+    step++;
+  end
+
+  // around an overrun strobe, with no new step data since the last step
+  for (int target = CLEAR_OVERRUN_FIRST; target <= 1; target++) begin
+    step_name = $sformatf("overrun, clear on S %0d", target);
+    strobe_overrun();
+    clear_beside_strobe(target, cycle + 2, 1'b0, strobe_edge, write_edge);
+    wait_until_cycle(strobe_edge + CLEAR_LEAD);
+    read_check(REG_OVERRUN_COUNT, write_edge - strobe_edge <= CLEAR_OVERRUN_EDGE ? 1 : 0);
+    read_check(REG_STEP_COUNT, 0);
+  end
+  read_check(REG_ERRORS, ERROR_OVERRUN);
 endtask
