@@ -30,7 +30,7 @@ proc mean_register_arrival {} {
   set sum 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} { continue }
     set sum [expr {$sum + [clock_arrival "[$inst getName]/CLK"]}]
     incr count
   }

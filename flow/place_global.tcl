@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage scan_swap
 read_timing
+source [file join [file dirname [info script]] spares.tcl]
 
 if {[catch {
   global_placement -timing_driven -density $place_density -random_seed $place_seed

@@ -17,8 +17,9 @@ proc single_input_cell {inst} {
   return {}
 }
 
+# Spare flops stay off the chains
 proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # Flops of the reset synchronizer's first stage, seen through buffers from rst_n

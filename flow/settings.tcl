@@ -165,6 +165,53 @@ set place_seed 1
 set setup_margin_placement 15
 set repair_max_utilization 72
 
+# Spare cells
+# Clusters of spare gates and scan flops for metal-only fixes, each cluster
+# holding every type below and its own tie cells. A row site is at most
+# spare_reach (Manhattan, site centre to cell centre) from a spare of every
+# type. The cluster table flow/spare_clusters.tcl gives each cluster's
+# lower left corner, and the cells fill spare_cluster_rows rows from there,
+# about spare_cluster_width wide.
+set spare_vt R
+set spare_mix {
+  inv   INVx2   2
+  buf   BUFx2   1
+  nand2 NAND2x1 2
+  nor2  NOR2x1  2
+  and2  AND2x2  1
+  or2   OR2x2   1
+  xor2  XOR2x1  1
+  xnor2 XNOR2x1 1
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  aoi22 AOI22x1 1
+  oai22 OAI22x1 2
+  flop  SDFHx1  2
+}
+# Input values of lowest typical leakage with a static output, printed by
+# scripts/spare_leakage.py. The flops' clock is tied too, so the tree
+# builder never sees them.
+set spare_inputs {
+  inv   {A 1}
+  buf   {A 0}
+  nand2 {A 0 B 0}
+  nor2  {A 1 B 1}
+  and2  {A 0 B 0}
+  or2   {A 1 B 1}
+  xor2  {A 1 B 1}
+  xnor2 {A 1 B 1}
+  aoi21 {A1 1 A2 1 B 1}
+  oai21 {A1 0 A2 0 B 0}
+  aoi22 {A1 1 A2 1 B1 1 B2 1}
+  oai22 {A1 1 A2 1 B1 1 B2 1}
+  flop  {CLK 1 D 0 SE 1 SI 1}
+}
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+set spare_reach 30.0
+set spare_cluster_width 2.16
+set spare_cluster_rows 6
+
 proc read_kit {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }

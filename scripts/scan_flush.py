@@ -261,12 +261,17 @@ def run_check(args):
     cells = set()
     connected = set()
     scan_flops = 0
-    for cell, _, text in read_instances(netlist):
+    spare_flops = 0
+    for cell, name, text in read_instances(netlist):
         cells.add(cell)
         if "." in text.split("(", 1)[1]:
             connected.add(cell)
         if SCAN_FLOP.match(cell):
-            scan_flops += 1
+            # Spare flops are kept off the chains
+            if name.startswith("spare_"):
+                spare_flops += 1
+            else:
+                scan_flops += 1
     cells -= {"fakeram_256x64", "fakeregfile_64x64"}
     models = work / "cells.v"
     write_cell_models(cells, connected, model_dir, models)
@@ -334,7 +339,7 @@ def run_check(args):
         spread = max(lengths.values()) - min(lengths.values())
         total = sum(lengths.values())
         print(f"lengths {min(lengths.values())} to {max(lengths.values())}, {total} flops on chains, "
-              f"{scan_flops} scan flops in the netlist")
+              f"{scan_flops} scan flops in the netlist beside {spare_flops} spare flops")
         if spread > LENGTH_SPREAD:
             failures.append(f"chain lengths differ by {spread} flops, more than {LENGTH_SPREAD}")
         if total != scan_flops:
