@@ -56,6 +56,7 @@ CHECK_ODB := $(FLOW_DIR)/route_eco.odb
 RELEASE_STAGES := $(ROUTE_STAGES)
 include scripts/scan.mk
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/collar.mk
 include scripts/docs.mk
 include scripts/paths.mk
@@ -75,7 +76,8 @@ early: $(PLACED_DEF)
 # targets that it does not measure. Every check runs, also after one has failed.
 SIGNOFF_CHECKS := check_floorplan check_flow check_clock check_clock_bad check_vt check_vt_bad \
     scan_flush scan_flush_broken check_collar check_collar_bad check_ir_bist check_ir_bist_bad \
-    copy_check copy_check_bad docs docs_bad worst_paths worst_paths_bad hold_classes hold_classes_bad
+    copy_check copy_check_bad docs docs_bad worst_paths worst_paths_bad hold_classes hold_classes_bad \
+    check_spares check_spares_bad
 SIGNOFF_FLAGS ?= -j 4
 signoff: $(RELEASE_STAGES)
 	@status=0; \
@@ -158,6 +160,7 @@ equiv: $(FLOW_DIR)/fill.stamp $(SYNTH_DIR)/synth.stamp
 # its build folder.
 CI_DIR := $(BUILD)/ci-parts
 CI_PARTS := bench mutants coverage xcheck copy_check copy_check_bad unit flow check_floorplan \
+    check_spares_placed check_spares_bad \
     check_flow early equiv scan_flush scan_flush_broken check_clock check_clock_bad check_vt \
     check_vt_bad check_collar check_collar_bad docs_bad
 ci:

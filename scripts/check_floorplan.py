@@ -284,6 +284,11 @@ def main(argv):
     starting = 100 * start_area / start_core
     check("starting utilization", abs(starting - target) <= 1.0,
           f"{starting:.2f} % (target {target:.0f} % within a point)")
+    spare_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                     for name, c in components.items() if name.startswith("spare_"))
+    with_spares = 100 * (start_area + spare_area) / start_core
+    check("utilization with spares", spare_area > 0 and abs(with_spares - target) <= 1.0,
+          f"{with_spares:.2f} % with {spare_area:.1f} um2 of spare cells (target {target:.0f} % within a point)")
     placed_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                       for c in components.values())
     print(f"note: placed utilization {100 * placed_area / (core_width * core_height):.2f} % "
@@ -468,8 +473,9 @@ def main(argv):
         outputs = [p for p, d in pins.items() if d["direction"] == "OUTPUT" and d["use"] == "SIGNAL"]
         return inputs[0] if len(inputs) == 1 and len(outputs) == 1 else None
 
+    # Spare flops are kept off the chains, and the spare cells' own check holds them
     def is_scan(owner):
-        return components[owner]["master"].startswith("SDFH")
+        return components[owner]["master"].startswith("SDFH") and not owner.startswith("spare_")
 
     scan_flops = {name for name in components if is_scan(name)}
     plain_flops = [name for name, c in components.items()
