@@ -35,8 +35,12 @@ set macro_lead_levels 3
 set macro_lead_tap_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set macro_gate_master ICGx5_ASAP7_75t_L
 
-# Repair after the tree (ps)
-set setup_margin_clocked 10
+# Repair after the tree (ps). The worst paths run from the west ports into
+# the parser, and with 10 ps they ended where the placement left them: the
+# same netlist closed at +58 ps without the spare cells and +27 ps with them.
+# Repair now takes them 25 ps clear after the tree and 15 ps after routing,
+# beyond the few ps by which the sign-off reads them worse.
+set setup_margin_clocked 25
 set hold_margin 10
 set repair_max_utilization_clocked 78
 
@@ -87,5 +91,5 @@ proc report_stage {} {
 }
 
 # Routed repair (ps)
-set setup_margin_routed 5
+set setup_margin_routed 15
 set hold_margin_routed 5
