@@ -8,7 +8,9 @@ case, its severity, the change made to the plan, and the testbench run or
 layout check that covers it. Rows R13 to R15 came from a second reading of
 the amended plan. Rows R16 and R17 came from a reading of the interface
 description against the RTL of release 1.1, as a tile designer would read
-it, and were fixed in release 1.2 by a functional ECO.
+it, and were fixed in release 1.2 by a functional ECO. Rows R18 to R20 came
+from a reading of the spare-cell plan of release 1.3 against the floorplan
+and the flow.
 
 Runs are named after the testbench's ``test`` argument.
 
@@ -221,9 +223,9 @@ Runs are named after the testbench's ``test`` argument.
        sweep waits up to six cycles for them.
      - Run ``strobe_window``, with the strobe on edges ``E`` to ``E + 4``
        at full rate, behind a write to another page, behind a held read
-       and after a write to the step's own page. It fails on release 1.1's
-       RTL (``make eco_fails_base``). Parser unit runs ``edge`` and
-       ``holds``.
+       and after a write to the step's own page. It failed on release 1.1's
+       RTL with the lines kept in ``eco/fails-release-1.1.txt``. Parser unit
+       runs ``edge`` and ``holds``.
    * - R17
      - A ``CONTROL`` write that cleared the counters during a solve put 0,
        not the step's own number, into its current packet's header,
@@ -234,3 +236,35 @@ Runs are named after the testbench's ``test`` argument.
      - Run ``config``, with a clear in mid-solve, which fails on release
        1.1's RTL. Packer unit run ``basic`` with the fault
        ``packer_step_number``.
+   * - R18
+     - A spare flop clocked from a leaf net and held do-not-touch, as a spare
+       must be to survive repair, stops the tree builder. Left free, it
+       loads the tree and draws clock power in every cycle for a flop that
+       may never be used.
+     - Medium
+     - The spare flops' clock pins are tied, like their other inputs. A fix
+       that uses one connects its clock to the nearest leaf net in metal and
+       checks that net's slew and skew again.
+     - The spare check (``make check_spares``), which fails on a spare pin
+       on a clock or scan net
+   * - R19
+     - A square grid of clusters at 30 um missed the band between the
+       half-stacks: where two lanes' stacks stand back to back (33.5 um
+       wide), a site in the middle of the band lies more than 30 um from
+       any cluster in the channels, and a cluster in the middle of a channel
+       cannot stand there, since the vector macro does.
+     - Medium
+     - One column a strip of rows, with two clusters in the band beside
+       each vector macro, which also cover the band across the stacks
+     - The spare check's cover of every row site, and its bad copy with a
+       cluster removed
+   * - R20
+     - The scan stitch took every ``SDFH`` cell for a functional flop, so
+       it would have put the 80 spare flops on the chains, with tied scan
+       inputs that break them.
+     - High
+     - The stitch, the clock lead's register mean and the scan flush leave
+       ``spare_*`` cells out, and the floorplan check counts chains without
+       them.
+     - The scan flush on the final netlist, which shifts every chain, and
+       the floorplan check's chain count

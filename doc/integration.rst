@@ -232,6 +232,89 @@ memories undefined, so it is left by setting ``scan_en`` and ``scan_mode`` to
 0 and resetting the block. The test description gives both sequences, with
 the settling time that each control needs.
 
+Spare cells
+-----------
+
+The block carries 40 clusters of spare cells for metal-only fixes, so that a
+fault found after the base layers are committed is fixed by changing metal
+and vias only (the specification, Spare cells, gives the mix and how the
+grid was derived). Every row site lies within 30 um (Manhattan) of a spare
+of every type. All spares are RVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Per cluster
+     - In the block
+     - Inputs held at
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 80
+     - A = 1
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 40
+     - A = 0
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 80 each
+     - 0, 0 and 1, 1
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 40 each
+     - 0, 0 and 1, 1
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 40 each
+     - 1, 1
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 40 each
+     - all 1, all 0
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - 40
+     - all 1
+   * - ``oai22``
+     - ``OAI22x1``
+     - 2
+     - 80
+     - all 1
+   * - ``flop``
+     - ``SDFHx1`` (scan flop, output ``QN``)
+     - 2
+     - 80
+     - CLK = 1, D = 0, SE = 1, SI = 1
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 40 each
+     -
+
+A spare is named ``spare_cNN_TYPE_K`` and its cluster's tie cells
+``spare_cNN_tiehi`` and ``spare_cNN_tielo``, which drive the nets
+``spare_cNN_hi`` and ``spare_cNN_lo``. Every spare input of a cluster hangs
+on one of those two nets, and every spare output is open. To use a spare, a
+fix cuts the inputs that it needs off the tie net and routes its signals to
+them and to the output. The spare flops' clock pins are tied high, so a fix
+that uses a flop also connects its ``CLK`` to the nearest leaf net of the
+clock tree and, if the flop is to be scanned, puts it on a chain. The cells
+are fixed in the DEF and marked do-not-touch, and the hand-off netlists
+contain them.
+
+The table below gives each cluster's extent, from the final DEF.
+
+.. include:: spares.inc
+
 Hand-off views
 --------------
 

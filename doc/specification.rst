@@ -657,6 +657,165 @@ Note these limits of the argument:
 - Every macro figure rests on the macros' typical-only Liberty and is an
   estimate.
 
+Spare cells
+-----------
+
+The block carries spare gates and scan flops spread over its rows, so that a
+fault found once the base layers are committed can be fixed in metal and
+vias alone. They sit in 40 clusters of 20 cells, each cluster holding every
+spare type and its own tie cells, and no spare is on a functional, scan or
+clock net.
+
+Mix
+~~~
+
+The mix follows what a late fix in this design needs. Release 1.2's
+functional ECO is the one fix on record: of its 549 added cells, 38% were
+OAI22 (selects onto the packer's and parser's data registers), 15% NAND2 or
+NOR2, 10% inverters, 19% three- and four-input AOI/OAI gates, which a metal
+fix builds from two-input gates and inverters, and 2% scan flops (13 new
+registers). The cells are of the design's main threshold voltage (RVT,
+93% of the cells) and one size above the smallest, so that a spare can drive
+the few tens of microns of wire that a metal fix adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type (name)
+     - Cell
+     - Per cluster
+     - Reason for the count
+     - Inputs tied to
+   * - Inverter (``inv``)
+     - ``INVx2``
+     - 2
+     - Polarity fixes, and the second stage of AND/OR functions built from
+       the inverting gates
+     - A = 1
+   * - Buffer (``buf``)
+     - ``BUFx2``
+     - 1
+     - A repeater on a long fix wire, or a hold fix
+     - A = 0
+   * - NAND2 (``nand2``), NOR2 (``nor2``)
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - The universal gates, second most used in the fix on record
+     - 0, 0 and 1, 1
+   * - AND2 (``and2``), OR2 (``or2``)
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - A gating term or enable without a spare inverter
+     - 0, 0 and 1, 1
+   * - XOR2 (``xor2``), XNOR2 (``xnor2``)
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - Compare, parity and sign fixes in the FP datapath
+     - 1, 1
+   * - AOI21 (``aoi21``), OAI21 (``oai21``)
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - Three-input and/or terms in one cell
+     - all 1, all 0
+   * - AOI22 (``aoi22``)
+     - ``AOI22x1``
+     - 1
+     - A 2:1 select with an inverted output
+     - all 1
+   * - OAI22 (``oai22``)
+     - ``OAI22x1``
+     - 2
+     - The most used cell of the fix on record
+     - all 1
+   * - Scan flop (``flop``)
+     - ``SDFHx1``
+     - 2
+     - New state, the type of 99% of the design's registers
+     - CLK = 1, D = 0, SE = 1, SI = 1
+   * - Tie cells (``tiehi``, ``tielo``)
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - Hold the cluster's inputs
+     -
+
+The input values give each cell a static output and its lowest leakage in
+the typical Liberty (``scripts/spare_leakage.py`` prints them). A NOR2 with
+both inputs at 1, for example, leaks 31 nW against up to 107 nW in its
+other states. The flops' clock is tied as well. A fixed spare flop on a
+leaf net stops the tree builder, and a free one would still load the tree
+and take clock power in every cycle. A fix that uses a flop connects its
+clock pin to the nearest leaf net in metal, and the ECO then checks that
+net's slew and the skew again.
+
+Grid
+~~~~
+
+Every row site must lie within 30 um (Manhattan) of a spare of every type.
+A cluster fills 6 rows of about 2.16 um (18 spares and 2 ties are 9.5 um of
+row), and a type may sit anywhere in it, so a site must reach the
+cluster's box with 2.16 + 1.62 = 3.78 um to spare, which leaves 26.2 um.
+Clusters stand in one column per strip of rows, at the strip's middle, 3 um
+clear of every macro (the ports' pin clearance), outside the placement
+blockages and outside the 12 um port regions along the core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - Column to far edge (um)
+     - Pitch, 2 x (26.2 - edge) + 1.62 (um)
+     - Clusters
+   * - Parser (column held 12 um from the west edge)
+     - 23.7
+     - 12.0
+     - 30.0
+     - 6
+   * - Lane channel
+     - 24.5
+     - 11.2
+     - 31.7
+     - 7 a lane
+   * - Packer (column held 12 um from the east edge)
+     - 18.7
+     - 12.0
+     - 30.0
+     - 6
+
+In a lane channel the vector macro and its blockages cut the column at
+mid-height. Two clusters go into the band between the half-stacks, one on
+each side of the vector macro, and they also cover the band where it
+crosses the stacks. Below the band two clusters cover the channel, and above
+it three, because the top one must stay 12 um below the north edge. The
+column is filled from the south, each cluster as far north as still reaches
+the lowest site left uncovered. That gives 6 + 4 x 7 + 6 = 40 clusters.
+
+The clusters keep off the densest places of release 1.2's routing. The
+routed wire on M2 to M7 of that layout, over the track capacity of each
+5.4 um tile, gives the map (row tiles' mean 0.10, densest twentieth above
+0.23). Each cluster is then moved, by up to 10.8 um in x and 3.2 um in y,
+to the least dense place that keeps every site within reach.
+``scripts/spare_grid.py`` writes the cluster table ``flow/spare_clusters.tcl``
+this way. Two clusters, the band clusters of lane 1, which carries the
+clock trunk and the buses at mid-height, stay in tiles of the densest
+twentieth (0.26 and 0.23), since no place within reach keeps the cover.
+
+The spares take 102 um2, which raises the starting utilization from 61.99%
+to 62.20%, within a point of the specification's 62%, and the outline is
+the frozen one.
+
+Names and flow
+~~~~~~~~~~~~~~
+
+A spare is named ``spare_cNN_TYPE_K`` (cluster ``NN`` from 00, type as in
+the table, ``K`` from 0), its tie cells ``spare_cNN_tiehi`` and
+``spare_cNN_tielo``, and their nets ``spare_cNN_hi`` and ``spare_cNN_lo``,
+so that an ECO finds a cluster's cells by a name pattern. The global
+placement stage creates them ahead of the placer, on legal sites from the
+cluster's lower left corner, fixed and marked do-not-touch, so that
+placement works round them and repair, the clock tree, routing and fill
+leave them as placed. The scan stitch leaves the spare flops off the chains.
+
 Derived sizes and margins
 -------------------------
 
@@ -797,14 +956,16 @@ to GDS, in which the whole sign-off ran on the routed layout in all three
 modes. Any later RTL change needs a reason from a report, a review or a
 failing test, and its commit gives that reason.
 
-Release 1.2 changes the RTL by a functional ECO on the routed layout of
+Release 1.2 changed the RTL by a functional ECO on the routed layout of
 release 1.1, for two faults against the interface description: a strobe
 right after the last step-data beat was lost as an overrun, and a counter
-clear during a solve put 0 into that step's packet header. The frozen RTL,
-testbench and flow stay as they are, so that they rebuild release 1.1. The
-fix and its test cases are patches under ``eco/``, applied to a copy of the
-sources, and the ECO is a script on the routed database (the run record ECO
-of release 1.1).
+clear during a solve put 0 into that step's packet header. The fix and its
+test cases were patches applied to a copy of the sources, and the ECO a
+script on the routed database. Release 1.3 takes the fix into the sources,
+adds the spare cells and is laid out as a whole again. Its netlist alone
+would give a core one site narrower, so the floorplan keeps the frozen
+outline below and reports the utilization that the netlist gives in it
+(61.99%, and 62.20% with the spare cells).
 
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at

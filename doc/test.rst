@@ -104,11 +104,12 @@ gates' test enable. The macros are on no chain.
 
 The table is traced through the final netlist, from each ``scan_in`` pin
 through its port buffer and every flop to the ``scan_out`` pin, and compared
-flop by flop with the chain table of the ECO (``build/eco/scan_order.txt``),
-which lists every chain in full. It is the order of release 1.1's layout,
-with each register that the ECO added placed ahead of the nearest flop of
-its clock source and each register that it removed taken out. The first
-flop is the one next to ``scan_in``.
+flop by flop with the order that the clock tree stage wrote
+(``build/flow/scan_order.txt``), which lists every chain in full. The first
+flop is the one next to ``scan_in``. The 80 spare flops (``spare_cNN_flop_K``)
+are on no chain, and their clock, data and scan pins are tied (the
+Lampasas-LSV specification, Spare cells). A metal fix that uses one and needs
+it on a chain adds it by hand.
 
 .. include:: scan_chains.inc
 
@@ -284,7 +285,10 @@ design review, row R15).
 - A ``step_strobe`` is an overrun. It is ignored, counted in
   ``OVERRUN_COUNT`` and sets ``OVERRUN`` in ``ERRORS``, which raises
   ``status_error``. Bit 1 of ``CONTROL`` clears it afterwards.
-- No packet starts on the output stream.
+- No new packet is made, since no solve runs and inputs are held. A
+  current packet or configuration response that was already waiting when
+  ``bist_mode`` rose is still sent (the interface description, Requests on
+  one resource).
 
 After ``bist_mode`` falls, ``s_axis_tready`` rises again and the held beats
 are taken. After a complete run every coefficient page and both copies of the
