@@ -52,6 +52,7 @@ foreach line [split $setup_text "\n"] {
   }
 }
 set unconstrained 0
+set spare_clocks 0
 foreach entry $listed {
   lassign $entry section item
   if {[string match "*unconstrained endpoint*" $section]} {
@@ -67,6 +68,9 @@ foreach entry $listed {
     incr unconstrained
   } elseif {[string match "*missing set_input_delay*" $section]} {
     continue
+  } elseif {[string match "*unclocked register*" $section] && [regexp {^spare_c\d+_flop_\d+/CLK$} $item]} {
+    # Spare flops have their clock tied; the spare check holds them to that
+    incr spare_clocks
   } else {
     fail "check_setup: $section $item"
   }
@@ -75,6 +79,7 @@ if {[llength $listed] == 0 && [string trim $setup_text] ne ""} {
   fail "check_setup printed nothing that could be read"
 }
 puts "endpoints without a constraint: $unconstrained"
+puts "note: $spare_clocks spare flop clock pins are unclocked, since they are tied"
 
 # Placement
 if {[catch {check_placement -verbose} message]} {

@@ -95,6 +95,9 @@ def chain_loads(instances):
     """Scan inputs and repeater inputs by the net that drives them."""
     loads = {}
     for name, (master, pins) in instances.items():
+        # Spare cells are tied and on no chain
+        if name.startswith("spare_"):
+            continue
         if kind(master, SCAN_FLOPS) is not None:
             if "SI" not in pins or SCAN_OUTPUT not in pins:
                 raise TableError(f"scan flop {name} lacks its SI or {SCAN_OUTPUT} connection")
@@ -235,7 +238,8 @@ def main():
             lengths.append(len(order))
             print(f"chain {chain:2d}  {len(order)} flops  {polarity:13s}  {order[0]}  ...  {order[-1]}")
 
-        scan_flops = sum(1 for master, _ in instances.values() if kind(master, SCAN_FLOPS) is not None)
+        scan_flops = sum(1 for name, (master, _) in instances.items()
+                         if kind(master, SCAN_FLOPS) is not None and not name.startswith("spare_"))
         if scan_flops != sum(lengths):
             raise TableError(f"{scan_flops - sum(lengths)} scan flops of the netlist are on no chain")
         if max(lengths) - min(lengths) > LENGTH_SPREAD:
