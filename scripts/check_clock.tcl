@@ -101,10 +101,16 @@ dict for {master clock_names} $macro_clock_pins {
     lappend macro_pins {*}$found
   }
 }
+# Spare flops have their clock tied and are on no tree
 set register_pins {}
+set spare_clock_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [get_property $pin instance] ref_name]
   if {[dict exists $macro_clock_pins $master]} { continue }
+  if {[string match spare_c*_flop_* [get_full_name [get_property $pin instance]]]} {
+    incr spare_clock_pins
+    continue
+  }
   lappend register_pins $pin
 }
 if {[llength $macro_pins] == 0} { fail "no macro clock pins found" }
@@ -155,7 +161,7 @@ close $table
 proc ps {value} { format %.1f $value }
 set earliest [lindex $all_delays 0]
 set latest [lindex $all_delays end]
-puts "register clock pins [llength $register_delays], macro clock pins [llength $macro_delays]"
+puts "register clock pins [llength $register_delays], macro clock pins [llength $macro_delays], spare flop clock pins left out $spare_clock_pins"
 puts "insertion min [ps [lindex $earliest 0]] ps at [lindex $earliest 1]"
 puts "insertion max [ps [lindex $latest 0]] ps at [lindex $latest 1]"
 puts "register insertion min [ps [lindex $register_delays 0 0]] max [ps [lindex $register_delays end 0]] mean [ps $register_mean] ps"
