@@ -7,11 +7,13 @@ and pulse ``step_strobe``, and it returns the link currents on a second
 stream, all on the one clock ``clk``. The ports, packets and registers are
 given in the Lampasas-LSV interface description, and the scan and BIST
 procedures in the Lampasas-LSV test description. Figures on this page come
-from the layout of commit 723b4c3 (release 1.2, the functional ECO of
-release 1.1's layout), which passed the whole sign-off from a clean
-checkout (the run record Sign-off), unless a figure names another run. The
-ECO kept every port, pin shape, pin order, the outline and the clock tree,
-so a chip built around release 1.1 takes release 1.2 without change.
+from the layout of commit ec46b17 (release 1.3, release 1.2's function laid
+out again with spare cells), which passed the whole sign-off from a clean
+checkout (the run record Sign-off), unless a figure names another run.
+Release 1.3 keeps every port, pin shape, pin order and the outline of
+releases 1.1 and 1.2, but its clock insertion and timing views are its
+own, so a chip built around an earlier release must take release 1.3's
+views and check its clock balance again.
 
 Outline and pins
 ----------------
@@ -100,12 +102,12 @@ workload inside its solves.
      - Worst drop
      - Source
    * - Operation
-     - 87.3 mW, 49.2 mW of it in the macros
-     - 1.80% (12.6 mV) on ``VSS``, 1.62% (11.3 mV) on ``VDD``
+     - 87.6 mW, 49.2 mW of it in the macros
+     - 1.81% (12.6 mV) on ``VSS``, 1.61% (11.3 mV) on ``VDD``
      - Sign-off power and IR checks
-   * - Memory BIST, worst group (0)
-     - 75.5 mW, 37.4 mW of it in the macros (estimate)
-     - 1.70% on ``VDD`` (estimate), by lane 0's vector macro
+   * - Memory BIST, worst group (1)
+     - 75.8 mW, 37.4 mW of it in the macros (estimate)
+     - 1.71% on ``VSS`` (estimate), by lane 1's vector macro
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
 
@@ -114,8 +116,8 @@ and carries no power beyond clock-pin energy, input-pin energy and leakage
 (the specification, section Power and IR drop). The chip's drop from its
 supply to the straps adds to the block's, so the specification's 3% must be
 shared out between the two levels. On the figures above, a chip that holds
-the sum to 3% can allow its own grid 1.20% (8.4 mV) at the straps in
-operation and 1.30% (9.1 mV) in BIST, so operation sets its share. The
+the sum to 3% can allow its own grid 1.19% (8.3 mV) at the straps in
+operation and 1.29% (9.0 mV) in BIST, so operation sets its share. The
 check assumes that every strap is
 held at the supply along its whole length, so the chip's grid must connect to
 all 26 straps along their length, not at their ends only.
@@ -126,7 +128,7 @@ Clock
 ``clk`` runs at 909 ps (1.1 GHz) in operation and in BIST, and at 10 ns
 (100 MHz) in scan shift. It enters on the north edge over lane 1's logic
 channel, and its tree reaches 14,710 register clock pins and 40 macro clock
-pins (one on each coefficient macro, two on each vector macro). The
+pins (the 80 spare flops have their clocks tied) (one on each coefficient macro, two on each vector macro). The
 specification caps the insertion delay at 380 ps at the slow corner, so that
 the block's registers can be clocked with those of the area-solver tiles.
 
@@ -141,35 +143,35 @@ the block's registers can be clocked with those of the area-solver tiles.
      - Macros, max
      - Register skew
    * - Slow
-     - 292.9 ps
-     - 328.9 ps
-     - 308.9 ps
-     - 237.9 ps
-     - 261.1 ps
-     - 36.0 ps
+     - 297.6 ps
+     - 332.2 ps
+     - 317.1 ps
+     - 238.1 ps
+     - 278.0 ps
+     - 34.6 ps
    * - Fast
-     - 171.5 ps
-     - 196.0 ps
-     - 184.8 ps
-     - 132.9 ps
-     - 153.8 ps
-     - 24.5 ps
+     - 177.6 ps
+     - 203.7 ps
+     - 190.6 ps
+     - 129.3 ps
+     - 168.3 ps
+     - 26.1 ps
 
 These are from the project's clock check (``make check_clock``), which
 extracts the routed database and takes the late arrival of the rising edge
 from the ``clk`` pin to every sink, with the 5% late derate. The sign-off
 counts the port budgets from the mean clock arrival on its own extraction,
-which it gives as 284.7 ps at the slow corner and 172.1 ps at the fast corner
+which it gives as 292.3 ps at the slow corner and 177.6 ps at the fast corner
 (its figure ``clock_arrival_clk``). The macros are clocked ahead of the
-registers on purpose, 47.8 to 71.0 ps at the slow corner and 30.9 to 51.9 ps
+registers on purpose, 39.0 to 79.0 ps at the slow corner and 22.3 to 61.3 ps
 at the fast corner, to cover their hold time (the specification, section
 Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 308.9 ps at the slow corner
-and 184.8 ps at the fast corner. The two corners differ by 124.1 ps, so the
+tiles' registers by the block's mean insertion, 317.1 ps at the slow corner
+and 190.6 ps at the fast corner. The two corners differ by 126.5 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
 
@@ -395,7 +397,8 @@ without ``set_driving_cell``, so the chip's own drivers are counted once.
 Figures through the macros rest on their typical-only views and are
 estimates. The timing models are written by the router's timer, which
 treats a gate whose inputs carry one signal differently from the
-sign-off's timer: at the slow corner both models ask a hold of 173.4 ps at
-``m_axis_tready`` where the flat timing needs 168.3 ps, 5.1 ps more, over the
-check's tolerance of 5 ps (the pending list). That arc errs on the safe
-side; the check reads the worst port of each group only.
+sign-off's timer. At the slow corner both models ask a hold of 188.3 ps at
+``m_axis_tready`` where the flat timing needs 185.1 ps, 3.2 ps more and
+within the check's 5 ps (on releases 1.1 and 1.2 the same arc was 5.1 ps
+over). That arc errs on the safe side; the check reads the worst port of
+each group only.

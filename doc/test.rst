@@ -1,13 +1,13 @@
 Lampasas-LSV test description
 =============================
 
-``lsv`` has full scan and a memory BIST. Every one of its 14,710 flops is a
+``lsv`` has full scan and a memory BIST. Every one of its 14,710 functional flops is a
 scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit 723b4c3 (release 1.2,
-the ECO of release 1.1's layout), the routed layout that passed the whole
+Figures on this page come from the layout of commit ec46b17 (release 1.3),
+the routed layout that passed the whole
 sign-off from a clean checkout, unless a figure names another run.
 
 Test pins and modes
@@ -118,23 +118,23 @@ that it took in, so a bit is inverted at every flop. The inverters that stand
 between some neighbouring flops come in pairs (see the line under the table),
 and the port buffers do not invert. A chain of even length delivers a pattern
 at ``scan_out`` as it was shifted in, and a chain of odd length delivers it
-inverted (column At ``scan_out``). For example, chain 3 has 921 flops. Bits 1,
+inverted (column At ``scan_out``). For example, chain 3 has 919 flops. Bits 1,
 1, 0, 0 put on ``scan_in[3]`` at four rising edges come out on ``scan_out[3]``
-as 0, 0, 1, 1, the first one just after the 921st of those edges, counted from
+as 0, 0, 1, 1, the first one just after the 919th of those edges, counted from
 the edge that takes it. To load a value into one flop, note that the ``QN`` of
 flop ``k``, counted from 1 at ``scan_in``, shows the bit put on ``scan_in``
 inverted ``k`` times.
 
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
-3,940 cycles through all 16 chains at once and compares every bit at the
+3,936 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit 723b4c3, with no wrong or unknown bit.
+layout of commit ec46b17, with no wrong or unknown bit.
 
 Shift
 ~~~~~
 
 Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1, ``bist_mode`` = 0 and
-``clk`` at 100 MHz or less. A pattern takes 921 shift cycles, and the unload
+``clk`` at 100 MHz or less. A pattern takes 920 shift cycles, and the unload
 of one pattern overlaps the load of the next. Hold ``rst_n`` high. It reaches
 the registers' reset logic directly while ``scan_mode`` is 1, which does not
 disturb the shift but resets the block at a capture edge.
@@ -220,7 +220,7 @@ A run takes 10,245 cycles from the rising edge of ``clk`` that samples
 in the pin register, 10,240 operations, and four cycles in which the last
 compares reach the fail flags and the result is taken. The testbench's
 ``bist`` run measures the same 10,245 cycles (its figure ``bist_cycles``) on
-the RTL and on the final netlist of the layout of commit 723b4c3, against
+the RTL and on the final netlist of the layout of commit ec46b17, against
 the specification's limit of 12,000.
 
 Port sequence
@@ -387,4 +387,4 @@ gives ``coef[5]`` of lane 1 and the vector macro of lane 3 a fault. Its run
 ends with ``bist_pass`` low, and the two reads answer
 ``0x84000000_00000000_00002000_00001000`` and
 ``0x84000000_00000000_00000008_00001100``. The run passes on the RTL and on
-the final netlist of the layout of commit 723b4c3.
+the final netlist of the layout of commit ec46b17.

@@ -130,6 +130,31 @@ reached does not give.
      - 4 edges over the reduced capacity, none over real tracks
      - router 0
      - 33,268
+   * - Release 1.2's function through the flow, no spares (spares.rst)
+     - GDS, sign-off slack
+     - +47.81
+     - 0
+     - +8.96
+     - 49 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,271
+   * - Spare cells, setup repair margins 10 and 5 ps (spares.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +32.77
+     - 0
+     - +10.64
+     - 53 edges over the reduced capacity, real tracks not read
+     - router 0
+     - 33,382
+   * - Release 1.3, spares, margins 25 and 15 ps, ec46b17 from a clean
+       checkout (spares.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +56.03
+     - 0
+     - +9.00
+     - 48 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,404
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

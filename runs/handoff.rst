@@ -3,14 +3,14 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-723b4c3 (release 1.2, the ECO of release 1.1's layout), built by ``make
-signoff`` from a clean checkout (signoff.rst).
+ec46b17 (release 1.3), built by ``make signoff`` from a clean checkout
+(signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
 
 The sign-off's gate-level simulation runs every testbench run on the
-synthesized and on the final netlist (``build/eco/final.v``, with scan and
+synthesized and on the final netlist (``build/flow/final.v``, with scan and
 BIST inserted and the macros' models), from three random start states and
 from all ones. Its items for the two BIST runs on the final netlist:
 
@@ -36,23 +36,22 @@ line for each macro; the 36 results are read as the two registers' words.
 Scan chains on the final netlist
 --------------------------------
 
-``make scan_flush`` traces the chains listed by the ECO through the final
+``make scan_flush`` traces the chains listed by the clock tree stage through the final
 netlist and shifts a pattern through all 16 at once in the simulator,
 comparing every bit at ``scan_out``:
 
 .. code-block:: text
 
    chain length listed   output checked wrong unknown
-       0    920    920     true    3020     0       0
-       1    921    921 inverted    3019     0       0
+       0    919    919 inverted    3017     0       0
+       1    919    919 inverted    3017     0       0
      ...
-      15    919    919 inverted    3021     0       0
-   lengths 919 to 921, 14710 flops on chains, 14710 scan flops in the netlist
-   scan_flush: passed, 16 chains, 3940 shift cycles, seed 1
+   lengths 919 to 920, 14710 flops on chains, 14710 scan flops in the netlist beside 80 spare flops
+   scan_flush: passed, 16 chains, 3936 shift cycles, seed 1
 
 ``make scan_flush_broken`` failed as it must on a copy with one scan input
-tied high (chain 7, 1,500 wrong bits) and on one with two neighbouring scan
-inputs swapped (chain 3, 920 flops shifted for 921 listed).
+tied high (chain 7, 1,499 wrong bits) and on one with two neighbouring scan
+inputs swapped (chain 3, 918 flops shifted for 919 listed).
 
 Memory collars on the final netlist
 -----------------------------------
@@ -77,4 +76,6 @@ Not shown here
 
 Capture in scan mode is not simulated or timed (the test description,
 section Scan). The BIST IR drop estimate (``make check_ir_bist``) gives
-1.70% on this layout (signoff.rst).
+1.71% on this layout (signoff.rst). The 80 spare flops are on no chain
+and their clocks are tied, so neither the scan flush nor the BIST runs
+exercise them.

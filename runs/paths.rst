@@ -11,7 +11,11 @@ On the layout of release 1.2 (commit 723b4c3, the ECO of this layout),
 the same ``make worst_paths`` passed in the clean-checkout ``make
 signoff``. Its worst functional setup slacks at the slow corner were, for
 the whole design and the input stream 45.33 ps, the coefficient read 244.94 ps, the row update
-87.28 ps and the exchange bus 235.84 ps. The groups below are release 1.1's.
+87.28 ps and the exchange bus 235.84 ps. On the layout of release 1.3
+(commit ec46b17, laid out anew with spare cells) they are 48.73 ps,
+248.58 ps, 104.36 ps and 210.53 ps, and ``paths-excerpts.rst`` now holds
+that layout's excerpts. The groups below are release 1.1's; the limiters
+named there were not read again on release 1.3's paths.
 
 ``make worst_paths`` runs ``scripts/worst_paths.tcl`` in OpenROAD, whose
 timer gives the sign-off's slacks on the same inputs, once for each corner and

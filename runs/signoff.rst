@@ -55,6 +55,17 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - 723b4c3, ``--release`` (run at 836f749), release 1.2
      - PASS
      - none (29 passed, record 20 of 20)
+   * - 921348d, first layout with spares (``make signoff``)
+     - FAIL
+     - record (the figures of release 1.2); the project checks
+       ``check_flow`` and ``check_clock`` (the spare flops' tied clocks),
+       ``docs`` and ``docs_bad`` (the chain table on spare repeaters)
+   * - ec46b17, clean checkout (``make signoff``), release 1.3
+     - PASS
+     - none
+   * - ec46b17, ``--release`` (run at @@RELCOMMIT@@), release 1.3
+     - @@RELVERDICT@@
+     - @@RELNOTE@@
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -70,26 +81,20 @@ out, so the port buffers are now held.
 Last run
 --------
 
-Layout of commit 723b4c3 (release 1.2, the ECO of release 1.1's layout),
-built by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean
-checkout with ``build/`` empty. The same make first rebuilt release 1.1's
-layout and checked its DEF and netlist digests, then ran the ECO. The
-sign-off read the ECO'd layout with the ``[frozen]`` table against release
-1.1's DEF and the new RTL's synthesized netlist as ``files.synth``:
+Layout of commit ec46b17 (release 1.3, release 1.2's function with spare
+cells), built by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a
+clean checkout with ``build/`` empty:
 
 .. code-block:: text
 
-   PASS  size, placement, structure, design, frozen, equiv, grid, lvs, crossings
-   PASS  frozen       7 of 7 items
-           note: clock_tree: frozen.except allows 19 changes
-           note: placement: frozen.except allows 569 changes
+   PASS  size, placement, structure, design, grid, equiv, lvs, macros, crossings
    PASS  rtl          6 of 6 items
-   PASS  coverage     lines 99.6%, branches 98.7%
-   PASS  bench (13 of 13), macros (11 of 11), parasitics, electrical (19 of 19)
+   PASS  parasitics, electrical (19 of 19), corners (14 of 14)
    PASS  slack        54 of 54 items, func, shift and bist at slow and fast
-   PASS  corners, power, ir, routing, exceptions, constrained, clocks, sdc
-   PASS  gatesim (20 of 20), drc (3 of 3), mutants, goals
-   SIGNOFF PASS lsv: 28 passed; not applicable: lock, antenna, rebuilt,
+   PASS  coverage     lines 99.6%, branches 98.7%
+   PASS  bench (14 of 14), power, routing, exceptions, clocks, constrained, sdc, ir
+   PASS  gatesim (22 of 22), drc (3 of 3), mutants, goals
+   SIGNOFF PASS lsv: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
                 levels, faults, record
 
 .. list-table::
@@ -98,34 +103,44 @@ sign-off read the ECO'd layout with the ``[frozen]`` table against release
    * - Figure
      - Value
    * - Setup slack, worst mode and corner
-     - +45.3 ps (``s_axis_tdata[8]`` to ``u_parser.page_header_taken``)
+     - +48.7 ps (``s_axis_tdata[16]`` to ``u_parser.page_header_taken``)
    * - Hold slack, worst mode and corner
-     - +10.2 ps (a scan-in hop in lane 0)
+     - +9.4 ps (a scan-in hop between the packer's output registers)
    * - Die area, goal at most 52,430 um2
      - 52,428 um2
    * - Power, functional workload
-     - 87.3 mW (clock 7.8 mW, leakage 4.7 mW, macros 49.2 mW)
+     - 87.6 mW (clock 8.0 mW, leakage 4.7 mW, macros 49.2 mW)
    * - Static IR drop, functional
-     - 1.80% (12.6 mV on VSS)
+     - 1.81% (12.6 mV on VSS)
    * - Static IR drop, BIST, project check
-     - 1.70% at worst (group 0, weighted by location)
-   * - Cells added, removed, resized, moved against release 1.1
-     - 751, 569, 0, 0; 2,235 nets rerouted
+     - 1.71% at worst
+   * - Spare cells, project check
+     - 40 clusters, 800 cells, every row site within 29.5 um of every type
    * - Wire length
-     - 598,746 um (582,940 um in release 1.1)
+     - 612,129 um (598,746 um in release 1.2)
    * - Mutants caught
      - 90.0% of all, 85.0% in control logic
 
 The lock check is not applicable in a checkout outside the project's own
 tree, and was run in the project's tree with ``signoff lock`` (LOCK PASS).
 The drc deck ran on 111 of the die's 551 windows, as by default, and its
-59,863 markers in rules that stock blocks also break are not judged. The
+60,776 markers in 14 rules that stock blocks also break are not judged. The
 project's own checks ran on the same layout in the same ``make signoff``
 and passed, each with its bad input failing as it must. The comparison
-with release 1.1 is in eco.rst. A clone of commit 836f749, which changes no
-layout input since 723b4c3, with that layout copied in, then ran ``signoff
-run signoff/lsv.toml --release``: SIGNOFF PASS, 29 passed (frozen and the
-record among them, the record's 20 figures matching).
+with release 1.2 is in spares.rst. @@RELSENTENCE@@
+
+Release 1.2
+-----------
+
+Layout of commit 723b4c3 (the ECO of release 1.1's layout), built by ``make
+signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout, with release
+1.1's layout rebuilt and checked by its digests first. The sign-off read
+the ECO'd layout with the ``[frozen]`` table against release 1.1's DEF and
+ended SIGNOFF PASS (28 passed), with setup +45.3 ps, hold +10.2 ps, power
+87.3 mW, functional IR drop 1.80%, the BIST estimate 1.70%, 751 cells
+added, 569 removed, none resized or moved, 2,235 nets rerouted, and 59,863
+stock drc markers. Its release run (``--release`` at 836f749) passed with
+29 checks, frozen and the record's 20 figures among them (eco.rst).
 
 Release 1.1
 -----------

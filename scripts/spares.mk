@@ -56,3 +56,11 @@ check_spares_bad: $(PLACED_DEF) scripts/check_spares.py $(FLOW_SETTINGS)
 	! cmp -s $(PLACED_DEF) $(SPARES_DIR)/bad/no_cluster.def
 	! $(call spares_run,$(SPARES_DIR)/bad/no_cluster.def,$(SPARES_DIR)/bad/no_cluster.log)
 	grep '^FAIL coverage: .* sites out of reach by type' $(SPARES_DIR)/bad/no_cluster.log
+
+# Picture of the clusters and of each row site's reach to its farthest spare type
+SPARE_MAP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+.PHONY: spare_map
+spare_map: $(PLACED_DEF) scripts/spare_map.py
+	@mkdir -p $(SPARES_DIR)
+	$(PYTHON) scripts/spare_map.py $(PLACED_DEF) --lef $(SPARE_MAP_LEFS) --out $(SPARES_DIR)/spares.png

@@ -12,6 +12,52 @@ packets and registers in the Lampasas-LSV interface description, both under
 
 ![Routed layout](runs/route.png)
 
+## Release 1.3
+
+Release 1.3 is the layout of commit ec46b17, a new all-layer layout of
+release 1.2's function with spare cells for later metal-only fixes. The RTL
+fix and the test cases of release 1.2 now stand in `rtl/`, `tb/`, `tests/`
+and `model/`, so `make` builds them through the normal flow; the floorplan
+keeps the frozen outline. Three port cases that release 1.2 left untested
+are in the testbench, and their outcomes in the interface description: a
+counter clear in the very cycle that a step, an overrun or a fallback is
+counted (run `clear_window`), `bist_mode` falling before a held current
+packet resumes, and a configuration response waiting while `bist_mode` is
+high (run `bist_packet`). All pass.
+
+The layout carries 40 clusters of 18 spare gates and scan flops, each with
+its own tie-high and tie-low cell, 800 cells in all (1.26% of the placed
+cells), so that every row site lies within 30 um of a spare of every type.
+The specification's section Spare cells derives the mix, the grid, the tie
+values and the choice of tied clocks for the spare flops; the integration
+notes give the chip team the names and a cluster table. The global
+placement stage creates them fixed and held from a generated table
+(`flow/spare_clusters.tcl`, written by `scripts/spare_grid.py` from release
+1.2's routing), and `make check_spares` holds the layout to the rules (in
+`make signoff` and in CI on the placed design), failing as it must on an
+open spare input, a spare input on a functional net and a removed cluster.
+The setup repair margins after the tree and after routing were raised to
+25 and 15 ps, after the first layout with spares closed at +26.7 ps
+(`runs/spares.rst`).
+
+In one clean checkout with `build/` empty, `make signoff SIGNOFF_FLAGS="-j 4
+--record"` built the layout to the GDS at ec46b17 and ended SIGNOFF PASS
+(27 passed) with every project check passing. Setup is +48.7 ps (release
+1.2 +45.3 ps), hold +9.4 ps, power 87.6 mW, functional IR drop 1.81% and
+the BIST estimate 1.71%, with 1,190 hold buffers and insertion delay of
+238.1 to 332.2 ps at the slow corner; the comparison with release 1.2 and
+the causes of the three figures that fell by more than 5 ps are in
+`runs/spares.rst`. @@VIEWS@@ @@RELEASE@@ @@CI@@
+
+Release 1.2 is built from its own commit, 9855b20 (`git checkout 9855b20`,
+then `make`, which rebuilds release 1.1's layout and applies the ECO).
+
+Open: @@OPEN@@ The sign-off's mutant draw still leaves 27 of 30 and 17 of 20
+caught (`tb/README.rst` and `runs/eco.rst` list the survivors). No ECO has
+been tried on the spares yet. The sign-off does not judge the clock rule's
+wider spacing, its drc reads 111 of the die's 551 windows by default, and
+scan capture is neither simulated nor timed.
+
 ## Release 1.2
 
 Release 1.2 is the layout of commit 723b4c3, a functional ECO on the routed
@@ -92,53 +138,50 @@ the BIST IR estimate open.
 ## Targets and measured results
 
 Figures come from the runs named beside them (see `runs/`), on the layout
-of commit 723b4c3 (release 1.2), built and signed off by `make signoff` from
-a clean checkout, with the RTL frozen at 6f3e2a2 and changed by the ECO's
-patch (the specification, section Status). The whole sign-off passes on that
-layout (SIGNOFF PASS, all three modes).
-Timing through the macros rests on their typical-only views.
+of commit ec46b17 (release 1.3), built and signed off by `make signoff` from
+a clean checkout. The whole sign-off passes on that layout (SIGNOFF PASS,
+all three modes). Timing through the macros rests on their typical-only
+views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | testbench workload run |
 | Ten-sweep solve | 10,500 cycles | 10,300 | testbench workload run |
 | Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | testbench bist run, RTL and final netlist |
-| Cells at LANES = 4 | about 55,000, at most 110,000 | 54,668 synthesized, 62,638 routed | sign-off size, `make check_vt` |
-| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 62.00%, core 284.634 x 177.120 um, die 288.954 x 181.440 um (52,428 um2) | floorplan log, sign-off goals |
-| Insertion delay, slow corner | at most 380 ps | 237.9 to 328.9 ps | `make check_clock` |
-| Macro clock lead | about 50 ps | 47.8 to 71.0 ps slow, 30.9 to 51.9 ps fast | `make check_clock`, `runs/closure.rst` |
-| Hold buffers | (none set) | 1,428, down from 5,755 | `make hold_classes`, `runs/closure.rst` |
-| SLVT share | at most 28% of cells | 2.0% | `make check_vt` |
-| Scan chains | 16, lengths within 10 | 16 of 919 to 921 flops, flushed on the final netlist | `make scan_flush` |
-| Setup and hold, all modes and corners | met | +45.3 ps, +10.2 ps | `runs/signoff.rst`, `runs/eco.rst` |
+| Cells at LANES = 4 | about 55,000, at most 110,000 | 54,668 synthesized, 63,517 placed (800 of them spares) | sign-off size, `make check_vt` |
+| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 61.99%, 62.20% with the spares, core 284.634 x 177.120 um, die 288.954 x 181.440 um (52,428 um2) | `make check_floorplan`, sign-off goals |
+| Spare cells | about 1%, every row site within 30 um of every type | 800 cells in 40 clusters (1.26%), farthest site 29.5 um | `make check_spares` |
+| Insertion delay, slow corner | at most 380 ps | 238.1 to 332.2 ps | `make check_clock` |
+| Macro clock lead | about 50 ps | 39.0 to 79.0 ps slow, 22.3 to 61.3 ps fast | `make check_clock`, `runs/spares.rst` |
+| Hold buffers | (none set) | 1,190 | `make hold_classes` |
+| SLVT share | at most 28% of cells | 1.3% | `make check_vt` |
+| Scan chains | 16, lengths within 10 | 16 of 919 to 920 flops, flushed on the final netlist | `make scan_flush` |
+| Setup and hold, all modes and corners | met | +48.7 ps, +9.4 ps | `runs/signoff.rst`, `runs/spares.rst` |
 | Router violations, DRC, LVS | none | none | `runs/signoff.rst` |
-| Static IR drop, functional | at most 3% | 1.80% | sign-off ir |
-| Static IR drop, BIST | at most 3% | 1.70% (estimate) | `make check_ir_bist` |
+| Static IR drop, functional | at most 3% | 1.81% | sign-off ir |
+| Static IR drop, BIST | at most 3% | 1.71% (estimate) | `make check_ir_bist` |
 | Line and branch coverage | 90% | 99.6%, 98.7% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants |
-| Equivalence, final netlist against RTL | proved | proved, against the new RTL | sign-off equiv and rtl, `make equiv` |
-
-Open items stand in `signoff/pending`: the timing models' hold arc at
-`m_axis_tready`, 5.1 ps over the flat timing against the view check's 5 ps.
+| Equivalence, final netlist against RTL | proved | proved | sign-off equiv and rtl, `make equiv` |
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
-testbench, the new cases on release 1.1's RTL, mutants, coverage, the
-four-state reset check, the unit benches, the vector copy checker, the
-whole flow of release 1.1 through the GDS and the ECO on it, the flow,
-floorplan, clock, Vt, collar, scan and document-table checks, `signoff run
---early` on the placed design and equivalence of the final netlist with the
-new RTL. `make` rebuilds every result from the committed files into
-`build/`, the ECO's in `build/eco/`. `make signoff` builds through the GDS, runs the whole sign-off and
+testbench, mutants, coverage, the four-state reset check, the unit benches,
+the vector copy checker, the whole flow through the GDS, the floorplan,
+spare, flow, clock, Vt, collar, scan and document-table checks, `signoff
+run --early` on the placed design and equivalence of the final netlist with
+the RTL. `make` rebuilds every result from the committed files into
+`build/`. `make signoff` builds through the GDS, runs the whole sign-off and
 then every project check of a target that the sign-off does not measure.
 `make views check_views` builds the hand-off views (GDS, LEF, Liberty,
 netlists, SPEF, SDC) into `build/views/` and checks each one (`views/`).
-The test description and the integration notes are under `doc/`.
+The test description and the integration notes are under `doc/`. The ECO
+stages that built release 1.2 stay in `eco/` as tools for the next ECO.
 Only SIGNOFF PASS counts as signed off.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD,
-Yosys, Verilator, KLayout, Python 3 with NumPy, `patch`, and the synthesis,
+Yosys, Verilator, KLayout, Python 3 with NumPy, `patch` (for the ECO stages), and the synthesis,
 place-and-route, simulation and equivalence tools named in `tools/`, which
 also gives their versions and which tool runs each step.
 
