@@ -5,10 +5,9 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit 9016467 (release 1.2, the ECO of release 1.1's layout, whose
-layout inputs equal those of the release commit 723b4c3) with an empty home
-folder, while a clean-checkout run of the whole sign-off ran beside it on
-the same machine.
+of commit d6aa30c (release 1.3; its layout inputs equal those of the
+release commit ec46b17) with an empty home folder, while the release run of
+the sign-off ran beside it on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -18,22 +17,17 @@ the same machine.
      - Result
      - Wall time (s)
    * - ``bench``
-     - sign-off lock, design and testbench runs, on the ECO's sources
+     - sign-off lock, design and testbench runs
      - pass
-     - 34
-   * - ``eco_fails_base``
-     - the new strobe-window and config runs on release 1.1's RTL, which
-       must fail with the recorded lines
-     - pass
-     - 1
+     - 43
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 293
+     - 322
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 45
+     - 52
    * - ``xcheck``
      - four-state reset check
      - pass
@@ -41,7 +35,7 @@ the same machine.
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
-     - 2
+     - 3
    * - ``copy_check_bad``
      - the checker in lane 2 set to expect the other copy, which must fail there
      - pass
@@ -49,69 +43,83 @@ the same machine.
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 222
+     - 236
    * - ``flow``
-     - synthesis and every layout stage of release 1.1 to the GDS, then
-       the ECO (sources, base digests, synthesis, patch, layout, GDS)
+     - synthesis and every layout stage to the GDS
      - pass
-     - 230
+     - 191
    * - ``check_floorplan``
-     - floorplan and scan targets, and its two fault runs
+     - floorplan and scan targets, utilization with the spares, and its two fault runs
      - pass
-     - 9
+     - 12
+   * - ``check_spares_placed``
+     - spare cells on the placed DEF
+     - pass
+     - 5
+   * - ``check_spares_bad``
+     - the spare check on three broken copies, which must fail
+     - pass
+     - 13
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 191
+     - 217
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 136
+     - 165
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 63
+     - 98
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
-     - 2
+     - 3
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
-     - 5
+     - 8
    * - ``check_clock``
      - clock insertion and macro lead at both corners
      - pass
-     - 8
+     - 10
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
-     - 4
+     - 5
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
-     - 2
+     - 3
    * - ``check_vt_bad``
      - the same on a copy with the RVT cells swapped to SLVT, which must fail
      - pass
-     - 2
+     - 3
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 10
+     - 13
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
-     - 18
+     - 26
    * - ``docs_bad``
-     - pin and chain table scripts on broken inputs, which must fail
+     - pin, chain and spare table scripts on broken inputs, which must fail
      - pass
-     - 3
+     - 7
 
-A second run, on a fresh clone of 836f749 (records and notes only since),
-also ended ``22 passed, 0 failed``, in 25 min 35 s beside a release run of
-the sign-off. The whole run of 9016467 took 1,281 s (21 min 21 s). The closing line was ``22 passed,
-0 failed``. The run before it, on commit 26df156, failed ``check_flow``
+The whole run took 1,436 s (23 min 56 s), and the closing line was ``23
+passed, 0 failed``. Release 1.3 dropped the part ``eco_fails_base``, which
+ran release 1.2's new cases on release 1.1's RTL (the testbench notes say
+why), and added ``check_spares_placed`` and ``check_spares_bad``. A run on
+a fresh clone of 9d4e428, the first release candidate, ended ``22 passed,
+1 failed``: ``check_clock`` found no clock arrival on the 80 spare flops'
+tied clock pins, and the check now leaves them out and counts them.
+
+Release 1.2's runs: on fresh clones of 836f749 and 9016467, ``22 passed,
+0 failed``, in 25 min 35 s and 21 min 21 s. The run before them, on commit
+26df156, failed ``check_flow``
 alone: the flow check names the router's violation report, and the ECO's
 routed repair writes its report only when it routes again, so a fresh
 build had none. The ECO stage now writes the report of its last detailed

@@ -63,9 +63,9 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - ec46b17, clean checkout (``make signoff``), release 1.3
      - PASS
      - none
-   * - ec46b17, ``--release`` (run at @@RELCOMMIT@@), release 1.3
-     - @@RELVERDICT@@
-     - @@RELNOTE@@
+   * - ec46b17, ``--release`` (run at d6aa30c), release 1.3
+     - PASS
+     - none (28 passed, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -127,7 +127,10 @@ The drc deck ran on 111 of the die's 551 windows, as by default, and its
 60,776 markers in 14 rules that stock blocks also break are not judged. The
 project's own checks ran on the same layout in the same ``make signoff``
 and passed, each with its bad input failing as it must. The comparison
-with release 1.2 is in spares.rst. @@RELSENTENCE@@
+with release 1.2 is in spares.rst. A clone of commit d6aa30c, which changes no
+layout input since ec46b17, with that layout copied in, then ran ``signoff
+run signoff/lsv.toml --release``: SIGNOFF PASS, 28 passed, the record's 20
+figures matching.
 
 Release 1.2
 -----------

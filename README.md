@@ -47,16 +47,26 @@ In one clean checkout with `build/` empty, `make signoff SIGNOFF_FLAGS="-j 4
 the BIST estimate 1.71%, with 1,190 hold buffers and insertion delay of
 238.1 to 332.2 ps at the slow corner; the comparison with release 1.2 and
 the causes of the three figures that fell by more than 5 ps are in
-`runs/spares.rst`. @@VIEWS@@ @@RELEASE@@ @@CI@@
+`runs/spares.rst`. In the same checkout `make -k views check_views
+check_views_bad` built every view and passed every check, the Liberty arc at `m_axis_tready` that
+releases 1.1 and 1.2 left 5.1 ps over the flat timing now 3.2 ps over and
+within the check, so its pending row is closed; every bad copy failed as it
+must. A clone of commit d6aa30c, which changes no layout input since ec46b17,
+with that layout copied in, then ran `signoff run signoff/lsv.toml
+--release`: SIGNOFF PASS, 28 passed, the record's 20 figures matching. CI on a fresh clone of d6aa30c passed all 23 parts in 24 minutes
+(`runs/ci.rst`).
 
 Release 1.2 is built from its own commit, 9855b20 (`git checkout 9855b20`,
 then `make`, which rebuilds release 1.1's layout and applies the ECO).
 
-Open: @@OPEN@@ The sign-off's mutant draw still leaves 27 of 30 and 17 of 20
-caught (`tb/README.rst` and `runs/eco.rst` list the survivors). No ECO has
-been tried on the spares yet. The sign-off does not judge the clock rule's
-wider spacing, its drc reads 111 of the die's 551 windows by default, and
-scan capture is neither simulated nor timed.
+Open: the sign-off's mutant draw still leaves 27 of 30 and 17 of 20
+caught (`tb/README.rst` and `runs/eco.rst` list the survivors). The macro
+clock lead's least value is 39.0 ps at the slow corner, 1 ps under the lead
+stage's aim of 40 ps, with hold met at every macro input. No ECO has been
+tried on the spares yet, and the sign-off neither names nor times them, so
+the project's spare check alone holds them. The sign-off does not judge the
+clock rule's wider spacing, its drc reads 111 of the die's 551 windows by
+default, and scan capture is neither simulated nor timed.
 
 ## Release 1.2
 
