@@ -110,7 +110,9 @@ the sign-off ran beside it on the same machine.
      - 7
 
 The whole run took 1,436 s (23 min 56 s), and the closing line was ``23
-passed, 0 failed``. Release 1.3 dropped the part ``eco_fails_base``, which
+passed, 0 failed``. A second run, on a fresh clone of d659521 (records
+only since), also ended ``23 passed, 0 failed``, in 24 min 11 s. Release
+1.3 dropped the part ``eco_fails_base``, which
 ran release 1.2's new cases on release 1.1's RTL (the testbench notes say
 why), and added ``check_spares_placed`` and ``check_spares_bad``. A run on
 a fresh clone of 9d4e428, the first release candidate, ended ``22 passed,
