@@ -307,7 +307,7 @@ Each cycle in which ``step_strobe`` is high is one strobe; the tiles give a
 one-cycle pulse. A strobe is accepted, and the solve of the loaded step
 starts, when all of the following hold:
 
-- ``bist_mode`` is 0;
+- ``bist_mode`` is 0 on the edge after the strobe edge;
 - no solve is running and no current packet is waiting or being sent;
 - the step data is ready: the last beat of a complete, well-formed
   step-data packet was taken on an edge before the strobe edge, and after
@@ -316,7 +316,8 @@ starts, when all of the following hold:
   whose header was taken before the strobe edge had its last beat taken on
   an edge before the strobe edge.
 
-Otherwise the strobe is an overrun. It is ignored, counted in
+Otherwise the strobe is refused. A refused strobe is an overrun, except
+under ``bist_mode`` as below. An overrun is ignored, counted in
 ``OVERRUN_COUNT``, and sets ``OVERRUN``, which raises ``status_error``. The
 header beat of a step-data packet clears the ready state, so a strobe that
 arrives inside a step-data packet is an overrun, and so is a strobe with no
@@ -329,6 +330,34 @@ the last beat of its step data, or of a write to the step's page. A strobe
 on that very edge is an overrun. For example, with the last voltage beat
 taken on edge 100, a strobe sampled on edge 100 is an overrun, and one
 sampled on edge 101 is accepted.
+
+Strobes under ``bist_mode``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4, a strobe refused while ``bist_mode`` is 1 on the edge after
+the strobe edge is ignored: it is not accepted, not counted in
+``OVERRUN_COUNT`` or ``STEP_COUNT``, and sets no ``OVERRUN``, so
+``status_error`` does not rise for it. The area-solver tiles may therefore
+keep their strobes running through a memory test. This covers the strobes
+refused for missing or partly received step data and for a page write in
+progress, since ``bist_mode`` holds the input stream. A strobe that arrives
+while a solve is running or while its current packet is waiting or being
+sent is an overrun also under ``bist_mode``, since it would be refused
+without ``bist_mode`` too. Up to release 1.3 every refused strobe was an
+overrun.
+
+The edge after the strobe edge decides. If ``bist_mode`` is first sampled 1
+on edge ``R`` and last sampled 1 on edge ``F``, a strobe sampled on an edge
+from ``R - 1`` to ``F - 1`` is judged under ``bist_mode``, and strobes sampled
+on ``R - 2`` or earlier and on ``F`` or later are judged as above. For example,
+with ``bist_mode`` sampled 1 on edges 300 to 10,600 and the block idle with no
+new step data, a strobe sampled on edge 298 is an overrun, strobes sampled on
+edges 299 to 10,599 are ignored, and a strobe sampled on edge 10,600 is an
+overrun again, since no step data can have been taken while ``bist_mode`` held
+the input stream. Step data that was ready before ``bist_mode`` rose stays
+ready through the BIST run, so a strobe on edge 10,600 or later is then
+accepted, as a cold start, although the run overwrote the coefficient pages
+that the solve reads: load the pages and the step data again first.
 
 The solve uses the page named by the step data and the threshold in force
 at the strobe. Up to three beats of the packet can still be on their way to
@@ -374,14 +403,16 @@ Requests on one resource
    * - Configuration read while an earlier response is still waiting
      - Held at its header until the earlier response has been sent
    * - Input traffic while ``bist_mode`` is 1
-     - Held (``s_axis_tready`` low). Strobes are overruns.
+     - Held (``s_axis_tready`` low). Strobes are ignored and not counted
+       (from release 1.4; overruns up to release 1.3), unless a solve is
+       running or its current packet is waiting or being sent.
    * - ``bist_mode`` raised during a solve
      - Not allowed. The step completes with its packet and counters, but its
        currents are undefined.
    * - ``bist_mode`` raised while a current packet is waiting or being sent
      - The packet is still sent whole, with its header, 16 data beats and
        ``tlast``, and ``status_done``, ``status_busy`` and the counters
-       behave as for any packet. The vector memories' read port belongs to
+       behave as for any packet. A strobe until its last beat is an overrun. The vector memories' read port belongs to
        the BIST collar from then on, so data beats whose currents are read
        after ``bist_mode`` rose carry stale data. The next step is a cold
        start.
