@@ -816,6 +816,48 @@ cluster's lower left corner, fixed and marked do-not-touch, so that
 placement works round them and repair, the clock tree, routing and fill
 leave them as placed. The scan stitch leaves the spare flops off the chains.
 
+Spares used by an ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO that takes spares writes the list ``eco/spares_used.csv``,
+one spare a line after a header line. Lines that begin with ``#`` are
+comments, and a field that holds a comma is quoted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``spare``
+     - Instance name (``spare_c12_aoi21_0``)
+   * - ``type``
+     - Master (``AOI21x1_ASAP7_75t_R``)
+   * - ``cluster``
+     - Cluster (``c12``)
+   * - ``pins``
+     - Every signal pin with its net after the ECO, net names unescaped
+       (``A1=net_a;A2=net_b;B=net_c;Y=eco_overrun_0``). An empty net
+       (``Y=``) means the pin is left open.
+   * - ``distance_um``
+     - Distance from the spare to the pins of the nets it joins, a number
+       kept for the record
+   * - ``cuts``
+     - The functional nets it cuts into, free text and possibly empty
+
+A used spare stays where it was placed, fixed, and still counts for its
+cluster. Every pin must be on exactly the net that the list gives it, and
+no pin may stay on a tie net, which is any ``spare_cNN_hi`` or
+``spare_cNN_lo`` net and any net with a TIEHI or TIELO cell on it. A clock
+or scan net is allowed only where the list names it, so a flop's clock
+goes on a leaf net only as listed. Tie cells are never used and keep their
+nets. A spare whose inputs have left their tie net but which is not on the
+list breaks the rules as before. The grid's cover is still counted over
+every spare, used ones too, and every row site must lie within 30 um of
+every type, so a missing cluster is still found. The cover that the unused
+spares leave is reported for each type, and the record gives it. An ECO uses
+up spares, so that cover can exceed 30 um where a cluster's only spare of a
+type was taken.
+
 Derived sizes and margins
 -------------------------
 

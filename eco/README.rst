@@ -86,3 +86,24 @@ detail. Setup and hold repair, on global-route wires and again on extracted
 ones, may change only those nets and the cells on them, with the start cells
 locked. Each filler then comes back under its own name wherever its sites
 are still free, and new fillers fill the rest.
+
+Used spares
+-----------
+
+An ECO that takes spare cells commits its list of them,
+``eco/spares_used.csv`` (the specification, section Spares used by an
+ECO). The spare check then reads the ECO'd DEF with the list:
+
+.. code-block:: sh
+
+   make check_spares_eco ECO_DEF=build/eco/final.def
+   make check_spares_bad ECO_DEF=build/eco/final.def
+
+``ECO_SPARES`` names another list. The check holds the unused spares to the
+rules of the base layout and each used spare to the nets of its line, and
+prints the cover of each type over the unused spares as one line
+(``cover type=nand2 worst_um=28.485 ... beyond_reach=0 reach_um=30 unused=79``).
+With ``ECO_DEF`` set, ``check_spares_bad`` also runs ``check_spares_eco_bad``,
+which puts one input of the first listed spare back on its cluster's low tie
+net, in the DEF and in a copy of the list, and requires the check to fail.
+Without ``ECO_DEF`` both ECO targets stop with an error.

@@ -2,6 +2,8 @@
 """Spare-cell clusters of a placed or routed DEF against the spare rules of the layout settings."""
 
 import argparse
+import csv
+import math
 import os
 import re
 import shutil
@@ -36,6 +38,9 @@ SECTION = re.compile(r"^[ \t]*(COMPONENTS|NETS|PINS|SPECIALNETS|VIAS|REGIONS|GRO
                      r"(.*?)^[ \t]*END[ \t]+\1\b[^\n]*", re.M | re.S)
 TIE_NAME = re.compile(r"spare_c(\d{2,})_(tiehi|tielo)(?:_(\d+))?")
 SPARE_NAME = re.compile(r"spare_c(\d{2,})_(\w+)_(\d+)")
+TIE_NET_NAME = re.compile(r"spare_c\d{2,}_(?:hi|lo)")
+TIE_MASTER = re.compile(r"TIE(?:HI|LO)")
+USED_COLUMNS = ("spare", "type", "cluster", "pins", "distance_um", "cuts")
 
 
 class CheckError(Exception):
@@ -248,6 +253,62 @@ def read_def(path):
     return design
 
 
+# List of used spares
+
+def read_used(path):
+    if not os.path.exists(path):
+        raise CheckError(f"missing spare list {path}")
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        lines = [(number, line) for number, line in enumerate(handle, 1)
+                 if line.strip() and not line.lstrip().startswith("#")]
+    if not lines:
+        raise CheckError(f"{path} has no header line")
+
+    # Each line is one record, so a quoted field never spans lines
+    def fields(number, line):
+        try:
+            return [field.strip() for field in next(csv.reader([line]))]
+        except csv.Error as error:
+            raise CheckError(f"{path} line {number}: {error}") from None
+
+    number, line = lines[0]
+    header = fields(number, line)
+    if sorted(header) != sorted(USED_COLUMNS):
+        raise CheckError(f"{path} line {number}: columns {','.join(header)}, not {','.join(USED_COLUMNS)}")
+
+    used = {}
+    for number, line in lines[1:]:
+        values = fields(number, line)
+        if len(values) != len(header):
+            raise CheckError(f"{path} line {number}: {len(values)} fields, not {len(header)} "
+                             f"(a cuts text with commas must be quoted)")
+        row = dict(zip(header, values))
+        where = f"{path} line {number}"
+        spare = unescape(row["spare"])
+        if not spare:
+            raise CheckError(f"{where}: no spare named")
+        if spare in used:
+            raise CheckError(f"{where}: {spare} listed again (first on line {used[spare]['line']})")
+        if not re.fullmatch(r"c\d{2,}", row["cluster"]):
+            raise CheckError(f"{where}: cluster {row['cluster']!r} is not cNN")
+        try:
+            distance = float(row["distance_um"])
+        except ValueError:
+            distance = math.nan
+        if not math.isfinite(distance):
+            raise CheckError(f"{where}: distance_um {row['distance_um']!r} is no number")
+        pins = {}
+        for item in row["pins"].split(";"):
+            pin, equals, net = (part.strip() for part in item.partition("="))
+            if not pin or not equals or not re.fullmatch(r"\w+", pin):
+                raise CheckError(f"{where}: pin entry {item.strip()!r} is not PIN=NET")
+            if pin in pins:
+                raise CheckError(f"{where}: pin {pin} of {spare} listed twice")
+            pins[pin] = unescape(net)
+        used[spare] = {"line": number, "type": row["type"], "cluster": row["cluster"], "pins": pins}
+    return used
+
+
 # Coverage
 
 def coverage(sites_by_y, centres, reach):
@@ -281,13 +342,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("settings", nargs="?", default="flow/settings.tcl")
-    args = parser.parse_args()
+    parser.add_argument("--used", metavar="CSV",
+                        help="list of the spares that an ECO uses (spare,type,cluster,pins,distance_um,cuts)")
+    args = parser.parse_intermixed_args()
     started = time.time()
 
     try:
         rules = read_settings(args.settings)
         masters, sites = read_lefs(rules["lefs"])
         design = read_def(args.def_file)
+        listed = read_used(args.used) if args.used else None
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"FAIL inputs: {error}")
         print("0 passed, 1 failed")
@@ -358,6 +422,13 @@ def main():
     check("names", name_faults, f"{len(spares)} spares and {len(tie_cells)} tie cells, names and masters "
           f"as in spare_mix ({rules['vt']} cells)")
 
+    # Spares taken by the ECO, which the checks below hold to the list instead
+    by_plain = {unescape(name): name for name in components}
+    used = set()
+    if listed is not None:
+        used = {by_plain[plain] for plain in listed if by_plain.get(plain) in spares}
+    unused = {name: role for name, role in spares.items() if name not in used}
+
     roles = {**spares, **tie_cells}
     clusters = defaultdict(list)
     for name, (cluster, _) in sorted(roles.items(), key=lambda item: int(item[1][0])):
@@ -375,7 +446,8 @@ def main():
             complete_faults.append(f"spare_c{cluster} has {', '.join(short)}")
     check("clusters complete", complete_faults,
           f"{len(clusters)} clusters, each with {sum(count for _, count in mix.values())} spares of "
-          f"{len(mix)} types, a tie-high and a tie-low cell", len(clusters))
+          f"{len(mix)} types, a tie-high and a tie-low cell"
+          + (f", spares used {len(used)}" if listed is not None else ""), len(clusters))
 
     # Outlines and centres (database units)
     def outline(name):
@@ -455,6 +527,11 @@ def main():
                                   f"of spare_c{spares[owner][0]}")
             elif pin not in signal_pins(owner, ("INPUT",)):
                 net_faults.append(f"{unescape(net)} of spare_c{cluster} reaches output {unescape(owner)} {pin}")
+    if listed is not None:
+        for name, pin in sorted(tie_output.items()):
+            count = len(nets_of.get((name, pin), []))
+            if count != 1:
+                net_faults.append(f"{unescape(name)} {pin} is {'open' if not count else f'on {count} nets'}")
     spare_pins = {pin for name in roles for pin in signal_pins(name, ("INPUT", "OUTPUT", "INOUT"))}
     net_faults += [f"{unescape(net)} takes pin {pin} of every cell" for net, pin in wildcards if pin in spare_pins]
     check("tie nets", net_faults, f"{len(tie_nets)} tie nets, each with one tie cell and inputs of "
@@ -477,7 +554,7 @@ def main():
     # Spare inputs tied
     input_faults = []
     tied_inputs = 0
-    for name, (cluster, _) in sorted(spares.items()):
+    for name, (cluster, _) in sorted(unused.items()):
         for pin in signal_pins(name, ("INPUT",)):
             nets = nets_of.get((name, pin), [])
             if not nets:
@@ -489,13 +566,13 @@ def main():
                                     f"spare_c{cluster} ({describe(nets[0])})")
             else:
                 tied_inputs += 1
-    check("tie inputs", input_faults, f"{tied_inputs} spare inputs, each on a tie net of its own cluster",
-          tied_inputs)
+    check("tie inputs", input_faults, f"{tied_inputs} {'unused ' if listed is not None else ''}spare inputs, "
+          f"each on a tie net of its own cluster", tied_inputs)
 
     # Spare outputs open
     output_faults = []
     outputs = 0
-    for name in sorted(spares):
+    for name in sorted(unused):
         for pin in signal_pins(name, ("OUTPUT", "INOUT")):
             outputs += 1
             for net in nets_of.get((name, pin), []):
@@ -503,13 +580,26 @@ def main():
                     other = next(connection for connection in design["nets"][net] if connection != (name, pin))
                     output_faults.append(f"{unescape(name)} {pin} on {unescape(net)} with "
                                          f"{unescape(other[0])} {other[1]}")
-    check("outputs open", output_faults, f"{outputs} spare outputs, none on a net with another pin", outputs)
+    check("outputs open", output_faults, f"{outputs} {'unused ' if listed is not None else ''}spare outputs, "
+          f"none on a net with another pin", outputs)
 
     # Spare flops off the scan and clock nets
     scan_ports = set(rules["scan_ports"])
+
+    def net_kind(net):
+        others = [(owner, other) for owner, other in design["nets"][net]
+                  if owner not in spares and owner not in tie_cells]
+        if not others:
+            return None
+        clock = any(owner != "PIN" and masters[components[owner]["master"]]["pins"]
+                    .get(other, {}).get("use") == "CLOCK" for owner, other in others)
+        scan = any((owner == "PIN" and re.sub(r"\[.*", "", unescape(other)) in scan_ports)
+                   or (owner != "PIN" and other in ("SE", "SI")) for owner, other in others)
+        return "clock" if clock else "scan" if scan else "functional"
+
     scan_faults = []
     checked = 0
-    for name, (cluster, _) in sorted(spares.items()):
+    for name, (cluster, _) in sorted(unused.items()):
         inputs = signal_pins(name, ("INPUT",))
         for pin in SCAN_CLOCK_PINS:
             if pin not in inputs:
@@ -518,18 +608,67 @@ def main():
             for net in nets_of.get((name, pin), []):
                 if own_tie_net(net, cluster):
                     continue
-                others = [(owner, other) for owner, other in design["nets"][net]
-                          if owner not in spares and owner not in tie_cells]
-                if not others:
-                    continue
-                clock = any(owner != "PIN" and masters[components[owner]["master"]]["pins"]
-                            .get(other, {}).get("use") == "CLOCK" for owner, other in others)
-                scan = any((owner == "PIN" and re.sub(r"\[.*", "", unescape(other)) in scan_ports)
-                           or (owner != "PIN" and other in ("SE", "SI")) for owner, other in others)
-                kind = "clock net" if clock else "scan net" if scan else "functional net"
-                scan_faults.append(f"{unescape(name)} {pin} on {kind} {unescape(net)}")
-    check("scan and clock", scan_faults, f"{checked} CLK, SE and SI pins of spare flops, none on a "
-          f"scan or clock net", checked)
+                kind = net_kind(net)
+                if kind:
+                    scan_faults.append(f"{unescape(name)} {pin} on {kind} net {unescape(net)}")
+    check("scan and clock", scan_faults, f"{checked} CLK, SE and SI pins of {'unused ' if listed is not None else ''}"
+          f"spare flops, none on a scan or clock net", checked)
+
+    # Used spares against the list
+    if listed is not None:
+        def tie_net(net):
+            return (net in tie_nets or TIE_NET_NAME.fullmatch(unescape(net)) is not None
+                    or any(owner in components and TIE_MASTER.match(components[owner]["master"])
+                           for owner, _ in design["nets"][net]))
+
+        used_faults = [] if listed else [f"{args.used} lists no spare"]
+        listed_pins = 0
+        special = []
+        for plain, entry in sorted(listed.items()):
+            name = by_plain.get(plain)
+            if name is None:
+                used_faults.append(f"{plain} (line {entry['line']}) is not in the DEF")
+                continue
+            if name in tie_cells:
+                used_faults.append(f"{plain} (line {entry['line']}) is a tie cell, which is never used")
+                continue
+            if name not in spares:
+                used_faults.append(f"{plain} (line {entry['line']}) is no spare of spare_mix")
+                continue
+            cluster = spares[name][0]
+            master = components[name]["master"]
+            if entry["type"] != master:
+                used_faults.append(f"{plain} is {master}, listed as {entry['type']}")
+            if entry["cluster"] != f"c{cluster}":
+                used_faults.append(f"{plain} is in c{cluster}, listed in {entry['cluster']}")
+            pins = signal_pins(name, ("INPUT", "OUTPUT", "INOUT"))
+            unknown = [pin for pin in entry["pins"] if pin not in pins]
+            if unknown:
+                used_faults.append(f"{plain} has no pin {' '.join(unknown)} ({master})")
+            for pin in pins:
+                nets = nets_of.get((name, pin), [])
+                net = unescape(nets[0]) if len(nets) == 1 else ""
+                wanted = entry["pins"].get(pin)
+                if len(nets) > 1:
+                    used_faults.append(f"{plain} {pin} is on {len(nets)} nets")
+                elif wanted is None:
+                    used_faults.append(f"{plain} {pin} on {net or 'no net'}, not in the list")
+                elif wanted != net:
+                    kind = net_kind(nets[0]) if nets else None
+                    used_faults.append(f"{plain} {pin} on {f'{kind} net ' if kind else ''}{net or 'no net'}, "
+                                       f"listed on {wanted or 'no net'}")
+                else:
+                    listed_pins += 1
+                    kind = net_kind(nets[0]) if nets else None
+                    if kind in ("clock", "scan"):
+                        special.append(f"{plain} {pin} on {kind} net {net}")
+                if len(nets) == 1 and tie_net(nets[0]):
+                    used_faults.append(f"{plain} {pin} on tie net {net}")
+        detail = (f"{len(used)} listed and found ({', '.join(sorted(unescape(name) for name in used))}), "
+                  f"{listed_pins} pins on the nets the list names, none on a tie net")
+        if special:
+            detail += f"; listed on clock or scan nets: {', '.join(special)}"
+        check("used spares", used_faults, detail, len(used))
 
     # Coverage, in half database units to keep every centre on an integer
     sites_by_y = defaultdict(list)
@@ -543,12 +682,19 @@ def main():
         xs = 2 * x + width + 2 * step_x * np.arange(count_x, dtype=np.int64)
         for j in range(count_y):
             sites_by_y[2 * (y + j * step_y) + height].append(xs)
+    # The grid's cover counts every spare, used ones too, since an ECO only
+    # uses up what the grid placed. The cover that the unused spares leave is
+    # reported by type.
     centres = defaultdict(list)
+    unused_centres = defaultdict(list)
     for name, (_, kind) in roles.items():
         box = outline(name)
         centres[kind].append((box[0] + box[2], box[1] + box[3]))
+        if name not in used:
+            unused_centres[kind].append((box[0] + box[2], box[1] + box[3]))
     reach = 2 * round(rules["reach"] * units)
     half = 2 * units
+    cover_lines = []
     if row_faults or not sites_by_y:
         check("coverage", row_faults or [f"no rows in {args.def_file}"], "")
     else:
@@ -557,6 +703,20 @@ def main():
         found, site_count = coverage(sites_by_y, {kind: centres[kind] for kind in kinds if centres.get(kind)},
                                      reach)
         faults = [f"no {kind} cell anywhere" for kind in missing]
+
+        # Cover left by the unused spares, one line a type
+        if listed is not None:
+            left, _ = coverage(sites_by_y, {kind: unused_centres[kind] for kind in kinds
+                                            if unused_centres.get(kind)}, reach)
+            for kind in kinds:
+                if kind in left:
+                    distance, x, y, beyond = left[kind]
+                    where = f"worst_um={distance / half:.3f} x_um={x / half:.3f} y_um={y / half:.3f}"
+                else:
+                    where, beyond = "worst_um=none x_um=none y_um=none", site_count
+                cover_lines.append(f"cover type={kind} {where} beyond_reach={beyond} "
+                                   f"reach_um={rules['reach']:g} unused={len(unused_centres.get(kind, []))}")
+
         if not found:
             faults = [f"no spare or tie cell of any type, {site_count} sites"]
             found = {kind: (0, 0, 0, 0) for kind in kinds}
@@ -565,6 +725,8 @@ def main():
         worst = (f"worst site ({x / half:.3f}, {y / half:.3f}) {distance / half:.3f} um from the nearest "
                  f"{worst_kind}")
         summary = f"{site_count} sites, {worst}, reach {rules['reach']:g} um"
+        if listed is not None:
+            summary += f", used spares counted ({len(used)} used)"
         short = [f"{kind} {found[kind][3]}" for kind in sorted(found, key=lambda kind: -found[kind][3])
                  if found[kind][3]]
         if short:
@@ -590,6 +752,8 @@ def main():
     for name, ok, detail in results:
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         failed += 0 if ok else 1
+    for line in cover_lines:
+        print(line)
     print(f"note: {time.time() - started:.1f} s")
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
