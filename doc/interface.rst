@@ -343,8 +343,10 @@ refused for missing or partly received step data and for a page write in
 progress, since ``bist_mode`` holds the input stream. A strobe that arrives
 while a solve is running or while its current packet is waiting or being
 sent is an overrun also under ``bist_mode``, since it would be refused
-without ``bist_mode`` too. Up to release 1.3 every refused strobe was an
-overrun.
+without ``bist_mode`` too. As without ``bist_mode``, the packet counts as
+sent from the edge that takes its last beat, so a strobe sampled on that
+edge is not refused for the packet. Up to release 1.3 every refused strobe
+was an overrun.
 
 The edge after the strobe edge decides. If ``bist_mode`` is first sampled 1
 on edge ``R`` and last sampled 1 on edge ``F``, a strobe sampled on an edge
@@ -358,6 +360,11 @@ the input stream. Step data that was ready before ``bist_mode`` rose stays
 ready through the BIST run, so a strobe on edge 10,600 or later is then
 accepted, as a cold start, although the run overwrote the coefficient pages
 that the solve reads: load the pages and the step data again first.
+
+These edges are those of the RTL, and of a chip that drives ``bist_mode``
+from a register on ``clk``. The mode input is not timed (see Ports), so a
+strobe within one cycle of a change of ``bist_mode`` may be judged either way
+when ``bist_mode`` comes from elsewhere.
 
 The solve uses the page named by the step data and the threshold in force
 at the strobe. Up to three beats of the packet can still be on their way to
@@ -412,7 +419,9 @@ Requests on one resource
    * - ``bist_mode`` raised while a current packet is waiting or being sent
      - The packet is still sent whole, with its header, 16 data beats and
        ``tlast``, and ``status_done``, ``status_busy`` and the counters
-       behave as for any packet. A strobe until its last beat is an overrun. The vector memories' read port belongs to
+       behave as for any packet. A strobe sampled before the edge that
+       takes its last beat is an overrun. One sampled on that edge or later
+       is ignored while ``bist_mode`` is 1. The vector memories' read port belongs to
        the BIST collar from then on, so data beats whose currents are read
        after ``bist_mode`` rose carry stale data. The next step is a cold
        start.
