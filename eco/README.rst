@@ -107,3 +107,91 @@ With ``ECO_DEF`` set, ``check_spares_bad`` also runs ``check_spares_eco_bad``,
 which puts one input of the first listed spare back on its cluster's low tie
 net, in the DEF and in a copy of the list, and requires the check to fail.
 Without ``ECO_DEF`` both ECO targets stop with an error.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO changes connections and wires, and no cell. The patch
+connects spare cells (``spare_cNN_TYPE_K``) to functional nets and moves
+reader pins onto their outputs, with two commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``eco_net NAME``
+     - Creates a net
+   * - ``eco_connect INST PIN NET``
+     - Takes ``INST/PIN`` off its present net, if any, and puts it on ``NET``
+
+The touched nets are the old and the new net of every ``eco_connect`` and
+the created nets. Only they are routed again, and every other wire, via and
+the supply nets stay exactly as released. For example, a NAND2 of cluster
+c05 that reads two nets and drives an inverter and a cut pin:
+
+.. code-block:: tcl
+
+   eco_net eco_test_0
+   eco_connect spare_c05_nand2_0 A _008743_
+   eco_connect spare_c05_nand2_0 B _034606_
+   eco_connect spare_c05_nand2_0 Y eco_test_0
+   eco_connect spare_c05_inv_0 A eco_test_0
+   eco_connect _076544_ A eco_test_0
+
+The layout stage of ``eco.mk`` runs these steps in ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+     - Outputs
+   * - ``metal.tcl``
+     - Reads ``build/flow/fill.odb``, applies the patch and writes the
+       netlist. Every net that is not touched is made special, with its
+       wires and vias as special wires, so that the routers see them as
+       fixed shapes. The touched nets lose their wires and are routed
+       globally and in detail.
+     - ``route.def``, ``final.v``, ``touched_nets.tsv``, ``eco_drc.rpt``,
+       ``dont_touch.txt``
+   * - ``splice_def.py``
+     - Replaces the touched nets' entries in the released ``final.def`` with
+       those of ``route.def`` and adds the new nets. Every other line stays
+       as released.
+     - ``final.def``
+   * - ``metal_finish.tcl``
+     - Runs twice, first on the released DEF (``ECO_SIDE=before``), then on
+       the spliced one. Each run checks the wiring, the design rules of the
+       whole layout and the antennas, and times the worst setup and hold
+       path through each touched net at both corners. The second run puts
+       back the base's ``dont_touch`` marks, which a DEF does not carry, and
+       writes the database.
+     - ``eco_nets.rpt``, ``final_drc.rpt``, ``antenna.rpt``, ``eco.odb``,
+       ``before/``
+   * - ``compare_def.py``
+     - Compares the released and the spliced DEF and fails on any change
+       outside the touched nets
+     - ``compare.rpt``
+
+``compare_def.py`` also serves alone, to list which nets two DEFs of the
+design differ in and on which layers:
+
+.. code-block:: sh
+
+   python3 eco/compare_def.py build/flow/final.def build/eco_metal/final.def \
+       --expect build/eco_metal/touched_nets.tsv
+
+The header, vias, rules, regions, components (fillers among them), pins,
+blockages, special nets and groups must be identical as text. Nets are
+compared by their pins and by their metal as a set of segments, vias and
+patches, so the same wire written in another order counts as unchanged.
+
+A whole touched net is routed again, also a long one that only lost a
+reader, so its slack can move by some ps either way: in the tests, a BIST
+address net of 98 um that lost one reader came back 10 um shorter and 9 ps
+worse in setup. The ``before`` column of ``eco_nets.rpt`` gives the
+release's worst path through the same net, which is another path where the
+patch changes the logic around it. A spare cell that was given to the
+patch keeps its ``dont_touch`` mark, like every other cell and net of the
+base. ``metal_tests/`` holds the patches with which the stage was tried.

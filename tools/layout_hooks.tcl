@@ -23,3 +23,10 @@ proc flow_routed_repair {rounds setup_margin hold_margin drc_report} {
     -extract_args [list -ext_model_file $::rc_rules] \
     -route_args [list -output_drc $drc_report]
 }
+
+# Detailed route of a metal-only ECO's nets. Antennas are cured with metal
+# alone, because the default cure may add cells.
+proc flow_route_metal_eco {drc_report iterations} {
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations \
+    -bridge_antennas -verbose 1
+}
