@@ -179,8 +179,8 @@ design differ in and on which layers:
 
 .. code-block:: sh
 
-   python3 eco/compare_def.py build/flow/final.def build/eco_metal/final.def \
-       --expect build/eco_metal/touched_nets.tsv
+   python3 eco/compare_def.py build/flow/final.def build/eco/final.def \
+       --expect build/eco/touched_nets.tsv
 
 The header, vias, rules, regions, components (fillers among them), pins,
 blockages, special nets and groups must be identical as text. Nets are

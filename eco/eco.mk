@@ -1,14 +1,11 @@
 # ECO stages on a routed release: sources, base check, synthesis, patch,
 # layout and GDS
 #
-# Not included by the Makefile. Release 1.2 was built by these stages as the
-# functional ECO of release 1.1 (the commit of release 1.2 holds the patch
-# files that they read: eco/rtl.patch, eco/bench.patch, eco/patch.tcl and
-# eco/base.sha256). An ECO on a later release includes this file from the
-# Makefile and commits its own four files: the RTL and bench patches, the
-# released DEF's and netlist's digests, and the computed patch. The new RTL is
-# synthesized, compared with the released netlist register by register
-# (eco/eco_patch.py), and the patch is applied to the base by eco/layout.tcl.
+# Release 1.4 is a metal-only ECO of release 1.3: the new RTL is synthesized,
+# eco/spare_patch.py maps the change onto spare cells of the routed netlist,
+# and the layout stage routes only the nets whose pins change. The committed
+# files are the RTL and bench patches, the digests of the released layout,
+# the computed patch and the list of spares it uses.
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -21,7 +18,7 @@ $(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(ECO_SOURCE_FILES) FORCE
 	    && for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done,\
 	    $(ECO_SRC)/rtl/lsv.sv)
 
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
 $(ECO_RTL): $(ECO_DIR)/src.stamp ;
 
 # Synthesis of the new RTL, as for the base
@@ -32,33 +29,50 @@ $(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DIR)/src.stamp $(SYNTH_SDC) constraints/comm
 	    2>&1 | tee $(ECO_SYNTH_DIR)/synth.log,$(ECO_SYNTH_NETLIST))
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp ;
 
-# The base is the released layout: its DEF and synthesized netlist must carry
-# the digests that the sign-off run of release 1.1 read. Its GDS cannot, since
-# the merge of release 1.1 wrote the time of writing into the GDS headers.
+# The base is the released layout: its DEF, routed netlist and synthesized
+# netlist must carry the digests of release 1.3. Its GDS cannot, since the
+# merge writes the time of writing into the GDS headers.
 $(ECO_DIR)/base.stamp: eco/base.sha256 $(FLOW_DIR)/fill.stamp FORCE
 	$(call stage,mkdir -p $(ECO_DIR) && sed 's#  #  $(BUILD)/#' eco/base.sha256 | sha256sum --check --strict,)
 
 # The patch, computed from the released netlist and the new one, must equal the
-# committed eco/patch.tcl, which the layout applies, and the sign-off's [frozen]
-# table must list what it adds and removes
+# committed eco/patch.tcl, which the layout applies, and the committed list of
+# the spares that it uses
 ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-$(ECO_DIR)/patch.stamp: eco/eco_patch.py eco/patch.tcl eco/frozen_except.py signoff/lsv.toml \
-    $(FLOW_DIR)/fill.stamp $(ECO_SYNTH_DIR)/synth.stamp FORCE
-	$(call stage,$(PYTHON) eco/eco_patch.py --old $(FLOW_DIR)/final.v --new $(ECO_SYNTH_NETLIST) \
-	    --lib-dir $(ECO_LIB_DIR) --out $(ECO_DIR)/patch.tcl --summary $(ECO_DIR)/patch_summary.txt \
+ECO_CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+$(ECO_DIR)/patch.stamp: eco/spare_patch.py eco/eco_patch.py eco/patch.tcl eco/spares_used.csv \
+    $(ECO_DIR)/base.stamp $(ECO_SYNTH_DIR)/synth.stamp FORCE
+	$(call stage,$(PYTHON) eco/spare_patch.py --old $(FLOW_DIR)/final.v --new $(ECO_SYNTH_NETLIST) \
+	    --def $(FLOW_DIR)/final.def --lef $(ECO_CELL_LEFS) --lib-dir $(ECO_LIB_DIR) --net-prefix eco_overrun \
+	    --out $(ECO_DIR)/patch.tcl --spares $(ECO_DIR)/spares_used.csv --summary $(ECO_DIR)/patch_summary.txt \
 	    > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; false; } \
 	    && { cmp -s eco/patch.tcl $(ECO_DIR)/patch.tcl \
 	    || { echo "eco/patch.tcl differs from the computed $(ECO_DIR)/patch.tcl"; false; }; } \
-	    && $(PYTHON) eco/frozen_except.py eco/patch.tcl --check signoff/lsv.toml,\
+	    && { cmp -s eco/spares_used.csv $(ECO_DIR)/spares_used.csv \
+	    || { echo "eco/spares_used.csv differs from the computed $(ECO_DIR)/spares_used.csv"; false; }; },\
 	    $(ECO_DIR)/patch.tcl)
 
-# The patch on the routed, filled base
-$(ECO_DIR)/layout.stamp: eco/layout.tcl eco/patch.tcl $(ROUTE_SETTINGS) $(ECO_DIR)/base.stamp \
-    $(ECO_DIR)/patch.stamp FORCE
-	$(call stage,ECO_BUILD=$(ECO_DIR) ECO_PATCH=eco/patch.tcl $(PNR) eco/layout.tcl > $(ECO_DIR)/layout.log 2>&1 \
-	    || { tail -30 $(ECO_DIR)/layout.log; false; },\
-	    $(ECO_DIR)/eco.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/scan_order.txt \
-	    $(ECO_DIR)/eco_drc.rpt)
+# The patch on the routed, filled base: a route session on the released
+# database, the splice of the touched nets into the released DEF, the checks
+# and timing of the release through those nets, the same for the spliced
+# layout with its database, and the comparison with the release, which fails
+# on any change outside the touched nets
+ECO_LAYOUT_SCRIPTS := eco/metal.tcl eco/metal_finish.tcl eco/splice_def.py eco/compare_def.py eco/def_text.py
+$(ECO_DIR)/layout.stamp: $(ECO_LAYOUT_SCRIPTS) eco/patch.tcl $(ROUTE_SETTINGS) $(FLOW_SDC_FILES) \
+    $(ECO_DIR)/base.stamp $(ECO_DIR)/patch.stamp FORCE
+	$(call stage,mkdir -p $(ECO_DIR) \
+	    && ECO_BUILD=$(ECO_DIR) ECO_PATCH=eco/patch.tcl $(PNR) eco/metal.tcl > $(ECO_DIR)/route.log 2>&1 \
+	    && $(PYTHON) eco/splice_def.py --base $(FLOW_DIR)/final.def --routed $(ECO_DIR)/route.def \
+	        --nets $(ECO_DIR)/touched_nets.tsv --lef $(GDS_LEFS) --out $(ECO_DIR)/final.def \
+	        > $(ECO_DIR)/splice.log 2>&1 \
+	    && ECO_BUILD=$(ECO_DIR) ECO_SIDE=before ECO_BASE_DEF=$(FLOW_DIR)/final.def $(PNR) eco/metal_finish.tcl \
+	        > $(ECO_DIR)/before.log 2>&1 \
+	    && ECO_BUILD=$(ECO_DIR) $(PNR) eco/metal_finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
+	    && $(PYTHON) eco/compare_def.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def \
+	        --expect $(ECO_DIR)/touched_nets.tsv --report $(ECO_DIR)/compare.rpt > /dev/null \
+	    || { tail -n 30 $(ECO_DIR)/*.log $(ECO_DIR)/compare.rpt 2>/dev/null; false; },\
+	    $(ECO_DIR)/final.def $(ECO_DIR)/eco.odb $(ECO_DIR)/final.v $(ECO_DIR)/eco_drc.rpt \
+	    $(ECO_DIR)/final_drc.rpt $(ECO_DIR)/eco_nets.rpt $(ECO_DIR)/before/eco_nets.rpt $(ECO_DIR)/compare.rpt)
 
 $(ECO_DIR)/gds.stamp: scripts/merge_gds.py $(ECO_DIR)/layout.stamp FORCE
 	$(call stage,$(PYTHON) scripts/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -66,18 +80,57 @@ $(ECO_DIR)/gds.stamp: scripts/merge_gds.py $(ECO_DIR)/layout.stamp FORCE
 	    > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; false; },$(ECO_DIR)/final.gds)
 
 ECO_STAGES := $(foreach name,src base patch layout gds,$(ECO_DIR)/$(name).stamp)
-.PHONY: eco
+.PHONY: eco eco_layers
 eco: $(ECO_STAGES)
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/eco.odb $(ECO_DIR)/scan_order.txt: $(ECO_DIR)/layout.stamp ;
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/eco.odb $(ECO_DIR)/eco_drc.rpt: $(ECO_DIR)/layout.stamp ;
 $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp ;
+
+$(ECO_SRC)/rtl/%: $(ECO_DIR)/src.stamp ;
+$(ECO_SRC)/tb/%: $(ECO_DIR)/src.stamp ;
+$(ECO_SRC)/tests/%: $(ECO_DIR)/src.stamp ;
+
+# The new cases, run on release 1.3's RTL, must fail there with exactly the
+# lines of eco/fails-release-1.3.txt, the reason for the RTL change. The run
+# bist_strobe_last is a listed miss of release 1.4: it must fail on the new RTL
+# with the lines of eco/misses-release-1.4.txt (the testbench notes give why).
+ECO_FAIL_RUNS := bist_strobe
+ECO_MISS_RUNS := bist_strobe_last
+# $(call eco_runs,RTL,RUNS,FOLDER)
+eco_runs = for run in $(2); do \
+	    printf '%s\n' $(1) $(ECO_SRC)/tb/macros/*.v $(ECO_SRC)/tb/lsv_tb.sv +incdir+$(ECO_SRC)/tb \
+	        +test=$$run > $(3)/$$run.f; \
+	    $(call bench_run,$(3)/$$run.f) > $(3)/$$run.log 2>&1; \
+	    grep '^BENCH FAIL' $(3)/$$run.log; \
+	done > $(3)/lines.txt; \
+	cat $(3)/lines.txt
+.PHONY: eco_fails_base eco_misses
+eco_fails_base: $(ECO_DIR)/src.stamp eco/fails-release-1.3.txt
+	@mkdir -p $(ECO_DIR)/fails
+	@$(call eco_runs,$(BASE_RTL),$(ECO_FAIL_RUNS),$(ECO_DIR)/fails); \
+	if diff eco/fails-release-1.3.txt $(ECO_DIR)/fails/lines.txt; then \
+	    echo "eco_fails_base: the new cases fail on release 1.3's RTL as recorded"; \
+	else \
+	    echo "eco_fails_base: FAIL, the lines differ from eco/fails-release-1.3.txt"; false; \
+	fi
+
+eco_misses: $(ECO_DIR)/src.stamp eco/misses-release-1.4.txt
+	@mkdir -p $(ECO_DIR)/misses
+	@$(call eco_runs,$(ECO_RTL),$(ECO_MISS_RUNS),$(ECO_DIR)/misses); \
+	if diff eco/misses-release-1.4.txt $(ECO_DIR)/misses/lines.txt; then \
+	    echo "eco_misses: the listed miss fails on release 1.4's RTL as recorded"; \
+	else \
+	    echo "eco_misses: FAIL, the lines differ from eco/misses-release-1.4.txt"; false; \
+	fi
+
+# Masks that the ECO changed: release 1.3's GDS against the ECO'd one, layer by layer
+eco_layers: $(FLOW_DIR)/gds.stamp $(ECO_DIR)/gds.stamp scripts/gds_layers.py
+	$(PYTHON) scripts/gds_layers.py $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp > $(ECO_DIR)/layers.txt 2>&1 || { tail -20 $(ECO_DIR)/layers.txt; false; }
+	cat $(ECO_DIR)/layers.txt
 
 # Picture of the ECO'd layout
 $(ECO_DIR)/final.png: $(ECO_DIR)/layout.stamp scripts/picture.tcl scripts/shrink_png.py
 	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_DIR)/final_full.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -gui scripts/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 	$(PYTHON) scripts/shrink_png.py $(ECO_DIR)/final_full.png $@ 2
-
-$(ECO_SRC)/rtl/%: $(ECO_DIR)/src.stamp ;
-$(ECO_SRC)/tb/%: $(ECO_DIR)/src.stamp ;
-$(ECO_SRC)/tests/%: $(ECO_DIR)/src.stamp ;

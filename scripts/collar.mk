@@ -7,6 +7,7 @@ COLLAR_MACRO_LIBS := $(COLLAR_KIT)/fakeram_256x64.lib $(COLLAR_KIT)/fakeregfile_
 COLLAR_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
     $(wildcard $(COLLAR_KIT)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(COLLAR_MACRO_LIBS)
 IR_REPORT ?= $(BUILD)/signoff/lsv/report.json
+IR_CONFIG ?= signoff/lsv.toml
 
 .PHONY: check_collar check_collar_bad check_ir_bist check_ir_bist_bad
 
@@ -40,7 +41,7 @@ check_collar_bad: $(COLLAR_NETLIST) scripts/check_collar.py
 	grep '^FAIL .*/ce_in: no cell in its cone reads bist_mode' $(COLLAR_DIR)/no_mux.log
 
 # $(call ir_bist_run,REPORT,LOG)
-ir_bist_run = $(PYTHON) scripts/check_ir_bist.py $(1) --config signoff/lsv.toml \
+ir_bist_run = $(PYTHON) scripts/check_ir_bist.py $(1) --config $(IR_CONFIG) \
     --limits signoff/lsv.limits.toml --liberty $(COLLAR_MACRO_LIBS) > $(2) 2>&1
 
 check_ir_bist: scripts/check_ir_bist.py
