@@ -177,8 +177,8 @@ equiv: $(ECO_DIR)/layout.stamp $(ECO_SYNTH_DIR)/synth.stamp
 # closing line counts the parts. Making the folder here also gives a fresh clone
 # its build folder.
 CI_DIR := $(BUILD)/ci-parts
-CI_PARTS := bench mutants coverage xcheck copy_check copy_check_bad unit flow check_floorplan \
-    check_spares_placed check_spares_bad \
+CI_PARTS := bench eco_fails_base eco_misses mutants coverage xcheck copy_check copy_check_bad unit flow \
+    check_floorplan check_spares_placed check_spares_eco check_spares_bad \
     check_flow early equiv scan_flush scan_flush_broken check_clock check_clock_bad check_vt \
     check_vt_bad check_collar check_collar_bad docs_bad
 ci:
