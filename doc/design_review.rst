@@ -10,7 +10,9 @@ the amended plan. Rows R16 and R17 came from a reading of the interface
 description against the RTL of release 1.1, as a tile designer would read
 it, and were fixed in release 1.2 by a functional ECO. Rows R18 to R20 came
 from a reading of the spare-cell plan of release 1.3 against the floorplan
-and the flow.
+and the flow. Row R21 is the change of release 1.4, made because the chip
+runs memory test on the block while the area-solver tiles keep their
+strobes going.
 
 Runs are named after the testbench's ``test`` argument.
 
@@ -268,3 +270,16 @@ Runs are named after the testbench's ``test`` argument.
        them.
      - The scan flush on the final netlist, which shifts every chain, and
        the floorplan check's chain count
+   * - R21
+     - The tiles keep pulsing ``step_strobe`` at their step rate while the
+       chip runs memory test, and a BIST run (10,245 cycles) nearly always
+       sees one at 10 us steps. Each was an overrun, so every memory test
+       left ``OVERRUN`` set and ``status_error`` high for the chip's error
+       handler to clear.
+     - Medium
+     - A strobe refused while ``bist_mode`` is 1 is ignored, unless a solve
+       or its current packet is under way (the interface description, The
+       step strobe). Made in release 1.4 as a metal-only ECO on spare cells.
+     - Run ``bist_strobe``, which fails on release 1.3's RTL with the lines
+       kept in ``eco/fails-release-1.3.txt``, and run ``bist``. Run
+       ``bist_strobe_last`` is a listed miss (the testbench notes).

@@ -1009,6 +1009,16 @@ would give a core one site narrower, so the floorplan keeps the frozen
 outline below and reports the utilization that the netlist gives in it
 (61.99%, and 62.20% with the spare cells).
 
+Release 1.4 changes the RTL again, by a metal-only ECO on the routed layout
+of release 1.3: a strobe refused while ``bist_mode`` is 1 is ignored unless
+a solve or its packet is under way (the Lampasas-LSV design review, row
+R21). The RTL change and its test cases are patches applied to a copy of
+the sources, so ``rtl/``, ``tb/`` and the flow still build release 1.3. The
+change is mapped onto two spare cells of cluster c23, an AND2 and an OR2,
+and only the seven nets whose pins change are routed again, on M2 to M7.
+No cell is added, removed, moved or resized, and the supply layers M8 and
+M9 and their vias are as in release 1.3.
+
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at
 62% starting utilization and 1.6:1:

@@ -282,9 +282,13 @@ design review, row R15).
   rises and stays low while it is 1. A beat offered in the cycle in which
   ``bist_mode`` rises can still be taken. The parser keeps it and acts on it
   only after ``bist_mode`` falls.
-- A ``step_strobe`` is an overrun. It is ignored, counted in
-  ``OVERRUN_COUNT`` and sets ``OVERRUN`` in ``ERRORS``, which raises
-  ``status_error``. Bit 1 of ``CONTROL`` clears it afterwards.
+- A ``step_strobe`` is ignored and not counted, so the tiles may keep
+  their strobes running through the test and no error flag is left behind
+  (from release 1.4). Only a strobe while a current packet is still waiting
+  or being sent is an overrun: it is counted in ``OVERRUN_COUNT`` and sets
+  ``OVERRUN`` in ``ERRORS``, which raises ``status_error``, and bit 1 of
+  ``CONTROL`` clears it afterwards. Up to release 1.3 every strobe under
+  ``bist_mode`` was an overrun.
 - No new packet is made, since no solve runs and inputs are held. A
   current packet or configuration response that was already waiting when
   ``bist_mode`` rose is still sent (the interface description, Requests on
@@ -297,6 +301,19 @@ them back. The first step accepted after the run is a cold start. Step data
 loaded before the run stays ready, so a strobe before the pages are loaded
 again starts a solve on zero coefficients. Bit 3 of ``STATUS`` shows that a
 run has completed since reset.
+
+The testbench's ``bist_strobe`` run checks the strobes under ``bist_mode``
+(the Lampasas-LSV interface description, The step strobe). With ``bist_mode``
+sampled 1 from edge ``R`` to edge ``F``, strobes on ``R - 1`` to ``F - 1``
+leave ``OVERRUN_COUNT``, ``ERRORS`` and ``status_error`` unchanged, with the
+block idle and with step data missing, partly received or ready, and with a
+write to the step's page in progress. Strobes on ``R - 2`` and from ``F`` on
+are judged as without ``bist_mode``, and with step data ready before
+``bist_mode`` rose the strobe on ``F`` starts a cold step. Strobes while a
+current packet waits or is being sent still count as overruns. Through two
+BIST runs with a strobe every 11,000 cycles, both runs pass, no strobe counts
+and ``status_error`` stays low. The run passes on the RTL of release 1.4 and
+fails on that of release 1.3, where every refused strobe was an overrun.
 
 Results by macro
 ~~~~~~~~~~~~~~~~

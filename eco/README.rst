@@ -1,18 +1,25 @@
 ECO tools
 =========
 
-Release 1.2 was release 1.1's routed layout with a functional ECO for two
-faults against the interface description (the design review, rows R16 and
-R17). Since release 1.3 the fix is part of ``rtl/`` and the tests, and the
-flow builds it as a whole layout. Release 1.2 itself is built from its own
-commit (see the README).
+Release 1.4 is release 1.3's routed layout with a metal-only ECO: a strobe
+refused while ``bist_mode`` is 1 is no longer an overrun unless a solve or
+its packet is under way (the design review, row R21). The RTL and test
+changes are patches that make applies to a copy of the sources, the change
+is mapped onto spare cells of the routed netlist, and only the nets whose
+pins change are routed again. ``rtl/``, ``tb/``, ``tests/`` and the flow stay
+as release 1.3 has them, so make rebuilds release 1.3 first. Release 1.3
+itself is signed off at its own commit (see the README).
 
-The scripts here stay as the project's ECO tools. ``eco.mk`` holds the
-stages that built release 1.2; the Makefile does not include it. An ECO on a
-later release includes it and commits its own RTL and bench patches, the
-digests of the released DEF and synthesized netlist (``base.sha256``) and
-the computed patch (``patch.tcl``). ``fails-release-1.1.txt`` keeps the
-lines with which the new cases of release 1.2 failed on release 1.1's RTL.
+``eco.mk`` holds the stages, and the Makefile includes it. The committed
+inputs are the RTL and bench patches, the digests of release 1.3's DEF,
+routed netlist and synthesized netlist (``base.sha256``), the computed patch
+(``patch.tcl``) and the list of spares that it uses (``spares_used.csv``).
+``fails-release-1.3.txt`` keeps the lines with which the new cases fail on
+release 1.3's RTL (``make eco_fails_base``), and ``misses-release-1.4.txt``
+those of the listed miss ``bist_strobe_last`` on the new RTL (``make
+eco_misses``). ``fails-release-1.1.txt``, ``eco_patch.py``'s cone copy,
+``frozen_except.py`` and ``layout.tcl`` are the tools of release 1.2's
+functional ECO, which added cells; release 1.2 is built from its own commit.
 
 .. list-table::
    :header-rows: 1
@@ -21,38 +28,76 @@ lines with which the new cases of release 1.2 failed on release 1.1's RTL.
      - What it does
      - Files
    * - ``src``
-     - Copies the sources to ``build/eco/src`` and applies the RTL fix and
-       the new test cases
+     - Copies the sources to ``build/eco/src`` and applies the RTL change
+       and the new test cases
      - ``rtl.patch``, ``bench.patch``
    * - ``base``
-     - Checks that the rebuilt layout of release 1.1 is the released one,
+     - Checks that the rebuilt layout of release 1.3 is the released one,
        by the digests of the DEF and the synthesized netlist that release
-       1.1's sign-off run read. Its GDS cannot be checked so, because the
-       merge then wrote the time of writing into the GDS headers.
+       1.3's sign-off run read, and of the routed netlist written with that
+       DEF. Its GDS cannot be checked so, because the merge writes the time
+       of writing into the GDS headers.
      - ``base.sha256``
    * - ``synth``
      - Synthesizes the new RTL with the flow's own script
      -
    * - ``patch``
-     - Compares the new netlist with the released one register by register
-       and writes the patch, which must equal the committed one. The
-       ``[frozen]`` table of ``signoff/lsv.toml`` must list what the patch
-       adds and removes.
-     - ``eco_patch.py``, ``patch.tcl``, ``frozen_except.py``
+     - Maps the change onto spare cells and writes the patch and the list
+       of spares used, which must equal the committed ones
+     - ``spare_patch.py``, ``eco_patch.py``, ``patch.tcl``,
+       ``spares_used.csv``
    * - ``layout``
-     - Applies the patch to the routed, filled database of release 1.1,
-       places and routes the new cells and repairs the changed paths
-     - ``layout.tcl``
+     - Connects the spares and routes the touched nets on release 1.3's
+       database, with every other wire held, and splices them into the
+       released DEF (the section Metal-only ECO below)
+     - ``metal.tcl``, ``splice_def.py``, ``metal_finish.tcl``,
+       ``compare_def.py``
    * - ``gds``
      - Merges the cells' layouts into the ECO'd GDS
      -
 
-Release 1.2 also had its own ``eco/design.json``, naming the patched
-sources for the sign-off, and ``make eco_fails_base``, which ran the new
-cases of the two faults on release 1.1's RTL.
+``make eco_layers`` compares release 1.3's GDS with the ECO'd one, layer by
+layer, and lists the masks that changed.
 
-The patch
----------
+The spare patch
+---------------
+
+``spare_patch.py`` reads release 1.3's routed netlist without its spares and
+the new synthesized netlist, and simulates both on 65,536 random patterns
+with the state of every register, port and macro output free and the same in
+both (the machinery of ``eco_patch.py``). Every register's data input, macro
+input, clock-gate enable and output port is compared, and a metal-only patch
+may add no register. For each net in the fan-in of the changed points, the
+script forces the net to 0 and then to 1 and keeps it as a cut point if, on
+every pattern, one of the two values makes every compare point right. That
+gives the value the net must carry, where it matters. It then looks for a
+function of the cut net and two literal nets (nets of the old netlist whose
+signature also appears in the new netlist's cone of the change) that gives
+that value, and maps the function onto the smallest network of spare types,
+with the cut net's path through the fewest gates. A cut whose fan-out
+reaches no unchanged compare point is preferred. The spares come from the
+cluster nearest the cut's pins that holds every type needed, and each
+literal is taken from the net of its class nearest that cluster. Scan inputs
+keep their nets. The patch moves the cut net's readers onto the network's
+output, and the script repeats the comparison on the patched netlist, spares
+included, with two pattern sets. Equal signatures are no proof, so the ECO'd
+layout is proved equal to the new RTL by the equivalence check and the
+sign-off's ``equiv`` and ``rtl`` checks.
+
+For release 1.4 the cut is ``_058644_``, an OR2 of the strobe register's
+inverted output and another acceptance term, read by five cells of the
+overrun counter and flag logic, and the network is an AND2 and an OR2 of
+cluster c23. ``net5919`` is one of the 50 nets of the ``bist_mode`` buffer
+tree, and ``net10407`` carries the inverse of the sequencer's busy state on
+every pattern:
+
+.. code-block:: text
+
+   eco_overrun_0 = AND2(net10407, net5919)
+   eco_overrun_1 = OR2(_058644_, eco_overrun_0), read by the five readers of _058644_
+
+Functional patch of release 1.2
+-------------------------------
 
 ``eco_patch.py`` simulates both netlists on 65,536 random patterns, with the
 state of every register, port and macro output free and the same in both,
@@ -71,8 +116,8 @@ After a change to the RTL fix, the committed patch is renewed by copying
 ``build/eco/patch.tcl`` over ``eco/patch.tcl`` and the except list by
 ``python3 eco/frozen_except.py eco/patch.tcl``.
 
-The layout
-----------
+Functional layout of release 1.2
+--------------------------------
 
 ``layout.tcl`` reads ``build/flow/fill.odb``. New registers are scan flops,
 clocked from the leaf net of the nearest flop under the same clock source,
