@@ -7,13 +7,15 @@ and pulse ``step_strobe``, and it returns the link currents on a second
 stream, all on the one clock ``clk``. The ports, packets and registers are
 given in the Lampasas-LSV interface description, and the scan and BIST
 procedures in the Lampasas-LSV test description. Figures on this page come
-from the layout of commit ec46b17 (release 1.3, release 1.2's function laid
-out again with spare cells), which passed the whole sign-off from a clean
-checkout (the run record Sign-off), unless a figure names another run.
-Release 1.3 keeps every port, pin shape, pin order and the outline of
-releases 1.1 and 1.2, but its clock insertion and timing views are its
-own, so a chip built around an earlier release must take release 1.3's
-views and check its clock balance again.
+from the layout of commit 4ab366c (release 1.4, a metal-only ECO of release
+1.3), which passed the whole sign-off from a clean checkout (the run record
+Sign-off), unless a figure names another run. Release 1.4 keeps every cell,
+port, pin shape, pin order, the outline and the clock tree of release 1.3,
+and changes only metal and vias from M2 to M7 (see Release 1.4 masks). Its
+clock insertion is within 0.1 ps of release 1.3's. Release 1.3 kept the
+ports, pins and outline of releases 1.1 and 1.2 but had its own clock
+insertion and timing views, so a chip built around release 1.2 or earlier
+must take the present views and check its clock balance again.
 
 Outline and pins
 ----------------
@@ -144,18 +146,18 @@ the block's registers can be clocked with those of the area-solver tiles.
      - Register skew
    * - Slow
      - 297.6 ps
-     - 332.2 ps
+     - 332.3 ps
      - 317.1 ps
      - 238.1 ps
-     - 278.0 ps
-     - 34.6 ps
+     - 278.1 ps
+     - 34.7 ps
    * - Fast
      - 177.6 ps
-     - 203.7 ps
+     - 203.8 ps
      - 190.6 ps
      - 129.3 ps
      - 168.3 ps
-     - 26.1 ps
+     - 26.2 ps
 
 These are from the project's clock check (``make check_clock``), which
 extracts the routed database and takes the late arrival of the rising edge
@@ -316,6 +318,43 @@ contain them.
 The table below gives each cluster's extent, from the final DEF.
 
 .. include:: spares.inc
+
+Release 1.4 masks
+-----------------
+
+Release 1.4 uses two spares of cluster c23 and routes seven nets again
+(the run record Release 1.4: metal-only ECO on the spares). A layer-by-layer
+comparison of release 1.3's and release 1.4's GDS (``make eco_layers``)
+gives the masks that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Release 1.4 against release 1.3
+   * - M2, M3, M4, M5, M6, M7
+     - Changed
+   * - V1, V2, V3, V4, V5, V6
+     - Changed
+   * - Every front-end layer, M1, V7, M8, V8, M9
+     - Unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare used
+     - Function in release 1.4
+   * - ``spare_c23_and2_0``
+     - ``bist_mode`` and not busy, on net ``eco_overrun_0``
+   * - ``spare_c23_or2_0``
+     - The inverse of release 1.4's overrun event, on net
+       ``eco_overrun_1``
+
+718 spares are left: every type in every cluster but the AND2 and the OR2 of
+c23. Around c23, 2.5% of the row sites now lie farther than 30 um (at most
+43.4 um) from an unused AND2 or OR2, and every other type keeps its 30 um
+cover. A later fix there can build those functions from c23's two NAND2, two
+NOR2 and two inverters.
 
 Hand-off views
 --------------

@@ -6,8 +6,8 @@ scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit ec46b17 (release 1.3),
-the routed layout that passed the whole
+Figures on this page come from the layout of commit 4ab366c (release 1.4,
+the metal-only ECO of release 1.3), the routed layout that passed the whole
 sign-off from a clean checkout, unless a figure names another run.
 
 Test pins and modes
@@ -128,7 +128,7 @@ inverted ``k`` times.
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
 3,936 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit ec46b17, with no wrong or unknown bit.
+layout of commit 4ab366c, with no wrong or unknown bit.
 
 Shift
 ~~~~~
@@ -220,7 +220,7 @@ A run takes 10,245 cycles from the rising edge of ``clk`` that samples
 in the pin register, 10,240 operations, and four cycles in which the last
 compares reach the fail flags and the result is taken. The testbench's
 ``bist`` run measures the same 10,245 cycles (its figure ``bist_cycles``) on
-the RTL and on the final netlist of the layout of commit ec46b17, against
+the RTL and on the final netlist of the layout of commit 4ab366c, against
 the specification's limit of 12,000.
 
 Port sequence
@@ -404,4 +404,4 @@ gives ``coef[5]`` of lane 1 and the vector macro of lane 3 a fault. Its run
 ends with ``bist_pass`` low, and the two reads answer
 ``0x84000000_00000000_00002000_00001000`` and
 ``0x84000000_00000000_00000008_00001100``. The run passes on the RTL and on
-the final netlist of the layout of commit ec46b17.
+the final netlist of the layout of commit 4ab366c.

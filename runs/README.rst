@@ -155,6 +155,15 @@ reached does not give.
      - 48 edges over the reduced capacity, none over real tracks
      - router 0
      - 33,404
+   * - Release 1.4, metal-only ECO of release 1.3 on two spares, 4ab366c
+       from a clean checkout (metal-eco.rst, signoff.rst)
+     - GDS, whole sign-off
+     - +56.03
+     - 0
+     - +9.00
+     - n/r (7 nets routed again, every other net held)
+     - router 0
+     - 33,404
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

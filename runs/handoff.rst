@@ -3,22 +3,24 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-ec46b17 (release 1.3), built by ``make signoff`` from a clean checkout
-(signoff.rst).
+4ab366c (release 1.4, the metal-only ECO of release 1.3), built by ``make
+signoff`` from a clean checkout (signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
 
 The sign-off's gate-level simulation runs every testbench run on the
-synthesized and on the final netlist (``build/flow/final.v``, with scan and
-BIST inserted and the macros' models), from three random start states and
-from all ones. Its items for the two BIST runs on the final netlist:
+synthesized and on the final netlist (``build/eco/final.v``, with scan and
+BIST inserted, the two spares of release 1.4 in use and the macros'
+models), from three random start states and from all ones. Its items for
+the BIST runs on the final netlist:
 
 .. code-block:: text
 
    final/test=bist                                            pass  passes from seed1, seed2, seed3, ones
    final/test=bist_fault,fakeram_fault=1.5,fakeregfile_fault=3 pass  passes from seed1, seed2, seed3, ones
    final/test=bist_packet                                     pass  passes from seed1, seed2, seed3, ones
+   final/test=bist_strobe                                     pass  passes from seed1, seed2, seed3, ones
 
    run.test=bist.seed1.log:
    FIGURE bist_cycles 10245

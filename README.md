@@ -12,6 +12,56 @@ packets and registers in the Lampasas-LSV interface description, both under
 
 ![Routed layout](runs/route.png)
 
+## Release 1.4
+
+Release 1.4 is the layout of commit 4ab366c, a metal-only ECO on release
+1.3's routed database: a strobe refused while `bist_mode` is 1 is now
+ignored, not counted as an overrun, unless a solve or its current packet is
+under way, so a memory test run while the tiles keep their strobes leaves no
+error flag (the interface description, The step strobe; the design review,
+row R21). As the specification's status asks, `rtl/`, `tb/`, `tests/`,
+`model/` and the flow stay as release 1.3 has them, and `make` rebuilds
+release 1.3's layout and checks it against the digests that its sign-off
+read (`eco/base.sha256`). The RTL change and the new test cases are patches
+in `eco/`, applied to a copy of the sources. `eco/spare_patch.py` maps the
+change onto spare cells: it found that the net `_058644_`, read only by the
+overrun counter and flag, can carry the whole change, and drives its five
+readers through an AND2 and an OR2 of cluster c23 instead (`eco/patch.tcl`,
+`eco/spares_used.csv`). The layout stage routes only the seven nets whose
+pins change, with every other wire held as it was, and splices them into
+release 1.3's DEF. No cell is added, removed, moved or resized, and twelve
+masks change, M2 to M7 and V1 to V6 (`make eco_layers`). The new run
+`bist_strobe` fails on release 1.3's RTL with the recorded lines (`make
+eco_fails_base`) and passes on the new RTL and the ECO'd netlist
+(`eco/README.rst`, `runs/metal-eco.rst`).
+
+In one clean checkout with `build/` empty, `make signoff SIGNOFF_FLAGS="-j 4
+--record"` rebuilt release 1.3, checked it, built the ECO to the GDS at
+4ab366c and ended SIGNOFF PASS on `signoff/lsv-eco.toml`, the ECO's own
+configuration with the same limits, with every project check passing. Its
+`[frozen]` table keeps release 1.3's ports, pins, pin order, outline, clock
+tree, placement and base layers, with M8, M9, V7 and V8 held, and its goals
+hold cells added, removed, moved and resized at 0 (7 nets rerouted). Setup
+is +48.8 ps, hold +9.4 ps, power 87.6 mW, functional IR drop 1.81% and the
+BIST estimate 1.71%, each within 0.2 ps or 0.01 points of release 1.3; the
+paths through the cut lost 65 ps and keep 111 ps. The spare check holds both
+used spares to their list and the other 718 to every rule.
+
+Release 1.3 is built from its own commit, 7de8f39 (`git checkout 7de8f39`,
+then `make`), and signed off there by `signoff/lsv.toml`, which this tree
+keeps for release 1.3's layout in `build/flow`.
+
+Open: the testbench run `bist_strobe_last` fails on the new RTL and is kept
+as a listed miss (`tb/README.rst`): it expects an overrun for a strobe under
+`bist_mode` on the edge that takes a packet's last beat, which the block
+judges as after the packet, as it does without `bist_mode`; the interface
+description now names that edge. The unused spares leave 2.5% of the row
+sites, around cluster c23, more than 30 um (at most 43.4 um) from an unused
+AND2 or OR2. Still as in release 1.3: 27 of 30 and 17 of 20 mutants caught,
+the macro clock lead's least value 39.0 ps, the sign-off's drc reading 111
+of the die's 551 windows, the clock rule's wider spacing unjudged, and scan
+capture neither simulated nor timed.
+
 ## Release 1.3
 
 Release 1.3 is the layout of commit ec46b17, a new all-layer layout of
@@ -148,9 +198,9 @@ the BIST IR estimate open.
 ## Targets and measured results
 
 Figures come from the runs named beside them (see `runs/`), on the layout
-of commit ec46b17 (release 1.3), built and signed off by `make signoff` from
-a clean checkout. The whole sign-off passes on that layout (SIGNOFF PASS,
-all three modes). Timing through the macros rests on their typical-only
+of commit 4ab366c (release 1.4, the metal-only ECO of release 1.3), built
+and signed off by `make signoff` from a clean checkout. The whole sign-off
+passes on that layout (SIGNOFF PASS, all three modes). Timing through the macros rests on their typical-only
 views.
 
 | Target | Specification | Measured | Source |
@@ -158,15 +208,15 @@ views.
 | Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | testbench workload run |
 | Ten-sweep solve | 10,500 cycles | 10,300 | testbench workload run |
 | Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | testbench bist run, RTL and final netlist |
-| Cells at LANES = 4 | about 55,000, at most 110,000 | 54,668 synthesized, 63,517 placed (800 of them spares) | sign-off size, `make check_vt` |
+| Cells at LANES = 4 | about 55,000, at most 110,000 | 54,695 synthesized from release 1.4's RTL, 63,517 placed (800 of them spares) | sign-off size, `make check_vt` |
 | Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 61.99%, 62.20% with the spares, core 284.634 x 177.120 um, die 288.954 x 181.440 um (52,428 um2) | `make check_floorplan`, sign-off goals |
-| Spare cells | about 1%, every row site within 30 um of every type | 800 cells in 40 clusters (1.26%), farthest site 29.5 um | `make check_spares` |
-| Insertion delay, slow corner | at most 380 ps | 238.1 to 332.2 ps | `make check_clock` |
-| Macro clock lead | about 50 ps | 39.0 to 79.0 ps slow, 22.3 to 61.3 ps fast | `make check_clock`, `runs/spares.rst` |
+| Spare cells | about 1%, every row site within 30 um of every type | 800 cells in 40 clusters (1.26%), farthest site 29.5 um; 2 used by release 1.4, whose unused spares leave 2.5% of the sites up to 43.4 um from an AND2 or OR2 | `make check_spares_eco`, `runs/metal-eco.rst` |
+| Insertion delay, slow corner | at most 380 ps | 238.1 to 332.3 ps | `make check_clock` |
+| Macro clock lead | about 50 ps | 39.0 to 79.0 ps slow, 22.3 to 61.3 ps fast | `make check_clock`, `runs/metal-eco.rst` |
 | Hold buffers | (none set) | 1,190 | `make hold_classes` |
 | SLVT share | at most 28% of cells | 1.3% | `make check_vt` |
 | Scan chains | 16, lengths within 10 | 16 of 919 to 920 flops, flushed on the final netlist | `make scan_flush` |
-| Setup and hold, all modes and corners | met | +48.7 ps, +9.4 ps | `runs/signoff.rst`, `runs/spares.rst` |
+| Setup and hold, all modes and corners | met | +48.8 ps, +9.4 ps | `runs/signoff.rst`, `runs/metal-eco.rst` |
 | Router violations, DRC, LVS | none | none | `runs/signoff.rst` |
 | Static IR drop, functional | at most 3% | 1.81% | sign-off ir |
 | Static IR drop, BIST | at most 3% | 1.71% (estimate) | `make check_ir_bist` |
@@ -178,7 +228,8 @@ views.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
 testbench, mutants, coverage, the four-state reset check, the unit benches,
-the vector copy checker, the whole flow through the GDS, the floorplan,
+the vector copy checker, release 1.4's new cases on release 1.3's RTL and
+its listed miss, the whole flow and the ECO through the GDS, the floorplan,
 spare, flow, clock, Vt, collar, scan and document-table checks, `signoff
 run --early` on the placed design and equivalence of the final netlist with
 the RTL. `make` rebuilds every result from the committed files into
@@ -187,7 +238,8 @@ then every project check of a target that the sign-off does not measure.
 `make views check_views` builds the hand-off views (GDS, LEF, Liberty,
 netlists, SPEF, SDC) into `build/views/` and checks each one (`views/`).
 The test description and the integration notes are under `doc/`. The ECO
-stages that built release 1.2 stay in `eco/` as tools for the next ECO.
+stages (`eco/eco.mk`) build release 1.4 on release 1.3's rebuilt layout,
+and `make eco_layers` lists the masks that it changed.
 Only SIGNOFF PASS counts as signed off.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD,
