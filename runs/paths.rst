@@ -13,9 +13,20 @@ signoff``. Its worst functional setup slacks at the slow corner were, for
 the whole design and the input stream 45.33 ps, the coefficient read 244.94 ps, the row update
 87.28 ps and the exchange bus 235.84 ps. On the layout of release 1.3
 (commit ec46b17, laid out anew with spare cells) they are 48.73 ps,
-248.58 ps, 104.36 ps and 210.53 ps, and ``paths-excerpts.rst`` now holds
-that layout's excerpts. The groups below are release 1.1's; the limiters
-named there were not read again on release 1.3's paths.
+248.58 ps, 104.36 ps and 210.53 ps. The groups below are release 1.1's;
+the limiters named there were not read again on release 1.3's paths.
+
+Release 1.4 (commit 4ab366c, the metal-only ECO of release 1.3) adds the
+group ``eco_patch``, the paths through the OR2 spare that now drives the
+overrun counter and flag. ``make worst_paths`` with that group, run on the
+same layout and the parasitics of the rehearsal sign-off of that layout
+(the same DEF by its sha256), gives it +118.43 ps of functional setup at the
+slow corner (``u_parser.beat_data[0]`` to ``u_config.overrun_count[30]``),
++298.77 ps in the BIST mode, and +77.16 ps of hold at the fast corner in
+all three modes (``strobe`` to ``u_config.overrun_count[0]``). The sessions
+time setup only at the slow corner and hold only at the fast one; the
+sign-off's slack check covers the rest. The whole design's figures are as in
+release 1.3, and ``paths-excerpts.rst`` now holds release 1.4's excerpts.
 
 ``make worst_paths`` runs ``scripts/worst_paths.tcl`` in OpenROAD, whose
 timer gives the sign-off's slacks on the same inputs, once for each corner and

@@ -124,6 +124,9 @@ set setup_groups {
   reset {func bist} "Reset pin to the synchronizer (rst_n)" {
     -from {ports rst_n}
   }
+  eco_patch {func bist} "Release 1.4's patch (through the OR2 spare)" {
+    -through {pins spare_c23_or2_0/Y}
+  }
 }
 # In the shift mode scan_en holds every clock gate's test enable at 1, and this
 # timer then passes no edge through the gate, so the macros and the gated
@@ -138,6 +141,9 @@ set hold_groups {
   }
   data_pins {func bist shift} "Functional D pins" {
     -to {pins */D}
+  }
+  eco_patch {func bist shift} "Release 1.4's patch (through the OR2 spare)" {
+    -through {pins spare_c23_or2_0/Y}
   }
 }
 set groups [expr {$check eq "setup" ? $setup_groups : $hold_groups}]
