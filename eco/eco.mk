@@ -134,3 +134,11 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/layout.stamp scripts/picture.tcl scripts/shrink
 	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_DIR)/final_full.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -gui scripts/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 	$(PYTHON) scripts/shrink_png.py $(ECO_DIR)/final_full.png $@ 2
+
+# Close-up of the touched nets around the cluster of the used spares
+ECO_PICTURE_CLUSTER := $(shell awk -F, '!/^#/ && NR > 1 && $$3 ~ /^c[0-9]+$$/ { print $$3; exit }' eco/spares_used.csv 2>/dev/null)
+$(ECO_DIR)/eco_nets.png: $(ECO_DIR)/layout.stamp scripts/eco_picture.tcl scripts/shrink_png.py
+	PICTURE_CENTRE='spare_$(ECO_PICTURE_CLUSTER)_*' PICTURE_SIZE=40 PICTURE_DEF=$(ECO_DIR)/final.def \
+	    PICTURE_NETS=$(ECO_DIR)/touched_nets.tsv PICTURE_PNG=$(ECO_DIR)/eco_nets_full.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -gui scripts/eco_picture.tcl > $(ECO_DIR)/eco_picture.log 2>&1
+	$(PYTHON) scripts/shrink_png.py $(ECO_DIR)/eco_nets_full.png $@ 2

@@ -131,6 +131,17 @@ is held by case analysis in every mode. The paths through the cut lost
 of wire from the cut's driver through the OR2 to its readers, against
 3.7 um), and keep 111 ps.
 
+On the sign-off's parasitics, ``make worst_paths`` (its group
+``eco_patch``, paths.rst) gives the paths through the OR2 +118.4 ps of
+functional setup at the slow corner and +77.2 ps of hold at the fast one.
+
+``eco-nets.png`` (``make build/eco/eco_nets.png``) shows the seven nets
+highlighted in a 40 um square around cluster c23, with the other nets'
+wires hidden. The two long branches are the literal nets, which reach
+their far readers as before.
+
+.. image:: eco-nets.png
+
 Masks
 -----
 
