@@ -5,9 +5,9 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit d6aa30c (release 1.3; its layout inputs equal those of the
-release commit ec46b17) with an empty home folder, while the release run of
-the sign-off ran beside it on the same machine.
+of commit 4ab366c (release 1.4) with an empty home folder, while the
+clean-checkout ``make signoff`` of the same commit ran beside it on the same
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -19,15 +19,23 @@ the sign-off ran beside it on the same machine.
    * - ``bench``
      - sign-off lock, design and testbench runs
      - pass
-     - 43
+     - 51
+   * - ``eco_fails_base``
+     - release 1.4's new run on release 1.3's RTL, failing with the recorded lines
+     - pass
+     - 1
+   * - ``eco_misses``
+     - the listed miss ``bist_strobe_last`` on release 1.4's RTL, failing with its recorded lines
+     - pass
+     - 1
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 322
+     - 300
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 52
+     - 54
    * - ``xcheck``
      - four-state reset check
      - pass
@@ -35,63 +43,67 @@ the sign-off ran beside it on the same machine.
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
-     - 3
+     - 1
    * - ``copy_check_bad``
      - the checker in lane 2 set to expect the other copy, which must fail there
      - pass
-     - 0
+     - 1
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 236
+     - 194
    * - ``flow``
-     - synthesis and every layout stage to the GDS
+     - the whole flow through the GDS and release 1.4's ECO stages (base check, synthesis of the new RTL, patch, metal-only layout, GDS)
      - pass
-     - 191
+     - 276
    * - ``check_floorplan``
      - floorplan and scan targets, utilization with the spares, and its two fault runs
      - pass
-     - 12
+     - 9
    * - ``check_spares_placed``
      - spare cells on the placed DEF
      - pass
-     - 5
-   * - ``check_spares_bad``
-     - the spare check on three broken copies, which must fail
+     - 4
+   * - ``check_spares_eco``
+     - spare check on the ECO'd layout, with the list of used spares
      - pass
-     - 13
+     - 10
+   * - ``check_spares_bad``
+     - the spare check on three broken copies, which must fail, and a used spare with an input back on its tie net
+     - pass
+     - 22
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 217
+     - 191
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 165
+     - 142
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 98
+     - 66
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
-     - 3
+     - 2
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
-     - 8
+     - 5
    * - ``check_clock``
      - clock insertion and macro lead at both corners
      - pass
-     - 10
+     - 7
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
-     - 5
+     - 4
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
-     - 3
+     - 2
    * - ``check_vt_bad``
      - the same on a copy with the RVT cells swapped to SLVT, which must fail
      - pass
@@ -99,20 +111,22 @@ the sign-off ran beside it on the same machine.
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 13
+     - 9
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
-     - 26
+     - 19
    * - ``docs_bad``
      - pin, chain and spare table scripts on broken inputs, which must fail
      - pass
-     - 7
+     - 5
 
-The whole run took 1,436 s (23 min 56 s), and the closing line was ``23
-passed, 0 failed``. A second run, on a fresh clone of d659521 (records
-only since), also ended ``23 passed, 0 failed``, in 24 min 11 s. Release
-1.3 dropped the part ``eco_fails_base``, which
+The whole run took 22 min 10 s, and the closing line was ``26 passed, 0
+failed``. Release 1.4 added ``eco_fails_base``, ``eco_misses`` and
+``check_spares_eco``, and its ECO stages to the ``flow`` part.
+
+Release 1.3's runs, on fresh clones of d6aa30c and d659521, ended ``23
+passed, 0 failed`` in 23 min 56 s and 24 min 11 s. Release 1.3 dropped the part ``eco_fails_base``, which
 ran release 1.2's new cases on release 1.1's RTL (the testbench notes say
 why), and added ``check_spares_placed`` and ``check_spares_bad``. A run on
 a fresh clone of 9d4e428, the first release candidate, ended ``22 passed,
@@ -130,10 +144,10 @@ route as ``eco_drc.rpt``.
 The flow check (``scripts/check_flow.tcl``) reads the routed DEF in
 OpenROAD at each corner. It found every endpoint constrained, the first
 reset synchronizer flop being timed by the reset pin's ``set_max_delay``
-alone, all 36 macros placed, every supply pin connected, all 69,449 signal
-nets of the ECO'd layout routed and no router violation, with a routed setup
-slack of +50.58 ps at the slow corner and a hold slack of +10.22 ps at the
-fast corner. On the
+alone, all 36 macros placed, every supply pin connected, all 69,602 signal
+nets of release 1.4's layout routed and no router violation, with a routed
+setup slack of +51.14 ps at the slow corner and a hold slack of +9.39 ps at
+the fast corner. On the
 copy of the placed DEF with one coefficient macro moved to the die origin
 the check failed, as it must (``FAIL macro ... lies outside the core``).
 
