@@ -17,3 +17,21 @@ lsv,setup_slack_ns,0.048726
 lsv,synth_cells,54668
 lsv,timed_endpoints,96963
 lsv,wire_length_um,612129
+lsv-eco,bench_bist_cycles,10245
+lsv-eco,bench_fallback_cycles,10300
+lsv-eco,bench_power_from_ns,21966.4
+lsv-eco,bench_power_to_ns,27435
+lsv-eco,bench_solve_cycles,6204
+lsv-eco,cell_area_um2,9894.13
+lsv-eco,core_area_um2,50414.4
+lsv-eco,die_area_um2,52427.8
+lsv-eco,excepted_endpoints,1184
+lsv-eco,exceptions,11
+lsv-eco,hold_slack_ns,0.009388
+lsv-eco,max_delays_ns,0.909
+lsv-eco,period_ns,0.909
+lsv-eco,power_mw,87.5824
+lsv-eco,setup_slack_ns,0.048754
+lsv-eco,synth_cells,54695
+lsv-eco,timed_endpoints,96963
+lsv-eco,wire_length_um,612140

@@ -1,8 +1,9 @@
 Whole sign-off runs
 ===================
 
-Each run is ``signoff run signoff/lsv.toml -j 4`` on the routed layout that
-``make route`` built from the commit named, in all three modes (func, shift
+Each run is ``signoff run signoff/lsv.toml -j 4`` (from release 1.4,
+``signoff/lsv-eco.toml``) on the routed layout that ``make`` built from the
+commit named, in all three modes (func, shift
 and bist) at the slow and fast corners. The figures of the last run stand in
 ``runs/signoff.csv``, which the run with ``--record`` wrote.
 
@@ -66,6 +67,14 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - ec46b17, ``--release`` (run at d6aa30c), release 1.3
      - PASS
      - none (28 passed, record 20 of 20)
+   * - ECO of ec46b17 (``signoff/lsv-eco.toml``), rehearsal in the
+       project's build at a46b324
+     - FAIL
+     - record (no ``lsv-eco`` row yet); every other check passed
+   * - ECO of ec46b17 at 4ab366c, clean checkout (``make signoff``),
+       release 1.4
+     - PASS
+     - none
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -80,6 +89,61 @@ out, so the port buffers are now held.
 
 Last run
 --------
+
+Layout of commit 4ab366c (release 1.4, the metal-only ECO of release 1.3),
+built by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean
+checkout with ``build/`` empty. The make rebuilt release 1.3's layout,
+checked it against ``eco/base.sha256`` (``build/flow/final.def: OK``, and
+the two netlists), built the ECO and ran ``signoff run
+signoff/lsv-eco.toml``:
+
+.. code-block:: text
+
+   PASS  size, structure, design, placement, crossings, lvs, grid, equiv
+   PASS  frozen       11 of 11 items (ports, pins, pin_order, outline, clock_tree,
+                      placement, base_layers, layer/M8, layer/M9, layer/V7, layer/V8)
+   PASS  parasitics, electrical (19 of 19), slack (54 of 54), corners (14 of 14), rtl
+   PASS  macros, exceptions, constrained, clocks, sdc, routing, bench (15 of 15)
+   PASS  coverage, power, ir, gatesim (24 of 24), drc (3 of 3), mutants, goals (8 of 8)
+   SIGNOFF PASS lsv-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels,
+                faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - +48.8 ps
+   * - Hold slack, worst mode and corner
+     - +9.4 ps
+   * - Frozen figures
+     - 0 cells added, removed, moved or resized, 7 nets rerouted
+   * - Power, functional workload
+     - 87.6 mW
+   * - Static IR drop, functional
+     - 1.81%
+   * - Static IR drop, BIST, project check
+     - 1.71% at worst
+   * - Wire length
+     - 612,140 um
+   * - Sign-off drc
+     - pass, 60,781 stock markers in 14 rules
+   * - Mutants caught
+     - 90.0% of all, 85.0% in control logic
+
+The record check wrote the 18 figures of ``lsv-eco`` to ``runs/signoff.csv``.
+The lock check is not applicable in a checkout outside the project's tree,
+and ``signoff lock`` in the project's tree gives LOCK PASS. The project's
+own checks ran on the ECO'd layout in the same ``make signoff`` and passed,
+each with its bad input failing as it must, the spare check with its fourth
+bad copy and the mask comparison (``make eco_layers``) among them. The
+worst-paths group ``eco_patch`` was added after this run and run on the
+same layout (paths.rst). The comparison with release 1.3 is in
+metal-eco.rst.
+
+Release 1.3
+-----------
 
 Layout of commit ec46b17 (release 1.3, release 1.2's function with spare
 cells), built by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a
