@@ -122,7 +122,10 @@ machine.
      - 5
 
 The whole run took 22 min 10 s, and the closing line was ``26 passed, 0
-failed``. Release 1.4 added ``eco_fails_base``, ``eco_misses`` and
+failed``. A second run, on a fresh clone of 2709688 (records and the
+worst-paths group only since), also ended ``26 passed, 0 failed``, in 24
+min, beside the release run of the sign-off. Release 1.4 added
+``eco_fails_base``, ``eco_misses`` and
 ``check_spares_eco``, and its ECO stages to the ``flow`` part.
 
 Release 1.3's runs, on fresh clones of d6aa30c and d659521, ended ``23

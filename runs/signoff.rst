@@ -75,6 +75,9 @@ and bist) at the slow and fast corners. The figures of the last run stand in
        release 1.4
      - PASS
      - none
+   * - 4ab366c, ``--release`` (run at 2709688), release 1.4
+     - PASS
+     - none (29 passed, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -140,7 +143,10 @@ each with its bad input failing as it must, the spare check with its fourth
 bad copy and the mask comparison (``make eco_layers``) among them. The
 worst-paths group ``eco_patch`` was added after this run and run on the
 same layout (paths.rst). The comparison with release 1.3 is in
-metal-eco.rst.
+metal-eco.rst. A clone of commit 2709688, which changes no layout input
+since 4ab366c, with that layout copied in, then ran ``signoff run
+signoff/lsv-eco.toml --release``: SIGNOFF PASS, 29 passed, the record's 20
+figures matching.
 
 Release 1.3
 -----------

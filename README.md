@@ -45,7 +45,14 @@ hold cells added, removed, moved and resized at 0 (7 nets rerouted). Setup
 is +48.8 ps, hold +9.4 ps, power 87.6 mW, functional IR drop 1.81% and the
 BIST estimate 1.71%, each within 0.2 ps or 0.01 points of release 1.3; the
 paths through the cut lost 65 ps and keep 111 ps. The spare check holds both
-used spares to their list and the other 718 to every rule.
+used spares to their list and the other 718 to every rule. In the same
+checkout `make -k views check_views check_views_bad` built every view from
+the ECO'd layout, passed every check and saw every bad copy fail. A clone
+of commit 2709688, which changes no layout input since 4ab366c, with that
+layout copied in, then ran `signoff run signoff/lsv-eco.toml --release`:
+SIGNOFF PASS, 29 passed, frozen, goals and the record's 20 figures among
+them. CI on a fresh clone of 2709688 passed all 26 parts in 24 minutes
+(`runs/ci.rst`).
 
 Release 1.3 is built from its own commit, 7de8f39 (`git checkout 7de8f39`,
 then `make`), and signed off there by `signoff/lsv.toml`, which this tree
