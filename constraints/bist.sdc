@@ -1,5 +1,9 @@
-# Memory BIST at speed
-create_clock -name clk -period 909 [get_ports clk]
+# Memory BIST at speed at the 1.1 GHz grade
+# Period and port budgets of the speed grade, from grade.tcl
+set speed_grade 1g1
+set at_speed 1
+source [file join [file dirname [info script]] grade.tcl]
+create_clock -name clk -period $grade_period [get_ports clk]
 
 # Scan muxes select functional data
 set_case_analysis 0 [get_ports scan_en]

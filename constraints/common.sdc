@@ -23,42 +23,42 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers once the tree is built.
+# Port budgets (grade.tcl) count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Input stream, west edge
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$outside -max 410 $stream_in
+set_input_delay {*}$outside -max $budget(stream_in) $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
-set_output_delay {*}$outside -max 410 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $budget(stream_in) [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # Output stream, east edge
 set stream_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay {*}$outside -max 455 $stream_out
+set_output_delay {*}$outside -max $budget(stream_out) $stream_out
 set_output_delay {*}$outside -min 0 $stream_out
-set_input_delay {*}$outside -max 455 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max $budget(stream_out) [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # Step strobe and status, north edge
-set_input_delay {*}$outside -max 500 [get_ports step_strobe]
+set_input_delay {*}$outside -max $budget(strobe) [get_ports step_strobe]
 set_input_delay {*}$outside -min 0 [get_ports step_strobe]
 set status [get_ports {status_busy status_done status_fallback status_error}]
-set_output_delay {*}$outside -max 320 $status
+set_output_delay {*}$outside -max $budget(status) $status
 set_output_delay {*}$outside -min 0 $status
 
 # Scan and BIST, south edge
 set test_in [get_ports {scan_en scan_mode scan_in[*] bist_mode bist_start}]
-set_input_delay {*}$outside -max 450 $test_in
+set_input_delay {*}$outside -max $budget(test) $test_in
 set_input_delay {*}$outside -min 0 $test_in
 set test_out [get_ports {scan_out[*] bist_done bist_pass}]
-set_output_delay {*}$outside -max 450 $test_out
+set_output_delay {*}$outside -max $budget(test) $test_out
 set_output_delay {*}$outside -min 0 $test_out
 
 # Reset
 # rst_n is asynchronous at the pin and feeds only the two-flop synchronizer. It gets a bound of one
 # functional period from the pin to the first stage in place of a port budget.
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $grade_period -from [get_ports rst_n]
 # The synchronizer resolves any arrival time, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,9 @@
-# Synthesis and layout, both at-speed modes at once
-create_clock -name clk -period 909 [get_ports clk]
+# Flow constraints at the 1.1 GHz grade, both at-speed modes at once
+# Period and port budgets of the speed grade, from grade.tcl
+set speed_grade 1g1
+set at_speed 1
+source [file join [file dirname [info script]] grade.tcl]
+create_clock -name clk -period $grade_period [get_ports clk]
 
 # scan_en, scan_mode and bist_mode are left free here, so that synthesis and repair see the
 # functional, BIST and scan paths together. Shift paths then get hold repair at the full clock

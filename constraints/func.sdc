@@ -1,5 +1,9 @@
-# Functional mode
-create_clock -name clk -period 909 [get_ports clk]
+# Functional mode at the 1.1 GHz grade
+# Period and port budgets of the speed grade, from grade.tcl
+set speed_grade 1g1
+set at_speed 1
+source [file join [file dirname [info script]] grade.tcl]
+create_clock -name clk -period $grade_period [get_ports clk]
 
 # The test controls are static pins, and in this mode they stay at their functional values.
 # Scan muxes select functional data

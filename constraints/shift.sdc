@@ -1,4 +1,8 @@
-# Scan shift at 100 MHz
+# Scan shift at 100 MHz, 1.1 GHz grade
+# Period and port budgets of the speed grade, from grade.tcl
+set speed_grade 1g1
+set at_speed 0
+source [file join [file dirname [info script]] grade.tcl]
 create_clock -name clk -period 10000 [get_ports clk]
 
 # Shift holds the scan controls high while the clock runs at the tester's rate.

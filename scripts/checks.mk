@@ -1,6 +1,7 @@
 # Clock insertion and SLVT share of the final layout
 
-CHECKS_DIR := $(BUILD)/checks
+# One folder for each speed grade (GRADE_SUFFIX, set by the Makefile)
+CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_ODB ?= $(FLOW_DIR)/route_detail.odb
 CHECK_DEF ?= $(FLOW_DIR)/final.def
 # extract on a routed database, global_route on one that is routed globally only
@@ -11,11 +12,11 @@ CHECK_CORNERS := slow fast
 
 # $(call clock_run,CORNER,FOLDER[,ENVIRONMENT]): one session per corner, log and
 # sink table in FOLDER
-clock_run = $(3) CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(1) \
+clock_run = $(3) CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(1) FLOW_FUNC_SDC=$(GRADE_FUNC_SDC) \
     CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_WORK=$(2) \
     $(PNR) scripts/check_clock.tcl > $(2)/clock_$(1).log 2>&1
 
-check_clock: $(CHECK_ODB) scripts/check_clock.tcl
+check_clock: $(CHECK_ODB) scripts/check_clock.tcl $(GRADE_FUNC_SDC)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
@@ -45,9 +46,10 @@ check_vt_bad: $(CHECK_DEF) scripts/check_vt.py
 	! $(PYTHON) scripts/check_vt.py $(CHECKS_DIR)/slvt.def > $(CHECKS_DIR)/slvt.log
 	grep '^FAIL SLVT share' $(CHECKS_DIR)/slvt.log
 
-# Hold buffers of the routed database by endpoint class, one session a corner
+# Hold buffers of the routed database by endpoint class, one session a corner, under
+# the grade's flow constraints
 .PHONY: hold_classes hold_classes_bad
-hold_run = HOLD_ODB=$(CHECK_ODB) HOLD_CORNER=$(1) HOLD_TABLE=$(CHECKS_DIR)/hold_$(1).tsv \
+hold_run = HOLD_ODB=$(CHECK_ODB) HOLD_CORNER=$(1) FLOW_SDC=$(GRADE_FLOW_SDC) HOLD_TABLE=$(CHECKS_DIR)/hold_$(1).tsv \
     $(PNR) scripts/hold_paths.tcl > $(CHECKS_DIR)/hold_$(1).log 2>&1
 hold_classes: $(CHECK_ODB) scripts/hold_paths.tcl scripts/hold_classes.py
 	@mkdir -p $(CHECKS_DIR)

@@ -8,6 +8,9 @@ COLLAR_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ
     $(wildcard $(COLLAR_KIT)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(COLLAR_MACRO_LIBS)
 IR_REPORT ?= $(BUILD)/signoff/lsv/report.json
 IR_CONFIG ?= signoff/lsv.toml
+IR_LIMITS ?= signoff/lsv.limits.toml
+# The BIST estimate's outputs, one folder for each speed grade
+IR_DIR := $(COLLAR_DIR)/ir_bist$(GRADE_SUFFIX)
 
 .PHONY: check_collar check_collar_bad check_ir_bist check_ir_bist_bad
 
@@ -42,20 +45,20 @@ check_collar_bad: $(COLLAR_NETLIST) scripts/check_collar.py
 
 # $(call ir_bist_run,REPORT,LOG)
 ir_bist_run = $(PYTHON) scripts/check_ir_bist.py $(1) --config $(IR_CONFIG) \
-    --limits signoff/lsv.limits.toml --liberty $(COLLAR_MACRO_LIBS) > $(2) 2>&1
+    --limits $(IR_LIMITS) --liberty $(COLLAR_MACRO_LIBS) > $(2) 2>&1
 
 check_ir_bist: scripts/check_ir_bist.py
-	@mkdir -p $(COLLAR_DIR)
-	@$(call ir_bist_run,$(IR_REPORT),$(COLLAR_DIR)/ir_bist.log); \
-	status=$$?; cat $(COLLAR_DIR)/ir_bist.log; exit $$status
+	@mkdir -p $(IR_DIR)
+	@$(call ir_bist_run,$(IR_REPORT),$(IR_DIR)/ir_bist.log); \
+	status=$$?; cat $(IR_DIR)/ir_bist.log; exit $$status
 
 # A copy of the report, beside the same power and voltage tables, with the
 # functional drop raised to 6%, twice the specification's limit, must fail
 check_ir_bist_bad: scripts/check_ir_bist.py
-	@mkdir -p $(COLLAR_DIR)/raised_drop
-	ln -sfn $(abspath $(dir $(IR_REPORT))power) $(COLLAR_DIR)/raised_drop/power
-	ln -sfn $(abspath $(dir $(IR_REPORT))ir) $(COLLAR_DIR)/raised_drop/ir
-	sed -E 's/("ir_drop_pct": *)[0-9.eE+-]+/\16.0/' $(IR_REPORT) > $(COLLAR_DIR)/raised_drop/report.json
-	! cmp -s $(IR_REPORT) $(COLLAR_DIR)/raised_drop/report.json
-	! $(call ir_bist_run,$(COLLAR_DIR)/raised_drop/report.json,$(COLLAR_DIR)/raised_drop.log)
-	grep '^FAIL BIST static IR drop .* over the specification' $(COLLAR_DIR)/raised_drop.log
+	@mkdir -p $(IR_DIR)/raised_drop
+	ln -sfn $(abspath $(dir $(IR_REPORT))power) $(IR_DIR)/raised_drop/power
+	ln -sfn $(abspath $(dir $(IR_REPORT))ir) $(IR_DIR)/raised_drop/ir
+	sed -E 's/("ir_drop_pct": *)[0-9.eE+-]+/\16.0/' $(IR_REPORT) > $(IR_DIR)/raised_drop/report.json
+	! cmp -s $(IR_REPORT) $(IR_DIR)/raised_drop/report.json
+	! $(call ir_bist_run,$(IR_DIR)/raised_drop/report.json,$(IR_DIR)/raised_drop.log)
+	grep '^FAIL BIST static IR drop .* over the specification' $(IR_DIR)/raised_drop.log

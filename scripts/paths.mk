@@ -1,6 +1,7 @@
 # Worst timing paths of the signed-off layout, by group
 
-PATHS_DIR := $(BUILD)/paths
+# One folder for each speed grade
+PATHS_DIR := $(BUILD)/paths$(GRADE_SUFFIX)
 PATHS_DEF ?= $(FINAL_DEF)
 PATHS_SIGNOFF ?= $(BUILD)/signoff/lsv
 # The sign-off's timer, which gives its slacks to the picosecond on the same inputs; the
@@ -15,6 +16,7 @@ PATHS_SESSIONS := slow_func slow_bist fast_func fast_bist fast_shift
 
 # $(call paths_run,CORNER,MODE,FOLDER,DEF[,REFERENCE]): one session, its log in FOLDER
 paths_run = PATHS_DEF=$(4) PATHS_SIGNOFF=$(PATHS_SIGNOFF) PATHS_CORNER=$(1) PATHS_MODE=$(2) \
+    PATHS_GRADE_SUFFIX=$(GRADE_SUFFIX) \
     PATHS_OUT=$(3) PATHS_REFERENCE=$(5) \
     $(PATHS_TOOL) scripts/worst_paths.tcl > $(3)/$(1)_$(2).log 2>&1
 

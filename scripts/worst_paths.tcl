@@ -27,7 +27,9 @@ set session ${corner}_$mode
 set def_file $::env(PATHS_DEF)
 set spef_file [file join $::env(PATHS_SIGNOFF) parasitics $signoff_corner.spef]
 set report_file [file join $::env(PATHS_SIGNOFF) report.json]
-foreach file [list $def_file $spef_file $report_file constraints/$mode.sdc] {
+# The speed grade's constraints: constraints/MODE.sdc at 1.1 GHz, MODE-1g2.sdc at 1.2 GHz
+set sdc_file constraints/$mode[env_or PATHS_GRADE_SUFFIX ""].sdc
+foreach file [list $def_file $spef_file $report_file $sdc_file] {
   if {![file exists $file]} {
     puts "FAIL $file is missing"
     exit 1
@@ -60,7 +62,7 @@ read_spef $spef_file
 
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_file
 set sdc_text [sta::redirect_string_end]
 foreach line [split $sdc_text "\n"] {
   if {[regexp {not found|no valid objects} $line]} { fail "constraint matches nothing: $line" }
@@ -124,8 +126,8 @@ set setup_groups {
   reset {func bist} "Reset pin to the synchronizer (rst_n)" {
     -from {ports rst_n}
   }
-  eco_patch {func bist} "Release 1.4's patch (through the OR2 spare)" {
-    -through {pins spare_c23_or2_0/Y}
+  clock_gating {func bist} "Clock-gate enables (ENA of the ICG cells)" {
+    -to {pins */ENA}
   }
 }
 # In the shift mode scan_en holds every clock gate's test enable at 1, and this
@@ -141,9 +143,6 @@ set hold_groups {
   }
   data_pins {func bist shift} "Functional D pins" {
     -to {pins */D}
-  }
-  eco_patch {func bist shift} "Release 1.4's patch (through the OR2 spare)" {
-    -through {pins spare_c23_or2_0/Y}
   }
 }
 set groups [expr {$check eq "setup" ? $setup_groups : $hold_groups}]
@@ -309,6 +308,16 @@ foreach {name modes title options} $groups {
   }
 
   set slack [get_property $worst slack]
+  # Failing endpoints of the group and their summed slack (total negative slack)
+  set failing 0
+  set total_negative 0.0
+  foreach path [find_timing_paths -path_delay $delay_side -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max 0 {*}$arguments] {
+    set path_slack [get_property $path slack]
+    if {![string is double -strict $path_slack] || $path_slack >= 0} { continue }
+    incr failing
+    set total_negative [expr {$total_negative + $path_slack}]
+  }
   set start_pin [get_property $worst startpoint]
   set end_pin [get_property $worst endpoint]
   set start [get_full_name $start_pin]
@@ -329,7 +338,7 @@ foreach {name modes title options} $groups {
   if {$shown eq "" || abs([lindex [numbers $shown] 0] - $slack) > 0.01} {
     fail "group $name: the printed path does not carry the slack found ([format %.2f $slack] ps)"
   }
-  puts $table [join [list $name $start $end [format %.2f $slack]] "\t"]
+  puts $table [join [list $name $start $end [format %.2f $slack] $failing [format %.2f $total_negative]] "\t"]
   set same ""
   set overall [lsearch -inline -index 0 $results overall]
   if {$overall ne "" && [lindex $overall 2] eq $start && [lindex $overall 3] eq $end} {
@@ -340,8 +349,8 @@ foreach {name modes title options} $groups {
       set same "the same path and slack as in the functional mode."
     }
   }
-  lappend results [list $name $title $start $end $slack $same $lines]
-  puts [format "%-18s %9.2f ps  %s to %s" $name $slack $start $end]
+  lappend results [list $name $title $start $end $slack $same $lines $failing $total_negative]
+  puts [format "%-18s %9.2f ps  %6d failing  TNS %10.2f ps  %s to %s" $name $slack $failing $total_negative $start $end]
 }
 close $full_report
 close $table
@@ -366,10 +375,12 @@ set mode_names {func "functional mode" bist "BIST mode" shift "scan shift"}
 set heading "[dict get $titles $check], [dict get $mode_names $mode]"
 set text [list $heading [string repeat ~ [string length $heading]] ""]
 lappend text ".. list-table::" "   :header-rows: 1" "" \
-  "   * - Group" "     - Startpoint" "     - Endpoint" "     - Slack (ps)"
+  "   * - Group" "     - Startpoint" "     - Endpoint" "     - Slack (ps)" "     - Failing endpoints" \
+  "     - TNS (ps)"
 foreach result $results {
-  lassign $result name title start end slack
-  lappend text "   * - $title" "     - ``$start``" "     - ``$end``" "     - [format %.2f $slack]"
+  lassign $result name title start end slack same lines failing total_negative
+  lappend text "   * - $title" "     - ``$start``" "     - ``$end``" "     - [format %.2f $slack]" \
+    "     - $failing" "     - [format %.2f $total_negative]"
 }
 lappend text ""
 set overall [lsearch -inline -index 0 $results overall]
