@@ -51,7 +51,8 @@
       "+test=bist_fault +fakeram_fault=1.5 +fakeregfile_fault=3",
       "+test=strobe_window",
       "+test=bist_packet",
-      "+test=clear_window"
+      "+test=clear_window",
+      "+test=bist_strobe"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,25 +1,28 @@
 ECO tools
 =========
 
-Release 1.4 is release 1.3's routed layout with a metal-only ECO: a strobe
+Release 1.4 was release 1.3's routed layout with a metal-only ECO: a strobe
 refused while ``bist_mode`` is 1 is no longer an overrun unless a solve or
-its packet is under way (the design review, row R21). The RTL and test
-changes are patches that make applies to a copy of the sources, the change
-is mapped onto spare cells of the routed netlist, and only the nets whose
-pins change are routed again. ``rtl/``, ``tb/``, ``tests/`` and the flow stay
-as release 1.3 has them, so make rebuilds release 1.3 first. Release 1.3
-itself is signed off at its own commit (see the README).
+its packet is under way (the design review, row R21). The change was
+mapped onto spare cells of the routed netlist, and only the nets whose pins
+changed were routed again. Since release 1.5 the fix is part of ``rtl/``
+and the tests, and the flow builds it as a whole layout. Release 1.4 itself
+is built from its own commit (see the README).
 
-``eco.mk`` holds the stages, and the Makefile includes it. The committed
-inputs are the RTL and bench patches, the digests of release 1.3's DEF,
-routed netlist and synthesized netlist (``base.sha256``), the computed patch
-(``patch.tcl``) and the list of spares that it uses (``spares_used.csv``).
-``fails-release-1.3.txt`` keeps the lines with which the new cases fail on
-release 1.3's RTL (``make eco_fails_base``), and ``misses-release-1.4.txt``
-those of the listed miss ``bist_strobe_last`` on the new RTL (``make
-eco_misses``). ``fails-release-1.1.txt``, ``eco_patch.py``'s cone copy,
-``frozen_except.py`` and ``layout.tcl`` are the tools of release 1.2's
-functional ECO, which added cells; release 1.2 is built from its own commit.
+The scripts here stay as the project's ECO tools. ``eco.mk`` holds the
+stages that built release 1.4; the Makefile does not include it. An ECO on
+a later release includes it and commits its own inputs: the RTL and bench
+patches, the digests of the released DEF, routed netlist and synthesized
+netlist (``base.sha256``), the computed patch (``patch.tcl``) and the list
+of spares that it uses (``spares_used.csv``); the commit of release 1.4
+holds those of release 1.4, with its own ``eco/design.json`` and the
+sign-off configuration ``signoff/lsv-eco.toml``.
+``fails-release-1.3.txt`` keeps the lines with which the new cases of
+release 1.4 failed on release 1.3's RTL; the listed miss
+``bist_strobe_last`` is now held on the main RTL by ``make misses``
+(``tests/misses.txt``). ``fails-release-1.1.txt``, ``eco_patch.py``'s cone
+copy, ``frozen_except.py`` and ``layout.tcl`` are the tools of release
+1.2's functional ECO, which added cells.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +61,16 @@ functional ECO, which added cells; release 1.2 is built from its own commit.
 
 ``make eco_layers`` compares release 1.3's GDS with the ECO'd one, layer by
 layer, and lists the masks that changed.
+
+Weaknesses of release 1.4's patch
+---------------------------------
+
+- The two literal nets, ``net10407`` and ``net5919``, were routed again
+  whole, since the layout stage routes every touched net from scratch. They
+  took new paths up to M7, and 12 masks changed (M2 to M7 and V1 to V6). A
+  branch from their existing wiring to the spares' pins could have changed
+  fewer masks; the stage has no way to keep a touched net's old wiring and
+  add to it.
 
 The spare patch
 ---------------

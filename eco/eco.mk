@@ -1,11 +1,13 @@
 # ECO stages on a routed release: sources, base check, synthesis, patch,
 # layout and GDS
 #
-# Release 1.4 is a metal-only ECO of release 1.3: the new RTL is synthesized,
-# eco/spare_patch.py maps the change onto spare cells of the routed netlist,
-# and the layout stage routes only the nets whose pins change. The committed
-# files are the RTL and bench patches, the digests of the released layout,
-# the computed patch and the list of spares it uses.
+# Not included by the Makefile. Release 1.4 was built by these stages as a
+# metal-only ECO of release 1.3 (its commit holds the files that they read:
+# eco/rtl.patch, eco/bench.patch, eco/base.sha256, eco/patch.tcl and
+# eco/spares_used.csv). An ECO on a later release includes this file from the
+# Makefile and commits its own. The new RTL is synthesized, eco/spare_patch.py
+# maps the change onto spare cells of the routed netlist, and the layout stage
+# routes only the nets whose pins change.
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -18,7 +20,7 @@ $(ECO_DIR)/src.stamp: $(ECO_PATCHES) $(ECO_SOURCE_FILES) FORCE
 	    && for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done,\
 	    $(ECO_SRC)/rtl/lsv.sv)
 
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 $(ECO_RTL): $(ECO_DIR)/src.stamp ;
 
 # Synthesis of the new RTL, as for the base
@@ -89,39 +91,6 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp ;
 $(ECO_SRC)/rtl/%: $(ECO_DIR)/src.stamp ;
 $(ECO_SRC)/tb/%: $(ECO_DIR)/src.stamp ;
 $(ECO_SRC)/tests/%: $(ECO_DIR)/src.stamp ;
-
-# The new cases, run on release 1.3's RTL, must fail there with exactly the
-# lines of eco/fails-release-1.3.txt, the reason for the RTL change. The run
-# bist_strobe_last is a listed miss of release 1.4: it must fail on the new RTL
-# with the lines of eco/misses-release-1.4.txt (the testbench notes give why).
-ECO_FAIL_RUNS := bist_strobe
-ECO_MISS_RUNS := bist_strobe_last
-# $(call eco_runs,RTL,RUNS,FOLDER)
-eco_runs = for run in $(2); do \
-	    printf '%s\n' $(1) $(ECO_SRC)/tb/macros/*.v $(ECO_SRC)/tb/lsv_tb.sv +incdir+$(ECO_SRC)/tb \
-	        +test=$$run > $(3)/$$run.f; \
-	    $(call bench_run,$(3)/$$run.f) > $(3)/$$run.log 2>&1; \
-	    grep '^BENCH FAIL' $(3)/$$run.log; \
-	done > $(3)/lines.txt; \
-	cat $(3)/lines.txt
-.PHONY: eco_fails_base eco_misses
-eco_fails_base: $(ECO_DIR)/src.stamp eco/fails-release-1.3.txt
-	@mkdir -p $(ECO_DIR)/fails
-	@$(call eco_runs,$(BASE_RTL),$(ECO_FAIL_RUNS),$(ECO_DIR)/fails); \
-	if diff eco/fails-release-1.3.txt $(ECO_DIR)/fails/lines.txt; then \
-	    echo "eco_fails_base: the new cases fail on release 1.3's RTL as recorded"; \
-	else \
-	    echo "eco_fails_base: FAIL, the lines differ from eco/fails-release-1.3.txt"; false; \
-	fi
-
-eco_misses: $(ECO_DIR)/src.stamp eco/misses-release-1.4.txt
-	@mkdir -p $(ECO_DIR)/misses
-	@$(call eco_runs,$(ECO_RTL),$(ECO_MISS_RUNS),$(ECO_DIR)/misses); \
-	if diff eco/misses-release-1.4.txt $(ECO_DIR)/misses/lines.txt; then \
-	    echo "eco_misses: the listed miss fails on release 1.4's RTL as recorded"; \
-	else \
-	    echo "eco_misses: FAIL, the lines differ from eco/misses-release-1.4.txt"; false; \
-	fi
 
 # Masks that the ECO changed: release 1.3's GDS against the ECO'd one, layer by layer
 eco_layers: $(FLOW_DIR)/gds.stamp $(ECO_DIR)/gds.stamp scripts/gds_layers.py

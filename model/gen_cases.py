@@ -383,8 +383,46 @@ def clear_window():
     return run
 
 
+def bist_strobe():
+    """Strobes under bist_mode, each case after a counter clear, so every step is number 1, then
+    steps at the step rate around two BIST runs, numbered 1 to 3 from their own clear.
+
+    A bist_mode pulse makes the next step cold. The packet of step 5 is sent while bist_mode is 1,
+    so only its header is compared. BIST leaves every page at +0, and page 0 is loaded again before
+    step 8.
+    """
+    run = Run("bist_strobe", 22)
+    run.page(0, "a")
+    run.step(0, 1, 6, cold=True)
+    run.step(0, 1, 6)
+    for step in range(2, 7):
+        if step == 4:
+            run.page(0, "a", 0, 8)
+        if step != 5:
+            run.forget()
+        run.step(0, 1, 6, cold=step != 5)
+    run.step(0, 1, 6)
+    run.forget()
+    run.clear_pages()
+    run.page(0, "a")
+    run.step(0, 2, 6, cold=True)
+    run.step(0, 3, 6)
+    return run
+
+
+def bist_strobe_last():
+    """A step, a step whose packet ends under bist_mode (header compared only), and a cold step."""
+    run = Run("bist_strobe_last", 24)
+    run.page(0, "a")
+    run.step(0, 1, 6, cold=True)
+    run.step(0, 1, 6)
+    run.forget()
+    run.step(0, 1, 6, cold=True)
+    return run
+
+
 RUNS = [workload, bist, overrun, cold, config, backpressure, reset, bist_fault, strobe_window, bist_packet,
-        clear_window]
+        clear_window, bist_strobe, bist_strobe_last]
 
 
 def page_lines(image):

@@ -836,6 +836,16 @@ module lsv_tb;
     check_bit("status_fallback", status_fallback, fallback);
   endtask
 
+  // While error_quiet is set, status_error must stay low in every cycle, also while bist_mode holds
+  // the input stream and no register can be read. One failure clears it.
+  logic         error_quiet;
+
+  always @(negedge clk)
+    if (error_quiet && rst_n && reset_released && status_error !== 1'b0) begin
+      fail("status_error rose where nothing may set an error flag");
+      error_quiet = 1'b0;
+    end
+
   // Reset
   // rst_n changes a quarter period after the falling edge, so every monitor sees one level in a cycle.
   // The input stream goes on until the block takes the reset on R3 and is then abandoned, and the
@@ -957,6 +967,7 @@ module lsv_tb;
     strobe_planned_edge = 0;
     last_page_data_edge = -10;
     bist_mode_cycles = 0;
+    error_quiet = 1'b0;
     mode_packet = 0;
     mode_cycles = 0;
     mode_until = 0;
@@ -1003,6 +1014,8 @@ module lsv_tb;
       "strobe_window": run_strobe_window();
       "bist_packet": run_bist_packet();
       "clear_window": run_clear_window();
+      "bist_strobe": run_bist_strobe();
+      "bist_strobe_last": run_bist_strobe_last();
       default: stop_run({"unknown test ", test});
     endcase
 

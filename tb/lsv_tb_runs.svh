@@ -167,9 +167,11 @@ task automatic run_bist();
   read_check(REG_BIST_FAIL_COEF, 0);
   read_check(REG_BIST_FAIL_VEC, 0);
   read_check(REG_STATUS, STATUS_COLD | STATUS_BIST);
-  read_check(REG_OVERRUN_COUNT, 1);
-  read_check(REG_ERRORS, ERROR_OVERRUN);
-  check_pins(1'b1, 1'b0);
+  // The strobe came with the block idle and no new step data, refused while bist_mode was 1, so it
+  // is ignored and not counted (the interface description, Strobes under bist_mode).
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_ERRORS, 0);
+  check_pins(1'b0, 1'b0);
   $display("FIGURE bist_cycles %0d", bist_cycles);
 
   // March C- ends by writing all-zero words, so every page now holds +0 and every current is a
@@ -1357,4 +1359,383 @@ task automatic run_clear_window();
     read_check(REG_STEP_COUNT, 0);
   end
   read_check(REG_ERRORS, ERROR_OVERRUN);
+endtask
+
+// Strobes under bist_mode (the interface description, The step strobe, Strobes under bist_mode).
+// A strobe is judged by bist_mode on the edge after the strobe edge. With bist_mode first sampled 1
+// on edge R and last sampled 1 on edge F, a refused strobe sampled on R - 1 to F - 1 is ignored,
+// unless a solve is running or its current packet is waiting or being sent, which stays an
+// overrun. Strobes on R - 2 or earlier and on F or later are judged as without bist_mode.
+localparam int PULSE_EDGES = 40;
+localparam longint MODE_KEPT = -1;
+localparam longint MODE_HELD = 0;
+
+// Drives bist_mode and step_strobe edge by edge, from the falling edge at which it is called to the
+// last edge named. bist_mode is sampled 1 on the edges from rise to last; with rise at MODE_KEPT it
+// is left as it is, and with last at MODE_HELD it stays 1 afterwards. step_strobe is sampled 1 on
+// each edge in strobes, so neighbouring edges give a strobe held for several cycles. The strobe on
+// accept must start a step. With take above 0, the held output beat is taken on edge take alone.
+task automatic drive_edges(longint rise, longint last, longint strobes [$], longint accept = 0, longint take = 0);
+  longint final_edge = rise > 0 && last > 0 ? last : 0;
+  longint first_edge = rise > 0 ? rise : longint'(1) << 40;
+  foreach (strobes[index]) begin
+    if (strobes[index] > final_edge) final_edge = strobes[index];
+    if (strobes[index] < first_edge) first_edge = strobes[index];
+  end
+  if (take > final_edge) final_edge = take;
+  if (first_edge < cycle + 2 || (take > 0 && take < cycle + 3))
+    stop_run("bench: bist_mode or a strobe was planned too late");
+  while (cycle < final_edge) begin
+    if (rise > 0)
+      bist_mode = cycle + 1 >= rise && (last == MODE_HELD || cycle + 1 <= last);
+    step_strobe = 1'b0;
+    foreach (strobes[index])
+      if (strobes[index] == cycle + 1) step_strobe = 1'b1;
+    if (accept > 0 && accept == cycle + 1) begin
+      busy_state = BUSY_STARTING;
+      busy_from = accept + 1;
+    end
+    if (take > 0 && take == cycle + 2) begin
+      #(period_ns / 8.0);
+      ready_budget = 1;
+    end
+    @(negedge clk);
+  end
+  step_strobe = 1'b0;
+  if (rise > 0 && last != MODE_HELD)
+    bist_mode = 1'b0;
+endtask
+
+// Each case starts with the counters and the error flags cleared and ends with the counts that it
+// must leave. Its steps are therefore numbered from 1, and status_error shows its own strobes alone.
+task automatic strobe_case(string what);
+  step_name = what;
+  void'(config_write(REG_CONTROL, 6));
+  read_check(REG_ERRORS, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  check_pins(1'b0, 1'b0);
+endtask
+
+task automatic strobe_case_end(int overruns, int steps);
+  wait_cycles(8);
+  error_quiet = 1'b0;
+  read_check(REG_OVERRUN_COUNT, overruns);
+  read_check(REG_STEP_COUNT, steps);
+  read_check(REG_ERRORS, overruns > 0 ? ERROR_OVERRUN : 0);
+  check_pins(overruns > 0, 1'b0);
+endtask
+
+// The held last beat of a current packet: after the header and 15 data beats are taken, the
+// last one is offered and held.
+task automatic hold_last_beat();
+  ready_mode = READY_BUDGET;
+  ready_budget = 16 - expected_beat;
+  arm(400, "16 beats of the current packet");
+  while (expected_beat < 16)
+    @(negedge clk);
+  wait_deadline = 0;
+  wait_cycles(10);
+  if (m_axis_tvalid !== 1'b1 || expected_beat != 16)
+    fail("bench: the last beat of the current packet is not offered and held");
+endtask
+
+task automatic run_bist_strobe();
+  string  names [7] = '{"R - 2", "R - 1", "R", "R + 20", "F - 1", "F", "F + 1"};
+  logic   from_last [7] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
+  int     offsets [7] = '{-2, -1, 0, 20, -1, 0, 1};
+  logic   counts [7] = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+  longint strobe_edge;
+  longint latency;
+  longint rise;
+  longint last;
+  longint taken;
+  longint edges [$];
+  int     packet;
+  int     page_packet;
+
+  start_run(130000);
+  void'(page_write(0, IMAGE_A, 0, 64));
+  read_check(REG_STATUS, STATUS_COLD);
+
+  // With bist_mode 0 every refused strobe is an overrun.
+  strobe_case("bist_mode 0, strobe with no step data since reset");
+  strobe_overrun();
+  strobe_case_end(1, 0);
+
+  strobe_case("bist_mode 0, strobes during a solve and while its packet waits");
+  void'(config_write(REG_THRESHOLD, step_threshold(0)));
+  packet = step_data(0);
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+  wait_cycles(500);
+  strobe_overrun();
+  ready_mode = READY_HOLD;
+  wait_offer(8000);
+  wait_cycles(20);
+  strobe_overrun();
+  wait_cycles(8);
+  ready_mode = READY_ALWAYS;
+  await_step(0, strobe_edge, latency);
+  strobe_case_end(2, 1);
+
+  strobe_case("bist_mode 0, strobe inside a step-data packet");
+  void'(config_write(REG_THRESHOLD, step_threshold(1)));
+  packet = step_data(1);
+  wait_header(packet);
+  strobe_overrun();
+  if (end_edge.exists(packet))
+    fail("bench: the step data ended before the strobe");
+  wait_sent(packet);
+  strobe_step(strobe_edge);
+  await_step(1, strobe_edge, latency);
+  strobe_case_end(1, 1);
+
+  // The block idle with no new step data: one strobe for each bist_mode pulse, on the edges of the
+  // interface description's example, then one held high from R - 2 to F + 1.
+  foreach (names[index]) begin
+    strobe_case($sformatf("no new step data, strobe on %s", names[index]));
+    rise = cycle + 10;
+    last = rise + PULSE_EDGES - 1;
+    edges = {(from_last[index] ? last : rise) + offsets[index]};
+    error_quiet = !counts[index];
+    drive_edges(rise, last, edges);
+    strobe_case_end(counts[index], 0);
+  end
+  strobe_case("no new step data, strobe held high from R - 2 to F + 1");
+  rise = cycle + 10;
+  last = rise + PULSE_EDGES - 1;
+  edges = {};
+  for (longint edge_number = rise - 2; edge_number <= last + 1; edge_number++)
+    edges.push_back(edge_number);
+  drive_edges(rise, last, edges);
+  strobe_case_end(3, 0);
+
+  // Step data ready before bist_mode rose stays ready, and the strobe on F starts a cold step.
+  strobe_case("step data ready, strobes from R - 1 to F - 1 and an accepted strobe on F");
+  void'(config_write(REG_THRESHOLD, step_threshold(2)));
+  packet = step_data(2);
+  wait_sent(packet);
+  read_check(REG_STATUS, STATUS_READY | STATUS_COLD);
+  error_quiet = 1'b1;
+  rise = cycle + 10;
+  last = rise + PULSE_EDGES - 1;
+  drive_edges(rise, last, '{rise - 1, rise, rise + 1, rise + 20, last - 2, last - 1, last}, last);
+  await_step(2, last, latency);
+  strobe_case_end(0, 1);
+
+  // bist_mode rises while step data is partly received: the rest is held until it falls.
+  strobe_case("step data partly received, strobes on R - 1, R + 20 and F - 1");
+  void'(config_write(REG_THRESHOLD, step_threshold(3)));
+  packet = step_data(3);
+  wait_header(packet);
+  rise = header_edge[packet] + 6;
+  last = rise + PULSE_EDGES - 1;
+  error_quiet = 1'b1;
+  drive_edges(rise, last, '{rise - 1, rise + 20, last - 1});
+  wait_sent(packet);
+  if (end_edge[packet] <= last)
+    fail("bench: the step data was complete before bist_mode fell");
+  read_check(REG_STATUS, STATUS_READY | STATUS_COLD);
+  strobe_step(strobe_edge);
+  await_step(3, strobe_edge, latency);
+  strobe_case_end(0, 1);
+
+  // A write to the step's page in progress across the pulse: ignored under bist_mode, an overrun
+  // once bist_mode is 0 again and the write goes on.
+  strobe_case("write to the step's page in progress, strobes on R - 1, R + 20, F - 1 and F + 2");
+  void'(config_write(REG_THRESHOLD, step_threshold(4)));
+  packet = step_data(4);
+  wait_sent(packet);
+  page_packet = page_write(0, IMAGE_A, 0, 8);
+  wait_header(page_packet);
+  rise = header_edge[page_packet] + 20;
+  last = rise + PULSE_EDGES - 1;
+  error_quiet = 1'b1;
+  drive_edges(rise, last, '{rise - 1, rise + 20, last - 1});
+  error_quiet = 1'b0;
+  drive_edges(MODE_KEPT, 0, '{last + 2});
+  if (end_edge.exists(page_packet))
+    fail("bench: the page write ended before the strobe on F + 2");
+  wait_sent(page_packet);
+  read_check(REG_STATUS, STATUS_READY | STATUS_COLD);
+  strobe_step(strobe_edge);
+  await_step(4, strobe_edge, latency);
+  strobe_case_end(1, 1);
+
+  // bist_mode raised while the current packet waits: strobes while it waits, while it is held
+  // after five beats and on the edge before the one that takes its last beat are overruns. Once it
+  // has ended, with no new step data, strobes are ignored again. The currents are not compared.
+  strobe_case("current packet waiting and sent under bist_mode");
+  void'(config_write(REG_THRESHOLD, step_threshold(5)));
+  packet = step_data(5);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  expect_step(5, 17, 1'b1);
+  wait_offer(8000);
+  wait_cycles(100);
+  rise = cycle + 4;
+  drive_edges(rise, MODE_HELD, '{rise - 1, rise + 10});
+  ready_budget = 5;
+  ready_mode = READY_BUDGET;
+  arm(400, "five beats of the current packet");
+  while (expected_beat < 5)
+    @(negedge clk);
+  wait_deadline = 0;
+  wait_cycles(10);
+  strobe_overrun();
+  hold_last_beat();
+  taken = cycle + 6;
+  drive_edges(MODE_KEPT, 0, '{taken - 1, taken + 1, taken + 3}, 0, taken);
+  if (!current_taken.exists(5) || current_taken[5] != taken)
+    fail("bench: the last beat was not taken on the planned edge");
+  ready_mode = READY_ALWAYS;
+  wait_cycles(20);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(4);
+  read_check(REG_STATUS, STATUS_COLD);
+  strobe_case_end(4, 1);
+
+  strobe_case("step after the pulses");
+  error_quiet = 1'b1;
+  solve_step(6);
+  strobe_case_end(0, 1);
+
+  bist_at_step_rate();
+endtask
+
+// A strobe under bist_mode sampled on the edge that takes the last beat of a current packet. The
+// interface description's table of requests on one resource gives "a strobe until its last beat is
+// an overrun", and the strobe is high in the cycle in which that beat is offered, so this run
+// expects an overrun. The description does not name the edge on which a packet ends, as it does for
+// step data and page writes, so the expectation is a reading of that row.
+task automatic run_bist_strobe_last();
+  longint strobe_edge;
+  longint taken;
+  int     packet;
+
+  start_run(40000);
+  void'(page_write(0, IMAGE_A, 0, 64));
+  solve_step(0);
+
+  // A strobe on the edge that takes the last beat under bist_mode: it arrives while the packet is
+  // being sent, so it is an overrun ("a strobe until its last beat is an overrun").
+  strobe_case("strobe on the edge that takes the last beat under bist_mode");
+  void'(config_write(REG_THRESHOLD, step_threshold(1)));
+  packet = step_data(1);
+  wait_sent(packet);
+  ready_mode = READY_HOLD;
+  strobe_step(strobe_edge);
+  expect_step(1, 17, 1'b1);
+  wait_offer(8000);
+  wait_cycles(100);
+  @(negedge clk);
+  bist_mode = 1'b1;
+  wait_cycles(20);
+  hold_last_beat();
+  taken = cycle + 6;
+  drive_edges(MODE_KEPT, 0, '{taken}, 0, taken);
+  wait_cycles(2);
+  if (!current_taken.exists(1) || current_taken[1] != taken)
+    fail("bench: the last beat was not taken on the planned edge");
+  ready_mode = READY_ALWAYS;
+  wait_cycles(20);
+  @(negedge clk);
+  bist_mode = 1'b0;
+  wait_cycles(4);
+  read_check(REG_STATUS, STATUS_COLD);
+  strobe_case_end(1, 1);
+
+  strobe_case("step after the pulse");
+  error_quiet = 1'b1;
+  solve_step(2);
+  strobe_case_end(0, 1);
+endtask
+
+// The tiles' step data and a strobe every STEP_PERIOD, also through two BIST runs under one
+// bist_mode pulse. The step data offered during them waits at its header, each run has one strobe
+// inside it, and neither may count or raise status_error. After the pulse the data is taken, the
+// page is loaded again, and the next strobe at the step rate starts a cold step.
+function automatic int step_data_from(int step, longint earliest);
+  int packet = new_packet();
+  send(FROM_HEADER, step_header(step_page(step)), 0, 0, 1, 1'b0, 1'b0, 1'b0, packet, 0, NO_PATCH, 0, 32'd0,
+       earliest);
+  send(FROM_RECORD, 128'd0, 0, step, 16, 1'b1, 1'b1, 1'b0, packet, 1, NO_PATCH, 0, 32'd0, earliest);
+  return packet;
+endfunction
+
+task automatic bist_at_step_rate();
+  longint first;
+  longint strobe_edge;
+  longint latency;
+  longint run_start;
+  longint bist_cycles;
+  longint mode_fell;
+  int     packet;
+  int     held;
+
+  strobe_case("step at the step rate");
+  error_quiet = 1'b1;
+  void'(config_write(REG_THRESHOLD, step_threshold(7)));
+  packet = step_data(7);
+  wait_sent(packet, 4000);
+  strobe_step(first);
+  await_step(7, first, latency);
+  void'(config_write(REG_THRESHOLD, step_threshold(8)));
+  wait_cycles(20);
+
+  for (int round = 1; round <= 2; round++) begin
+    step_name = $sformatf("bist run %0d with the tiles' strobes", round);
+    if (round == 1) begin
+      @(negedge clk);
+      bist_mode = 1'b1;
+      wait_cycles(4);
+      held = step_data_from(8, first + STEP_PERIOD - 100);
+    end
+    strobe_on(first + STEP_PERIOD * round, 1'b0);
+    run_start = cycle + 2;
+    march(1'b1, bist_cycles);
+    if (first + STEP_PERIOD * round <= run_start || first + STEP_PERIOD * round >= run_start + bist_cycles)
+      fail($sformatf("bench: the strobe on edge %0d is not inside the run from %0d to %0d",
+                     first + STEP_PERIOD * round, run_start, run_start + bist_cycles));
+    check_bit("status_error with bist_mode 1", status_error, 1'b0);
+  end
+  if (header_edge.exists(held))
+    fail("step data was taken while bist_mode was 1");
+  @(negedge clk);
+  bist_mode = 1'b0;
+  mode_fell = cycle + 1;
+  wait_cycles(3);
+  check_bit("bist_done after bist_mode fell", bist_done, 1'b0);
+  check_bit("bist_pass after bist_mode fell", bist_pass, 1'b0);
+
+  step_name = "steps after bist";
+  wait_sent(held, 200);
+  if (header_edge[held] <= mode_fell)
+    fail("the step data held under bist_mode was taken before bist_mode fell");
+  void'(page_write(0, IMAGE_A, 0, 64));
+  read_check(REG_BIST_FAIL_COEF, 0);
+  read_check(REG_BIST_FAIL_VEC, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_ERRORS, 0);
+  read_check(REG_STEP_COUNT, 1);
+  read_check(REG_STATUS, STATUS_READY | STATUS_COLD | STATUS_BIST);
+  strobe_edge = first + STEP_PERIOD * 3;
+  strobe_on(strobe_edge, 1'b1);
+  await_step(8, strobe_edge, latency);
+  void'(config_write(REG_THRESHOLD, step_threshold(9)));
+  packet = step_data(9);
+  wait_sent(packet);
+  strobe_edge = first + STEP_PERIOD * 4;
+  strobe_on(strobe_edge, 1'b1);
+  await_step(9, strobe_edge, latency);
+
+  step_name = "counters after the step rate";
+  read_check(REG_STEP_COUNT, 3);
+  read_check(REG_FALLBACK_COUNT, 0);
+  read_check(REG_OVERRUN_COUNT, 0);
+  read_check(REG_ERRORS, 0);
+  check_pins(1'b0, 1'b0);
+  error_quiet = 1'b0;
 endtask
