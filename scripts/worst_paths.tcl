@@ -308,16 +308,6 @@ foreach {name modes title options} $groups {
   }
 
   set slack [get_property $worst slack]
-  # Failing endpoints of the group and their summed slack (total negative slack)
-  set failing 0
-  set total_negative 0.0
-  foreach path [find_timing_paths -path_delay $delay_side -group_path_count 1000000 -endpoint_path_count 1 \
-                  -slack_max 0 {*}$arguments] {
-    set path_slack [get_property $path slack]
-    if {![string is double -strict $path_slack] || $path_slack >= 0} { continue }
-    incr failing
-    set total_negative [expr {$total_negative + $path_slack}]
-  }
   set start_pin [get_property $worst startpoint]
   set end_pin [get_property $worst endpoint]
   set start [get_full_name $start_pin]
@@ -337,6 +327,17 @@ foreach {name modes title options} $groups {
   set shown [lsearch -inline -regexp $lines {slack \(}]
   if {$shown eq "" || abs([lindex [numbers $shown] 0] - $slack) > 0.01} {
     fail "group $name: the printed path does not carry the slack found ([format %.2f $slack] ps)"
+  }
+  # Failing endpoints of the group and their summed slack (total negative slack). This
+  # search frees the paths of the one above, so it comes after their last use.
+  set failing 0
+  set total_negative 0.0
+  foreach path [find_timing_paths -path_delay $delay_side -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max 0 {*}$arguments] {
+    set path_slack [get_property $path slack]
+    if {![string is double -strict $path_slack] || $path_slack >= 0} { continue }
+    incr failing
+    set total_negative [expr {$total_negative + $path_slack}]
   }
   puts $table [join [list $name $start $end [format %.2f $slack] $failing [format %.2f $total_negative]] "\t"]
   set same ""
