@@ -5,6 +5,29 @@ Each release is described as its own commit holds it. Some files and make
 targets named below, such as the ECO inputs, the ECO targets and the
 sign-off configuration of release 1.4, stand only in that commit.
 
+Release 1.5
+-----------
+
+Release 1.5 adds a 1.2 GHz speed grade. One layout, built for 1.2 GHz, is
+signed off at the specification's 1.1 GHz (909 ps) on ``signoff/lsv.toml``
+and at 1.2 GHz (833 ps) on ``signoff/lsv-1g2.toml``. The 1.2 GHz grade keeps
+every limit of the 1.1 GHz one except the period of the functional and BIST
+modes and their port budgets, which keep the shares of the period that they
+take at 1.1 GHz. Its IR drop is judged with the macro power scaled with the
+clock, 3.3 mW for an active macro and 0.33 mW for an idle one. Both grades'
+periods and port budgets are set in ``constraints/grade.tcl``.
+
+Release 1.4's function now stands in ``rtl/``, ``tb/``, ``tests/`` and
+``model/``, so the flow lays it out as a whole and the run ``bist_strobe``
+is part of the sign-off's testbench. The run ``bist_strobe_last`` stays a
+listed miss, held on the RTL by ``make misses`` (``tests/misses.txt``). The
+ECO stages stay in ``eco/`` as tools, and the Makefile no longer includes
+them.
+
+Release 1.5 is the layout of commit @@COMMIT_1_5@@, and its sign-off ended
+@@VERDICT_1_5@@. Setup is @@SETUP_1G1@@ at 1.1 GHz and @@SETUP_1G2@@ at
+1.2 GHz, and hold @@HOLD_1G1@@ and @@HOLD_1G2@@.
+
 Release 1.4
 -----------
 
