@@ -4,42 +4,52 @@ Lampasas-LSV is the FP32 link solver of a real-time EMT simulation
 accelerator. Every time step it takes 64 projected Thevenin voltages and a
 matrix page index from the area-solver tiles, solves the dense 64-branch
 link system by six to ten Gauss-Seidel/Jacobi sweeps in IEEE binary32, and
-returns 64 link currents. It is one flat ASAP7 block, `lsv`, at 1.1 GHz
-(909 ps), with 36 SRAM macros, full scan and memory BIST. The design is
-described in the Lampasas-LSV link solver specification and its ports,
-packets and registers in the Lampasas-LSV interface description, both under
-`doc/`.
+returns 64 link currents. It is one flat ASAP7 block, `lsv`, with 36 SRAM
+macros, full scan and memory BIST. One layout, built for 1.2 GHz, is signed
+off at two speed grades, the specification's 1.1 GHz (909 ps) and 1.2 GHz
+(833 ps). The design is described in the Lampasas-LSV link solver
+specification and its ports, packets and registers in the Lampasas-LSV
+interface description, both under `doc/`.
 
 ![Routed layout](runs/route.png)
 
 ## Targets and measured results
 
-Figures come from the runs named beside them (see `runs/`), on the layout
-of commit 4ab366c (release 1.4, the metal-only ECO of release 1.3), built
-and signed off by `make signoff` from a clean checkout. The whole sign-off
-passes on that layout (SIGNOFF PASS, all three modes). Timing through the macros rests on their typical-only
-views.
+Figures come from the runs named beside them, on the layout of commit
+@@COMMIT_1_5@@ (release 1.5), built and signed off at both grades by `make
+signoff` from a clean checkout. The 1.1 GHz grade is judged by
+`signoff/lsv.toml` and the 1.2 GHz grade by `signoff/lsv-1g2.toml`, which
+keeps every limit of the 1.1 GHz grade except the period of the functional
+and BIST modes and their port budgets, and scales the macro power with the
+clock. Timing through the macros rests on their typical-only views.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | testbench workload run |
-| Ten-sweep solve | 10,500 cycles | 10,300 | testbench workload run |
-| Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | testbench bist run, RTL and final netlist |
-| Cells at LANES = 4 | about 55,000, at most 110,000 | 54,695 synthesized from release 1.4's RTL, 63,517 placed (800 of them spares) | sign-off size, `make check_vt` |
-| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 61.99%, 62.20% with the spares, core 284.634 x 177.120 um, die 288.954 x 181.440 um (52,428 um2) | `make check_floorplan`, sign-off goals |
-| Spare cells | about 1%, every row site within 30 um of every type | 800 cells in 40 clusters (1.26%), farthest site 29.5 um; 2 used by release 1.4, whose unused spares leave 2.5% of the sites up to 43.4 um from an AND2 or OR2 | `make check_spares_eco`, `runs/metal-eco.rst` |
-| Insertion delay, slow corner | at most 380 ps | 238.1 to 332.3 ps | `make check_clock` |
-| Macro clock lead | about 50 ps | 39.0 to 79.0 ps slow, 22.3 to 61.3 ps fast | `make check_clock`, `runs/metal-eco.rst` |
-| Hold buffers | (none set) | 1,190 | `make hold_classes` |
-| SLVT share | at most 28% of cells | 1.3% | `make check_vt` |
-| Scan chains | 16, lengths within 10 | 16 of 919 to 920 flops, flushed on the final netlist | `make scan_flush` |
-| Setup and hold, all modes and corners | met | +48.8 ps, +9.4 ps | `runs/signoff.rst`, `runs/metal-eco.rst` |
-| Router violations, DRC, LVS | none | none | `runs/signoff.rst` |
-| Static IR drop, functional | at most 3% | 1.81% | sign-off ir |
-| Static IR drop, BIST | at most 3% | 1.71% (estimate) | `make check_ir_bist` |
-| Line and branch coverage | 90% | 99.6%, 98.7% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants |
-| Equivalence, final netlist against RTL | proved | proved | sign-off equiv and rtl, `make equiv` |
+| Target | Specification | Measured at 1.1 GHz | Measured at 1.2 GHz | Source |
+|---|---|---|---|---|
+| Clock period, functional and BIST modes | 909 ps at 1.1 GHz, 833 ps at 1.2 GHz | @@PERIOD_1G1@@ | @@PERIOD_1G2@@ | sign-off clocks, record |
+| Setup, every mode and corner | met | @@SETUP_1G1@@ | @@SETUP_1G2@@ | sign-off slack and corners |
+| Hold, every mode and corner | met | @@HOLD_1G1@@ | @@HOLD_1G2@@ | sign-off slack and corners |
+| Port budgets, worst port path | external delays of 410, 455, 500, 320 and 450 ps at 1.1 GHz, the same shares of the period at 1.2 GHz (45.2%, 50.1%, 55.1%, 35.3% and 49.6%) | @@PORTS_1G1@@ | @@PORTS_1G2@@ | `make worst_paths` with `GRADE=1g1` or `GRADE=1g2` |
+| Insertion delay, slow corner | at most 380 ps | @@INSERTION_1G1@@ | @@INSERTION_1G2@@ | `make check_clock` |
+| Macro clock lead | about 50 ps | @@LEAD_1G1@@ | @@LEAD_1G2@@ | `make check_clock` |
+| SLVT share | at most 28% of cells | @@SLVT_SHARE@@ | @@SLVT_SHARE@@ | `make check_vt` |
+| Static IR drop, functional | at most 3%, with 3 mW for an active and 0.3 mW for an idle macro at 1.1 GHz, 3.3 mW and 0.33 mW at 1.2 GHz | @@IR_FUNC_1G1@@ | @@IR_FUNC_1G2@@ | sign-off ir |
+| Static IR drop, BIST | at most 3%, macro power as above | @@IR_BIST_1G1@@ | @@IR_BIST_1G2@@ | `make check_ir_bist` |
+| Power, functional workload | (none set) | @@POWER_1G1@@ | @@POWER_1G2@@ | sign-off power |
+| Hold buffers | (none set) | @@HOLD_BUFFERS_1G1@@ | @@HOLD_BUFFERS_1G2@@ | `make hold_classes` |
+| Scan chains | 16, lengths within 10 | @@SCAN_CHAINS@@ | @@SCAN_CHAINS@@ | `make scan_flush` |
+| Cells at LANES = 4 | about 55,000, at most 110,000 | @@CELLS@@ | @@CELLS@@ | sign-off size, `make check_vt` |
+| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | @@OUTLINE@@ | @@OUTLINE@@ | `make check_floorplan`, sign-off goals |
+| Spare cells | about 1%, every row site within 30 um of every type | @@SPARES@@ | @@SPARES@@ | `make check_spares` |
+| Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | 6,204 | testbench workload run, from release 1.4's sign-off record (`runs/signoff.csv`) |
+| Ten-sweep solve | 10,500 cycles | 10,300 | 10,300 | testbench workload run, from release 1.4's sign-off record |
+| Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | 10,245 | testbench bist run, from release 1.4's sign-off record |
+| Line and branch coverage | 90% | @@COVERAGE@@ | @@COVERAGE@@ | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | @@MUTANTS@@ | @@MUTANTS@@ | sign-off mutants |
+| Equivalence, final netlist against RTL | proved | @@EQUIVALENCE@@ | @@EQUIVALENCE@@ | sign-off equiv and rtl, `make equiv` |
+| Router violations, DRC, LVS | none | @@DRC_LVS@@ | @@DRC_LVS@@ | sign-off drc and lvs, `make check_flow` |
+
+The cycle counts are those of the RTL, which release 1.4 and release 1.5
+share, so they hold at either clock.
 
 ## Use
 
