@@ -51,6 +51,34 @@ clock. Timing through the macros rests on their typical-only views.
 The cycle counts are those of the RTL, which release 1.4 and release 1.5
 share, so they hold at either clock.
 
+## Releases
+
+| Release | Layout commit | Change | Verdict |
+|---|---|---|---|
+| 1.0 | 0aed6ae | First closed layout of the frozen outline | SIGNOFF PASS, with the BIST IR estimate open |
+| 1.1 | a430f23 | Rail-end straps, which bring the BIST IR estimate from 3.02% to 1.70% | SIGNOFF PASS |
+| 1.2 | 723b4c3 | Functional ECO on release 1.1 for two faults against the interface description | SIGNOFF PASS |
+| 1.3 | ec46b17 | New layout of release 1.2's function with 800 spare cells | SIGNOFF PASS |
+| 1.4 | 4ab366c | Metal-only ECO of release 1.3 on two spare cells, a strobe refused under `bist_mode` no longer an overrun | SIGNOFF PASS |
+| 1.5 | @@COMMIT_1_5@@ | 1.2 GHz speed grade, one layout signed off at both grades, release 1.4's function in the main sources | @@VERDICT_1_5@@ |
+
+Each release's change, runs and open items are given in `doc/releases.rst`.
+
+## Open
+
+- The testbench run `bist_strobe_last` fails on the RTL and is kept as a
+  listed miss (`tests/misses.txt`, `tb/README.rst`). It expects an overrun
+  for a strobe under `bist_mode` on the edge that takes a packet's last
+  beat, which the block judges as after the packet, as it does without
+  `bist_mode`. The interface description names that edge.
+- The sign-off's mutant draw leaves survivors (`tb/README.rst` and
+  `runs/eco.rst` list them).
+- The sign-off neither names nor times the spare cells, so the project's
+  spare check alone holds them.
+- The sign-off does not judge the clock rule's wider spacing, and its drc
+  reads 111 of the die's 551 windows by default.
+- Scan capture is neither simulated nor timed.
+
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
