@@ -81,25 +81,38 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the
-testbench, mutants, coverage, the four-state reset check, the unit benches,
-the vector copy checker, release 1.4's new cases on release 1.3's RTL and
-its listed miss, the whole flow and the ECO through the GDS, the floorplan,
-spare, flow, clock, Vt, collar, scan and document-table checks, `signoff
-run --early` on the placed design and equivalence of the final netlist with
-the RTL. `make` rebuilds every result from the committed files into
-`build/`. `make signoff` builds through the GDS, runs the whole sign-off and
-then every project check of a target that the sign-off does not measure.
-`make views check_views` builds the hand-off views (GDS, LEF, Liberty,
-netlists, SPEF, SDC) into `build/views/` and checks each one (`views/`).
-The test description and the integration notes are under `doc/`. The ECO
-stages (`eco/eco.mk`) build release 1.4 on release 1.3's rebuilt layout,
-and `make eco_layers` lists the masks that it changed.
-Only SIGNOFF PASS counts as signed off.
+The test command is `make ci`, which CI runs through `.ci/run`. It runs the
+testbench and its listed miss, mutants, coverage, the four-state reset
+check, the unit benches, the vector copy checker, the whole flow through the
+GDS, the floorplan, spare, flow, clock, Vt, collar, scan and document-table
+checks, `signoff run --early` on the placed design and equivalence of the
+final netlist with the RTL.
+
+`make` rebuilds every result from the committed files. `make signoff`
+builds through the GDS and runs the whole sign-off at both grades side by
+side, on `signoff/lsv.toml` for 1.1 GHz and `signoff/lsv-1g2.toml` for
+1.2 GHz. It then runs the project's checks of the targets that the sign-off
+does not measure. The checks that depend on the period (flow, clock, BIST
+IR drop, worst paths and hold buffers) run once for each grade, with
+`GRADE=1g1` or `GRADE=1g2`, and the others once. A single check is run at a
+grade as, for example, `make check_clock GRADE=1g2`, and `GRADE` is `1g1`
+when it is not given. The periods and port budgets of both grades are set in
+`constraints/grade.tcl`. Only SIGNOFF PASS counts as signed off.
+
+`make misses` holds the listed miss `bist_strobe_last`. It simulates that
+run on the RTL and fails unless the run fails with exactly the lines of
+`tests/misses.txt`. `make views check_views` builds the hand-off views (GDS,
+LEF, Liberty, netlists, SPEF, SDC) and checks each one (`views/README.rst`).
+The test description, the integration notes and the release notes are
+under `doc/`.
+
+The ECO stages in `eco/` are tools that the Makefile no longer includes
+(`eco/README.rst`). Release 1.4 is built from its own commit. Check out
+2709688 and run `make signoff`.
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD,
-Yosys, Verilator, KLayout, Python 3 with NumPy, `patch` (for the ECO stages), and the synthesis,
-place-and-route, simulation and equivalence tools named in `tools/`, which
-also gives their versions and which tool runs each step.
+Yosys, Verilator, KLayout, Python 3 with NumPy, `patch` (for the ECO tools),
+and the synthesis, place-and-route, simulation and equivalence tools named
+in `tools/`, which also gives their versions and which tool runs each step.
 
 The block is flat, so flat timing across a hierarchy does not apply.
