@@ -138,6 +138,8 @@ foreach gate $gates {
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
     set net [[single_input [$driver getInst]] getNet]
+    # The clock port's own net is no tap, since the port drives the root buffer alone
+    if {[net_driver $net] eq ""} { break }
     lappend taps $net
   }
   dict set gate_taps $gate $taps
