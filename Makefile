@@ -37,7 +37,7 @@ endef
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_SDC := constraints/flow.sdc
+SYNTH_SDC := constraints/flow-1g2.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/lsv.v
 
 $(SYNTH_DIR)/synth.stamp: $(RTL) $(SYNTH_SDC) constraints/common.sdc constraints/grade.tcl $(SYNTH_SCRIPT) FORCE
@@ -102,7 +102,7 @@ early: $(PLACED_DEF)
 SIGNOFF_CHECKS := check_floorplan check_vt check_vt_bad scan_flush scan_flush_broken \
     check_collar check_collar_bad copy_check copy_check_bad docs docs_bad check_spares check_spares_bad
 GRADE_CHECKS := check_flow check_clock check_clock_bad check_ir_bist check_ir_bist_bad \
-    worst_paths worst_paths_bad hold_classes hold_classes_bad
+    worst_paths worst_paths_bad hold_classes hold_classes_bad vt_mix vt_mix_bad
 SIGNOFF_FLAGS ?= -j 4
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 signoff: $(RELEASE_STAGES)

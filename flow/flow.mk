@@ -2,8 +2,8 @@
 
 FLOW_DIR := $(BUILD)/flow
 FLOW_SETTINGS := flow/settings.tcl
-FLOW_SDC := constraints/flow.sdc
-FLOW_SDC_FILES := $(FLOW_SDC) constraints/common.sdc
+FLOW_SDC := constraints/flow-1g2.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/common.sdc constraints/grade.tcl
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -11,6 +11,9 @@ PYTHON ?= python3
 export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC
+# Functional constraints of the grade that the layout is built for, read by its reports
+LAYOUT_FUNC_SDC := constraints/func-1g2.sdc
+export FLOW_FUNC_SDC := $(LAYOUT_FUNC_SDC)
 
 # $(call flow_stage,SCRIPT,OUTPUTS): run one stage script, keeping its log
 flow_stage = $(call stage,$(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; false; },$(2))
@@ -33,8 +36,8 @@ $(FLOW_DIR)/scan_stitch.stamp: flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_DIR)
 $(FLOW_DIR)/place_detail.stamp: flow/place_detail.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) $(FLOW_DIR)/scan_stitch.stamp FORCE
 	$(call flow_stage,place_detail,$(FLOW_DIR)/place_detail.odb $(FLOW_DIR)/placed.def)
 
-# Functional-mode timing of the placed design at the slow corner
-$(FLOW_DIR)/place_report.stamp: flow/place_report.tcl $(FLOW_SETTINGS) constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/place_detail.stamp FORCE
+# Functional-mode timing of the placed design at the slow corner, at the layout's grade
+$(FLOW_DIR)/place_report.stamp: flow/place_report.tcl $(FLOW_SETTINGS) $(LAYOUT_FUNC_SDC) constraints/common.sdc constraints/grade.tcl $(FLOW_DIR)/place_detail.stamp FORCE
 	$(call flow_stage,place_report,$(FLOW_DIR)/place_report.rpt)
 
 FLOW_STAGES := $(foreach name,floorplan power_grid scan_swap place_global scan_stitch place_detail place_report,$(FLOW_DIR)/$(name).stamp)

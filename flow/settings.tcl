@@ -11,9 +11,9 @@ proc env_or {name default} {
 set thread_count 4
 set build_dir [env_or FLOW_BUILD build/flow]
 set netlist [env_or FLOW_NETLIST build/synth/lsv.v]
-set sdc_file [env_or FLOW_SDC constraints/flow.sdc]
+set sdc_file [env_or FLOW_SDC constraints/flow-1g2.sdc]
 # Functional constraints of the grade that a report or check reads
-set func_sdc_file [env_or FLOW_FUNC_SDC constraints/func.sdc]
+set func_sdc_file [env_or FLOW_FUNC_SDC constraints/func-1g2.sdc]
 set top_module lsv
 set_thread_count $thread_count
 
