@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells in a DEF."""
+"""SLVT share of the standard cells in a DEF, with their area and leakage by flavour."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -43,6 +44,38 @@ def read_components(path):
     return masters
 
 
+def read_sizes(paths):
+    """Width times height of every macro (cell) in the LEFs, in um2."""
+    sizes = {}
+    for path in paths:
+        with open(path, encoding="ascii", errors="replace") as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            if size is None:
+                raise CheckError(f"{path}: cell {name} has no SIZE")
+            sizes[name] = float(size.group(1)) * float(size.group(2))
+    if not sizes:
+        raise CheckError("the LEFs give no cell")
+    return sizes
+
+
+def read_leakage(path):
+    """Leakage of each cell instance in watts, from the sign-off's instance power table."""
+    leakage = {}
+    with open(path, encoding="ascii", errors="replace") as handle:
+        rows = csv.DictReader(handle, delimiter="\t")
+        if not rows.fieldnames or not {"cell", "leakage_w"} <= set(rows.fieldnames):
+            raise CheckError(f"{path} lacks the columns cell and leakage_w")
+        for row in rows:
+            try:
+                value = float(row["leakage_w"])
+            except (TypeError, ValueError):
+                raise CheckError(f"{path}: leakage {row['leakage_w']!r} of {row.get('instance')} is no number") from None
+            leakage[row["cell"]] = leakage.get(row["cell"], 0.0) + value
+    return leakage
+
+
 def count(masters):
     flavours = dict.fromkeys(FLAVOURS, 0)
     excluded = dict.fromkeys(list(EXCLUDED) + ["macro"], 0)
@@ -63,10 +96,14 @@ def count(masters):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", default=[], help="cell LEFs, for the area by flavour")
+    parser.add_argument("--power", help="the sign-off's power/instances.tsv, for the leakage by flavour")
     args = parser.parse_args()
 
     try:
         masters = read_components(args.def_file)
+        sizes = read_sizes(args.lef) if args.lef else None
+        leakage = read_leakage(args.power) if args.power else None
     except (OSError, CheckError) as error:
         print(f"FAIL {error}")
         return 1
@@ -88,6 +125,48 @@ def main():
     for flavour in FLAVOURS:
         print(f"{flavour:<8} {flavours[flavour]:>7} {100 * flavours[flavour] / counted:>6.1f}%")
     print(f"{'total':<8} {counted:>7}")
+
+    # Area and leakage of the counted cells by flavour
+    if sizes is not None or leakage is not None:
+        area = dict.fromkeys(FLAVOURS, 0.0)
+        leak = dict.fromkeys(FLAVOURS, 0.0)
+        missing = set()
+        for master in masters:
+            match = CELL_NAME.search(master)
+            if match is None or any(pattern.match(master) for pattern in EXCLUDED.values()):
+                continue
+            if sizes is not None:
+                if master not in sizes:
+                    missing.add(master)
+                    continue
+                area[match.group(1)] += sizes[master]
+        if leakage is not None:
+            for cell, value in leakage.items():
+                match = CELL_NAME.search(cell)
+                if match is not None and not any(pattern.match(cell) for pattern in EXCLUDED.values()):
+                    leak[match.group(1)] += value
+        if missing:
+            print(f"FAIL cells with no size in the LEFs: {' '.join(sorted(missing))}")
+            failures += 1
+        header = f"{'flavour':<8}"
+        if sizes is not None:
+            header += f" {'area um2':>10} {'share':>7}"
+        if leakage is not None:
+            header += f" {'leakage mW':>11} {'share':>7}"
+        print(header)
+        for flavour in FLAVOURS:
+            line = f"{flavour:<8}"
+            if sizes is not None:
+                line += f" {area[flavour]:>10.1f} {100 * area[flavour] / max(sum(area.values()), 1e-12):>6.1f}%"
+            if leakage is not None:
+                line += f" {leak[flavour] * 1e3:>11.3f} {100 * leak[flavour] / max(sum(leak.values()), 1e-30):>6.1f}%"
+            print(line)
+        line = f"{'total':<8}"
+        if sizes is not None:
+            line += f" {sum(area.values()):>10.1f} {'':>7}"
+        if leakage is not None:
+            line += f" {sum(leak.values()) * 1e3:>11.3f}"
+        print(line)
     print("left out: " + ", ".join(f"{kind} {number}" for kind, number in excluded.items()))
 
     share = 100 * flavours["SL"] / counted

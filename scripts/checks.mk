@@ -66,3 +66,22 @@ hold_classes_bad: hold_classes
 	! $(PYTHON) scripts/hold_classes.py $(CHECKS_DIR)/hold_slow.tsv $(CHECKS_DIR)/bad/hold_fast.tsv \
 	    > $(CHECKS_DIR)/bad/hold_classes.log 2>&1
 	grep '^FAIL .*slack .* is no number' $(CHECKS_DIR)/bad/hold_classes.log
+
+# Vt mix of the final layout by count, area and leakage, the leakage from the
+# grade's sign-off power table
+.PHONY: vt_mix vt_mix_bad
+VT_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+VT_POWER := $(dir $(IR_REPORT))power/instances.tsv
+vt_mix: $(CHECK_DEF) scripts/check_vt.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_vt.py $(CHECK_DEF) --lef $(VT_LEFS) --power $(VT_POWER) > $(CHECKS_DIR)/vt_mix.log; \
+	status=$$?; cat $(CHECKS_DIR)/vt_mix.log; exit $$status
+
+# A power table with one leakage that is no number must fail
+vt_mix_bad: $(CHECK_DEF) scripts/check_vt.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$5 = "n/a" } { print }' $(VT_POWER) > $(CHECKS_DIR)/bad/instances.tsv
+	! cmp -s $(VT_POWER) $(CHECKS_DIR)/bad/instances.tsv
+	! $(PYTHON) scripts/check_vt.py $(CHECK_DEF) --lef $(VT_LEFS) --power $(CHECKS_DIR)/bad/instances.tsv \
+	    > $(CHECKS_DIR)/bad/vt_mix.log
+	grep '^FAIL .*leakage .* is no number' $(CHECKS_DIR)/bad/vt_mix.log
