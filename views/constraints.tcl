@@ -2,7 +2,9 @@
 source [file join [file dirname [info script]] .. flow route_settings.tcl]
 
 set mode $::env(VIEW_MODE)
+set grade $::env(VIEW_GRADE)
 set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+set project_sdc $constraints_dir/$mode[expr {$grade eq "1g1" ? "" : "-$grade"}].sdc
 
 # Routed layout at the slow corner
 read_lef $tech_lef
@@ -16,7 +18,7 @@ read_spef $::env(VIEW_SPEF)
 # router's timer spreads early and late clock arrivals differently and picked
 # a register whose late arrival was 2.7 ps earlier.
 set ::clock_tree_built 1
-read_sdc $constraints_dir/$mode.sdc
+read_sdc $project_sdc
 
 # Commands of a file, with comments and blank lines as commands of their own
 proc read_commands {path} {
@@ -38,16 +40,26 @@ proc read_commands {path} {
   return $commands
 }
 
-# Object and option lists held in variables are written out in full
+# Object and option lists held in variables are written out in full, and the
+# grade's figures (grade_period, budget(GROUP)) as the numbers that read_sdc gave
+# them in this session
 proc expand {command} {
-  foreach name [regexp -all -inline {\$[A-Za-z_:]\w*} $command] {
-    if {![dict exists $::expansions [string range $name 1 end]]} {
-      error "no value known for $name in: $command"
+  set pattern {(?:\{\*\})?\$([A-Za-z_][\w:]*)(?:\((\w+)\))?}
+  set matches [regexp -all -inline -indices $pattern $command]
+  # Replaced from the last one back, so that the earlier ranges hold
+  for {set index [expr {[llength $matches] - 3}]} {$index >= 0} {incr index -3} {
+    lassign [lrange $matches $index [expr {$index + 2}]] whole name key
+    set name [string range $command {*}$name]
+    set key [expr {[lindex $key 0] < 0 ? "" : [string range $command {*}$key]}]
+    set variable [expr {$key eq "" ? "::$name" : "::${name}($key)"}]
+    if {$key eq "" && [dict exists $::expansions $name]} {
+      set text [dict get $::expansions $name]
+    } elseif {[info exists $variable] && [string is double -strict [set $variable]]} {
+      set text [set $variable]
+    } else {
+      error "no value known for [string range $command {*}$whole] in: $command"
     }
-  }
-  dict for {name text} $::expansions {
-    set command [string map [list "{*}\$$name" $text] $command]
-    regsub -all "\\\$${name}(?!\\w)" $command [string map {\\ \\\\ & \\&} $text] command
+    set command [string replace $command {*}$whole $text]
   }
   return $command
 }
@@ -74,8 +86,14 @@ proc flatten {path} {
     set trimmed [string trim $command]
     if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
       lappend lines $command
+    } elseif {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\.tcl\]$} $trimmed]} {
+      # grade.tcl is Tcl, not SDC, and read_sdc has already run it
+      lappend lines "# Grade $::speed_grade: functional period $::grade_period ps, budgets and reset bound as numbers below"
     } elseif {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $trimmed -> name]} {
       lappend lines {*}[flatten [file join [file dirname $path] $name]]
+    } elseif {[regexp {^set \w+ [\w.]+$} $trimmed]} {
+      # The grade's settings are read by grade.tcl alone
+      continue
     } elseif {[regexp {^source /\S+$} $trimmed]} {
       # The helper only defines the mean-arrival procedures, resolved below
       continue
@@ -93,9 +111,9 @@ proc flatten {path} {
   return $lines
 }
 
-set lines [flatten $constraints_dir/$mode.sdc]
+set lines [flatten $project_sdc]
 set handle [open $::env(VIEW_SDC) w]
-puts $handle "# lsv, $mode mode, routed layout, in ps and fF"
+puts $handle "# lsv, $mode mode at the $grade grade, routed layout, in ps and fF"
 puts $handle "set_units -time ps -capacitance fF"
 puts $handle ""
 puts $handle [join $lines "\n"]

@@ -22,7 +22,7 @@ read_spef $::env(VIEW_SPEF)
 # on clk would add its delay to every arc of the model, and the chip brings
 # its own.
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC_DIR)/$mode.sdc
+read_sdc $::env(VIEW_SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -2,10 +2,20 @@
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
+
+# Grade suffixes
+# The 1.1 GHz grade's files carry no suffix. At 1.2 GHz the project's SDC ends in
+# -1g2 and a view in _1g2. view_grade_suffixes sets both in a recipe's loop over grade.
+view_sdc_suffix = $(if $(filter 1g1,$(1)),,-$(1))
+view_suffix = $(if $(filter 1g1,$(1)),,_$(1))
+view_grade_suffixes = case $$grade in 1g1) sdc_suffix=; view_suffix=;; *) sdc_suffix=-$$grade; view_suffix=_$$grade;; esac
+
 VIEW_MODES := func bist
 VIEW_CORNERS := slow fast
 VIEW_SDC_MODES := func bist shift
-VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_SDC_MODES),constraints/$(mode).sdc) constraints/common.sdc
+VIEW_GRADES := 1g1 1g2
+VIEW_CONSTRAINTS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_SDC_MODES),constraints/$(mode)$(call view_sdc_suffix,$(grade)).sdc)) \
+    constraints/common.sdc constraints/grade.tcl
 VIEW_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 4
 
 VIEW_GDS := $(VIEWS_DIR)/lsv.gds
@@ -14,7 +24,7 @@ VIEW_NETLIST := $(VIEWS_DIR)/lsv.v
 VIEW_PHYSICAL_NETLIST := $(VIEWS_DIR)/lsv_physical.v
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lsv_$(corner).spef)
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lsv_$(mode)_$(corner).lib))
-VIEW_SDCS := $(foreach mode,$(VIEW_SDC_MODES),$(VIEWS_DIR)/lsv_$(mode).sdc)
+VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_SDC_MODES),$(VIEWS_DIR)/lsv_$(mode)$(call view_suffix,$(grade)).sdc))
 VIEW_STAGES := $(foreach name,gds layout parasitics models constraints,$(VIEWS_WORK)/view_$(name).stamp)
 
 .PHONY: views
@@ -48,18 +58,19 @@ $(VIEWS_WORK)/view_models.stamp: views/timing_model.tcl $(ROUTE_SETTINGS) $(VIEW
 	    for file in $(VIEW_CONSTRAINTS); do sed '/^set_driving_cell/d' $$file > $(VIEW_MODEL_SDC)/$$(basename $$file); done && \
 	    for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/lsv_$$corner.spef \
-	        VIEW_SDC_DIR=$(VIEW_MODEL_SDC) VIEW_LIB=$(VIEWS_DIR)/lsv_$${mode}_$$corner.lib \
+	        VIEW_SDC=$(VIEW_MODEL_SDC)/$$mode.sdc VIEW_LIB=$(VIEWS_DIR)/lsv_$${mode}_$$corner.lib \
 	        $(call view_run,$(PNR),views/timing_model.tcl,$(VIEWS_WORK)/model_$${mode}_$$corner.log) || exit 1; \
 	    done; done,$(VIEW_LIBS))
 
-# Constraints of every mode for chip integration, with the port budgets' reference
+# Constraints of every mode at both grades for chip integration, with the port budgets' reference
 # register chosen as the sign-off's timer chooses it at the slow corner
 $(VIEWS_WORK)/view_constraints.stamp: views/constraints.tcl $(ROUTE_SETTINGS) $(VIEW_CONSTRAINTS) $(FINAL_DEF) \
     $(VIEWS_WORK)/view_parasitics.stamp FORCE
-	$(call stage,for mode in $(VIEW_SDC_MODES); do \
-	    VIEW_MODE=$$mode VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/lsv_slow.spef VIEW_SDC=$(VIEWS_DIR)/lsv_$$mode.sdc \
-	    $(call view_run,$(VIEW_OPENROAD),views/constraints.tcl,$(VIEWS_WORK)/constraints_$$mode.log) || exit 1; \
-	done,$(VIEW_SDCS))
+	$(call stage,for grade in $(VIEW_GRADES); do $(view_grade_suffixes); for mode in $(VIEW_SDC_MODES); do \
+	    VIEW_MODE=$$mode VIEW_GRADE=$$grade VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/lsv_slow.spef \
+	    VIEW_SDC=$(VIEWS_DIR)/lsv_$$mode$$view_suffix.sdc \
+	    $(call view_run,$(VIEW_OPENROAD),views/constraints.tcl,$(VIEWS_WORK)/constraints_$$mode$$view_suffix.log) || exit 1; \
+	done; done,$(VIEW_SDCS))
 
 # Checks of the views
 # Each check prints a PASS or FAIL line an item and fails on any FAIL. Each
@@ -187,32 +198,45 @@ check_view_liberty_bad: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layou
 	    --sdc $(VIEW_MODEL_SDC)/func.sdc --name "func slow" > $(VIEWS_CHECKS)/bad/shifted_arc.log 2>&1
 	grep '^FAIL func slow bist_start setup bist_start: .* difference +20\.' $(VIEWS_CHECKS)/bad/shifted_arc.log
 
-# Constraints, each read alone and against the project's own at the slow corner
+# Constraints, each read alone and against the project's own of the same grade at
+# the slow corner
 check_view_sdc: $(VIEWS_WORK)/view_constraints.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
     views/check_sdc.py $(VIEW_CONSTRAINTS) $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)
 	@failed=0; \
-	for mode in $(VIEW_SDC_MODES); do \
-	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEWS_DIR)/lsv_$$mode.sdc,$(VIEWS_CHECKS)/sdc_$$mode,0) \
+	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); for mode in $(VIEW_SDC_MODES); do \
+	    name=$$mode$$view_suffix; \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEWS_DIR)/lsv_$$name.sdc,$(VIEWS_CHECKS)/sdc_$$name,0) \
 	        || failed=1; \
-	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/$$mode.sdc,$(VIEWS_CHECKS)/project_$$mode,0) \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/$$mode$$sdc_suffix.sdc,$(VIEWS_CHECKS)/project_$$name,0) \
 	        || failed=1; \
-	    $(PYTHON) views/check_sdc.py $(VIEWS_DIR)/lsv_$$mode.sdc --written $(VIEWS_CHECKS)/sdc_$$mode.rpt \
-	        --project $(VIEWS_CHECKS)/project_$$mode.rpt --mode $$mode | tee $(VIEWS_CHECKS)/sdc_$$mode.check || failed=1; \
-	done; \
+	    $(PYTHON) views/check_sdc.py $(VIEWS_DIR)/lsv_$$name.sdc --written $(VIEWS_CHECKS)/sdc_$$name.rpt \
+	        --project $(VIEWS_CHECKS)/project_$$name.rpt --mode "$$mode $$grade" | tee $(VIEWS_CHECKS)/sdc_$$name.check \
+	        || failed=1; \
+	done; done; \
 	test $$failed -eq 0
 
-# A copy of the functional constraints with the period typed as 899 ps and one
-# port misspelled
+# A copy of each grade's functional constraints with the period typed 10 ps short
+# (899 for 909 ps, 823 for 833 ps) and one port misspelled
 check_view_sdc_bad: $(VIEWS_WORK)/view_constraints.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
     views/check_sdc.py $(VIEW_CONSTRAINTS) $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)/bad
 	sed -e 's/-period 909 /-period 899 /' -e '0,/s_axis_tvalid/s//s_axis_valid/' $(VIEWS_DIR)/lsv_func.sdc \
 	    > $(VIEWS_CHECKS)/bad/typed.sdc
-	! cmp -s $(VIEWS_DIR)/lsv_func.sdc $(VIEWS_CHECKS)/bad/typed.sdc
-	$(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEWS_CHECKS)/bad/typed.sdc,$(VIEWS_CHECKS)/bad/typed,0)
-	$(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/func.sdc,$(VIEWS_CHECKS)/bad/project_func,0)
-	! $(PYTHON) views/check_sdc.py $(VIEWS_CHECKS)/bad/typed.sdc --written $(VIEWS_CHECKS)/bad/typed.rpt \
-	    --project $(VIEWS_CHECKS)/bad/project_func.rpt --mode func > $(VIEWS_CHECKS)/bad/typed.log 2>&1
-	grep '^FAIL func: read alone with no message, not: .*s_axis_valid.* not found' $(VIEWS_CHECKS)/bad/typed.log
-	grep '^FAIL func worst setup slack' $(VIEWS_CHECKS)/bad/typed.log
+	sed -e 's/-period 833 /-period 823 /' -e '0,/s_axis_tvalid/s//s_axis_valid/' $(VIEWS_DIR)/lsv_func_1g2.sdc \
+	    > $(VIEWS_CHECKS)/bad/typed_1g2.sdc
+	grep -q -- '-period 899 ' $(VIEWS_CHECKS)/bad/typed.sdc
+	grep -q -- '-period 823 ' $(VIEWS_CHECKS)/bad/typed_1g2.sdc
+	failed=0; \
+	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); \
+	    bad=$(VIEWS_CHECKS)/bad/typed$$view_suffix; \
+	    project=$(VIEWS_CHECKS)/bad/project_func$$view_suffix; \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$$bad.sdc,$$bad,0) || failed=1; \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/func$$sdc_suffix.sdc,$$project,0) \
+	        || failed=1; \
+	    ! $(PYTHON) views/check_sdc.py $$bad.sdc --written $$bad.rpt --project $$project.rpt --mode "func $$grade" \
+	        > $$bad.log 2>&1 || failed=1; \
+	    grep "^FAIL func $$grade: read alone with no message, not: .*s_axis_valid.* not found" $$bad.log || failed=1; \
+	    grep "^FAIL func $$grade worst setup slack" $$bad.log || failed=1; \
+	done; \
+	test $$failed -eq 0
