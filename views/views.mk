@@ -172,31 +172,41 @@ check_view_spef_bad: $(VIEWS_WORK)/view_parasitics.stamp $(VIEWS_WORK)/view_layo
 	grep '^FAIL .*missing_net.spef: [0-9]* nets, .*, 1 missing' $(VIEWS_CHECKS)/bad/missing_net.log
 
 # Timing models against the flat timing of the same mode, corner, parasitics and
-# constraints
+# constraints. One set of models serves both grades, so each model is compared with
+# the flat timing under either grade's constraints.
 check_view_liberty: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
     views/check_liberty.py $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)
 	@failed=0; \
+	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    stem=$(VIEWS_CHECKS)/flat_$${mode}_$$corner; \
-	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_$$corner.spef,$$corner,$(VIEW_MODEL_SDC)/$$mode.sdc,$$stem,1) \
-	        || failed=1; \
+	    stem=$(VIEWS_CHECKS)/flat_$${mode}_$$corner$$view_suffix; \
+	    sdc=$(VIEW_MODEL_SDC)/$$mode$$sdc_suffix.sdc; \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_$$corner.spef,$$corner,$$sdc,$$stem,1) || failed=1; \
 	    $(PYTHON) views/check_liberty.py $(VIEWS_DIR)/lsv_$${mode}_$$corner.lib $$stem.rpt \
-	        --sdc $(VIEW_MODEL_SDC)/$$mode.sdc --name "$$mode $$corner" | tee $$stem.check || failed=1; \
-	done; done; \
+	        --sdc $$sdc --name "$$mode $$corner $$grade" | tee $$stem.check || failed=1; \
+	done; done; done; \
 	test $$failed -eq 0
 
-# The functional model at the slow corner with bist_start's setup arc 20 ps later
+# The functional model at the slow corner with bist_start's setup arc 20 ps later,
+# against the flat timing at each grade
 check_view_liberty_bad: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
     views/check_liberty.py views/shift_arc.py $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)/bad
 	$(PYTHON) views/shift_arc.py $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib \
 	    --pin bist_start --timing-type setup_rising --shift 20
 	! cmp -s $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib
-	$(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEW_MODEL_SDC)/func.sdc,$(VIEWS_CHECKS)/bad/flat_func_slow,1)
-	! $(PYTHON) views/check_liberty.py $(VIEWS_CHECKS)/bad/shifted_arc.lib $(VIEWS_CHECKS)/bad/flat_func_slow.rpt \
-	    --sdc $(VIEW_MODEL_SDC)/func.sdc --name "func slow" > $(VIEWS_CHECKS)/bad/shifted_arc.log 2>&1
-	grep '^FAIL func slow bist_start setup bist_start: .* difference +20\.' $(VIEWS_CHECKS)/bad/shifted_arc.log
+	failed=0; \
+	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); \
+	    stem=$(VIEWS_CHECKS)/bad/flat_func_slow$$view_suffix; \
+	    sdc=$(VIEW_MODEL_SDC)/func$$sdc_suffix.sdc; \
+	    log=$(VIEWS_CHECKS)/bad/shifted_arc$$view_suffix.log; \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$$sdc,$$stem,1) || failed=1; \
+	    ! $(PYTHON) views/check_liberty.py $(VIEWS_CHECKS)/bad/shifted_arc.lib $$stem.rpt --sdc $$sdc \
+	        --name "func slow $$grade" > $$log 2>&1 || failed=1; \
+	    grep "^FAIL func slow $$grade bist_start setup bist_start: .* difference +20\." $$log || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Constraints, each read alone and against the project's own of the same grade at
 # the slow corner
