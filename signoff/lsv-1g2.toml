@@ -63,7 +63,8 @@ reason = "BIST runs with scan off, so the synchronizer works as in the functiona
 # leakage, so 0.20 mW on each brings an idle macro to 0.329 mW, over the scaled 0.327 mW,
 # and an active one to 3.56 mW.
 [power]
-workload = "test=workload"
+# The workload runs the clock at the grade's period
+workload = "test=workload +period_ns=0.833"
 # The workload prints a window that lies inside its solves, so the drop is judged at solve power
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
