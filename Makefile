@@ -93,7 +93,7 @@ bench:
 	signoff run signoff/lsv.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j 4
 
 early: $(PLACED_DEF)
-	signoff run signoff/lsv.toml --early $(PLACED_DEF) -j 4
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4
 
 # The whole sign-off of the routed layout at both grades, the two runs side by side with
 # their output in $(BUILD)/signoff-logs, then the project's own checks of the targets that
@@ -217,18 +217,22 @@ equiv: $(FLOW_DIR)/fill.stamp $(SYNTH_DIR)/synth.stamp
 
 # Continuous integration
 # Every part runs, also after one has failed, with its output in $(CI_DIR). The
-# closing line counts the parts. Making the folder here also gives a fresh clone
-# its build folder.
+# closing line counts the parts. A part NAME@GRADE makes NAME with GRADE set. Making
+# the folder here also gives a fresh clone its build folder.
 CI_DIR := $(BUILD)/ci-parts
 CI_PARTS := bench misses mutants coverage xcheck copy_check copy_check_bad unit flow \
     check_floorplan check_spares_placed check_spares_bad \
-    check_flow early equiv scan_flush scan_flush_broken check_clock check_clock_bad check_vt \
+    check_flow early early@1g2 equiv scan_flush scan_flush_broken check_clock check_clock@1g2 check_clock_bad check_vt \
     check_vt_bad check_collar check_collar_bad docs_bad
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
-	    case $$part in flow) targets="$(FLOW_STAGES) $(RELEASE_STAGES)" ;; *) targets=$$part ;; esac; \
+	    case $$part in \
+	        flow) targets="$(FLOW_STAGES) $(RELEASE_STAGES)" ;; \
+	        *@*) targets="$${part%@*} GRADE=$${part#*@}" ;; \
+	        *) targets=$$part ;; \
+	    esac; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$targets > $(CI_DIR)/$$part.log 2>&1; then \
 	        result=pass; passed=$$((passed + 1)); \
