@@ -344,13 +344,13 @@ interface description.
      - Clock period
    * - ``func``
      - ``scan_mode = 0``, ``scan_en = 0``, ``bist_mode = 0``
-     - 909 ps
+     - 909 ps (833 ps in the 1.2 GHz grade)
    * - ``shift``
      - ``scan_mode = 1``, ``scan_en = 1``, ``bist_mode = 0``
      - 10 ns
    * - ``bist``
      - ``scan_mode = 0``, ``scan_en = 0``, ``bist_mode = 1``
-     - 909 ps
+     - 909 ps (833 ps in the 1.2 GHz grade)
 
 The static test controls ``scan_en``, ``scan_mode`` and ``bist_mode`` are
 buffered straight to their loads and never registered, so that shift works
@@ -606,6 +606,12 @@ and leaves every active one above 3 mW.
    * - Vector macro under BIST (read clock every cycle, write clock in 320
        of the group's 2,560 cycles)
      - 2.96 + 0.37 + 0.13 + 0.17 = 3.63
+
+In the 1.2 GHz grade the specification scales the macro power with the
+clock, to 3.3 mW for an active macro and 0.33 mW for an idle one. A clock
+pin then draws 2 x 1.345 pJ x 1.2 GHz = 3.23 mW, and the sign-off adds
+0.20 mW to every macro, which brings an idle one to 0.33 mW and a
+coefficient macro clocked every cycle to 3.56 mW.
 
 The Liberty also gives 0.013 pJ for each transition on an input pin. A
 macro written with random data every cycle would draw about 0.5 mW more from
@@ -990,6 +996,51 @@ runs to the north and south ends of the packer strip: about 90 um of trunk,
 163 um of branch and 90 um of spine, 343 um in all. The cap is measured on
 the routed database by a project script.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is also sold as a 1.2 GHz grade, from the same layout. The grade
+changes only the period of the functional and BIST modes, to 833 ps, and
+their port budgets, each of which keeps the share of the period that it
+takes at 1.1 GHz, rounded up to 0.1%. Scan shift keeps its 100 MHz clock and
+its budgets. Uncertainty, derates, insertion cap, cycle counts, cell and
+SLVT limits and the 3% IR limit are those of the 1.1 GHz block, with the
+macro power scaled as above. What is left inside the block at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - External (ps)
+     - Inside (ps)
+   * - ``s_axis_*`` in and out
+     - 45.2%
+     - 376.52
+     - 426.48
+   * - ``m_axis_*`` out and in
+     - 50.1%
+     - 417.34
+     - 385.66
+   * - ``step_strobe``
+     - 55.1%
+     - 458.99
+     - 344.01
+   * - ``status_*``
+     - 35.3%
+     - 294.05
+     - 508.95
+   * - Scan and BIST ports
+     - 49.6%
+     - 413.17
+     - 389.83
+
+The external figures are the shares of 833 ps rounded up to 0.01 ps. A
+register path loses the full 76 ps, and the coefficient read keeps
+833 + 50 - 1.1 x 218 - 30 = 613 ps, the register to a macro input
+833 - 50 - 50 - 30 = 703 ps. The layout is built at 833 ps, so that one
+routed database serves both grades.
+
 Status
 ------
 
@@ -1009,15 +1060,17 @@ would give a core one site narrower, so the floorplan keeps the frozen
 outline below and reports the utilization that the netlist gives in it
 (61.99%, and 62.20% with the spare cells).
 
-Release 1.4 changes the RTL again, by a metal-only ECO on the routed layout
+Release 1.4 changed the RTL again, by a metal-only ECO on the routed layout
 of release 1.3: a strobe refused while ``bist_mode`` is 1 is ignored unless
 a solve or its packet is under way (the Lampasas-LSV design review, row
-R21). The RTL change and its test cases are patches applied to a copy of
-the sources, so ``rtl/``, ``tb/`` and the flow still build release 1.3. The
-change is mapped onto two spare cells of cluster c23, an AND2 and an OR2,
-and only the seven nets whose pins change are routed again, on M2 to M7.
-No cell is added, removed, moved or resized, and the supply layers M8 and
-M9 and their vias are as in release 1.3.
+R21). The RTL change and its test cases were patches applied to a copy of
+the sources. The change was mapped onto two spare cells of cluster c23, an
+AND2 and an OR2, and only the seven nets whose pins changed were routed
+again, on M2 to M7.
+
+Release 1.5 takes release 1.4's fix into the sources and is laid out as a
+whole again, for the 1.2 GHz grade (section Speed grades). The RTL is that
+of release 1.4, and the spare cells are all unused again.
 
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at
