@@ -152,20 +152,20 @@ def main():
         if sizes is not None:
             header += f" {'area um2':>10} {'share':>7}"
         if leakage is not None:
-            header += f" {'leakage mW':>11} {'share':>7}"
+            header += f" {'leakage uW':>11} {'share':>7}"
         print(header)
         for flavour in FLAVOURS:
             line = f"{flavour:<8}"
             if sizes is not None:
                 line += f" {area[flavour]:>10.1f} {100 * area[flavour] / max(sum(area.values()), 1e-12):>6.1f}%"
             if leakage is not None:
-                line += f" {leak[flavour] * 1e3:>11.3f} {100 * leak[flavour] / max(sum(leak.values()), 1e-30):>6.1f}%"
+                line += f" {leak[flavour] * 1e6:>11.1f} {100 * leak[flavour] / max(sum(leak.values()), 1e-30):>6.1f}%"
             print(line)
         line = f"{'total':<8}"
         if sizes is not None:
             line += f" {sum(area.values()):>10.1f} {'':>7}"
         if leakage is not None:
-            line += f" {sum(leak.values()) * 1e3:>11.3f}"
+            line += f" {sum(leak.values()) * 1e6:>11.1f}"
         print(line)
     print("left out: " + ", ".join(f"{kind} {number}" for kind, number in excluded.items()))
 
