@@ -164,6 +164,15 @@ reached does not give.
      - n/r (7 nets routed again, every other net held)
      - router 0
      - 33,404
+   * - Release 1.5, laid out for 1.2 GHz, 256bca0 from a clean checkout
+       (speed-grade.rst, signoff.rst); slacks at 833 ps
+     - GDS, whole sign-off at both grades
+     - +51.22
+     - 0
+     - +9.42
+     - 49 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,325
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

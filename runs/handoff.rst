@@ -3,16 +3,15 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-4ab366c (release 1.4, the metal-only ECO of release 1.3), built by ``make
-signoff`` from a clean checkout (signoff.rst).
+256bca0 (release 1.5, one layout for the 1.1 and 1.2 GHz grades), built by
+``make signoff`` from a clean checkout (signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
 
 The sign-off's gate-level simulation runs every testbench run on the
-synthesized and on the final netlist (``build/eco/final.v``, with scan and
-BIST inserted, the two spares of release 1.4 in use and the macros'
-models), from three random start states and from all ones. Its items for
+synthesized and on the final netlist (``build/flow/final.v``, with scan and
+BIST inserted, every spare unused, and the macros' models), from three random start states and from all ones. Its items for
 the BIST runs on the final netlist:
 
 .. code-block:: text

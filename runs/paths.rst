@@ -1,6 +1,86 @@
 Worst paths of the signed-off layout
 ====================================
 
+Release 1.5 (layout of commit 256bca0) is signed off at 1.1 and 1.2 GHz.
+``make worst_paths`` ran at both grades in the clean-checkout ``make
+signoff``, on the sign-off's parasitics of each grade; the excerpts are in
+``paths-excerpts.rst`` (1.1 GHz) and ``paths-1g2-excerpts.rst`` (1.2 GHz).
+Each group also gives its failing endpoints and their total negative slack,
+and both are 0 in every group at both grades.
+
+.. list-table:: Release 1.5, setup at the slow corner, functional mode (collars from the BIST mode)
+   :header-rows: 1
+
+   * - Group
+     - Worst path
+     - 909 ps
+     - 833 ps
+   * - Worst overall, output stream ready in
+     - ``m_axis_tready`` to ``u_packer.m_axis_tdata[68]``
+     - +99.3
+     - +60.9
+   * - Row update
+     - ``u_scale.s3_carry[13]`` to ``s4_significand[47]`` (lane 1)
+     - +140.5
+     - +64.5
+   * - Input stream
+     - ``s_axis_tdata[18]`` to ``u_parser.page_good``
+     - +115.7
+     - +73.1
+   * - Step strobe in
+     - ``step_strobe`` to ``strobe``
+     - +173.4
+     - +138.4
+   * - Exchange bus
+     - ``u_exchange.write_copy[0]`` to a vector macro's ``wmask_in[32]``
+     - +229.3
+     - +153.3
+   * - Clock-gate enables
+     - ``load_addr[0]`` to a voltage gate's ``ENA`` (lane 2)
+     - +234.3
+     - +158.3
+   * - Scan in, scan out (at speed)
+     - ``scan_in[7]``, ``scan_out[0]``
+     - +202.2, +214.4
+     - +163.0, +175.2
+   * - Output stream out
+     - ``u_packer.m_axis_tvalid`` to ``m_axis_tvalid``
+     - +194.2
+     - +155.9
+   * - Coefficient read
+     - coefficient macro ``rd_out[58]`` to ``coefficient[26]`` (lane 3)
+     - +276.1
+     - +200.1
+   * - BIST start, result
+     - ``bist_start``, ``bist_pass``
+     - +217.7, +254.4
+     - +178.6, +215.2
+   * - BIST collars
+     - a collar's data register to ``wd_in[63]`` (lane 0, ``coef[2]``)
+     - +317.7
+     - +241.7
+   * - Stream ready out
+     - ``u_parser.s_axis_tready`` to ``s_axis_tready``
+     - +282.7
+     - +240.2
+   * - Status out
+     - ``status_error``
+     - +402.9
+     - +352.8
+   * - Reset to the synchronizer
+     - ``rst_n`` to ``u_sync.stages[0]``
+     - +829.0
+     - +753.0
+
+Hold at the fast corner does not change with the grade: +9.1 ps in the
+functional and BIST modes (a scan hop from ``u_product.s2_exponent[9]`` to
+``s3_sign/SI`` in lane 0) and +12.8 ps in shift, macro inputs +12.0 ps
+(func) and +14.5 ps (bist), functional D pins +15.8 ps. The sign-off's
+worst setup and hold are the same figures (+99.28 and +60.93 ps, +9.14 ps).
+
+Earlier releases
+----------------
+
 The layout of commit a430f23 (release 1.1) passes the whole sign-off from a
 clean checkout (signoff.rst) with +47.2 ps of setup slack and +10.2 ps of
 hold slack. This record keeps the worst path of each group, so that the
@@ -26,7 +106,7 @@ slow corner (``u_parser.beat_data[0]`` to ``u_config.overrun_count[30]``),
 all three modes (``strobe`` to ``u_config.overrun_count[0]``). The sessions
 time setup only at the slow corner and hold only at the fast one; the
 sign-off's slack check covers the rest. The whole design's figures are as in
-release 1.3, and ``paths-excerpts.rst`` now holds release 1.4's excerpts.
+release 1.3. Since release 1.5, ``paths-excerpts.rst`` holds release 1.5's 1.1 GHz excerpts.
 
 ``make worst_paths`` runs ``scripts/worst_paths.tcl`` in OpenROAD, whose
 timer gives the sign-off's slacks on the same inputs, once for each corner and
@@ -39,7 +119,7 @@ minutes. The excerpts it writes are kept in ``paths-excerpts.rst``; the lines
 below on what limits each path were written from those excerpts.
 
 Setup, slow corner
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The functional and BIST modes give the same figures, apart from the groups
 that only one of them has.
@@ -111,7 +191,7 @@ that only one of them has.
      - The one-period bound on the pin
 
 Hold, fast corner
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

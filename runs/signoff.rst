@@ -1,8 +1,9 @@
 Whole sign-off runs
 ===================
 
-Each run is ``signoff run signoff/lsv.toml -j 4`` (from release 1.4,
-``signoff/lsv-eco.toml``) on the routed layout that ``make`` built from the
+Each run is ``signoff run signoff/lsv.toml -j 4`` (for release 1.4,
+``signoff/lsv-eco.toml``; from release 1.5 also ``signoff/lsv-1g2.toml``,
+the 1.2 GHz grade) on the routed layout that ``make`` built from the
 commit named, in all three modes (func, shift
 and bist) at the slow and fast corners. The figures of the last run stand in
 ``runs/signoff.csv``, which the run with ``--record`` wrote.
@@ -78,6 +79,17 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - 4ab366c, ``--release`` (run at 2709688), release 1.4
      - PASS
      - none (29 passed, record 20 of 20)
+   * - 5e0ba31, first layout built for 1.2 GHz, clean checkout (``make
+       signoff``), stopped by hand
+     - 1.1 GHz not finished, 1.2 GHz FAIL
+     - 1.2 GHz: power (the workload ran the clock at 909 ps, the mode at
+       833 ps) and so ir
+   * - 256bca0 (same layout), clean checkout (``make signoff``), release 1.5
+     - PASS at both grades
+     - none
+   * - 256bca0, ``--release`` at both grades (run at a513b43), release 1.5
+     - @@RELEASE_VERDICT@@
+     - @@RELEASE_DETAIL@@
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -92,6 +104,69 @@ out, so the port buffers are now held.
 
 Last run
 --------
+
+Layout of commit 256bca0 (release 1.5, built for the 1.2 GHz grade), built
+by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout with
+``build/`` empty. The make ran the two grades' sign-offs side by side:
+
+.. code-block:: text
+
+   lsv (1.1 GHz):
+   PASS  size, placement, structure, design, lvs, rtl, bench (15 of 15), crossings
+   PASS  parasitics, electrical (19 of 19), corners (14 of 14), slack (54 of 54)
+   PASS  grid, equiv, macros, routing, power, ir, exceptions, constrained, clocks, sdc
+   PASS  coverage, gatesim (24 of 24), drc (3 of 3), mutants, goals (4 of 4)
+   SIGNOFF PASS lsv: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+                levels, faults, record
+   lsv-1g2 (1.2 GHz): the same checks
+   SIGNOFF PASS lsv-1g2: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+                levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Setup slack, worst mode and corner
+     - +99.3 ps
+     - +60.9 ps
+   * - Hold slack, worst mode and corner
+     - +9.1 ps
+     - +9.1 ps
+   * - Power, functional workload
+     - 86.9 mW (macros 49.2 mW)
+     - 94.9 mW (macros 53.7 mW)
+   * - Static IR drop, functional
+     - 1.78% (12.5 mV on VSS)
+     - 1.94% (13.6 mV on VSS)
+   * - Static IR drop, BIST, project check
+     - 1.68% at worst
+     - 1.84% at worst
+   * - Wire length
+     - 574,124 um
+     - the same
+   * - Sign-off drc
+     - pass, 61,013 stock markers
+     - the same
+   * - Mutants caught
+     - 90.0% of all, 85.0% in control logic
+     - the same
+
+The record check wrote the 18 figures of each name to ``runs/signoff.csv``.
+The lock check is not applicable in a checkout outside the project's tree,
+and ``signoff lock`` in the project's tree gives LOCK PASS. The project's
+own checks ran in the same ``make signoff`` and passed, each with its bad
+input failing as it must: those that do not depend on the period once, and
+``check_flow``, ``check_clock``, ``check_ir_bist``, ``worst_paths``,
+``hold_classes`` and ``vt_mix`` at each grade. The first clean run, at
+5e0ba31, stopped the 1.2 GHz grade's power check, because the workload ran
+at the testbench's default period; the configuration now passes the
+workload 833 ps, and the run was started again from a clean checkout. The
+comparison with release 1.4 is in speed-grade.rst. @@RELEASE_SENTENCE@@
+
+Release 1.4
+-----------
 
 Layout of commit 4ab366c (release 1.4, the metal-only ECO of release 1.3),
 built by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean
