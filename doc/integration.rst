@@ -6,16 +6,16 @@ tiles. Every time step the tiles send it step data on one AXI4-Stream port
 and pulse ``step_strobe``, and it returns the link currents on a second
 stream, all on the one clock ``clk``. The ports, packets and registers are
 given in the Lampasas-LSV interface description, and the scan and BIST
-procedures in the Lampasas-LSV test description. Figures on this page come
-from the layout of commit 4ab366c (release 1.4, a metal-only ECO of release
-1.3), which passed the whole sign-off from a clean checkout (the run record
-Sign-off), unless a figure names another run. Release 1.4 keeps every cell,
-port, pin shape, pin order, the outline and the clock tree of release 1.3,
-and changes only metal and vias from M2 to M7 (see Release 1.4 masks). Its
-clock insertion is within 0.1 ps of release 1.3's. Release 1.3 kept the
-ports, pins and outline of releases 1.1 and 1.2 but had its own clock
-insertion and timing views, so a chip built around release 1.2 or earlier
-must take the present views and check its clock balance again.
+procedures in the Lampasas-LSV test description. The block comes in two speed grades from one layout:
+the specification's 1.1 GHz (909 ps) and 1.2 GHz (833 ps), which differ only
+in the period of the functional and BIST modes and in their port budgets
+(see Speed grades). Figures on this page come from the layout of commit
+256bca0 (release 1.5), which passed the whole sign-off at both grades
+from a clean checkout (the run record Sign-off), unless a figure names
+another run. Release 1.5 keeps the ports, pin shapes, pin order and outline
+of every earlier release, and the spare clusters of release 1.3, but has its
+own clock insertion and timing views, so a chip built around an earlier
+release must take the present views and check its clock balance again.
 
 Outline and pins
 ----------------
@@ -103,23 +103,36 @@ workload inside its solves.
      - Power
      - Worst drop
      - Source
-   * - Operation
-     - 87.6 mW, 49.2 mW of it in the macros
-     - 1.81% (12.6 mV) on ``VSS``, 1.61% (11.3 mV) on ``VDD``
+   * - Operation at 1.1 GHz
+     - 86.9 mW, 49.2 mW of it in the macros
+     - 1.78% (12.5 mV) on ``VSS``, 1.61% (11.3 mV) on ``VDD``
      - Sign-off power and IR checks
-   * - Memory BIST, worst group (1)
-     - 75.8 mW, 37.4 mW of it in the macros (estimate)
-     - 1.71% on ``VSS`` (estimate), by lane 1's vector macro
+   * - Operation at 1.2 GHz
+     - 94.9 mW, 53.7 mW of it in the macros
+     - 1.94% (13.6 mV) on ``VSS``, 1.76% (12.3 mV) on ``VDD``
+     - Sign-off power and IR checks of the 1.2 GHz grade
+   * - Memory BIST at 1.1 GHz, worst group (0)
+     - 75.2 mW, 37.4 mW of it in the macros (estimate)
+     - 1.68% on ``VDD``, by lane 0's vector macro (estimate)
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
+   * - Memory BIST at 1.2 GHz, worst group (0)
+     - 82.1 mW, 40.9 mW of it in the macros (estimate)
+     - 1.84% on ``VDD``, by lane 0's vector macro (estimate)
+     - ``make check_ir_bist GRADE=1g2``
+
+At 1.2 GHz the sign-off adds 0.20 mW to every macro instead of 0.17 mW, so
+that the macro power follows the specification's scaling with the clock
+(3.3 mW for an active macro, 0.33 mW for an idle one).
 
 The macro figures are estimates, because the macros' Liberty is typical only
 and carries no power beyond clock-pin energy, input-pin energy and leakage
 (the specification, section Power and IR drop). The chip's drop from its
 supply to the straps adds to the block's, so the specification's 3% must be
 shared out between the two levels. On the figures above, a chip that holds
-the sum to 3% can allow its own grid 1.19% (8.3 mV) at the straps in
-operation and 1.29% (9.0 mV) in BIST, so operation sets its share. The
+the sum to 3% can allow its own grid 1.22% (8.5 mV) at the straps in
+operation at 1.1 GHz and 1.06% (7.4 mV) at 1.2 GHz, against 1.32% and
+1.16% in BIST, so operation sets its share. The
 check assumes that every strap is
 held at the supply along its whole length, so the chip's grid must connect to
 all 26 straps along their length, not at their ends only.
@@ -127,12 +140,14 @@ all 26 straps along their length, not at their ends only.
 Clock
 -----
 
-``clk`` runs at 909 ps (1.1 GHz) in operation and in BIST, and at 10 ns
-(100 MHz) in scan shift. It enters on the north edge over lane 1's logic
-channel, and its tree reaches 14,710 register clock pins and 40 macro clock
-pins (the 80 spare flops have their clocks tied) (one on each coefficient macro, two on each vector macro). The
-specification caps the insertion delay at 380 ps at the slow corner, so that
-the block's registers can be clocked with those of the area-solver tiles.
+``clk`` runs at 909 ps (1.1 GHz) or 833 ps (1.2 GHz) in operation and in
+BIST, and at 10 ns (100 MHz) in scan shift. It enters on the north edge over
+lane 1's logic channel, and its tree reaches 14,710 register clock pins and
+40 macro clock pins (one on each coefficient macro, two on each vector
+macro). The 80 spare flops have their clocks tied. The specification caps
+the insertion delay at 380 ps at the slow corner, so that the block's
+registers can be clocked with those of the area-solver tiles. The tree does
+not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -145,37 +160,72 @@ the block's registers can be clocked with those of the area-solver tiles.
      - Macros, max
      - Register skew
    * - Slow
-     - 297.6 ps
-     - 332.3 ps
-     - 317.1 ps
-     - 238.1 ps
-     - 278.1 ps
-     - 34.7 ps
+     - 256.9 ps
+     - 311.3 ps
+     - 284.0 ps
+     - 224.7 ps
+     - 243.9 ps
+     - 54.5 ps
    * - Fast
-     - 177.6 ps
-     - 203.8 ps
-     - 190.6 ps
-     - 129.3 ps
-     - 168.3 ps
-     - 26.2 ps
+     - 149.1 ps
+     - 185.0 ps
+     - 165.6 ps
+     - 119.6 ps
+     - 146.0 ps
+     - 35.9 ps
 
-These are from the project's clock check (``make check_clock``), which
-extracts the routed database and takes the late arrival of the rising edge
-from the ``clk`` pin to every sink, with the 5% late derate. The sign-off
-counts the port budgets from the mean clock arrival on its own extraction,
-which it gives as 292.3 ps at the slow corner and 177.6 ps at the fast corner
-(its figure ``clock_arrival_clk``). The macros are clocked ahead of the
-registers on purpose, 39.0 to 79.0 ps at the slow corner and 22.3 to 61.3 ps
-at the fast corner, to cover their hold time (the specification, section
-Clock tree).
+These are from the project's clock check (``make check_clock``, at either
+grade), which extracts the routed database and takes the late arrival of
+the rising edge from the ``clk`` pin to every sink, with the 5% late
+derate. The sign-off counts the port budgets from the mean clock arrival on
+its own extraction, which it gives as 261.6 ps at the slow corner
+and 153.7 ps at the fast corner (its figure
+``clock_arrival_clk``). The macros are clocked ahead of the registers on
+purpose, 40.1 to 59.4 ps at the slow corner and 19.6 to 46.0 ps at the fast
+corner, to cover their hold time (the specification, section Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 317.1 ps at the slow corner
-and 190.6 ps at the fast corner. The two corners differ by 126.5 ps, so the
+tiles' registers by the block's mean insertion, 284.0 ps at the slow corner
+and 165.6 ps at the fast corner. The two corners differ by 118.4 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
+
+Speed grades
+------------
+
+The grade is chosen by the chip's clock and constraints alone. Every port
+keeps its function and its cycle-by-cycle behaviour, and the views below
+serve both grades, except the SDC, of which each grade has its own. At
+1.2 GHz each functional and BIST port budget keeps the share of the period
+that it takes at 1.1 GHz, and scan shift is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay at 1.1 GHz
+     - At 1.2 GHz
+   * - ``s_axis_*``
+     - 410 ps
+     - 376.52 ps
+   * - ``m_axis_*``
+     - 455 ps
+     - 417.34 ps
+   * - ``step_strobe``
+     - 500 ps
+     - 458.99 ps
+   * - ``status_*``
+     - 320 ps
+     - 294.05 ps
+   * - ``scan_*``, ``bist_*``
+     - 450 ps
+     - 413.17 ps
+
+The macros draw more at 1.2 GHz, so the grade's IR drop is judged with the
+macro power scaled with the clock (see Power). ``rst_n`` is bound to one
+functional period at either grade.
 
 Reset
 -----
@@ -211,7 +261,7 @@ because a glitch reaches those loads at once.
      - 0
      - 0
      - 0
-     - 909 ps
+     - 909 or 833 ps
    * - Scan shift
      - 1
      - 1
@@ -226,7 +276,7 @@ because a glitch reaches those loads at once.
      - 0
      - 0
      - 1
-     - 909 ps
+     - 909 or 833 ps
 
 Operation, scan shift and memory BIST are the three modes that the block is
 signed off in. Memory BIST is entered with the block idle and left by
@@ -315,46 +365,11 @@ clock tree and, if the flop is to be scanned, puts it on a chain. The cells
 are fixed in the DEF and marked do-not-touch, and the hand-off netlists
 contain them.
 
-The table below gives each cluster's extent, from the final DEF.
+Every spare of release 1.5 is unused. The clusters stand where release 1.3
+placed them, including the AND2 and OR2 of c23 that release 1.4 used. The
+table below gives each cluster's extent, from the final DEF.
 
 .. include:: spares.inc
-
-Release 1.4 masks
------------------
-
-Release 1.4 uses two spares of cluster c23 and routes seven nets again
-(the run record Release 1.4: metal-only ECO on the spares). A layer-by-layer
-comparison of release 1.3's and release 1.4's GDS (``make eco_layers``)
-gives the masks that changed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Masks
-     - Release 1.4 against release 1.3
-   * - M2, M3, M4, M5, M6, M7
-     - Changed
-   * - V1, V2, V3, V4, V5, V6
-     - Changed
-   * - Every front-end layer, M1, V7, M8, V8, M9
-     - Unchanged
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare used
-     - Function in release 1.4
-   * - ``spare_c23_and2_0``
-     - ``bist_mode`` and not busy, on net ``eco_overrun_0``
-   * - ``spare_c23_or2_0``
-     - The inverse of release 1.4's overrun event, on net
-       ``eco_overrun_1``
-
-718 spares are left: every type in every cluster but the AND2 and the OR2 of
-c23. Around c23, 2.5% of the row sites now lie farther than 30 um (at most
-43.4 um) from an unused AND2 or OR2, and every other type keeps its 30 um
-cover. A later fix there can build those functions from c23's two NAND2, two
-NOR2 and two inverters.
 
 Hand-off views
 --------------
@@ -389,18 +404,21 @@ Hand-off views
        the same parasitics.
    * - SDC
      - One self-contained file for each of the ``func``, ``shift`` and
-       ``bist`` modes, with the shared constraints and the port delays in
-       place
+       ``bist`` modes at each grade, with the shared constraints and the
+       port delays in place
    * - Scan and BIST description
      - The Lampasas-LSV test description, with the chain table generated
        from the final netlist
 
 The files are ``lsv.gds``, ``lsv.lef``, ``lsv_{func,bist}_{slow,fast}.lib``,
-``lsv.v`` and ``lsv_physical.v``, ``lsv_{slow,fast}.spef`` and
-``lsv_{func,bist,shift}.sdc``. ``make check_views`` checks each against the
-layout it came from, and ``make check_views_bad`` shows each check failing on
-a bad copy (``views/README.rst``). On the layout of commit 723b4c3 every
-check passed but the Liberty check, which failed on one arc (below):
+``lsv.v`` and ``lsv_physical.v``, ``lsv_{slow,fast}.spef``, and
+``lsv_{func,bist,shift}.sdc`` for 1.1 GHz and ``lsv_{func,bist,shift}_1g2.sdc``
+for 1.2 GHz. The timing models hold no period, and the models written under
+the 1.2 GHz constraints were the same files, so one set serves both grades.
+``make check_views`` checks each view against the layout it came from, the
+Liberty and SDC at both grades, and ``make check_views_bad`` shows each
+check failing on a bad copy (``views/README.rst``). On the layout of commit
+256bca0 every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +454,7 @@ without ``set_driving_cell``, so the chip's own drivers are counted once.
 Figures through the macros rest on their typical-only views and are
 estimates. The timing models are written by the router's timer, which
 treats a gate whose inputs carry one signal differently from the
-sign-off's timer. At the slow corner both models ask a hold of 188.3 ps at
-``m_axis_tready`` where the flat timing needs 185.1 ps, 3.2 ps more and
-within the check's 5 ps (on releases 1.1 and 1.2 the same arc was 5.1 ps
-over). That arc errs on the safe side; the check reads the worst port of
-each group only.
+sign-off's timer. At the slow corner both models ask a hold of 143.9 ps at
+``m_axis_tready`` where the flat timing needs 140.2 ps, 3.7 ps more and
+within the check's 5 ps. That arc errs on the safe side. The check reads the
+worst port of each group only.

@@ -24,9 +24,9 @@ listed miss, held on the RTL by ``make misses`` (``tests/misses.txt``). The
 ECO stages stay in ``eco/`` as tools, and the Makefile no longer includes
 them.
 
-Release 1.5 is the layout of commit @@COMMIT_1_5@@, and its sign-off ended
-@@VERDICT_1_5@@. Setup is @@SETUP_1G1@@ at 1.1 GHz and @@SETUP_1G2@@ at
-1.2 GHz, and hold @@HOLD_1G1@@ and @@HOLD_1G2@@.
+Release 1.5 is the layout of commit 256bca0, and its sign-off ended
+SIGNOFF PASS at both grades, every project check passing. Setup is +99.3 ps at 1.1 GHz and +60.9 ps at
+1.2 GHz, and hold +9.1 ps and +9.1 ps.
 
 Release 1.4
 -----------

@@ -6,9 +6,9 @@ scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit 4ab366c (release 1.4,
-the metal-only ECO of release 1.3), the routed layout that passed the whole
-sign-off from a clean checkout, unless a figure names another run.
+Figures on this page come from the layout of commit 256bca0 (release
+1.5), the routed layout that passed the whole sign-off at both speed grades
+from a clean checkout, unless a figure names another run.
 
 Test pins and modes
 -------------------
@@ -60,7 +60,7 @@ Test pins and modes
      - 0
      - 0
      - 0
-     - 909 ps
+     - 909 ps or 833 ps (1.2 GHz grade)
      - Signed off
    * - Scan shift (``shift``)
      - 1
@@ -78,7 +78,7 @@ Test pins and modes
      - 0
      - 0
      - 1
-     - 909 ps
+     - 909 ps or 833 ps (1.2 GHz grade)
      - Signed off
 
 ``scan_mode``, ``scan_en`` and ``bist_mode`` are buffered straight to their
@@ -128,7 +128,7 @@ inverted ``k`` times.
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
 3,936 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit 4ab366c, with no wrong or unknown bit.
+layout of commit 256bca0, with no wrong or unknown bit.
 
 Shift
 ~~~~~
@@ -220,7 +220,7 @@ A run takes 10,245 cycles from the rising edge of ``clk`` that samples
 in the pin register, 10,240 operations, and four cycles in which the last
 compares reach the fail flags and the result is taken. The testbench's
 ``bist`` run measures the same 10,245 cycles (its figure ``bist_cycles``) on
-the RTL and on the final netlist of the layout of commit 4ab366c, against
+the RTL and on the final netlist of the layout of commit 256bca0, against
 the specification's limit of 12,000.
 
 Port sequence
@@ -312,8 +312,8 @@ are judged as without ``bist_mode``, and with step data ready before
 ``bist_mode`` rose the strobe on ``F`` starts a cold step. Strobes while a
 current packet waits or is being sent still count as overruns. Through two
 BIST runs with a strobe every 11,000 cycles, both runs pass, no strobe counts
-and ``status_error`` stays low. The run passes on the RTL of release 1.4 and
-fails on that of release 1.3, where every refused strobe was an overrun.
+and ``status_error`` stays low. The run passes on the RTL of releases 1.4 and 1.5
+and fails on that of release 1.3, where every refused strobe was an overrun.
 
 Results by macro
 ~~~~~~~~~~~~~~~~
@@ -404,4 +404,4 @@ gives ``coef[5]`` of lane 1 and the vector macro of lane 3 a fault. Its run
 ends with ``bist_pass`` low, and the two reads answer
 ``0x84000000_00000000_00002000_00001000`` and
 ``0x84000000_00000000_00000008_00001100``. The run passes on the RTL and on
-the final netlist of the layout of commit 4ab366c.
+the final netlist of the layout of commit 256bca0.

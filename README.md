@@ -16,7 +16,7 @@ interface description, both under `doc/`.
 ## Targets and measured results
 
 Figures come from the runs named beside them, on the layout of commit
-@@COMMIT_1_5@@ (release 1.5), built and signed off at both grades by `make
+256bca0 (release 1.5), built and signed off at both grades by `make
 signoff` from a clean checkout. The 1.1 GHz grade is judged by
 `signoff/lsv.toml` and the 1.2 GHz grade by `signoff/lsv-1g2.toml`, which
 keeps every limit of the 1.1 GHz grade except the period of the functional
@@ -25,31 +25,30 @@ clock. Timing through the macros rests on their typical-only views.
 
 | Target | Specification | Measured at 1.1 GHz | Measured at 1.2 GHz | Source |
 |---|---|---|---|---|
-| Clock period, functional and BIST modes | 909 ps at 1.1 GHz, 833 ps at 1.2 GHz | @@PERIOD_1G1@@ | @@PERIOD_1G2@@ | sign-off clocks, record |
-| Setup, every mode and corner | met | @@SETUP_1G1@@ | @@SETUP_1G2@@ | sign-off slack and corners |
-| Hold, every mode and corner | met | @@HOLD_1G1@@ | @@HOLD_1G2@@ | sign-off slack and corners |
-| Port budgets, worst port path | external delays of 410, 455, 500, 320 and 450 ps at 1.1 GHz, the same shares of the period at 1.2 GHz (45.2%, 50.1%, 55.1%, 35.3% and 49.6%) | @@PORTS_1G1@@ | @@PORTS_1G2@@ | `make worst_paths` with `GRADE=1g1` or `GRADE=1g2` |
-| Insertion delay, slow corner | at most 380 ps | @@INSERTION_1G1@@ | @@INSERTION_1G2@@ | `make check_clock` |
-| Macro clock lead | about 50 ps | @@LEAD_1G1@@ | @@LEAD_1G2@@ | `make check_clock` |
-| SLVT share | at most 28% of cells | @@SLVT_SHARE@@ | @@SLVT_SHARE@@ | `make check_vt` |
-| Static IR drop, functional | at most 3%, with 3 mW for an active and 0.3 mW for an idle macro at 1.1 GHz, 3.3 mW and 0.33 mW at 1.2 GHz | @@IR_FUNC_1G1@@ | @@IR_FUNC_1G2@@ | sign-off ir |
-| Static IR drop, BIST | at most 3%, macro power as above | @@IR_BIST_1G1@@ | @@IR_BIST_1G2@@ | `make check_ir_bist` |
-| Power, functional workload | (none set) | @@POWER_1G1@@ | @@POWER_1G2@@ | sign-off power |
-| Hold buffers | (none set) | @@HOLD_BUFFERS_1G1@@ | @@HOLD_BUFFERS_1G2@@ | `make hold_classes` |
-| Scan chains | 16, lengths within 10 | @@SCAN_CHAINS@@ | @@SCAN_CHAINS@@ | `make scan_flush` |
-| Cells at LANES = 4 | about 55,000, at most 110,000 | @@CELLS@@ | @@CELLS@@ | sign-off size, `make check_vt` |
-| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | @@OUTLINE@@ | @@OUTLINE@@ | `make check_floorplan`, sign-off goals |
-| Spare cells | about 1%, every row site within 30 um of every type | @@SPARES@@ | @@SPARES@@ | `make check_spares` |
-| Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | 6,204 | testbench workload run, from release 1.4's sign-off record (`runs/signoff.csv`) |
-| Ten-sweep solve | 10,500 cycles | 10,300 | 10,300 | testbench workload run, from release 1.4's sign-off record |
-| Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | 10,245 | testbench bist run, from release 1.4's sign-off record |
-| Line and branch coverage | 90% | @@COVERAGE@@ | @@COVERAGE@@ | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | @@MUTANTS@@ | @@MUTANTS@@ | sign-off mutants |
-| Equivalence, final netlist against RTL | proved | @@EQUIVALENCE@@ | @@EQUIVALENCE@@ | sign-off equiv and rtl, `make equiv` |
-| Router violations, DRC, LVS | none | @@DRC_LVS@@ | @@DRC_LVS@@ | sign-off drc and lvs, `make check_flow` |
+| Clock period, functional and BIST modes | 909 ps at 1.1 GHz, 833 ps at 1.2 GHz | 909 ps | 833 ps | sign-off clocks, record |
+| Setup, every mode and corner | met | +99.3 ps | +60.9 ps | sign-off slack and corners |
+| Hold, every mode and corner | met | +9.1 ps | +9.1 ps | sign-off slack and corners |
+| Port budgets, worst port path | external delays of 410, 455, 500, 320 and 450 ps at 1.1 GHz, the same shares of the period at 1.2 GHz (45.2%, 50.1%, 55.1%, 35.3% and 49.6%) | +99.3 ps (`m_axis_tready` in), input stream +115.7 ps | +60.9 ps (`m_axis_tready` in), input stream +73.1 ps | `make worst_paths` with `GRADE=1g1` or `GRADE=1g2` |
+| Insertion delay, slow corner | at most 380 ps | 224.7 to 311.3 ps | 224.7 to 311.3 ps | `make check_clock` |
+| Macro clock lead | about 50 ps | 40.1 to 59.4 ps slow, 19.6 to 46.0 ps fast | 40.1 to 59.4 ps slow, 19.6 to 46.0 ps fast | `make check_clock` |
+| SLVT share | at most 28% of cells | 1.6% | 1.6% | `make check_vt` |
+| Static IR drop, functional | at most 3%, with 3 mW for an active and 0.3 mW for an idle macro at 1.1 GHz, 3.3 mW and 0.33 mW at 1.2 GHz | 1.78% | 1.94% | sign-off ir |
+| Static IR drop, BIST | at most 3%, macro power as above | 1.68% (estimate) | 1.84% (estimate) | `make check_ir_bist` |
+| Power, functional workload | (none set) | 86.9 mW | 94.9 mW | sign-off power |
+| Hold buffers | (none set) | 1,315 | 1,315 | `make hold_classes` |
+| Scan chains | 16, lengths within 10 | 16 of 919 to 920 flops, flushed on the final netlist | 16 of 919 to 920 flops, flushed on the final netlist | `make scan_flush` |
+| Cells at LANES = 4 | about 55,000, at most 110,000 | 55,035 synthesized, 63,026 placed (800 of them spares) | 55,035 synthesized, 63,026 placed (800 of them spares) | sign-off size, `make check_vt` |
+| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 62.03%, 62.23% with the spares, die 288.954 x 181.440 um (52,428 um2) | 62.03%, 62.23% with the spares, die 288.954 x 181.440 um (52,428 um2) | `make check_floorplan`, sign-off goals |
+| Spare cells | about 1%, every row site within 30 um of every type | 800 cells in 40 clusters (1.27%), all unused, farthest site 29.5 um | 800 cells in 40 clusters (1.27%), all unused, farthest site 29.5 um | `make check_spares` |
+| Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | 6,204 | testbench workload run, sign-off bench (`runs/signoff.csv`) |
+| Ten-sweep solve | 10,500 cycles | 10,300 | 10,300 | testbench workload run, sign-off bench |
+| Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | 10,245 | testbench bist run, RTL and final netlist |
+| Line and branch coverage | 90% | 99.6%, 98.7% | 99.6%, 98.7% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
+| Equivalence, final netlist against RTL | proved | proved | proved | sign-off equiv and rtl, `make equiv` |
+| Router violations, DRC, LVS | none | none (drc: 61,013 stock markers, not judged) | none (drc: 61,013 stock markers, not judged) | sign-off drc and lvs, `make check_flow` |
 
-The cycle counts are those of the RTL, which release 1.4 and release 1.5
-share, so they hold at either clock.
+The cycle counts are those of the RTL, so they hold at either clock.
 
 ## Releases
 
@@ -60,7 +59,7 @@ share, so they hold at either clock.
 | 1.2 | 723b4c3 | Functional ECO on release 1.1 for two faults against the interface description | SIGNOFF PASS |
 | 1.3 | ec46b17 | New layout of release 1.2's function with 800 spare cells | SIGNOFF PASS |
 | 1.4 | 4ab366c | Metal-only ECO of release 1.3 on two spare cells, a strobe refused under `bist_mode` no longer an overrun | SIGNOFF PASS |
-| 1.5 | @@COMMIT_1_5@@ | 1.2 GHz speed grade, one layout signed off at both grades, release 1.4's function in the main sources | @@VERDICT_1_5@@ |
+| 1.5 | 256bca0 | 1.2 GHz speed grade, one layout signed off at both grades, release 1.4's function in the main sources | SIGNOFF PASS at both grades, every project check passing |
 
 Each release's change, runs and open items are given in `doc/releases.rst`.
 
@@ -78,6 +77,12 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
 - The sign-off does not judge the clock rule's wider spacing, and its drc
   reads 111 of the die's 551 windows by default.
 - Scan capture is neither simulated nor timed.
+- The hand-off views of release 1.5 were built and checked in the
+  project's own build of the same layout (the same DEF), not in the clean
+  checkout of the sign-off run (`views/README.rst`).
+- Against release 1.4 the layout has 125 more hold buffers, 6% less wire
+  and 232 more stock drc markers, none of them traced to a cause
+  (`runs/speed-grade.rst`).
 
 ## Use
 
@@ -85,8 +90,8 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 testbench and its listed miss, mutants, coverage, the four-state reset
 check, the unit benches, the vector copy checker, the whole flow through the
 GDS, the floorplan, spare, flow, clock, Vt, collar, scan and document-table
-checks, `signoff run --early` on the placed design and equivalence of the
-final netlist with the RTL.
+checks, `signoff run --early` on the placed design and the clock check at
+both grades, and equivalence of the final netlist with the RTL.
 
 `make` rebuilds every result from the committed files. `make signoff`
 builds through the GDS and runs the whole sign-off at both grades side by
