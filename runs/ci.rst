@@ -5,9 +5,9 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit 4ab366c (release 1.4) with an empty home folder, while the
-clean-checkout ``make signoff`` of the same commit ran beside it on the same
-machine.
+of commit e1115b4 (release 1.5, the layout of 256bca0 with records and
+documents since) with an empty home folder, while the release runs of the
+sign-off ran beside it on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -19,43 +19,39 @@ machine.
    * - ``bench``
      - sign-off lock, design and testbench runs
      - pass
-     - 51
-   * - ``eco_fails_base``
-     - release 1.4's new run on release 1.3's RTL, failing with the recorded lines
+     - 45
+   * - ``misses``
+     - the listed miss ``bist_strobe_last`` on the RTL, failing with its recorded lines
      - pass
-     - 1
-   * - ``eco_misses``
-     - the listed miss ``bist_strobe_last`` on release 1.4's RTL, failing with its recorded lines
-     - pass
-     - 1
+     - 0
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 300
+     - 333
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 54
+     - 51
    * - ``xcheck``
      - four-state reset check
      - pass
-     - 1
+     - 0
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
-     - 1
+     - 2
    * - ``copy_check_bad``
      - the checker in lane 2 set to expect the other copy, which must fail there
      - pass
-     - 1
+     - 0
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 194
+     - 181
    * - ``flow``
-     - the whole flow through the GDS and release 1.4's ECO stages (base check, synthesis of the new RTL, patch, metal-only layout, GDS)
+     - the whole flow through the GDS, synthesis and layout at the 1.2 GHz grade
      - pass
-     - 276
+     - 136
    * - ``check_floorplan``
      - floorplan and scan targets, utilization with the spares, and its two fault runs
      - pass
@@ -64,26 +60,26 @@ machine.
      - spare cells on the placed DEF
      - pass
      - 4
-   * - ``check_spares_eco``
-     - spare check on the ECO'd layout, with the list of used spares
-     - pass
-     - 10
    * - ``check_spares_bad``
-     - the spare check on three broken copies, which must fail, and a used spare with an input back on its tie net
+     - the spare check on three broken copies, which must fail
      - pass
-     - 22
+     - 12
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 191
+     - 190
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 142
+     - 144
+   * - ``early@1g2``
+     - sign-off early run on the placed DEF at the 1.2 GHz grade
+     - pass
+     - 140
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 66
+     - 63
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
@@ -91,15 +87,19 @@ machine.
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
-     - 5
+     - 7
    * - ``check_clock``
      - clock insertion and macro lead at both corners
      - pass
-     - 7
+     - 8
+   * - ``check_clock@1g2``
+     - the clock check under the 1.2 GHz constraints
+     - pass
+     - 10
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
-     - 4
+     - 5
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
@@ -111,7 +111,7 @@ machine.
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 9
+     - 10
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
@@ -119,14 +119,19 @@ machine.
    * - ``docs_bad``
      - pin, chain and spare table scripts on broken inputs, which must fail
      - pass
-     - 5
+     - 7
 
-The whole run took 22 min 10 s, and the closing line was ``26 passed, 0
-failed``. A second run, on a fresh clone of 2709688 (records and the
-worst-paths group only since), also ended ``26 passed, 0 failed``, in 24
-min, beside the release run of the sign-off. Release 1.4 added
-``eco_fails_base``, ``eco_misses`` and
-``check_spares_eco``, and its ECO stages to the ``flow`` part.
+The whole run took 23 min 4 s, and the closing line was ``26 passed, 0
+failed``. Release 1.5 dropped release 1.4's ECO parts (``eco_fails_base``,
+``eco_misses``, ``check_spares_eco``), added ``misses``, which holds the
+listed miss on the main RTL, and ``early@1g2`` and ``check_clock@1g2``,
+which read the 1.2 GHz grade's configuration and constraints (a part
+``NAME@GRADE`` makes ``NAME`` with ``GRADE`` set).
+
+Release 1.4's runs, on fresh clones of 4ab366c and 2709688, ended ``26
+passed, 0 failed`` in 22 min 10 s and 24 min. Release 1.4 added
+``eco_fails_base``, ``eco_misses`` and ``check_spares_eco``, and its ECO
+stages to the ``flow`` part.
 
 Release 1.3's runs, on fresh clones of d6aa30c and d659521, ended ``23
 passed, 0 failed`` in 23 min 56 s and 24 min 11 s. Release 1.3 dropped the part ``eco_fails_base``, which
@@ -147,10 +152,10 @@ route as ``eco_drc.rpt``.
 The flow check (``scripts/check_flow.tcl``) reads the routed DEF in
 OpenROAD at each corner. It found every endpoint constrained, the first
 reset synchronizer flop being timed by the reset pin's ``set_max_delay``
-alone, all 36 macros placed, every supply pin connected, all 69,602 signal
-nets of release 1.4's layout routed and no router violation, with a routed
-setup slack of +51.14 ps at the slow corner and a hold slack of +9.39 ps at
-the fast corner. On the
+alone, all 36 macros placed, every supply pin connected, all 69,109 signal
+nets of release 1.5's layout routed and no router violation, with a routed
+setup slack of +87.62 ps at the slow corner and a hold slack of +9.14 ps at
+the fast corner under the 1.1 GHz constraints. On the
 copy of the placed DEF with one coefficient macro moved to the die origin
 the check failed, as it must (``FAIL macro ... lies outside the core``).
 

@@ -88,8 +88,8 @@ and bist) at the slow and fast corners. The figures of the last run stand in
      - PASS at both grades
      - none
    * - 256bca0, ``--release`` at both grades (run at a513b43), release 1.5
-     - @@RELEASE_VERDICT@@
-     - @@RELEASE_DETAIL@@
+     - PASS at both grades
+     - none (28 passed each, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -163,7 +163,11 @@ input failing as it must: those that do not depend on the period once, and
 5e0ba31, stopped the 1.2 GHz grade's power check, because the workload ran
 at the testbench's default period; the configuration now passes the
 workload 833 ps, and the run was started again from a clean checkout. The
-comparison with release 1.4 is in speed-grade.rst. @@RELEASE_SENTENCE@@
+comparison with release 1.4 is in speed-grade.rst. A clone of commit a513b43, which changes no
+layout input since 256bca0 and holds the recorded figures, with that
+layout copied in, then ran ``signoff run --release`` on both
+configurations side by side: SIGNOFF PASS at each grade, 28 passed, the
+record's 20 figures matching.
 
 Release 1.4
 -----------

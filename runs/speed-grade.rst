@@ -125,7 +125,7 @@ Layouts
    * - First (fb864a1)
      - Release 1.4's function, flow at 909 ps
      - Setup +2.1 ps (row update), hold +8.9 ps, sign-off timing only
-   * - Second, stopped (81ced27 before 4ef91e0)
+   * - Second, stopped (the flow of 81ced27 without 4ef91e0)
      - Synthesis and the flow's repair at 833 ps (``flow-1g2.sdc``)
      - Stopped in the clock tree stage: the macro-lead search walked a
        gate's clock up to the net of the ``clk`` port, which has no driving
@@ -134,10 +134,10 @@ Layouts
      - The walk stops below the port's net (4ef91e0)
      - SIGNOFF PASS at both grades: setup +60.9 ps, hold +9.1 ps
 
-Synthesis at 833 ps gave 55,071 cells (54,731 at 909 ps) for 16 um2 more
-area, and the flow's repair, with the same margins, took every group past
-60 ps at the slow corner. Levers 2 to 4 of the plan were not needed, and no
-RTL was changed. The router's timer read +51.2 ps at 833 ps after routing,
+Synthesis at 833 ps gave 55,071 cells by its own count (54,731 at 909 ps)
+for 16 um2 more area, and the flow's repair, with the same margins, took every group past
+60 ps at the slow corner. Levers 2 and 3 of the plan and useful skew were not
+needed, and no RTL was changed. The router's timer read +51.2 ps at 833 ps after routing,
 and the sign-off +60.9 ps.
 
 Result by group

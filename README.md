@@ -59,7 +59,7 @@ The cycle counts are those of the RTL, so they hold at either clock.
 | 1.2 | 723b4c3 | Functional ECO on release 1.1 for two faults against the interface description | SIGNOFF PASS |
 | 1.3 | ec46b17 | New layout of release 1.2's function with 800 spare cells | SIGNOFF PASS |
 | 1.4 | 4ab366c | Metal-only ECO of release 1.3 on two spare cells, a strobe refused under `bist_mode` no longer an overrun | SIGNOFF PASS |
-| 1.5 | 256bca0 | 1.2 GHz speed grade, one layout signed off at both grades, release 1.4's function in the main sources | SIGNOFF PASS at both grades, every project check passing |
+| 1.5 | 256bca0 | 1.2 GHz speed grade, one layout signed off at both grades, release 1.4's function in the main sources | SIGNOFF PASS at both grades, every project check passing; release runs PASS at both grades |
 
 Each release's change, runs and open items are given in `doc/releases.rst`.
 
