@@ -99,7 +99,7 @@ early: $(PLACED_DEF)
 # their output in $(BUILD)/signoff-logs, then the project's own checks of the targets that
 # it does not measure: those that depend on the period once for each grade, the others
 # once. Every check runs, also after one has failed.
-SIGNOFF_CHECKS := check_floorplan check_vt check_vt_bad scan_flush scan_flush_broken \
+SIGNOFF_CHECKS := check_floorplan check_vt check_vt_bad scan_flush scan_flush_broken xcheck \
     check_collar check_collar_bad copy_check copy_check_bad docs docs_bad check_spares check_spares_bad
 GRADE_CHECKS := check_flow check_clock check_clock_bad check_ir_bist check_ir_bist_bad \
     worst_paths worst_paths_bad hold_classes hold_classes_bad vt_mix vt_mix_bad

@@ -159,7 +159,9 @@ and ``signoff lock`` in the project's tree gives LOCK PASS. The project's
 own checks ran in the same ``make signoff`` and passed, each with its bad
 input failing as it must: those that do not depend on the period once, and
 ``check_flow``, ``check_clock``, ``check_ir_bist``, ``worst_paths``,
-``hold_classes`` and ``vt_mix`` at each grade. The first clean run, at
+``hold_classes`` and ``vt_mix`` at each grade. The four-state reset check
+(``make xcheck``), which ``make signoff`` did not yet run, passed in the
+same checkout afterwards, and the target now runs it. The first clean run, at
 5e0ba31, stopped the 1.2 GHz grade's power check, because the workload ran
 at the testbench's default period; the configuration now passes the
 workload 833 ps, and the run was started again from a clean checkout. The
