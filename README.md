@@ -77,9 +77,9 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
 - The sign-off does not judge the clock rule's wider spacing, and its drc
   reads 111 of the die's 551 windows by default.
 - Scan capture is neither simulated nor timed.
-- The hand-off views of release 1.5 were built and checked in the
-  project's own build of the same layout (the same DEF), not in the clean
-  checkout of the sign-off run (`views/README.rst`).
+- One set of timing models serves both grades. The models written from
+  the 1.2 GHz constraints were compared with the 1.1 GHz ones on the first
+  layout only (fb864a1), where they were equal (`views/README.rst`).
 - Against release 1.4 the layout has 125 more hold buffers, 6% less wire
   and 232 more stock drc markers, none of them traced to a cause
   (`runs/speed-grade.rst`).
