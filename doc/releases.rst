@@ -28,8 +28,8 @@ Release 1.5 is the layout of commit 256bca0. Its clean-checkout ``make
 signoff`` ended SIGNOFF PASS at both grades with every project check
 passing, and the release runs (``--release`` at a513b43) passed at both
 grades with the record's 20 figures matching. Setup is +99.3 ps at 1.1 GHz
-and +60.9 ps at 1.2 GHz, and hold +9.1 ps at both. CI on a fresh clone of
-e1115b4 passed all 26 parts. The run records are speed-grade.rst (the gap,
+and +60.9 ps at 1.2 GHz, and hold +9.1 ps at both. CI on fresh clones of
+e1115b4 and 6f48282 passed all 26 parts. The run records are speed-grade.rst (the gap,
 the plan and the layouts tried), signoff.rst and ci.rst under ``runs/``.
 
 Release 1.4

@@ -122,7 +122,9 @@ sign-off ran beside it on the same machine.
      - 7
 
 The whole run took 23 min 4 s, and the closing line was ``26 passed, 0
-failed``. Release 1.5 dropped release 1.4's ECO parts (``eco_fails_base``,
+failed``. A second run, on a fresh clone of 6f48282 (records, documents and
+the four-state check in ``make signoff`` since), also ended ``26 passed, 0
+failed``, in 22 min 26 s, beside the views of the release checkout. Release 1.5 dropped release 1.4's ECO parts (``eco_fails_base``,
 ``eco_misses``, ``check_spares_eco``), added ``misses``, which holds the
 listed miss on the main RTL, and ``early@1g2`` and ``check_clock@1g2``,
 which read the 1.2 GHz grade's configuration and constraints (a part
