@@ -57,8 +57,17 @@ set_output_delay {*}$outside -max $budget(test) $test_out
 set_output_delay {*}$outside -min 0 $test_out
 
 # Reset
-# rst_n is asynchronous at the pin and feeds only the two-flop synchronizer. It gets a bound of one
-# functional period from the pin to the first stage in place of a port budget.
-set_max_delay -ignore_clock_latency $grade_period -from [get_ports rst_n]
-# The synchronizer resolves any arrival time, so the pin has no hold requirement.
-set_false_path -hold -from [get_ports rst_n]
+if {[info exists reset_from_tester] && $reset_from_tester} {
+    # Scan capture: scan_mode bypasses the synchronizer, so rst_n reaches the registers'
+    # synchronous reset logic straight from the pin, and the tester drives it as it drives every
+    # other input. It gets the north edge's input budget (that of step_strobe, the block's
+    # largest) and a minimum of 0, so that setup and hold are checked at every corner.
+    set_input_delay {*}$outside -max $budget(strobe) [get_ports rst_n]
+    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+} else {
+    # rst_n is asynchronous at the pin and feeds only the two-flop synchronizer. It gets a bound of one
+    # functional period from the pin to the first stage in place of a port budget.
+    set_max_delay -ignore_clock_latency $grade_period -from [get_ports rst_n]
+    # The synchronizer resolves any arrival time, so the pin has no hold requirement.
+    set_false_path -hold -from [get_ports rst_n]
+}

@@ -2,7 +2,8 @@
 # grade of the flat block. Everything is as for the 1.1 GHz block except the
 # functional and BIST clock period and the port budgets of those two modes,
 # which keep the shares of the 909 ps period that the 1.1 GHz budgets take,
-# rounded up to 0.1%. Scan shift keeps its 100 MHz clock and its budgets in ns.
+# rounded up to 0.1%. Scan shift and scan capture keep their 100 MHz clock and
+# their budgets in ns.
 kind = "block"
 kit = "asap7"
 
@@ -17,12 +18,13 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Clock: 1.2 GHz in the functional and BIST modes, 100 MHz in scan shift.
-# The shift entry comes first because the first entry that matches binds.
-# Uncertainty stays 30 ps for setup and 8 ps for hold.
+# Clock: 1.2 GHz in the functional and BIST modes, 100 MHz in scan shift and
+# in scan capture, which runs at the tester's clock. The tester-clock entry
+# comes first because the first entry that matches binds. Uncertainty stays
+# 30 ps for setup and 8 ps for hold.
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
@@ -32,11 +34,11 @@ modes = ["func", "bist"]
 period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
-# Port budgets in scan shift, as for the 1.1 GHz block. These entries come
-# first so that the shift mode binds to them.
+# Port budgets in scan shift and scan capture, as for the 1.1 GHz block.
+# These entries come first so that the tester-clock modes bind to them.
 [[timing.port]]
 name = "s_axis_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.410]
 output_ns = [0.0, 0.410]
 driver = "BUFx2_ASAP7_75t_R"
@@ -44,7 +46,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "m_axis_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 driver = "BUFx2_ASAP7_75t_R"
@@ -52,19 +54,19 @@ load_ff = 10
 
 [[timing.port]]
 name = "step_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "status_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 0.320]
 load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
@@ -72,7 +74,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "bist_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
@@ -131,7 +133,7 @@ load_ff = 10
 # Clock port driver
 [[timing.port]]
 name = "clk"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 
 # Throughput at four lanes, in cycles as for the 1.1 GHz block.

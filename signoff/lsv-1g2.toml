@@ -21,6 +21,10 @@ sdc = ["constraints/shift-1g2.sdc"]
 name = "bist"
 sdc = ["constraints/bist-1g2.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Macros from the kit, simulated by the project's own models
 [[macro]]
 name = "fakeram_256x64"
@@ -37,10 +41,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The reset pin has no budget, but it is driven like every other input.
+# The reset pin is driven like every other input. Only scan capture gives it a budget.
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Reset synchronizer

@@ -14,11 +14,12 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Clock: 1.1 GHz in the functional and BIST modes, 100 MHz in scan shift.
-# The shift entry comes first because the first entry that matches binds.
+# Clock: 1.1 GHz in the functional and BIST modes, 100 MHz in scan shift and
+# in scan capture, which runs at the tester's clock. The tester-clock entry
+# comes first because the first entry that matches binds.
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
@@ -31,7 +32,7 @@ uncertainty_ns = [0.008, 0.030]
 # Input stream, west edge
 [[timing.port]]
 name = "s_axis_*"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 input_ns = [0.0, 0.410]
 output_ns = [0.0, 0.410]
 driver = "BUFx2_ASAP7_75t_R"
@@ -40,7 +41,7 @@ load_ff = 10
 # Output stream, east edge
 [[timing.port]]
 name = "m_axis_*"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 driver = "BUFx2_ASAP7_75t_R"
@@ -49,20 +50,20 @@ load_ff = 10
 # Step strobe and status, north edge
 [[timing.port]]
 name = "step_*"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "status_*"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 output_ns = [0.0, 0.320]
 load_ff = 10
 
 # Scan and BIST ports, south edge
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
@@ -70,7 +71,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "bist_*"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
@@ -79,7 +80,7 @@ load_ff = 10
 # Clock port driver
 [[timing.port]]
 name = "clk"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 
 # Throughput at four lanes: strobe to the first output beat of a step that
