@@ -1,0 +1,274 @@
+# Settling time and hold of the scan_en and scan_mode trees at one corner
+source [file join [file dirname [info script]] .. flow route_settings.tcl]
+
+set failures 0
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc finish {} {
+  if {$::failures} {
+    puts "check_test_controls: failed ($::failures)"
+    exit 1
+  }
+  puts "check_test_controls: passed"
+  exit 0
+}
+
+# Inputs
+foreach name {CHECK_ODB CHECK_CORNER CHECK_SDC SCAN_SETTLE_NS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+    finish
+  }
+}
+set odb_file $::env(CHECK_ODB)
+set corner $::env(CHECK_CORNER)
+set sdc_file $::env(CHECK_SDC)
+set allowance_ns $::env(SCAN_SETTLE_NS)
+set parasitics [env_or CHECK_PARASITICS extract]
+set work_dir [env_or CHECK_WORK build/test-controls]
+foreach file [list $odb_file $sdc_file] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+    finish
+  }
+}
+if {$parasitics ni {extract global_route}} {
+  fail "CHECK_PARASITICS is $parasitics, not extract or global_route"
+  finish
+}
+if {![string is double -strict $allowance_ns] || $allowance_ns <= 0} {
+  fail "settling allowance $allowance_ns ns is no positive number"
+  finish
+}
+set allowance [expr {$allowance_ns * 1000.0}]
+file mkdir $work_dir
+
+# One corner a session
+switch $corner {
+  slow { set corner_libs [concat $slow_libs $macro_libs] }
+  fast { set corner_libs [concat $fast_libs $macro_libs] }
+  default {
+    fail "corner $corner is neither slow nor fast"
+    finish
+  }
+}
+foreach lib $corner_libs { read_liberty $lib }
+read_db $odb_file
+set block [ord::get_db_block]
+
+# Constraints of the mode with the tree propagated
+set ::clock_tree_built 1
+sta::redirect_string_begin
+read_sdc $sdc_file
+set sdc_text [sta::redirect_string_end]
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {not found|no valid objects} $line]} { fail "constraint matches nothing: $line" }
+}
+source $platform_dir/setRC.tcl
+
+# Parasitics
+set wired_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if {[$net getWire] ne "NULL"} { incr wired_nets }
+}
+puts "corner $corner, constraints $sdc_file, parasitics $parasitics, nets with routed wires $wired_nets"
+if {$parasitics eq "extract"} {
+  if {$wired_nets == 0} {
+    fail "$odb_file has no routed wires to extract (CHECK_PARASITICS=global_route estimates them)"
+    finish
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file $work_dir/test_controls_$corner.spef
+  write_spef $spef_file
+  read_spef $spef_file
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -global_routing
+}
+
+# Controls made to switch
+# The mode holds both pins constant and counts their budget from a register's
+# clock pin. Each is released and given an input delay of 0 against clk at its
+# pin, so that a slack reads as the time left in the period after a change at
+# the clock edge.
+set controls {scan_en scan_mode}
+foreach control $controls {
+  if {[llength [get_ports -quiet $control]] != 1} {
+    fail "no port $control"
+    finish
+  }
+}
+set control_ports [get_ports $controls]
+unset_case_analysis $control_ports
+unset_input_delay -clock clk $control_ports
+set_input_delay 0 -clock clk $control_ports
+set period [get_property [get_clocks clk] period]
+set endpoint_bound [expr {[llength [$block getITerms]] + [llength [$block getBTerms]]}]
+set register_data_pins [dict create]
+foreach pin [all_registers -edge_triggered -data_pins] { dict set register_data_pins [get_full_name $pin] 1 }
+
+# Load classes
+# A load is the first pin past the control's buffers and inverters. The reset
+# bypass gates are known by the nets that they drive, which synthesis keeps
+# under their RTL names.
+set allowed_classes {scan_en {scan_flop clock_gate} scan_mode {reset_bypass}}
+set class_titles {scan_flop "scan flop SE" clock_gate "clock gate SE" reset_bypass "reset bypass"}
+proc load_class {pin} {
+  set cell [get_property $pin instance]
+  set master [get_property $cell ref_name]
+  set pin_name [get_property $pin lib_pin_name]
+  if {[regexp {^SDF} $master] && $pin_name eq "SE"} { return scan_flop }
+  if {[regexp {^ICG} $master] && $pin_name eq "SE"} { return clock_gate }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {[llength $net] && [get_full_name $net] in {u_sync.pin_reset_n u_sync.synced_reset_n}} {
+      return reset_bypass
+    }
+  }
+  return unknown
+}
+
+# Time of a pin property, empty where the pin is not timed
+proc timed {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} { return {} }
+  return $value
+}
+
+proc ps {value} { format %.1f $value }
+
+set table [open $work_dir/test_controls_$corner.tsv w]
+puts $table "control\tclass\tlatest_ps\tearliest_ps\tsetup_slack_ps\thold_slack_ps\tload"
+set rows {}
+
+foreach control $controls {
+  # Tree walk
+  set net [get_nets -of_objects [get_ports $control]]
+  set level 0
+  set tree_cells 0
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    incr level
+    set next_nets {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_property $pin instance]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[$lib_cell is_buffer] || [$lib_cell is_inverter]} {
+          incr tree_cells
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set output_net [get_nets -quiet -of_objects $output]
+            if {[llength $output_net]} { lappend next_nets $output_net }
+          }
+        } else {
+          lappend loads [list $pin $level]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  if {[llength $loads] == 0} {
+    fail "$control reaches no loads"
+    continue
+  }
+
+  # Arrival and slack at each load
+  set counts [dict create]
+  set latest {}
+  set earliest {}
+  set untimed 0
+  set strangers 0
+  foreach entry $loads {
+    lassign $entry pin depth
+    set name [get_full_name $pin]
+    set class [load_class $pin]
+    dict incr counts $class
+    if {$class ni [dict get $allowed_classes $control] && [incr strangers] == 1} {
+      fail "$control load $name ([get_property [get_property $pin instance] ref_name]) is of no class known for it"
+    }
+    set late [lmap property {arrival_max_rise arrival_max_fall} { timed $pin $property }]
+    set early [lmap property {arrival_min_rise arrival_min_fall} { timed $pin $property }]
+    set setup [timed $pin slack_max]
+    set hold [timed $pin slack_min]
+    if {"" in [concat $late $early] || $setup eq "" || $hold eq ""} {
+      if {[incr untimed] == 1} { fail "$control load $name is unconstrained" }
+      continue
+    }
+    set late [tcl::mathfunc::max {*}$late]
+    set early [tcl::mathfunc::min {*}$early]
+    puts $table "$control\t$class\t[ps $late]\t[ps $early]\t[ps $setup]\t[ps $hold]\t$name"
+    if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late $name $depth] }
+    if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early $name] }
+  }
+  if {$strangers > 1} { fail "$control has $strangers loads of no class known for it in all" }
+  if {$untimed > 1} { fail "$control has $untimed unconstrained loads in all" }
+  if {$latest eq ""} { continue }
+
+  # Worst paths from the port
+  # Past the reset bypass the worst paths end at the registers, not at the
+  # loads, so the figures are taken from whole paths.
+  set setup_paths [find_timing_paths -from [get_ports $control] -path_delay max]
+  set hold_paths [find_timing_paths -from [get_ports $control] -path_delay min]
+  if {[llength $setup_paths] == 0 || [llength $hold_paths] == 0} {
+    fail "$control starts no constrained path"
+    continue
+  }
+  set setup_path [lindex $setup_paths 0]
+  set hold_path [lindex $hold_paths 0]
+  set setup_slack [get_property $setup_path slack]
+  set hold_slack [get_property $hold_path slack]
+  set settle [expr {$period - $setup_slack}]
+
+  set load_text [join [lmap class [dict keys $counts] {
+    set title [expr {[dict exists $class_titles $class] ? [dict get $class_titles $class] : $class}]
+    format "%d %s" [dict get $counts $class] $title
+  }] ", "]
+  lappend rows [format "%-10s %-6s %-38s %8s %8s %8s %8s" $control $corner $load_text \
+      [ps [lindex $latest 0]] [ps [lindex $earliest 0]] [ps $settle] [ps $hold_slack]]
+  puts "tree $control: $tree_cells buffers and inverters, farthest load [lindex $latest 1] at [ps [lindex $latest 0]] ps behind [expr {[lindex $latest 2] - 1}] of them"
+  puts "settle $control: set by [get_full_name [get_property $setup_path endpoint]] (arrival [ps [get_property $setup_path arrival]] ps, slack [ps $setup_slack] ps)"
+  puts "hold $control: least slack at [get_full_name [get_property $hold_path endpoint]] (arrival [ps [get_property $hold_path arrival]] ps, slack [ps $hold_slack] ps)"
+
+  # Reset bypass
+  # One path to each endpoint, so that the longest arrival is found whatever
+  # the clock latency at its register.
+  if {[dict exists $counts reset_bypass]} {
+    set bypass_paths [find_timing_paths -from [get_ports $control] -path_delay max \
+        -group_path_count $endpoint_bound -endpoint_path_count 1]
+    set longest {}
+    set registers 0
+    foreach path $bypass_paths {
+      set endpoint [get_property $path endpoint]
+      if {![dict exists $register_data_pins [get_full_name $endpoint]]} {
+        fail "$control reaches [get_full_name $endpoint] past the reset bypass, which is no register data pin"
+        continue
+      }
+      incr registers
+      set arrival [get_property $path arrival]
+      if {$longest eq "" || $arrival > [lindex $longest 0]} { set longest [list $arrival [get_full_name $endpoint]] }
+    }
+    if {$registers == 0} {
+      fail "$control reaches no register past the reset bypass"
+    } else {
+      puts "reset bypass $control: $registers registers, longest path [ps [lindex $longest 0]] ps to [lindex $longest 1]"
+    }
+  }
+
+  if {$settle > $allowance} {
+    fail "$control settles in [ps $settle] ps at the $corner corner, over the allowance of $allowance_ns ns"
+  }
+}
+close $table
+
+# Summary
+puts [format "%-10s %-6s %-38s %8s %8s %8s %8s" control corner loads latest earliest settle hold]
+foreach row $rows { puts $row }
+puts "times in ps, settle against the [format %.0f $period] ps period, allowance $allowance_ns ns"
+
+finish
