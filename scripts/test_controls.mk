@@ -1,0 +1,40 @@
+# Settling time of the scan_en and scan_mode trees on the final layout
+
+# Scan capture's constraints serve both grades, so the check runs once.
+TEST_CONTROLS_DIR := $(BUILD)/test-controls
+TEST_CONTROLS_SDC := constraints/capture.sdc
+TEST_CONTROLS_CORNERS := slow fast
+# Time that the tester allows after a change of scan_en or scan_mode before
+# the next clock edge (ns)
+SCAN_SETTLE_NS ?= 2.0
+TEST_CONTROLS_LOGS = $(foreach corner,$(TEST_CONTROLS_CORNERS),$(TEST_CONTROLS_DIR)/test_controls_$(corner).log)
+
+.PHONY: check_test_controls check_test_controls_bad
+
+# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS): one session, its log and
+# load table in FOLDER
+test_controls_run = CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(1) CHECK_SDC=$(TEST_CONTROLS_SDC) \
+    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_WORK=$(2) SCAN_SETTLE_NS=$(3) \
+    $(PNR) scripts/check_test_controls.tcl > $(2)/test_controls_$(1).log 2>&1
+
+check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
+	@mkdir -p $(TEST_CONTROLS_DIR)
+	@failed=0; \
+	for corner in $(TEST_CONTROLS_CORNERS); do \
+	    $(call test_controls_run,$$corner,$(TEST_CONTROLS_DIR),$(SCAN_SETTLE_NS)) || failed=1; \
+	    grep -E '^(FAIL|corner|tree|settle|hold|reset bypass)' $(TEST_CONTROLS_DIR)/test_controls_$$corner.log; \
+	    tail -n 1 $(TEST_CONTROLS_DIR)/test_controls_$$corner.log | grep -q '^check_test_controls: passed' || failed=1; \
+	done; \
+	{ grep -h '^control ' $(TEST_CONTROLS_LOGS) | head -n 1; \
+	  grep -hE '^(scan_en|scan_mode) ' $(TEST_CONTROLS_LOGS); \
+	  grep -h '^times ' $(TEST_CONTROLS_LOGS) | head -n 1; } | tee $(TEST_CONTROLS_DIR)/table.txt; \
+	test $$(grep -cE '^(scan_en|scan_mode) ' $(TEST_CONTROLS_DIR)/table.txt) -eq 4 || \
+	    { echo "FAIL the table lacks a control or a corner"; failed=1; }; \
+	test $$failed -eq 0
+
+# The slow corner with 1.0 ns allowed, under scan_en's measured settling time, must fail
+check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
+	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_allowance,1.0)
+	grep '^FAIL scan_en settles in .* ps at the slow corner, over the allowance of 1.0 ns' \
+	    $(TEST_CONTROLS_DIR)/short_allowance/test_controls_slow.log
