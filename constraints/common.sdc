@@ -68,6 +68,12 @@ if {[info exists reset_from_tester] && $reset_from_tester} {
     # rst_n is asynchronous at the pin and feeds only the two-flop synchronizer. It gets a bound of one
     # functional period from the pin to the first stage in place of a port budget.
     set_max_delay -ignore_clock_latency $grade_period -from [get_ports rst_n]
-    # The synchronizer resolves any arrival time, so the pin has no hold requirement.
-    set_false_path -hold -from [get_ports rst_n]
+    if {[info exists reset_hold_timed] && $reset_hold_timed} {
+        # The layout meets the hold that scan capture asks of rst_n as a tester input, with a
+        # minimum of 0, so that repair delays the pin's short path into the synchronizer.
+        set_input_delay {*}$outside -min 0 [get_ports rst_n]
+    } else {
+        # The synchronizer resolves any arrival time, so the pin has no hold requirement.
+        set_false_path -hold -from [get_ports rst_n]
+    }
 }

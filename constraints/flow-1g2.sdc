@@ -9,6 +9,11 @@ create_clock -name clk -period $grade_period [get_ports clk]
 # functional, BIST and scan paths together. Shift paths then get hold repair at the full clock
 # rate, which covers the slower shift clock.
 
+# Once the tree is built, repair also meets the hold that scan capture asks of rst_n (common.sdc).
+# Synthesis and placement see the reset as before.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set reset_hold_timed 1
+}
 source [file join [file dirname [info script]] common.sdc]
 
 # Static test controls

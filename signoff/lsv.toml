@@ -40,10 +40,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The reset pin is driven like every other input. Only scan capture gives it a budget.
+# The reset pin is driven like every other input. It has no budget in operation and shift,
+# where it is asynchronous and feeds only the synchronizer.
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "bist", "shift", "capture"]
+modes = ["func", "bist", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# In scan capture the synchronizer is bypassed and the tester drives rst_n as a synchronous
+# input. It takes the north edge's largest input budget, that of step_strobe.
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Reset synchronizer
