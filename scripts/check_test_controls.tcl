@@ -17,7 +17,7 @@ proc finish {} {
 }
 
 # Inputs
-foreach name {CHECK_ODB CHECK_CORNER CHECK_SDC SCAN_SETTLE_NS} {
+foreach name {CHECK_ODB CHECK_CORNER CHECK_SDC SCAN_SETTLE_NS SCAN_HOLDOFF_NS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
     finish
@@ -27,6 +27,7 @@ set odb_file $::env(CHECK_ODB)
 set corner $::env(CHECK_CORNER)
 set sdc_file $::env(CHECK_SDC)
 set allowance_ns $::env(SCAN_SETTLE_NS)
+set holdoff_ns $::env(SCAN_HOLDOFF_NS)
 set parasitics [env_or CHECK_PARASITICS extract]
 set work_dir [env_or CHECK_WORK build/test-controls]
 foreach file [list $odb_file $sdc_file] {
@@ -44,6 +45,11 @@ if {![string is double -strict $allowance_ns] || $allowance_ns <= 0} {
   finish
 }
 set allowance [expr {$allowance_ns * 1000.0}]
+if {![string is double -strict $holdoff_ns] || $holdoff_ns < 0} {
+  fail "hold-off $holdoff_ns ns is no number of 0 or more"
+  finish
+}
+set holdoff [expr {$holdoff_ns * 1000.0}]
 file mkdir $work_dir
 
 # One corner a session
@@ -263,12 +269,16 @@ foreach control $controls {
   if {$settle > $allowance} {
     fail "$control settles in [ps $settle] ps at the $corner corner, over the allowance of $allowance_ns ns"
   }
+  # A negative hold slack is the time that the control must wait after the edge
+  if {-$hold_slack > $holdoff} {
+    fail "$control needs [ps [expr {-$hold_slack}]] ps after the edge at the $corner corner, over the hold-off of $holdoff_ns ns"
+  }
 }
 close $table
 
 # Summary
 puts [format "%-10s %-6s %-38s %8s %8s %8s %8s" control corner loads latest earliest settle hold]
 foreach row $rows { puts $row }
-puts "times in ps, settle against the [format %.0f $period] ps period, allowance $allowance_ns ns"
+puts "times in ps, settle against the [format %.0f $period] ps period, allowance $allowance_ns ns, hold-off $holdoff_ns ns"
 
 finish

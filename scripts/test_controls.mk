@@ -4,17 +4,20 @@
 TEST_CONTROLS_DIR := $(BUILD)/test-controls
 TEST_CONTROLS_SDC := constraints/capture.sdc
 TEST_CONTROLS_CORNERS := slow fast
-# Time that the tester allows after a change of scan_en or scan_mode before
-# the next clock edge (ns)
-SCAN_SETTLE_NS ?= 2.0
+# Times that the tester keeps between a change of scan_en or scan_mode and the
+# next clock edge, and after the edge before such a change (ns), as the test
+# description gives them
+SCAN_SETTLE_NS ?= 2.5
+SCAN_HOLDOFF_NS ?= 0.5
 TEST_CONTROLS_LOGS = $(foreach corner,$(TEST_CONTROLS_CORNERS),$(TEST_CONTROLS_DIR)/test_controls_$(corner).log)
 
 .PHONY: check_test_controls check_test_controls_bad
 
-# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS): one session, its log and
-# load table in FOLDER
+# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS]): one session, its log
+# and load table in FOLDER
 test_controls_run = CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(1) CHECK_SDC=$(TEST_CONTROLS_SDC) \
     CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_WORK=$(2) SCAN_SETTLE_NS=$(3) \
+    SCAN_HOLDOFF_NS=$(if $(4),$(4),$(SCAN_HOLDOFF_NS)) \
     $(PNR) scripts/check_test_controls.tcl > $(2)/test_controls_$(1).log 2>&1
 
 check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
@@ -32,9 +35,13 @@ check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROL
 	    { echo "FAIL the table lacks a control or a corner"; failed=1; }; \
 	test $$failed -eq 0
 
-# The slow corner with 1.0 ns allowed, under scan_en's measured settling time, must fail
+# The slow corner with 1.0 ns allowed, under scan_en's measured settling time,
+# must fail, and so must a hold-off of 0.1 ns, under its measured wait
 check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
-	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance
+	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance $(TEST_CONTROLS_DIR)/short_holdoff
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_allowance,1.0)
 	grep '^FAIL scan_en settles in .* ps at the slow corner, over the allowance of 1.0 ns' \
 	    $(TEST_CONTROLS_DIR)/short_allowance/test_controls_slow.log
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_holdoff,$(SCAN_SETTLE_NS),0.1)
+	grep '^FAIL scan_en needs .* ps after the edge at the slow corner, over the hold-off of 0.1 ns' \
+	    $(TEST_CONTROLS_DIR)/short_holdoff/test_controls_slow.log
