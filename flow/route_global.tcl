@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 load_corners clock_tree
 clocked_timing
 
-# Clock nets at double width and spacing
+# Clock nets at double spacing
 # The rule comes after the tree's repair, because repair on a tree built with
 # its own rules stopped on a database error.
 create_ndr -name $clock_ndr_name -spacing $clock_ndr_spacing -width $clock_ndr_width

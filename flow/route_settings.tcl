@@ -44,11 +44,13 @@ set setup_margin_clocked 25
 set hold_margin 10
 set repair_max_utilization_clocked 78
 
-# Global route. Clock nets get twice the width and spacing from M3 up, and
-# twice the spacing on M2, against crosstalk and wear at 1.1 GHz.
+# Global route. Clock nets get twice the spacing on M2 to M7, against
+# crosstalk. They keep the least width: the kit's width table allows nothing
+# between the least width and five times it on M3 to M7, and the router wrote
+# every wire of a doubled-width rule at the least width without the spacing.
 set clock_ndr_name clock_double
 set clock_ndr_spacing {M2:M7 *2}
-set clock_ndr_width {M3:M7 *2}
+set clock_ndr_width {M2:M7 *1}
 set route_layer_adjustment 0.3
 set route_iterations 64
 
