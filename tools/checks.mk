@@ -11,6 +11,10 @@ xcheck_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --
 # $(call scan_run,FILE_LIST): the scan shift bench on a netlist, one seed, four threads
 scan_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --top scan_flush_tb --seed 1
 
+# $(call capture_run,FILE_LIST): the scan capture bench on a netlist beside its reference, one seed,
+# four threads
+capture_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --top capture_tb --seed 1
+
 # $(call bench_run,FILE_LIST): the port-level testbench, one seed, four threads; the run's
 # plusargs are in the file list
 bench_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --top lsv_tb --seed 1
