@@ -114,8 +114,8 @@ module capture_tb;
   // The reference takes the pattern at an edge of its own clock while
   // scan_en still opens every clock gate. Then scan_en falls with the
   // pattern's inputs, 13 ns before the capture edge, and rises 15 ns before
-  // the next shift edge, because its tree is not timed. No clk edge falls
-  // between.
+  // the next shift edge, far beyond the settling time of its tree. No clk
+  // edge falls between.
   task automatic capture(input int pattern);
     reference_state = states[pattern];
     reference_load = 1'b1;
