@@ -11,6 +11,7 @@ SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)\s*$")
 LATENCY = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$")
 POINT = re.compile(r"^\s*([v^])?\s*(.*?)\s*$")
 DERATE = re.compile(r"^set_timing_derate -(early|late) ([\d.]+) -cell_delay\s*$", re.M)
+WORD = re.compile(r"\S+")
 SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$", re.M)
 
 
@@ -40,6 +41,26 @@ def read_sections(path):
     return sections
 
 
+def split_columns(line, edges):
+    """Figures of a path line by the right edges of its columns, and where the
+    rest of the line starts. A figure wider than its column (a time past 10 ns)
+    runs on to the right and moves every later column along with it."""
+    fields = []
+    shift = 0
+    position = 0
+    for edge in edges:
+        end = edge + shift
+        word = WORD.search(line, position)
+        if word is None or word.start() >= end:
+            fields.append("")
+            position = end
+            continue
+        fields.append(word.group(0))
+        shift += max(0, word.end() - end)
+        position = max(end, word.end())
+    return fields, position
+
+
 def parse_path(lines, direction):
     """Figures of one path report, or None where it found no path."""
     text = "\n".join(lines)
@@ -65,11 +86,7 @@ def parse_path(lines, direction):
             break
         if not line.strip():
             continue
-        fields = []
-        start = 0
-        for edge in edges:
-            fields.append(line[start:edge].strip())
-            start = edge
+        fields, start = split_columns(line, edges)
         match = POINT.match(line[start:])
         cap, slew, delay, time = (number(field, "a path figure") if field else None for field in fields)
         points.append({"cap": cap, "slew": slew, "delay": delay, "time": time,
