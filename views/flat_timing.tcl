@@ -39,7 +39,8 @@ puts $report [format "setup %.3f" [sta::worst_slack -max]]
 puts $report [format "hold %.3f" [sta::worst_slack -min]]
 
 # Port groups by budget, each with its worst path both ways. The static test
-# controls are held by case analysis, and rst_n has a bound of its own.
+# controls are held by case analysis, and rst_n has a bound of its own but in
+# scan capture, whose constraints time it as a tester input.
 if {[info exists ::env(VIEW_PORTS)] && $::env(VIEW_PORTS)} {
   set port_groups {
     stream_in        in  {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}
@@ -54,6 +55,10 @@ if {[info exists ::env(VIEW_PORTS)] && $::env(VIEW_PORTS)} {
     bist_result      out {bist_done bist_pass}
   }
   set unbudgeted {clk rst_n scan_en scan_mode bist_mode}
+  if {[info exists ::reset_from_tester] && $::reset_from_tester} {
+    lappend port_groups reset in {rst_n}
+    set unbudgeted {clk scan_en scan_mode bist_mode}
+  }
 
   puts $report "== ports"
   set grouped {}
