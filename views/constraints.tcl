@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] .. flow route_settings.tcl]
 
 set mode $::env(VIEW_MODE)
 set grade $::env(VIEW_GRADE)
-set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
-set project_sdc $constraints_dir/$mode[expr {$grade eq "1g1" ? "" : "-$grade"}].sdc
+set project_sdc [file normalize $::env(VIEW_PROJECT_SDC)]
 
 # Routed layout at the slow corner
 read_lef $tech_lef
@@ -20,11 +19,9 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $project_sdc
 
-# Commands of a file, with comments and blank lines as commands of their own
-proc read_commands {path} {
-  set handle [open $path]
-  set lines [split [string trimright [read $handle] "\n"] "\n"]
-  close $handle
+# Commands of a text, with comments and blank lines as commands of their own
+proc read_commands {text origin} {
+  set lines [split [string trimright $text "\n"] "\n"]
   set commands {}
   set pending ""
   foreach line $lines {
@@ -36,7 +33,7 @@ proc read_commands {path} {
       append pending "\n"
     }
   }
-  if {$pending ne ""} { error "$path ends inside a command" }
+  if {$pending ne ""} { error "$origin ends inside a command" }
   return $commands
 }
 
@@ -79,20 +76,50 @@ proc reference_text {words} {
   return [join $text]
 }
 
+# Branch of an if command that the session took
+proc taken_branch {command} {
+  set rest [lrange $command 1 end]
+  while {[llength $rest]} {
+    if {[llength $rest] == 1} { return [lindex $rest 0] }
+    lassign $rest condition body
+    if {[uplevel #0 [list expr $condition]]} { return $body }
+    set rest [lrange $rest 2 end]
+    switch -- [lindex $rest 0] {
+      elseif { set rest [lrange $rest 1 end] }
+      else { set rest [lrange $rest 1 end] }
+      "" { return "" }
+      default { error "if command not understood: $command" }
+    }
+  }
+  return ""
+}
+
+proc read_file {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
 set expansions {}
-proc flatten {path} {
+proc flatten {text origin} {
   set lines {}
-  foreach command [read_commands $path] {
+  foreach command [read_commands $text $origin] {
     set trimmed [string trim $command]
     if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
       lappend lines $command
     } elseif {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\.tcl\]$} $trimmed]} {
       # grade.tcl is Tcl, not SDC, and read_sdc has already run it
-      lappend lines "# Grade $::speed_grade: functional period $::grade_period ps, budgets and reset bound as numbers below"
+      if {[info exists ::speed_grade]} {
+        lappend lines "# Grade $::speed_grade: functional period $::grade_period ps, budgets and reset bound as numbers below"
+      } else {
+        lappend lines "# The same at every grade, with the budgets as numbers below"
+      }
     } elseif {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $trimmed -> name]} {
-      lappend lines {*}[flatten [file join [file dirname $path] $name]]
+      set path [file join [file dirname $origin] $name]
+      lappend lines {*}[flatten [read_file $path] $path]
     } elseif {[regexp {^set \w+ [\w.]+$} $trimmed]} {
-      # The grade's settings are read by grade.tcl alone
+      # Settings for grade.tcl and the conditions below, which this session resolves
       continue
     } elseif {[regexp {^source /\S+$} $trimmed]} {
       # The helper only defines the mean-arrival procedures, resolved below
@@ -102,8 +129,11 @@ proc flatten {path} {
       lappend lines "# The register clock pin nearest that mean at the slow corner stands for it"
     } elseif {[regexp {^set (\w+) (\[get_\w+ .*\])$} $trimmed -> name text]} {
       dict set ::expansions $name $text
-    } elseif {[regexp {^if \{[^\}]*clock_tree_built[^\}]*\} \{\n(.*)\n\}$} $trimmed -> body]} {
-      foreach line [split $body "\n"] { lappend lines [expand [string trim $line]] }
+    } elseif {[regexp {^if\s} $trimmed]} {
+      # Conditions are taken as the variables stand after read_sdc, which for the
+      # project's files are set before their first use
+      set body [join [lmap line [split [taken_branch $trimmed] "\n"] { string trim $line }] "\n"]
+      lappend lines {*}[flatten [string trim $body "\n"] $origin]
     } else {
       lappend lines [expand $command]
     }
@@ -111,9 +141,14 @@ proc flatten {path} {
   return $lines
 }
 
-set lines [flatten $project_sdc]
+set lines [flatten [read_file $project_sdc] $project_sdc]
 set handle [open $::env(VIEW_SDC) w]
-puts $handle "# lsv, $mode mode at the $grade grade, routed layout, in ps and fF"
+# A mode that sets no grade (scan capture) writes the same file for every grade
+if {[info exists ::speed_grade]} {
+  puts $handle "# lsv, $mode mode at the $grade grade, routed layout, in ps and fF"
+} else {
+  puts $handle "# lsv, $mode mode at every grade, routed layout, in ps and fF"
+}
 puts $handle "set_units -time ps -capacitance fF"
 puts $handle ""
 puts $handle [join $lines "\n"]

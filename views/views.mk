@@ -10,11 +10,21 @@ view_sdc_suffix = $(if $(filter 1g1,$(1)),,-$(1))
 view_suffix = $(if $(filter 1g1,$(1)),,_$(1))
 view_grade_suffixes = case $$grade in 1g1) sdc_suffix=; view_suffix=;; *) sdc_suffix=-$$grade; view_suffix=_$$grade;; esac
 
-VIEW_MODES := func bist
+# Modes without a grade
+# Scan capture depends on no grade and has one project SDC for both, capture.sdc.
+# view_project_sdc gives a mode's project SDC at a grade. view_mode_grade sets, in a
+# recipe's loop over grade and mode, that file's suffix (project_suffix) and the
+# mode's grade (mode_grade, empty for a mode without one).
+VIEW_ONE_SDC_MODES := capture
+view_project_sdc = constraints/$(1)$(if $(filter $(1),$(VIEW_ONE_SDC_MODES)),,$(call view_sdc_suffix,$(2))).sdc
+view_mode_grade = case " $(VIEW_ONE_SDC_MODES) " in *" $$mode "*) project_suffix=; mode_grade=;; \
+    *) project_suffix=$$sdc_suffix; mode_grade=$$grade;; esac
+
+VIEW_MODES := func bist capture
 VIEW_CORNERS := slow fast
-VIEW_SDC_MODES := func bist shift
+VIEW_SDC_MODES := func bist shift capture
 VIEW_GRADES := 1g1 1g2
-VIEW_CONSTRAINTS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_SDC_MODES),constraints/$(mode)$(call view_sdc_suffix,$(grade)).sdc)) \
+VIEW_CONSTRAINTS := $(sort $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_SDC_MODES),$(call view_project_sdc,$(mode),$(grade))))) \
     constraints/common.sdc constraints/grade.tcl
 VIEW_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 4
 
@@ -66,9 +76,9 @@ $(VIEWS_WORK)/view_models.stamp: views/timing_model.tcl $(ROUTE_SETTINGS) $(VIEW
 # register chosen as the sign-off's timer chooses it at the slow corner
 $(VIEWS_WORK)/view_constraints.stamp: views/constraints.tcl $(ROUTE_SETTINGS) $(VIEW_CONSTRAINTS) $(FINAL_DEF) \
     $(VIEWS_WORK)/view_parasitics.stamp FORCE
-	$(call stage,for grade in $(VIEW_GRADES); do $(view_grade_suffixes); for mode in $(VIEW_SDC_MODES); do \
-	    VIEW_MODE=$$mode VIEW_GRADE=$$grade VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS_DIR)/lsv_slow.spef \
-	    VIEW_SDC=$(VIEWS_DIR)/lsv_$$mode$$view_suffix.sdc \
+	$(call stage,for grade in $(VIEW_GRADES); do $(view_grade_suffixes); for mode in $(VIEW_SDC_MODES); do $(view_mode_grade); \
+	    VIEW_MODE=$$mode VIEW_GRADE=$$grade VIEW_PROJECT_SDC=constraints/$$mode$$project_suffix.sdc VIEW_DEF=$(FINAL_DEF) \
+	    VIEW_SPEF=$(VIEWS_DIR)/lsv_slow.spef VIEW_SDC=$(VIEWS_DIR)/lsv_$$mode$$view_suffix.sdc \
 	    $(call view_run,$(VIEW_OPENROAD),views/constraints.tcl,$(VIEWS_WORK)/constraints_$$mode$$view_suffix.log) || exit 1; \
 	done; done,$(VIEW_SDCS))
 
@@ -173,29 +183,37 @@ check_view_spef_bad: $(VIEWS_WORK)/view_parasitics.stamp $(VIEWS_WORK)/view_layo
 
 # Timing models against the flat timing of the same mode, corner, parasitics and
 # constraints. One set of models serves both grades, so each model is compared with
-# the flat timing under either grade's constraints.
+# the flat timing under either grade's constraints. Scan capture has the same
+# constraints at both grades and is compared once, with no grade in its name.
 check_view_liberty: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
     views/check_liberty.py $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)
 	@failed=0; \
 	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); \
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	for mode in $(VIEW_MODES); do $(view_mode_grade); \
+	    test -n "$$mode_grade" -o $$grade = $(firstword $(VIEW_GRADES)) || continue; \
+	for corner in $(VIEW_CORNERS); do \
 	    stem=$(VIEWS_CHECKS)/flat_$${mode}_$$corner$$view_suffix; \
-	    sdc=$(VIEW_MODEL_SDC)/$$mode$$sdc_suffix.sdc; \
+	    sdc=$(VIEW_MODEL_SDC)/$$mode$$project_suffix.sdc; \
 	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_$$corner.spef,$$corner,$$sdc,$$stem,1) || failed=1; \
 	    $(PYTHON) views/check_liberty.py $(VIEWS_DIR)/lsv_$${mode}_$$corner.lib $$stem.rpt \
-	        --sdc $$sdc --name "$$mode $$corner $$grade" | tee $$stem.check || failed=1; \
+	        --sdc $$sdc --name "$$mode $$corner$${mode_grade:+ $$grade}" | tee $$stem.check || failed=1; \
 	done; done; done; \
 	test $$failed -eq 0
 
 # The functional model at the slow corner with bist_start's setup arc 20 ps later,
-# against the flat timing at each grade
+# against the flat timing at each grade, and the capture model at the slow corner
+# with rst_n's setup arc 20 ps later. The capture line takes any difference from
+# +15 to +25 ps, the shift on top of an arc that passes.
 check_view_liberty_bad: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
     views/check_liberty.py views/shift_arc.py $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)/bad
 	$(PYTHON) views/shift_arc.py $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib \
 	    --pin bist_start --timing-type setup_rising --shift 20
 	! cmp -s $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib
+	$(PYTHON) views/shift_arc.py $(VIEWS_DIR)/lsv_capture_slow.lib $(VIEWS_CHECKS)/bad/shifted_reset.lib \
+	    --pin rst_n --timing-type setup_rising --shift 20
+	! cmp -s $(VIEWS_DIR)/lsv_capture_slow.lib $(VIEWS_CHECKS)/bad/shifted_reset.lib
 	failed=0; \
 	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); \
 	    stem=$(VIEWS_CHECKS)/bad/flat_func_slow$$view_suffix; \
@@ -206,6 +224,13 @@ check_view_liberty_bad: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layou
 	        --name "func slow $$grade" > $$log 2>&1 || failed=1; \
 	    grep "^FAIL func slow $$grade bist_start setup bist_start: .* difference +20\." $$log || failed=1; \
 	done; \
+	stem=$(VIEWS_CHECKS)/bad/flat_capture_slow; \
+	sdc=$(VIEW_MODEL_SDC)/capture.sdc; \
+	log=$(VIEWS_CHECKS)/bad/shifted_reset.log; \
+	$(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$$sdc,$$stem,1) || failed=1; \
+	! $(PYTHON) views/check_liberty.py $(VIEWS_CHECKS)/bad/shifted_reset.lib $$stem.rpt --sdc $$sdc \
+	    --name "capture slow" > $$log 2>&1 || failed=1; \
+	grep -E "^FAIL capture slow reset setup rst_n: .* difference \+(1[5-9]|2[0-5])\.[0-9] ps" $$log || failed=1; \
 	test $$failed -eq 0
 
 # Constraints, each read alone and against the project's own of the same grade at
@@ -214,11 +239,11 @@ check_view_sdc: $(VIEWS_WORK)/view_constraints.stamp $(VIEWS_WORK)/view_layout.s
     views/check_sdc.py $(VIEW_CONSTRAINTS) $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)
 	@failed=0; \
-	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); for mode in $(VIEW_SDC_MODES); do \
+	for grade in $(VIEW_GRADES); do $(view_grade_suffixes); for mode in $(VIEW_SDC_MODES); do $(view_mode_grade); \
 	    name=$$mode$$view_suffix; \
 	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,$(VIEWS_DIR)/lsv_$$name.sdc,$(VIEWS_CHECKS)/sdc_$$name,0) \
 	        || failed=1; \
-	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/$$mode$$sdc_suffix.sdc,$(VIEWS_CHECKS)/project_$$name,0) \
+	    $(call view_flat,$(VIEW_NETLIST),$(VIEWS_DIR)/lsv_slow.spef,slow,constraints/$$mode$$project_suffix.sdc,$(VIEWS_CHECKS)/project_$$name,0) \
 	        || failed=1; \
 	    $(PYTHON) views/check_sdc.py $(VIEWS_DIR)/lsv_$$name.sdc --written $(VIEWS_CHECKS)/sdc_$$name.rpt \
 	        --project $(VIEWS_CHECKS)/project_$$name.rpt --mode "$$mode $$grade" | tee $(VIEWS_CHECKS)/sdc_$$name.check \
