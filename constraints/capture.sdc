@@ -1,6 +1,6 @@
 # Scan capture at the tester's 100 MHz clock, for both speed grades
 # Nothing in this mode depends on the speed grade: the clock is the tester's, the port
-# budgets are the ns budgets that grade.tcl gives a mode at the tester's clock, and rst_n is
+# budgets are the fixed 1.1 GHz ones that grade.tcl gives a mode at the tester's clock, and rst_n is
 # timed as a tester input instead of being bound to the functional period. One file
 # therefore serves both grades.
 set at_speed 0
