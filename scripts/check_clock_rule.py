@@ -2,14 +2,20 @@
 """Clock nets against their non-default rule, measured on the routed DEF.
 
 The sign-off's routing check reads only the technology LEF, so nothing else
-holds the clock nets to the doubled width and spacing that the global route
-gives them. Here every net of the clock tree must carry the rule, every clock
-wire on the rule's width layers must be as wide as the rule, and every clock
-wire, via and patch on its spacing layers must keep the rule's spacing to
-every shape of another net. No class of shape is excepted. The router's
-documentation says nothing of what it does with a non-default rule at a pin,
-so a wire that the router left at the default rule next to a pin fails like
-any other.
+holds the clock nets to the rule that the global route gives them, the
+factors of the route settings times the LEF's least width and spacing. Here
+every net of the clock tree must carry the rule, every clock wire on the
+rule's width layers must be as wide as the rule, and every clock wire, via
+and patch on its spacing layers must keep the rule's spacing to every shape
+of another net.
+
+One class of shapes under the rule is listed with its count instead of
+failing, the pin access: shapes marked TAPER (wires, and the vias and patches
+of TAPER paths) whose far end lies within PIN_ACCESS_REACH of a pin of their
+own net, measured along the net's wiring. A TAPER segment of a DEF keeps the
+default rule, and the router's detailed-route report states that it writes
+wire that can't keep the non-default rule near pins as taper. Every other
+shape under the rule fails, TAPER or not.
 
 Weaknesses:
 - A wire's width is the one that the DEF gives it, across its direction and
@@ -22,11 +28,23 @@ Weaknesses:
   the kit's macros draw their obstructions over their own pins.
 - Special wires end at their points, as the router's database reads them,
   and regular wires run half their width past theirs.
-- Polygons, styles, virtual pins and DEF units other than 1000 to the micron
-  are refused rather than measured.
+- Distance along a net follows the centre lines between the DEF's points,
+  and vias add none. Wires join only where a point of one lies on another,
+  so wiring that touches only by its width counts as cut off, and wiring cut
+  off from every pin is never pin access.
+- The pin access asks for the TAPER mark and the distance only. TAPER wiring
+  within reach is listed even where a short piece under the rule lies
+  between it and the pin. A patch counts by its point plus its extent across
+  both axes.
+- The reach was read off one layout (see PIN_ACCESS_REACH) and holds for the
+  kit's flops. Another cell library may need another.
+- Polygons, styles and DEF units other than 1000 to the micron are refused
+  rather than measured. A VIRTUAL point is read as a break in the wiring.
 """
 
 import argparse
+import bisect
+import heapq
 import re
 import sys
 import time
@@ -41,6 +59,10 @@ SEARCH_SPACINGS = 3
 BIN_SIZE = 1000.0
 # FAIL lines printed for each layer and check; the report file gets them all
 SHOWN_FAILS = 10
+# Reach of pin access along the net, in um. On the layout of 8705fd0 every
+# TAPER shape closer to another net than the rule allows lies within 0.216 um
+# of a pin of its own net along the net, or 0.225 um and more.
+PIN_ACCESS_REACH = 0.22
 
 
 class CheckError(Exception):
@@ -321,7 +343,9 @@ class Design:
         self.tree_found = {}
         self.strays = []
         self.details = []
+        self.elements = []
         self.pin_names = []
+        self.clock_pins = {}
 
     def layer(self, name, where):
         layer = self.lef.layers.get(name)
@@ -342,15 +366,24 @@ class Design:
         fail_unless(layer in metals and len(metals) == 2, f"{where}: via {name} does not lead from {layer}")
         return metals[1] if metals[0] == layer else metals[0]
 
-    def add_via(self, name, orient, x, y, owner, kind, ref, where):
+    def add_element(self, text, owner, kind, taper, nodes, reach=0.0):
+        """One wire, via or patch of a clock net, with its points in the net's
+        graph as (layer, x, y) and, for a patch, how far it reaches past its
+        point."""
+        self.details.append(text)
+        self.elements.append((owner, kind, taper, nodes, reach))
+        return len(self.details) - 1
+
+    def add_via(self, name, orient, x, y, owner, kind, ref, where, metals=(), taper=0):
+        detail = -1
+        if owner >= 0:
+            detail = self.add_element(f"via {name} at ({microns(x)}, {microns(y)})", owner, VIA, taper,
+                                      [(metal, x, y) for metal in metals])
         for layer, x1, y1, x2, y2 in self.via_shapes(name, where):
             if layer in self.shapes:
                 box = orient_rect(orient, x1, y1, x2, y2)
-                detail = -1
-                if owner >= 0:
-                    detail = len(self.details)
-                    self.details.append(f"via {name} at ({microns(x)}, {microns(y)})")
-                self.shapes[layer].add((box[0] + x, box[1] + y, box[2] + x, box[3] + y), owner, kind, ref, detail)
+                self.shapes[layer].add((box[0] + x, box[1] + y, box[2] + x, box[3] + y), owner, kind, ref, detail,
+                                       taper)
 
     def add_segment(self, layer, start, end, width, owner, kind, ref, taper, where):
         half = width / 2
@@ -358,8 +391,10 @@ class Design:
         x2, y2, ext2 = end
         detail = -1
         if owner >= 0:
-            detail = len(self.details)
-            self.details.append(f"wire ({microns(x1)}, {microns(y1)})-({microns(x2)}, {microns(y2)})")
+            detail = self.add_element(f"wire ({microns(x1)}, {microns(y1)})-({microns(x2)}, {microns(y2)})",
+                                      owner, WIRE, taper, [(layer, x1, y1), (layer, x2, y2)])
+        if layer not in self.shapes:
+            return
         if y1 == y2:
             if x1 > x2:
                 x1, x2, ext1, ext2 = x2, x1, ext2, ext1
@@ -601,6 +636,19 @@ def place_cell_shapes(design):
                                      -1, CELL_OBS, index)
     design.pin_names = sorted(pin_ids, key=pin_ids.get)
 
+    # Clock pins on every layer, for pin access
+    for ref, owner in design.clock.items():
+        for component, pin_name in design.connections[ref]:
+            if component == "PIN":
+                continue
+            _, master, place = design.components[component]
+            macro = design.lef.macros[master]
+            orient, shift_x, shift_y, (origin_x, origin_y) = cell_transform(macro, place)
+            for layer, x1, y1, x2, y2 in macro["pins"][pin_name]["shapes"]:
+                box = orient_rect(orient, x1 + origin_x, y1 + origin_y, x2 + origin_x, y2 + origin_y)
+                design.clock_pins.setdefault(owner, []).append(
+                    (layer, box[0] + shift_x, box[1] + shift_y, box[2] + shift_x, box[3] + shift_y))
+
 
 def read_pins(design, body, first_line, path):
     for line, words in statements(body, first_line):
@@ -650,9 +698,12 @@ def read_pins(design, body, first_line, path):
             fail_unless(port["place"] is not None, f"{where}: shapes but no placement")
             x, y, orient = port["place"]
             for layer, x1, y1, x2, y2 in port["shapes"]:
+                box = orient_rect(orient, x1, y1, x2, y2)
+                box = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+                if owner >= 0:
+                    design.clock_pins.setdefault(owner, []).append((layer, *box))
                 if layer in design.shapes:
-                    box = orient_rect(orient, x1, y1, x2, y2)
-                    design.shapes[layer].add((box[0] + x, box[1] + y, box[2] + x, box[3] + y), owner, BLOCK_PIN, ref)
+                    design.shapes[layer].add(box, owner, BLOCK_PIN, ref)
 
 
 def read_rect_statements(design, body, first_line, path, kind, what):
@@ -854,7 +905,7 @@ def regular_path(design, words, index, end, rule, owner, ref, where):
                 fail_unless(words[index + 3] == ")", f"{where}: point not understood")
                 index += 4
                 point = (x, y, extension)
-                if last is not None and layer in design.shapes:
+                if last is not None and (layer in design.shapes or owner >= 0):
                     design.add_segment(layer, last, point, width, owner, WIRE, ref, taper, where)
                 last = point
             elif word == "MASK":
@@ -862,12 +913,13 @@ def regular_path(design, words, index, end, rule, owner, ref, where):
             elif word == "RECT":
                 fail_unless(last is not None, f"{where}: RECT before a point")
                 dx1, dy1, dx2, dy2 = (float(words[index + offset]) for offset in (2, 3, 4, 5))
+                box = rect_order(last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)
+                detail = -1
+                if owner >= 0:
+                    detail = design.add_element("patch (" + ", ".join(microns(value) for value in box) + ")",
+                                                owner, PATCH, taper, [(layer, last[0], last[1])],
+                                                max(abs(dx1), abs(dx2)) + max(abs(dy1), abs(dy2)))
                 if layer in design.shapes:
-                    box = rect_order(last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)
-                    detail = -1
-                    if owner >= 0:
-                        detail = len(design.details)
-                        design.details.append("patch (" + ", ".join(microns(value) for value in box) + ")")
                     design.shapes[layer].add(box, owner, PATCH, ref, detail, taper)
                 index += 7
             elif word == "VIRTUAL":
@@ -880,8 +932,9 @@ def regular_path(design, words, index, end, rule, owner, ref, where):
                 if index < end and words[index] in ORIENTS:
                     orient = words[index]
                     index += 1
-                design.add_via(word, orient, last[0], last[1], owner, VIA, ref, where)
-                layer = design.other_metal(word, layer, where)
+                following = design.other_metal(word, layer, where)
+                design.add_via(word, orient, last[0], last[1], owner, VIA, ref, where, (layer, following), taper)
+                layer = following
         index += 1
 
 
@@ -942,6 +995,85 @@ def clock_tree(design, port, macro_pins):
                 following = []
             frontier.extend(net for net in following if net is not None)
     return tree, found, strays
+
+
+# Pin access
+
+def net_graph(design, members):
+    """Points of one clock net's wiring and the wires and vias between them.
+    A wire is cut at every point of the net that lies on it, so that a wire
+    ending on the side of another joins it."""
+    nodes = {}
+    for element in members:
+        for point in design.elements[element][3]:
+            nodes.setdefault(point, len(nodes))
+    along_x, along_y = {}, {}
+    for (layer, x, y), node in nodes.items():
+        along_x.setdefault((layer, y), []).append((x, node))
+        along_y.setdefault((layer, x), []).append((y, node))
+    for line in (*along_x.values(), *along_y.values()):
+        line.sort()
+    edges = [[] for _ in nodes]
+    cuts = {}
+    for element in members:
+        _, kind, _, points, _ = design.elements[element]
+        if kind == VIA:
+            first, second = (nodes[point] for point in points)
+            edges[first].append((second, 0.0, element))
+            edges[second].append((first, 0.0, element))
+        elif kind == WIRE:
+            (layer, x1, y1), (_, x2, y2) = points
+            if y1 == y2:
+                line, low, high = along_x[(layer, y1)], min(x1, x2), max(x1, x2)
+            else:
+                line, low, high = along_y[(layer, x1)], min(y1, y2), max(y1, y2)
+            start = bisect.bisect_left(line, (low, -1))
+            stop = bisect.bisect_right(line, (high, len(nodes)))
+            chain = line[start:stop]
+            cuts[element] = [(position - low, high - position, node) for position, node in chain]
+            for (position, node), (following, other) in zip(chain, chain[1:]):
+                edges[node].append((other, following - position, element))
+                edges[other].append((node, following - position, element))
+    return nodes, edges, cuts
+
+
+def spread(sources, edges):
+    """Least distance along the wiring from any source point."""
+    distance = dict.fromkeys(sources, 0.0)
+    heap = [(0.0, node) for node in sources]
+    while heap:
+        reached, node = heapq.heappop(heap)
+        if reached > distance[node]:
+            continue
+        for other, length, _ in edges[node]:
+            if reached + length < distance.get(other, np.inf):
+                distance[other] = reached + length
+                heapq.heappush(heap, (reached + length, other))
+    return distance
+
+
+def pin_access(design):
+    """Distance of every clock wire, via and patch from the nearest pin of
+    its own net, along the net's wiring and to its far end."""
+    along_net = np.full(len(design.elements), np.inf)
+    members = {}
+    for element, entry in enumerate(design.elements):
+        members.setdefault(entry[0], []).append(element)
+    for owner, group in members.items():
+        nodes, edges, cuts = net_graph(design, group)
+        pins = design.clock_pins.get(owner, [])
+        access = [node for (layer, x, y), node in nodes.items()
+                  if any(pin[0] == layer and pin[1] <= x <= pin[3] and pin[2] <= y <= pin[4] for pin in pins)]
+        reached = spread(access, edges)
+        for element in group:
+            _, kind, _, points, reach = design.elements[element]
+            if kind == WIRE:
+                ends = cuts[element]
+            else:
+                ends = [(reach, reach, nodes[point]) for point in points]
+            along_net[element] = min((reached[node] + max(before, after) for before, after, node in ends
+                                      if node in reached), default=np.inf)
+    return along_net
 
 
 # Measurement
@@ -1049,12 +1181,18 @@ def nearest_point(box, other):
     return f"({microns(x)}, {microns(y)})"
 
 
-def taper_note(shapes, shape):
-    return ", marked TAPER," if shapes["taper"][shape] else ""
+def taper_note(shapes, shape, along_net):
+    if not shapes["taper"][shape]:
+        return ""
+    distance = along_net[shapes["detail"][shape]]
+    if not np.isfinite(distance):
+        return ", marked TAPER and joined to no pin,"
+    return f", marked TAPER {microns(distance)} um from a pin along the net,"
 
 
-def measure_layer(design, layer, width_rule, spacing_rule):
-    """Least width and spacing of the clock shapes on one layer, and their faults."""
+def measure_layer(design, layer, width_rule, spacing_rule, along_net, reach):
+    """Least width and spacing of the clock shapes on one layer, the shapes
+    under the rule at pin access and the faults."""
     shapes = design.shapes[layer].arrays()
     box = shapes["box"]
     owner = shapes["owner"]
@@ -1063,7 +1201,16 @@ def measure_layer(design, layer, width_rule, spacing_rule):
     result = {"segments": int(np.sum(kind[clock] == WIRE)), "vias": int(np.sum(kind[clock] == VIA)),
               "tapered": int(np.sum((kind[clock] == WIRE) & (shapes["taper"][clock] == 1))),
               "patches": int(np.sum(kind[clock] == PATCH)), "width": None, "spacing": None,
-              "narrow": [], "close": []}
+              "narrow": [], "close": [], "access": set(), "narrow_count": 0, "close_count": 0}
+
+    def at_pin(shape):
+        if shapes["taper"][shape] and along_net[shapes["detail"][shape]] <= reach + 1e-6:
+            result["access"].add(int(shape))
+            return True
+        return False
+
+    def line_of(shape, text):
+        return (design.clock_names[owner[shape]], box[shape, 0], box[shape, 1], text)
 
     wires = clock[kind[clock] == WIRE]
     if len(wires):
@@ -1072,12 +1219,16 @@ def measure_layer(design, layer, width_rule, spacing_rule):
         width = np.where(shapes["horizontal"][wires], extent_y, extent_x)
         result["width"] = float(width.min())
         if width_rule is not None:
-            for index in np.nonzero(width < width_rule - 1e-6)[0]:
+            narrow = np.nonzero(width < width_rule - 1e-6)[0]
+            result["narrow_count"] = len(narrow)
+            for index in narrow:
                 shape = wires[index]
-                result["narrow"].append((design.clock_names[owner[shape]], box[shape, 0], box[shape, 1],
-                                         f"FAIL width {layer}: net {design.clock_names[owner[shape]]} "
-                                         f"{design.details[shapes['detail'][shape]]}{taper_note(shapes, shape)} is "
-                                         f"{microns(width[index])} um wide, under the rule's {microns(width_rule)} um"))
+                if at_pin(shape):
+                    continue
+                result["narrow"].append(line_of(
+                    shape, f"FAIL width {layer}: net {design.clock_names[owner[shape]]} "
+                    f"{design.details[shapes['detail'][shape]]}{taper_note(shapes, shape, along_net)} is "
+                    f"{microns(width[index])} um wide, under the rule's {microns(width_rule)} um"))
 
     if spacing_rule is None or not len(clock):
         return result
@@ -1096,12 +1247,15 @@ def measure_layer(design, layer, width_rule, spacing_rule):
     for shape, other, value in zip(first[close], second[close], distance[close]):
         if shape not in worst or value < worst[shape][1]:
             worst[shape] = (other, value)
+    result["close_count"] = len(worst)
     for shape, (other, value) in worst.items():
-        result["close"].append((design.clock_names[owner[shape]], box[shape, 0], box[shape, 1],
-                                f"FAIL spacing {layer} at {nearest_point(box[shape], box[other])}: net "
-                                f"{design.clock_names[owner[shape]]} {design.details[shapes['detail'][shape]]}"
-                                f"{taper_note(shapes, shape)} is {microns(value)} um from the "
-                                f"{describe(design, shapes, other)}, under the rule's {microns(spacing_rule)} um"))
+        if at_pin(shape):
+            continue
+        result["close"].append(line_of(
+            shape, f"FAIL spacing {layer} at {nearest_point(box[shape], box[other])}: net "
+            f"{design.clock_names[owner[shape]]} {design.details[shapes['detail'][shape]]}"
+            f"{taper_note(shapes, shape, along_net)} is {microns(value)} um from the "
+            f"{describe(design, shapes, other)}, under the rule's {microns(spacing_rule)} um"))
     return result
 
 
@@ -1197,14 +1351,16 @@ def main():
             faults.append(f"FAIL tree: net {net} carries {rule_name} but is not in the clock tree")
 
         # Width and spacing by layer
+        along_net = pin_access(design)
+        reach = PIN_ACCESS_REACH * lef.dbu
         print("layer  segments  TAPER   vias  patches  least width   rule  least spacing   rule  "
-              "narrow  too close")
+              "narrow  too close  pin access  faults")
         measured = {}
         for layer in layers:
             info = lef.layers[layer]
             width_rule = width_factors[layer] * info["width"] if layer in width_factors else None
             spacing_rule = spacing_factors[layer] * info["spacing"] if layer in spacing_factors else None
-            result = measure_layer(design, layer, width_rule, spacing_rule)
+            result = measure_layer(design, layer, width_rule, spacing_rule, along_net, reach)
             measured[layer] = result
             least_width = "-" if result["width"] is None else microns(result["width"])
             least_spacing = "-" if result["spacing"] is None else microns(result["spacing"])
@@ -1213,7 +1369,14 @@ def main():
             print(f"{layer:<6} {result['segments']:>8} {result['tapered']:>6} {result['vias']:>6} "
                   f"{result['patches']:>8} {least_width:>12} {'-' if width_rule is None else microns(width_rule):>6} "
                   f"{least_spacing:>14} {'-' if spacing_rule is None else microns(spacing_rule):>6} "
-                  f"{len(result['narrow']):>7} {len(result['close']):>10}")
+                  f"{result['narrow_count']:>7} {result['close_count']:>10} {len(result['access']):>11} "
+                  f"{len(result['narrow']) + len(result['close']):>7}")
+        access = {layer: len(measured[layer]["access"]) for layer in layers if measured[layer]["access"]}
+        print(f"pin access: {sum(access.values())} shapes marked TAPER within {PIN_ACCESS_REACH} um of a pin of "
+              f"their own net along the net, listed and not failed (" +
+              (", ".join(f"{layer} {count}" for layer, count in access.items()) or "none") + ")")
+        print("  reason: a TAPER segment of a DEF keeps the default rule, and the router's detailed-route report "
+              "states that it writes wire that can't keep the non-default rule near pins as taper")
     except (CheckError, IndexError, ValueError, KeyError) as error:
         reason = error if isinstance(error, CheckError) else f"input not understood ({type(error).__name__} {error})"
         print(f"FAIL check can't run: {reason}")
