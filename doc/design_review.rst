@@ -12,7 +12,9 @@ it, and were fixed in release 1.2 by a functional ECO. Rows R18 to R20 came
 from a reading of the spare-cell plan of release 1.3 against the floorplan
 and the flow. Row R21 is the change of release 1.4, made because the chip
 runs memory test on the block while the area-solver tiles keep their
-strobes going.
+strobes going. Rows R22 to R24 came from timing scan capture as a mode of
+its own, simulating it on the final netlist and measuring the clock nets'
+routing rule for release 1.6.
 
 Runs are named after the testbench's ``test`` argument.
 
@@ -283,3 +285,36 @@ Runs are named after the testbench's ``test`` argument.
      - Run ``bist_strobe``, which fails on release 1.3's RTL with the lines
        kept in ``eco/fails-release-1.3.txt``, and run ``bist``. Run
        ``bist_strobe_last`` is a listed miss (the testbench notes).
+   * - R22
+     - In scan capture ``scan_mode`` bypasses the reset synchronizer, and
+       the tester drives ``rst_n`` as a synchronous input with a minimum
+       delay of 0. The synchronizer's first stage, a scan flop whose
+       captured bit is unloaded, stands next to the pin, and on release
+       1.5's layout its hold missed by 20.4 ps at the slow corner. The
+       layout's constraints had cut the pin's hold as asynchronous.
+     - Medium
+     - The flow times ``rst_n``'s hold once the clock tree is built, so
+       repair delays the path (three buffers). Capture is a signed-off
+       mode at both grades, with ``rst_n`` as a tester input.
+     - The sign-off's slack in the ``capture`` mode of both
+       configurations, and the scan capture simulation's reset patterns
+   * - R23
+     - Scan capture was never simulated. A chain that shifts cleanly can
+       still capture the wrong bit, for example through a scan flop whose
+       data input was cut or a clock gate that stays open in capture.
+     - Medium
+     - A capture simulation of the final netlist, with the expected
+       response taken from the synthesized netlist before scan insertion
+       put in the same state and clocked once
+     - ``make capture_sim``, which fails on one flipped expected bit and on
+       a netlist with one flop's data input cut (``make capture_sim_bad``)
+   * - R24
+     - The clock nets' rule doubled the width on M3 to M7, but the kit's
+       width table allows nothing between the least width and five times
+       it there. The router therefore wrote every clock wire on M3 to M7 at
+       the least width and without the rule's spacing, and the sign-off's
+       routing check, which reads only the technology LEF, could not see it.
+     - Medium
+     - Twice the spacing on M2 to M7 at the least width, which the router
+       keeps away from pins
+     - ``make check_clock_rule`` on the final DEF, with its bad copies

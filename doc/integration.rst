@@ -238,16 +238,22 @@ which also gives what the block does in reset). The path from the pin to the
 synchronizer is bounded to one functional period and has no hold requirement,
 so the chip can drive ``rst_n`` from any clock or none. While ``scan_mode`` is
 1 the synchronizer is bypassed and ``rst_n`` drives the internal reset
-directly.
+directly. In scan capture ``rst_n`` is then a synchronous input on ``clk``
+with the north edge's 500 ps budget and a minimum of 0, which the capture
+constraints and models give.
 
 Test modes
 ----------
 
 ``scan_mode``, ``scan_en`` and ``bist_mode`` are static. They drive buffer
 trees straight to their loads (the scan flops, the clock gates, the reset
-bypass and the memory collars), are never registered and are not timed in
-any mode. The chip must hold them steady from a register or a fixed level,
-because a glitch reaches those loads at once.
+bypass and the memory collars), are never registered and are held constant
+in every timed mode. The chip must hold them steady from a register or a
+fixed level, because a glitch reaches those loads at once. The trees of
+``scan_en`` and ``scan_mode`` are measured on the final layout: a change must
+come at least 2.5 ns before the next rising edge of ``clk`` at the pin and
+no earlier than 0.5 ns after the edge before (the test description, section
+Capture, gives the figures).
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +273,7 @@ because a glitch reaches those loads at once.
      - 1
      - 0
      - 10 ns
-   * - Scan capture (not timed)
+   * - Scan capture
      - 1
      - 0
      - 0
@@ -278,8 +284,11 @@ because a glitch reaches those loads at once.
      - 1
      - 909 or 833 ps
 
-Operation, scan shift and memory BIST are the three modes that the block is
-signed off in. Memory BIST is entered with the block idle and left by
+Operation, scan shift, scan capture and memory BIST are the four modes that
+the block is signed off in, at both grades. Scan shift and capture run at
+the tester's 10 ns clock, so their constraints are the same at either grade,
+and the chip's test-mode timing takes them from the capture and shift SDC
+files and the capture timing models of the hand-off views. Memory BIST is entered with the block idle and left by
 lowering ``bist_mode``, after which the coefficient pages must be loaded
 again. Scan test can start from any state but leaves the block's state and
 memories undefined, so it is left by setting ``scan_en`` and ``scan_mode`` to
@@ -391,9 +400,9 @@ Hand-off views
        tables above, and obstructions over the whole block, on M9 all but
        the supply straps
    * - Liberty
-     - Timing models for the functional and BIST modes, at the slow and fast
-       corners, with the port timing against ``clk`` and the clock insertion
-       delay
+     - Timing models for the functional, BIST and scan capture modes, at the
+       slow and fast corners, with the port timing against ``clk`` and the
+       clock insertion delay
    * - Netlist
      - The final netlist with scan and BIST inserted, once without the
        physical cells (taps and fill) for simulation and timing, and once
@@ -403,22 +412,32 @@ Hand-off views
        kit's extraction rules have a single corner, so the two files hold
        the same parasitics.
    * - SDC
-     - One self-contained file for each of the ``func``, ``shift`` and
-       ``bist`` modes at each grade, with the shared constraints and the
-       port delays in place
+     - One self-contained file for each of the ``func``, ``shift``,
+       ``capture`` and ``bist`` modes at each grade, with the shared
+       constraints and the port delays in place
    * - Scan and BIST description
      - The Lampasas-LSV test description, with the chain table generated
        from the final netlist
 
-The files are ``lsv.gds``, ``lsv.lef``, ``lsv_{func,bist}_{slow,fast}.lib``,
-``lsv.v`` and ``lsv_physical.v``, ``lsv_{slow,fast}.spef``, and
-``lsv_{func,bist,shift}.sdc`` for 1.1 GHz and ``lsv_{func,bist,shift}_1g2.sdc``
-for 1.2 GHz. The timing models hold no period, and the models written under
-the 1.2 GHz constraints were the same files, so one set serves both grades.
+The files are ``lsv.gds``, ``lsv.lef``,
+``lsv_{func,bist,capture}_{slow,fast}.lib``, ``lsv.v`` and
+``lsv_physical.v``, ``lsv_{slow,fast}.spef``, and
+``lsv_{func,bist,shift,capture}.sdc`` for 1.1 GHz and
+``lsv_{func,bist,shift,capture}_1g2.sdc`` for 1.2 GHz. The timing models
+hold no period, and the models written under the 1.2 GHz constraints were
+the same files, so one set serves both grades. The capture constraints are
+the same at both grades, so the two capture SDC files are equal.
+
+For the chip's test-mode timing, the capture models and SDC time the block
+at the tester's clock with ``scan_mode`` at 1 and ``scan_en`` at 0. They
+differ from the functional ones only in ``rst_n``, which has setup and hold
+arcs against ``clk`` in capture (at the slow corner 455.6 ps of setup and
+118.4 ps of hold), because the synchronizer is bypassed. The figures are those of the
+layout of commit 8705fd0.
 ``make check_views`` checks each view against the layout it came from, the
 Liberty and SDC at both grades, and ``make check_views_bad`` shows each
 check failing on a bad copy (``views/README.rst``). On the layout of commit
-256bca0 every check passed:
+8705fd0 every check passed:
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,36 @@ Each release is described as its own commit holds it. Some files and make
 targets named below, such as the ECO inputs, the ECO targets and the
 sign-off configuration of release 1.4, stand only in that commit.
 
+Release 1.6
+-----------
+
+Release 1.6 signs scan capture off as a fourth mode at both grades and
+measures what the sign-off leaves out of scan test and of the clock wiring.
+The RTL is release 1.5's.
+
+- Scan capture is timed from ``constraints/capture.sdc`` at the tester's
+  10 ns clock, one file for both grades, with ``rst_n`` a tester input
+  through the reset synchronizer's bypass. On release 1.5's layout its hold
+  into the synchronizer's first stage missed by 20.4 ps, because the
+  layout's constraints had cut the pin's hold. The flow now times that hold
+  once the clock tree is built, and repair adds three delay buffers.
+- The clock rule doubled the width on M3 to M7, which the kit's width table
+  does not allow, so the router had written every clock wire there at the
+  least width without the rule's spacing. The rule is now twice the spacing
+  on M2 to M7 at the least width, and ``make check_clock_rule`` measures it
+  on the final DEF.
+- ``make capture_sim`` runs 64 scan patterns through the final netlist and
+  compares every captured bit with the synthesized netlist before scan
+  insertion, put in the same state and clocked once.
+- ``make check_test_controls`` measures the ``scan_en`` and ``scan_mode``
+  trees, and the test description gives the tester's settling time (2.5 ns)
+  and wait after an edge (0.5 ns) from them in place of a full period.
+- The hand-off views gain the capture mode's SDC at both grades and its
+  timing models at the slow and fast corners.
+
+Stuck-at fault coverage is not measured, since no fault simulator is
+installed, and capture at the functional clock is not supported.
+
 Release 1.5
 -----------
 

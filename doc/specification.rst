@@ -348,6 +348,9 @@ interface description.
    * - ``shift``
      - ``scan_mode = 1``, ``scan_en = 1``, ``bist_mode = 0``
      - 10 ns
+   * - ``capture``
+     - ``scan_mode = 1``, ``scan_en = 0``, ``bist_mode = 0``
+     - 10 ns
    * - ``bist``
      - ``scan_mode = 0``, ``scan_en = 0``, ``bist_mode = 1``
      - 909 ps (833 ps in the 1.2 GHz grade)
@@ -951,8 +954,10 @@ and its register, and the register's setup time or clock-to-output time.
      - 429
 
 ``scan_en``, ``scan_mode`` and ``bist_mode`` carry the south edge's budget
-as well, but are held constant in every mode. In the shift mode the 10 ns
-period leaves 9,520 ps to the scan pins. The
+as well, but are held constant in every mode. Scan shift and capture run at
+the tester's 10 ns clock with the same budgets in ns, which leaves 9,520 ps
+to the scan pins. In capture the reset synchronizer is bypassed, and
+``rst_n`` is a synchronous input with the north edge's 500 ps. The
 tightest figure, 379 ps for ``step_strobe``, still holds a buffer and a
 short wire from the pin to its register, which stands right under the pin.
 A port register whose clock arrives later than the mean loses that much of
@@ -1071,6 +1076,13 @@ again, on M2 to M7.
 Release 1.5 takes release 1.4's fix into the sources and is laid out as a
 whole again, for the 1.2 GHz grade (section Speed grades). The RTL is that
 of release 1.4, and the spare cells are all unused again.
+
+Release 1.6 keeps the RTL and signs scan capture off as a fourth mode at
+both grades. Its layout differs from release 1.5's in two places: three
+delay buffers on ``rst_n``'s path into the reset synchronizer, for the hold
+that capture asks of the pin, and a clock routing rule of twice the spacing
+at the least width on M2 to M7, since the kit's width table allows no
+doubled width (the Lampasas-LSV design review, rows R22 and R24).
 
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at

@@ -6,9 +6,9 @@ scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit 256bca0 (release
-1.5), the routed layout that passed the whole sign-off at both speed grades
-from a clean checkout, unless a figure names another run.
+Figures on this page come from the layout of commit 8705fd0 (release
+1.6), the routed layout that passed the whole sign-off at both speed grades
+in all four modes from a clean checkout, unless a figure names another run.
 
 Test pins and modes
 -------------------
@@ -68,12 +68,12 @@ Test pins and modes
      - 0
      - 10 ns (100 MHz)
      - Signed off
-   * - Scan capture
+   * - Scan capture (``capture``)
      - 1
      - 0
      - 0
      - 10 ns
-     - Not timed
+     - Signed off
    * - Memory BIST (``bist``)
      - 0
      - 0
@@ -83,8 +83,11 @@ Test pins and modes
 
 ``scan_mode``, ``scan_en`` and ``bist_mode`` are buffered straight to their
 loads and never registered. They are constants in every signed-off mode, so
-the delay of their buffer trees was never timed, and each change needs time
-to settle, as given below. Combinations other than the four above are not
+the sign-off does not time their buffer trees, and each change needs time to
+settle. The trees of ``scan_en`` and ``scan_mode`` are measured on the final
+layout by a project check (``make check_test_controls``), and section
+Capture gives the times that the tester must keep. ``bist_mode`` has its own
+wait in the BIST sequence. Combinations other than the four above are not
 supported.
 
 Scan
@@ -128,7 +131,7 @@ inverted ``k`` times.
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
 3,936 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit 256bca0, with no wrong or unknown bit.
+layout of commit 8705fd0, with no wrong or unknown bit.
 
 Shift
 ~~~~~
@@ -146,9 +149,10 @@ at the registers (the integration notes give it). The tester must change
 the last 450 ps before the next clock arrival at the registers.
 
 Sign-off timed the shift mode at setup and hold at the slow, typical and fast
-corners with 5% OCV. The worst hold slack is +9.8 ps (fast corner) and the
-worst setup slack is +233.7 ps (slow corner), on the bound of one functional
-period that ``rst_n`` keeps to the registers.
+corners with 5% OCV. The worst hold slack is +7.9 ps (fast corner) and the
+worst setup slack is +226.1 ps at 1.1 GHz and +150.1 ps at 1.2 GHz (slow
+corner), on the bound of one functional period that ``rst_n`` keeps to the
+registers.
 
 The clock gates pass the clock through the whole shift, the macros' gates
 included, while the collars pass the functional inputs. The macros are
@@ -158,17 +162,120 @@ contents, and scan test leaves random data in them.
 Capture
 ~~~~~~~
 
-Capture has no mode in the constraints or in the sign-off, and it was not
-timed. It is meant to run at the shift clock. After the last shift edge of a
-pattern, ``scan_en`` falls with ``scan_mode`` still at 1, one rising edge of
-``clk`` captures the response, and ``scan_en`` rises again before the unload
-begins. Capture at the functional clock is not supported.
+Capture runs at the shift clock with ``scan_mode`` = 1, ``scan_en`` = 0 and
+``bist_mode`` = 0. After the last shift edge of a pattern, ``scan_en``
+falls with ``scan_mode`` still at 1, one rising edge of ``clk`` captures the
+response, and ``scan_en`` rises again before the unload begins. The clock
+gates follow their functional enables, because their test enable is
+``scan_en``, and the collars pass the functional inputs. ``rst_n`` reaches
+the registers' synchronous reset logic straight from the pin, so a pattern
+with ``rst_n`` low at the capture edge captures the reset state of every
+register that has one. The macros' contents are whatever the shift left, so
+their read data must be taken as unknown unless the pattern wrote the word
+that is read.
 
-Because ``scan_en`` is not timed, it must change at least one full 10 ns
-period before the capture edge and before the first shift edge after it. In
-capture the clock gates follow their functional enables and the collars pass
-the functional inputs. The macros' contents are whatever the shift left, so
-their read data must be taken as unknown.
+The sign-off times capture as its fourth mode (``capture``) at both speed
+grades, from ``constraints/capture.sdc``, at a 10 ns clock with 5% OCV at
+the slow, typical and fast corners. Every port keeps the budget that it has
+in shift, in ns, and ``rst_n`` gets the north edge's 500 ps, with a minimum
+of 0 ps at every input. The worst setup slack is +8,748.0 ps (slow corner)
+and the worst hold slack +7.9 ps (fast corner), the same at both
+grades. On release 1.5's layout the hold of ``rst_n`` into the reset
+synchronizer's first stage missed by 20.4 ps, and the layout now delays that
+path (the run record Scan capture timing).
+
+Test controls
+^^^^^^^^^^^^^
+
+The tester must change ``scan_en`` and ``scan_mode`` at least 2.5 ns before
+the next rising edge of ``clk`` at the pin, and no earlier than 0.5 ns after
+the edge before. This holds for the fall of ``scan_en`` ahead of the capture
+edge, for its rise ahead of the first shift edge after it, and for
+``scan_mode`` ahead of the first shift edge of a scan test. The figures below
+were measured on the final layout at the slow and fast corners, with the
+capture mode's clock, derates and drivers and an input delay of 0 against
+``clk`` at its pin. The settling time is the latest arrival at a load plus
+that load's setup time and the 30 ps setup uncertainty, less the clock's
+arrival at the load. The wait after an edge is the hold slack's shortfall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control
+     - Loads
+     - Latest arrival at a load, slow / fast (ps)
+     - Settling time, slow / fast (ps)
+     - Wait after an edge, slow / fast (ps)
+   * - ``scan_en``
+     - 14,710 scan flops, 68 clock gates
+     - 1,893.0 / 908.8
+     - 1,753.8 / 838.8
+     - 155.1 / 103.7
+   * - ``scan_mode``
+     - 2 gates of the reset bypass
+     - 91.3 / 50.6
+     - 511.6 / 265.4
+     - 110.1 / 77.6
+
+``scan_en`` settles in 1.75 ns at the slow corner through a tree of
+1,006 buffers and inverters up to 19 deep, so 2.5 ns keeps 0.75 ns
+of margin. ``scan_mode`` drives only the two gates of the reset bypass, but
+its settling time runs on through the reset logic to 577 registers.
+``make check_test_controls`` fails if either control needs more than 2.5 ns
+before an edge or more than 0.5 ns after one at either corner
+(``SCAN_SETTLE_NS`` and ``SCAN_HOLDOFF_NS`` in ``scripts/test_controls.mk``).
+
+Capture at the functional clock is not supported. ``scan_en`` takes about
+two functional periods to settle, the capture constraints time the block at
+the tester's clock only, and the block has no launch or capture control for
+at-speed test.
+
+Capture simulation
+^^^^^^^^^^^^^^^^^^
+
+``make capture_sim`` runs 64 scan patterns through the final netlist as a
+tester would: each pattern is loaded through all 16 chains at once, captured
+by one edge with ``scan_en`` at 0, and unloaded while the next one loads.
+The expected response does not come from the netlist's scan path. A second
+instance of the synthesized netlist before scan insertion is put into the
+same register state, given the same inputs and clocked once, with the read
+data that the final netlist's macros show at that edge. The patterns hold
+random states and inputs, all zeros, all ones and four with ``rst_n`` low at
+the capture edge, and are chosen so that every clock gate is seen both
+enabled and disabled. The bench is described in ``tests/capture/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Patterns
+     - 64
+   * - Bits unloaded
+     - 941,440
+   * - Bits compared
+     - 933,328
+   * - Bits masked, coefficient macro read data unknown
+     - 4,781
+   * - Bits masked, vector macro read data unknown
+     - 3,331
+   * - Mismatched or unknown bits
+     - 0
+   * - Flops seen capturing both 0 and 1
+     - 14,610 of 14,710
+   * - Clock gates seen enabled and disabled
+     - 68 of 68
+
+A bit is masked only where the reference's value is unknown and the read
+data of a macro in its cone was unknown at that edge. The run fails on an
+expected response with one bit flipped and on a netlist with one flop's data
+input tied (``make capture_sim_bad``), and CI runs both. The simulation has
+no delays, so it shows function only, and timing rests on the sign-off.
+
+No fault simulator or test pattern generator is installed, so stuck-at fault
+coverage is not measured and no production patterns come with the block.
+The 64 patterns are a check of the scan structure, not a test set. 100 flops
+only ever captured 0 in them.
 
 After scan test
 ~~~~~~~~~~~~~~~
@@ -220,7 +327,7 @@ A run takes 10,245 cycles from the rising edge of ``clk`` that samples
 in the pin register, 10,240 operations, and four cycles in which the last
 compares reach the fail flags and the result is taken. The testbench's
 ``bist`` run measures the same 10,245 cycles (its figure ``bist_cycles``) on
-the RTL and on the final netlist of the layout of commit 256bca0, against
+the RTL and on the final netlist of the layout of commit 8705fd0, against
 the specification's limit of 12,000.
 
 Port sequence
@@ -404,4 +511,4 @@ gives ``coef[5]`` of lane 1 and the vector macro of lane 3 a fault. Its run
 ends with ``bist_pass`` low, and the two reads answer
 ``0x84000000_00000000_00002000_00001000`` and
 ``0x84000000_00000000_00000008_00001100``. The run passes on the RTL and on
-the final netlist of the layout of commit 256bca0.
+the final netlist of the layout of commit 8705fd0.

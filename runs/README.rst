@@ -173,6 +173,33 @@ reached does not give.
      - 49 edges over the reduced capacity, none over real tracks
      - router 0
      - 33,325
+   * - Capture hold fix alone, rst_n's hold timed after the tree, 37aab50
+       (capture.rst); slacks at 833 ps
+     - GDS, timing sign-off at both grades
+     - +55.50
+     - 0
+     - +10.21
+     - 36 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,326
+   * - Clock rule with widths from the kit's table, scratch checkout
+       (capture.rst); slacks at 833 ps
+     - detailed route, not closed
+     - +22.66
+     - 0
+     - +4.42
+     - 116 edges over the reduced capacity, none over real tracks
+     - router 10,524
+     - 33,429
+   * - Release 1.6, capture hold fix and clock rule of twice the spacing,
+       8705fd0 (capture.rst, signoff.rst); slacks at 833 ps
+     - GDS, whole sign-off at both grades in four modes
+     - +49.27
+     - 0
+     - +8.80
+     - 45 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,344
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

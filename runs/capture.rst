@@ -44,19 +44,89 @@ for byte those of release 1.5. Hold repair after global routing then put
 three ``BUFx4`` delay buffers between the port buffer and the first stage,
 and the rest of the layout was routed again.
 
-.. list-table:: Worst slack (ps), ``signoff run --only timing`` on both layouts
+.. list-table:: Worst slack (ps), ``signoff run`` on both layouts
    :header-rows: 1
 
    * - Check
      - Release 1.5 (256bca0)
-     - New layout
+     - Release 1.6 (8705fd0)
    * - Hold, capture, slow / fast
      - -20.4 / -15.5
-     - see the sign-off record
+     - +25.7 / +7.9
    * - Setup, capture, slow
      - +8,808.1
-     - see the sign-off record
+     - +8,748.0
+   * - Setup, functional, slow, 1.1 / 1.2 GHz
+     - +99.3 / +60.9
+     - +91.6 / +53.3
+   * - Hold, every mode, fast
+     - +9.1
+     - +7.9
 
-The new layout's netlist differs from release 1.5's only by the three
-buffers (693 to 696 ``BUFx4_ASAP7_75t_R``). Both configurations then passed
-all 72 slack items in the four modes.
+The netlist of the trial layout with only this fix (37aab50) differed from
+release 1.5's by the three buffers (693 to 696 ``BUFx4_ASAP7_75t_R``), and
+both configurations passed all 72 slack items in the four modes there. The
+release 1.6 column comes from the whole sign-off of the layout of 8705fd0,
+which also carries the clock rule below.
+
+Clock rule
+----------
+
+The clock nets' rule ``clock_double`` doubled the width on M3 to M7 and the
+spacing on M2 to M7. The new clock rule check (``make check_clock_rule``)
+found release 1.5's layout under the rule almost everywhere: every clock
+wire on M3 to M7 at the layer's least width, 79,975 faults in all, thousands
+of them far from any pin.
+
+.. code-block:: text
+
+   layer  segments  TAPER  least width   rule  least spacing   rule  narrow  too close
+   M3        17510  17510        0.018  0.036          0.018  0.036   17510      13564
+   M5         4627   4627        0.024  0.048          0.024  0.048    4627       3203
+   M7          867    867        0.032  0.064          0.032  0.064     867        458
+
+The router said why at the end of its detailed route
+(``tools/logs/clock-rule-taper.log``): a wire of a rule whose width the
+layer's width table lacks keeps the least width and is written as TAPER,
+without the rule's spacing, and 28,239 um of clock wire were written so. The
+kit's width table allows nothing between the least width and five times it
+on M3 to M7 (M3: 0.018 um, then 0.090 um), so a doubled width cannot be
+drawn at all. Two rules were routed from the clock tree stage on, in
+scratch checkouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Router violations left
+     - Taper wire
+     - Setup / hold after routing (ps)
+   * - Twice the spacing on M2 to M7, least width
+     - 0
+     - 1,793 um, 53.8 um of it away from the access stubs at pins
+     - +49.3 / +8.8
+   * - Twice the spacing, widths from the table (0.090 um on M3, 0.120 um
+       on M4 and M5, 0.160 um on M6 and M7)
+     - 10,524 after four rounds, no closure
+     - 1,999 um, the spacing dropped at 240 places
+     - +22.7 / +4.4
+
+The first is the layout's rule now (``flow/route_settings.tcl``). With it
+the check finds no clock wire under the rule on M5 to M7, and every shape
+under the rule on M2 to M4 is TAPER wiring at a pin's access: 15,419 access
+stubs within 0.216 um of a pin of their own net along the net, and 78 shapes
+in 24 nets on longer taper wiring out of pins, 0.225 to 1.134 um from the
+pin, which the router reports as wire that could not keep the rule away
+from pins. The check lists that class with its count and fails on anything
+else, such as a TAPER wire 11 um from a pin in one of its bad copies.
+
+The clock wire keeps the least width, so nothing but the doubled spacing
+guards it against crosstalk. Its resistance is what release 1.5 had in
+fact, since that layout's clock wire was at the least width too.
+
+Not measured
+------------
+
+Crosstalk on the clock nets is not analysed, and no sign-off check reads
+the rule's spacing. Stuck-at fault coverage of the scan patterns is not
+measured, since no fault simulator is installed.
