@@ -10,11 +10,11 @@ procedures in the Lampasas-LSV test description. The block comes in two speed gr
 the specification's 1.1 GHz (909 ps) and 1.2 GHz (833 ps), which differ only
 in the period of the functional and BIST modes and in their port budgets
 (see Speed grades). Figures on this page come from the layout of commit
-256bca0 (release 1.5), which passed the whole sign-off at both grades
-from a clean checkout (the run record Sign-off), unless a figure names
-another run. Release 1.5 keeps the ports, pin shapes, pin order and outline
-of every earlier release, and the spare clusters of release 1.3, but has its
-own clock insertion and timing views, so a chip built around an earlier
+8705fd0 (release 1.6), which passed the whole sign-off at both grades in
+four modes from a clean checkout (the run record Sign-off), unless a figure
+names another run. Release 1.6 keeps the ports, pin shapes, pin order and
+outline of every earlier release, and the spare clusters of release 1.3, but
+has its own clock insertion and timing views, so a chip built around an earlier
 release must take the present views and check its clock balance again.
 
 Outline and pins
@@ -112,7 +112,7 @@ workload inside its solves.
      - 1.94% (13.6 mV) on ``VSS``, 1.76% (12.3 mV) on ``VDD``
      - Sign-off power and IR checks of the 1.2 GHz grade
    * - Memory BIST at 1.1 GHz, worst group (0)
-     - 75.2 mW, 37.4 mW of it in the macros (estimate)
+     - 75.1 mW, 37.4 mW of it in the macros (estimate)
      - 1.68% on ``VDD``, by lane 0's vector macro (estimate)
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
@@ -141,7 +141,7 @@ Clock
 -----
 
 ``clk`` runs at 909 ps (1.1 GHz) or 833 ps (1.2 GHz) in operation and in
-BIST, and at 10 ns (100 MHz) in scan shift. It enters on the north edge over
+BIST, and at 10 ns (100 MHz) in scan shift and capture. It enters on the north edge over
 lane 1's logic channel, and its tree reaches 14,710 register clock pins and
 40 macro clock pins (one on each coefficient macro, two on each vector
 macro). The 80 spare flops have their clocks tied. The specification caps
@@ -160,35 +160,35 @@ not depend on the grade.
      - Macros, max
      - Register skew
    * - Slow
-     - 256.9 ps
-     - 311.3 ps
-     - 284.0 ps
-     - 224.7 ps
-     - 243.9 ps
-     - 54.5 ps
+     - 252.2 ps
+     - 306.6 ps
+     - 280.5 ps
+     - 223.8 ps
+     - 240.3 ps
+     - 54.4 ps
    * - Fast
-     - 149.1 ps
-     - 185.0 ps
-     - 165.6 ps
-     - 119.6 ps
-     - 146.0 ps
-     - 35.9 ps
+     - 145.4 ps
+     - 181.5 ps
+     - 163.2 ps
+     - 119.2 ps
+     - 143.5 ps
+     - 36.1 ps
 
 These are from the project's clock check (``make check_clock``, at either
 grade), which extracts the routed database and takes the late arrival of
 the rising edge from the ``clk`` pin to every sink, with the 5% late
 derate. The sign-off counts the port budgets from the mean clock arrival on
-its own extraction, which it gives as 261.6 ps at the slow corner
-and 153.7 ps at the fast corner (its figure
+its own extraction, which it gives as 258.6 ps at the slow corner
+and 151.8 ps at the fast corner (its figure
 ``clock_arrival_clk``). The macros are clocked ahead of the registers on
-purpose, 40.1 to 59.4 ps at the slow corner and 19.6 to 46.0 ps at the fast
+purpose, 40.2 to 56.7 ps at the slow corner and 19.7 to 44.1 ps at the fast
 corner, to cover their hold time (the specification, section Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 284.0 ps at the slow corner
-and 165.6 ps at the fast corner. The two corners differ by 118.4 ps, so the
+tiles' registers by the block's mean insertion, 280.5 ps at the slow corner
+and 163.2 ps at the fast corner. The two corners differ by 117.3 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
 
@@ -199,7 +199,7 @@ The grade is chosen by the chip's clock and constraints alone. Every port
 keeps its function and its cycle-by-cycle behaviour, and the views below
 serve both grades, except the SDC, of which each grade has its own. At
 1.2 GHz each functional and BIST port budget keeps the share of the period
-that it takes at 1.1 GHz, and scan shift is unchanged:
+that it takes at 1.1 GHz, and scan shift and capture are unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,8 @@ that it takes at 1.1 GHz, and scan shift is unchanged:
 
 The macros draw more at 1.2 GHz, so the grade's IR drop is judged with the
 macro power scaled with the clock (see Power). ``rst_n`` is bound to one
-functional period at either grade.
+functional period at either grade, and in scan capture it keeps its 500 ps
+budget at both.
 
 Reset
 -----
@@ -374,7 +375,7 @@ clock tree and, if the flop is to be scanned, puts it on a chain. The cells
 are fixed in the DEF and marked do-not-touch, and the hand-off netlists
 contain them.
 
-Every spare of release 1.5 is unused. The clusters stand where release 1.3
+Every spare of release 1.6 is unused. The clusters stand where release 1.3
 placed them, including the AND2 and OR2 of c23 that release 1.4 used. The
 table below gives each cluster's extent, from the final DEF.
 

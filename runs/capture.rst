@@ -124,6 +124,47 @@ The clock wire keeps the least width, so nothing but the doubled spacing
 guards it against crosstalk. Its resistance is what release 1.5 had in
 fact, since that layout's clock wire was at the least width too.
 
+Comparison with release 1.5
+---------------------------
+
+.. list-table:: Clean-checkout sign-off of each release
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (256bca0)
+     - Release 1.6 (8705fd0)
+   * - Setup, 1.1 / 1.2 GHz
+     - +99.3 / +60.9 ps
+     - +91.6 / +53.3 ps
+   * - Hold
+     - +9.1 ps
+     - +7.9 ps
+   * - Hold buffers
+     - 1,315
+     - 1,607
+   * - Insertion, slow corner
+     - 224.7 to 311.3 ps
+     - 223.8 to 306.6 ps
+   * - Wire
+     - 574,124 um
+     - 575,790 um
+   * - Power, 1.1 / 1.2 GHz
+     - 86.9 / 94.9 mW
+     - 86.9 / 94.9 mW
+   * - IR drop, 1.1 / 1.2 GHz
+     - 1.78% / 1.94%
+     - 1.78% / 1.94%
+   * - Sign-off drc stock markers
+     - 61,013
+     - 62,076
+
+Setup lost 7.7 ps at both grades, on the same path from ``m_axis_tready``
+into the output packer's load enable. The 292 extra hold buffers were all
+added by the hold repair after global routing (691 against 414), the first
+repair that sees the clock nets under their rule, and 574 of the 1,607 sit
+on input port paths, 559 of them on ``s_axis_tdata``. Neither change nor the
+1,063 extra stock drc markers was traced further.
+
 Not measured
 ------------
 
