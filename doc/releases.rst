@@ -35,6 +35,16 @@ The RTL is release 1.5's.
 Stuck-at fault coverage is not measured, since no fault simulator is
 installed, and capture at the functional clock is not supported.
 
+Release 1.6 is the layout of commit 8705fd0. Its clean-checkout ``make
+signoff`` at 1974a2d ended SIGNOFF PASS at both grades in four modes, 28
+passed each with the lock check, and every project check passed; the views
+built there passed every check. The release runs (``--release`` at 351b088)
+passed at both grades with the record's 20 figures matching. Setup is +91.6
+ps at 1.1 GHz and +53.3 ps at 1.2 GHz, hold +7.9 ps at both, and capture
+keeps +8,748.0 ps of setup. CI on a fresh clone of 351b088 passed all 32
+parts in 27 min. The run records are capture.rst, signoff.rst, handoff.rst
+and ci.rst under ``runs/``.
+
 Release 1.5
 -----------
 

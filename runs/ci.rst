@@ -5,9 +5,9 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit e1115b4 (release 1.5, the layout of 256bca0 with records and
-documents since) with an empty home folder, while the release runs of the
-sign-off ran beside it on the same machine.
+of commit 351b088 (release 1.6, the layout of 8705fd0 with records since)
+with an empty home folder, while the release runs of the sign-off and the
+views ran beside it on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ sign-off ran beside it on the same machine.
    * - ``bench``
      - sign-off lock, design and testbench runs
      - pass
-     - 45
+     - 48
    * - ``misses``
      - the listed miss ``bist_strobe_last`` on the RTL, failing with its recorded lines
      - pass
@@ -27,15 +27,15 @@ sign-off ran beside it on the same machine.
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 333
+     - 324
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 51
+     - 48
    * - ``xcheck``
      - four-state reset check
      - pass
-     - 0
+     - 1
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
@@ -47,11 +47,11 @@ sign-off ran beside it on the same machine.
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 181
+     - 194
    * - ``flow``
      - the whole flow through the GDS, synthesis and layout at the 1.2 GHz grade
      - pass
-     - 136
+     - 132
    * - ``check_floorplan``
      - floorplan and scan targets, utilization with the spares, and its two fault runs
      - pass
@@ -63,23 +63,23 @@ sign-off ran beside it on the same machine.
    * - ``check_spares_bad``
      - the spare check on three broken copies, which must fail
      - pass
-     - 12
+     - 10
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 190
+     - 200
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 144
+     - 154
    * - ``early@1g2``
      - sign-off early run on the placed DEF at the 1.2 GHz grade
      - pass
-     - 140
+     - 155
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 63
+     - 78
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
@@ -87,19 +87,19 @@ sign-off ran beside it on the same machine.
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
-     - 7
+     - 8
    * - ``check_clock``
      - clock insertion and macro lead at both corners
      - pass
-     - 8
+     - 9
    * - ``check_clock@1g2``
      - the clock check under the 1.2 GHz constraints
      - pass
-     - 10
+     - 8
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
-     - 5
+     - 4
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
@@ -111,20 +111,46 @@ sign-off ran beside it on the same machine.
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 10
+     - 9
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
-     - 19
+     - 20
    * - ``docs_bad``
      - pin, chain and spare table scripts on broken inputs, which must fail
      - pass
+     - 5
+   * - ``check_test_controls``
+     - settling time and wait after an edge of the ``scan_en`` and ``scan_mode`` trees at both corners
+     - pass
+     - 8
+   * - ``check_test_controls_bad``
+     - the same with 1.0 ns allowed and with a wait of 0.1 ns, which must fail
+     - pass
      - 7
+   * - ``check_clock_rule``
+     - the clock nets against their routing rule on the final DEF
+     - pass
+     - 20
+   * - ``check_clock_rule_bad``
+     - the same on four broken copies, which must fail
+     - pass
+     - 87
+   * - ``capture_sim``
+     - scan capture simulation of 64 patterns on the final netlist
+     - pass
+     - 23
+   * - ``capture_sim_bad``
+     - the same with one expected bit flipped and on a netlist with one data input cut, which must fail
+     - pass
+     - 43
 
-The whole run took 23 min 4 s, and the closing line was ``26 passed, 0
-failed``. A second run, on a fresh clone of 6f48282 (records, documents and
-the four-state check in ``make signoff`` since), also ended ``26 passed, 0
-failed``, in 22 min 26 s, beside the views of the release checkout. Release 1.5 dropped release 1.4's ECO parts (``eco_fails_base``,
+The whole run took 26 min 58 s, and the closing line was ``32 passed, 0
+failed``. Release 1.6 added the six parts of the capture simulation, the
+test-control check and the clock rule check, each with its bad input.
+
+Release 1.5's runs, on fresh clones of e1115b4 and 6f48282, ended ``26
+passed, 0 failed`` in 23 min 4 s and 22 min 26 s. Release 1.5 dropped release 1.4's ECO parts (``eco_fails_base``,
 ``eco_misses``, ``check_spares_eco``), added ``misses``, which holds the
 listed miss on the main RTL, and ``early@1g2`` and ``check_clock@1g2``,
 which read the 1.2 GHz grade's configuration and constraints (a part
@@ -154,9 +180,9 @@ route as ``eco_drc.rpt``.
 The flow check (``scripts/check_flow.tcl``) reads the routed DEF in
 OpenROAD at each corner. It found every endpoint constrained, the first
 reset synchronizer flop being timed by the reset pin's ``set_max_delay``
-alone, all 36 macros placed, every supply pin connected, all 69,109 signal
-nets of release 1.5's layout routed and no router violation, with a routed
-setup slack of +87.62 ps at the slow corner and a hold slack of +9.14 ps at
+alone, all 36 macros placed, every supply pin connected, all 69,407 signal
+nets of release 1.6's layout routed and no router violation, with a routed
+setup slack of +82.19 ps at the slow corner and a hold slack of +7.91 ps at
 the fast corner under the 1.1 GHz constraints. On the
 copy of the placed DEF with one coefficient macro moved to the die origin
 the check failed, as it must (``FAIL macro ... lies outside the core``).

@@ -3,8 +3,8 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-256bca0 (release 1.5, one layout for the 1.1 and 1.2 GHz grades), built by
-``make signoff`` from a clean checkout (signoff.rst).
+8705fd0 (release 1.6, one layout for the 1.1 and 1.2 GHz grades), built by
+``make signoff`` from a clean checkout of 1974a2d (signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
@@ -72,11 +72,46 @@ a macro's read data and its functional capture register:
 ``make check_collar_bad`` failed as it must on a copy with one collar
 multiplexer removed and on one with a gate put in series on a read bit.
 
+Scan capture on the final netlist
+--------------------------------
+
+``make capture_sim`` loads 64 patterns through all 16 chains, captures each
+with one edge at ``scan_en`` = 0 and compares every unloaded bit with the
+synthesized netlist before scan insertion, put in the same state and
+clocked once (the test description, section Capture):
+
+.. code-block:: text
+
+   patterns                   64 (zeros 1, ones 1, reset 4, random 58, of which 33 picked for the clock gates)
+   unloaded bits              941440
+     compared                 933328, of which 10576 behind macro read data
+     masked, coefficient RAM read data unknown        4781
+     masked, vector register file read data unknown   3331
+     mismatched               0, unknown where known 0
+   flops seen 0 and 1         14610 of 14710
+   clock gates                68 of 68 seen enabled and disabled
+   capture_sim: passed, 64 patterns, 933328 bits compared, seed 1
+
+``make capture_sim_bad`` failed as it must with one expected bit flipped (1
+mismatched bit) and on a copy with one flop's data input tied low (33
+mismatched bits at that flop). The test controls' trees, measured by ``make
+check_test_controls`` on the same layout:
+
+.. code-block:: text
+
+   control    corner loads                                    latest earliest   settle     hold
+   scan_en    slow   14710 scan flop SE, 68 clock gate SE     1893.0    142.3   1753.8   -155.1
+   scan_mode  slow   2 reset bypass                             91.3     71.9    511.6   -110.1
+   scan_en    fast   14710 scan flop SE, 68 clock gate SE      908.8     73.3    838.8   -103.7
+   scan_mode  fast   2 reset bypass                             50.6     40.8    265.4    -77.6
+   times in ps, settle against the 10000 ps period, allowance 2.5 ns, hold-off 0.5 ns
+
 Not shown here
 --------------
 
-Capture in scan mode is not simulated or timed (the test description,
-section Scan). The BIST IR drop estimate (``make check_ir_bist``) gives
-1.71% on this layout (signoff.rst). The 80 spare flops are on no chain
-and their clocks are tied, so neither the scan flush nor the BIST runs
-exercise them.
+Stuck-at fault coverage is not measured, since no fault simulator is
+installed. The capture simulation has no delays, so capture timing rests on
+the sign-off's ``capture`` mode. The BIST IR drop estimate (``make
+check_ir_bist``) gives 1.68% on this layout (signoff.rst). The 80 spare flops
+are on no chain and their clocks are tied, so neither the scan simulations
+nor the BIST runs exercise them.

@@ -5,7 +5,8 @@ Each run is ``signoff run signoff/lsv.toml -j 4`` (for release 1.4,
 ``signoff/lsv-eco.toml``; from release 1.5 also ``signoff/lsv-1g2.toml``,
 the 1.2 GHz grade) on the routed layout that ``make`` built from the
 commit named, in all three modes (func, shift
-and bist) at the slow and fast corners. The figures of the last run stand in
+and bist) at the slow and fast corners, and from release 1.6 in four, with
+scan capture. The figures of the last run stand in
 ``runs/signoff.csv``, which the run with ``--record`` wrote.
 
 .. list-table::
@@ -90,6 +91,24 @@ and bist) at the slow and fast corners. The figures of the last run stand in
    * - 256bca0, ``--release`` at both grades (run at a513b43), release 1.5
      - PASS at both grades
      - none (28 passed each, record 20 of 20)
+   * - 256bca0 with the capture mode added, ``--only
+       timing,crossings,structure`` at both grades
+     - FAIL at both grades
+     - slack (capture hold at ``rst_n`` into the synchronizer, -20.4 ps),
+       sdc (no budget for ``rst_n`` in capture)
+   * - 37aab50, capture hold fix, ``--only timing`` at both grades
+     - PASS slack at both grades
+     - sdc as above, fixed by the ``rst_n`` capture entry
+   * - 8705fd0, whole sign-off in a scratch checkout at 8705fd0
+     - FAIL at both grades
+     - record only (the new mode's endpoints and exceptions against release
+       1.5's row)
+   * - 8705fd0, clean checkout (``make signoff``) at 1974a2d, release 1.6
+     - PASS at both grades
+     - none
+   * - 8705fd0, ``--release`` at both grades (run at 351b088), release 1.6
+     - PASS at both grades
+     - none (29 passed each, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -104,6 +123,78 @@ out, so the port buffers are now held.
 
 Last run
 --------
+
+Layout of commit 8705fd0 (release 1.6, release 1.5's RTL with the capture
+hold fix and the clock rule of twice the spacing), built by ``make signoff
+SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout of 1974a2d in the
+project's tree, with ``build/`` empty. The make ran the two grades'
+sign-offs side by side, each in four modes:
+
+.. code-block:: text
+
+   lsv (1.1 GHz):
+   PASS  lock, size, placement, structure, design, equiv, lvs, grid, crossings, rtl
+   PASS  bench (15 of 15), electrical (25 of 25), parasitics, slack (72 of 72),
+         corners (17 of 17), power, coverage, routing, ir, macros
+   PASS  constrained (33 of 33), clocks (20 of 20), exceptions, sdc (38 of 38),
+         gatesim (24 of 24), drc (3 of 3), mutants, goals (4 of 4)
+   SIGNOFF PASS lsv: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+   lsv-1g2 (1.2 GHz): the same checks
+   SIGNOFF PASS lsv-1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Setup slack, worst mode and corner
+     - +91.6 ps
+     - +53.3 ps
+   * - Hold slack, worst mode and corner
+     - +7.9 ps
+     - +7.9 ps
+   * - Scan capture, setup (slow) and hold (fast)
+     - +8,748.0 ps, +7.9 ps
+     - the same
+   * - Power, functional workload
+     - 86.9 mW (macros 49.2 mW)
+     - 94.9 mW (macros 53.7 mW)
+   * - Static IR drop, functional
+     - 1.78% (12.5 mV on VSS)
+     - 1.94% (13.6 mV on VSS)
+   * - Static IR drop, BIST, project check
+     - 1.68% at worst
+     - 1.84% at worst
+   * - Wire length
+     - 575,790 um
+     - the same
+   * - Sign-off drc
+     - pass, 62,076 stock markers
+     - the same
+   * - Mutants caught
+     - 90.0% of all, 85.0% in control logic
+     - the same
+
+The record check wrote the 18 figures of each name to ``runs/signoff.csv``.
+The checkout stood beside the locked files, so the lock check ran and
+passed. The project's own checks ran in the same ``make signoff`` and
+passed, each with its bad input failing as it must, the new ones among them:
+the scan capture simulation (64 patterns, 933,328 bits compared, none
+wrong), the test-control settling check (``scan_en`` 1,753.8 ps at the slow
+corner against 2.5 ns) and the clock rule check (no clock shape under the
+rule outside the 15,497 at pin access). In the same checkout ``make views
+check_views check_views_bad`` built every view, the capture mode's among
+them, passed every check and saw every bad copy fail. A clone of commit
+351b088, which changes no layout input since 8705fd0 and holds the recorded
+figures, with that layout copied in, then ran ``signoff run --release`` on
+both configurations side by side: SIGNOFF PASS at each grade, 29 passed, the
+lock check and the record's 20 figures among them.
+
+Release 1.5
+-----------
 
 Layout of commit 256bca0 (release 1.5, built for the 1.2 GHz grade), built
 by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout with
