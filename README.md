@@ -33,7 +33,7 @@ macros rests on their typical-only views.
 | Scan capture timing, 10 ns | met at both grades | setup +8,748.0 ps, hold +7.9 ps | setup +8,748.0 ps, hold +7.9 ps | sign-off slack, mode `capture` |
 | Scan capture simulation, final netlist | every captured bit as the logic computes it | 64 patterns, 933,328 bits compared, 8,112 masked behind unknown macro read data, none wrong | the same netlist | `make capture_sim` |
 | Test-control settling (`scan_en`, `scan_mode`) | within the test description's 2.5 ns before and 0.5 ns after an edge | 1.75 ns and 0.16 ns (`scan_en`, slow corner) | the same layout | `make check_test_controls` |
-| Clock routing rule | twice the spacing on M2 to M7 | no clock shape under the rule but 15,497 at pin access (taper) | the same layout | `make check_clock_rule` |
+| Clock routing rule | twice the spacing on M2 to M7 | no clock shape under the rule away from pins; 15,497 taper shapes at pin access listed, 78 of them beyond the access stub | the same layout | `make check_clock_rule` |
 | Port budgets, worst port path | external delays of 410, 455, 500, 320 and 450 ps at 1.1 GHz, the same shares of the period at 1.2 GHz (45.2%, 50.1%, 55.1%, 35.3% and 49.6%) | +91.6 ps (`m_axis_tready` in), input stream +109.1 ps | +53.3 ps (`m_axis_tready` in), input stream +66.5 ps | `make worst_paths` with `GRADE=1g1` or `GRADE=1g2` |
 | Insertion delay, slow corner | at most 380 ps | 223.8 to 306.6 ps | 223.8 to 306.6 ps | `make check_clock` |
 | Macro clock lead | about 50 ps | 40.2 to 56.7 ps slow, 19.7 to 44.1 ps fast | 40.2 to 56.7 ps slow, 19.7 to 44.1 ps fast | `make check_clock` |
@@ -87,6 +87,8 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
 - Stuck-at fault coverage is not measured, since no fault simulator is
   installed, and the block comes with no production scan patterns. Capture
   at the functional clock is not supported.
+- The capture simulation has no delays, and in its 64 patterns 100 flops
+  only ever captured 0 (`tests/capture/README.rst`).
 - The clock nets keep the least width, because the kit's width table allows
   no doubled width on M3 to M7. Their crosstalk is not analysed.
 - The `scan_en` tree is 19 cells deep and holds a clock inverter, since
@@ -98,7 +100,8 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
 - Against release 1.5 the layout has 292 more hold buffers, all added by
   the hold repair after global routing, which sees the clock nets under
   their new rule, and setup at both grades is 7.7 ps lower, on the same
-  `m_axis_tready` path. Neither is traced further (`runs/capture.rst`).
+  `m_axis_tready` path, and the sign-off's drc gives 1,063 more stock
+  markers. None of these is traced further (`runs/capture.rst`).
   Release 1.5 had 125 more hold buffers and 232 more stock drc markers than
   release 1.4, also untraced.
 
