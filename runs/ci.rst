@@ -146,7 +146,8 @@ views ran beside it on the same machine.
      - 43
 
 The whole run took 26 min 58 s, and the closing line was ``32 passed, 0
-failed``. Release 1.6 added the six parts of the capture simulation, the
+failed``. A second run, on a fresh clone of e1e9a25 (documents and records
+since), also ended ``32 passed, 0 failed``, in 27 min 8 s. Release 1.6 added the six parts of the capture simulation, the
 test-control check and the clock rule check, each with its bad input.
 
 Release 1.5's runs, on fresh clones of e1115b4 and 6f48282, ended ``26
