@@ -4,8 +4,9 @@ POWER_DIR := $(BUILD)/power$(GRADE_SUFFIX)
 POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
-# Step 2 of the workload strobes on edge 24102 and its packet ends near edge 30340. The quiet
-# window leaves 760 edges after that and ends 10 edges before the strobe of step 3.
+# Step 2 of the workload strobes on edge 24102, and its last port activity (the end of its
+# current packet) is on edge 30338. The quiet window starts 764 edges later and ends 10 edges
+# before the strobe of step 3.
 POWER_QUIET_EDGES ?= 31102 35092
 POWER_IDLE_SOURCES := scripts/power_idle.py scripts/power_idle.tcl scripts/scan_flush.py \
     tests/power/power_window.sv tb/lsv_tb.sv tb/lsv_tb_runs.svh tb/macros/fakeram_256x64.v \
