@@ -580,6 +580,19 @@ Power and IR drop
 Signals stay on M7 and below. The strap pitches are set in the power grid
 script and judged by the static IR check.
 
+Block power
+~~~~~~~~~~~
+
+Release 1.6 draws 86.9 mW at 1.1 GHz and 94.9 mW at 1.2 GHz in the solve
+window of the functional workload, the window that the sign-off judges.
+From release 1.7 the block must draw at most 71.0 mW at 1.1 GHz and
+77.5 mW at 1.2 GHz in the same window, 18% below release 1.6 and more than
+the 15% (73.8 mW and 80.6 mW) that is asked for. The figure comes from the
+power record's estimate of what the clocking of the coefficient macros and
+some idle registers wastes (Lampasas-LSV power recovery record, section
+Waste and its estimate), with about 3.5 mW kept for estimates that fall
+short. Both sign-off configurations carry it as a goal on ``power_mw``.
+
 Macro power
 ~~~~~~~~~~~
 
