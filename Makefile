@@ -86,6 +86,7 @@ include scripts/spares.mk
 include scripts/collar.mk
 include scripts/docs.mk
 include scripts/paths.mk
+include scripts/power.mk
 FLOW_NAMES := $(notdir $(basename $(FLOW_STAGES)))
 .PHONY: $(FLOW_NAMES)
 $(foreach stamp,$(FLOW_STAGES),$(eval $(notdir $(basename $(stamp))): $(stamp)))
@@ -138,6 +139,7 @@ signoff_grade:
 # Checks of the project's own
 include tools/checks.mk
 include tb/copy_check.mk
+include scripts/macro_clocks.mk
 include views/views.mk
 .PHONY: mutants coverage xcheck unit check_flow equiv
 

@@ -295,18 +295,50 @@ Memories
      - Element ``j`` at address ``j``, copy 0 in bits 31:0, copy 1 in
        bits 63:32, written through the bit mask.
 
-A lane reads one 64-bit coefficient word a cycle and keeps the half that
-holds the column. A page write takes two cycles a beat, because a beat
-carries two words of one macro. A read and a write of the same vector
+A page write takes two cycles a beat, because a beat carries two words of
+one macro. A read and a write of the same vector
 address in one cycle return unknown data on the written bits, and the
 design never uses those bits.
 
-Each page pair of a lane has its own clock gate, enabled while the pair is
-read by a solve, written by a page write or under BIST, and each vector
-macro's read and write clocks are gated by its read and write enables. An
-idle macro then draws only leakage, and an active one about 3 mW from its
-Liberty clock-pin energy (1.345 pJ an edge), which is the specification's
-figure.
+Every coefficient macro has its own clock gate, enabled only in a cycle in
+which the macro is read, written or under BIST, and each vector macro's
+read and write clocks are gated by its read and write enables. A solve thus
+clocks only the macro that holds the row being read, a page write only the
+macro that it writes, and a BIST group both macros of its page in every
+lane. An idle macro draws only leakage, and a macro clocked every cycle
+about 3 mW from its Liberty clock-pin energy (1.345 pJ an edge), which is
+the specification's figure for an active macro.
+
+Coefficient reads
+~~~~~~~~~~~~~~~~~
+
+A coefficient word holds an even column and the odd column after it. In
+the column order the odd column of a lane comes one group after the even
+one, three or four positions later, so a lane reads each word once for
+both columns. The read of an even column keeps the word's odd half in one
+of four reuse registers, one for each lane of a group, and the odd column
+reads no macro. Its half is taken from the reuse register a cycle ahead
+of the capture, into a register that joins the page select's OR, so no
+multiplexer of a later stage and no test logic sits between the macro's
+read data and the capture register.
+
+Two kinds of word are read twice in a row, because the column order puts
+their halves in different parts of the row:
+
+- in an odd local row ``k``, the first group's three words (columns ``k``
+  of the other lanes) are read again in the last group, for columns
+  ``k - 1``, 59 positions later,
+- in an even local row ``k``, the own lane's word of columns ``k`` and
+  ``k + 1`` is read at position 6 and again 57 positions later for the
+  diagonal.
+
+Keeping those halves would take four more 32-bit registers per lane held
+for up to 60 cycles. The diagonal of an odd row comes right after its
+partner (position 62) and takes the other half of the word that the macro
+still shows, since the macro gets no clock edge in between. A row thus
+reads its macro 33 times (``k`` even) or 35 times (``k`` odd), 34 on
+average, against 64 before. At 2.96 mW for a macro clocked every cycle,
+the two extra reads a row cost 4 x 2/64 x 2.96 = 0.37 mW at 1.1 GHz.
 
 Memory BIST
 -----------
@@ -326,6 +358,10 @@ Each collar has exactly one 2:1 multiplexer on every macro input, selected
 by ``bist_mode``, and a comparator that taps the read data in parallel with
 the functional path and sets a sticky fail flop for its macro. Nothing sits
 in series between a macro's read data and its functional capture register.
+The collar's copy of the BIST bus and its expected bit are used only while
+BIST runs, so they are clocked through a gate that the BIST controller's run
+flag (or the collar's own access flag) enables. A gate enabled by
+``bist_mode`` would leave them without a clock in the other timed modes.
 
 Clocks, reset and test
 ----------------------
@@ -410,7 +446,7 @@ Each stack is split in two halves, one flush with the north core edge and
 one with the south edge. Macros 0 to 3 of a lane (pages 0 and 1) form the
 west stack and macros 4 to 7 (pages 2 and 3) the east stack, in order from
 the north. A page's two macros are therefore neighbours in one half-stack,
-and the page pair's clock gate sits beside their clock pins. Each
+and each macro's clock gate sits beside its clock pin. Each
 coefficient macro has a keep-out of 1 um on every side, the vector macro
 1.5 um. The plan had 3 um along the pin edge, but the rows cut by the
 layout tools kept 1 um from every coefficient macro's pin edge in every
@@ -542,7 +578,7 @@ input paths, which have time to spare (see Macro paths below).
 The tree builder balances the macro clock pins with the registers, so the
 lead is made after the tree. The buffers that the tree puts behind each
 macro clock gate are taken out, and the gate is sized up (``ICGx5``) to
-drive its macros itself. A gate whose macros still arrive less than 40 ps
+drive its macro's clock pin itself. A gate whose macro still arrives less than 40 ps
 ahead at the slow corner is hung on a higher tree net, through a tap buffer
 at that net's driver, so that the upper net carries one more pin and no
 long wire. The level and the tap's size are the ones whose lead comes
@@ -602,8 +638,8 @@ drop at the power of the functional workload, in which each macro's power
 comes from its Liberty plus a fixed figure added to every macro. The
 Liberty gives 1.345 pJ for each edge at a clock pin and 0.129 mW of leakage,
 so a clock pin toggling every cycle at 1.1 GHz draws 2 x 1.345 pJ x 1.1 GHz
-= 2.96 mW. Each page pair's clock and each vector macro's write clock is
-gated, and an idle macro draws its leakage only. The sign-off adds 0.17 mW
+= 2.96 mW. Each coefficient macro's clock and each vector macro's read and
+write clocks are gated, and an idle macro draws its leakage only. The sign-off adds 0.17 mW
 to every macro, which brings an idle one to the specification's 0.3 mW
 and leaves every active one above 3 mW.
 
@@ -636,9 +672,10 @@ it and a macro being read much less, so it is left out.
 Functional and BIST cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In a solve every lane reads one page, so its page pair and its vector macro
-are active. Under BIST, group ``g`` runs page ``g``'s pair in every lane and
-lane ``g``'s vector macro.
+In a solve every lane reads one macro of one page, 34 cycles in 64 on
+average (section Coefficient reads), and its vector macro every cycle.
+Under BIST, group ``g`` runs page ``g``'s two macros in every lane and lane
+``g``'s vector macro, each clocked every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -648,34 +685,30 @@ lane ``g``'s vector macro.
      - With 3 and 0.3 mW (mW)
      - With the Liberty and 0.17 mW (mW)
    * - Solve
-     - 8 coefficient, 4 vector, 24 idle
-     - 12 x 3 + 24 x 0.3 = 43.2
-     - 8 x 3.26 + 4 x 3.44 + 24 x 0.30 = 47.0
+     - 4 coefficient at 34/64, 4 vector, 28 idle
+     - 8 x 3 + 28 x 0.3 = 32.4
+     - 4 x (0.53 x 2.96 + 0.30) + 4 x 3.44 + 28 x 0.30 = 29.6
    * - BIST, one group
      - 8 coefficient, 1 vector, 27 idle
      - 9 x 3 + 27 x 0.3 = 35.1
      - 8 x 3.26 + 3.63 + 27 x 0.30 = 37.8
 
-The solve draws more macro power than BIST by either count, and far more
-logic power, because under BIST the lanes' datapaths, the parser and the
-packer are stopped and only the BIST controller and the collars run. BIST is
-also spread the same way, two coefficient macros in each lane. Only lane
-``g``'s vector macro draws more under BIST than in a solve, by 0.19 mW, and
-that lane's stopped datapath more than makes up for it. So the functional
-workload bounds the BIST case, and the IR drop is judged on the functional
-workload only.
+Since each coefficient macro is clocked only when it is read, BIST now
+draws more macro power than a solve, by about 8.2 mW with the Liberty
+figures, while the solve draws far more logic power, because under BIST
+the lanes' datapaths, the parser and the packer are stopped and only the
+BIST controller and the collars run. The sign-off judges the IR drop on the
+functional workload, and the BIST case is estimated apart by ``make
+check_ir_bist``, which puts BIST's macro power on the functional logic
+power and so errs high.
 
 Note these limits of the argument:
 
 - The figures are for cycles inside a solve. Idle cycles in the workload
   lower its average, so the power window of the IR check must lie inside
   the solves.
-- A page write beside a solve clocks one more page pair and adds 5.9 mW for
-  the length of the write.
-- The arithmetic takes the vector macro's read clock to stop while its lane
-  neither solves nor is under test. If it runs ungated, the three other
-  vector macros add 3 x 2.96 = 8.9 mW to the BIST case, which then draws
-  46.7 mW, still below the solve's 47.0 mW.
+- A page write beside a solve clocks the macro that it writes, in the
+  cycles that it writes it.
 - Every macro figure rests on the macros' typical-only Liberty and is an
   estimate.
 

@@ -412,6 +412,7 @@ module lsv #(
     ) u_packer (
         .clk(clk),
         .reset(reset),
+        .scan_en(scan_en),
         .solve_done(solve_done),
         .hdr_sweeps(hdr_sweeps),
         .hdr_residual(hdr_residual),

@@ -287,6 +287,21 @@ module lsv_lane #(
     assign coef_word = {issue_row[2:0], column[5:1]};
     assign coef_macro = {sweep_page, issue_row[ROW_BITS-1:3]};
 
+    // Word reuse. A coefficient word holds an even column and the odd one after it. In the
+    // column order the odd column of a lane's word comes one group (three or four positions)
+    // after the even one, so the read of the even column keeps the odd half in that lane's
+    // reuse register and the odd column reads no macro. Two cases read their word again: the
+    // first group of an odd row, whose even partners come in its last group, and the own
+    // lane's odd column in the second group of an even row, whose partner is the diagonal at
+    // position 63. The diagonal of an odd row follows its partner at position 62 directly; it
+    // takes the other half of the word that the macro still holds, since its clock stops.
+    logic reuse;
+    logic reuse_near;
+
+    assign reuse = column_row[0] && (column_row != issue_row || column_lane == OWN_LANE)
+        && !(column_lane == OWN_LANE && column_row == issue_row + 1'b1);
+    assign reuse_near = column_lane == OWN_LANE && column_row == issue_row;
+
     // Packer read requests
     logic       pack_request;
     logic [ROW_BITS-1:0] pack_request_beat;
@@ -321,7 +336,7 @@ module lsv_lane #(
             coef_write <= '0;
         end else begin
             for (int m = 0; m < MACROS; m++) begin
-                coef_enable[m] <= (issue_active && coef_macro == MACRO_BITS'(m)) || (coef_load && write_macro == MACRO_BITS'(m));
+                coef_enable[m] <= (issue_active && !reuse && coef_macro == MACRO_BITS'(m)) || (coef_load && write_macro == MACRO_BITS'(m));
             end
             for (int p = 0; p < 4; p++) begin
                 coef_write[p] <= coef_load && load_page == 2'(p);
@@ -375,6 +390,10 @@ module lsv_lane #(
     logic                  address_half;
     logic                  address_copy;
     logic                  address_zero;
+    logic                  address_read;
+    logic                  address_held;
+    logic                  address_keep;
+    logic [LANE_BITS-1:0]  address_lane;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -389,6 +408,10 @@ module lsv_lane #(
         address_half <= column[0];
         address_copy <= issue_active ? read_copy : pack_request_copy;
         address_zero <= issue_active && read_zero;
+        address_read <= issue_active && (!reuse || reuse_near);
+        address_held <= issue_active && reuse && !reuse_near;
+        address_keep <= issue_active && !reuse && !column[0];
+        address_lane <= column_lane;
     end
 
     logic [2*MACROS-1:0] coef_select;
@@ -398,8 +421,8 @@ module lsv_lane #(
 
     always_ff @(posedge clk) begin
         for (int m = 0; m < MACROS; m++) begin
-            coef_select[2 * m] <= address_macro == MACRO_BITS'(m) && !address_half;
-            coef_select[2 * m + 1] <= address_macro == MACRO_BITS'(m) && address_half;
+            coef_select[2 * m] <= address_read && address_macro == MACRO_BITS'(m) && !address_half;
+            coef_select[2 * m + 1] <= address_read && address_macro == MACRO_BITS'(m) && address_half;
         end
         vec_select[0] <= !address_zero && !address_copy;
         vec_select[1] <= !address_zero && address_copy;
@@ -415,26 +438,26 @@ module lsv_lane #(
         end
     end
 
-    // Page-pair clocks and coefficient memories
+    // Coefficient memories, each clocked only in a cycle in which it is read, written or under
+    // BIST
     logic [63:0]       coef_rdata [MACROS];
     logic [MACROS-1:0] bist_clock_request;
-    logic [3:0]        pair_clk;
-
-    for (genvar p = 0; p < 4; p++) begin : pair
-        lsv_clock_gate u_pair_gate (
-            .clk(clk),
-            .enable(|coef_enable[p * PAGE_MACROS +: PAGE_MACROS] || |bist_clock_request[p * PAGE_MACROS +: PAGE_MACROS]),
-            .test_enable(scan_en),
-            .gated_clk(pair_clk[p])
-        );
-    end
+    logic [MACROS-1:0] macro_clk;
 
     for (genvar m = 0; m < MACROS; m++) begin : coef
+        lsv_clock_gate u_macro_gate (
+            .clk(clk),
+            .enable(coef_enable[m] || bist_clock_request[m]),
+            .test_enable(scan_en),
+            .gated_clk(macro_clk[m])
+        );
+
         lsv_coef_ram #(
             .GROUP(m / PAGE_MACROS)
         ) u_coef_ram (
             .clk(clk),
-            .macro_clk(pair_clk[m / PAGE_MACROS]),
+            .macro_clk(macro_clk[m]),
+            .scan_en(scan_en),
             .reset(reset),
             .bist_mode(bist_mode),
             .ce(coef_enable[m]),
@@ -525,13 +548,65 @@ module lsv_lane #(
         .gated_clk(datapath_clk)
     );
 
+    // Reuse registers, one per lane of a column group. The read of an even column keeps the
+    // word's odd half in the register of the column's lane, and one stage ahead of the capture
+    // the odd column's half is taken from there, so that the capture register sees it straight
+    // from a register.
+    logic [MACROS-1:0] keep_select;
+    logic              keep;
+    logic [LANE_BITS-1:0] keep_lane;
+    logic [31:0]       kept [LANES];
+    logic [31:0]       kept_half;
+    logic [31:0]       held_half;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            keep <= 1'b0;
+        end else begin
+            keep <= address_keep;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < MACROS; m++) begin
+            keep_select[m] <= address_keep && address_macro == MACRO_BITS'(m);
+        end
+        keep_lane <= address_lane;
+    end
+
+    always_comb begin
+        kept_half = '0;
+        for (int m = 0; m < MACROS; m++) begin
+            kept_half = kept_half | ({32{keep_select[m]}} & coef_rdata[m][63:32]);
+        end
+    end
+
+    for (genvar i = 0; i < LANES; i++) begin : reuse_register
+        logic kept_clk;
+
+        lsv_clock_gate u_kept_gate (
+            .clk(clk),
+            .enable(keep && keep_lane == LANE_BITS'(i)),
+            .test_enable(scan_en),
+            .gated_clk(kept_clk)
+        );
+
+        always_ff @(posedge kept_clk) begin
+            kept[i] <= kept_half;
+        end
+    end
+
     // Capture registers, right behind the page select
     logic [31:0] coef_selected;
     logic [31:0] coefficient;
     logic [31:0] current;
 
+    always_ff @(posedge datapath_clk) begin
+        held_half <= address_held ? kept[address_lane] : '0;
+    end
+
     always_comb begin
-        coef_selected = '0;
+        coef_selected = held_half;
         for (int m = 0; m < MACROS; m++) begin
             coef_selected = coef_selected | ({32{coef_select[2 * m]}} & coef_rdata[m][31:0]);
             coef_selected = coef_selected | ({32{coef_select[2 * m + 1]}} & coef_rdata[m][63:32]);

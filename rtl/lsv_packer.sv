@@ -9,6 +9,7 @@ module lsv_packer #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   input  logic                          solve_done,
   input  logic [3:0]                    hdr_sweeps,
@@ -156,10 +157,19 @@ module lsv_packer #(
   logic [1:0]   answer_read [LANES];
   logic [2:0]   answer_count [LANES];
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (pack_data_valid[lane]) begin
-        answer_data[lane][answer_write[lane]] <= pack_data[32*lane +: 32];
+  for (genvar lane = 0; lane < LANES; lane++) begin : queue
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : slot
+      logic entry_clk;
+
+      lsv_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (pack_data_valid[lane] && answer_write[lane] == 2'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        answer_data[lane][entry] <= pack_data[32*lane +: 32];
       end
     end
   end
@@ -248,13 +258,20 @@ module lsv_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (offer_valid) begin
-      beat_data <= offer_data;
-      beat_last <= offer_last;
-      beat_final <= offer_final;
-      beat_response <= offer_response;
-    end
+  logic beat_clk;
+
+  lsv_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (offer_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= offer_data;
+    beat_last <= offer_last;
+    beat_final <= offer_final;
+    beat_response <= offer_response;
   end
 
   // Output register slice
@@ -305,13 +322,20 @@ module lsv_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_move) begin
-      spare_data <= beat_data;
-      spare_last <= beat_last;
-      spare_final <= beat_final;
-      spare_response <= beat_response;
-    end
+  logic spare_clk;
+
+  lsv_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (beat_move),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= beat_data;
+    spare_last <= beat_last;
+    spare_final <= beat_final;
+    spare_response <= beat_response;
   end
 
   // out_final and out_response are only set together with m_axis_tvalid

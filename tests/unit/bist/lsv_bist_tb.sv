@@ -81,7 +81,7 @@ module lsv_bist_tb;
   logic [LANES-1:0][7:0][63:0]  coef_rdata;
   logic [LANES-1:0][7:0]        coef_request;
   logic [LANES-1:0][7:0]        coef_fail;
-  logic [LANES-1:0][3:0]        pair_clk;
+  logic [LANES-1:0][7:0]        macro_clk;
 
   logic [LANES-1:0]             vec_ren;
   logic [LANES-1:0][5:0]        vec_raddr;
@@ -96,20 +96,19 @@ module lsv_bist_tb;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
 
-    // Page pair clock gates, as a lane has them
-    for (genvar page = 0; page < 4; page++) begin : pages
+    // One clock gate a macro, as a lane has them
+    for (genvar macro = 0; macro < 8; macro++) begin : coefs
       lsv_clock_gate u_gate (
         .clk         (clk),
-        .enable      (coef_ce[lane][2*page] | coef_ce[lane][2*page+1] | coef_request[lane][2*page] | coef_request[lane][2*page+1]),
+        .enable      (coef_ce[lane][macro] | coef_request[lane][macro]),
         .test_enable (scan_en),
-        .gated_clk   (pair_clk[lane][page])
+        .gated_clk   (macro_clk[lane][macro])
       );
-    end
 
-    for (genvar macro = 0; macro < 8; macro++) begin : coefs
       lsv_coef_ram #(.GROUP(macro / 2)) u_coef (
         .clk                (clk),
-        .macro_clk          (pair_clk[lane][macro/2]),
+        .macro_clk          (macro_clk[lane][macro]),
+        .scan_en            (scan_en),
         .reset              (reset),
         .bist_mode          (bist_mode),
         .ce                 (coef_ce[lane][macro]),
@@ -260,9 +259,9 @@ module lsv_bist_tb;
     #0.1;
     clocked = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int page = 0; page < 4; page++) begin
-        if (pair_clk[lane][page] === 1'b1)
-          clocked += 2;
+      for (int macro = 0; macro < 8; macro++) begin
+        if (macro_clk[lane][macro] === 1'b1)
+          clocked += 1;
       end
       if (vec_read_clk[lane] === 1'b1 || vec_write_clk[lane] === 1'b1)
         clocked += 1;

@@ -13,6 +13,7 @@ module packer_tb #(
   // Ports
   logic               clk;
   logic               reset;
+  logic               scan_en = 1'b0;
   logic               solve_done;
   logic [3:0]         hdr_sweeps;
   logic [31:0]        hdr_residual;

@@ -145,30 +145,31 @@ if build parser_page_edge parser_tb "$out/faults/parser_page_edge.sv" tests/unit
   run parser_page_edge parser_tb fail +test=edge
 fi
 
-# Packer
-if build packer packer_tb rtl/lsv_packer.sv tests/unit/io/packer_tb.sv; then
+# Packer, with its clock gates
+gates="rtl/lsv_clock_gate.sv tb/macros/ICGx1_ASAP7_75t_R.v"
+if build packer packer_tb $gates rtl/lsv_packer.sv tests/unit/io/packer_tb.sv; then
   for test in basic order backpressure reset; do
     run packer packer_tb pass +test=$test
   done
   run packer packer_tb pass +test=backpressure +verilator+seed+2
 fi
 
-if build packer_two packer_tb -GLANES=2 rtl/lsv_packer.sv tests/unit/io/packer_tb.sv; then
+if build packer_two packer_tb -GLANES=2 $gates rtl/lsv_packer.sv tests/unit/io/packer_tb.sv; then
   run packer_two packer_tb pass +test=backpressure
 fi
 
 fault packer_done rtl/lsv_packer.sv 'assign packet_done = out_final \& m_axis_tready' 'assign packet_done = out_final'
-if build packer_done packer_tb "$out/faults/packer_done.sv" tests/unit/io/packer_tb.sv; then
+if build packer_done packer_tb $gates "$out/faults/packer_done.sv" tests/unit/io/packer_tb.sv; then
   run packer_done packer_tb fail +test=backpressure
 fi
 
 fault packer_credit rtl/lsv_packer.sv '< 3'"'"'(DEPTH))' '< 3'"'"'(DEPTH + 1))'
-if build packer_credit packer_tb "$out/faults/packer_credit.sv" tests/unit/io/packer_tb.sv; then
+if build packer_credit packer_tb $gates "$out/faults/packer_credit.sv" tests/unit/io/packer_tb.sv; then
   run packer_credit packer_tb fail +test=backpressure
 fi
 
 fault packer_step_number rtl/lsv_packer.sv 'if (step_count_updated) begin' 'if (solve_done) begin'
-if build packer_step_number packer_tb "$out/faults/packer_step_number.sv" tests/unit/io/packer_tb.sv; then
+if build packer_step_number packer_tb $gates "$out/faults/packer_step_number.sv" tests/unit/io/packer_tb.sv; then
   run packer_step_number packer_tb fail +test=basic
 fi
 
