@@ -358,10 +358,6 @@ Each collar has exactly one 2:1 multiplexer on every macro input, selected
 by ``bist_mode``, and a comparator that taps the read data in parallel with
 the functional path and sets a sticky fail flop for its macro. Nothing sits
 in series between a macro's read data and its functional capture register.
-The collar's copy of the BIST bus and its expected bit are used only while
-BIST runs, so they are clocked through a gate that the BIST controller's run
-flag (or the collar's own access flag) enables. A gate enabled by
-``bist_mode`` would leave them without a clock in the other timed modes.
 
 Clocks, reset and test
 ----------------------

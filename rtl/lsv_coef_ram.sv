@@ -5,7 +5,6 @@ module lsv_coef_ram #(
 ) (
   input  logic        clk,
   input  logic        macro_clk,
-  input  logic        scan_en,
   input  logic        reset,
   input  logic        bist_mode,
 
@@ -43,19 +42,7 @@ module lsv_coef_ram #(
     end
   end
 
-  // The bus copy and the expected bit are used only while BIST runs, so their
-  // clock stops outside it. The gate follows the controller's run flag, not
-  // bist_mode, so that these flops stay clocked in every timed mode.
-  logic bus_clk;
-
-  lsv_clock_gate u_bus_gate (
-    .clk         (clk),
-    .enable      (bist_run || access),
-    .test_enable (scan_en),
-    .gated_clk   (bus_clk)
-  );
-
-  always_ff @(posedge bus_clk) begin
+  always_ff @(posedge clk) begin
     write <= bist_write;
     address <= bist_addr;
     data <= bist_data;
@@ -88,7 +75,7 @@ module lsv_coef_ram #(
     end
   end
 
-  always_ff @(posedge bus_clk) begin
+  always_ff @(posedge clk) begin
     expected <= data;
   end
 

@@ -457,7 +457,6 @@ module lsv_lane #(
         ) u_coef_ram (
             .clk(clk),
             .macro_clk(macro_clk[m]),
-            .scan_en(scan_en),
             .reset(reset),
             .bist_mode(bist_mode),
             .ce(coef_enable[m]),

@@ -48,19 +48,7 @@ module lsv_vec_ram #(
     end
   end
 
-  // The bus copy and the expected bit are used only while BIST runs, so their
-  // clock stops outside it. The gate follows the controller's run flag, not
-  // bist_mode, so that these flops stay clocked in every timed mode.
-  logic bus_clk;
-
-  lsv_clock_gate u_bus_gate (
-    .clk         (clk),
-    .enable      (bist_run || read_access || write_access),
-    .test_enable (scan_en),
-    .gated_clk   (bus_clk)
-  );
-
-  always_ff @(posedge bus_clk) begin
+  always_ff @(posedge clk) begin
     address <= bist_addr[5:0];
     data <= bist_data;
   end
@@ -113,7 +101,7 @@ module lsv_vec_ram #(
     end
   end
 
-  always_ff @(posedge bus_clk) begin
+  always_ff @(posedge clk) begin
     expected <= data;
   end
 

@@ -108,7 +108,6 @@ module lsv_bist_tb;
       lsv_coef_ram #(.GROUP(macro / 2)) u_coef (
         .clk                (clk),
         .macro_clk          (macro_clk[lane][macro]),
-        .scan_en            (scan_en),
         .reset              (reset),
         .bist_mode          (bist_mode),
         .ce                 (coef_ce[lane][macro]),
