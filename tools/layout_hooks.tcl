@@ -5,6 +5,11 @@ proc flow_extract {} {
   extract_parasitics -for_timing -ext_model_file $::rc_rules
 }
 
+# Wire estimates that follow extraction with the kit's rules
+proc flow_estimate_from_rules {} {
+  set_extraction_rules_file $::rc_rules
+}
+
 # Check that every routed net is connected
 proc flow_check_wiring {} {
   check_wiring
