@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] route_settings.tcl]
 load_corners clock_tree
 clocked_timing
 
+# Wire estimates from the extraction rules
+# With the layer figures of the platform, the clock nets under their spacing rule came
+# out about 13 ps late at the fast corner, unevenly from leaf to leaf, and hold repair
+# then buffered paths whose extracted hold already met its margin.
+flow_estimate_from_rules
+
 # Clock nets at double spacing
 # The rule comes after the tree's repair, because repair on a tree built with
 # its own rules stopped on a database error.
