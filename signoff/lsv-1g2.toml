@@ -82,3 +82,9 @@ workload = "test=workload +period_ns=0.833"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 macro_mw = { fakeram_256x64 = 0.20, fakeregfile_64x64 = 0.20 }
+
+# Block power in the solve window, from release 1.7: 18% below release 1.6's 94.9 mW
+# (specification, section Block power)
+[[goal]]
+figure = "power_mw"
+max = 77.5
