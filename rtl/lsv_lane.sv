@@ -581,7 +581,8 @@ module lsv_lane #(
     end
 
     for (genvar i = 0; i < LANES; i++) begin : reuse_register
-        logic kept_clk;
+        logic        kept_clk;
+        logic [31:0] value;
 
         lsv_clock_gate u_kept_gate (
             .clk(clk),
@@ -591,8 +592,10 @@ module lsv_lane #(
         );
 
         always_ff @(posedge kept_clk) begin
-            kept[i] <= kept_half;
+            value <= kept_half;
         end
+
+        assign kept[i] = value;
     end
 
     // Capture registers, right behind the page select

@@ -168,9 +168,13 @@ module lsv_packer #(
         .gated_clk   (entry_clk)
       );
 
+      logic [31:0] value;
+
       always_ff @(posedge entry_clk) begin
-        answer_data[lane][entry] <= pack_data[32*lane +: 32];
+        value <= pack_data[32*lane +: 32];
       end
+
+      assign answer_data[lane][entry] = value;
     end
   end
 
