@@ -35,3 +35,8 @@ proc flow_route_metal_eco {drc_report iterations} {
   detailed_route -output_drc $drc_report -droute_end_iter $iterations \
     -bridge_antennas -verbose 1
 }
+
+# Register and clock gate inputs reached from the given pins over any delay arc
+proc flow_endpoints_reached {pins} {
+  get_fanout -from $pins -endpoints_only -trace_arcs all
+}
