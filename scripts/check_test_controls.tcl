@@ -136,8 +136,31 @@ proc load_class {pin} {
       return reset_bypass
     }
   }
+  # Repair may merge a bypass gate into a copy of the reset logic, so that it drives
+  # a net of its own. Such a gate counts as reset bypass when every register input
+  # that it reaches is also reached from the synchronizer's last stage.
+  set reached [flow_endpoints_reached $pin]
+  if {[llength $reached]} {
+    foreach endpoint $reached {
+      if {![dict exists $::reset_reach [get_full_name $endpoint]]} { return unknown }
+    }
+    return reset_bypass
+  }
   return unknown
 }
+
+# Register inputs that the synchronized reset reaches
+set reset_source [env_or CHECK_RESET_SOURCE {u_sync.stages[1]}]
+set reset_reach [dict create]
+set reset_cells [get_cells -quiet "${reset_source}*"]
+if {[llength $reset_cells] != 1} {
+  fail "no single register $reset_source for the synchronized reset"
+  finish
+}
+foreach endpoint [flow_endpoints_reached [get_pins -of_objects $reset_cells -filter "direction == output"]] {
+  dict set reset_reach [get_full_name $endpoint] 1
+}
+puts "reset: [dict size $reset_reach] register inputs reached from [get_full_name $reset_cells]"
 
 # Time of a pin property, empty where the pin is not timed
 proc timed {pin property} {

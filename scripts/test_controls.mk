@@ -13,11 +13,11 @@ TEST_CONTROLS_LOGS = $(foreach corner,$(TEST_CONTROLS_CORNERS),$(TEST_CONTROLS_D
 
 .PHONY: check_test_controls check_test_controls_bad
 
-# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS]): one session, its log
-# and load table in FOLDER
+# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS[,RESET_SOURCE]]): one session,
+# its log and load table in FOLDER
 test_controls_run = CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(1) CHECK_SDC=$(TEST_CONTROLS_SDC) \
     CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_WORK=$(2) SCAN_SETTLE_NS=$(3) \
-    SCAN_HOLDOFF_NS=$(if $(4),$(4),$(SCAN_HOLDOFF_NS)) \
+    SCAN_HOLDOFF_NS=$(if $(4),$(4),$(SCAN_HOLDOFF_NS)) $(if $(5),CHECK_RESET_SOURCE='$(5)') \
     $(PNR) scripts/check_test_controls.tcl > $(2)/test_controls_$(1).log 2>&1
 
 check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
@@ -38,10 +38,18 @@ check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROL
 # The slow corner with 1.0 ns allowed, under scan_en's measured settling time,
 # must fail, and so must a hold-off of 0.1 ns, under its measured wait
 check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
-	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance $(TEST_CONTROLS_DIR)/short_holdoff
+	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance $(TEST_CONTROLS_DIR)/short_holdoff \
+	    $(TEST_CONTROLS_DIR)/early_reset
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_allowance,1.0)
 	grep '^FAIL scan_en settles in .* ps at the slow corner, over the allowance of 1.0 ns' \
 	    $(TEST_CONTROLS_DIR)/short_allowance/test_controls_slow.log
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_holdoff,$(SCAN_SETTLE_NS),0.1)
 	grep '^FAIL scan_en needs .* ps after the edge at the slow corner, over the hold-off of 0.1 ns' \
 	    $(TEST_CONTROLS_DIR)/short_holdoff/test_controls_slow.log
+# With the synchronizer's first stage taken for the reset's source, a scan_mode gate that
+# repair merged into the reset logic reaches registers that the source does not, and must
+# count as a load of no known class. This needs such a gate in the layout (remap8688 on
+# release 1.7's).
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/early_reset,$(SCAN_SETTLE_NS),,u_sync.stages[0])
+	grep '^FAIL scan_mode load .* is of no class known for it' \
+	    $(TEST_CONTROLS_DIR)/early_reset/test_controls_slow.log
