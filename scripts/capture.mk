@@ -23,7 +23,7 @@ capture_sim: $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_REFERENCE) $(CAPTURE
 
 # Two bad inputs must fail. With one known expected bit flipped, the run must
 # find that one bit and nothing else. On a copy of the netlist with the data
-# input of one toggling flop tied low, the mismatches must all be at that flop.
+# input of one toggling flop tied low, the mismatches (one or more) must all be at that flop.
 capture_sim_bad: $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_REFERENCE) $(CAPTURE_SOURCES)
 	@mkdir -p $(CAPTURE_DIR)
 	! $(call capture_check,$(CAPTURE_NETLIST),flipped,--flip-expected) > $(CAPTURE_DIR)/flipped.log 2>&1
@@ -35,6 +35,6 @@ capture_sim_bad: $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_REFERENCE) $(CAP
 	! cmp -s $(CAPTURE_NETLIST) $(CAPTURE_DIR)/cut.v
 	! $(call capture_check,$(CAPTURE_DIR)/cut.v,cut) > $(CAPTURE_DIR)/cut.log 2>&1
 	grep -E '^capture_sim: FAIL' $(CAPTURE_DIR)/cut.log
-	grep -q '^capture_sim: FAIL [0-9]* mismatched bits at 1 flop, first .* chain 9 position 500:' \
+	grep -q '^capture_sim: FAIL [0-9]* mismatched bits\? at 1 flop, first .* chain 9 position 500:' \
 	    $(CAPTURE_DIR)/cut.log
 	test $$(grep -c '^capture_sim: FAIL' $(CAPTURE_DIR)/cut.log) -eq 1
