@@ -318,3 +318,59 @@ Runs are named after the testbench's ``test`` argument.
      - Twice the spacing on M2 to M7 at the least width, which the router
        keeps away from pins
      - ``make check_clock_rule`` on the final DEF, with its bad copies
+   * - R25
+     - In a solve both coefficient macros of the solve's page pair in
+       every lane took every clock edge, while only the one holding the
+       row was read: in the power window 12,032 edges a lane for 6,016
+       reads, 11.8 mW at 1.1 GHz of release 1.6's 86.9 mW. A page write
+       clocked both macros of its pair in the same way.
+     - Medium
+     - A clock gate for each coefficient macro, enabled by its own read or
+       write enable or its collar's BIST request
+     - ``make macro_clocks``, which fails on any coefficient macro edge
+       without an access in functional mode and on a copy of the lane with
+       the pair back on one gate (``make macro_clocks_bad``); the
+       Lampasas-LSV power recovery record
+   * - R26
+     - A lane read each 64-bit coefficient word twice, once for each
+       column, 5.6 mW at 1.1 GHz. Keeping the other half must not put a
+       multiplexer of a later stage or test logic between the macro's read
+       data and the capture register, whose path is the known critical
+       one, nor add a cycle to a sweep.
+     - Medium
+     - Four reuse registers a lane keep the odd half for the next group.
+       The odd column's half is taken a cycle ahead of the capture, into a
+       register that joins the page select's OR. A row reads its macro 33
+       or 35 times instead of 64, and two words a row pair are read twice
+       (specification, section Coefficient reads).
+     - ``make macro_clocks``, which checks every solve row's reads against
+       the column order and fails on a copy of the lane without reuse; the
+       locked testbench; the sign-off's setup slack on the coefficient read
+   * - R27
+     - The block's power was measured but judged against nothing, and the
+       specification asked for at least 15% less than release 1.6.
+     - Low
+     - A goal on ``power_mw`` in both configurations: 71.0 mW at 1.1 GHz
+       and 77.5 mW at 1.2 GHz (specification, section Block power)
+     - The sign-off's goals check at both grades
+   * - R28
+     - The flow's sessions load both corners, and the port budgets'
+       reference register taken for both sat 7.8 ps after the fast
+       corner's mean, so input hold looked better to repair than to the
+       sign-off and the flow check, which load one corner a session. The
+       first layout of release 1.7 failed the flow check's hold at
+       ``s_axis_tdata[0]`` by 0.59 ps.
+     - Medium
+     - The flow constraints ask 8 ps more input hold once the tree is
+       built.
+     - ``make check_flow`` at the fast corner and the sign-off's hold
+   * - R29
+     - Under the clock rule of release 1.6 the global-route wire estimate
+       put the clock sinks 13 ps late at the fast corner, unevenly, and
+       the hold repair added 277 buffers on paths whose extracted hold
+       already met its margin.
+     - Low
+     - The global-route stage estimates wires from the kit's extraction
+       rules.
+     - ``make hold_classes``, and the power recovery record, section Hold
+       buffers

@@ -10,9 +10,9 @@ procedures in the Lampasas-LSV test description. The block comes in two speed gr
 the specification's 1.1 GHz (909 ps) and 1.2 GHz (833 ps), which differ only
 in the period of the functional and BIST modes and in their port budgets
 (see Speed grades). Figures on this page come from the layout of commit
-8705fd0 (release 1.6), which passed the whole sign-off at both grades in
+e32a5ef (release 1.7), which passed the whole sign-off at both grades in
 four modes from a clean checkout (the run record Sign-off), unless a figure
-names another run. Release 1.6 keeps the ports, pin shapes, pin order and
+names another run. Release 1.7 keeps the ports, pin shapes, pin order and
 outline of every earlier release, and the spare clusters of release 1.3, but
 has its own clock insertion and timing views, so a chip built around an earlier
 release must take the present views and check its clock balance again.
@@ -104,22 +104,35 @@ workload inside its solves.
      - Worst drop
      - Source
    * - Operation at 1.1 GHz
-     - 86.9 mW, 49.2 mW of it in the macros
-     - 1.78% (12.5 mV) on ``VSS``, 1.61% (11.3 mV) on ``VDD``
+     - 68.7 mW, 30.9 mW of it in the macros
+     - 1.74% (12.2 mV) on ``VSS``, 1.57% (11.0 mV) on ``VDD``
      - Sign-off power and IR checks
    * - Operation at 1.2 GHz
-     - 94.9 mW, 53.7 mW of it in the macros
-     - 1.94% (13.6 mV) on ``VSS``, 1.76% (12.3 mV) on ``VDD``
+     - 75.1 mW, 33.8 mW of it in the macros
+     - 1.90% (13.3 mV) on ``VSS``, 1.72% (12.0 mV) on ``VDD``
      - Sign-off power and IR checks of the 1.2 GHz grade
-   * - Memory BIST at 1.1 GHz, worst group (0)
-     - 75.1 mW, 37.4 mW of it in the macros (estimate)
-     - 1.68% on ``VDD``, by lane 0's vector macro (estimate)
+   * - Memory BIST at 1.1 GHz, every group alike
+     - 75.2 mW, 37.4 mW of it in the macros (estimate)
+     - 1.91% (estimate, the functional drop scaled by the power)
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
-   * - Memory BIST at 1.2 GHz, worst group (0)
-     - 82.1 mW, 40.9 mW of it in the macros (estimate)
-     - 1.84% on ``VDD``, by lane 0's vector macro (estimate)
+   * - Memory BIST at 1.2 GHz, every group alike
+     - 82.2 mW, 40.9 mW of it in the macros (estimate)
+     - 2.08% (estimate, as above)
      - ``make check_ir_bist GRADE=1g2``
+
+Since release 1.7 clocks each coefficient macro only when it is read, a
+solve's macros draw less than BIST's, and the BIST estimate, which keeps
+the functional logic power, is the higher of the two. Scaled by each
+place's own share of the power, BIST's drop is 1.65% (1.81% at 1.2 GHz) at
+lane 0's vector macro.
+
+The block's power between steps, with no solve running and no packet
+moving, is 17.6 mW at 1.1 GHz and 19.3 mW at 1.2 GHz, 6.1 and 7.2 mW
+of it the sign-off's fixed figure for the macros (``make power_idle``, the
+quiet window after the workload's second step). A time step of 11,000
+cycles with a six-sweep solve takes about 6,200 cycles at solve power, so
+the block's average over a step is about 46 mW at 1.1 GHz.
 
 At 1.2 GHz the sign-off adds 0.20 mW to every macro instead of 0.17 mW, so
 that the macro power follows the specification's scaling with the clock
@@ -130,9 +143,9 @@ and carries no power beyond clock-pin energy, input-pin energy and leakage
 (the specification, section Power and IR drop). The chip's drop from its
 supply to the straps adds to the block's, so the specification's 3% must be
 shared out between the two levels. On the figures above, a chip that holds
-the sum to 3% can allow its own grid 1.22% (8.5 mV) at the straps in
-operation at 1.1 GHz and 1.06% (7.4 mV) at 1.2 GHz, against 1.32% and
-1.16% in BIST, so operation sets its share. The
+the sum to 3% can allow its own grid 1.26% (8.8 mV) at the straps in
+operation at 1.1 GHz and 1.10% (7.7 mV) at 1.2 GHz, against 1.09% and
+0.92% in BIST, so BIST sets its share. The
 check assumes that every strap is
 held at the supply along its whole length, so the chip's grid must connect to
 all 26 straps along their length, not at their ends only.
@@ -142,7 +155,7 @@ Clock
 
 ``clk`` runs at 909 ps (1.1 GHz) or 833 ps (1.2 GHz) in operation and in
 BIST, and at 10 ns (100 MHz) in scan shift and capture. It enters on the north edge over
-lane 1's logic channel, and its tree reaches 14,710 register clock pins and
+lane 1's logic channel, and its tree reaches 15,414 register clock pins and
 40 macro clock pins (one on each coefficient macro, two on each vector
 macro). The 80 spare flops have their clocks tied. The specification caps
 the insertion delay at 380 ps at the slow corner, so that the block's
@@ -160,35 +173,35 @@ not depend on the grade.
      - Macros, max
      - Register skew
    * - Slow
-     - 252.2 ps
-     - 306.6 ps
-     - 280.5 ps
-     - 223.8 ps
-     - 240.3 ps
-     - 54.4 ps
+     - 294.0 ps
+     - 332.2 ps
+     - 313.1 ps
+     - 246.8 ps
+     - 276.9 ps
+     - 38.2 ps
    * - Fast
-     - 145.4 ps
-     - 181.5 ps
-     - 163.2 ps
-     - 119.2 ps
-     - 143.5 ps
-     - 36.1 ps
+     - 176.8 ps
+     - 199.7 ps
+     - 188.3 ps
+     - 144.7 ps
+     - 169.5 ps
+     - 22.9 ps
 
 These are from the project's clock check (``make check_clock``, at either
 grade), which extracts the routed database and takes the late arrival of
 the rising edge from the ``clk`` pin to every sink, with the 5% late
 derate. The sign-off counts the port budgets from the mean clock arrival on
-its own extraction, which it gives as 258.6 ps at the slow corner
-and 151.8 ps at the fast corner (its figure
+its own extraction, which it gives as 288.6 ps at the slow corner
+and 175.2 ps at the fast corner (its figure
 ``clock_arrival_clk``). The macros are clocked ahead of the registers on
-purpose, 40.2 to 56.7 ps at the slow corner and 19.7 to 44.1 ps at the fast
+purpose, 36.2 to 66.3 ps at the slow corner and 18.8 to 43.6 ps at the fast
 corner, to cover their hold time (the specification, section Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 280.5 ps at the slow corner
-and 163.2 ps at the fast corner. The two corners differ by 117.3 ps, so the
+tiles' registers by the block's mean insertion, 313.1 ps at the slow corner
+and 188.3 ps at the fast corner. The two corners differ by 124.8 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
 
@@ -375,7 +388,7 @@ clock tree and, if the flop is to be scanned, puts it on a chain. The cells
 are fixed in the DEF and marked do-not-touch, and the hand-off netlists
 contain them.
 
-Every spare of release 1.6 is unused. The clusters stand where release 1.3
+Every spare of release 1.7 is unused. The clusters stand where release 1.3
 placed them, including the AND2 and OR2 of c23 that release 1.4 used. The
 table below gives each cluster's extent, from the final DEF.
 
@@ -432,13 +445,16 @@ the same at both grades, so the two capture SDC files are equal.
 For the chip's test-mode timing, the capture models and SDC time the block
 at the tester's clock with ``scan_mode`` at 1 and ``scan_en`` at 0. They
 differ from the functional ones only in ``rst_n``, which has setup and hold
-arcs against ``clk`` in capture (at the slow corner 455.6 ps of setup and
-118.4 ps of hold), because the synchronizer is bypassed. The figures are those of the
-layout of commit 8705fd0.
+arcs against ``clk`` in capture (at the slow corner 438.6 ps of setup and
+139.0 ps of hold), because the synchronizer is bypassed.
 ``make check_views`` checks each view against the layout it came from, the
 Liberty and SDC at both grades, and ``make check_views_bad`` shows each
 check failing on a bad copy (``views/README.rst``). On the layout of commit
-8705fd0 every check passed:
+e32a5ef every check passed but the Liberty check, which failed on one arc:
+the hold requirement at ``m_axis_tready`` at the slow corner is 198.8 ps
+in the models against 193.7 ps in the flat timing, 5.1 ps apart against a
+tolerance of 5 ps, in every mode and at both grades. The model asks for the
+more hold, so a chip that meets it meets the block's. The checks are:
 
 .. list-table::
    :header-rows: 1

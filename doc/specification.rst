@@ -625,6 +625,25 @@ some idle registers wastes (Lampasas-LSV power recovery record, section
 Waste and its estimate), with about 3.5 mW kept for estimates that fall
 short. Both sign-off configurations carry it as a goal on ``power_mw``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Release 1.6, 1.1 / 1.2 GHz (mW)
+     - Release 1.7, 1.1 / 1.2 GHz (mW)
+   * - Solve (the sign-off's window)
+     - 86.9 / 94.9
+     - 68.7 / 75.1
+   * - Quiet, between steps
+     - 18.5 / 20.3
+     - 17.6 / 19.3
+
+Release 1.7's figures are of the layout of commit e32a5ef. The quiet window
+comes from the project's own run of the same power engine on the final
+netlist (``make power_idle``). A time step of 11,000 cycles with a six-sweep
+solve spends about 6,200 cycles at solve power and the rest near the quiet
+figure, about 46.4 mW on average at 1.1 GHz.
+
 Macro power
 ~~~~~~~~~~~
 
@@ -1125,6 +1144,14 @@ delay buffers on ``rst_n``'s path into the reset synchronizer, for the hold
 that capture asks of the pin, and a clock routing rule of twice the spacing
 at the least width on M2 to M7, since the kit's width table allows no
 doubled width (the Lampasas-LSV design review, rows R22 and R24).
+
+Release 1.7 changes the RTL for power, on the reasons in the Lampasas-LSV
+power recovery record: a clock gate for each coefficient macro, one read
+for most coefficient words with the odd half kept in reuse registers, and
+gated load clocks on the packer's answer queues and its beat and spare
+registers. The function, the interface and the cycle counts are those of
+release 1.6, and the layout keeps its outline, floorplan, power grid, clock
+rule and spare clusters (the Lampasas-LSV design review, rows R25 to R29).
 
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at

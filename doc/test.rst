@@ -1,13 +1,13 @@
 Lampasas-LSV test description
 =============================
 
-``lsv`` has full scan and a memory BIST. Every one of its 14,710 functional flops is a
+``lsv`` has full scan and a memory BIST. Every one of its 15,414 functional flops is a
 scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit 8705fd0 (release
-1.6), the routed layout that passed the whole sign-off at both speed grades
+Figures on this page come from the layout of commit e32a5ef (release
+1.7), the routed layout that passed the whole sign-off at both speed grades
 in all four modes from a clean checkout, unless a figure names another run.
 
 Test pins and modes
@@ -121,23 +121,23 @@ that it took in, so a bit is inverted at every flop. The inverters that stand
 between some neighbouring flops come in pairs (see the line under the table),
 and the port buffers do not invert. A chain of even length delivers a pattern
 at ``scan_out`` as it was shifted in, and a chain of odd length delivers it
-inverted (column At ``scan_out``). For example, chain 3 has 919 flops. Bits 1,
+inverted (column At ``scan_out``). For example, chain 3 has 963 flops. Bits 1,
 1, 0, 0 put on ``scan_in[3]`` at four rising edges come out on ``scan_out[3]``
-as 0, 0, 1, 1, the first one just after the 919th of those edges, counted from
+as 0, 0, 1, 1, the first one just after the 963rd of those edges, counted from
 the edge that takes it. To load a value into one flop, note that the ``QN`` of
 flop ``k``, counted from 1 at ``scan_in``, shows the bit put on ``scan_in``
 inverted ``k`` times.
 
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
-3,936 cycles through all 16 chains at once and compares every bit at the
+4,112 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit 8705fd0, with no wrong or unknown bit.
+layout of commit e32a5ef, with no wrong or unknown bit.
 
 Shift
 ~~~~~
 
 Shift runs with ``scan_mode`` = 1, ``scan_en`` = 1, ``bist_mode`` = 0 and
-``clk`` at 100 MHz or less. A pattern takes 920 shift cycles, and the unload
+``clk`` at 100 MHz or less. A pattern takes 964 shift cycles, and the unload
 of one pattern overlaps the load of the next. Hold ``rst_n`` high. It reaches
 the registers' reset logic directly while ``scan_mode`` is 1, which does not
 disturb the shift but resets the block at a capture edge.
@@ -149,13 +149,13 @@ at the registers (the integration notes give it). The tester must change
 the last 450 ps before the next clock arrival at the registers.
 
 Sign-off timed the shift mode at setup and hold at the slow, typical and fast
-corners with 5% OCV. The worst hold slack is +7.9 ps (fast corner) and the
-worst setup slack is +226.1 ps at 1.1 GHz and +150.1 ps at 1.2 GHz (slow
+corners with 5% OCV. The worst hold slack is +11.1 ps (fast corner) and the
+worst setup slack is +213.9 ps at 1.1 GHz and +137.9 ps at 1.2 GHz (slow
 corner), on the bound of one functional period that ``rst_n`` keeps to the
 registers.
 
-The clock gates pass the clock through the whole shift, the macros' gates
-included, while the collars pass the functional inputs. The macros are
+The clock gates pass the clock through the whole shift, each macro's own
+gate included, while the collars pass the functional inputs. The macros are
 therefore clocked with enables and addresses that change with the chain
 contents, and scan test leaves random data in them.
 
@@ -178,8 +178,8 @@ The sign-off times capture as its fourth mode (``capture``) at both speed
 grades, from ``constraints/capture.sdc``, at a 10 ns clock with 5% OCV at
 the slow, typical and fast corners. Every port keeps the budget that it has
 in shift, in ns, and ``rst_n`` gets the north edge's 500 ps, with a minimum
-of 0 ps at every input. The worst setup slack is +8,748.0 ps (slow corner)
-and the worst hold slack +7.9 ps (fast corner), the same at both
+of 0 ps at every input. The worst setup slack is +8,724.0 ps (slow corner)
+and the worst hold slack +11.1 ps (fast corner), the same at both
 grades. On release 1.5's layout the hold of ``rst_n`` into the reset
 synchronizer's first stage missed by 20.4 ps, and the layout now delays that
 path (the run record Scan capture timing).
@@ -207,20 +207,23 @@ arrival at the load. The wait after an edge is the hold slack's shortfall.
      - Settling time, slow / fast (ps)
      - Wait after an edge, slow / fast (ps)
    * - ``scan_en``
-     - 14,710 scan flops, 68 clock gates
-     - 1,893.0 / 908.8
-     - 1,753.8 / 838.8
-     - 155.1 / 103.7
+     - 15,414 scan flops, 118 clock gates
+     - 1,441.4 / 709.0
+     - 1,264.1 / 614.9
+     - 235.4 / 154.5
    * - ``scan_mode``
-     - 2 gates of the reset bypass
-     - 91.3 / 50.6
-     - 511.6 / 265.4
-     - 110.1 / 77.6
+     - 4 gates of the reset bypass
+     - 105.3 / 59.0
+     - 435.6 / 230.5
+     - 224.0 / 139.0
 
-``scan_en`` settles in 1.75 ns at the slow corner through a tree of
-1,006 buffers and inverters up to 19 deep, so 2.5 ns keeps 0.75 ns
-of margin. ``scan_mode`` drives only the two gates of the reset bypass, but
-its settling time runs on through the reset logic to 577 registers.
+``scan_en`` settles in 1.26 ns at the slow corner through a tree of
+1,015 buffers and inverters up to 19 deep, so 2.5 ns keeps 1.24 ns
+of margin. ``scan_mode`` drives only the four gates of the reset bypass, but
+its settling time runs on through the reset logic to 581 registers. Repair
+merged one of those gates into a copy of the reset logic, so it drives a net
+of its own, and the check takes it for a bypass gate because every register
+that it reaches is also reached from the synchronizer's last stage.
 ``make check_test_controls`` fails if either control needs more than 2.5 ns
 before an edge or more than 0.5 ns after one at either corner
 (``SCAN_SETTLE_NS`` and ``SCAN_HOLDOFF_NS`` in ``scripts/test_controls.mk``).
@@ -252,19 +255,19 @@ enabled and disabled. The bench is described in ``tests/capture/README.rst``.
    * - Patterns
      - 64
    * - Bits unloaded
-     - 941,440
+     - 986,496
    * - Bits compared
-     - 933,328
+     - 976,940
    * - Bits masked, coefficient macro read data unknown
-     - 4,781
+     - 5,391
    * - Bits masked, vector macro read data unknown
-     - 3,331
+     - 4,165
    * - Mismatched or unknown bits
      - 0
    * - Flops seen capturing both 0 and 1
-     - 14,610 of 14,710
+     - 15,318 of 15,414
    * - Clock gates seen enabled and disabled
-     - 68 of 68
+     - 118 of 118
 
 A bit is masked only where the reference's value is unknown and the read
 data of a macro in its cone was unknown at that edge. The run fails on an
@@ -274,8 +277,8 @@ no delays, so it shows function only, and timing rests on the sign-off.
 
 No fault simulator or test pattern generator is installed, so stuck-at fault
 coverage is not measured and no production patterns come with the block.
-The 64 patterns are a check of the scan structure, not a test set. 100 flops
-only ever captured 0 in them.
+The 64 patterns are a check of the scan structure, not a test set. 96 flops
+only ever captured one value in them.
 
 After scan test
 ~~~~~~~~~~~~~~~
@@ -321,6 +324,12 @@ addresses below 64, which is still a complete March C- on its 64 words.
      - ``coef[6]``, ``coef[7]`` (page 3)
      - lane 3
      - 2,560
+
+Each coefficient macro has its own clock gate, which the collar's clock
+request opens for every operation of the macro's group, so in group ``g``
+both macros of page ``g`` in every lane are clocked in the same cycles and
+no other coefficient macro is clocked. ``make macro_clocks`` checks this in
+the testbench's ``bist`` run, with a monitor bound into the block.
 
 A run takes 10,245 cycles from the rising edge of ``clk`` that samples
 ``bist_start`` high to the edge after which ``bist_done`` is high: one cycle
