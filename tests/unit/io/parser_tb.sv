@@ -82,6 +82,10 @@ module parser_tb;
   int         solve_length;
   int         solve_left;
   int         strobes_accepted;
+  int         loads_owed;
+  int         owed_at_acceptance;
+  int         wait_cycles_seen;
+  int         longest_wait;
 
   assign strobe_accept = strobe & ~bist_mode & ~solving & step_ready & ~(page_write_active & (page_write_page == step_page));
   assign solve_running = solving | strobe_accept;
@@ -133,6 +137,7 @@ module parser_tb;
     expected_loads.delete();
     expected_configs.delete();
     reads_outstanding = 0;
+    loads_owed = 0;
   endtask
 
   function automatic void expect_voltages(int beat, logic [127:0] data);
@@ -342,6 +347,8 @@ module parser_tb;
         fail($sformatf("unexpected load %p", load));
       end else begin
         want = expected_loads.pop_front();
+        if (loads_owed > 0)
+          loads_owed--;
         if (load !== want)
           fail($sformatf("load %p, expected %p", load, want));
       end
@@ -385,6 +392,16 @@ module parser_tb;
     end
   endfunction
 
+  // Loads that the first sweep must wait for: every voltage quad and every word for the step's
+  // page still to be sent, and whatever is ahead of the last of them on the load bus
+  function automatic int step_loads_owed();
+    int owed = 0;
+    foreach (expected_loads[index])
+      if (expected_loads[index].kind || expected_loads[index].page == step_page)
+        owed = index + 1;
+    return owed;
+  endfunction
+
   // Stand-ins for the sequencer and the configuration block
   always @(posedge clk) begin
     if (reset) begin
@@ -404,12 +421,23 @@ module parser_tb;
         sweeping <= !step_queued;
         solving_page <= step_page;
         solve_left <= solve_length;
+        loads_owed = step_loads_owed();
+        owed_at_acceptance = loads_owed;
+        wait_cycles_seen = 0;
+        if (step_queued !== (loads_owed > 0))
+          fail($sformatf("step_queued %b at acceptance with %0d loads of the step to send", step_queued, loads_owed));
         if (step_page !== model_ready_page)
           fail($sformatf("solve on page %0d, the step data named page %0d", step_page, model_ready_page));
         if (!step_queued)
           check_voltages();
       end else if (solving && !sweeping) begin
-        if (!step_loading) begin
+        if (step_loading !== (loads_owed > 0))
+          fail($sformatf("step_loading %b with %0d loads of the step to send", step_loading, loads_owed));
+        if (step_loading) begin
+          wait_cycles_seen++;
+          if (wait_cycles_seen > longest_wait)
+            longest_wait = wait_cycles_seen;
+        end else begin
           sweeping <= 1'b1;
           check_voltages();
         end
@@ -819,6 +847,46 @@ module parser_tb;
     end
   endtask
 
+  // Entries of the step still queued at acceptance, from the first edge on which the strobe is
+  // accepted. The first sweep must wait for them, and for no more than six cycles.
+  task automatic expect_owed(int least_loads, int least_wait, string what);
+    if (owed_at_acceptance < least_loads)
+      fail($sformatf("bench: %s left %0d loads at acceptance, expected %0d or more", what, owed_at_acceptance, least_loads));
+    if (wait_cycles_seen < least_wait || wait_cycles_seen > 6)
+      fail($sformatf("%s: first sweep waited %0d cycles, expected %0d to 6", what, wait_cycles_seen, least_wait));
+  endtask
+
+  task automatic run_queued();
+    solve_length = 40;
+
+    // last voltage quad
+    send_step(2'd1);
+    strobe_at_last(MODEL_STEP, 1, 1'b1, "one edge after the edge that takes the last step-data beat");
+    wait_solve_end();
+    expect_owed(1, 0, "step data");
+
+    // both words of the last beat of a write to the step's page
+    send_step(2'd0);
+    send_page(2'd0, 16, 1);
+    strobe_at_last(MODEL_PAGE, 1, 1'b1, "one edge after the edge that takes the last beat of a write to the step's page");
+    wait_solve_end();
+    expect_owed(2, 1, "write to the step's page");
+
+    // BIST mode in the last beats of a write to the step's page holds the queue, and three words
+    // are still to be sent at acceptance
+    send_step(2'd2);
+    drain();
+    send_page(2'd2, 32, 1);
+    while (!(model_state == MODEL_PAGE && model_left < 6))
+      @(negedge clk);
+    bist_mode = 1'b1;
+    wait_cycles(20);
+    bist_mode = 1'b0;
+    strobe_at_last(MODEL_PAGE, 1, 1'b1, "one edge after the edge that takes the last beat of a write held by BIST mode");
+    wait_solve_end();
+    expect_owed(3, 2, "write to the step's page held by BIST mode");
+  endtask
+
   task automatic run_random();
     int choice;
     logic accepted;
@@ -898,6 +966,9 @@ module parser_tb;
     model_errors = 0;
     seen_errors = 0;
     strobes_accepted = 0;
+    owed_at_acceptance = 0;
+    wait_cycles_seen = 0;
+    longest_wait = 0;
     last_page_beat = -10;
     model_ready_page = 2'd0;
     for (int row = 0; row < 64; row++) begin
@@ -914,12 +985,14 @@ module parser_tb;
       "errors": run_errors();
       "holds": run_holds();
       "edge": run_edge();
+      "queued": run_queued();
       "random": run_random();
       "reset": run_reset();
       default: fail({"unknown test ", test});
     endcase
     drain();
-    $display("parser %s: %0d cycles, %0d strobes accepted, %0d packet errors", test, cycle, strobes_accepted, seen_errors);
+    $display("parser %s: %0d cycles, %0d strobes accepted, %0d packet errors, first sweep waited up to %0d cycles", test, cycle,
+             strobes_accepted, seen_errors, longest_wait);
     if (failures == 0)
       $display("BENCH PASS");
     else

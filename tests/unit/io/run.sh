@@ -90,9 +90,19 @@ fault() {
   fi
 }
 
+# fault_after NAME SOURCE ANCHOR PATTERN REPLACEMENT: as fault, on the first PATTERN line after ANCHOR
+fault_after() {
+  copy="$out/faults/$1.sv"
+  sed "/$3/,/$4/ s/$4/$5/" "$2" > "$copy"
+  if [ "$(diff "$2" "$copy" | grep -c '^>')" -ne 1 ]; then
+    echo "FAIL fault $1 does not change exactly one line of $2"
+    failures=$((failures + 1))
+  fi
+}
+
 # Parser
 if build parser parser_tb rtl/lsv_parser.sv tests/unit/io/parser_tb.sv; then
-  for test in basic errors holds edge reset; do
+  for test in basic errors holds edge queued reset; do
     run parser parser_tb pass +test=$test
   done
   for seed in 1 2 3 4; do
@@ -128,16 +138,30 @@ fi
 fault parser_loading rtl/lsv_parser.sv 'step_loading = 1'"'"'b1;' 'step_loading = 1'"'"'b0;'
 if build parser_loading parser_tb "$out/faults/parser_loading.sv" tests/unit/io/parser_tb.sv; then
   run parser_loading parser_tb fail +test=edge
+  run parser_loading parser_tb fail +test=queued
 fi
 
 fault parser_accepted_mark rtl/lsv_parser.sv 'queue_accepted\[slot\] <= queue_valid\[slot\];' 'queue_accepted[slot] <= 1'"'"'b0;'
 if build parser_accepted_mark parser_tb "$out/faults/parser_accepted_mark.sv" tests/unit/io/parser_tb.sv; then
   run parser_accepted_mark parser_tb fail +test=edge
+  run parser_accepted_mark parser_tb fail +test=queued
 fi
 
 fault parser_voltage_entry rtl/lsv_parser.sv '(queue_kind\[slot\] == ENTRY_VOLTAGE$' '(1'"'"'b0'
 if build parser_voltage_entry parser_tb "$out/faults/parser_voltage_entry.sv" tests/unit/io/parser_tb.sv; then
   run parser_voltage_entry parser_tb fail +test=edge
+  run parser_voltage_entry parser_tb fail +test=queued
+fi
+
+# The queued-entry marks broken as in the sign-off's mutant draw
+fault parser_loading_condition rtl/lsv_parser.sv 'if (queue_step_entry\[slot\] \&\& queue_accepted\[slot\]) begin' 'if (1'"'"'b0) begin'
+if build parser_loading_condition parser_tb "$out/faults/parser_loading_condition.sv" tests/unit/io/parser_tb.sv; then
+  run parser_loading_condition parser_tb fail +test=queued
+fi
+
+fault_after parser_accepted_push rtl/lsv_parser.sv 'logic queue_step_entry \[DEPTH\];' 'entry_push \&\& queue_write_slot == 2'"'"'(slot)' '1'"'"'b1'
+if build parser_accepted_push parser_tb "$out/faults/parser_accepted_push.sv" tests/unit/io/parser_tb.sv; then
+  run parser_accepted_push parser_tb fail +test=queued
 fi
 
 fault parser_page_edge rtl/lsv_parser.sv 'page_write_active = page_write_held | page_header_taken;' 'page_write_active = page_write_held;'
