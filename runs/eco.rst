@@ -265,3 +265,8 @@ tell these mutants apart. The parser's unit bench does, with the faults
 Equal signatures are no proof of equivalence, so the patch rests on the
 equivalence check of the final netlist and on the sign-off's ``equiv`` and
 ``rtl`` checks.
+
+On release 1.7's RTL the statement above does not hold for two of these
+mutants: a write to the step's page whose last words a ``bist_mode`` pulse
+keeps queued, with the strobe on the first edge after its last beat, lets
+them change the currents (the testbench notes, section Surviving mutants).
