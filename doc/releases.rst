@@ -5,6 +5,60 @@ Each release is described as its own commit holds it. Some files and make
 targets named below, such as the ECO inputs, the ECO targets and the
 sign-off configuration of release 1.4, stand only in that commit.
 
+Release 1.7
+-----------
+
+Release 1.7 cuts the block's power in the solve window by about a fifth,
+with the function, the interface, the cycle counts and the outline of
+release 1.6.
+
+- Each coefficient macro has its own clock gate, so a solve clocks only the
+  macro that holds the row being read and a page write only the macro that
+  it writes.
+- A lane reads each coefficient word once for its two columns in the
+  regular part of the column order and keeps the odd half in one of four
+  reuse registers, so a row reads its macro 33 or 35 times instead of 64.
+- The packer's answer queues and its beat and spare registers are clocked
+  only when they load. Gating the collars' BIST bus copies was tried and
+  taken out, since its small clock domains beside the macros added hold
+  buffers.
+- The global-route stage estimates wires from the kit's extraction rules,
+  which removes most of the hold buffers that release 1.6 had added for the
+  clock rule, and the flow asks 8 ps more input hold than the sign-off, for
+  the port reference that its two-corner sessions take.
+- Both configurations carry a goal on ``power_mw``, 71.0 mW at 1.1 GHz and
+  77.5 mW at 1.2 GHz. ``make macro_clocks`` checks the macros' clocks and
+  reads with a monitor bound into the RTL, and ``make power_breakdown`` and
+  ``make power_idle`` give the power by group and between steps.
+
+The power in the sign-off's solve window falls from 86.9 to 68.7 mW at
+1.1 GHz and from 94.9 to 75.1 mW at 1.2 GHz (20.9% at both), and between
+steps from 18.5 to 17.6 mW and from 20.3 to 19.3 mW. Setup is +79.1 ps at
+1.1 GHz and +39.5 ps at 1.2 GHz, against +91.6 and +53.3 ps in release 1.6,
+on input paths whose hold buffers delay their long paths too. Hold is
++11.1 ps (release 1.6 +7.9 ps), with 1,533 hold buffers (1,607). The
+cycle counts are release 1.6's, and the locked testbench passes, its
+listed miss aside. Nothing at the ports changes, so the interface
+description is unchanged.
+
+Release 1.7 is the layout of commit e32a5ef. Its clean-checkout ``make
+signoff`` at 8486ec4 ended SIGNOFF PASS at both grades in four modes, 28
+passed each with the lock check and the power goals, and every project
+check passed, the macro clock monitor, the power breakdown and the
+quiet-window power among them. In the same checkout ``make -k views
+check_views check_views_bad`` built every view and passed every check but
+one (below), and every bad copy failed. The release runs (``--release`` at
+e4e3806, which holds the record and changes no layout input) passed at both
+grades, 29 passed each with the record's 20 figures matching. CI on a fresh
+clone of 99e51ab passed all 34 parts in 32 min. The run records are
+power.rst, signoff.rst, handoff.rst and ci.rst under ``runs/``.
+
+The hand-off models' check fails on one arc, the hold requirement at
+``m_axis_tready`` at the slow corner, 5.1 ps over the flat timing against
+a tolerance of 5 ps (the router's timer, which writes the models, joins two
+inputs of one gate that carry the same signal). The model asks for the more
+hold.
+
 Release 1.6
 -----------
 

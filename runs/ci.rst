@@ -5,9 +5,10 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit 351b088 (release 1.6, the layout of 8705fd0 with records since)
-with an empty home folder, while the release runs of the sign-off and the
-views ran beside it on the same machine.
+of commit 99e51ab (release 1.7, the layout of e32a5ef with records since)
+with an empty home folder, while the project's checks of the release's
+clean-checkout sign-off and its release runs ran beside it on the same
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -19,19 +20,19 @@ views ran beside it on the same machine.
    * - ``bench``
      - sign-off lock, design and testbench runs
      - pass
-     - 48
+     - 62
    * - ``misses``
      - the listed miss ``bist_strobe_last`` on the RTL, failing with its recorded lines
      - pass
-     - 0
+     - 1
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 324
+     - 370
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 48
+     - 56
    * - ``xcheck``
      - four-state reset check
      - pass
@@ -39,23 +40,23 @@ views ran beside it on the same machine.
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
-     - 2
+     - 1
    * - ``copy_check_bad``
      - the checker in lane 2 set to expect the other copy, which must fail there
      - pass
-     - 0
+     - 1
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 194
+     - 250
    * - ``flow``
      - the whole flow through the GDS, synthesis and layout at the 1.2 GHz grade
      - pass
-     - 132
+     - 199
    * - ``check_floorplan``
      - floorplan and scan targets, utilization with the spares, and its two fault runs
      - pass
-     - 9
+     - 10
    * - ``check_spares_placed``
      - spare cells on the placed DEF
      - pass
@@ -63,27 +64,27 @@ views ran beside it on the same machine.
    * - ``check_spares_bad``
      - the spare check on three broken copies, which must fail
      - pass
-     - 10
+     - 13
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 200
+     - 224
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 154
+     - 174
    * - ``early@1g2``
      - sign-off early run on the placed DEF at the 1.2 GHz grade
      - pass
-     - 155
+     - 173
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 78
+     - 89
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
-     - 2
+     - 3
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
@@ -95,7 +96,7 @@ views ran beside it on the same machine.
    * - ``check_clock@1g2``
      - the clock check under the 1.2 GHz constraints
      - pass
-     - 8
+     - 9
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
@@ -103,7 +104,7 @@ views ran beside it on the same machine.
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
-     - 2
+     - 3
    * - ``check_vt_bad``
      - the same on a copy with the RVT cells swapped to SLVT, which must fail
      - pass
@@ -111,44 +112,55 @@ views ran beside it on the same machine.
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 9
+     - 12
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
-     - 20
+     - 22
    * - ``docs_bad``
      - pin, chain and spare table scripts on broken inputs, which must fail
      - pass
-     - 5
+     - 7
    * - ``check_test_controls``
      - settling time and wait after an edge of the ``scan_en`` and ``scan_mode`` trees at both corners
      - pass
-     - 8
+     - 9
    * - ``check_test_controls_bad``
      - the same with 1.0 ns allowed and with a wait of 0.1 ns, which must fail
      - pass
-     - 7
+     - 13
    * - ``check_clock_rule``
      - the clock nets against their routing rule on the final DEF
      - pass
-     - 20
+     - 23
    * - ``check_clock_rule_bad``
      - the same on four broken copies, which must fail
      - pass
-     - 87
+     - 95
    * - ``capture_sim``
      - scan capture simulation of 64 patterns on the final netlist
      - pass
-     - 23
+     - 31
    * - ``capture_sim_bad``
      - the same with one expected bit flipped and on a netlist with one data input cut, which must fail
      - pass
-     - 43
+     - 54
+   * - ``macro_clocks``
+     - the coefficient macro clock monitor on the workload and bist runs
+     - pass
+     - 2
+   * - ``macro_clocks_bad``
+     - the monitor on two bad copies of the lane (page pair on one gate, no word reuse), each failing
+     - pass
+     - 3
 
-The whole run took 26 min 58 s, and the closing line was ``32 passed, 0
-failed``. A second run, on a fresh clone of e1e9a25 (documents and records
-since), also ended ``32 passed, 0 failed``, in 27 min 8 s. Release 1.6 added the six parts of the capture simulation, the
-test-control check and the clock rule check, each with its bad input.
+The whole run took 32 min 19 s, and the closing line was ``34 passed, 0
+failed``. Release 1.7 added the macro clock monitor and its bad copies.
+
+Release 1.6's runs, on fresh clones of 351b088 and e1e9a25, ended ``32
+passed, 0 failed`` in 26 min 58 s and 27 min 8 s. Release 1.6 added the six
+parts of the capture simulation, the test-control check and the clock rule
+check, each with its bad input.
 
 Release 1.5's runs, on fresh clones of e1115b4 and 6f48282, ended ``26
 passed, 0 failed`` in 23 min 4 s and 22 min 26 s. Release 1.5 dropped release 1.4's ECO parts (``eco_fails_base``,
@@ -181,9 +193,9 @@ route as ``eco_drc.rpt``.
 The flow check (``scripts/check_flow.tcl``) reads the routed DEF in
 OpenROAD at each corner. It found every endpoint constrained, the first
 reset synchronizer flop being timed by the reset pin's ``set_max_delay``
-alone, all 36 macros placed, every supply pin connected, all 69,407 signal
-nets of release 1.6's layout routed and no router violation, with a routed
-setup slack of +82.19 ps at the slow corner and a hold slack of +7.91 ps at
+alone, all 36 macros placed, every supply pin connected, all 70,614 signal
+nets of release 1.7's layout routed and no router violation, with a routed
+setup slack of +85.51 ps at the slow corner and a hold slack of +11.07 ps at
 the fast corner under the 1.1 GHz constraints. On the
 copy of the placed DEF with one coefficient macro moved to the die origin
 the check failed, as it must (``FAIL macro ... lies outside the core``).

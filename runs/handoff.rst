@@ -3,8 +3,8 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-8705fd0 (release 1.6, one layout for the 1.1 and 1.2 GHz grades), built by
-``make signoff`` from a clean checkout of 1974a2d (signoff.rst).
+e32a5ef (release 1.7, one layout for the 1.1 and 1.2 GHz grades), built by
+``make signoff`` from a clean checkout of 8486ec4 (signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
@@ -44,15 +44,15 @@ comparing every bit at ``scan_out``:
 .. code-block:: text
 
    chain length listed   output checked wrong unknown
-       0    919    919 inverted    3017     0       0
-       1    919    919 inverted    3017     0       0
+       0    963    963 inverted    3149     0       0
+       1    963    963 inverted    3149     0       0
      ...
-   lengths 919 to 920, 14710 flops on chains, 14710 scan flops in the netlist beside 80 spare flops
-   scan_flush: passed, 16 chains, 3936 shift cycles, seed 1
+   lengths 963 to 964, 15414 flops on chains, 15414 scan flops in the netlist beside 80 spare flops
+   scan_flush: passed, 16 chains, 4112 shift cycles, seed 1
 
 ``make scan_flush_broken`` failed as it must on a copy with one scan input
-tied high (chain 7, 1,499 wrong bits) and on one with two neighbouring scan
-inputs swapped (chain 3, 918 flops shifted for 919 listed).
+tied high (chain 7, 1,563 wrong bits) and on one with two neighbouring scan
+inputs swapped (chain 3, 962 flops shifted for 963 listed).
 
 Memory collars on the final netlist
 -----------------------------------
@@ -82,28 +82,28 @@ clocked once (the test description, section Capture):
 
 .. code-block:: text
 
-   patterns                   64 (zeros 1, ones 1, reset 4, random 58, of which 33 picked for the clock gates)
-   unloaded bits              941440
-     compared                 933328, of which 10576 behind macro read data
-     masked, coefficient RAM read data unknown        4781
-     masked, vector register file read data unknown   3331
+   patterns                   64 (zeros 1, ones 1, reset 4, random 58, of which 34 picked for the clock gates)
+   unloaded bits              986496
+     compared                 976940, of which 41900 behind macro read data
+     masked, coefficient RAM read data unknown        5391
+     masked, vector register file read data unknown   4165
      mismatched               0, unknown where known 0
-   flops seen 0 and 1         14610 of 14710
-   clock gates                68 of 68 seen enabled and disabled
-   capture_sim: passed, 64 patterns, 933328 bits compared, seed 1
+   flops seen 0 and 1         15318 of 15414
+   clock gates                118 of 118 seen enabled and disabled
+   capture_sim: passed, 64 patterns, 976940 bits compared, seed 1
 
 ``make capture_sim_bad`` failed as it must with one expected bit flipped (1
-mismatched bit) and on a copy with one flop's data input tied low (33
-mismatched bits at that flop). The test controls' trees, measured by ``make
+mismatched bit) and on a copy with one flop's data input tied low (1
+mismatched bit at that flop). The test controls' trees, measured by ``make
 check_test_controls`` on the same layout:
 
 .. code-block:: text
 
    control    corner loads                                    latest earliest   settle     hold
-   scan_en    slow   14710 scan flop SE, 68 clock gate SE     1893.0    142.3   1753.8   -155.1
-   scan_mode  slow   2 reset bypass                             91.3     71.9    511.6   -110.1
-   scan_en    fast   14710 scan flop SE, 68 clock gate SE      908.8     73.3    838.8   -103.7
-   scan_mode  fast   2 reset bypass                             50.6     40.8    265.4    -77.6
+   scan_en    slow   15414 scan flop SE, 118 clock gate SE    1441.4     93.5   1264.1   -235.4
+   scan_mode  slow   4 reset bypass                            105.3     38.9    435.6   -224.0
+   scan_en    fast   15414 scan flop SE, 118 clock gate SE     709.0     51.6    614.9   -154.5
+   scan_mode  fast   4 reset bypass                             59.0     24.6    230.5   -139.0
    times in ps, settle against the 10000 ps period, allowance 2.5 ns, hold-off 0.5 ns
 
 Not shown here
@@ -112,6 +112,7 @@ Not shown here
 Stuck-at fault coverage is not measured, since no fault simulator is
 installed. The capture simulation has no delays, so capture timing rests on
 the sign-off's ``capture`` mode. The BIST IR drop estimate (``make
-check_ir_bist``) gives 1.68% on this layout (signoff.rst). The 80 spare flops
+check_ir_bist``) gives 1.91% at 1.1 GHz and 2.08% at 1.2 GHz on this layout
+(signoff.rst). The 80 spare flops
 are on no chain and their clocks are tied, so neither the scan simulations
 nor the BIST runs exercise them.

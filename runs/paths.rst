@@ -106,7 +106,10 @@ slow corner (``u_parser.beat_data[0]`` to ``u_config.overrun_count[30]``),
 all three modes (``strobe`` to ``u_config.overrun_count[0]``). The sessions
 time setup only at the slow corner and hold only at the fast one; the
 sign-off's slack check covers the rest. The whole design's figures are as in
-release 1.3. Since release 1.5, ``paths-excerpts.rst`` holds release 1.5's 1.1 GHz excerpts.
+release 1.3. The excerpts in ``paths-excerpts.rst`` and ``paths-1g2-excerpts.rst``
+are now those of release 1.7 (layout of e32a5ef), where the worst paths run
+from ``m_axis_tready`` and ``s_axis_tdata`` (+79.1 ps and +82.0 ps at
+1.1 GHz) and the coefficient read keeps +259.2 ps.
 
 ``make worst_paths`` runs ``scripts/worst_paths.tcl`` in OpenROAD, whose
 timer gives the sign-off's slacks on the same inputs, once for each corner and

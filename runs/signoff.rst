@@ -124,6 +124,80 @@ out, so the port buffers are now held.
 Last run
 --------
 
+Layout of commit e32a5ef (release 1.7, the power recovery: a clock gate for
+each coefficient macro, one read for most coefficient words, gated packer
+registers), built by ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a
+clean checkout of 8486ec4 in the project's tree, with ``build/`` empty. The
+make ran the two grades' sign-offs side by side, each in four modes:
+
+.. code-block:: text
+
+   lsv (1.1 GHz):
+   PASS  lock, size, placement, structure, design, equiv, lvs, grid, crossings, rtl
+   PASS  bench (15 of 15), electrical (25 of 25), parasitics, slack (72 of 72),
+         corners (17 of 17), power, coverage, routing, ir, macros
+   PASS  constrained (33 of 33), clocks (20 of 20), exceptions, sdc (38 of 38),
+         gatesim (24 of 24), drc (3 of 3), mutants, goals (5 of 5)
+   SIGNOFF PASS lsv: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+   lsv-1g2 (1.2 GHz): the same checks
+   SIGNOFF PASS lsv-1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Setup slack, worst mode and corner
+     - +79.1 ps
+     - +39.5 ps
+   * - Hold slack, worst mode and corner
+     - +11.1 ps
+     - +11.1 ps
+   * - Scan capture, setup (slow) and hold (fast)
+     - +8,724.0 ps, +11.1 ps
+     - the same
+   * - Power, functional workload (goal)
+     - 68.7 mW, macros 30.9 mW (at most 71.0 mW)
+     - 75.1 mW, macros 33.8 mW (at most 77.5 mW)
+   * - Static IR drop, functional
+     - 1.74% (12.2 mV on VSS)
+     - 1.90% (13.3 mV on VSS)
+   * - Static IR drop, BIST, project check
+     - 1.91% at worst
+     - 2.08% at worst
+   * - Wire length
+     - 657,640 um
+     - the same
+   * - Sign-off drc
+     - pass, 64,620 stock markers
+     - the same
+   * - Mutants caught
+     - 93.3% of all, 85.0% in control logic
+     - the same
+
+The record check wrote the 18 figures of each name to ``runs/signoff.csv``.
+The checkout stood beside the locked files, so the lock check ran and
+passed, and the goals check judged the new power goals with the outline's.
+The project's own checks ran in the same ``make signoff`` and passed, each
+with its bad input failing as it must, the new ones among them: the macro
+clock monitor (no coefficient macro edge without an access, 33 and 35
+reads a row), the power breakdown (groups adding up to the report's
+figure) and the quiet-window power (17.6 and 19.3 mW). In the same checkout
+``make -k views check_views check_views_bad`` built every view and passed
+every check but ``check_view_liberty``, which failed on the hold arc at
+``m_axis_tready`` at the slow corner (model 198.8 ps, flat 193.7 ps), and
+saw every bad copy fail (``views/README.rst``). A clone of commit e4e3806,
+which changes no layout input since e32a5ef and holds the recorded figures,
+with that layout copied in, then ran ``signoff run --release`` on both
+configurations side by side: SIGNOFF PASS at each grade, 29 passed, the
+lock check and the record's 20 figures among them.
+
+Release 1.6
+-----------
+
 Layout of commit 8705fd0 (release 1.6, release 1.5's RTL with the capture
 hold fix and the clock rule of twice the spacing), built by ``make signoff
 SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout of 1974a2d in the
