@@ -200,6 +200,16 @@ reached does not give.
      - 45 edges over the reduced capacity, none over real tracks
      - router 0
      - 33,344
+   * - Release 1.7, a clock gate for each coefficient macro, word reuse,
+       gated packer registers, wire estimates from the extraction rules,
+       e32a5ef (power.rst, signoff.rst); slacks at 833 ps
+     - GDS, whole sign-off at both grades in four modes
+     - +39.20
+     - 0
+     - +9.47
+     - 57 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,661
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its
