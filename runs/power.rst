@@ -309,6 +309,14 @@ instead of 456 or 512:
      - 6,016 / 376
      - 6,016 / 376
 
+In the final DEF each macro's gate, an ``ICGx5`` after the clock stage,
+stands 1.8 to 14.7 um (8.7 um on average, Manhattan distance from the
+gate's origin to the centre of the macro's clock pin) from the pin that it
+drives, measured once with a short script on the DEF; no project check
+holds this. The macro clock lead is 36.2 to 66.3 ps at the slow corner
+against its design figure of 50 ps (``make check_clock``), and insertion
+246.8 to 332.2 ps against the 380 ps cap.
+
 Estimate against measurement
 ----------------------------
 
