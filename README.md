@@ -88,8 +88,9 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
   at `m_axis_tready` at the slow corner, 5.1 ps over the flat timing against
   a tolerance of 5.0 ps, in every mode and at both grades: the data pass an
   `AO32` with two inputs on one net, which the router's timer, that writes
-  the models, joins (`views/README.rst`). The model asks for the more hold.
-  Every other view check passes.
+  the models, joins (`views/README.rst`, and the project's row in
+  `signoff/pending`). The model asks for the more hold. Every other view
+  check passes.
 - The sign-off neither names nor times the spare cells, so the project's
   spare check alone holds them.
 - The sign-off does not judge the clock rule's wider spacing, which the
