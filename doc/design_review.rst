@@ -341,7 +341,8 @@ Runs are named after the testbench's ``test`` argument.
      - Four reuse registers a lane keep the odd half for the next group.
        The odd column's half is taken a cycle ahead of the capture, into a
        register that joins the page select's OR. A row reads its macro 33
-       or 35 times instead of 64, and two words a row pair are read twice
+       or 35 times instead of 64, so one word of an even row and three of
+       an odd row are read twice
        (specification, section Coefficient reads).
      - ``make macro_clocks``, which checks every solve row's reads against
        the column order and fails on a copy of the lane without reuse; the

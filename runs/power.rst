@@ -374,7 +374,8 @@ What limits further recovery
   than 1% of cycles, 3.06 mW at the clock pins, the largest now 32-bit
   registers of 0.04 mW each and ``m_axis_tdata``, 0.16 mW, whose load
   enable comes from ``m_axis_tready``.
-- Two extra reads in every pair of rows, 0.37 mW, and the reuse logic's
+- Two extra reads a row on average (one in an even local row, three in an
+  odd one), 0.37 mW, and the reuse logic's
   0.56 mW.
 
 Idle power

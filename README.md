@@ -115,7 +115,8 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
 - Most scan-in hop hold buffers (537 of 1,533) sit between clock-gate
   domains. A chain order that crosses from a later domain into an earlier
   one was not tried.
-- Two coefficient words a row pair are read twice (0.37 mW).
+- Two coefficient words a row on average are read twice, one in an even
+  local row and three in an odd one (0.37 mW).
 - The macro clock lead ranges from 36.2 ps to 66.3 ps at the slow corner
   around its design figure of 50 ps. Three macros stay under the flow's
   40 ps (36.2 to 38.6 ps), since the tree levels that their gates can hang
