@@ -155,7 +155,10 @@ machine.
      - 3
 
 The whole run took 32 min 19 s, and the closing line was ``34 passed, 0
-failed``. Release 1.7 added the macro clock monitor and its bad copies.
+failed``. A second run, on a fresh clone of dcbf9dc (records and the
+pending list's row for the view arc since), also ended ``34 passed, 0
+failed``, in 31 min 15 s. Release 1.7 added the macro clock monitor and its
+bad copies.
 
 Release 1.6's runs, on fresh clones of 351b088 and e1e9a25, ended ``32
 passed, 0 failed`` in 26 min 58 s and 27 min 8 s. Release 1.6 added the six
