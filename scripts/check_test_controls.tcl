@@ -1,4 +1,4 @@
-# Settling time and hold of the scan_en and scan_mode trees at one corner
+# Settling time, hold and shape of the scan_en, scan_mode and bist_mode trees at one corner
 source [file join [file dirname [info script]] .. flow route_settings.tcl]
 
 set failures 0
@@ -17,7 +17,7 @@ proc finish {} {
 }
 
 # Inputs
-foreach name {CHECK_ODB CHECK_CORNER CHECK_SDC SCAN_SETTLE_NS SCAN_HOLDOFF_NS} {
+foreach name {CHECK_ODB CHECK_CORNER CHECK_SDC SCAN_SETTLE_NS SCAN_HOLDOFF_NS CHECK_DEPTH_MAX CHECK_INVERTERS_MAX} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
     finish
@@ -50,6 +50,14 @@ if {![string is double -strict $holdoff_ns] || $holdoff_ns < 0} {
   finish
 }
 set holdoff [expr {$holdoff_ns * 1000.0}]
+set depth_max $::env(CHECK_DEPTH_MAX)
+set inverters_max $::env(CHECK_INVERTERS_MAX)
+foreach {title value} [list "depth limit" $depth_max "inverter limit" $inverters_max] {
+  if {![string is integer -strict $value] || $value < 0} {
+    fail "$title $value is no whole number of 0 or more"
+    finish
+  }
+}
 file mkdir $work_dir
 
 # One corner a session
@@ -102,14 +110,16 @@ if {$parasitics eq "extract"} {
 # clock pin. Each is released and given an input delay of 0 against clk at its
 # pin, so that a slack reads as the time left in the period after a change at
 # the clock edge.
-set controls {scan_en scan_mode}
+set controls {scan_en scan_mode bist_mode}
 foreach control $controls {
   if {[llength [get_ports -quiet $control]] != 1} {
     fail "no port $control"
     finish
   }
 }
-set control_ports [get_ports $controls]
+# bist_mode stays held until its own turn below, so that the collars keep
+# their functional inputs while the scan controls are timed.
+set control_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $control_ports
 unset_input_delay -clock clk $control_ports
 set_input_delay 0 -clock clk $control_ports
@@ -122,9 +132,12 @@ foreach pin [all_registers -edge_triggered -data_pins] { dict set register_data_
 # A load is the first pin past the control's buffers and inverters. The reset
 # bypass gates are known by the nets that they drive, which synthesis keeps
 # under their RTL names.
-set allowed_classes {scan_en {scan_flop clock_gate} scan_mode {reset_bypass}}
-set class_titles {scan_flop "scan flop SE" clock_gate "clock gate SE" reset_bypass "reset bypass"}
-proc load_class {pin} {
+# bist_mode selects the collars' inputs through gates that synthesis merged into
+# their logic, so its loads are counted as gates and not told apart.
+set allowed_classes {scan_en {scan_flop clock_gate} scan_mode {reset_bypass} bist_mode {gate}}
+set class_titles {scan_flop "scan flop SE" clock_gate "clock gate SE" reset_bypass "reset bypass" gate gates}
+proc load_class {control pin} {
+  if {$control eq "bist_mode"} { return gate }
   set cell [get_property $pin instance]
   set master [get_property $cell ref_name]
   set pin_name [get_property $pin lib_pin_name]
@@ -176,24 +189,42 @@ puts $table "control\tclass\tlatest_ps\tearliest_ps\tsetup_slack_ps\thold_slack_
 set rows {}
 
 foreach control $controls {
+  # bist_mode is released here, after the scan controls have been timed
+  if {$control eq "bist_mode"} {
+    set bist_port [get_ports bist_mode]
+    unset_case_analysis $bist_port
+    unset_input_delay -clock clk $bist_port
+    set_input_delay 0 -clock clk $bist_port
+  }
+
   # Tree walk
-  set net [get_nets -of_objects [get_ports $control]]
+  # Each buffer or inverter is one level below the one that drives it. An
+  # inverter is a complement stage when it is the only one on every path
+  # through it, and the logic needs the control's complement there. Any
+  # other inverter stands in for a buffer.
+  set port_net [get_nets -of_objects [get_ports $control]]
   set level 0
-  set tree_cells 0
   set loads {}
-  set nets [list $net]
+  set parent [dict create]
+  set inverting [dict create]
+  set level_cells [dict create]
+  set nets [list [list $port_net {}]]
   while {[llength $nets]} {
     incr level
     set next_nets {}
-    foreach net $nets {
+    foreach entry $nets {
+      lassign $entry net driver
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_property $pin instance]
         set lib_cell [get_lib_cells -of_objects $cell]
         if {[$lib_cell is_buffer] || [$lib_cell is_inverter]} {
-          incr tree_cells
+          set name [get_full_name $cell]
+          dict set parent $name $driver
+          dict set inverting $name [$lib_cell is_inverter]
+          dict lappend level_cells $level $cell
           foreach output [get_pins -of_objects $cell -filter "direction == output"] {
             set output_net [get_nets -quiet -of_objects $output]
-            if {[llength $output_net]} { lappend next_nets $output_net }
+            if {[llength $output_net]} { lappend next_nets [list $output_net $name] }
           }
         } else {
           lappend loads [list $pin $level]
@@ -201,6 +232,72 @@ foreach control $controls {
       }
     }
     set nets $next_nets
+  }
+  set tree_cells [dict size $parent]
+  set depth [expr {[tcl::mathfunc::max 0 {*}[lmap entry $loads { lindex $entry 1 }]] - 1}]
+
+  # Inverters by kind
+  set below [dict create]
+  dict for {name inverter} $inverting {
+    if {!$inverter} { continue }
+    for {set up [dict get $parent $name]} {$up ne ""} {set up [dict get $parent $up]} { dict set below $up 1 }
+  }
+  set complements 0
+  set stand_ins 0
+  dict for {name inverter} $inverting {
+    if {!$inverter} { continue }
+    set above 0
+    for {set up [dict get $parent $name]} {$up ne ""} {set up [dict get $parent $up]} {
+      incr above [dict get $inverting $up]
+    }
+    if {$above == 0 && ![dict exists $below $name]} { incr complements } else { incr stand_ins }
+  }
+
+  # Levels: cells, fanout, routed wire, latest arrival and worst slew at what they drive
+  set port_wire [[sta::sta_to_db_net $port_net] getWire]
+  set tree_wire [expr {$port_wire eq "NULL" ? 0 : [$port_wire getLength]}]
+  dict for {number cells} $level_cells {
+    set masters [dict create]
+    set fanouts {}
+    set wire 0
+    set latest_out {}
+    set worst_slew 0.0
+    foreach cell $cells {
+      dict incr masters [get_property $cell ref_name]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set net [get_nets -quiet -of_objects $output]
+      set driven [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
+      lappend fanouts [llength $driven]
+      if {[llength $net]} {
+        set db_wire [[sta::sta_to_db_net $net] getWire]
+        if {$db_wire ne "NULL"} { incr wire [$db_wire getLength] }
+      }
+      foreach property {arrival_max_rise arrival_max_fall} {
+        set value [timed $output $property]
+        if {$value ne "" && ($latest_out eq "" || $value > $latest_out)} { set latest_out $value }
+      }
+      foreach pin $driven {
+        foreach property {slew_max_rise slew_max_fall} {
+          set value [timed $pin $property]
+          if {$value ne "" && $value > $worst_slew} { set worst_slew $value }
+        }
+      }
+    }
+    incr tree_wire $wire
+    set type_text [join [lmap master [lsort [dict keys $masters]] { format "%s x%d" $master [dict get $masters $master] }] ", "]
+    set mean [expr {double([::tcl::mathop::+ {*}$fanouts]) / [llength $fanouts]}]
+    puts [format "level %-9s %2d: %4d cells, fanout %d to %d (mean %.1f), wire %.1f um, latest output %s ps, worst slew %s ps, %s" \
+        $control $number [llength $cells] [tcl::mathfunc::min {*}$fanouts] [tcl::mathfunc::max {*}$fanouts] $mean \
+        [expr {$wire / 1000.0}] [expr {$latest_out eq "" ? "untimed" : [ps $latest_out]}] [ps $worst_slew] $type_text]
+  }
+  set inverter_count [expr {$complements + $stand_ins}]
+  puts [format "shape %-9s %d cells, %d deep, %d inverters (%d complement, %d in place of buffers), %d loads, wire %.1f um" \
+      $control $tree_cells $depth $inverter_count $complements $stand_ins [llength $loads] [expr {$tree_wire / 1000.0}]]
+  if {$depth > $depth_max} {
+    fail "$control is $depth levels deep, over the limit of $depth_max"
+  }
+  if {$stand_ins > $inverters_max} {
+    fail "$control has $stand_ins inverters in place of buffers, over the limit of $inverters_max"
   }
   if {[llength $loads] == 0} {
     fail "$control reaches no loads"
@@ -216,7 +313,7 @@ foreach control $controls {
   foreach entry $loads {
     lassign $entry pin depth
     set name [get_full_name $pin]
-    set class [load_class $pin]
+    set class [load_class $control $pin]
     dict incr counts $class
     if {$class ni [dict get $allowed_classes $control] && [incr strangers] == 1} {
       fail "$control load $name ([get_property [get_property $pin instance] ref_name]) is of no class known for it"
@@ -292,8 +389,10 @@ foreach control $controls {
   if {$settle > $allowance} {
     fail "$control settles in [ps $settle] ps at the $corner corner, over the allowance of $allowance_ns ns"
   }
-  # A negative hold slack is the time that the control must wait after the edge
-  if {-$hold_slack > $holdoff} {
+  # A negative hold slack is the time that the control must wait after the edge.
+  # bist_mode changes only while the block is idle, and the BIST sequence
+  # gives it cycles of its own, so the hold-off is not asked of it.
+  if {$control ne "bist_mode" && -$hold_slack > $holdoff} {
     fail "$control needs [ps [expr {-$hold_slack}]] ps after the edge at the $corner corner, over the hold-off of $holdoff_ns ns"
   }
 }

@@ -1,4 +1,4 @@
-# Settling time of the scan_en and scan_mode trees on the final layout
+# Settling time and shape of the scan_en, scan_mode and bist_mode trees on the final layout
 
 # Scan capture's constraints serve both grades, so the check runs once.
 TEST_CONTROLS_DIR := $(BUILD)/test-controls
@@ -9,15 +9,20 @@ TEST_CONTROLS_CORNERS := slow fast
 # description gives them
 SCAN_SETTLE_NS ?= 2.5
 SCAN_HOLDOFF_NS ?= 0.5
+# Buffer levels from a pin to its loads, and inverters that stand in for
+# buffers, allowed in each tree
+TEST_CONTROLS_DEPTH_MAX ?= 6
+TEST_CONTROLS_INVERTERS_MAX ?= 0
 TEST_CONTROLS_LOGS = $(foreach corner,$(TEST_CONTROLS_CORNERS),$(TEST_CONTROLS_DIR)/test_controls_$(corner).log)
 
 .PHONY: check_test_controls check_test_controls_bad
 
-# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS[,RESET_SOURCE]]): one session,
-# its log and load table in FOLDER
-test_controls_run = CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$(1) CHECK_SDC=$(TEST_CONTROLS_SDC) \
+# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS[,RESET_SOURCE[,DEPTH_MAX[,ODB]]]]):
+# one session, its log and load table in FOLDER
+test_controls_run = CHECK_ODB=$(if $(7),$(7),$(CHECK_ODB)) CHECK_CORNER=$(1) CHECK_SDC=$(TEST_CONTROLS_SDC) \
     CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_WORK=$(2) SCAN_SETTLE_NS=$(3) \
     SCAN_HOLDOFF_NS=$(if $(4),$(4),$(SCAN_HOLDOFF_NS)) $(if $(5),CHECK_RESET_SOURCE='$(5)') \
+    CHECK_DEPTH_MAX=$(if $(6),$(6),$(TEST_CONTROLS_DEPTH_MAX)) CHECK_INVERTERS_MAX=$(TEST_CONTROLS_INVERTERS_MAX) \
     $(PNR) scripts/check_test_controls.tcl > $(2)/test_controls_$(1).log 2>&1
 
 check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
@@ -25,13 +30,13 @@ check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROL
 	@failed=0; \
 	for corner in $(TEST_CONTROLS_CORNERS); do \
 	    $(call test_controls_run,$$corner,$(TEST_CONTROLS_DIR),$(SCAN_SETTLE_NS)) || failed=1; \
-	    grep -E '^(FAIL|corner|tree|settle|hold|reset bypass)' $(TEST_CONTROLS_DIR)/test_controls_$$corner.log; \
+	    grep -E '^(FAIL|corner|tree|shape|settle|hold|reset bypass)' $(TEST_CONTROLS_DIR)/test_controls_$$corner.log; \
 	    tail -n 1 $(TEST_CONTROLS_DIR)/test_controls_$$corner.log | grep -q '^check_test_controls: passed' || failed=1; \
 	done; \
 	{ grep -h '^control ' $(TEST_CONTROLS_LOGS) | head -n 1; \
-	  grep -hE '^(scan_en|scan_mode) ' $(TEST_CONTROLS_LOGS); \
+	  grep -hE '^(scan_en|scan_mode|bist_mode) ' $(TEST_CONTROLS_LOGS); \
 	  grep -h '^times ' $(TEST_CONTROLS_LOGS) | head -n 1; } | tee $(TEST_CONTROLS_DIR)/table.txt; \
-	test $$(grep -cE '^(scan_en|scan_mode) ' $(TEST_CONTROLS_DIR)/table.txt) -eq 4 || \
+	test $$(grep -cE '^(scan_en|scan_mode|bist_mode) ' $(TEST_CONTROLS_DIR)/table.txt) -eq 6 || \
 	    { echo "FAIL the table lacks a control or a corner"; failed=1; }; \
 	test $$failed -eq 0
 
@@ -53,3 +58,26 @@ check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CON
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/early_reset,$(SCAN_SETTLE_NS),,u_sync.stages[0])
 	grep '^FAIL scan_mode load .* is of no class known for it' \
 	    $(TEST_CONTROLS_DIR)/early_reset/test_controls_slow.log
+
+# Tree shapes of a layout, level by level at both corners, whatever the check's verdict
+# (make test_controls_record RECORD_ODB=... RECORD_FILE=...)
+RECORD_ODB ?= $(CHECK_ODB)
+RECORD_DIR := $(TEST_CONTROLS_DIR)/record
+RECORD_FILE ?= $(RECORD_DIR)/record.txt
+.PHONY: test_controls_record
+test_controls_record: scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
+	@mkdir -p $(RECORD_DIR)
+	@for corner in $(TEST_CONTROLS_CORNERS); do \
+	    $(call test_controls_run,$$corner,$(RECORD_DIR),$(SCAN_SETTLE_NS),,,,$(RECORD_ODB)); \
+	    tail -n 1 $(RECORD_DIR)/test_controls_$$corner.log | grep -q '^check_test_controls: ' || \
+	        { echo "FAIL the $$corner session ended early"; tail -n 5 $(RECORD_DIR)/test_controls_$$corner.log; exit 1; }; \
+	done
+	@{ echo "Test-control trees of $(RECORD_ODB)"; \
+	  for corner in $(TEST_CONTROLS_CORNERS); do \
+	      echo; echo "corner $$corner"; \
+	      grep -E '^(level|shape|tree|settle|hold|reset bypass|FAIL) ' $(RECORD_DIR)/test_controls_$$corner.log; \
+	  done; echo; \
+	  grep -h '^control ' $(RECORD_DIR)/test_controls_*.log | head -n 1; \
+	  grep -hE '^(scan_en|scan_mode|bist_mode) ' $(TEST_CONTROLS_LOGS:$(TEST_CONTROLS_DIR)/%=$(RECORD_DIR)/%); \
+	  grep -h '^times ' $(RECORD_DIR)/test_controls_*.log | head -n 1; } > $(RECORD_FILE)
+	@cat $(RECORD_FILE)
