@@ -49,12 +49,12 @@ def read_table(path):
                 table["endpoint"][(end, delay)] = {
                     "slack": None if slack == "-" else number(slack, where),
                     "start": start, "pins": pins.split(",") if pins != "-" else []}
-            elif kind == "register" and len(fields) == 9:
-                name, arrival, leaf, gate, master, at, leaf_at, gate_at = fields[1:]
+            elif kind == "register" and len(fields) == 10:
+                name, arrival, leaf, gate, master, at, leaf_at, gate_at, tree = fields[1:]
                 table["register"][name] = {
                     "arrival": None if arrival == "-" else number(arrival, where),
                     "leaf": leaf, "gate": gate, "master": master,
-                    "at": at, "leaf_at": leaf_at, "gate_at": gate_at}
+                    "at": at, "leaf_at": leaf_at, "gate_at": gate_at, "tree": tree.split(",")}
             else:
                 fail(f"{where}: line not understood: {line.strip()[:80]!r}")
     for key in ("mean", "worst_setup", "worst_hold"):
@@ -78,6 +78,13 @@ def distance(a, b):
         return None
     (ax, ay), (bx, by) = (map(float, a.split(",")), map(float, b.split(",")))
     return math.hypot(ax - bx, ay - by)
+
+
+def shared_cells(first, second):
+    count = 0
+    while count < min(len(first), len(second)) and first[count] == second[count]:
+        count += 1
+    return count
 
 
 def lane_pattern(name):
@@ -113,28 +120,33 @@ def input_ports(fast, slow, out):
         driver = pins[index]
         chain = [pin for pin in pins if is_hold_pin(pin) and pin.endswith("/A")]
 
-        long = slow["endpoint"].get((end, "max"))
-        if long is None or not long["pins"]:
-            fail(f"{name}: no setup path at the slow corner to {end}")
         setup = slow["buffer"].get((name, "max"))
         if setup is None:
             fail(f"{name}: no slow-corner row")
+        long = slow["endpoint"].get((end, "max"))
+        if long is None:
+            if setup["slack"] is not None:
+                fail(f"{name}: no slow-corner row for {end}")
+            long = {"pins": [], "start": "-", "slack": None}
+        # An endpoint that functional mode does not time has no long path to share
+        long_all = long["pins"]
         short_pins = [pin for pin in pins if not is_hold_pin(pin)]
-        long_pins = [pin for pin in long["pins"] if not is_hold_pin(pin)]
+        long_pins = [pin for pin in long_all if not is_hold_pin(pin)]
         tail = 0
         while (tail < min(len(short_pins), len(long_pins))
                and short_pins[-1 - tail] == long_pins[-1 - tail]):
             tail += 1
-        join = short_pins[-tail]
-        branch_input = short_pins[-tail - 1] if tail < len(short_pins) else "-"
-        shared_nets = sum(1 for pin in short_pins[-tail:] if "/" not in pin or pin.endswith(("/Y", "/QN", "/Q")))
+        join = short_pins[-tail] if tail else "-"
+        branch_input = short_pins[-tail - 1] if 0 < tail < len(short_pins) else "-"
+        shared_nets = sum(1 for pin in short_pins[len(short_pins) - tail:]
+                          if "/" not in pin or pin.endswith(("/Y", "/QN", "/Q")))
         head = 0
         if long["start"] == start:
             while (head < min(len(short_pins), len(long_pins)) - tail
                    and short_pins[head] == long_pins[head]):
                 head += 1
         leave = short_pins[head - 1] if head else "-"
-        on_long = f"{name}/A" in long["pins"]
+        on_long = f"{name}/A" in long_all
         near = setup["slack"] is not None and setup["slack"] <= worst + NEAR_CRITICAL_PS
         register = fast["register"].get(cell_of(end))
         arrival = None if register is None or register["arrival"] is None else register["arrival"] - fast["mean"]
@@ -192,7 +204,7 @@ def input_ports(fast, slow, out):
             row["branch_input"], row["shared_nets"], "yes" if row["on_long"] else "no",
             f"{row['setup_slack']:.2f}" if row["setup_slack"] is not None else "-",
             "yes" if row["near"] else "no", row["long_start"],
-            f"{row['long_slack']:.2f}", f"{row['hold_slack']:.2f}",
+            f"{row['long_slack']:.2f}" if row["long_slack"] is not None else "-", f"{row['hold_slack']:.2f}",
             f"{row['arrival']:+.2f}" if row["arrival"] is not None else "-")), file=out)
     return rows
 
@@ -225,12 +237,17 @@ def functional_pins(fast, slow, out):
     print("\t".join(("launch domain", "capture domain", "buffers", "launch arrival median",
                      "capture arrival median", "skew median", "skew max", "same leaf", "same gate",
                      "capture gate to flop median um", "capture leaf to flop median um",
-                     "capture gates", "capture leaves", "gate masters", "near-critical")), file=out)
+                     "capture gates", "capture leaves", "gate masters", "shared clock cells median",
+                     "clock paths split at", "capture cells after split median", "near-critical")), file=out)
     for (launch, capture), members in sorted(pairs.items(), key=lambda item: -len(item[1])):
         same_leaf = sum(1 for row in members if row["launch"]["leaf"] == row["capture"]["leaf"])
         same_gate = sum(1 for row in members if row["launch"]["gate"] == row["capture"]["gate"])
         gate_distance = median([distance(row["capture"]["gate_at"], row["capture"]["at"]) for row in members])
         leaf_distance = median([distance(row["capture"]["leaf_at"], row["capture"]["at"]) for row in members])
+        shared = [shared_cells(row["launch"]["tree"], row["capture"]["tree"]) for row in members]
+        splits = collections.Counter(row["launch"]["tree"][count - 1] if count else "clk"
+                                     for row, count in zip(members, shared))
+        after = [len(row["capture"]["tree"]) - count for row, count in zip(members, shared)]
         print("\t".join(str(value) for value in (
             launch, capture, len(members),
             f"{median([row['launch']['arrival'] for row in members]) - fast['mean']:+.1f}",
@@ -241,7 +258,8 @@ def functional_pins(fast, slow, out):
             len({row["capture"]["gate"] for row in members}),
             len({row["capture"]["leaf"] for row in members}),
             ",".join(sorted({row["capture"]["master"] for row in members})),
-            sum(1 for row in members if row["near"]))), file=out)
+            f"{median(shared):.0f}", ", ".join(f"{cell} {count}" for cell, count in splits.most_common(2)),
+            f"{median(after):.0f}", sum(1 for row in members if row["near"]))), file=out)
     return pairs
 
 

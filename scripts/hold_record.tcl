@@ -42,29 +42,33 @@ proc location {name} {
   return [format "%.2f,%.2f" $x $y]
 }
 
-# Leaf buffer and clock gate above a register clock pin
+# Leaf buffer, clock gate and the whole clock path above a register clock pin
 proc clock_source {pin} {
   set leaf -
   set gate -
   set gate_master -
-  set levels 0
-  while {$levels < 40} {
+  set cells {}
+  while {[llength $cells] < 60} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} break
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq ""} break
     set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
     set master [get_property $cell ref_name]
+    lappend cells $name
     if {[string match ICG* $master]} {
-      set gate [get_full_name $cell]
-      set gate_master $master
-      break
+      if {$gate eq "-"} {
+        set gate $name
+        set gate_master $master
+      }
+      set pin [get_pins $name/CLK]
+    } else {
+      if {$leaf eq "-" && $gate eq "-"} { set leaf $name }
+      set pin [get_pins $name/A]
     }
-    if {$leaf eq "-"} { set leaf [get_full_name $cell] }
-    set pin [get_pins [get_full_name $cell]/A]
-    incr levels
   }
-  return [list $leaf $gate $gate_master]
+  return [list $leaf $gate $gate_master [join [lreverse $cells] ,]]
 }
 
 set table [open $::env(HOLD_TABLE) w]
@@ -104,6 +108,18 @@ foreach inst [get_cells hold*] {
   }
 }
 
+# Endpoints of another corner's table, so that both corners time the same ones
+if {[info exists ::env(HOLD_ENDPOINTS_FROM)] && $::env(HOLD_ENDPOINTS_FROM) ne ""} {
+  set other [open $::env(HOLD_ENDPOINTS_FROM)]
+  while {[gets $other line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "buffer" && [lindex $fields 5] ni {"" -}} {
+      dict set endpoints [lindex $fields 5] 1
+    }
+  }
+  close $other
+}
+
 # Worst path of each kind at every endpoint seen
 foreach end [dict keys $endpoints] {
   foreach delay {min max} {
@@ -125,9 +141,9 @@ foreach reg [dict keys $registers] {
   if {[dict exists $arrival_by_name $reg/CLK]} {
     set arrival [format %.2f [dict get $arrival_by_name $reg/CLK]]
   }
-  lassign [clock_source $clock_pin] leaf gate gate_master
+  lassign [clock_source $clock_pin] leaf gate gate_master tree
   set gate_at [expr {$gate eq "-" ? "-" : [location $gate]}]
-  puts $table "register\t$reg\t$arrival\t$leaf\t$gate\t$gate_master\t[location $reg]\t[location $leaf]\t$gate_at"
+  puts $table "register\t$reg\t$arrival\t$leaf\t$gate\t$gate_master\t[location $reg]\t[location $leaf]\t$gate_at\t$tree"
 }
 close $table
 puts "hold record: [llength [get_cells hold*]] buffers, [dict size $endpoints] endpoints, [dict size $registers] registers at the $corner corner"
