@@ -396,8 +396,71 @@ test enable on ``scan_en``.
 Scan is full scan. The synthesized flops are swapped for ``SDFHx*`` scan
 flops after the floorplan and stitched in placement order after global
 placement into 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the
-south edge, with lengths within 10 flops of each other. The scan ports
-stand in the RTL with ``scan_out`` tied low.
+south edge, with lengths within 10 flops of each other. Once the clock tree
+is built, each chain is ordered again over the same flops (section Test
+controls and hold buffers). The scan ports stand in the RTL with
+``scan_out`` tied low.
+
+Test controls and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three test controls are distributed by planned trees, which repair
+never changes. Each runs from its south-edge pin through the port buffer, a
+trunk buffer, a tap for up to four regions, one buffer for each region
+(each lane, the parser, the packer, the sequencer and the BIST controller),
+branch buffers and leaf buffers of at most 48 loads within 60 um. Every
+stage is a buffer, except one inverter a region in ``bist_mode``'s tree for
+the collars' complement input. From the floorplan, ``scan_en``'s 15,532
+loads need at least 324 leaves and ``bist_mode``'s 1,193 at least 25, so
+the trees come to about 450 cells and six levels. They must meet these
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Release 1.7
+   * - Levels of each tree, port buffer included
+     - at most 6
+     - 19, 3 and 12
+   * - Inverters in place of buffers
+     - none
+     - 523
+   * - Cells of the three trees
+     - at most 507
+     - 1,108
+   * - ``scan_en`` settling time, slow corner
+     - at most 1.0 ns (the tester allows 2.5 ns)
+     - 1.26 ns
+
+The chains cross clock-gate domains as seldom as the placement allows.
+Registers of two domains share only the top of the clock tree, and the
+derates on the rest of both clock paths cost a hop across domains about
+15 ps of hold, so each chain walks each domain of its flops once, the
+latest-clocked domain first, and enters each domain at an early-clocked
+flop. A crossing into a later-clocked domain is counted and reported.
+
+Hold buffers go on the short path's own branch and never on a net that a
+setup path within 50 ps of the worst at the slow corner also uses. No cell
+has two inputs on one net. Against release 1.7 (the Lampasas-LSV buffer
+recovery record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Release 1.7
+   * - Hold buffers (``make hold_classes``)
+     - at most 1,000 (at most 1,149 required)
+     - 1,533
+   * - Setup at 1.2 GHz, sign-off
+     - at least +53.3 ps (release 1.6)
+     - +39.5 ps
+   * - Cells with two inputs on one net, final netlist
+     - none
+     - 1,294
 
 Floorplan
 ---------
