@@ -3,7 +3,7 @@
 lassign $argv out_dir lanes sdc
 set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
+set_thread_count 4
 
 # Libraries
 # Slow corner, RVT ahead of LVT. The macros come last because the first library sets the units.
@@ -23,6 +23,15 @@ read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_64x64.lef
 # no scan twin, no scan flop has an asynchronous set or clear, and the falling-edge and scan
 # flops themselves have no place in this netlist.
 set_dont_use {DFFHQx4_* DFFASRHQNx1_* DFFL* SDF*}
+
+# Gates of three-input groups
+# gatesyn covered smaller functions with these by putting one net on two of their inputs (1,329
+# gates in release 1.7). laypnr's timer joins such inputs when it writes the timing models, so a
+# model arc can differ from the sign-off's timing. The gates are barred at the cost of 0.1% area.
+set_dont_use {AO221x* AO222x* AO32x* AO322x* AO33x* AO331x* AO332x*
+    AOI222x* AOI321x* AOI322x* AOI33x* AOI331x* AOI332x*
+    OA222x* OA33x* OA331x* OA332x*
+    OAI222x* OAI321x* OAI322x* OAI33x* OAI331x* OAI332x*}
 
 # Registers as written
 # Registers keep their names and polarity, including constant and duplicate ones, so that the
