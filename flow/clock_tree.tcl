@@ -1,5 +1,6 @@
 # Clock tree and timing repair at both corners
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] test_controls.tcl]
 
 load_corners place_detail
 read_timing
@@ -28,6 +29,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup, then hold, at both corners
+report_test_control_trees "before repair"
 repair_design
 repair_timing -setup -setup_margin $setup_margin_clocked \
   -max_utilization $repair_max_utilization_clocked
@@ -39,6 +41,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage
 report_clock_skew
+report_test_control_trees "after repair"
 flow_failing_paths $build_dir/clock_tree_failing.tsv
 
 save_stage clock_tree

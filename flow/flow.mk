@@ -33,7 +33,7 @@ $(FLOW_DIR)/place_global.stamp: flow/place_global.tcl flow/spares.tcl flow/spare
 $(FLOW_DIR)/scan_stitch.stamp: flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/place_global.stamp FORCE
 	$(call flow_stage,scan_stitch,$(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_chains.txt)
 
-$(FLOW_DIR)/place_detail.stamp: flow/place_detail.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) $(FLOW_DIR)/scan_stitch.stamp FORCE
+$(FLOW_DIR)/place_detail.stamp: flow/place_detail.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) $(FLOW_DIR)/scan_stitch.stamp FORCE
 	$(call flow_stage,place_detail,$(FLOW_DIR)/place_detail.odb $(FLOW_DIR)/placed.def)
 
 # Functional-mode timing of the placed design at the slow corner, at the layout's grade

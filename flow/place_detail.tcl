@@ -23,6 +23,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "Port buffers held: $held"
 
+# Test-control trees, held before repair
+source [file join [file dirname [info script]] test_controls.tcl]
+build_test_control_trees
+
 # Slew, load and fanout, ahead of legalization
 estimate_parasitics -placement
 repair_design
@@ -53,6 +57,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
+report_test_control_trees placed
 
 # Vt mix of the standard cells, taps and ties left out
 set cell_count 0

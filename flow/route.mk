@@ -1,6 +1,6 @@
 # Layout stages from the clock tree to the GDS
 
-ROUTE_SETTINGS := flow/route_settings.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS)
+ROUTE_SETTINGS := flow/route_settings.tcl flow/test_controls.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS)
 CLOCKED_SDC_FILES := $(FLOW_SDC_FILES)
 
 $(FLOW_DIR)/clock_tree.stamp: flow/clock_tree.tcl flow/scan_order.tcl flow/macro_clock.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/place_detail.stamp FORCE

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: repair on extracted wires, route the
 # touched nets again and keep only the rounds that gain
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] test_controls.tcl]
 
 load_corners route_detail
 clocked_timing
@@ -16,6 +17,7 @@ flow_check_wiring
 flow_extract
 report_stage
 report_clock_skew
+report_test_control_trees "after routed repair"
 flow_failing_paths $build_dir/route_eco_failing.tsv
 
 save_stage route_eco

@@ -1,5 +1,6 @@
 # Global route of the clocked design, with setup and hold repair on its wires
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] test_controls.tcl]
 
 load_corners clock_tree
 clocked_timing
@@ -24,6 +25,7 @@ estimate_parasitics -global_routing
 report_stage
 
 # Repair on global-route wires, then route the changed nets again
+report_test_control_trees "before repair"
 repair_design
 repair_timing -setup -setup_margin $setup_margin_clocked \
   -max_utilization $repair_max_utilization_clocked
@@ -36,6 +38,7 @@ global_route -congestion_iterations $route_iterations -verbose \
 
 estimate_parasitics -global_routing
 report_stage
+report_test_control_trees "after repair"
 flow_failing_paths $build_dir/route_global_failing.tsv
 
 save_stage route_global

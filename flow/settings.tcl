@@ -166,6 +166,31 @@ set place_seed 1
 set setup_margin_placement 15
 set repair_max_utilization 72
 
+# Test controls (flow/test_controls.tcl). The lanes are found by their index
+# and the other regions by instance name prefix. A leaf drives at most 48 scan
+# enables of about 1 fF each within 60 um, some 60 fF with its wire, against
+# the 369 fF and 320 ps that the Liberty allows a BUFx12f. With leaves of at
+# most 40 um the three trees took 576 cells, and with 60 um they take 467.
+set test_control_ports {scan_en scan_mode bist_mode}
+set test_control_regions {
+  parser    u_parser
+  packer    u_packer
+  sequencer u_sequencer
+  bist      u_bist
+}
+set test_control_leaf_fanout 48
+set test_control_leaf_span 60.0
+set test_control_tap_fanout 4
+set test_control_branch_fanout 12
+array set test_control_masters {
+  trunk      BUFx24_ASAP7_75t_R
+  tap        BUFx24_ASAP7_75t_R
+  region     BUFx16f_ASAP7_75t_R
+  complement INVx13_ASAP7_75t_R
+  branch     BUFx12f_ASAP7_75t_R
+  leaf       BUFx12f_ASAP7_75t_R
+}
+
 # Spare cells
 # Clusters of spare gates and scan flops for metal-only fixes, each cluster
 # holding every type below and its own tie cells. A row site is at most
