@@ -17,10 +17,10 @@ TEST_CONTROLS_LOGS = $(foreach corner,$(TEST_CONTROLS_CORNERS),$(TEST_CONTROLS_D
 
 .PHONY: check_test_controls check_test_controls_bad
 
-# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS[,RESET_SOURCE[,DEPTH_MAX[,ODB]]]]):
+# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS[,RESET_SOURCE[,DEPTH_MAX[,ODB[,PARASITICS]]]]]):
 # one session, its log and load table in FOLDER
 test_controls_run = CHECK_ODB=$(if $(7),$(7),$(CHECK_ODB)) CHECK_CORNER=$(1) CHECK_SDC=$(TEST_CONTROLS_SDC) \
-    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_WORK=$(2) SCAN_SETTLE_NS=$(3) \
+    CHECK_PARASITICS=$(if $(8),$(8),$(CHECK_PARASITICS)) CHECK_WORK=$(2) SCAN_SETTLE_NS=$(3) \
     SCAN_HOLDOFF_NS=$(if $(4),$(4),$(SCAN_HOLDOFF_NS)) $(if $(5),CHECK_RESET_SOURCE='$(5)') \
     CHECK_DEPTH_MAX=$(if $(6),$(6),$(TEST_CONTROLS_DEPTH_MAX)) CHECK_INVERTERS_MAX=$(TEST_CONTROLS_INVERTERS_MAX) \
     $(PNR) scripts/check_test_controls.tcl > $(2)/test_controls_$(1).log 2>&1
@@ -40,22 +40,37 @@ check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROL
 	    { echo "FAIL the table lacks a control or a corner"; failed=1; }; \
 	test $$failed -eq 0
 
-# The slow corner with 1.0 ns allowed, under scan_en's measured settling time,
-# must fail, and so must a hold-off of 0.1 ns, under its measured wait
-check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROLS_SDC)
+# The slow corner with 0.2 ns allowed, under scan_en's measured settling time,
+# must fail, and so must a hold-off of 0.01 ns, under its measured wait, and a
+# depth limit of 3. A copy of the layout with scan_en's trunk and first tap
+# turned into inverters, which keeps every load's polarity, must count two
+# inverters in place of buffers.
+TEST_CONTROLS_INVERTED := $(TEST_CONTROLS_DIR)/inverted/route_eco.odb
+TEST_CONTROLS_UNMARKED := $(TEST_CONTROLS_DIR)/early_reset/route_eco.odb
+test_controls_copy = CHECK_ODB=$(CHECK_ODB) CHECK_COPY=$(2) CHECK_BREAK=$(1) \
+    $(PNR) scripts/test_controls_broken.tcl > $(dir $(2))copy.log 2>&1
+check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl scripts/test_controls_broken.tcl $(TEST_CONTROLS_SDC)
 	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance $(TEST_CONTROLS_DIR)/short_holdoff \
-	    $(TEST_CONTROLS_DIR)/early_reset
-	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_allowance,1.0)
-	grep '^FAIL scan_en settles in .* ps at the slow corner, over the allowance of 1.0 ns' \
+	    $(TEST_CONTROLS_DIR)/early_reset $(TEST_CONTROLS_DIR)/shallow $(TEST_CONTROLS_DIR)/inverted
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_allowance,0.2)
+	grep '^FAIL scan_en settles in .* ps at the slow corner, over the allowance of 0.2 ns' \
 	    $(TEST_CONTROLS_DIR)/short_allowance/test_controls_slow.log
-	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_holdoff,$(SCAN_SETTLE_NS),0.1)
-	grep '^FAIL scan_en needs .* ps after the edge at the slow corner, over the hold-off of 0.1 ns' \
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_holdoff,$(SCAN_SETTLE_NS),0.01)
+	grep '^FAIL scan_en needs .* ps after the edge at the slow corner, over the hold-off of 0.01 ns' \
 	    $(TEST_CONTROLS_DIR)/short_holdoff/test_controls_slow.log
-# With the synchronizer's first stage taken for the reset's source, a scan_mode gate that
-# repair merged into the reset logic reaches registers that the source does not, and must
-# count as a load of no known class. This needs such a gate in the layout (remap8688 on
-# release 1.7's).
-	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/early_reset,$(SCAN_SETTLE_NS),,u_sync.stages[0])
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/shallow,$(SCAN_SETTLE_NS),,,3)
+	grep '^FAIL scan_en is .* levels deep, over the limit of 3' \
+	    $(TEST_CONTROLS_DIR)/shallow/test_controls_slow.log
+	$(call test_controls_copy,inverters,$(TEST_CONTROLS_INVERTED))
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/inverted,$(SCAN_SETTLE_NS),,,,$(TEST_CONTROLS_INVERTED),global_route)
+	grep '^FAIL scan_en has 2 inverters in place of buffers, over the limit of 0' \
+	    $(TEST_CONTROLS_DIR)/inverted/test_controls_slow.log
+# On a copy whose reset bypass gates have lost their marking net names, with the
+# synchronizer's first stage taken for the reset's source, the gates reach
+# registers that the source does not, and must count as loads of no known
+# class, as a gate that repair merged into the reset logic would
+	$(call test_controls_copy,reset_names,$(TEST_CONTROLS_UNMARKED))
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/early_reset,$(SCAN_SETTLE_NS),,u_sync.stages[0],,$(TEST_CONTROLS_UNMARKED))
 	grep '^FAIL scan_mode load .* is of no class known for it' \
 	    $(TEST_CONTROLS_DIR)/early_reset/test_controls_slow.log
 
