@@ -41,7 +41,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage
 report_clock_skew
-report_test_control_trees "after repair"
+report_test_control_trees "after repair" $build_dir/test_controls_clock_tree.tsv
 flow_failing_paths $build_dir/clock_tree_failing.tsv
 
 save_stage clock_tree

@@ -57,7 +57,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
-report_test_control_trees placed
+report_test_control_trees placed $build_dir/test_controls_placed.tsv
 
 # Vt mix of the standard cells, taps and ties left out
 set cell_count 0

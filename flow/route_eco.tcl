@@ -17,7 +17,7 @@ flow_check_wiring
 flow_extract
 report_stage
 report_clock_skew
-report_test_control_trees "after routed repair"
+report_test_control_trees "after routed repair" $build_dir/test_controls_route_eco.tsv
 flow_failing_paths $build_dir/route_eco_failing.tsv
 
 save_stage route_eco

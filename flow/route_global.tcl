@@ -38,7 +38,7 @@ global_route -congestion_iterations $route_iterations -verbose \
 
 estimate_parasitics -global_routing
 report_stage
-report_test_control_trees "after repair"
+report_test_control_trees "after repair" $build_dir/test_controls_route_global.tsv
 flow_failing_paths $build_dir/route_global_failing.tsv
 
 save_stage route_global

@@ -135,7 +135,7 @@ proc control_walk {port_buffer_net} {
 }
 
 # One cell of the tree: placed at (x, y), its input on from_net, and a new
-# net on its output; both are held
+# net on its output, both held once the tree is complete
 proc control_cell {block master name from_net x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -284,11 +284,16 @@ proc build_test_control_trees {} {
   puts "test controls: $::test_control_cells cells in the three trees"
 }
 
-# Shape of each tree as placed: levels, held cells and nets, and each leaf's
-# fanout, load and slew against the Liberty limits
-proc report_test_control_trees {when} {
+# Shape of each tree: depth, inverters, cells and nets not held, and the
+# leaves' fanout, load and slew, each leaf in table_file where one is given,
+# with the Liberty limits at the worst leaf
+proc report_test_control_trees {when {table_file {}}} {
   set block [ord::get_db_block]
   set corner [sta::cmd_corner]
+  if {$table_file ne ""} {
+    set table [open $table_file w]
+    puts $table "control\tleaf_net\tfanout\tload_ff\tslew_ps"
+  }
   foreach control $::test_control_ports {
     set port_net [[$block findBTerm $control] getNet]
     set depth 0
@@ -330,6 +335,10 @@ proc report_test_control_trees {when} {
             }
           }
           lappend leaves [list [llength $load_pins] [expr {$load * 1e15}] $slew [$net getName]]
+          if {$table_file ne ""} {
+            puts $table [format "%s\t%s\t%d\t%.1f\t%.1f" $control [$net getName] [llength $load_pins] \
+              [expr {$load * 1e15}] $slew]
+          }
         }
       }
       if {[llength $next]} { incr depth }
@@ -345,5 +354,7 @@ proc report_test_control_trees {when} {
       $when $control [llength $leaves] [tcl::mathfunc::min {*}$fanouts] [tcl::mathfunc::max {*}$fanouts] \
       [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads] \
       [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] [lindex $worst 3]]
+    report_check_types -max_slew -max_capacitance -max_fanout -net [sta::db_to_sta_net [$block findNet [lindex $worst 3]]]
   }
+  if {$table_file ne ""} { close $table }
 }
