@@ -22,26 +22,7 @@ proc is_scan_flop {inst} {
   return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
-# Flops of the reset synchronizer's first stage, seen through buffers from rst_n
-set first_stage {}
-set frontier [list [[$block findBTerm $reset_port] getNet]]
-for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend first_stage [$inst getName]
-      } elseif {[set pair [single_input_cell $inst]] ne ""} {
-        set out_net [[lindex $pair 1] getNet]
-        if {$out_net ne "NULL"} { lappend next $out_net }
-      }
-    }
-  }
-  set frontier $next
-}
-if {![llength $first_stage]} { error "no synchronizer flop found behind $reset_port" }
+set first_stage [reset_first_stage $block]
 puts "Synchronizer first stage: $first_stage"
 
 # Flops by location

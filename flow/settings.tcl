@@ -111,6 +111,12 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set reset_port rst_n
 set scan_column_width 5.0
+# Scan order after the tree: clock-gate domains whose mean clock arrivals lie
+# within scan_arrival_tie (ps) of the latest one left count as equally late,
+# and the nearest of them is walked next. A domain is entered at its earliest
+# clocked flop within scan_entry_reach (um) of the nearest one.
+set scan_arrival_tie 2.0
+set scan_entry_reach 10.0
 array set scan_twin {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
@@ -237,6 +243,37 @@ set spare_tie_low TIELOx1
 set spare_reach 30.0
 set spare_cluster_width 2.16
 set spare_cluster_rows 6
+
+# Flops of the reset synchronizer's first stage, seen through buffers from the reset port
+proc reset_first_stage {block} {
+  set first_stage {}
+  set frontier [list [[$block findBTerm $::reset_port] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} { lappend first_stage [$inst getName] }
+          continue
+        }
+        set inputs 0
+        set outputs {}
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal]} { incr inputs } elseif {[$pin isOutputSignal]} { lappend outputs $pin }
+        }
+        if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+          lappend next [[lindex $outputs 0] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {![llength $first_stage]} { error "no synchronizer flop found behind $::reset_port" }
+  return $first_stage
+}
 
 proc read_kit {} {
   read_lef $::tech_lef
