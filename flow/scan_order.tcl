@@ -40,15 +40,22 @@ proc scan_single_input {inst} {
   return ""
 }
 
-# The clock gate that a flop's clock comes through, or clk at the root
+# The clock gate that a flop's clock comes through, or for a flop without
+# one the tree buffer scan_root_domain_depth levels below the clk port
 proc scan_domain {inst} {
   set net [scan_leaf_net $inst]
+  set path {}
   for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} { return clk }
+    if {[llength [$net getBTerms]]} {
+      if {![llength $path]} { return clk }
+      set path [lreverse $path]
+      return [[lindex $path [expr {min($::scan_root_domain_depth, [llength $path]) - 1}]] getName]
+    }
     set driver [scan_driver $net]
     if {$driver eq ""} { error "clock net [$net getName] has no driver" }
     set cell [$driver getInst]
     if {[string match ICG* [[$cell getMaster] getName]]} { return [$cell getName] }
+    lappend path $cell
     set input [scan_single_input $cell]
     if {$input eq ""} { error "clock of [$inst getName] passes [$cell getName], neither a buffer nor a clock gate" }
     set net [$input getNet]
@@ -306,8 +313,8 @@ close $report
 
 set removed [scan_remove_dangling [lsort -unique $old_nets]]
 puts "Scan order: $rewired scan inputs moved, $removed dangling cells removed"
-puts [format "Scan order: hops across leaf nets %d before, %d after; across clock-gate domains %d before, %d after; into a later domain %d before, %d after" \
-  $hops_before $hops_after $crossings_before $crossings_after $rising_before $rising_after]
+puts [format "Scan order: hops across leaf nets %d before, %d after; across clock domains %d before, %d after; into a later domain %d before, %d after, each by at most %.1f ps" \
+  $hops_before $hops_after $crossings_before $crossings_after $rising_before $rising_after $scan_arrival_tie]
 puts [format "Scan order: hop length %.0f um before, %.0f um after" $length_before $length_after]
 puts "Scan order: [llength $forced] crossings into a later domain kept"
 foreach line $forced { puts "  $line" }

@@ -117,6 +117,10 @@ set scan_column_width 5.0
 # clocked flop within scan_entry_reach (um) of the nearest one.
 set scan_arrival_tie 2.0
 set scan_entry_reach 10.0
+# Flops clocked from the root without a gate are split into one domain for
+# each tree buffer at this depth below the clk port, about where the clock
+# gates sit, since flops on two such branches share little of their clock.
+set scan_root_domain_depth 6
 array set scan_twin {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
