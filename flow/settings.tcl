@@ -116,7 +116,7 @@ set scan_column_width 5.0
 # and the nearest of them is walked next. A domain is entered at its earliest
 # clocked flop within scan_entry_reach (um) of the nearest one.
 set scan_arrival_tie 2.0
-set scan_entry_reach 10.0
+set scan_entry_reach 20.0
 # Flops clocked from the root without a gate are split into one domain for
 # each tree buffer at this depth below the clk port, about where the clock
 # gates sit, since flops on two such branches share little of their clock.
