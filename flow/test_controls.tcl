@@ -209,8 +209,26 @@ proc build_test_control_trees {} {
     foreach iterm [$port_net getITerms] {
       if {[$iterm isInputSignal]} { lappend port_buffer [$iterm getInst] }
     }
+    # Timing-driven placement may have buffered a control before the port
+    # buffers went in, and the port then keeps those buffers as its loads.
+    # A held buffer at the pin takes them over, and they go with the old tree.
     if {[llength $port_buffer] != 1 || ![$port_buffer isDoNotTouch]} {
-      error "test controls: $control does not drive exactly one held port buffer"
+      set loads [lsearch -all -inline -not [lmap iterm [$port_net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}
+      }] {}]
+      set pin_box [[$block findBTerm $control] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
+      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
+      foreach iterm $loads {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+      }
+      set buffer_net [control_cell $block $::test_control_masters(port) ${control}_port_buffer $port_net $x $y]
+      foreach iterm $loads { $iterm connect $buffer_net }
+      set port_buffer [$block findInst ${control}_port_buffer]
+      $port_buffer setDoNotTouch 1
+      puts "test controls: $control had [llength $loads] loads at its pin, now a held port buffer"
     }
     set root_net {}
     foreach iterm [$port_buffer getITerms] {
