@@ -164,6 +164,11 @@ proc scan_walk_domain {insts entry} {
   return $order
 }
 
+# Scan input from one flop onto the net that already drives the next flop's D
+proc scan_joined {from to} {
+  expr {[[$from findITerm QN] getNet] eq [[$to findITerm D] getNet]}
+}
+
 # The domain's entry: its earliest-clocked flop within reach of the nearest one
 proc scan_entry {insts here} {
   set nearest -1
@@ -219,6 +224,7 @@ foreach kind {before after} {
   set length_$kind 0.0
 }
 set forced {}
+set joined_swaps 0
 foreach entry $chains {
   lassign $entry chain in_port out_port polarity
   set walk [dict get $members $chain]
@@ -264,6 +270,29 @@ foreach entry $chains {
     if {$scan_domains($from) ne $scan_domains($to) && $mean($scan_domains($from)) < $mean($scan_domains($to))} {
       lappend forced "chain $chain: [$from getName] -> [$to getName], since the chain may not end on the synchronizer's first stage"
     }
+  }
+
+  # A flop whose D already takes the QN of the flop before it would get D and
+  # SI on one net, a gate input pair that the timing models join. It swaps
+  # places with a later flop of the chain.
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    if {![scan_joined [lindex $order [expr {$i - 1}]] [lindex $order $i]]} { continue }
+    set swapped 0
+    for {set j [expr {$i + 1}]} {$j < [llength $order] - 1 && $j <= $i + 8} {incr j} {
+      set trial [lreplace $order $i $i [lindex $order $j]]
+      set trial [lreplace $trial $j $j [lindex $order $i]]
+      set clean 1
+      foreach k [list $i [expr {$i + 1}] $j [expr {$j + 1}]] {
+        if {$k < [llength $trial] && [scan_joined [lindex $trial [expr {$k - 1}]] [lindex $trial $k]]} { set clean 0 }
+      }
+      if {$clean} {
+        set order $trial
+        set swapped 1
+        incr joined_swaps
+        break
+      }
+    }
+    if {!$swapped} { error "scan order: no swap keeps [[lindex $order $i] getName] off the net of its D pin" }
   }
 
   # Hops, domain crossings, crossings into a later domain and length, old and new
@@ -316,5 +345,5 @@ puts "Scan order: $rewired scan inputs moved, $removed dangling cells removed"
 puts [format "Scan order: hops across leaf nets %d before, %d after; across clock domains %d before, %d after; into a later domain %d before, %d after, each by at most %.1f ps" \
   $hops_before $hops_after $crossings_before $crossings_after $rising_before $rising_after $scan_arrival_tie]
 puts [format "Scan order: hop length %.0f um before, %.0f um after" $length_before $length_after]
-puts "Scan order: [llength $forced] crossings into a later domain kept"
+puts "Scan order: [llength $forced] crossings into a later domain kept, $joined_swaps flops swapped off their D pin's net"
 foreach line $forced { puts "  $line" }
