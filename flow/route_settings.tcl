@@ -42,6 +42,14 @@ set macro_gate_master ICGx5_ASAP7_75t_L
 # beyond the few ps by which the sign-off reads them worse.
 set setup_margin_clocked 25
 set hold_margin 10
+# Hold repair delays no net whose setup slack at the slow corner is under
+# hold_setup_margin, and takes the short path's own branch instead. With the
+# setup margin alone, hold buffers for the west ports' short paths went on
+# nets that the worst setup paths share (the port buffer's output net and the
+# D pin net of page_good), and took 53 to 40 ps off setup at 1.2 GHz. The
+# figure is the worst slack that setup repair leaves, about 30 to 50 ps, and
+# 50 ps above it.
+set hold_setup_margin 90
 set repair_max_utilization_clocked 78
 
 # Global route. Clock nets get twice the spacing on M2 to M7, against
