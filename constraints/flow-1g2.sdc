@@ -16,16 +16,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 source [file join [file dirname [info script]] common.sdc]
 
-# Input hold with both corners loaded
-# The port budgets count from the register nearest the mean clock arrival at both corners
-# at once. At the fast corner that register sat 7.8 ps after the fast corner's own mean,
-# which the single-corner timing of the sign-off and of the flow check uses, so input hold
-# looked that much better to repair than to them. Inputs ask 8 ps more hold here.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set timed_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready step_strobe scan_in[*] bist_start rst_n}]
-    set_input_delay {*}$outside -min -0.008 $timed_inputs
-}
-
 # Static test controls
 # scan_en, scan_mode and bist_mode are held at a constant in every mode that sign-off
 # times (case analysis in func.sdc, shift.sdc and bist.sdc), and the tester changes them
