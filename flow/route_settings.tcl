@@ -81,9 +81,16 @@ proc load_corners {name} {
   read_db $::build_dir/$name.odb
 }
 
+# Hold buffers of the kit (HB1xp67 to HB4xp67), which the platform's list of
+# cells barred from use takes out with the other weak cells. They delay about
+# twice as much as a BUFx2 for their area, so the hold repair after the tree
+# may use them.
+set hold_buffer_masters {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 proc clocked_timing {} {
   set ::clock_tree_built 1
   read_timing
+  unset_dont_use $::hold_buffer_masters
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 
