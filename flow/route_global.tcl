@@ -29,7 +29,7 @@ report_test_control_trees "before repair"
 repair_design
 repair_timing -setup -setup_margin $setup_margin_clocked \
   -max_utilization $repair_max_utilization_clocked
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
   -max_utilization $repair_max_utilization_clocked
 detailed_placement
 check_placement -verbose

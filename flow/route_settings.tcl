@@ -81,16 +81,16 @@ proc load_corners {name} {
   read_db $::build_dir/$name.odb
 }
 
-# Hold buffers of the kit (HB1xp67 to HB4xp67), which the platform's list of
-# cells barred from use takes out with the other weak cells. They delay about
-# twice as much as a BUFx2 for their area, so the hold repair after the tree
-# may use them.
-set hold_buffer_masters {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold buffer of the kit, which the platform's bar on weak cells (*xp*) takes
+# out. HB4xp67 delays 34 ps at the fast corner for 1.4 times a BUFx2's area,
+# against the BUFx2's 13 ps. Hold repair alone may use it: with HB1xp67 to
+# HB4xp67 free in every repair, the hold repair took mostly HB1xp67 (12 ps)
+# and setup repair used HB1xp67 as its smallest buffer.
+set hold_buffer_masters {HB4xp67_ASAP7_75t_*}
 
 proc clocked_timing {} {
   set ::clock_tree_built 1
   read_timing
-  unset_dont_use $::hold_buffer_masters
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 
@@ -110,3 +110,10 @@ proc report_stage {} {
 # Routed repair (ps)
 set setup_margin_routed 15
 set hold_margin_routed 5
+
+# Hold repair with the kit's hold buffer free
+proc repair_hold {args} {
+  unset_dont_use $::hold_buffer_masters
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_buffer_masters
+}
