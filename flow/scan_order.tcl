@@ -74,16 +74,24 @@ proc scan_arrival {inst} {
 }
 
 # The input pin or port that takes a chain's output towards scan_out, and the
-# net of the last flop that it sits on
+# last flop. Repair may have buffered the last flop's QN for its functional
+# loads as well, so the walk back from the port stops at the first net that
+# also feeds another pin, and only the part of the path that serves scan_out
+# alone moves to the new last flop.
 proc scan_out_load {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set load $bterm
+  set moved ""
   set net [$bterm getNet]
   for {set depth 0} {$depth < 20} {incr depth} {
     set driver [scan_driver $net]
     if {$driver eq ""} { error "$port is not driven" }
+    if {$moved eq "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} { set moved $load }
     set cell [$driver getInst]
-    if {[string match SDFH* [[$cell getMaster] getName]]} { return [list $load $cell] }
+    if {[string match SDFH* [[$cell getMaster] getName]]} {
+      if {$moved eq ""} { set moved $load }
+      return [list $moved $cell]
+    }
     set load [scan_single_input $cell]
     if {$load eq ""} { error "$port is driven through [$cell getName], no buffer" }
     set net [$load getNet]
