@@ -300,6 +300,9 @@ proc build_test_control_trees {} {
     puts "test controls: $control had [llength $cells] buffers and inverters, now [expr {$::test_control_cells - $before}] cells over [llength $loads] loads"
   }
   puts "test controls: $::test_control_cells cells in the three trees"
+
+  # New cells get their supply pins as every other cell has them
+  global_connect
 }
 
 # Shape of each tree: depth, inverters, cells and nets not held, and the
