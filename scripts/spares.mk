@@ -34,7 +34,7 @@ check_spares_bad: $(PLACED_DEF) scripts/check_spares.py $(FLOW_SETTINGS) $(if $(
 	! cmp -s $(PLACED_DEF) $(SPARES_DIR)/bad/open_input.def
 	! $(call spares_run,$(SPARES_DIR)/bad/open_input.def,$(SPARES_DIR)/bad/open_input.log)
 	grep '^FAIL tie inputs: .*_nand2_0 B is open' $(SPARES_DIR)/bad/open_input.log
-	awk 'NR == FNR { if (/^NETS /) nets = 1; \
+	awk 'FNR == 1 { nets = 0 } NR == FNR { if (/^NETS /) nets = 1; \
 	        if (nets && pin == "" && match($$0, /\( spare_c[0-9]+_nand2_0 B \)/)) pin = substr($$0, RSTART, RLENGTH); \
 	        next } \
 	    /^NETS / { nets = 1 } \
