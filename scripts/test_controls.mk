@@ -41,10 +41,10 @@ check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROL
 	test $$failed -eq 0
 
 # The slow corner with 0.2 ns allowed, under scan_en's measured settling time,
-# must fail, and so must a hold-off of 0.01 ns, under its measured wait, and a
-# depth limit of 3. A copy of the layout with scan_en's trunk and first tap
-# turned into inverters, which keeps every load's polarity, must count two
-# inverters in place of buffers.
+# must fail, and so must a hold-off of 0.01 ns, under scan_mode's measured
+# wait (scan_en's planned tree needs none), and a depth limit of 3. A copy of
+# the layout with scan_en's trunk and first tap turned into inverters, which
+# keeps every load's polarity, must count two inverters in place of buffers.
 TEST_CONTROLS_INVERTED := $(TEST_CONTROLS_DIR)/inverted/route_eco.odb
 TEST_CONTROLS_UNMARKED := $(TEST_CONTROLS_DIR)/early_reset/route_eco.odb
 test_controls_copy = CHECK_ODB=$(CHECK_ODB) CHECK_COPY=$(2) CHECK_BREAK=$(1) \
@@ -56,7 +56,7 @@ check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl scripts/te
 	grep '^FAIL scan_en settles in .* ps at the slow corner, over the allowance of 0.2 ns' \
 	    $(TEST_CONTROLS_DIR)/short_allowance/test_controls_slow.log
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_holdoff,$(SCAN_SETTLE_NS),0.01)
-	grep '^FAIL scan_en needs .* ps after the edge at the slow corner, over the hold-off of 0.01 ns' \
+	grep '^FAIL scan_mode needs .* ps after the edge at the slow corner, over the hold-off of 0.01 ns' \
 	    $(TEST_CONTROLS_DIR)/short_holdoff/test_controls_slow.log
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/shallow,$(SCAN_SETTLE_NS),,,3)
 	grep '^FAIL scan_en is .* levels deep, over the limit of 3' \
