@@ -10,6 +10,9 @@ PNR := laypnr -exit -no_init -no_splash -threads 4
 # Layout steps that use the router's own commands, sourced by the route stages
 export FLOW_HOOKS := tools/layout_hooks.tcl
 
+# Hand-off view steps that use the router's own commands, sourced by the timing model sessions
+export VIEW_HOOKS := tools/view_hooks.tcl
+
 # Simulation in four states; the bench adds its own file list, top and seed.
 SIM := poppy sim
 
