@@ -23,6 +23,13 @@ read_spef $::env(VIEW_SPEF)
 # its own.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+
+# Gate inputs that carry one signal, or a signal and its inverse, are timed one
+# by one, as the sign-off times them. Timed as switching together, they put the
+# hold arc at m_axis_tready up to 8.9 ps over the flat timing.
+source $::env(VIEW_HOOKS)
+view_model_timing
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

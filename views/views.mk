@@ -62,7 +62,7 @@ $(VIEWS_WORK)/view_parasitics.stamp: views/parasitics.tcl $(ROUTE_SETTINGS) $(FI
 # Timing models, one session for each mode and corner, from run-time copies of
 # the constraints without set_driving_cell
 VIEW_MODEL_SDC := $(VIEWS_WORK)/model_sdc
-$(VIEWS_WORK)/view_models.stamp: views/timing_model.tcl $(ROUTE_SETTINGS) $(VIEW_CONSTRAINTS) $(FINAL_DEF) \
+$(VIEWS_WORK)/view_models.stamp: views/timing_model.tcl $(VIEW_HOOKS) $(ROUTE_SETTINGS) $(VIEW_CONSTRAINTS) $(FINAL_DEF) \
     $(VIEWS_WORK)/view_parasitics.stamp FORCE
 	$(call stage,mkdir -p $(VIEW_MODEL_SDC) && \
 	    for file in $(VIEW_CONSTRAINTS); do sed '/^set_driving_cell/d' $$file > $(VIEW_MODEL_SDC)/$$(basename $$file); done && \
