@@ -210,6 +210,17 @@ reached does not give.
      - 57 edges over the reduced capacity, none over real tracks
      - router 0
      - 33,661
+   * - Release 1.8, synthesis without joined-input gates, planned
+       test-control trees, chains ordered by clock-gate domain, hold repair
+       off near-critical nets with HB4xp67, c10620b (buffers.rst,
+       signoff.rst); slacks at 833 ps
+     - GDS, whole sign-off at both grades in four modes
+     - +47.67
+     - 0
+     - +10.55
+     - 40 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,653
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

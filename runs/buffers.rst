@@ -299,7 +299,8 @@ DRC markers by rule
 ~~~~~~~~~~~~~~~~~~~
 
 ``make drc_rules`` splits the sign-off's stock drc markers by rule. Release
-1.6 was read from ``signoff run --only drc`` on its layout (8705fd0).
+1.6 was read from ``signoff run --only drc`` on its layout (8705fd0), and
+release 1.8 from its clean sign-off run.
 
 .. list-table:: Stock drc markers (none judged)
    :header-rows: 1
@@ -307,48 +308,63 @@ DRC markers by rule
    * - Rule
      - Release 1.6
      - Release 1.7
+     - Release 1.8
    * - V4.M5.AUX.2
      - 15,596
      - 15,242
+     - 15,386
    * - V5.M6.AUX.2
      - 12,597
      - 15,368
+     - 15,169
    * - LIG.S.4-5
      - 7,698
      - 7,598
+     - 7,579
    * - M1.S.2
      - 7,671
      - 7,562
+     - 7,514
    * - V2.M3.AUX.2
      - 7,024
      - 6,960
+     - 7,036
    * - V6.M7.AUX.2
      - 5,300
      - 5,188
+     - 5,216
    * - V7.M8.AUX.2
      - 3,374
+     - 2,999
      - 2,999
    * - M4.S.5
      - 1,711
      - 2,260
+     - 2,021
    * - M5.S.5
      - 458
      - 680
+     - 614
    * - LIG.LISD.S.7
      - 426
      - 458
+     - 450
    * - V0.S.1
      - 133
+     - 178
      - 178
    * - M4.S.3
      - 64
      - 97
+     - 100
    * - M4.S.4
      - 24
      - 30
+     - 35
    * - All
      - 62,076
      - 64,620
+     - 64,297
 
 Release 1.7's 2,544 more markers lie in V5.M6.AUX.2 (+2,771), M4.S.5
 (+549) and M5.S.5 (+222), against fewer in V4.M5.AUX.2 and V7.M8.AUX.2.
@@ -398,3 +414,194 @@ The specification (section Test controls and hold buffers) sets, for release
   settling within 1.0 ns at the slow corner,
 - setup at 1.2 GHz of at least +53.3 ps at sign-off,
 - no cell with two inputs on one net in the final netlist.
+
+Release 1.8
+-----------
+
+Release 1.8 is the layout of commit c10620b, on the same outline,
+floorplan, power grid, clock rule and spare clusters as release 1.7. Its
+synthesis bars the 23 gate families, the placement stage builds the
+test-control trees, the clock tree stage orders the chains and repairs
+hold with the new settings, and the flow constraints lose the extra input
+hold. The figures below come from that layout: the class table, the scan
+hop table and the hold record from ``make hold_classes``, ``make
+scan_hops`` and ``make hold_record GRADE=1g2``, and the rest from the clean
+run of ``make signoff`` (``runs/signoff.rst``).
+
+.. list-table:: Hold buffers by class, ``make hold_classes``
+   :header-rows: 1
+
+   * - Class
+     - Release 1.7
+     - Release 1.8
+     - Estimate
+   * - Scan-in hop
+     - 537
+     - 76
+     - about 160
+   * - Scan input port
+     - 82
+     - 48
+     - about 50
+   * - Input port
+     - 412
+     - 333
+     - 412, with 17 moved off near-critical nets
+   * - Functional D pin
+     - 367
+     - 305
+     - about 220
+   * - Macro input, functional side
+     - 135
+     - 35
+     - 135
+   * - All
+     - 1,533
+     - 797 (48% fewer)
+     - about 1,000
+
+The chains now cross clock-gate domains 278 times (release 1.7: 596,
+counted as in the starting point, with ``clk`` one domain), and 69 hops
+carry a buffer. The scan-in hops beat the estimate because the order also
+enters each domain at an early-clocked flop, and a crossing that falls by a
+few ps needed a buffer only in one case of five. The order counts domains more finely than the table, with the root's flops
+split by the tree buffer six levels down, and by its count it made 312
+crossings, none into a domain more than 2 ps later (the step it takes as
+equal). Counted with ``clk`` as one domain, 125 crossings run into a later
+domain, 51 of them by more than 2 ps and none by more than 11.2 ps. The
+order compares a domain's mean over the chain's own flops of it, and the
+table over all of them.
+
+The input-port class fell less than the others. Hold repair now leaves
+alone any net with less than 90 ps of setup slack at the slow corner, so
+its buffers for the ports' short paths went onto each short branch in
+place of the shared nets: with that setting alone the class rose to 551 on
+a trial layout. The kit's hold buffer ``HB4xp67`` (34 ps at the fast corner
+against 13 ps for a ``BUFx2``, for 1.4 times the area), which the
+platform's bar on weak cells had taken out, brought it back to 375 on the
+same trial and 333 here. Three input-port buffers sit on a net that a
+setup path within 50 ps of the worst also uses (17 on release 1.7), and no
+buffer sits on a shared last net before a D pin. The endpoints now keep a
+median of 44 ps of hold slack, against 23 ps, since one ``HB4xp67`` is a
+coarse step.
+
+The functional D pin class did not follow the estimate. Its largest pair
+moved: the packer's answer queue slots into the beat register fell from
+143 buffers to 2, while the lanes' load gate into the voltage gates rose
+from none to 107. On the way, gates placed at the centre of their own
+registers and gates of communicating domains placed together were tried
+on release 1.7's netlist; the first moved the same buffers from one pair
+to another (320 in the class) and the second added 84. The pairs follow
+where the tree builder splits the domains near its root, which no setting
+of the flow controls, so this class stays open.
+
+The macro input class fell from 135 to 35 without a change aimed at it.
+The tree's top levels came out differently, and the macro lead at the fast
+corner with them.
+
+.. list-table:: Test-control trees, ``make check_test_controls``
+   :header-rows: 1
+
+   * - Tree
+     - Cells
+     - Levels
+     - Inverters
+     - Wire (mm)
+     - Settling, slow / fast (ps)
+   * - ``scan_en``
+     - 380 (1,015)
+     - 6 (19)
+     - 0 (482)
+     - 18.6 (31.6)
+     - 436.1 / 274.4 (1,264.1 / 614.9)
+   * - ``scan_mode``
+     - 3 (3)
+     - 3 (3)
+     - 0 (2)
+     - 0.2 (0.1)
+     - 519.8 / 281.5 (435.6 / 230.5)
+   * - ``bist_mode``
+     - 81 (90)
+     - 5 (12)
+     - 8 complements, one a region (39)
+     - 4.5 (3.9)
+     - 668.1 / 398.0 (1,415.6 / 723.6)
+
+Release 1.7's figures are in parentheses. The three trees hold 464 cells
+against the estimate of about 450 and the target of 507. ``scan_mode``
+settles later than before, since its settling time runs on through the reset
+logic to 581 registers, and its own tree is as short as before. Its two
+loads are the bypass gates alone: the copy of the reset logic that repair
+had merged one of them into on release 1.7 is no longer made.
+
+No cell of the final netlist has two inputs on one net (``make
+check_joined_inputs``). Synthesis made 1,329 such cells before and makes
+none now, for 0.1% more area. The new scan order put one flop's D and SI on
+one net once and now swaps that flop with a later one.
+
+Against release 1.7
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clean sign-off runs, release 1.7 (8486ec4) and release 1.8 (c10620b)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - Setup at 1.1 GHz / 1.2 GHz
+     - +79.1 / +39.5 ps
+     - +97.9 / +59.5 ps
+   * - Hold, every mode
+     - +11.1 ps
+     - +10.2 ps
+   * - Scan shift setup at 1.1 GHz / 1.2 GHz
+     - +213.9 / +137.9 ps
+     - +278.7 / +202.7 ps
+   * - Hold buffers
+     - 1,533
+     - 797
+   * - Test-control tree cells
+     - 1,108
+     - 464
+   * - Synthesized cells
+     - 56,470
+     - 57,455
+   * - Placed cells
+     - 64,529
+     - 64,135
+   * - Power in the solve window, 1.1 GHz / 1.2 GHz
+     - 68.7 / 75.1 mW
+     - 68.8 / 75.1 mW
+   * - Static IR drop, 1.1 GHz / 1.2 GHz
+     - 1.74 / 1.90%
+     - 1.73 / 1.89%
+   * - Wire length
+     - 657,640 um
+     - 667,681 um
+   * - Stock drc markers
+     - 64,620
+     - 64,297
+
+Setup at 1.2 GHz is back above release 1.6's +53.3 ps. Its worst path runs
+from ``m_axis_tready`` through six gates into ``u_packer.reads_issued[4]``
+and carries no hold buffer. Synthesis without the 23 gate families gives
+985 more cells, and the layout 394 fewer, since the trees and the hold
+repair take 1,380 fewer cells. The wire grew by 10,041 um, about the scan
+hops' 10,300 um more (27,438 um in the order of release 1.7 against
+37,756 um, by the clock tree stage's log). Power stays where it was: the
+trees and hold buffers toggle little in the solve window. The drc stock
+markers fell by 323, 350 of them in M4.S.5.
+
+Found on the way
+~~~~~~~~~~~~~~~~
+
+The first layouts with the new chain order were not equivalent to the RTL,
+and the capture simulation found 482 wrong bits at 75 flops of lane 1. A
+chain may now end on another flop, and the order moved the load that takes
+the old last flop's output towards ``scan_out`` onto the new last flop. It
+found that load by walking back from the port through buffers, and where
+repair had buffered the old last flop's ``QN`` for its functional loads as
+well, it moved that shared buffer with all its loads. The walk now stops at
+the first net that feeds another pin. Both checks pass on the final layout.
+The sign-off's equivalence check and ``make equiv`` both read the final
+netlist, so the fault could not have reached a release unseen.

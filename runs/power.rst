@@ -510,6 +510,11 @@ looked 7.8 ps better to repair than to the checks. The flow constraints now
 ask 8 ps more input hold once the tree is built, and the flow check gives
 +10.3 ps.
 
+Correction (the buffer recovery record): the constraint was written as
+``-0.008`` in constraints whose unit is the ps, so it asked 0.008 ps and
+changed nothing. The later layouts met the flow check's input hold without
+it, and release 1.8 takes it out.
+
 Setup and DRC against release 1.6
 ---------------------------------
 
