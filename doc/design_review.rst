@@ -363,7 +363,8 @@ Runs are named after the testbench's ``test`` argument.
        ``s_axis_tdata[0]`` by 0.59 ps.
      - Medium
      - The flow constraints ask 8 ps more input hold once the tree is
-       built.
+       built. The figure was written as 0.008 ps, so it asked nothing, and
+       release 1.8 takes it out (row R32).
      - ``make check_flow`` at the fast corner and the sign-off's hold
    * - R29
      - Under the clock rule of release 1.6 the global-route wire estimate
@@ -375,3 +376,53 @@ Runs are named after the testbench's ``test`` argument.
        rules.
      - ``make hold_classes``, and the power recovery record, section Hold
        buffers
+   * - R30
+     - The scan chains were walked one leaf net after another and kept
+       their stitched first and last flops, so a chain crossed between
+       clock-gate domains 596 times where 242 crossings would do. Two
+       domains share only the top of the clock tree, and the derates on
+       the rest cost a crossing about 15 ps of hold, in either direction:
+       537 hold buffers sat on scan-in hops and 82 on the ``scan_in``
+       ports on release 1.7.
+     - Medium
+     - After the tree each chain walks each domain of its flops once, the
+       latest-clocked first, enters each at an early-clocked flop and may
+       start and end on any flop but the synchronizer's first stage
+       (test description, section Chains).
+     - ``make hold_classes`` and ``make scan_hops`` on the final layout;
+       ``make scan_flush`` on the final netlist; the buffer recovery record
+   * - R31
+     - Repair built the ``scan_en`` tree for slew and load alone: 1,015
+       buffers and inverters up to 19 deep, 482 inverters, two of them
+       clock inverters, and ``bist_mode``'s 90 cells 12 deep.
+     - Low
+     - A flow script distributes ``scan_en``, ``scan_mode`` and
+       ``bist_mode`` from their pins through a trunk and one buffer a region
+       to leaves of at most 48 loads, and holds every cell against repair
+       (specification, section Test controls and hold buffers).
+     - ``make check_test_controls``, which judges each tree's depth (at
+       most 6), its inverters in place of buffers (none) and its settling
+       time, with bad runs for each
+   * - R32
+     - Hold repair put buffers for the west ports' short paths on nets that
+       the worst setup paths share (the port buffer's output and the D net
+       of ``page_good``), and setup at 1.2 GHz fell to +39.5 ps. The
+       flow's extra input hold of row R28 was written as 0.008 ps.
+     - Medium
+     - Hold repair leaves nets with less than 90 ps of setup slack at the
+       slow corner alone, about 50 ps above the worst that setup repair
+       leaves, and may use the kit's hold buffer ``HB4xp67``. The extra
+       input hold is taken out.
+     - The sign-off's setup at 1.2 GHz, ``make hold_record`` and ``make
+       check_flow`` at both grades
+   * - R33
+     - Synthesis covered smaller functions with three-input AND-OR and
+       OR-AND gates by putting one net on two inputs, 1,294 such cells in
+       release 1.7's final netlist. The router's timer joins those inputs
+       when it writes the timing models, and the views' Liberty check
+       failed by 0.1 ps on one arc through an ``AO32``.
+     - Low
+     - Synthesis takes no gate of the 23 families concerned, and the scan
+       order keeps a flop's SI off the net of its D pin.
+     - ``make check_joined_inputs`` on the final netlist, with a bad copy;
+       ``make check_views``

@@ -10,9 +10,9 @@ procedures in the Lampasas-LSV test description. The block comes in two speed gr
 the specification's 1.1 GHz (909 ps) and 1.2 GHz (833 ps), which differ only
 in the period of the functional and BIST modes and in their port budgets
 (see Speed grades). Figures on this page come from the layout of commit
-e32a5ef (release 1.7), which passed the whole sign-off at both grades in
+c10620b (release 1.8), which passed the whole sign-off at both grades in
 four modes from a clean checkout (the run record Sign-off), unless a figure
-names another run. Release 1.7 keeps the ports, pin shapes, pin order and
+names another run. Release 1.8 keeps the ports, pin shapes, pin order and
 outline of every earlier release, and the spare clusters of release 1.3, but
 has its own clock insertion and timing views, so a chip built around an earlier
 release must take the present views and check its clock balance again.
@@ -173,35 +173,35 @@ not depend on the grade.
      - Macros, max
      - Register skew
    * - Slow
-     - 294.0 ps
-     - 332.2 ps
-     - 313.1 ps
-     - 246.8 ps
-     - 276.9 ps
-     - 38.2 ps
+     - 284.1 ps
+     - 315.1 ps
+     - 300.9 ps
+     - 232.2 ps
+     - 258.1 ps
+     - 31.0 ps
    * - Fast
-     - 176.8 ps
-     - 199.7 ps
-     - 188.3 ps
-     - 144.7 ps
-     - 169.5 ps
-     - 22.9 ps
+     - 165.0 ps
+     - 188.8 ps
+     - 178.1 ps
+     - 132.1 ps
+     - 152.1 ps
+     - 23.8 ps
 
 These are from the project's clock check (``make check_clock``, at either
 grade), which extracts the routed database and takes the late arrival of
 the rising edge from the ``clk`` pin to every sink, with the 5% late
 derate. The sign-off counts the port budgets from the mean clock arrival on
-its own extraction, which it gives as 288.6 ps at the slow corner
-and 175.2 ps at the fast corner (its figure
+its own extraction, which it gives as 276.7 ps at the slow corner
+and 165.2 ps at the fast corner (its figure
 ``clock_arrival_clk``). The macros are clocked ahead of the registers on
-purpose, 36.2 to 66.3 ps at the slow corner and 18.8 to 43.6 ps at the fast
+purpose, 42.7 to 68.7 ps at the slow corner and 26.0 to 46.0 ps at the fast
 corner, to cover their hold time (the specification, section Clock tree).
 
 The exchange with the tiles is synchronous, so the chip's tree must balance
 the block against the tiles. To line the block's registers up with the
 tiles', the chip delivers ``clk`` to the block's pin earlier than to the
-tiles' registers by the block's mean insertion, 313.1 ps at the slow corner
-and 188.3 ps at the fast corner. The two corners differ by 124.8 ps, so the
+tiles' registers by the block's mean insertion, 300.9 ps at the slow corner
+and 178.1 ps at the fast corner. The two corners differ by 122.8 ps, so the
 balance must be checked at both. Nothing in the block crosses between
 clocks.
 
@@ -263,11 +263,12 @@ Test modes
 trees straight to their loads (the scan flops, the clock gates, the reset
 bypass and the memory collars), are never registered and are held constant
 in every timed mode. The chip must hold them steady from a register or a
-fixed level, because a glitch reaches those loads at once. The trees of
-``scan_en`` and ``scan_mode`` are measured on the final layout: a change must
-come at least 2.5 ns before the next rising edge of ``clk`` at the pin and
-no earlier than 0.5 ns after the edge before (the test description, section
-Capture, gives the figures).
+fixed level, because a glitch reaches those loads at once. The trees are
+planned, at most six levels deep, and measured on the final layout: a change
+of ``scan_en`` or ``scan_mode`` must come at least 2.5 ns before the next
+rising edge of ``clk`` at the pin and no earlier than 0.5 ns after the edge
+before (the test description, section Test controls, gives the figures;
+``scan_en`` settles in 0.44 ns at the slow corner).
 
 .. list-table::
    :header-rows: 1

@@ -1216,6 +1216,15 @@ registers. The function, the interface and the cycle counts are those of
 release 1.6, and the layout keeps its outline, floorplan, power grid, clock
 rule and spare clusters (the Lampasas-LSV design review, rows R25 to R29).
 
+Release 1.8 keeps the RTL of release 1.7 and takes back buffers at their
+causes, on the reasons in the Lampasas-LSV buffer recovery record: synthesis
+without gates that take one net on two inputs, planned trees for the test
+controls, chains ordered by clock-gate domain after the tree, and hold
+repair that keeps off nets with near-critical setup paths and may use the
+kit's hold buffer (section Test controls and hold buffers, and the
+Lampasas-LSV design review, rows R30 to R33). The layout keeps release
+1.7's outline, floorplan, power grid, clock rule and spare clusters.
+
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at
 62% starting utilization and 1.6:1:

@@ -6,8 +6,8 @@ scan flop on one of 16 chains, which run between pin pairs on the south edge,
 and a March C- controller tests the 36 SRAM macros at the functional clock,
 nine at a time. Three static pins select the mode. The ports, packets and
 registers of the block are given in the Lampasas-LSV interface description.
-Figures on this page come from the layout of commit e32a5ef (release
-1.7), the routed layout that passed the whole sign-off at both speed grades
+Figures on this page come from the layout of commit c10620b (release
+1.8), the routed layout that passed the whole sign-off at both speed grades
 in all four modes from a clean checkout, unless a figure names another run.
 
 Test pins and modes
@@ -97,13 +97,27 @@ Chains
 ~~~~~~
 
 The synthesized flops are swapped for ``SDFH`` scan flops after the
-floorplan. After global placement the stitch sorts them from west to east,
-cuts them into 16 bands of equal count and walks each band in columns, up one
-and down the next, so that every chain starts and ends near the south edge.
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, whose pins stand
-next to each other over the chain's band. Every flop takes the rising edge of
-``clk``. Flops behind a clock gate shift as well, because ``scan_en`` is the
-gates' test enable. The macros are on no chain.
+floorplan. After global placement the stitch sorts them from west to east
+and cuts them into 16 bands of equal count, one a chain. Chain ``i`` runs
+from ``scan_in[i]`` to ``scan_out[i]``, whose pins stand next to each other
+over the chain's band. Every flop takes the rising edge of ``clk``. Flops
+behind a clock gate shift as well, because ``scan_en`` is the gates' test
+enable. The macros are on no chain.
+
+Once the clock tree is built, each chain is ordered again over its own
+flops. Registers of two clock-gate domains share only the top of the tree,
+and the derates on the rest of both clock paths cost a hop between them
+about 15 ps of hold, so the chain walks each domain of its band once, the
+domain with the latest mean clock arrival at the fast corner first, and
+each domain one leaf net after another. Where it leaves one domain for the
+next, the next is entered at its earliest-clocked flop near the last one,
+so that a crossing runs from a later clock to an earlier one. Domains
+within 2 ps of the latest count as equally late, and the nearest of them
+comes next. Flops that the root clocks without a gate form one domain for
+each tree buffer six levels below ``clk``. A chain may start and end on any
+of its flops, except that it never ends on the reset synchronizer's first
+stage, and a flop whose D pin already takes the previous flop's ``QN``
+swaps places with a later one, so that no flop has D and SI on one net.
 
 The table is traced through the final netlist, from each ``scan_in`` pin
 through its port buffer and every flop to the ``scan_out`` pin, and compared
@@ -131,7 +145,7 @@ inverted ``k`` times.
 The scan shift simulation of the final netlist (``make scan_flush``) shifts
 4,112 cycles through all 16 chains at once and compares every bit at the
 ``scan_out`` pins with the lengths and polarities above. It passed on the
-layout of commit e32a5ef, with no wrong or unknown bit.
+layout of commit c10620b, with no wrong or unknown bit.
 
 Shift
 ~~~~~
@@ -149,8 +163,8 @@ at the registers (the integration notes give it). The tester must change
 the last 450 ps before the next clock arrival at the registers.
 
 Sign-off timed the shift mode at setup and hold at the slow, typical and fast
-corners with 5% OCV. The worst hold slack is +11.1 ps (fast corner) and the
-worst setup slack is +213.9 ps at 1.1 GHz and +137.9 ps at 1.2 GHz (slow
+corners with 5% OCV. The worst hold slack is +10.2 ps (fast corner) and the
+worst setup slack is +278.7 ps at 1.1 GHz and +202.7 ps at 1.2 GHz (slow
 corner), on the bound of one functional period that ``rst_n`` keeps to the
 registers.
 
@@ -178,8 +192,8 @@ The sign-off times capture as its fourth mode (``capture``) at both speed
 grades, from ``constraints/capture.sdc``, at a 10 ns clock with 5% OCV at
 the slow, typical and fast corners. Every port keeps the budget that it has
 in shift, in ns, and ``rst_n`` gets the north edge's 500 ps, with a minimum
-of 0 ps at every input. The worst setup slack is +8,724.0 ps (slow corner)
-and the worst hold slack +11.1 ps (fast corner), the same at both
+of 0 ps at every input. The worst setup slack is +8,796.3 ps (slow corner)
+and the worst hold slack +10.2 ps (fast corner), the same at both
 grades. On release 1.5's layout the hold of ``rst_n`` into the reset
 synchronizer's first stage missed by 20.4 ps, and the layout now delays that
 path (the run record Scan capture timing).
@@ -191,47 +205,81 @@ The tester must change ``scan_en`` and ``scan_mode`` at least 2.5 ns before
 the next rising edge of ``clk`` at the pin, and no earlier than 0.5 ns after
 the edge before. This holds for the fall of ``scan_en`` ahead of the capture
 edge, for its rise ahead of the first shift edge after it, and for
-``scan_mode`` ahead of the first shift edge of a scan test. The figures below
-were measured on the final layout at the slow and fast corners, with the
-capture mode's clock, derates and drivers and an input delay of 0 against
-``clk`` at its pin. The settling time is the latest arrival at a load plus
-that load's setup time and the 30 ps setup uncertainty, less the clock's
-arrival at the load. The wait after an edge is the hold slack's shortfall.
+``scan_mode`` ahead of the first shift edge of a scan test. ``bist_mode``
+must settle before the first edge of a BIST run (section Port sequence).
+
+The three controls are distributed by planned trees (the Lampasas-LSV
+specification, section Test controls and hold buffers): the port buffer, a
+trunk buffer, a tap for up to four regions, one buffer a region, branch
+buffers and leaves of at most 48 loads. The design figure from the
+floorplan is six levels and about 450 cells for the three trees, with
+``scan_en`` settling in about 0.5 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Loads
+     - Cells
+     - Levels
+     - Inverters
+   * - ``scan_en``
+     - 15,414 scan flops, 118 clock gates
+     - 380
+     - 6
+     - none
+   * - ``scan_mode``
+     - 2 gates of the reset bypass
+     - 3
+     - 3
+     - none
+   * - ``bist_mode``
+     - 1,190 collar and BIST gates
+     - 81
+     - 5
+     - 8, one a region for the collars' complement input
+
+The figures below were measured on the final layout at the slow and fast
+corners, with the capture mode's clock, derates and drivers and an input
+delay of 0 against ``clk`` at its pin. The settling time is the latest
+arrival at a load plus that load's setup time and the 30 ps setup
+uncertainty, less the clock's arrival at the load. The wait after an edge
+is the hold slack's shortfall.
 
 .. list-table::
    :header-rows: 1
 
    * - Control
-     - Loads
      - Latest arrival at a load, slow / fast (ps)
      - Settling time, slow / fast (ps)
      - Wait after an edge, slow / fast (ps)
    * - ``scan_en``
-     - 15,414 scan flops, 118 clock gates
-     - 1,441.4 / 709.0
-     - 1,264.1 / 614.9
-     - 235.4 / 154.5
+     - 449.9 / 292.2
+     - 436.1 / 274.4
+     - 0.2 / 3.8
    * - ``scan_mode``
-     - 4 gates of the reset bypass
-     - 105.3 / 59.0
-     - 435.6 / 230.5
-     - 224.0 / 139.0
+     - 137.3 / 80.0
+     - 519.8 / 281.5
+     - 85.6 / 62.7
+   * - ``bist_mode``
+     - 395.6 / 244.2
+     - 668.1 / 398.0
+     - 15.6 / 36.2
 
-``scan_en`` settles in 1.26 ns at the slow corner through a tree of
-1,015 buffers and inverters up to 19 deep, so 2.5 ns keeps 1.24 ns
-of margin. ``scan_mode`` drives only the four gates of the reset bypass, but
-its settling time runs on through the reset logic to 581 registers. Repair
-merged one of those gates into a copy of the reset logic, so it drives a net
-of its own, and the check takes it for a bypass gate because every register
-that it reaches is also reached from the synchronizer's last stage.
-``make check_test_controls`` fails if either control needs more than 2.5 ns
-before an edge or more than 0.5 ns after one at either corner
-(``SCAN_SETTLE_NS`` and ``SCAN_HOLDOFF_NS`` in ``scripts/test_controls.mk``).
+``scan_en`` settles in 0.44 ns at the slow corner, so 2.5 ns keeps
+2.06 ns of margin. ``scan_mode`` drives only the two gates of the reset
+bypass, but its settling time runs on through the reset logic to 581
+registers. ``make check_test_controls`` fails if a control needs more than
+2.5 ns before an edge, or ``scan_en`` or ``scan_mode`` more than 0.5 ns after
+one, at either corner (``SCAN_SETTLE_NS`` and ``SCAN_HOLDOFF_NS`` in
+``scripts/test_controls.mk``), and if a tree is deeper than six levels or
+has an inverter in place of a buffer (``TEST_CONTROLS_DEPTH_MAX`` and
+``TEST_CONTROLS_INVERTERS_MAX``).
 
-Capture at the functional clock is not supported. ``scan_en`` takes about
-two functional periods to settle, the capture constraints time the block at
-the tester's clock only, and the block has no launch or capture control for
-at-speed test.
+Capture at the functional clock is not supported. ``scan_en`` settles in
+about half a functional period, but the capture constraints time the block
+at the tester's clock only, and the block has no launch or capture control
+for at-speed test.
 
 Capture simulation
 ^^^^^^^^^^^^^^^^^^
@@ -257,15 +305,15 @@ enabled and disabled. The bench is described in ``tests/capture/README.rst``.
    * - Bits unloaded
      - 986,496
    * - Bits compared
-     - 976,940
+     - 977,901
    * - Bits masked, coefficient macro read data unknown
-     - 5,391
+     - 5,207
    * - Bits masked, vector macro read data unknown
-     - 4,165
+     - 3,388
    * - Mismatched or unknown bits
      - 0
    * - Flops seen capturing both 0 and 1
-     - 15,318 of 15,414
+     - 15,304 of 15,414
    * - Clock gates seen enabled and disabled
      - 118 of 118
 
@@ -277,7 +325,7 @@ no delays, so it shows function only, and timing rests on the sign-off.
 
 No fault simulator or test pattern generator is installed, so stuck-at fault
 coverage is not measured and no production patterns come with the block.
-The 64 patterns are a check of the scan structure, not a test set. 96 flops
+The 64 patterns are a check of the scan structure, not a test set. 110 flops
 only ever captured one value in them.
 
 After scan test
