@@ -104,35 +104,35 @@ workload inside its solves.
      - Worst drop
      - Source
    * - Operation at 1.1 GHz
-     - 68.7 mW, 30.9 mW of it in the macros
-     - 1.74% (12.2 mV) on ``VSS``, 1.57% (11.0 mV) on ``VDD``
+     - 68.8 mW, 30.8 mW of it in the macros
+     - 1.73% (12.1 mV) on ``VSS``, 1.58% (11.0 mV) on ``VDD``
      - Sign-off power and IR checks
    * - Operation at 1.2 GHz
      - 75.1 mW, 33.8 mW of it in the macros
-     - 1.90% (13.3 mV) on ``VSS``, 1.72% (12.0 mV) on ``VDD``
+     - 1.89% (13.2 mV) on ``VSS``, 1.72% (12.1 mV) on ``VDD``
      - Sign-off power and IR checks of the 1.2 GHz grade
    * - Memory BIST at 1.1 GHz, every group alike
-     - 75.2 mW, 37.4 mW of it in the macros (estimate)
-     - 1.91% (estimate, the functional drop scaled by the power)
+     - 75.3 mW, 37.4 mW of it in the macros (estimate)
+     - 1.90% (estimate, the functional drop scaled by the power)
      - ``make check_ir_bist``, which scales the functional drop by each
        group's power
    * - Memory BIST at 1.2 GHz, every group alike
-     - 82.2 mW, 40.9 mW of it in the macros (estimate)
-     - 2.08% (estimate, as above)
+     - 82.3 mW, 40.9 mW of it in the macros (estimate)
+     - 2.07% (estimate, as above)
      - ``make check_ir_bist GRADE=1g2``
 
 Since release 1.7 clocks each coefficient macro only when it is read, a
 solve's macros draw less than BIST's, and the BIST estimate, which keeps
 the functional logic power, is the higher of the two. Scaled by each
-place's own share of the power, BIST's drop is 1.65% (1.81% at 1.2 GHz) at
+place's own share of the power, BIST's drop is 1.65% (1.80% at 1.2 GHz) at
 lane 0's vector macro.
 
 The block's power between steps, with no solve running and no packet
-moving, is 17.6 mW at 1.1 GHz and 19.3 mW at 1.2 GHz, 6.1 and 7.2 mW
+moving, is 17.9 mW at 1.1 GHz and 19.6 mW at 1.2 GHz, 6.1 and 7.2 mW
 of it the sign-off's fixed figure for the macros (``make power_idle``, the
 quiet window after the workload's second step). A time step of 11,000
 cycles with a six-sweep solve takes about 6,200 cycles at solve power, so
-the block's average over a step is about 46 mW at 1.1 GHz.
+the block's average over a step is about 47 mW at 1.1 GHz.
 
 At 1.2 GHz the sign-off adds 0.20 mW to every macro instead of 0.17 mW, so
 that the macro power follows the specification's scaling with the clock
@@ -446,16 +446,13 @@ the same at both grades, so the two capture SDC files are equal.
 For the chip's test-mode timing, the capture models and SDC time the block
 at the tester's clock with ``scan_mode`` at 1 and ``scan_en`` at 0. They
 differ from the functional ones only in ``rst_n``, which has setup and hold
-arcs against ``clk`` in capture (at the slow corner 438.6 ps of setup and
-139.0 ps of hold), because the synchronizer is bypassed.
+arcs against ``clk`` in capture (at the slow corner 382.9 ps of setup and
+137.1 ps of hold), because the synchronizer is bypassed.
 ``make check_views`` checks each view against the layout it came from, the
 Liberty and SDC at both grades, and ``make check_views_bad`` shows each
 check failing on a bad copy (``views/README.rst``). On the layout of commit
-e32a5ef every check passed but the Liberty check, which failed on one arc:
-the hold requirement at ``m_axis_tready`` at the slow corner is 198.8 ps
-in the models against 193.7 ps in the flat timing, 5.1 ps apart against a
-tolerance of 5 ps, in every mode and at both grades. The model asks for the
-more hold, so a chip that meets it meets the block's. The checks are:
+c10620b every check passed at both grades, every model figure within 1 ps
+of the flat timing. The checks are:
 
 .. list-table::
    :header-rows: 1

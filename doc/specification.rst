@@ -694,14 +694,18 @@ short. Both sign-off configurations carry it as a goal on ``power_mw``.
    * - Window
      - Release 1.6, 1.1 / 1.2 GHz (mW)
      - Release 1.7, 1.1 / 1.2 GHz (mW)
+     - Release 1.8, 1.1 / 1.2 GHz (mW)
    * - Solve (the sign-off's window)
      - 86.9 / 94.9
      - 68.7 / 75.1
+     - 68.8 / 75.1
    * - Quiet, between steps
      - 18.5 / 20.3
      - 17.6 / 19.3
+     - 17.9 / 19.6
 
-Release 1.7's figures are of the layout of commit e32a5ef. The quiet window
+Release 1.7's figures are of the layout of commit e32a5ef, release 1.8's of
+c10620b. The quiet window
 comes from the project's own run of the same power engine on the final
 netlist (``make power_idle``). A time step of 11,000 cycles with a six-sweep
 solve spends about 6,200 cycles at solve power and the rest near the quiet

@@ -3,8 +3,8 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-e32a5ef (release 1.7, one layout for the 1.1 and 1.2 GHz grades), built by
-``make signoff`` from a clean checkout of 8486ec4 (signoff.rst).
+c10620b (release 1.8, one layout for the 1.1 and 1.2 GHz grades), built by
+``make signoff`` from a clean checkout of c10620b (signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
@@ -46,6 +46,7 @@ comparing every bit at ``scan_out``:
    chain length listed   output checked wrong unknown
        0    963    963 inverted    3149     0       0
        1    963    963 inverted    3149     0       0
+       2    964    964     true    3148     0       0
      ...
    lengths 963 to 964, 15414 flops on chains, 15414 scan flops in the netlist beside 80 spare flops
    scan_flush: passed, 16 chains, 4112 shift cycles, seed 1
@@ -82,28 +83,31 @@ clocked once (the test description, section Capture):
 
 .. code-block:: text
 
-   patterns                   64 (zeros 1, ones 1, reset 4, random 58, of which 34 picked for the clock gates)
+   patterns                   64 (zeros 1, ones 1, reset 4, random 58, of which 33 picked for the clock gates)
    unloaded bits              986496
-     compared                 976940, of which 41900 behind macro read data
-     masked, coefficient RAM read data unknown        5391
-     masked, vector register file read data unknown   4165
+     compared                 977901, of which 42861 behind macro read data
+     masked, coefficient RAM read data unknown        5207
+     masked, vector register file read data unknown   3388
      mismatched               0, unknown where known 0
-   flops seen 0 and 1         15318 of 15414
+   flops seen 0 and 1         15304 of 15414
    clock gates                118 of 118 seen enabled and disabled
-   capture_sim: passed, 64 patterns, 976940 bits compared, seed 1
+   capture_sim: passed, 64 patterns, 977901 bits compared, seed 1
 
 ``make capture_sim_bad`` failed as it must with one expected bit flipped (1
-mismatched bit) and on a copy with one flop's data input tied low (1
-mismatched bit at that flop). The test controls' trees, measured by ``make
-check_test_controls`` on the same layout:
+mismatched bit) and on a copy with one flop's data input tied low (4
+mismatched bits at that flop). The test controls' planned trees, measured by
+``make check_test_controls`` on the same layout (380, 3 and 81 cells, 6, 3
+and 5 levels, none but ``bist_mode``'s eight complements an inverter):
 
 .. code-block:: text
 
    control    corner loads                                    latest earliest   settle     hold
-   scan_en    slow   15414 scan flop SE, 118 clock gate SE    1441.4     93.5   1264.1   -235.4
-   scan_mode  slow   4 reset bypass                            105.3     38.9    435.6   -224.0
-   scan_en    fast   15414 scan flop SE, 118 clock gate SE     709.0     51.6    614.9   -154.5
-   scan_mode  fast   4 reset bypass                             59.0     24.6    230.5   -139.0
+   scan_en    slow   15414 scan flop SE, 118 clock gate SE     449.9    314.4    436.1     -0.2
+   scan_mode  slow   2 reset bypass                            137.3    114.8    519.8    -85.6
+   bist_mode  slow   1190 gates                                395.6    257.5    668.1    -15.6
+   scan_en    fast   15414 scan flop SE, 118 clock gate SE     292.2    184.1    274.4     -3.8
+   scan_mode  fast   2 reset bypass                             80.0     67.6    281.5    -62.7
+   bist_mode  fast   1190 gates                                244.2    154.0    398.0    -36.2
    times in ps, settle against the 10000 ps period, allowance 2.5 ns, hold-off 0.5 ns
 
 Not shown here
@@ -112,7 +116,7 @@ Not shown here
 Stuck-at fault coverage is not measured, since no fault simulator is
 installed. The capture simulation has no delays, so capture timing rests on
 the sign-off's ``capture`` mode. The BIST IR drop estimate (``make
-check_ir_bist``) gives 1.91% at 1.1 GHz and 2.08% at 1.2 GHz on this layout
+check_ir_bist``) gives 1.90% at 1.1 GHz and 2.07% at 1.2 GHz on this layout
 (signoff.rst). The 80 spare flops
 are on no chain and their clocks are tied, so neither the scan simulations
 nor the BIST runs exercise them.

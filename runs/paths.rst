@@ -107,9 +107,13 @@ all three modes (``strobe`` to ``u_config.overrun_count[0]``). The sessions
 time setup only at the slow corner and hold only at the fast one; the
 sign-off's slack check covers the rest. The whole design's figures are as in
 release 1.3. The excerpts in ``paths-excerpts.rst`` and ``paths-1g2-excerpts.rst``
-are now those of release 1.7 (layout of e32a5ef), where the worst paths run
-from ``m_axis_tready`` and ``s_axis_tdata`` (+79.1 ps and +82.0 ps at
-1.1 GHz) and the coefficient read keeps +259.2 ps.
+are now those of release 1.8 (layout of c10620b). The worst path runs from
+``m_axis_tready`` into ``u_packer.reads_issued[4]`` (+97.9 ps at 1.1 GHz,
++59.5 ps at 1.2 GHz), the input stream keeps +110.8 ps (+68.3 ps) into the
+parser's ``page_header_taken``, the row update +137.8 ps (+61.8 ps) and the
+coefficient read +246.7 ps (+170.7 ps). On release 1.7 the input stream
+was the worst group at 1.2 GHz with +39.5 ps, behind hold buffers on its
+long paths.
 
 ``make worst_paths`` runs ``scripts/worst_paths.tcl`` in OpenROAD, whose
 timer gives the sign-off's slacks on the same inputs, once for each corner and
