@@ -109,6 +109,18 @@ scan capture. The figures of the last run stand in
    * - 8705fd0, ``--release`` at both grades (run at 351b088), release 1.6
      - PASS at both grades
      - none (29 passed each, record 20 of 20)
+   * - e32a5ef, clean checkout (``make signoff``) at 8486ec4, release 1.7
+     - PASS at both grades
+     - none
+   * - e32a5ef, ``--release`` at both grades (run at e4e3806), release 1.7
+     - PASS at both grades
+     - none (29 passed each, record 20 of 20)
+   * - c10620b, clean checkout (``make signoff``), release 1.8
+     - PASS at both grades
+     - none
+   * - c10620b, ``--release`` at both grades (run at a7a7c54), release 1.8
+     - PASS at both grades
+     - none (29 passed each, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -123,6 +135,79 @@ out, so the port buffers are now held.
 
 Last run
 --------
+
+Layout of commit c10620b (release 1.8, the buffer recovery: synthesis
+without joined-input gates, planned test-control trees, chains ordered by
+clock-gate domain, hold repair off near-critical nets), built by ``make
+signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout of c10620b in
+the project's tree, with ``build/`` empty. The make ran the two grades'
+sign-offs side by side, each in four modes:
+
+.. code-block:: text
+
+   lsv (1.1 GHz):
+   PASS  lock, size, placement, structure, design, equiv, lvs, grid, crossings, rtl
+   PASS  bench (15 of 15), electrical (25 of 25), parasitics, slack (72 of 72),
+         corners (17 of 17), power, coverage, routing, ir, macros (11 of 11)
+   PASS  constrained (33 of 33), clocks (20 of 20), exceptions, sdc (38 of 38),
+         gatesim (24 of 24), drc (3 of 3), mutants, goals (5 of 5)
+   SIGNOFF PASS lsv: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+   lsv-1g2 (1.2 GHz): the same checks
+   SIGNOFF PASS lsv-1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Setup slack, worst mode and corner
+     - +97.9 ps
+     - +59.5 ps
+   * - Hold slack, worst mode and corner
+     - +10.2 ps
+     - +10.2 ps
+   * - Scan capture, setup (slow) and hold (fast)
+     - +8,796.3 ps, +10.2 ps
+     - the same
+   * - Power, functional workload (goal)
+     - 68.8 mW, macros 30.8 mW (at most 71.0 mW)
+     - 75.1 mW, macros 33.8 mW (at most 77.5 mW)
+   * - Static IR drop, functional
+     - 1.73% (12.1 mV)
+     - 1.89% (13.2 mV)
+   * - Static IR drop, BIST, project check
+     - 1.90% at worst
+     - 2.07% at worst
+   * - Wire length
+     - 667,681 um
+     - the same
+   * - Sign-off drc
+     - pass, 64,297 stock markers
+     - the same
+   * - Mutants caught
+     - 93.3% of all, 85.0% in control logic
+     - the same
+
+The record check wrote the figures of each name to ``runs/signoff.csv``.
+The project's own checks ran in the same ``make signoff`` and passed, each
+with its bad input failing as it must, the new ones among them: the
+joined-input check (no cell with two inputs on one net), the test-control
+check with each tree's depth and inverters, and the drc markers by rule.
+The quiet-window power is 17.9 and 19.6 mW.
+The views came from a clone of a7a7c54, which holds the record and changes
+no layout input since c10620b, with that layout copied in: its timing models
+are written with each gate input timed alone (the views' hooks), which
+c10620b does not have yet. There ``make -k views check_views
+check_views_bad`` built every view, passed every check at both grades and
+saw every bad copy fail (``views/README.rst``). In the same clone ``signoff run --release``
+ran on both configurations side by side: SIGNOFF PASS at each grade, 29
+passed, the lock check and the record's 20 figures among them.
+
+Release 1.7
+-----------
 
 Layout of commit e32a5ef (release 1.7, the power recovery: a clock gate for
 each coefficient macro, one read for most coefficient words, gated packer
