@@ -5,6 +5,78 @@ Each release is described as its own commit holds it. Some files and make
 targets named below, such as the ECO inputs, the ECO targets and the
 sign-off configuration of release 1.4, stand only in that commit.
 
+Release 1.8
+-----------
+
+Release 1.8 takes back buffers and margins at their causes, with the RTL,
+function, interface, cycle counts and outline of release 1.7.
+
+- Synthesis takes no gate of 23 AND-OR and OR-AND families, with which it
+  had covered smaller functions by putting one net on two inputs (1,329
+  cells). ``make check_joined_inputs`` fails on any such cell in the final
+  netlist.
+- ``scan_en``, ``scan_mode`` and ``bist_mode`` are distributed by planned
+  trees from their pins through a trunk and one buffer a region to leaves
+  of at most 48 loads, held against repair: 464 cells in three trees of at
+  most six levels, against 1,108 cells and 19 levels.
+  ``make check_test_controls`` also judges depth and inverters.
+- After the clock tree each chain walks each clock-gate domain of its flops
+  once, the latest first, and enters each at an early-clocked flop. The
+  chains keep their flops, and may start and end on any of them.
+- Hold repair leaves nets with less than 90 ps of setup slack alone and may
+  use the kit's hold buffer ``HB4xp67``. The flow's extra input hold, which
+  was written as 0.008 ps, is taken out.
+- The timing models are written with each gate input timed alone, as the
+  sign-off times them, and every view check passes.
+
+Hold buffers fall from 1,533 to 797 (scan-in hops 537 to 76), setup at
+1.2 GHz rises from +39.5 to +59.5 ps and at 1.1 GHz from +79.1 to +97.9 ps,
+hold is +10.2 ps, and the power stays at 68.8 and 75.1 mW. The first
+layouts with the new chain order were not equivalent to the RTL, since the
+order moved a buffer that also served functional loads; equivalence and
+the capture simulation found it, and the order now moves only the part of
+the path that serves ``scan_out`` alone. The run record is buffers.rst
+under ``runs/``.
+
+Release 1.8 is the layout of commit c10620b. Its clean-checkout ``make
+signoff`` at c10620b ended SIGNOFF PASS at both grades in four modes, 28
+passed each with the lock check and the power goals, and every project
+check passed, the joined-input check, the test-control depth and inverter
+limits and the drc markers by rule among them. A clone of a7a7c54, which
+holds the record and the view hooks and changes no layout input, with that
+layout copied in, built every view with ``make -k views check_views
+check_views_bad``, passed every check at both grades and saw every bad copy
+fail, and ran the release runs (``--release``) at both grades: SIGNOFF PASS,
+29 passed each with the record's 20 figures matching. The views are
+written from a7a7c54 and not from c10620b, because the model writer's
+joined-input setting came after the clean run. CI on a fresh clone of
+a7a7c54 passed all 36 parts in 30 min. The run records are buffers.rst, signoff.rst, handoff.rst
+and ci.rst under ``runs/``.
+
+Open after release 1.8:
+
+- The functional D pin hold buffers (305) moved between domain pairs
+  rather than falling: the packer's queue slots into its beat register fell
+  from 143 to 2 while the lanes' load gate into the voltage gates rose from
+  none to 107. They follow where the tree builder splits communicating gate
+  domains near its root. Gates placed at their registers' centre and gates
+  of communicating domains placed together were both tried on release 1.7's
+  netlist and did not help (buffers.rst).
+- The input-port hold buffers (333, 318 of them on ``s_axis_tdata``) delay
+  each port into its own ``beat_data`` register, and one ``HB4xp67`` is a
+  coarse step, so those endpoints keep a median of 44 ps of hold slack.
+  Taking them would mean clocking those registers ahead of the mean
+  arrival, which costs the ports' setup budget.
+- ``bist_mode``'s tree holds eight inverters, one a region, for the
+  collars' complement input. The check counts them apart from inverters in
+  place of buffers, of which there are none.
+- The scan hops are 10,300 um longer than in release 1.7's order, which
+  about accounts for the 10,041 um of wire that the layout gained.
+- The bist_strobe_last listed miss, the five mutant survivors, the
+  unmeasured stuck-at coverage, the capture simulation without delays (110
+  flops seen with one value), clock crosstalk and the drc's window sample
+  stand as in release 1.7.
+
 Release 1.7
 -----------
 
@@ -25,7 +97,8 @@ release 1.6.
 - The global-route stage estimates wires from the kit's extraction rules,
   which removes most of the hold buffers that release 1.6 had added for the
   clock rule, and the flow asks 8 ps more input hold than the sign-off, for
-  the port reference that its two-corner sessions take.
+  the port reference that its two-corner sessions take (written as 0.008 ps
+  by a unit slip, so in effect none; release 1.8 takes it out).
 - Both configurations carry a goal on ``power_mw``, 71.0 mW at 1.1 GHz and
   77.5 mW at 1.2 GHz. ``make macro_clocks`` checks the macros' clocks and
   reads with a monitor bound into the RTL, and ``make power_breakdown`` and

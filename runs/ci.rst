@@ -5,10 +5,10 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit 99e51ab (release 1.7, the layout of e32a5ef with records since)
-with an empty home folder, while the project's checks of the release's
-clean-checkout sign-off and its release runs ran beside it on the same
-machine.
+of commit a7a7c54 (release 1.8, the layout of c10620b with its sign-off
+record and the view hooks) with an empty home folder, while the project's
+checks of the release's clean-checkout sign-off and its release runs ran
+beside it on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ machine.
    * - ``bench``
      - sign-off lock, design and testbench runs
      - pass
-     - 62
+     - 53
    * - ``misses``
      - the listed miss ``bist_strobe_last`` on the RTL, failing with its recorded lines
      - pass
@@ -28,11 +28,11 @@ machine.
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 370
+     - 333
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 56
+     - 61
    * - ``xcheck``
      - four-state reset check
      - pass
@@ -40,7 +40,7 @@ machine.
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
-     - 1
+     - 2
    * - ``copy_check_bad``
      - the checker in lane 2 set to expect the other copy, which must fail there
      - pass
@@ -48,47 +48,47 @@ machine.
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 250
+     - 259
    * - ``flow``
      - the whole flow through the GDS, synthesis and layout at the 1.2 GHz grade
      - pass
-     - 199
+     - 170
    * - ``check_floorplan``
      - floorplan and scan targets, utilization with the spares, and its two fault runs
      - pass
-     - 10
+     - 11
    * - ``check_spares_placed``
      - spare cells on the placed DEF
      - pass
-     - 4
+     - 5
    * - ``check_spares_bad``
      - the spare check on three broken copies, which must fail
      - pass
-     - 13
+     - 14
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 224
+     - 220
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 174
+     - 163
    * - ``early@1g2``
      - sign-off early run on the placed DEF at the 1.2 GHz grade
      - pass
-     - 173
+     - 148
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 89
+     - 70
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
-     - 3
+     - 2
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
-     - 8
+     - 5
    * - ``check_clock``
      - clock insertion and macro lead at both corners
      - pass
@@ -100,7 +100,7 @@ machine.
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
-     - 4
+     - 5
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
@@ -112,39 +112,39 @@ machine.
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 12
+     - 10
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
-     - 22
+     - 20
    * - ``docs_bad``
      - pin, chain and spare table scripts on broken inputs, which must fail
      - pass
-     - 7
+     - 6
    * - ``check_test_controls``
-     - settling time and wait after an edge of the ``scan_en`` and ``scan_mode`` trees at both corners
+     - settling time and wait after an edge of the ``scan_en``, ``scan_mode`` and ``bist_mode`` trees at both corners, and each tree's depth and inverters
      - pass
-     - 9
+     - 10
    * - ``check_test_controls_bad``
      - the same with 1.0 ns allowed and with a wait of 0.1 ns, which must fail
      - pass
-     - 13
+     - 23
    * - ``check_clock_rule``
      - the clock nets against their routing rule on the final DEF
      - pass
-     - 23
+     - 26
    * - ``check_clock_rule_bad``
      - the same on four broken copies, which must fail
      - pass
-     - 95
+     - 94
    * - ``capture_sim``
      - scan capture simulation of 64 patterns on the final netlist
      - pass
-     - 31
+     - 23
    * - ``capture_sim_bad``
      - the same with one expected bit flipped and on a netlist with one data input cut, which must fail
      - pass
-     - 54
+     - 44
    * - ``macro_clocks``
      - the coefficient macro clock monitor on the workload and bist runs
      - pass
@@ -152,13 +152,22 @@ machine.
    * - ``macro_clocks_bad``
      - the monitor on two bad copies of the lane (page pair on one gate, no word reuse), each failing
      - pass
-     - 3
+     - 2
+   * - ``check_joined_inputs``
+     - cells with two inputs on one net in the final netlist
+     - pass
+     - 2
+   * - ``check_joined_inputs_bad``
+     - the same check on a copy with one NAND2 input moved onto its other input's net, failing
+     - pass
+     - 2
 
-The whole run took 32 min 19 s, and the closing line was ``34 passed, 0
-failed``. A second run, on a fresh clone of dcbf9dc (records and the
-pending list's row for the view arc since), also ended ``34 passed, 0
-failed``, in 31 min 15 s. Release 1.7 added the macro clock monitor and its
-bad copies.
+The whole run took 30 min 13 s, and the closing line was ``36 passed, 0
+failed``. Release 1.8 added the joined-input check and its bad copy.
+
+Release 1.7's runs, on fresh clones of 99e51ab and dcbf9dc, ended ``34
+passed, 0 failed`` in 32 min 19 s and 31 min 15 s. Release 1.7 added the
+macro clock monitor and its bad copies.
 
 Release 1.6's runs, on fresh clones of 351b088 and e1e9a25, ended ``32
 passed, 0 failed`` in 26 min 58 s and 27 min 8 s. Release 1.6 added the six
