@@ -126,7 +126,7 @@ beside it on the same machine.
      - pass
      - 10
    * - ``check_test_controls_bad``
-     - the same with 1.0 ns allowed and with a wait of 0.1 ns, which must fail
+     - the same with 0.2 ns allowed, with a wait of 0.01 ns, with a depth limit of 3, on a copy with two stand-in inverters and on one with unmarked bypass gates, each of which must fail
      - pass
      - 23
    * - ``check_clock_rule``
