@@ -163,7 +163,9 @@ beside it on the same machine.
      - 2
 
 The whole run took 30 min 13 s, and the closing line was ``36 passed, 0
-failed``. Release 1.8 added the joined-input check and its bad copy.
+failed``. A second run, on a fresh clone of dfbc648 (records since), also
+ended ``36 passed, 0 failed``. Release 1.8 added the joined-input check and
+its bad copy.
 
 Release 1.7's runs, on fresh clones of 99e51ab and dcbf9dc, ended ``34
 passed, 0 failed`` in 32 min 19 s and 31 min 15 s. Release 1.7 added the
