@@ -948,6 +948,21 @@ task automatic run_reset();
   wait_drained();
   check_first_access();
 
+  // Rows 60 to 63 of page 0 are written from another image and then back from IMAGE_A, with
+  // rst_n falling right after the edge that takes the last beat. The pages keep their contents
+  // over a reset, and that beat was taken before the reset, so steps 8 and 9 must still find
+  // IMAGE_A there.
+  step_name = "reset right after a page write";
+  packet = page_write(0, IMAGE_C, 60, 4);
+  wait_sent(packet);
+  packet = page_write(0, IMAGE_A, 60, 4);
+  wait_sent(packet);
+  reset_block(RESET_EDGES, REG_STATUS);
+  wait_released();
+  expect_response(REG_STATUS, STATUS_COLD);
+  wait_drained();
+  check_first_access();
+
   step_name = "reset after step data";
   void'(config_write(REG_THRESHOLD, step_threshold(8)));
   packet = step_data(8);
@@ -1440,9 +1455,9 @@ task automatic hold_last_beat();
 endtask
 
 task automatic run_bist_strobe();
-  string  names [7] = '{"R - 2", "R - 1", "R", "R + 20", "F - 1", "F", "F + 1"};
+  string  names [7] = '{"R - 1", "R", "R + 1", "R + 20", "F", "F + 1", "F + 2"};
   logic   from_last [7] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
-  int     offsets [7] = '{-2, -1, 0, 20, -1, 0, 1};
+  int     offsets [7] = '{-1, 0, 1, 20, 0, 1, 2};
   logic   counts [7] = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
   longint strobe_edge;
   longint latency;
@@ -1491,7 +1506,8 @@ task automatic run_bist_strobe();
   strobe_case_end(1, 1);
 
   // The block idle with no new step data: one strobe for each bist_mode pulse, on the edges of the
-  // interface description's example, then one held high from R - 2 to F + 1.
+  // interface description's example, then one held high from R - 2 to F + 1. bist_mode is sampled
+  // 1 on the edges R to F, and a strobe is judged by bist_mode as sampled on its own edge.
   foreach (names[index]) begin
     strobe_case($sformatf("no new step data, strobe on %s", names[index]));
     rise = cycle + 10;
@@ -1510,8 +1526,8 @@ task automatic run_bist_strobe();
   drive_edges(rise, last, edges);
   strobe_case_end(3, 0);
 
-  // Step data ready before bist_mode rose stays ready, and the strobe on F starts a cold step.
-  strobe_case("step data ready, strobes from R - 1 to F - 1 and an accepted strobe on F");
+  // Step data ready before bist_mode rose stays ready, and the strobe on F + 1 starts a cold step.
+  strobe_case("step data ready, strobes from R to F and an accepted strobe on F + 1");
   void'(config_write(REG_THRESHOLD, step_threshold(2)));
   packet = step_data(2);
   wait_sent(packet);
@@ -1519,19 +1535,19 @@ task automatic run_bist_strobe();
   error_quiet = 1'b1;
   rise = cycle + 10;
   last = rise + PULSE_EDGES - 1;
-  drive_edges(rise, last, '{rise - 1, rise, rise + 1, rise + 20, last - 2, last - 1, last}, last);
-  await_step(2, last, latency);
+  drive_edges(rise, last, '{rise, rise + 1, rise + 20, last - 1, last, last + 1}, last + 1);
+  await_step(2, last + 1, latency);
   strobe_case_end(0, 1);
 
   // bist_mode rises while step data is partly received: the rest is held until it falls.
-  strobe_case("step data partly received, strobes on R - 1, R + 20 and F - 1");
+  strobe_case("step data partly received, strobes on R, R + 20 and F");
   void'(config_write(REG_THRESHOLD, step_threshold(3)));
   packet = step_data(3);
   wait_header(packet);
   rise = header_edge[packet] + 6;
   last = rise + PULSE_EDGES - 1;
   error_quiet = 1'b1;
-  drive_edges(rise, last, '{rise - 1, rise + 20, last - 1});
+  drive_edges(rise, last, '{rise, rise + 20, last});
   wait_sent(packet);
   if (end_edge[packet] <= last)
     fail("bench: the step data was complete before bist_mode fell");
@@ -1542,7 +1558,7 @@ task automatic run_bist_strobe();
 
   // A write to the step's page in progress across the pulse: ignored under bist_mode, an overrun
   // once bist_mode is 0 again and the write goes on.
-  strobe_case("write to the step's page in progress, strobes on R - 1, R + 20, F - 1 and F + 2");
+  strobe_case("write to the step's page in progress, strobes on R, R + 20, F and F + 2");
   void'(config_write(REG_THRESHOLD, step_threshold(4)));
   packet = step_data(4);
   wait_sent(packet);
@@ -1551,7 +1567,7 @@ task automatic run_bist_strobe();
   rise = header_edge[page_packet] + 20;
   last = rise + PULSE_EDGES - 1;
   error_quiet = 1'b1;
-  drive_edges(rise, last, '{rise - 1, rise + 20, last - 1});
+  drive_edges(rise, last, '{rise, rise + 20, last});
   error_quiet = 1'b0;
   drive_edges(MODE_KEPT, 0, '{last + 2});
   if (end_edge.exists(page_packet))
