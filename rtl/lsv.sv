@@ -63,6 +63,7 @@ module lsv #(
     // Edge registers
     logic strobe;
     logic bist_start_taken;
+    logic bist_mode_taken;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -72,6 +73,13 @@ module lsv #(
             strobe <= step_strobe;
             bist_start_taken <= bist_start;
         end
+    end
+
+    // Every register that acts on bist_mode, and the memory collars, take it from this one
+    // register, so that a change near an edge reaches them all on the same edge. It keeps the
+    // pin's value through a reset.
+    always_ff @(posedge clk) begin
+        bist_mode_taken <= bist_mode;
     end
 
     logic strobe_accept;
@@ -124,7 +132,7 @@ module lsv #(
     ) u_parser (
         .clk(clk),
         .reset(reset),
-        .bist_mode(bist_mode),
+        .bist_mode(bist_mode_taken),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tvalid(s_axis_tvalid),
         .s_axis_tlast(s_axis_tlast),
@@ -219,7 +227,7 @@ module lsv #(
     ) u_sequencer (
         .clk(clk),
         .reset(reset),
-        .bist_mode(bist_mode),
+        .bist_mode(bist_mode_taken),
         .strobe(strobe),
         .step_ready(step_ready),
         .step_page(step_page),
@@ -272,7 +280,7 @@ module lsv #(
     ) u_bist (
         .clk(clk),
         .reset(reset),
-        .bist_mode(bist_mode),
+        .bist_mode(bist_mode_taken),
         .bist_start(bist_start_taken),
         .bist_run(bist_run),
         .bist_group(bist_group),
@@ -331,7 +339,7 @@ module lsv #(
             .clk(clk),
             .reset(reset),
             .scan_en(scan_en),
-            .bist_mode(bist_mode),
+            .bist_mode(bist_mode_taken),
             .sweep_start_in(sweep_start[l]),
             .sweep_stop_in(sweep_stop[l]),
             .sweep_copy_in(sweep_copy[l]),

@@ -147,15 +147,9 @@ module lsv_lane #(
     logic [127:0]         load_data;
     logic                 load_data_clk;
 
+    // Words on the load bus at a reset are still written, so the bus has no reset
     always_ff @(posedge clk) begin
-        if (reset) begin
-            load_valid <= 1'b0;
-        end else begin
-            load_valid <= load_valid_in;
-        end
-    end
-
-    always_ff @(posedge clk) begin
+        load_valid <= load_valid_in;
         load_kind <= load_kind_in;
         load_lane <= load_lane_in;
         load_page <= load_page_in;
@@ -331,16 +325,11 @@ module lsv_lane #(
     assign write_macro = {load_page, load_half};
 
     always_ff @(posedge clk) begin
-        if (reset) begin
-            coef_enable <= '0;
-            coef_write <= '0;
-        end else begin
-            for (int m = 0; m < MACROS; m++) begin
-                coef_enable[m] <= (issue_active && !reuse && coef_macro == MACRO_BITS'(m)) || (coef_load && write_macro == MACRO_BITS'(m));
-            end
-            for (int p = 0; p < 4; p++) begin
-                coef_write[p] <= coef_load && load_page == 2'(p);
-            end
+        for (int m = 0; m < MACROS; m++) begin
+            coef_enable[m] <= (issue_active && !reuse && coef_macro == MACRO_BITS'(m)) || (coef_load && write_macro == MACRO_BITS'(m));
+        end
+        for (int p = 0; p < 4; p++) begin
+            coef_write[p] <= coef_load && load_page == 2'(p);
         end
     end
 

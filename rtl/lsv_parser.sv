@@ -64,6 +64,7 @@ module lsv_parser #(
   localparam logic [2:0] ENTRY_PAGE = 3'd3;
   localparam logic [2:0] ENTRY_WRITE = 3'd4;
   localparam logic [2:0] ENTRY_READ = 3'd5;
+  localparam logic [2:0] ENTRY_BLANK = 3'd6;
 
   // Header decode at the pins
   logic [7:0] pin_type;
@@ -251,23 +252,54 @@ module lsv_parser #(
   logic [1:0]   queue_count;
   logic         queue_pop;
 
+  // Reset of the queue
+  //
+  // Page-write words taken before a reset must still reach the macros, so the reset leaves the
+  // page-write headers and words in the queue and turns every other entry into a blank that leaves
+  // without effect. The queue goes on emptying through the reset and after it. It is cleared on the
+  // edge that frames the first beat taken after the reset, two edges after the reset ends, when
+  // even at the minimum reset length the three entries that it can hold have left. Until then
+  // s_axis_tready is not held by the queue's count, which is at most one by then.
+  logic [1:0] reset_exit;
+  logic       queue_old;
+  logic       queue_clear;
+  logic [1:0] queue_write_at;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_exit <= 2'd2;
+    end else if (reset_exit != 2'd0) begin
+      reset_exit <= reset_exit - 2'd1;
+    end
+    queue_old <= reset | (queue_old & ~queue_clear);
+  end
+
+  assign queue_clear = queue_old & ~reset & (reset_exit == 2'd0);
+  assign queue_write_at = queue_clear ? 2'd0 : queue_write_slot;
+
+  function automatic logic [2:0] kept_kind(logic [2:0] kind);
+    return (kind == ENTRY_PAGE || kind == ENTRY_COEFFICIENT) ? kind : ENTRY_BLANK;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (entry_push && queue_write_slot == 2'(slot)) begin
+      if (entry_push && queue_write_at == 2'(slot)) begin
         queue_data[slot] <= beat_data;
-        queue_kind[slot] <= entry_kind;
+        queue_kind[slot] <= reset ? kept_kind(entry_kind) : entry_kind;
         queue_page[slot] <= page_write_page_held;
+      end else if (reset) begin
+        queue_kind[slot] <= kept_kind(queue_kind[slot]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_write_slot <= 2'd0;
+    if (queue_clear) begin
+      queue_write_slot <= 2'(entry_push);
       queue_read_slot <= 2'd0;
-      queue_count <= 2'd0;
+      queue_count <= 2'(entry_push);
       for (int slot = 0; slot < DEPTH; slot++) begin
-        queue_valid[slot] <= 1'b0;
+        queue_valid[slot] <= entry_push && slot == 0;
       end
     end else begin
       if (entry_push) begin
@@ -292,7 +324,7 @@ module lsv_parser #(
   always_comb begin
     read_header_queued = 1'b0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (queue_valid[slot] && queue_kind[slot] == ENTRY_READ) begin
+      if (queue_valid[slot] && queue_kind[slot] == ENTRY_READ && !queue_old) begin
         read_header_queued = 1'b1;
       end
     end
@@ -348,9 +380,9 @@ module lsv_parser #(
   logic pop_step;
   logic pop_page;
 
-  assign send_voltage = head_allowed & (head_kind == ENTRY_VOLTAGE);
+  assign send_voltage = head_allowed & (head_kind == ENTRY_VOLTAGE) & ~queue_old;
   assign send_coefficient = head_allowed & (head_kind == ENTRY_COEFFICIENT);
-  assign pop_step = queue_pop & (head_kind == ENTRY_STEP);
+  assign pop_step = queue_pop & (head_kind == ENTRY_STEP) & ~queue_old;
   assign pop_page = queue_pop & (head_kind == ENTRY_PAGE);
 
   // Packet positions
@@ -362,43 +394,36 @@ module lsv_parser #(
   always_ff @(posedge clk) begin
     if (reset) begin
       quad_index <= 4'd0;
-      write_row <= 6'd0;
+      step_page_loaded <= 2'd0;
+    end else if (pop_step) begin
+      quad_index <= 4'd0;
+      step_page_loaded <= head_data[1:0];
+    end else if (send_voltage) begin
+      quad_index <= quad_index + 4'd1;
+    end
+  end
+
+  // Page-write positions and the load bus go on through a reset, with the words queued before it
+  always_ff @(posedge clk) begin
+    if (pop_page) begin
+      write_row <= head_data[13:8];
       write_beat <= 4'd0;
       word_phase <= 1'b0;
-      write_page <= 2'd0;
-      step_page_loaded <= 2'd0;
-    end else begin
-      if (pop_step) begin
-        quad_index <= 4'd0;
-        step_page_loaded <= head_data[1:0];
-      end else if (send_voltage) begin
-        quad_index <= quad_index + 4'd1;
+      write_page <= head_data[1:0];
+    end else if (send_coefficient) begin
+      word_phase <= ~word_phase;
+      if (word_phase) begin
+        write_beat <= write_beat + 4'd1;
       end
-
-      if (pop_page) begin
-        write_row <= head_data[13:8];
-        write_beat <= 4'd0;
-        word_phase <= 1'b0;
-        write_page <= head_data[1:0];
-      end else if (send_coefficient) begin
-        word_phase <= ~word_phase;
-        if (word_phase) begin
-          write_beat <= write_beat + 4'd1;
-        end
-        if (word_phase && write_beat == 4'd15) begin
-          write_row <= write_row + 6'd1;
-        end
+      if (word_phase && write_beat == 4'd15) begin
+        write_row <= write_row + 6'd1;
       end
     end
   end
 
   // Load bus
   always_ff @(posedge clk) begin
-    if (reset) begin
-      load_valid <= 1'b0;
-    end else begin
-      load_valid <= send_voltage | send_coefficient;
-    end
+    load_valid <= send_voltage | send_coefficient;
   end
 
   always_ff @(posedge clk) begin
@@ -493,10 +518,10 @@ module lsv_parser #(
     for (int slot = 0; slot < DEPTH; slot++) begin
       queue_step_entry[slot] = queue_valid[slot] && (queue_kind[slot] == ENTRY_VOLTAGE
           || (queue_kind[slot] == ENTRY_COEFFICIENT && queue_page[slot] == step_page));
-      if (queue_step_entry[slot]) begin
+      if (queue_step_entry[slot] && !queue_old) begin
         step_queued = 1'b1;
       end
-      if (queue_step_entry[slot] && queue_accepted[slot]) begin
+      if (queue_step_entry[slot] && queue_accepted[slot] && !queue_old) begin
         step_loading = 1'b1;
       end
     end
@@ -513,8 +538,8 @@ module lsv_parser #(
       cfg_write <= 1'b0;
       cfg_read <= 1'b0;
     end else begin
-      cfg_write <= queue_pop & (head_kind == ENTRY_WRITE);
-      cfg_read <= queue_pop & (head_kind == ENTRY_READ);
+      cfg_write <= queue_pop & (head_kind == ENTRY_WRITE) & ~queue_old;
+      cfg_read <= queue_pop & (head_kind == ENTRY_READ) & ~queue_old;
     end
   end
 
@@ -570,7 +595,7 @@ module lsv_parser #(
   end
 
   assign queue_count_next = 3'(queue_count) + 3'(entry_push) - 3'(queue_pop);
-  assign credit = (queue_count_next + 3'(s_axis_tready)) < 3'(DEPTH);
+  assign credit = queue_old | ((queue_count_next + 3'(s_axis_tready)) < 3'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (reset) begin
