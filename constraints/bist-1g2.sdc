@@ -9,7 +9,6 @@ create_clock -name clk -period $grade_period [get_ports clk]
 set_case_analysis 0 [get_ports scan_en]
 # Clock gates and the reset follow the functional logic
 set_case_analysis 0 [get_ports scan_mode]
-# Memory collars drive the macro inputs from the BIST controller
-set_case_analysis 1 [get_ports bist_mode]
+# bist_mode is timed as in the functional mode, since the chip raises and lowers it at speed
 
 source [file join [file dirname [info script]] common.sdc]

@@ -17,9 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source [file join [file dirname [info script]] common.sdc]
 
 # Static test controls
-# scan_en, scan_mode and bist_mode are held at a constant in every mode that sign-off
-# times (case analysis in func.sdc, shift.sdc and bist.sdc), and the tester changes them
+# scan_en and scan_mode are held at a constant in every mode that sign-off times (case
+# analysis in each mode's file), and the tester changes them
 # only with the clock stopped. Their paths are cut here so that repair does not chase
 # a full-rate path that no mode has, such as scan_en at the test pins of the clock gates.
-# Their nets still get buffered for slew and load.
-set_false_path -from [get_ports {scan_en scan_mode bist_mode}]
+# Their nets still get buffered for slew and load. bist_mode is timed like every other input.
+set_false_path -from [get_ports {scan_en scan_mode}]

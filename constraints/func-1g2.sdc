@@ -5,12 +5,12 @@ set at_speed 1
 source [file join [file dirname [info script]] grade.tcl]
 create_clock -name clk -period $grade_period [get_ports clk]
 
-# The test controls are static pins, and in this mode they stay at their functional values.
+# The scan controls are static pins, and in this mode they stay at their functional values.
 # Scan muxes select functional data
 set_case_analysis 0 [get_ports scan_en]
 # Clock gates and the reset follow the functional logic
 set_case_analysis 0 [get_ports scan_mode]
-# Memory collars pass the functional inputs
-set_case_analysis 0 [get_ports bist_mode]
+# bist_mode is an input like any other: the chip may change it in this mode, and its register
+# switches the collars, so the paths of both collar inputs are timed.
 
 source [file join [file dirname [info script]] common.sdc]

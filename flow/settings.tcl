@@ -182,6 +182,8 @@ set repair_max_utilization 72
 # the 369 fF and 320 ps that the Liberty allows a BUFx12f. With leaves of at
 # most 40 um the three trees took 576 cells, and with 60 um they take 467.
 set test_control_ports {scan_en scan_mode bist_mode}
+# bist_mode's tree hangs below its register beside the pin
+set test_control_registers {bist_mode bist_mode_taken*}
 set test_control_regions {
   parser    u_parser
   packer    u_packer

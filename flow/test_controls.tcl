@@ -109,9 +109,12 @@ proc control_walk {port_buffer_net} {
     set next {}
     foreach entry $frontier {
       lassign $entry net polarity
-      if {[llength [$net getBTerms]]} { error "test controls: net [$net getName] reaches a port" }
+      set root [expr {$net eq $port_buffer_net}]
+      if {!$root && [llength [$net getBTerms]]} { error "test controls: net [$net getName] reaches a port" }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
+        # A register's scan chain stays on its output
+        if {$root && [[$iterm getMTerm] getName] eq "SI"} { continue }
         set inst [$iterm getInst]
         set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
         if {[llength $lib_cell] && ([$lib_cell is_buffer] || [$lib_cell is_inverter])} {
@@ -195,6 +198,103 @@ proc control_subtree {block control tag region_net points} {
   }
 }
 
+# Tree below root_net, driven by the cell origin: the old buffers and
+# inverters out, then trunk, taps, region cells, branches and leaves
+proc control_tree {block centres control root_net origin} {
+  # Old tree out
+  lassign [control_walk $root_net] cells nets loads
+  foreach entry $loads { [lindex $entry 0] disconnect }
+  foreach inst $cells { odb::dbInst_destroy $inst }
+  foreach net $nets { odb::dbNet_destroy $net }
+  set before $::test_control_cells
+
+  # Loads by region and polarity
+  set groups [dict create]
+  foreach entry $loads {
+    set point [control_load_point $entry]
+    set region [control_nearest $centres {*}[lrange $point 0 1]]
+    dict lappend groups [list $region [lindex $entry 1]] $point
+  }
+
+  # Region cells at their loads' centres, in taps of a few nearby regions.
+  # The collars select with both polarities of bist_mode, so a region's
+  # complement loads get an inverter of their own beside its buffer, the
+  # one inverter on their path.
+  set region_points {}
+  dict for {key points} $groups {
+    lassign [control_centroid $points] x y
+    lappend region_points [list $x $y $key]
+  }
+  set region_count [llength [lsort -unique [lmap key [dict keys $groups] { lindex $key 0 }]]]
+  set tap_count [expr {($region_count + $::test_control_tap_fanout - 1) / $::test_control_tap_fanout}]
+  set taps [control_split $region_points $tap_count]
+
+  # The trunk stands halfway from the tree's driver to the taps, so that
+  # neither the small driver nor the trunk drives the whole way
+  lassign [control_inst_centre $origin] port_x port_y
+  set tap_centres [lmap tap $taps { control_centroid $tap }]
+  lassign [control_centroid $tap_centres] x y
+  set x [expr {($x + $port_x) / 2}]
+  set y [expr {($y + $port_y) / 2}]
+  set trunk_net [control_cell $block $::test_control_masters(trunk) ${control}_trunk $root_net $x $y]
+
+  set tap_index 0
+  foreach tap $taps {
+    if {$tap_count > 1} {
+      lassign [control_centroid $tap] x y
+      set tap_net [control_cell $block $::test_control_masters(tap) ${control}_tap_$tap_index $trunk_net $x $y]
+    } else {
+      set tap_net $trunk_net
+    }
+    foreach region_point $tap {
+      lassign $region_point x y key
+      lassign $key region polarity
+      set kind [expr {$polarity ? "complement" : "region"}]
+      set tag [expr {$polarity ? "${region}_n" : $region}]
+      set points [dict get $groups $key]
+      set region_net [control_cell $block $::test_control_masters($kind) ${control}_${kind}_$region $tap_net $x $y]
+      control_subtree $block $control $tag $region_net $points
+      puts [format "test controls: %s %s%s, %d loads, tap %d" $control $region \
+        [expr {$polarity ? " complement" : ""}] [llength $points] $tap_index]
+    }
+    incr tap_index
+  }
+
+  return [list [llength $cells] [llength $loads] $before]
+}
+
+# A control that goes to a register beside its pin first: the tree hangs
+# below that register, and the pin's own net is left to repair, which times
+# it like any other input. The register's output net stays free, since the
+# scan order joins the chain there.
+proc control_register {block control} {
+  set pattern [dict get $::test_control_registers $control]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "test controls: [llength $found] instances match $pattern for $control" }
+  return [lindex $found 0]
+}
+
+proc control_register_net {register} {
+  set nets {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  if {[llength $nets] != 1} { error "test controls: [$register getName] drives [llength $nets] nets" }
+  return [lindex $nets 0]
+}
+
+proc build_register_tree {block centres control} {
+  set register [control_register $block $control]
+  set root_net [control_register_net $register]
+  lassign [control_tree $block $centres $control $root_net $register] old_cells load_count before
+  foreach object $::test_control_held { $object setDoNotTouch 1 }
+  set ::test_control_held {}
+  puts "test controls: $control below [$register getName] had $old_cells buffers and inverters, now [expr {$::test_control_cells - $before}] cells over $load_count loads"
+}
+
 proc build_test_control_trees {} {
   set block [ord::get_db_block]
   set centres [control_regions $block]
@@ -235,69 +335,12 @@ proc build_test_control_trees {} {
       if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
     }
 
-    # Old tree out
-    lassign [control_walk $root_net] cells nets loads
-    foreach entry $loads { [lindex $entry 0] disconnect }
-    foreach inst $cells { odb::dbInst_destroy $inst }
-    foreach net $nets { odb::dbNet_destroy $net }
-    set before $::test_control_cells
-
-    # Loads by region and polarity
-    set groups [dict create]
-    foreach entry $loads {
-      set point [control_load_point $entry]
-      set region [control_nearest $centres {*}[lrange $point 0 1]]
-      dict lappend groups [list $region [lindex $entry 1]] $point
-    }
-
-    # Region cells at their loads' centres, in taps of a few nearby regions.
-    # The collars select with both polarities of bist_mode, so a region's
-    # complement loads get an inverter of their own beside its buffer, the
-    # one inverter on their path.
-    set region_points {}
-    dict for {key points} $groups {
-      lassign [control_centroid $points] x y
-      lappend region_points [list $x $y $key]
-    }
-    set region_count [llength [lsort -unique [lmap key [dict keys $groups] { lindex $key 0 }]]]
-    set tap_count [expr {($region_count + $::test_control_tap_fanout - 1) / $::test_control_tap_fanout}]
-    set taps [control_split $region_points $tap_count]
-
-    # The trunk stands halfway from the port buffer to the taps, so that
-    # neither the small held port buffer nor the trunk drives the whole way
-    lassign [control_inst_centre $port_buffer] port_x port_y
-    set tap_centres [lmap tap $taps { control_centroid $tap }]
-    lassign [control_centroid $tap_centres] x y
-    set x [expr {($x + $port_x) / 2}]
-    set y [expr {($y + $port_y) / 2}]
-    set trunk_net [control_cell $block $::test_control_masters(trunk) ${control}_trunk $root_net $x $y]
-
-    set tap_index 0
-    foreach tap $taps {
-      if {$tap_count > 1} {
-        lassign [control_centroid $tap] x y
-        set tap_net [control_cell $block $::test_control_masters(tap) ${control}_tap_$tap_index $trunk_net $x $y]
-      } else {
-        set tap_net $trunk_net
-      }
-      foreach region_point $tap {
-        lassign $region_point x y key
-        lassign $key region polarity
-        set kind [expr {$polarity ? "complement" : "region"}]
-        set tag [expr {$polarity ? "${region}_n" : $region}]
-        set points [dict get $groups $key]
-        set region_net [control_cell $block $::test_control_masters($kind) ${control}_${kind}_$region $tap_net $x $y]
-        control_subtree $block $control $tag $region_net $points
-        puts [format "test controls: %s %s%s, %d loads, tap %d" $control $region \
-          [expr {$polarity ? " complement" : ""}] [llength $points] $tap_index]
-      }
-      incr tap_index
-    }
+    lassign [control_tree $block $centres $control $root_net $port_buffer] old_cells load_count before
 
     # Held only once complete, since nothing connects to a held net
     foreach object [concat $::test_control_held [list $port_net $root_net]] { $object setDoNotTouch 1 }
     set ::test_control_held {}
-    puts "test controls: $control had [llength $cells] buffers and inverters, now [expr {$::test_control_cells - $before}] cells over [llength $loads] loads"
+    puts "test controls: $control had $old_cells buffers and inverters, now [expr {$::test_control_cells - $before}] cells over $load_count loads"
   }
   puts "test controls: $::test_control_cells cells in the three trees"
 
@@ -317,6 +360,11 @@ proc report_test_control_trees {when {table_file {}}} {
   }
   foreach control $::test_control_ports {
     set port_net [[$block findBTerm $control] getNet]
+    set free_root {}
+    if {[dict exists $::test_control_registers $control]} {
+      set port_net [control_register_net [control_register $block $control]]
+      set free_root $port_net
+    }
     set depth 0
     set cells 0
     set inverters 0
@@ -326,7 +374,7 @@ proc report_test_control_trees {when {table_file {}}} {
     while {[llength $frontier]} {
       set next {}
       foreach net $frontier {
-        if {![$net isDoNotTouch]} { incr unheld }
+        if {![$net isDoNotTouch] && $net ne $free_root} { incr unheld }
         set tree_outputs 0
         set load_pins {}
         foreach iterm [$net getITerms] {
