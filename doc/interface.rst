@@ -142,9 +142,11 @@ first row plus row count is at most 64. Otherwise the sticky error flag
 
 - a packet with an unknown type or a bad row range is dropped through its
   ``tlast`` beat;
-- a packet whose ``tlast`` comes early ends there;
-- a packet whose last beat lacks ``tlast`` ends at that beat, and the beats
-  that follow are dropped through the next ``tlast``;
+- a packet whose ``tlast`` comes early ends there (in a page write, the
+  beat with ``tlast`` is written);
+- a packet whose last beat lacks ``tlast`` ends at that beat (a page write's
+  last beat is written), and the beats that follow are dropped through the
+  next ``tlast``;
 - coefficients already written stay written, a configuration write or read
   is not carried out, and step data does not become ready.
 
@@ -175,10 +177,14 @@ counted, so a clear of the counters during the solve does not change it.
 The residual is ``R_s`` of the last sweep that ran, and the sweeps
 field holds 6 to 10.
 
-Packets never interleave. A configuration response that becomes ready while
-a current packet is being sent waits until that packet's last beat. When
-both are waiting at a packet boundary, the current packet goes first.
-``m_axis_tvalid`` holds, with its data, until the beat is taken.
+Packets never interleave. A configuration response counts as waiting from
+the edge after which it would be offered on a free output (``W + 5`` at the
+earliest, see Requests on one resource). ``H`` is the edge after which the
+step's header is first offered on an idle output stream. A response waiting
+from an edge before ``H`` goes ahead of the current packet, and any other
+follows the packet's last beat. When both start waiting on ``H``, the
+current packet therefore goes first. ``m_axis_tvalid`` holds, with its data,
+until the beat is taken.
 
 Registers
 ---------
@@ -249,13 +255,17 @@ address. Unlisted addresses read zero and ignore writes.
      - Bit ``l``: the vector macro of lane ``l`` failed
 
 A write to ``THRESHOLD`` during a solve takes effect at the next accepted
-strobe. A cold-start command during a solve applies to the next step.
+strobe. A cold-start command during a solve applies to the next step. With
+nothing queued ahead of it, a ``THRESHOLD`` write taken on edge ``W`` applies
+to a strobe sampled on edge ``S`` when ``W`` is ``S - 3`` or earlier, and a
+cold-start command when ``W`` is ``S - 4`` or earlier. Later ones apply from
+the next accepted strobe.
 
 A counter clear (``CONTROL`` bit 2) and an event that the block counts in the
 same cycle leave the counter at 1, since the event is counted after the
 clear. At the ports this gives the edges below, where ``W`` is the edge that
-takes the write, ``S`` the strobe edge and ``H`` the edge after which the
-step's header is first offered on an idle output stream.
+takes the write, ``S`` the strobe edge and ``H`` the header edge as under
+Output packets.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +300,8 @@ Status outputs
      - Rises in the second cycle after the edge that samples an accepted
        strobe (it is high from the first rising edge after the strobe edge)
        and stays high until the last beat of that step's current packet has
-       been transferred
+       been transferred. It is low from the cycle after the edge that takes
+       that beat, the cycle in which ``status_done`` is high.
    * - ``status_done``
      - High for one cycle, the cycle after the last beat of a current packet
        has been transferred
@@ -312,7 +323,8 @@ starts, when all of the following hold:
 - the step data is ready: the last beat of a complete, well-formed
   step-data packet was taken on an edge before the strobe edge, and after
   the last accepted strobe (after reset, at first);
-- no page write to the step's page is in progress: every write to that page
+- no page write to the step's page is in progress (a write with a bad row
+  range, which writes nothing, counts as none): every write to that page
   whose header was taken before the strobe edge had its last beat taken on
   an edge before the strobe edge.
 
@@ -404,7 +416,9 @@ Requests on one resource
      - Accepted. ``THRESHOLD`` and cold start apply from the next accepted
        strobe.
    * - Configuration read during a solve
-     - Accepted, and answered at once if no current packet is being sent
+     - Accepted. Its response is first offered after edge ``W + 5``, ``W``
+       the edge that takes the read, when nothing is queued ahead of it and
+       the output stream is free.
    * - Configuration read during a current packet
      - The response follows the current packet's last beat
    * - Configuration read while an earlier response is still waiting
@@ -438,6 +452,18 @@ Requests on one resource
        behind a current packet follows that packet's last beat. No input is
        taken until ``bist_mode`` falls.
 
+A header that this table holds is held at the pins, except one taken on the
+edge after a strobe edge or on the edge after the ``tlast`` of a dropped
+packet. That header and at most two beats after it are taken, and the rest
+waits. The strobe reaches the parser only through its pin register, and a
+dropped packet is taken through its ``tlast`` without a look at the beat
+behind it. For example, with step data ready, a strobe sampled on edge ``S``
+and accepted, and the next step's header offered in the cycle before ``S``
+while ``s_axis_tready`` is low, the header is taken on ``S + 1``, up to two
+voltage beats on ``S + 2`` to ``S + 4``, and the rest at the end of the
+solve. The currents and the order of responses are as with the header held
+at the pins, and the tile waits as long either way.
+
 A solve ends when the sequencer stops its last sweep. The current packet
 follows it.
 
@@ -454,21 +480,23 @@ Reset
 through a two-stage synchronizer, so the registers take the reset on the
 third rising edge with ``rst_n`` low. A transfer on that edge or on the two
 before it still completes at the ports, since ``tvalid`` and ``tready`` were
-high through the cycle before it, and is then abandoned. The block stays in
-reset for at most 3 further cycles after ``rst_n`` rises. From the cycle
+high through the cycle before it, and is then abandoned. From the cycle
 after the third edge, while in reset:
 
 - ``s_axis_tready``, ``m_axis_tvalid``, the status outputs, ``bist_done`` and
   ``bist_pass`` are low, so no port accepts or offers a transfer;
 - strobes and ``bist_start`` are ignored.
 
+``s_axis_tready`` is high in the cycle before the fourth rising edge that
+samples ``rst_n`` high, so a beat offered then is taken on that edge, as a
+header.
+
 A reset clears all control state, the registers to their reset values, the
 step-data ready state and the BIST results, and makes the next step a cold
 start. A packet in progress on either stream is abandoned: after reset the
 block takes the next input beat as a header, and a current packet that was
 being sent is not finished. The coefficient pages keep their contents, and
-the vector memories are not used before they are written again. The first
-input beat offered in the first cycle out of reset is taken as a header.
+the vector memories are not used before they are written again.
 
 Memory BIST
 -----------

@@ -180,9 +180,9 @@ floats (infinity is ``0x7F800000`` and the canonical NaN ``0x7FC00000``
 lies above it). After sweep ``s`` for ``s`` = 5 to 8, sweep ``s + 1`` runs
 when ``R_s`` is greater than the threshold (strictly) or ``R_s`` is
 ``0x7F800000`` or more. The threshold is the configuration register
-``THRESHOLD``, compared as an unsigned pattern with bit 31 always zero; it is
-taken at the strobe, so a new threshold applies from the next accepted
-strobe. At most ten sweeps run.
+``THRESHOLD``, compared as an unsigned pattern with bit 31 always zero. It is
+taken at the strobe (the interface description, section Registers, gives the
+last write that a strobe still takes). At most ten sweeps run.
 
 A step that runs more than six sweeps is a fallback. It is counted in
 ``FALLBACK_COUNT`` and flagged in its packet header and on
