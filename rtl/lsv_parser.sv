@@ -528,7 +528,11 @@ module lsv_parser #(
   // Input ready
   //
   // Ready rises for a header only after the header has been seen on the pins
-  // and found free to go, so a held header is never taken. With no header in
+  // and found free to go. A header that must wait is still taken in two
+  // cases, and the queue holds it with at most two beats behind it: on the
+  // edge after a strobe edge, since the strobe reaches us only through its
+  // pin register, and as the beat right after the tlast of a dropped packet,
+  // which is taken unseen. With no header in
   // sight and nothing that could hold one, ready rises every second cycle,
   // because a beat taken unseen may be a read that the next beat must wait
   // for. Page-write data beats are taken every second cycle at most, the rate
