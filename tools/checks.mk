@@ -5,6 +5,10 @@ EQUIV_CHECK := tools/equiv.sh
 export EQUIV_THREADS := 4
 export EQUIV_BUDGET_S := 1800
 
+# $(SIM_BENCH): a testbench run, one seed, four threads; the caller adds -f FILE_LIST, --top TOP
+# and the plusargs
+SIM_BENCH = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
+
 # $(call xcheck_run,FILE_LIST): the four-state reset check, one seed, four threads
 xcheck_run = $(SIM) --timescale 1ns/1ps --threads 4 --build-threads 4 -f $(1) --top lsv_xcheck_tb --seed 1
 
