@@ -145,6 +145,7 @@ signoff_grade:
 include tools/checks.mk
 include tb/copy_check.mk
 include scripts/macro_clocks.mk
+include tests/reset/reset.mk
 include views/views.mk
 .PHONY: mutants coverage xcheck unit check_flow equiv
 
