@@ -312,6 +312,8 @@ module lsv_reset_tb;
   int placement_after [PLACEMENTS];
   int placement_edges [PLACEMENTS];
   int placement_gap [PLACEMENTS];
+  int placements_written;
+  logic cut_written;
 
   function automatic void plan_placements();
     int lengths [4] = '{4, 5, 6, 10};
@@ -325,10 +327,10 @@ module lsv_reset_tb;
   function automatic string row_origin(int row);
     if (row == FIRST_ROW)
       return "written, R1 on L + 1, 4 edges";
-    if (row < PLACEMENTS)
+    if (row < placements_written)
       return $sformatf("written, R1 on L + %0d, %0d edges, %s", placement_after[row],
                        placement_edges[row], placement_gap[row] == 0 ? "full rate" : "two idle cycles a beat");
-    if (row == CUT_ROW)
+    if (row == CUT_ROW && cut_written)
       return "written, R1 on L + 1 inside a two-row write";
     return "not written";
   endfunction
@@ -363,6 +365,8 @@ module lsv_reset_tb;
     bist_mode = 1'b0;
     bist_start = 1'b0;
     plan_placements();
+    placements_written = 0;
+    cut_written = 1'b0;
     if (!$value$plusargs("only=%d", only))
       only = 0;
     if (!$value$plusargs("flip_row=%d", flip_row))
@@ -409,6 +413,7 @@ module lsv_reset_tb;
       $display("case 2: row %0d written from edge %0d to edge %0d, %s", placement, header_edge,
                last_beat_edge, row_origin(placement));
       reset_block(placement_after[placement], placement_edges[placement]);
+      placements_written++;
     end
 
     // Third case: a reset inside a two-row write, R1 on the edge after row 40's last beat while
@@ -416,6 +421,7 @@ module lsv_reset_tb;
     // header, the strobe on R4 must be ignored, and the step after it must be a cold start.
     case_name = "case 3";
     page_write(CUT_ROW, 2, CUT_LINE);
+    cut_written = 1'b1;
     wait (offer_data.size() == ROW_BEATS);
     last_beat_edge = edge_number + 1;
     cut_taken = beats_taken;
