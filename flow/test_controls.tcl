@@ -304,6 +304,10 @@ proc build_test_control_trees {} {
     puts "test controls: region $region centred at [join [lmap value $centre { format %.1f [expr {$value / 1000.0}] }] {, }] um"
   }
   foreach control $::test_control_ports {
+    if {[dict exists $::test_control_registers $control]} {
+      build_register_tree $block $centres $control
+      continue
+    }
     set port_net [[$block findBTerm $control] getNet]
     set port_buffer {}
     foreach iterm [$port_net getITerms] {
