@@ -107,11 +107,18 @@ module lsv_xcheck_tb;
 
   // One beat, offered from a falling edge until a cycle with tready high
   task automatic send_beat(logic [127:0] data, logic last);
+    int waited = 0;
     s_axis_tdata = data;
     s_axis_tlast = last;
     s_axis_tvalid = 1'b1;
-    while (s_axis_tready !== 1'b1)
+    while (s_axis_tready !== 1'b1 && waited < STEP_LIMIT) begin
       @(negedge clk);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1) begin
+      fail("input beat not taken");
+      finish_run();
+    end
     @(negedge clk);
     s_axis_tvalid = 1'b0;
   endtask
