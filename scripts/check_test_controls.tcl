@@ -17,7 +17,7 @@ proc finish {} {
 }
 
 # Inputs
-foreach name {CHECK_ODB CHECK_CORNER CHECK_SDC SCAN_SETTLE_NS SCAN_HOLDOFF_NS CHECK_DEPTH_MAX CHECK_INVERTERS_MAX} {
+foreach name {CHECK_ODB CHECK_CORNER CHECK_SDC SCAN_SETTLE_NS SCAN_HOLDOFF_NS BIST_SETTLE_NS CHECK_DEPTH_MAX CHECK_INVERTERS_MAX} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
     finish
@@ -50,6 +50,12 @@ if {![string is double -strict $holdoff_ns] || $holdoff_ns < 0} {
   finish
 }
 set holdoff [expr {$holdoff_ns * 1000.0}]
+set bist_allowance_ns $::env(BIST_SETTLE_NS)
+if {![string is double -strict $bist_allowance_ns] || $bist_allowance_ns <= 0} {
+  fail "bist_mode allowance $bist_allowance_ns ns is no positive number"
+  finish
+}
+set bist_register_pattern [env_or CHECK_BIST_REGISTER {bist_mode_taken*}]
 set depth_max $::env(CHECK_DEPTH_MAX)
 set inverters_max $::env(CHECK_INVERTERS_MAX)
 foreach {title value} [list "depth limit" $depth_max "inverter limit" $inverters_max] {
@@ -189,12 +195,29 @@ puts $table "control\tclass\tlatest_ps\tearliest_ps\tsetup_slack_ps\thold_slack_
 set rows {}
 
 foreach control $controls {
-  # bist_mode is released here, after the scan controls have been timed
+  # bist_mode is released here, after the scan controls have been timed. It is
+  # a functional input with the south edge's budget, counted like every port
+  # budget from the mean clock arrival at the registers, and it goes to one
+  # register beside its pin. Its change is placed at that reference, so that
+  # the slack reads as the time left for the budget.
+  set root_net {}
   if {$control eq "bist_mode"} {
     set bist_port [get_ports bist_mode]
     unset_case_analysis $bist_port
     unset_input_delay -clock clk $bist_port
-    set_input_delay 0 -clock clk $bist_port
+    set_input_delay {*}[at_mean_arrival clk] 0 $bist_port
+    set registers [get_cells -quiet $bist_register_pattern]
+    if {[llength $registers] != 1} {
+      fail "[llength $registers] cells match $bist_register_pattern, not one register for bist_mode"
+      continue
+    }
+    set register_outputs [get_pins -of_objects $registers -filter "direction == output"]
+    set root_net [get_nets -of_objects $register_outputs]
+    set port_loads [get_pins -quiet -of_objects [get_nets -of_objects $bist_port] -filter "direction == input"]
+    if {[llength $port_loads] != 1 || [get_property [get_property $port_loads instance] full_name] ne [get_full_name $registers]} {
+      fail "bist_mode reaches [llength $port_loads] pins, not its register alone"
+    }
+    puts "register bist_mode: [get_full_name $registers], tree below [get_full_name $root_net]"
   }
 
   # Tree walk
@@ -203,6 +226,7 @@ foreach control $controls {
   # through it, and the logic needs the control's complement there. Any
   # other inverter stands in for a buffer.
   set port_net [get_nets -of_objects [get_ports $control]]
+  if {$root_net ne ""} { set port_net $root_net }
   set level 0
   set loads {}
   set parent [dict create]
@@ -215,6 +239,8 @@ foreach control $controls {
     foreach entry $nets {
       lassign $entry net driver
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        # The scan chain joins at the register's output
+        if {$net eq $root_net && [get_property $pin lib_pin_name] eq "SI"} { continue }
         set cell [get_property $pin instance]
         set lib_cell [get_lib_cells -of_objects $cell]
         if {[$lib_cell is_buffer] || [$lib_cell is_inverter]} {
@@ -386,14 +412,25 @@ foreach control $controls {
     }
   }
 
-  if {$settle > $allowance} {
-    fail "$control settles in [ps $settle] ps at the $corner corner, over the allowance of $allowance_ns ns"
+  # bist_mode is held to what its budget leaves of the period, and to its
+  # minimum external delay of 0
+  if {$control eq "bist_mode"} {
+    set limit [expr {$bist_allowance_ns * 1000.0}]
+    set limit_text "$bist_allowance_ns ns"
+    set wait_limit 0.0
+    set wait_text "0 ns"
+  } else {
+    set limit $allowance
+    set limit_text "$allowance_ns ns"
+    set wait_limit $holdoff
+    set wait_text "$holdoff_ns ns"
   }
-  # A negative hold slack is the time that the control must wait after the edge.
-  # bist_mode changes only while the block is idle, and the BIST sequence
-  # gives it cycles of its own, so the hold-off is not asked of it.
-  if {$control ne "bist_mode" && -$hold_slack > $holdoff} {
-    fail "$control needs [ps [expr {-$hold_slack}]] ps after the edge at the $corner corner, over the hold-off of $holdoff_ns ns"
+  if {$settle > $limit} {
+    fail "$control settles in [ps $settle] ps at the $corner corner, over the allowance of $limit_text"
+  }
+  # A negative hold slack is the time that the control must wait after the edge
+  if {-$hold_slack > $wait_limit} {
+    fail "$control needs [ps [expr {-$hold_slack}]] ps after the edge at the $corner corner, over the hold-off of $wait_text"
   }
 }
 close $table
@@ -401,6 +438,6 @@ close $table
 # Summary
 puts [format "%-10s %-6s %-38s %8s %8s %8s %8s" control corner loads latest earliest settle hold]
 foreach row $rows { puts $row }
-puts "times in ps, settle against the [format %.0f $period] ps period, allowance $allowance_ns ns, hold-off $holdoff_ns ns"
+puts "times in ps, settle against the [format %.0f $period] ps period, allowance $allowance_ns ns, hold-off $holdoff_ns ns; bist_mode from the mean clock arrival, allowance $bist_allowance_ns ns, hold-off 0"
 
 finish

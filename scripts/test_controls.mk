@@ -9,6 +9,10 @@ TEST_CONTROLS_CORNERS := slow fast
 # description gives them
 SCAN_SETTLE_NS ?= 2.5
 SCAN_HOLDOFF_NS ?= 0.5
+# bist_mode is a functional input with the south edge's budget (minimum 0),
+# so it has what that budget leaves of the period: 833 - 413.17 ps at the
+# 1.2 GHz grade, the smaller of the two grades' 459 and 419.83 ps
+BIST_SETTLE_NS ?= 0.41983
 # Buffer levels from a pin to its loads, and inverters that stand in for
 # buffers, allowed in each tree
 TEST_CONTROLS_DEPTH_MAX ?= 6
@@ -17,10 +21,11 @@ TEST_CONTROLS_LOGS = $(foreach corner,$(TEST_CONTROLS_CORNERS),$(TEST_CONTROLS_D
 
 .PHONY: check_test_controls check_test_controls_bad
 
-# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS[,RESET_SOURCE[,DEPTH_MAX[,ODB[,PARASITICS]]]]]):
+# $(call test_controls_run,CORNER,FOLDER,ALLOWANCE_NS[,HOLDOFF_NS[,RESET_SOURCE[,DEPTH_MAX[,ODB[,PARASITICS[,BIST_NS]]]]]]):
 # one session, its log and load table in FOLDER
 test_controls_run = CHECK_ODB=$(if $(7),$(7),$(CHECK_ODB)) CHECK_CORNER=$(1) CHECK_SDC=$(TEST_CONTROLS_SDC) \
     CHECK_PARASITICS=$(if $(8),$(8),$(CHECK_PARASITICS)) CHECK_WORK=$(2) SCAN_SETTLE_NS=$(3) \
+    BIST_SETTLE_NS=$(if $(9),$(9),$(BIST_SETTLE_NS)) \
     SCAN_HOLDOFF_NS=$(if $(4),$(4),$(SCAN_HOLDOFF_NS)) $(if $(5),CHECK_RESET_SOURCE='$(5)') \
     CHECK_DEPTH_MAX=$(if $(6),$(6),$(TEST_CONTROLS_DEPTH_MAX)) CHECK_INVERTERS_MAX=$(TEST_CONTROLS_INVERTERS_MAX) \
     $(PNR) scripts/check_test_controls.tcl > $(2)/test_controls_$(1).log 2>&1
@@ -42,7 +47,7 @@ check_test_controls: $(CHECK_ODB) scripts/check_test_controls.tcl $(TEST_CONTROL
 
 # The slow corner with 0.2 ns allowed, under scan_en's measured settling time,
 # must fail, and so must a hold-off of 0.01 ns, under scan_mode's measured
-# wait (scan_en's planned tree needs none), and a depth limit of 3. A copy of
+# wait (scan_en's planned tree needs none), 0.001 ns for bist_mode, and a depth limit of 3. A copy of
 # the layout with scan_en's trunk and first tap turned into inverters, which
 # keeps every load's polarity, must count two inverters in place of buffers.
 TEST_CONTROLS_INVERTED := $(TEST_CONTROLS_DIR)/inverted/route_eco.odb
@@ -50,7 +55,7 @@ TEST_CONTROLS_UNMARKED := $(TEST_CONTROLS_DIR)/early_reset/route_eco.odb
 test_controls_copy = CHECK_ODB=$(CHECK_ODB) CHECK_COPY=$(2) CHECK_BREAK=$(1) \
     $(PNR) scripts/test_controls_broken.tcl > $(dir $(2))copy.log 2>&1
 check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl scripts/test_controls_broken.tcl $(TEST_CONTROLS_SDC)
-	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance $(TEST_CONTROLS_DIR)/short_holdoff \
+	@mkdir -p $(TEST_CONTROLS_DIR)/short_allowance $(TEST_CONTROLS_DIR)/short_holdoff $(TEST_CONTROLS_DIR)/short_bist \
 	    $(TEST_CONTROLS_DIR)/early_reset $(TEST_CONTROLS_DIR)/shallow $(TEST_CONTROLS_DIR)/inverted
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_allowance,0.2)
 	grep '^FAIL scan_en settles in .* ps at the slow corner, over the allowance of 0.2 ns' \
@@ -61,6 +66,9 @@ check_test_controls_bad: $(CHECK_ODB) scripts/check_test_controls.tcl scripts/te
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/shallow,$(SCAN_SETTLE_NS),,,3)
 	grep '^FAIL scan_en is .* levels deep, over the limit of 3' \
 	    $(TEST_CONTROLS_DIR)/shallow/test_controls_slow.log
+	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/short_bist,$(SCAN_SETTLE_NS),,,,,,0.001)
+	grep '^FAIL bist_mode settles in .* ps at the slow corner, over the allowance of 0.001 ns' \
+	    $(TEST_CONTROLS_DIR)/short_bist/test_controls_slow.log
 	$(call test_controls_copy,inverters,$(TEST_CONTROLS_INVERTED))
 	! $(call test_controls_run,slow,$(TEST_CONTROLS_DIR)/inverted,$(SCAN_SETTLE_NS),,,,$(TEST_CONTROLS_INVERTED),global_route)
 	grep '^FAIL scan_en has 2 inverters in place of buffers, over the limit of 0' \
