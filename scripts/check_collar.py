@@ -378,9 +378,11 @@ SOURCE_CONSTANT = "constant"
 
 
 class CollarCheck:
-    def __init__(self, design, select_port, test_ports, test_registers):
+    def __init__(self, design, select_port, test_ports, test_registers, select_inverted=False, select_name=None):
         self.design = design
         self.select_port = select_port
+        self.select_inverted = select_inverted
+        self.select_name = select_name or select_port
         self.test_ports = set(test_ports)
         self.test_registers = [re.compile(pattern) for pattern in test_registers]
         self.cone_cache = {}
@@ -490,7 +492,7 @@ class CollarCheck:
         design = self.design
         selecting = self.select_cells(net)
         if not selecting:
-            self.fail(macro, pin, f"no cell in its cone reads {self.select_port}")
+            self.fail(macro, pin, f"no cell in its cone reads {self.select_name}")
             return None
         root, _ = design.through_buffers(net)
         driver = design.driver.get(root)
@@ -511,7 +513,7 @@ class CollarCheck:
         stage = {combining} | {cell for cell, _ in feeders.values()}
         deeper = selecting - stage
         if deeper:
-            self.fail(macro, pin, f"{len(deeper)} more cells read {self.select_port} behind the selection stage: " + " ".join(sorted(deeper)[:3]))
+            self.fail(macro, pin, f"{len(deeper)} more cells read {self.select_name} behind the selection stage: " + " ".join(sorted(deeper)[:3]))
             return None
 
         # Leaves of the stage, each a net after buffers and inverters
@@ -551,7 +553,7 @@ class CollarCheck:
         data = [leaf for leaf, kind in leaves.items() if kind in ("test", "functional")]
         for mode, kept, ignored in ((0, "functional", "test"), (1, "test", "functional")):
             values = dict(fixed)
-            values[self.select_port] = mode == 1
+            values[self.select_port] = (mode == 1) != self.select_inverted
             for leaf in data:
                 if leaves[leaf] == ignored and depends(output, values, leaf, data):
                     self.fail(macro, pin, f"in {kept} mode the stage still passes {leaf}")
@@ -672,6 +674,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--select", default="bist_mode")
+    parser.add_argument("--select-register", help="the selects come from the one register whose name matches this pattern and whose D is the select port through buffers")
     parser.add_argument("--test-port", action="append", default=[])
     parser.add_argument("--test-register", action="append", default=[])
     parser.add_argument("--macros", type=int, default=36)
@@ -680,11 +683,28 @@ def main():
     design = Design(arguments.netlist, arguments.liberty)
     test_ports = arguments.test_port or ["bist_mode", "scan_en", "scan_mode"]
     test_registers = arguments.test_register or [r"(^|\.)u_bist\.", r"\.u_coef_ram\.", r"\.u_vec_ram\.", r"^bist_start_taken"]
-    check = CollarCheck(design, arguments.select, test_ports, test_registers)
-
     # The patterns must name something, or the check would pass on nothing
     if arguments.select not in design.ports:
         raise SystemExit(f"FAIL select port {arguments.select} is not a port of the netlist")
+    select_net, inverted, select_name = arguments.select, False, arguments.select
+    if arguments.select_register:
+        pattern = re.compile(arguments.select_register)
+        registers = [name for name in design.instances if pattern.search(name)]
+        if len(registers) != 1:
+            raise SystemExit(f"FAIL {len(registers)} instances match {arguments.select_register}, not one select register")
+        register = registers[0]
+        if design.combinational(register):
+            raise SystemExit(f"FAIL select register {register} is no register")
+        data, _ = design.through_buffers(design.pin_nets.get((register, "D"), ""))
+        if data != arguments.select:
+            raise SystemExit(f"FAIL select register {register} takes {data or 'nothing'} at D, not {arguments.select} through buffers")
+        outputs = [pin for pin in design.outputs(register) if (register, pin) in design.pin_nets]
+        if len(outputs) != 1 or outputs[0] not in ("Q", "QN"):
+            raise SystemExit(f"FAIL select register {register} drives {outputs}, not one Q or QN")
+        select_net, inverted, select_name = design.pin_nets[(register, outputs[0])], outputs[0] == "QN", register
+        test_registers = [pattern for pattern in test_registers] + [re.escape(register)]
+        print(f"select: {select_name}/{outputs[0]} on net {select_net}, D from port {arguments.select}")
+    check = CollarCheck(design, select_net, test_ports, test_registers, inverted, select_name)
     for pattern in check.test_registers:
         if not any(pattern.search(name) for name in design.instances):
             raise SystemExit(f"FAIL test register pattern {pattern.pattern} matches no instance")

@@ -15,7 +15,7 @@ IR_DIR := $(COLLAR_DIR)/ir_bist$(GRADE_SUFFIX)
 .PHONY: check_collar check_collar_bad check_ir_bist check_ir_bist_bad
 
 # $(call collar_run,NETLIST,LOG)
-collar_run = $(PYTHON) scripts/check_collar.py $(1) --liberty $(COLLAR_LIBS) > $(2) 2>&1
+collar_run = $(PYTHON) scripts/check_collar.py $(1) --liberty $(COLLAR_LIBS) --select-register '^bist_mode_taken' > $(2) 2>&1
 
 check_collar: $(COLLAR_NETLIST) scripts/check_collar.py
 	@mkdir -p $(COLLAR_DIR)
@@ -41,7 +41,7 @@ check_collar_bad: $(COLLAR_NETLIST) scripts/check_collar.py
 	sed "0,/\.ce_in([^)]*)/s//.ce_in($$register)/" $(COLLAR_NETLIST) > $(COLLAR_DIR)/no_mux.v
 	! cmp -s $(COLLAR_NETLIST) $(COLLAR_DIR)/no_mux.v
 	! $(call collar_run,$(COLLAR_DIR)/no_mux.v,$(COLLAR_DIR)/no_mux.log)
-	grep '^FAIL .*/ce_in: no cell in its cone reads bist_mode' $(COLLAR_DIR)/no_mux.log
+	grep '^FAIL .*/ce_in: no cell in its cone reads bist_mode_taken' $(COLLAR_DIR)/no_mux.log
 
 # $(call ir_bist_run,REPORT,LOG)
 ir_bist_run = $(PYTHON) scripts/check_ir_bist.py $(1) --config $(IR_CONFIG) \
