@@ -208,12 +208,28 @@ proc control_tree {block centres control root_net origin} {
   foreach net $nets { odb::dbNet_destroy $net }
   set before $::test_control_cells
 
-  # Loads by region and polarity
+  # Loads by region and polarity. Below a register, the loads that steer
+  # logic rather than a memory input get a branch of their own straight from
+  # the register, since their paths are timed within the cycle.
   set groups [dict create]
+  set logic_groups [dict create]
   foreach entry $loads {
     set point [control_load_point $entry]
+    if {[control_is_register $origin] && ![control_reaches_memory [lindex $entry 0] 2]} {
+      dict lappend logic_groups [lindex $entry 1] $point
+      continue
+    }
     set region [control_nearest $centres {*}[lrange $point 0 1]]
     dict lappend groups [list $region [lindex $entry 1]] $point
+  }
+  dict for {polarity points} $logic_groups {
+    lassign [control_centroid $points] x y
+    set kind [expr {$polarity ? "complement" : "region"}]
+    set tag [expr {$polarity ? "logic_n" : "logic"}]
+    set logic_net [control_cell $block $::test_control_masters($kind) ${control}_${kind}_logic $root_net $x $y]
+    control_subtree $block $control $tag $logic_net $points
+    puts [format "test controls: %s logic%s, %d loads, from the register" $control \
+      [expr {$polarity ? " complement" : ""}] [llength $points]]
   }
 
   # Region cells at their loads' centres, in taps of a few nearby regions.
@@ -261,6 +277,31 @@ proc control_tree {block centres control root_net origin} {
   }
 
   return [list [llength $cells] [llength $loads] $before]
+}
+
+# Whether a cell's output reaches a memory input or a clock gate within
+# levels of logic, past buffers and inverters
+proc control_reaches_memory {iterm levels} {
+  set inst [$iterm getInst]
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} { return 1 }
+      if {[$master isSequential]} { continue }
+      set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      set passes [expr {[llength $lib_cell] && ([$lib_cell is_buffer] || [$lib_cell is_inverter])}]
+      if {($passes || $levels > 1) && [control_reaches_memory $load [expr {$passes ? $levels : $levels - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc control_is_register {inst} {
+  [$inst getMaster] isSequential
 }
 
 # A control that goes to a register beside its pin first: the tree hangs

@@ -213,9 +213,18 @@ foreach control $controls {
     }
     set register_outputs [get_pins -of_objects $registers -filter "direction == output"]
     set root_net [get_nets -of_objects $register_outputs]
-    set port_loads [get_pins -quiet -of_objects [get_nets -of_objects $bist_port] -filter "direction == input"]
-    if {[llength $port_loads] != 1 || [get_property [get_property $port_loads instance] full_name] ne [get_full_name $registers]} {
-      fail "bist_mode reaches [llength $port_loads] pins, not its register alone"
+    # The pin reaches its register alone, through the buffers that repair put in for hold
+    set net [get_nets -of_objects $bist_port]
+    while 1 {
+      set port_loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $port_loads] != 1} { break }
+      set cell [get_property $port_loads instance]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {![$lib_cell is_buffer]} { break }
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    if {[llength $port_loads] != 1 || [get_full_name [get_property $port_loads instance]] ne [get_full_name $registers]} {
+      fail "bist_mode reaches [llength $port_loads] pins past its buffers, not its register alone"
     }
     puts "register bist_mode: [get_full_name $registers], tree below [get_full_name $root_net]"
   }
