@@ -14,7 +14,9 @@ and the flow. Row R21 is the change of release 1.4, made because the chip
 runs memory test on the block while the area-solver tiles keep their
 strobes going. Rows R22 to R24 came from timing scan capture as a mode of
 its own, simulating it on the final netlist and measuring the clock nets'
-routing rule for release 1.6.
+routing rule for release 1.6. Rows R34 and R35 are faults against the
+interface description found in the RTL of release 1.8 and mended in
+release 1.9.
 
 Runs are named after the testbench's ``test`` argument.
 
@@ -426,3 +428,38 @@ Runs are named after the testbench's ``test`` argument.
        order keeps a flop's SI off the net of its D pin.
      - ``make check_joined_inputs`` on the final netlist, with a bad copy;
        ``make check_views``
+   * - R34
+     - A reset cleared the parser's queue, the load bus and the lanes'
+       coefficient write registers, so the words of page-write beats taken
+       up to six edges before the first edge with ``rst_n`` low could miss
+       the page, and nothing flagged it. A one-row write of
+       row 63 followed by ``rst_n`` low on the next edge left the old
+       diagonal in the page.
+     - High
+     - The reset keeps page-write headers and words in the queue and turns
+       every other entry into a blank. The queue empties through the reset
+       and is cleared on the edge that frames the first beat after it; the
+       load bus and the write registers have no reset (interface
+       description, section Reset).
+     - Runs ``reset`` (part "reset right after a page write") and ``make
+       reset_words`` (rows written with ``rst_n`` first low one to eight
+       edges after the last beat, at 4, 5, 6 and 10 edges); ``make xcheck``
+       for a known state after a reset of minimum length
+   * - R35
+     - Strobe acceptance, the overrun count, the cold-start flag, the
+       parser's queue and ``s_axis_tready``, the BIST controller and the
+       collars took ``bist_mode`` from the pin through a tree that settled
+       in 668 ps, and no mode timed the pin. A change within the south
+       edge's 450 ps could reach some registers before an edge and the rest
+       after it, so one strobe could use up the step data without a solve,
+       or start a solve whose sweeps never run.
+     - High
+     - One register beside the pin takes ``bist_mode``, and everything that
+       acts on the mode takes that register, so a strobe is judged by
+       ``bist_mode`` as sampled on its own edge. The pin is timed with the
+       south edge's budget in the ``func`` and ``bist`` modes and is in
+       the timing models.
+     - Run ``bist_strobe`` (strobes on ``R - 1``, ``R``, ``F`` and ``F +
+       1``); the sign-off's timing of the pin in every mode;
+       ``make check_test_controls`` (the pin to its register within what
+       the budget leaves of the period); ``make check_collar``

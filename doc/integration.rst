@@ -259,11 +259,15 @@ constraints and models give.
 Test modes
 ----------
 
-``scan_mode``, ``scan_en`` and ``bist_mode`` are static. They drive buffer
-trees straight to their loads (the scan flops, the clock gates, the reset
-bypass and the memory collars), are never registered and are held constant
-in every timed mode. The chip must hold them steady from a register or a
-fixed level, because a glitch reaches those loads at once. The trees are
+``scan_mode`` and ``scan_en`` are static. They drive buffer trees straight
+to their loads (the scan flops, the clock gates and the reset bypass), are
+never registered and are held constant in every timed mode. The chip must
+hold them steady from a register or a fixed level, because a glitch reaches
+those loads at once. ``bist_mode`` is an ordinary input on ``clk`` with the
+south edge's 450 ps budget (minimum 0) in operation and memory BIST: it goes
+to one register beside its pin, which drives the memory collars and every
+register that acts on the mode, so the chip may drive it from a register at
+speed and the timing models carry its setup and hold. The trees are
 planned, at most six levels deep, and measured on the final layout: a change
 of ``scan_en`` or ``scan_mode`` must come at least 2.5 ns before the next
 rising edge of ``clk`` at the pin and no earlier than 0.5 ns after the edge
@@ -281,7 +285,7 @@ before (the test description, section Test controls, gives the figures;
    * - Operation
      - 0
      - 0
-     - 0
+     - 0 (timed input)
      - 909 or 833 ps
    * - Scan shift
      - 1
@@ -296,7 +300,7 @@ before (the test description, section Test controls, gives the figures;
    * - Memory BIST
      - 0
      - 0
-     - 1
+     - 1 (timed input)
      - 909 or 833 ps
 
 Operation, scan shift, scan capture and memory BIST are the four modes that

@@ -87,8 +87,11 @@ Ports
 The budget is the external delay, counted from the mean clock arrival at the
 registers, with a minimum of 0 ps. Every functional input goes to a register
 in the strip next to its pin, and every output comes from a register.
-``scan_en``, ``scan_mode`` and ``bist_mode`` are static and go straight to
-their loads.
+``scan_en`` and ``scan_mode`` are static and go straight to their loads.
+``bist_mode`` goes to one register beside its pin like the other inputs, and
+that register drives everything that acts on it, the memory collars
+included, so a change of ``bist_mode`` takes effect everywhere on the same
+edge.
 
 Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
 ``tvalid`` and ``tready`` are both high. A packet is a run of beats ending
@@ -497,6 +500,12 @@ start. A packet in progress on either stream is abandoned: after reset the
 block takes the next input beat as a header, and a current packet that was
 being sent is not finished. The coefficient pages keep their contents, and
 the vector memories are not used before they are written again.
+
+The words of page-write beats taken before the third edge are written, at
+any reset length. They go on to the macros through the reset and after it,
+ahead of anything taken after the reset. A beat taken on the third edge is
+abandoned. Words held in the block while ``bist_mode`` is 1 are an exception
+(see Memory BIST).
 
 Memory BIST
 -----------

@@ -355,7 +355,7 @@ run about 10,300 cycles from ``bist_start`` to ``bist_done``, against the
 specification's 12,000.
 
 Each collar has exactly one 2:1 multiplexer on every macro input, selected
-by ``bist_mode``, and a comparator that taps the read data in parallel with
+by ``bist_mode``'s register beside its pin, and a comparator that taps the read data in parallel with
 the functional path and sets a sticky fail flop for its macro. Nothing sits
 in series between a macro's read data and its functional capture register.
 
@@ -375,7 +375,7 @@ interface description.
      - Case analysis
      - Clock period
    * - ``func``
-     - ``scan_mode = 0``, ``scan_en = 0``, ``bist_mode = 0``
+     - ``scan_mode = 0``, ``scan_en = 0``
      - 909 ps (833 ps in the 1.2 GHz grade)
    * - ``shift``
      - ``scan_mode = 1``, ``scan_en = 1``, ``bist_mode = 0``
@@ -384,14 +384,19 @@ interface description.
      - ``scan_mode = 1``, ``scan_en = 0``, ``bist_mode = 0``
      - 10 ns
    * - ``bist``
-     - ``scan_mode = 0``, ``scan_en = 0``, ``bist_mode = 1``
+     - ``scan_mode = 0``, ``scan_en = 0``
      - 909 ps (833 ps in the 1.2 GHz grade)
 
-The static test controls ``scan_en``, ``scan_mode`` and ``bist_mode`` are
-buffered straight to their loads and never registered, so that shift works
-from its first edge and case analysis on the port reaches the scan flops,
-clock gates and collars. Every clock gate is an ``lsv_clock_gate`` with its
-test enable on ``scan_en``.
+The static test controls ``scan_en`` and ``scan_mode`` are buffered straight
+to their loads and never registered, so that shift works from its first
+edge and case analysis on the port reaches the scan flops, clock gates and
+the reset bypass. Every clock gate is an ``lsv_clock_gate`` with its test
+enable on ``scan_en``. ``bist_mode`` is a functional input: the chip may
+raise and lower it at speed, so it goes to one register beside its pin
+(``bist_mode_taken``), which drives the collars and every register that acts
+on the mode, and the ``func`` and ``bist`` modes time it with the south
+edge's budget. The two modes therefore hold the same constraints, and each
+times the functional and the BIST paths through the collars.
 
 Scan is full scan. The synthesized flops are swapped for ``SDFHx*`` scan
 flops after the floorplan and stitched in placement order after global
@@ -405,8 +410,9 @@ Test controls and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The three test controls are distributed by planned trees, which repair
-never changes. Each runs from its south-edge pin through the port buffer, a
-trunk buffer, a tap for up to four regions, one buffer for each region
+never changes. The trees of ``scan_en`` and ``scan_mode`` run from their
+south-edge pins through the port buffer, and ``bist_mode``'s from its
+register beside the pin, through a trunk buffer, a tap for up to four regions, one buffer for each region
 (each lane, the parser, the packer, the sequencer and the BIST controller),
 branch buffers and leaf buffers of at most 48 loads within 60 um. Every
 stage is a buffer, except one inverter a region in ``bist_mode``'s tree for
@@ -1081,8 +1087,9 @@ and its register, and the register's setup time or clock-to-output time.
      - 450
      - 429
 
-``scan_en``, ``scan_mode`` and ``bist_mode`` carry the south edge's budget
-as well, but are held constant in every mode. Scan shift and capture run at
+``scan_en`` and ``scan_mode`` carry the south edge's budget as well, but are
+held constant in every mode. ``bist_mode`` is timed with it in the ``func``
+and ``bist`` modes, from the pin to its register. Scan shift and capture run at
 the tester's 10 ns clock with the same budgets in ns, which leaves 9,520 ps
 to the scan pins. In capture the reset synchronizer is bypassed, and
 ``rst_n`` is a synchronous input with the north edge's 500 ps. The
@@ -1228,6 +1235,17 @@ repair that keeps off nets with near-critical setup paths and may use the
 kit's hold buffer (section Test controls and hold buffers, and the
 Lampasas-LSV design review, rows R30 to R33). The layout keeps release
 1.7's outline, floorplan, power grid, clock rule and spare clusters.
+
+Release 1.9 mends two faults against the interface description
+(the Lampasas-LSV design review, rows R34 and R35). A reset no longer drops
+the words of page-write beats taken before it: the parser's queue keeps its
+page-write entries through the reset and empties them to the macros, and
+the load bus and the lanes' write registers have no reset. ``bist_mode``
+goes to one register beside its pin, which every register that acts on the
+mode and the collars take, so that one strobe is judged the same way
+everywhere, and the pin is timed as an input in the ``func`` and ``bist``
+modes. The layout keeps release 1.8's outline, floorplan, power grid, clock
+rule and spare clusters.
 
 The frozen outline comes from the synthesized netlist of the frozen RTL
 (54,751 cells, 7,848 um2 of standard cells beside 23,408 um2 of macros) at
