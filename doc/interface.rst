@@ -318,7 +318,7 @@ Each cycle in which ``step_strobe`` is high is one strobe; the tiles give a
 one-cycle pulse. A strobe is accepted, and the solve of the loaded step
 starts, when all of the following hold:
 
-- ``bist_mode`` is 0 on the edge after the strobe edge;
+- ``bist_mode`` is 0 on the strobe edge;
 - no solve is running and no current packet is waiting or being sent;
 - the step data is ready: the last beat of a complete, well-formed
   step-data packet was taken on an edge before the strobe edge, and after
@@ -346,8 +346,8 @@ sampled on edge 101 is accepted.
 Strobes under ``bist_mode``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.4, a strobe refused while ``bist_mode`` is 1 on the edge after
-the strobe edge is ignored: it is not accepted, not counted in
+From release 1.4, a strobe refused while ``bist_mode`` is 1 on the strobe edge
+is ignored: it is not accepted, not counted in
 ``OVERRUN_COUNT`` or ``STEP_COUNT``, and sets no ``OVERRUN``, so
 ``status_error`` does not rise for it. The area-solver tiles may therefore
 keep their strobes running through a memory test. This covers the strobes
@@ -360,23 +360,23 @@ sent from the edge that takes its last beat, so a strobe sampled on that
 edge is not refused for the packet. Up to release 1.3 every refused strobe
 was an overrun.
 
-The edge after the strobe edge decides. If ``bist_mode`` is first sampled 1
-on edge ``R`` and last sampled 1 on edge ``F``, a strobe sampled on an edge
-from ``R - 1`` to ``F - 1`` is judged under ``bist_mode``, and strobes sampled
-on ``R - 2`` or earlier and on ``F`` or later are judged as above. For example,
-with ``bist_mode`` sampled 1 on edges 300 to 10,600 and the block idle with no
-new step data, a strobe sampled on edge 298 is an overrun, strobes sampled on
-edges 299 to 10,599 are ignored, and a strobe sampled on edge 10,600 is an
+The strobe edge decides. If ``bist_mode`` is first sampled 1 on edge ``R``
+and last sampled 1 on edge ``F``, a strobe sampled on an edge from ``R`` to
+``F`` is judged under ``bist_mode``, and strobes sampled on ``R - 1`` or
+earlier and on ``F + 1`` or later are judged as above. For example, with
+``bist_mode`` sampled 1 on edges 300 to 10,600 and the block idle with no new
+step data, a strobe sampled on edge 299 is an overrun, strobes sampled on
+edges 300 to 10,600 are ignored, and a strobe sampled on edge 10,601 is an
 overrun again, since no step data can have been taken while ``bist_mode`` held
 the input stream. Step data that was ready before ``bist_mode`` rose stays
-ready through the BIST run, so a strobe on edge 10,600 or later is then
+ready through the BIST run, so a strobe on edge 10,601 or later is then
 accepted, as a cold start, although the run overwrote the coefficient pages
 that the solve reads: load the pages and the step data again first.
 
-These edges are those of the RTL, and of a chip that drives ``bist_mode``
-from a register on ``clk``. The mode input is not timed (see Ports), so a
-strobe within one cycle of a change of ``bist_mode`` may be judged either way
-when ``bist_mode`` comes from elsewhere.
+``bist_mode`` is timed as an input, with the south edge's budget of 450 ps,
+and goes to one register beside its pin. Every register that acts on it and
+every memory collar takes it from that register, so all of them change on the
+same edge.
 
 The solve uses the page named by the step data and the threshold in force
 at the strobe. Up to three beats of the packet can still be on their way to
@@ -424,9 +424,12 @@ Requests on one resource
    * - Configuration read while an earlier response is still waiting
      - Held at its header until the earlier response has been sent
    * - Input traffic while ``bist_mode`` is 1
-     - Held (``s_axis_tready`` low). Strobes are ignored and not counted
-       (from release 1.4; overruns up to release 1.3), unless a solve is
-       running or its current packet is waiting or being sent.
+     - Held. ``s_axis_tready`` is low from the cycle after edge ``R + 1``
+       until edge ``F + 2``, and the beats taken by then wait in the parser
+       (the Lampasas-LSV test description, Stream traffic during and after a
+       run). Strobes are ignored and not counted (from release 1.4; overruns
+       up to release 1.3), unless a solve is running or its current packet is
+       waiting or being sent.
    * - ``bist_mode`` raised during a solve
      - Not allowed. The step completes with its packet and counters, but its
        currents are undefined.
@@ -434,23 +437,24 @@ Requests on one resource
      - The packet is still sent whole, with its header, 16 data beats and
        ``tlast``, and ``status_done``, ``status_busy`` and the counters
        behave as for any packet. A strobe sampled before the edge that
-       takes its last beat is an overrun. One sampled on that edge or later
-       is ignored while ``bist_mode`` is 1. The vector memories' read port belongs to
-       the BIST collar from then on, so data beats whose currents are read
-       after ``bist_mode`` rose carry stale data. The next step is a cold
+       takes its last beat is an overrun. Strobes sampled from that edge to
+       ``F`` are ignored. The vector memories' read port belongs to the BIST
+       collar for reads on edges ``R + 1`` to ``F + 1``, so data beats whose
+       currents are read then carry stale data. The next step is a cold
        start.
    * - ``bist_mode`` raised and lowered again while a current packet is
        held by ``m_axis_tready`` low
      - The packet is sent whole as above, and the next step is a cold start.
-       Only data beats whose currents are read while ``bist_mode`` is 1 can
-       be stale. A held packet reads ahead only as far as it can queue, so a
-       pulse that starts 40 cycles or more after the packet last moved (its
-       header offered or a beat taken) leaves every data beat correct.
+       Only data beats whose currents are read on edges ``R + 1`` to
+       ``F + 1`` can be stale. A held packet reads ahead only as far as it
+       can queue, so a pulse that starts 40 cycles or more after the packet
+       last moved (its header offered or a beat taken) leaves every data beat
+       correct.
    * - A configuration response waiting when ``bist_mode`` rises
      - Sent in its turn, with its address and data, also while ``bist_mode``
        is 1. An offered response stays offered until it is taken, and one
        behind a current packet follows that packet's last beat. No input is
-       taken until ``bist_mode`` falls.
+       taken on edges ``R + 2`` to ``F + 2``.
 
 A header that this table holds is held at the pins, except one taken on the
 edge after a strobe edge or on the edge after the ``tlast`` of a dropped
@@ -503,15 +507,20 @@ Memory BIST
 
 BIST runs only with ``bist_mode`` at 1. A ``bist_start`` pulse then starts a
 run unless one is in progress. A start clears all 36 fail flags. When the
-run ends, ``bist_done`` rises and stays high until ``bist_mode`` falls or a
-new run starts, and ``bist_pass`` is high with it when no macro failed. The
-run takes at most 12,000 cycles from the ``bist_start`` cycle to the rise of
-``bist_done``.
+run ends, ``bist_done`` rises and stays high until a new run starts or
+``bist_mode`` falls, and ``bist_pass`` is high with it when no macro failed.
+With ``bist_mode`` last sampled 1 on edge ``F``, both are low from the cycle
+after edge ``F + 2``. The run takes at most 12,000 cycles from the
+``bist_start`` cycle to the rise of ``bist_done``.
 
 The fail flags survive the return to ``bist_mode = 0`` and are read through
 ``BIST_FAIL_COEF`` and ``BIST_FAIL_VEC``. They are cleared only by reset or
-a new run. A BIST run overwrites every coefficient page and both copies of
-the currents. The pages must be loaded again, and the first step after
+a new run. At the end of a complete run every coefficient page and both
+copies of the currents hold all-zero words. The coefficient pages must be
+loaded again after every period of ``bist_mode = 1``, with or without a run:
+page-write words that reach a macro while its collar holds the inputs are
+lost, and words still waiting in the parser are written after ``bist_mode``
+falls, also into the pages that a run has just cleared. The first step after
 ``bist_mode`` returns to 0 is a cold start.
 
 Scan

@@ -412,7 +412,8 @@ Port sequence
      - 10,245 cycles after the edge that samples ``bist_start``
    * - 5
      - Set ``bist_mode`` back to 0.
-     - ``bist_done`` and ``bist_pass`` fall at the next rising edge
+     - ``bist_done`` and ``bist_pass`` fall at the second rising edge that
+       samples ``bist_mode`` at 0
    * - 6
      - If ``bist_pass`` was low, read ``BIST_FAIL_COEF`` and
        ``BIST_FAIL_VEC`` by configuration packets (see below).
@@ -421,8 +422,10 @@ Port sequence
      - Load every coefficient page again.
      - Before the next strobe
 
-The wait in step 2 gives the untimed ``bist_mode`` tree time to reach the
-collars, and is the one the testbench uses.
+``bist_mode`` is timed like the other inputs and goes to one register beside
+its pin, which drives the BIST controller, the collars and every other
+register that acts on the mode. The wait in step 2 is the one that the
+testbench uses.
 
 Only a rising edge of ``bist_start`` starts a run, and only while
 ``bist_mode`` is 1 and no run or its last four cycles are in progress. A
@@ -439,13 +442,27 @@ stops a run as well.
 Stream traffic during and after a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Stream traffic is held, not lost, while ``bist_mode`` is 1 (the Lampasas-LSV
-design review, row R15).
+Stream traffic is held while ``bist_mode`` is 1 (the Lampasas-LSV design
+review, row R15), and only page-write words already on their way to the
+macros can be lost. Edges are named as in the interface description:
+``bist_mode`` is first sampled 1 on edge ``R`` and last sampled 1 on edge
+``F``.
 
-- ``s_axis_tready`` falls at the first rising edge after ``bist_mode``
-  rises and stays low while it is 1. A beat offered in the cycle in which
-  ``bist_mode`` rises can still be taken. The parser keeps it and acts on it
-  only after ``bist_mode`` falls.
+- ``s_axis_tready`` is low from the cycle after edge ``R + 1``, so a beat
+  offered in the cycle before ``R + 1`` is still taken, on ``R + 1``. It
+  rises again after edge ``F + 2``, and the first new beat is taken on
+  ``F + 3``.
+- Beats taken by ``R + 1`` that are still in the parser's queue wait there
+  and leave it from edge ``F + 2``, in order. The response to a held read
+  is offered from the cycle after edge ``F + 5``, and held page-write words
+  reach their macros from ``F + 5`` on.
+- Input taken in the two edges before ``R`` can be acted on only after
+  ``bist_mode`` falls. With nothing queued ahead of it, a configuration
+  packet or the last beat of step data taken on ``R - 1`` waits, and one
+  taken on ``R - 2`` is acted on at once. A read taken on ``R - 2`` is
+  therefore answered while ``bist_mode`` is 1, from the cycle after
+  ``R + 3``. Of a page-write data beat taken on ``R - 2``, the second word
+  waits and the first is lost (see below).
 - A ``step_strobe`` is ignored and not counted, so the tiles may keep
   their strobes running through the test and no error flag is left behind
   (from release 1.4). Only a strobe while a current packet is still waiting
@@ -458,26 +475,68 @@ design review, row R15).
   ``bist_mode`` rose is still sent (the interface description, Requests on
   one resource).
 
-After ``bist_mode`` falls, ``s_axis_tready`` rises again and the held beats
-are taken. After a complete run every coefficient page and both copies of the
-currents hold all-zero words, since March C- ends by writing zeros and reading
-them back. The first step accepted after the run is a cold start. Step data
-loaded before the run stays ready, so a strobe before the pages are loaded
-again starts a solve on zero coefficients. Bit 3 of ``STATUS`` shows that a
-run has completed since reset.
+The collars hold the macro inputs for the macro edges ``R + 1`` to
+``F + 1``, and a page-write word that reaches its macro on one of them is
+lost. A word takes one edge longer for each lane that it passes on the load
+bus, so the loss depends on the row. The table gives the words of a page-write
+data beat with nothing queued ahead of it, as at the full rate of one data
+beat every second cycle. The first word is bits 63:0 of the beat, the second
+bits 127:64. The two columns were measured on rows 5 and 61, with a
+``bist_mode`` pulse of 40 edges and no run, in a simulation of the RTL of
+commit fa5ffce with probes at the collars that is not kept in the project.
+Rows 16 to 47 were not measured and lie between them, one edge a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data beat taken on
+     - Rows 0 to 15
+     - Rows 48 to 63
+   * - ``R - 1``, ``R`` or ``R + 1``
+     - Both words written after the fall
+     - Both words written after the fall
+   * - ``R - 2``
+     - First word lost, second written after the fall
+     - First word lost, second written after the fall
+   * - ``R - 3`` or ``R - 4``
+     - Both lost
+     - Both lost
+   * - ``R - 5``
+     - Second word lost
+     - Both lost
+   * - ``R - 6`` or ``R - 7``
+     - Both written
+     - Both lost
+   * - ``R - 8``
+     - Both written
+     - Second word lost
+   * - ``R - 9`` or earlier
+     - Both written
+     - Both written
+
+At the end of a complete run every coefficient page and both copies of the
+currents hold all-zero words, since March C- ends by writing zeros and
+reading them back. Words that waited in the parser are written after the
+fall, so afterwards a page can hold them among its zeros. The coefficient
+pages must therefore be loaded again after every period of ``bist_mode`` = 1,
+with or without a run. The first step accepted after it is a cold start.
+Step data loaded before ``bist_mode`` rose stays ready, so a strobe before
+the pages are loaded again starts a solve on whatever the pages hold. Bit 3
+of ``STATUS`` shows that a run has completed since reset.
 
 The testbench's ``bist_strobe`` run checks the strobes under ``bist_mode``
-(the Lampasas-LSV interface description, The step strobe). With ``bist_mode``
-sampled 1 from edge ``R`` to edge ``F``, strobes on ``R - 1`` to ``F - 1``
-leave ``OVERRUN_COUNT``, ``ERRORS`` and ``status_error`` unchanged, with the
-block idle and with step data missing, partly received or ready, and with a
-write to the step's page in progress. Strobes on ``R - 2`` and from ``F`` on
-are judged as without ``bist_mode``, and with step data ready before
-``bist_mode`` rose the strobe on ``F`` starts a cold step. Strobes while a
-current packet waits or is being sent still count as overruns. Through two
-BIST runs with a strobe every 11,000 cycles, both runs pass, no strobe counts
-and ``status_error`` stays low. The run passes on the RTL of releases 1.4 and 1.5
-and fails on that of release 1.3, where every refused strobe was an overrun.
+(the Lampasas-LSV interface description, The step strobe). Strobes on ``R``
+to ``F`` leave ``OVERRUN_COUNT``, ``ERRORS`` and ``status_error`` unchanged,
+with the block idle and with step data missing, partly received or ready, and
+with a write to the step's page in progress. Strobes on ``R - 1`` and from
+``F + 1`` on are judged as without ``bist_mode``, and with step data ready
+before ``bist_mode`` rose the strobe on ``F + 1`` starts a cold step. Strobes
+while a current packet waits or is being sent still count as overruns.
+Through two BIST runs with a strobe every 11,000 cycles, both runs pass, no
+strobe counts and ``status_error`` stays low. The run fails on the RTL of
+release 1.8, where a strobe was judged by ``bist_mode`` on the edge after
+the strobe edge, and on that of release 1.3, where every refused strobe was
+an overrun.
 
 Results by macro
 ~~~~~~~~~~~~~~~~
