@@ -81,14 +81,14 @@ Test pins and modes
      - 909 ps or 833 ps (1.2 GHz grade)
      - Signed off
 
-``scan_mode``, ``scan_en`` and ``bist_mode`` are buffered straight to their
-loads and never registered. They are constants in every signed-off mode, so
-the sign-off does not time their buffer trees, and each change needs time to
-settle. The trees of ``scan_en`` and ``scan_mode`` are measured on the final
-layout by a project check (``make check_test_controls``), and section
-Capture gives the times that the tester must keep. ``bist_mode`` has its own
-wait in the BIST sequence. Combinations other than the four above are not
-supported.
+``scan_mode`` and ``scan_en`` are buffered straight to their loads and never
+registered. They are constants in every signed-off mode, so the sign-off does
+not time their buffer trees, and each change needs time to settle. The trees
+of ``scan_en`` and ``scan_mode`` are measured on the final layout by a project
+check (``make check_test_controls``), and section Capture gives the times that
+the tester must keep. ``bist_mode`` goes to one register beside its pin and is
+timed as an input in the operation and BIST modes. Combinations other than
+the four above are not supported.
 
 Scan
 ----
