@@ -35,6 +35,8 @@ repair_timing -setup -setup_margin $setup_margin_clocked \
   -max_utilization $repair_max_utilization_clocked
 repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
   -max_utilization $repair_max_utilization_clocked
+source [file join [file dirname [info script]] joined_inputs.tcl]
+split_joined_inputs clock_tree
 detailed_placement
 check_placement -verbose
 

@@ -27,13 +27,13 @@ $(FLOW_DIR)/power_grid.stamp: flow/power_grid.tcl flow/rail_ends.tcl $(FLOW_SETT
 $(FLOW_DIR)/scan_swap.stamp: flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/power_grid.stamp FORCE
 	$(call flow_stage,scan_swap,$(FLOW_DIR)/scan_swap.odb)
 
-$(FLOW_DIR)/place_global.stamp: flow/place_global.tcl flow/spares.tcl flow/spare_clusters.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) $(FLOW_DIR)/scan_swap.stamp FORCE
+$(FLOW_DIR)/place_global.stamp: flow/place_global.tcl flow/joined_inputs.tcl flow/spares.tcl flow/spare_clusters.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) $(FLOW_DIR)/scan_swap.stamp FORCE
 	$(call flow_stage,place_global,$(FLOW_DIR)/place_global.odb)
 
 $(FLOW_DIR)/scan_stitch.stamp: flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/place_global.stamp FORCE
 	$(call flow_stage,scan_stitch,$(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_chains.txt)
 
-$(FLOW_DIR)/place_detail.stamp: flow/place_detail.tcl flow/test_controls.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) $(FLOW_DIR)/scan_stitch.stamp FORCE
+$(FLOW_DIR)/place_detail.stamp: flow/place_detail.tcl flow/test_controls.tcl flow/joined_inputs.tcl $(FLOW_SETTINGS) $(FLOW_SDC_FILES) $(FLOW_DIR)/scan_stitch.stamp FORCE
 	$(call flow_stage,place_detail,$(FLOW_DIR)/place_detail.odb $(FLOW_DIR)/placed.def)
 
 # Functional-mode timing of the placed design at the slow corner, at the layout's grade

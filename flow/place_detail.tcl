@@ -49,6 +49,9 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 puts "Cells other than registers taken out of port regions: $freed"
 
+source [file join [file dirname [info script]] joined_inputs.tcl]
+split_joined_inputs place_detail
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

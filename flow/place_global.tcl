@@ -16,4 +16,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+source [file join [file dirname [info script]] joined_inputs.tcl]
+split_joined_inputs place_global
+
 save_stage place_global

@@ -3,10 +3,10 @@
 ROUTE_SETTINGS := flow/route_settings.tcl flow/test_controls.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS)
 CLOCKED_SDC_FILES := $(FLOW_SDC_FILES)
 
-$(FLOW_DIR)/clock_tree.stamp: flow/clock_tree.tcl flow/scan_order.tcl flow/macro_clock.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/place_detail.stamp FORCE
+$(FLOW_DIR)/clock_tree.stamp: flow/clock_tree.tcl flow/test_controls.tcl flow/joined_inputs.tcl flow/scan_order.tcl flow/macro_clock.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/place_detail.stamp FORCE
 	$(call flow_stage,clock_tree,$(FLOW_DIR)/clock_tree.odb $(FLOW_DIR)/scan_order.txt)
 
-$(FLOW_DIR)/route_global.stamp: flow/route_global.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/clock_tree.stamp FORCE
+$(FLOW_DIR)/route_global.stamp: flow/route_global.tcl flow/test_controls.tcl flow/joined_inputs.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/clock_tree.stamp FORCE
 	$(call flow_stage,route_global,$(FLOW_DIR)/route_global.odb)
 
 $(FLOW_DIR)/route_detail.stamp: flow/route_detail.tcl $(ROUTE_SETTINGS) $(CLOCKED_SDC_FILES) $(FLOW_DIR)/route_global.stamp FORCE

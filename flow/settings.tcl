@@ -196,6 +196,7 @@ set test_control_tap_fanout 4
 set test_control_branch_fanout 12
 array set test_control_masters {
   port       BUFx4_ASAP7_75t_R
+  register   BUFx6f_ASAP7_75t_R
   trunk      BUFx24_ASAP7_75t_R
   tap        BUFx24_ASAP7_75t_R
   region     BUFx16f_ASAP7_75t_R

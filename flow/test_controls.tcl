@@ -329,8 +329,32 @@ proc control_register_net {register} {
 
 proc build_register_tree {block centres control} {
   set register [control_register $block $control]
-  set root_net [control_register_net $register]
+  set output_net [control_register_net $register]
+
+  # A held buffer beside the register takes the tree, so that the register's
+  # own net keeps a light load. Left with the trunk, repair rebuffered that
+  # net with an inverter pair above the whole tree.
+  lassign [control_walk $output_net] cells nets loads
+  lassign [control_inst_centre $register] x y
+  set before_buffer $::test_control_cells
+  set root_net [control_cell $block $::test_control_masters(register) ${control}_register_buffer $output_net $x $y]
+  foreach entry $loads {
+    set iterm [lindex $entry 0]
+    if {[$iterm getNet] eq $output_net} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $output_net} {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+  }
   lassign [control_tree $block $centres $control $root_net $register] old_cells load_count before
+  set before $before_buffer
   foreach object $::test_control_held { $object setDoNotTouch 1 }
   set ::test_control_held {}
   puts "test controls: $control below [$register getName] had $old_cells buffers and inverters, now [expr {$::test_control_cells - $before}] cells over $load_count loads"
