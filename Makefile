@@ -110,7 +110,8 @@ early: $(PLACED_DEF)
 SIGNOFF_CHECKS := check_floorplan check_vt check_vt_bad scan_flush scan_flush_broken xcheck \
     check_collar check_collar_bad copy_check copy_check_bad docs docs_bad check_spares check_spares_bad \
     check_test_controls check_test_controls_bad check_clock_rule check_clock_rule_bad \
-    capture_sim capture_sim_bad macro_clocks macro_clocks_bad check_joined_inputs check_joined_inputs_bad
+    capture_sim capture_sim_bad macro_clocks macro_clocks_bad check_joined_inputs check_joined_inputs_bad \
+    reset_words
 GRADE_CHECKS := check_flow check_clock check_clock_bad check_ir_bist check_ir_bist_bad \
     worst_paths worst_paths_bad hold_classes hold_classes_bad vt_mix vt_mix_bad \
     power_breakdown power_breakdown_bad power_idle power_idle_bad drc_rules drc_rules_bad
@@ -238,7 +239,7 @@ CI_PARTS := bench misses mutants coverage xcheck copy_check copy_check_bad unit 
     check_flow early early@1g2 equiv scan_flush scan_flush_broken check_clock check_clock@1g2 check_clock_bad check_vt \
     check_vt_bad check_collar check_collar_bad docs_bad check_test_controls check_test_controls_bad \
     check_clock_rule check_clock_rule_bad capture_sim capture_sim_bad macro_clocks macro_clocks_bad \
-    check_joined_inputs check_joined_inputs_bad
+    check_joined_inputs check_joined_inputs_bad reset_words
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
