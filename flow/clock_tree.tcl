@@ -17,7 +17,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 detailed_placement
 
 # Scan chains by leaf clock net
+hold_control_registers 0
 source [file join [file dirname [info script]] scan_order.tcl]
+hold_control_registers 1
 
 # Port budgets now count from the tree's mean arrival
 clocked_timing

@@ -304,10 +304,18 @@ proc control_is_register {inst} {
   [$inst getMaster] isSequential
 }
 
+# The registers' own nets are held like the trees, and freed only while the
+# scan order joins the chains at them
+proc hold_control_registers {held} {
+  set block [ord::get_db_block]
+  foreach control [dict keys $::test_control_registers] {
+    [control_register_net [control_register $block $control]] setDoNotTouch $held
+  }
+}
+
 # A control that goes to a register beside its pin first: the tree hangs
 # below that register, and the pin's own net is left to repair, which times
-# it like any other input. The register's output net stays free, since the
-# scan order joins the chain there.
+# it like any other input.
 proc control_register {block control} {
   set pattern [dict get $::test_control_registers $control]
   set found {}
@@ -355,7 +363,7 @@ proc build_register_tree {block centres control} {
   }
   lassign [control_tree $block $centres $control $root_net $register] old_cells load_count before
   set before $before_buffer
-  foreach object $::test_control_held { $object setDoNotTouch 1 }
+  foreach object [concat $::test_control_held [list $output_net]] { $object setDoNotTouch 1 }
   set ::test_control_held {}
   puts "test controls: $control below [$register getName] had $old_cells buffers and inverters, now [expr {$::test_control_cells - $before}] cells over $load_count loads"
 }
