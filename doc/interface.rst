@@ -529,7 +529,8 @@ copies of the currents hold all-zero words. The coefficient pages must be
 loaded again after every period of ``bist_mode = 1``, with or without a run:
 page-write words that reach a macro while its collar holds the inputs are
 lost, and words still waiting in the parser are written after ``bist_mode``
-falls, also into the pages that a run has just cleared. The first step after
+falls, also into the pages that a run has just cleared, unless a reset comes
+first, which drops them. The first step after
 ``bist_mode`` returns to 0 is a cold start.
 
 Scan

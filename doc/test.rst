@@ -205,15 +205,19 @@ The tester must change ``scan_en`` and ``scan_mode`` at least 2.5 ns before
 the next rising edge of ``clk`` at the pin, and no earlier than 0.5 ns after
 the edge before. This holds for the fall of ``scan_en`` ahead of the capture
 edge, for its rise ahead of the first shift edge after it, and for
-``scan_mode`` ahead of the first shift edge of a scan test. ``bist_mode``
-must settle before the first edge of a BIST run (section Port sequence).
+``scan_mode`` ahead of the first shift edge of a scan test. ``bist_mode`` is
+a functional input with the south edge's budget (450 ps at 1.1 GHz, 413.17
+ps at 1.2 GHz, minimum 0), taken by one register beside its pin.
 
 The three controls are distributed by planned trees (the Lampasas-LSV
 specification, section Test controls and hold buffers): the port buffer, a
 trunk buffer, a tap for up to four regions, one buffer a region, branch
-buffers and leaves of at most 48 loads. The design figure from the
-floorplan is six levels and about 450 cells for the three trees, with
-``scan_en`` settling in about 0.5 ns at the slow corner.
+buffers and leaves of at most 48 loads. ``bist_mode``'s tree starts at a
+buffer beside its register in place of the port buffer, and the gates that
+steer logic rather than a memory input hang on a branch of their own from
+that buffer. The design figure from the floorplan is six levels and about
+450 cells for the three trees, with ``scan_en`` settling in about 0.5 ns at
+the slow corner. Release 1.9's layout (``make check_test_controls``):
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +228,8 @@ floorplan is six levels and about 450 cells for the three trees, with
      - Levels
      - Inverters
    * - ``scan_en``
-     - 15,414 scan flops, 118 clock gates
-     - 380
+     - 15,418 scan flops, 118 clock gates
+     - 389
      - 6
      - none
    * - ``scan_mode``
@@ -233,18 +237,23 @@ floorplan is six levels and about 450 cells for the three trees, with
      - 3
      - 3
      - none
-   * - ``bist_mode``
-     - 1,190 collar and BIST gates
-     - 81
+   * - ``bist_mode``, below its register
+     - 1,192 collar, BIST and control gates
+     - 88
      - 5
-     - 8, one a region for the collars' complement input
+     - 9, one a region for the collars' complement input and one for the
+       control gates'
 
 The figures below were measured on the final layout at the slow and fast
-corners, with the capture mode's clock, derates and drivers and an input
-delay of 0 against ``clk`` at its pin. The settling time is the latest
-arrival at a load plus that load's setup time and the 30 ps setup
-uncertainty, less the clock's arrival at the load. The wait after an edge
-is the hold slack's shortfall.
+corners, with the capture mode's clock, derates and drivers. ``scan_en`` and
+``scan_mode`` change at the clock edge at their pin (an input delay of 0).
+The settling time is the latest arrival at a load plus that load's setup
+time and the 30 ps setup uncertainty, less the clock's arrival at the load,
+and the wait after an edge is the hold slack's shortfall. ``bist_mode``
+changes at the mean clock arrival, the reference of its budget, and is timed
+to its register, so its settling time must stay within what the budget
+leaves of the period and it must need no wait. Its collar paths start at the
+register and are timed by sign-off in the functional and BIST modes.
 
 .. list-table::
    :header-rows: 1
@@ -254,26 +263,28 @@ is the hold slack's shortfall.
      - Settling time, slow / fast (ps)
      - Wait after an edge, slow / fast (ps)
    * - ``scan_en``
-     - 449.9 / 292.2
-     - 436.1 / 274.4
-     - 0.2 / 3.8
+     - 440.7 / 280.8
+     - 407.0 / 251.1
+     - 49.8 / 37.2
    * - ``scan_mode``
-     - 137.3 / 80.0
-     - 519.8 / 281.5
-     - 85.6 / 62.7
-   * - ``bist_mode``
-     - 395.6 / 244.2
-     - 668.1 / 398.0
-     - 15.6 / 36.2
+     - 137.6 / 79.8
+     - 462.0 / 244.1
+     - 118.5 / 86.9
+   * - ``bist_mode``, to its register
+     - 758.0 / 454.2 (collar gates, from the clock source)
+     - 250.9 / 134.9
+     - none (71.8 / 23.4 ps of hold slack)
 
-``scan_en`` settles in 0.44 ns at the slow corner, so 2.5 ns keeps
-2.06 ns of margin. ``scan_mode`` drives only the two gates of the reset
-bypass, but its settling time runs on through the reset logic to 581
-registers. ``make check_test_controls`` fails if a control needs more than
-2.5 ns before an edge, or ``scan_en`` or ``scan_mode`` more than 0.5 ns after
-one, at either corner (``SCAN_SETTLE_NS`` and ``SCAN_HOLDOFF_NS`` in
-``scripts/test_controls.mk``), and if a tree is deeper than six levels or
-has an inverter in place of a buffer (``TEST_CONTROLS_DEPTH_MAX`` and
+``scan_en`` settles in 0.41 ns at the slow corner, so 2.5 ns keeps
+2.09 ns of margin. ``scan_mode`` drives only the two gates of the reset
+bypass, but its settling time runs on through the reset logic to the
+registers. ``make check_test_controls`` fails if ``scan_en`` or
+``scan_mode`` needs more than 2.5 ns before an edge or more than 0.5 ns
+after one, at either corner (``SCAN_SETTLE_NS`` and ``SCAN_HOLDOFF_NS`` in
+``scripts/test_controls.mk``), if ``bist_mode`` needs more than 419.83 ps,
+what its budget leaves of the 1.2 GHz period (``BIST_SETTLE_NS``), or any
+time after an edge, and if a tree is deeper than six levels or has an
+inverter in place of a buffer (``TEST_CONTROLS_DEPTH_MAX`` and
 ``TEST_CONTROLS_INVERTERS_MAX``).
 
 Capture at the functional clock is not supported. ``scan_en`` settles in
