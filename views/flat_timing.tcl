@@ -38,9 +38,12 @@ puts $report "== slack"
 puts $report [format "setup %.3f" [sta::worst_slack -max]]
 puts $report [format "hold %.3f" [sta::worst_slack -min]]
 
-# Port groups by budget, each with its worst path both ways. The static test
-# controls are held by case analysis, and rst_n has a bound of its own but in
-# scan capture, whose constraints time it as a tester input.
+# Port groups by budget, each with its worst path both ways. rst_n has a bound
+# of its own but in scan capture, whose constraints time it as a tester input.
+# A test control goes without a budget only where the mode holds it by case
+# analysis, so a scan control left unheld shows up as a port in no group.
+# bist_mode is held in scan shift and capture, and has the south edge's budget
+# in the functional and BIST modes.
 if {[info exists ::env(VIEW_PORTS)] && $::env(VIEW_PORTS)} {
   set port_groups {
     stream_in        in  {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}
@@ -54,10 +57,19 @@ if {[info exists ::env(VIEW_PORTS)] && $::env(VIEW_PORTS)} {
     bist_start       in  {bist_start}
     bist_result      out {bist_done bist_pass}
   }
-  set unbudgeted {clk rst_n scan_en scan_mode bist_mode}
+  set unbudgeted {clk}
   if {[info exists ::reset_from_tester] && $::reset_from_tester} {
     lappend port_groups reset in {rst_n}
-    set unbudgeted {clk scan_en scan_mode bist_mode}
+  } else {
+    lappend unbudgeted rst_n
+  }
+  foreach control {scan_en scan_mode bist_mode} {
+    set held [sta::pin_case_logic_value [sta::get_port_pin [get_ports $control]]]
+    if {$held in {0 1}} {
+      lappend unbudgeted $control
+    } elseif {$control eq "bist_mode"} {
+      lappend port_groups bist_mode in {bist_mode}
+    }
   }
 
   puts $report "== ports"
