@@ -201,16 +201,19 @@ check_view_liberty: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.st
 	done; done; done; \
 	test $$failed -eq 0
 
-# The functional model at the slow corner with bist_start's setup arc 20 ps later,
-# against the flat timing at each grade, and the capture model at the slow corner
-# with rst_n's setup arc 20 ps later. The capture line takes any difference from
-# +15 to +25 ps, the shift on top of an arc that passes.
+# The functional model at the slow corner with bist_start's setup arc and
+# bist_mode's hold arc 20 ps later, against the flat timing at each grade, and the
+# capture model at the slow corner with rst_n's setup arc 20 ps later. The capture
+# line takes any difference from +15 to +25 ps, the shift on top of an arc that passes.
 check_view_liberty_bad: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layout.stamp views/flat_timing.tcl \
     views/check_liberty.py views/shift_arc.py $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(VIEWS_CHECKS)/bad
-	$(PYTHON) views/shift_arc.py $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib \
+	$(PYTHON) views/shift_arc.py $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_start.lib \
 	    --pin bist_start --timing-type setup_rising --shift 20
-	! cmp -s $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib
+	$(PYTHON) views/shift_arc.py $(VIEWS_CHECKS)/bad/shifted_start.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib \
+	    --pin bist_mode --timing-type hold_rising --shift 20
+	! cmp -s $(VIEWS_DIR)/lsv_func_slow.lib $(VIEWS_CHECKS)/bad/shifted_start.lib
+	! cmp -s $(VIEWS_CHECKS)/bad/shifted_start.lib $(VIEWS_CHECKS)/bad/shifted_arc.lib
 	$(PYTHON) views/shift_arc.py $(VIEWS_DIR)/lsv_capture_slow.lib $(VIEWS_CHECKS)/bad/shifted_reset.lib \
 	    --pin rst_n --timing-type setup_rising --shift 20
 	! cmp -s $(VIEWS_DIR)/lsv_capture_slow.lib $(VIEWS_CHECKS)/bad/shifted_reset.lib
@@ -223,6 +226,7 @@ check_view_liberty_bad: $(VIEWS_WORK)/view_models.stamp $(VIEWS_WORK)/view_layou
 	    ! $(PYTHON) views/check_liberty.py $(VIEWS_CHECKS)/bad/shifted_arc.lib $$stem.rpt --sdc $$sdc \
 	        --name "func slow $$grade" > $$log 2>&1 || failed=1; \
 	    grep "^FAIL func slow $$grade bist_start setup bist_start: .* difference +20\." $$log || failed=1; \
+	    grep "^FAIL func slow $$grade bist_mode hold bist_mode: .* difference +20\." $$log || failed=1; \
 	done; \
 	stem=$(VIEWS_CHECKS)/bad/flat_capture_slow; \
 	sdc=$(VIEW_MODEL_SDC)/capture.sdc; \
