@@ -109,7 +109,9 @@ Runs are named after the testbench's ``test`` argument.
        and collars.
      - Medium
      - ``scan_en``, ``scan_mode`` and ``bist_mode`` are buffered straight
-       to their loads and never registered.
+       to their loads and never registered. (From release 1.9 ``bist_mode``
+       goes to one register beside its pin, row R35; shift and capture hold
+       it at 0.)
      - ``make scan_flush``, which shifts a pattern through all 16 chains
        of the final netlist in the simulator, with the test controls held
        at their ports from the first edge, and compares every bit out of
