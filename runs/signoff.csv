@@ -4,37 +4,37 @@ lsv,bench_fallback_cycles,10300
 lsv,bench_power_from_ns,21966.4
 lsv,bench_power_to_ns,27435
 lsv,bench_solve_cycles,6204
-lsv,cell_area_um2,10143
+lsv,cell_area_um2,10242.4
 lsv,core_area_um2,50414.4
 lsv,die_area_um2,52427.8
-lsv,excepted_endpoints,1182
-lsv,exceptions,14
-lsv,hold_slack_ns,0.010205
+lsv,excepted_endpoints,1858
+lsv,exceptions,12
+lsv,hold_slack_ns,0.008081
 lsv,max_delays_ns,0.909
 lsv,period_ns,0.909
-lsv,power_mw,68.7523
-lsv,setup_slack_ns,0.097889
-lsv,synth_cells,57455
-lsv,timed_endpoints,135192
-lsv,wire_length_um,667681
+lsv,power_mw,68.577
+lsv,setup_slack_ns,0.106685
+lsv,synth_cells,57381
+lsv,timed_endpoints,135500
+lsv,wire_length_um,669119
 lsv-1g2,bench_bist_cycles,10245
 lsv-1g2,bench_fallback_cycles,10300
 lsv-1g2,bench_power_from_ns,21966.4
 lsv-1g2,bench_power_to_ns,27435
 lsv-1g2,bench_solve_cycles,6204
-lsv-1g2,cell_area_um2,10143
+lsv-1g2,cell_area_um2,10242.4
 lsv-1g2,core_area_um2,50414.4
 lsv-1g2,die_area_um2,52427.8
-lsv-1g2,excepted_endpoints,1182
-lsv-1g2,exceptions,14
-lsv-1g2,hold_slack_ns,0.010205
+lsv-1g2,excepted_endpoints,1858
+lsv-1g2,exceptions,12
+lsv-1g2,hold_slack_ns,0.008081
 lsv-1g2,max_delays_ns,0.833
 lsv-1g2,period_ns,0.833
-lsv-1g2,power_mw,75.1142
-lsv-1g2,setup_slack_ns,0.059549
-lsv-1g2,synth_cells,57455
-lsv-1g2,timed_endpoints,135192
-lsv-1g2,wire_length_um,667681
+lsv-1g2,power_mw,74.9218
+lsv-1g2,setup_slack_ns,0.06112
+lsv-1g2,synth_cells,57381
+lsv-1g2,timed_endpoints,135500
+lsv-1g2,wire_length_um,669119
 lsv-eco,bench_bist_cycles,10245
 lsv-eco,bench_fallback_cycles,10300
 lsv-eco,bench_power_from_ns,21966.4
