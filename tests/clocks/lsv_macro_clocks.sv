@@ -168,9 +168,19 @@ module lsv_macro_clocks #(
   logic edge_bist;
   logic edge_reset;
 
+  // The coefficient write path has no reset, so that words taken before a reset still reach
+  // the macros. After the first reset it still holds the unknown words of power-up until they
+  // have left: the block leaves reset at most three edges after rst_n rises, the parser's queue
+  // is cleared two edges later, and a word then needs the load bus register, one register a
+  // lane, the write register and the macro's edge, so the monitor starts RELEASE_EDGES edges
+  // after the first edge that samples rst_n high. Every later reset is checked whole.
+  localparam int RELEASE_EDGES = 3 + 2 + 1 + LANES + 1 + 1;
+  int released;
+
   initial begin
     reset_seen = 1'b0;
     armed = 1'b0;
+    released = 0;
   end
 
   always @(posedge clk) begin
@@ -179,8 +189,11 @@ module lsv_macro_clocks #(
     edge_reset = !rst_n;
     if (rst_n === 1'b0)
       reset_seen = 1'b1;
-    else if (rst_n === 1'b1 && reset_seen)
-      armed = 1'b1;
+    else if (rst_n === 1'b1 && reset_seen && !armed) begin
+      released++;
+      if (released >= RELEASE_EDGES)
+        armed = 1'b1;
+    end
   end
 
   // Figures
