@@ -449,13 +449,16 @@ the same at both grades, so the two capture SDC files are equal.
 
 For the chip's test-mode timing, the capture models and SDC time the block
 at the tester's clock with ``scan_mode`` at 1 and ``scan_en`` at 0. They
-differ from the functional ones only in ``rst_n``, which has setup and hold
-arcs against ``clk`` in capture (at the slow corner 382.9 ps of setup and
-137.1 ps of hold), because the synchronizer is bypassed.
+differ from the functional ones in ``rst_n``, which has setup and hold arcs
+against ``clk`` in capture (at the slow corner 325.0 ps of setup and 199.5
+ps of hold), because the synchronizer is bypassed, and in ``bist_mode``,
+which capture holds at 0 while the functional and BIST models time it as an
+input (at the slow corner -106.9 ps of setup and 198.4 ps of hold). The
+functional and BIST models are the same but for their names.
 ``make check_views`` checks each view against the layout it came from, the
 Liberty and SDC at both grades, and ``make check_views_bad`` shows each
 check failing on a bad copy (``views/README.rst``). On the layout of commit
-c10620b every check passed at both grades, every model figure within 1 ps
+6de9210 every check passed at both grades, every model figure within 1 ps
 of the flat timing. The checks are:
 
 .. list-table::

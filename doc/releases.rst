@@ -5,6 +5,42 @@ Each release is described as its own commit holds it. Some files and make
 targets named below, such as the ECO inputs, the ECO targets and the
 sign-off configuration of release 1.4, stand only in that commit.
 
+Release 1.9
+-----------
+
+Release 1.9 mends two faults of release 1.8's RTL against the interface
+description and is laid out again in the same outline, floorplan, power
+grid, clock rule and spare clusters.
+
+- A reset no longer drops the words of page-write beats taken before it.
+  The parser's queue keeps page-write headers and words through the reset,
+  turns every other entry into a blank, and is cleared only on the edge
+  that frames the first beat after the reset. The load bus and the lanes'
+  write registers have no reset. Beats taken before the third edge with
+  ``rst_n`` low are written. ``make reset_words`` writes rows with resets
+  one to eight edges after their last beat and fails with 18 rows on
+  release 1.8's RTL.
+- ``bist_mode`` goes to one register beside its pin, which every register
+  that acts on the mode and the memory collars take, so a strobe is judged
+  by ``bist_mode`` as sampled on its own edge and everything switches on
+  one edge. The pin is timed with the south edge's budget in the functional
+  and BIST modes and has setup and hold arcs in the timing models. The
+  collars' tree hangs below the register, the control gates on a branch of
+  their own, and ``make check_test_controls`` holds the pin's path to what
+  the budget leaves of the 1.2 GHz period.
+- The flow gives a pin that repair's buffer removal joined to another input
+  of its cell a buffer of its own again (``flow/joined_inputs.tcl``).
+
+The locked testbench's new parts of runs ``reset`` and ``bist_strobe`` fail
+on release 1.8's RTL and pass; the cycle counts are unchanged. Four trial
+layouts were needed for the new timed paths (the run record is
+reset-bist.rst under ``runs/``).
+
+Release 1.9 is the layout of commit 6de9210. Its clean-checkout ``make
+signoff`` ended SIGNOFF PASS at both grades in four modes, 28 passed each
+with the lock check and the power goals: setup +106.7 ps at 1.1 GHz and
++61.1 ps at 1.2 GHz, hold +8.1 ps, power 68.58 and 74.92 mW.
+
 Release 1.8
 -----------
 

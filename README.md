@@ -16,7 +16,7 @@ interface description, both under `doc/`.
 ## Targets and measured results
 
 Figures come from the runs named beside them, on the layout of commit
-c10620b (release 1.8), built and signed off at both grades in four modes
+6de9210 (release 1.9), built and signed off at both grades in four modes
 (functional, BIST, scan shift and scan capture) by `make signoff` from a
 clean checkout. The 1.1 GHz grade is judged by `signoff/lsv.toml` and the
 1.2 GHz grade by `signoff/lsv-1g2.toml`, which keeps every limit of the
@@ -28,34 +28,35 @@ macros rests on their typical-only views.
 | Target | Specification | Measured at 1.1 GHz | Measured at 1.2 GHz | Source |
 |---|---|---|---|---|
 | Clock period, functional and BIST modes | 909 ps at 1.1 GHz, 833 ps at 1.2 GHz | 909 ps | 833 ps | sign-off clocks, record |
-| Setup, every mode and corner | met, at 1.2 GHz at least release 1.6's +53.3 ps | +97.9 ps | +59.5 ps | sign-off slack and corners |
-| Hold, every mode and corner | met | +10.2 ps | +10.2 ps | sign-off slack and corners |
-| Scan capture timing, 10 ns | met at both grades | setup +8,796.3 ps, hold +10.2 ps | setup +8,796.3 ps, hold +10.2 ps | sign-off slack, mode `capture` |
-| Scan capture simulation, final netlist | every captured bit as the logic computes it | 64 patterns, 977,901 bits compared, 8,595 masked behind unknown macro read data, none wrong | the same netlist | `make capture_sim` |
-| Test-control settling | within the test description's 2.5 ns before and 0.5 ns after an edge, `scan_en` within 1.0 ns | `scan_en` 0.44 ns, `scan_mode` 0.52 ns and 86 ps after, `bist_mode` 0.67 ns (slow corner) | the same layout | `make check_test_controls` |
-| Test-control trees | each at most 6 levels and without inverters in place of buffers, the three at most 507 cells | 380, 3 and 81 cells (464), 6, 3 and 5 levels, none in place of a buffer | the same layout | `make check_test_controls` |
-| Clock routing rule | twice the spacing on M2 to M7 | no clock shape under the rule away from pins; 16,395 taper shapes at pin access listed, 28 of them beyond the access stub | the same layout | `make check_clock_rule` |
-| Port budgets, worst port path | external delays of 410, 455, 500, 320 and 450 ps at 1.1 GHz, the same shares of the period at 1.2 GHz (45.2%, 50.1%, 55.1%, 35.3% and 49.6%) | +97.9 ps (`m_axis_tready` in) | +59.5 ps (`m_axis_tready` in) | sign-off slack, `make worst_paths` with `GRADE=1g1` or `GRADE=1g2` |
-| Insertion delay, slow corner | at most 380 ps | 232.2 to 315.1 ps | 232.2 to 315.1 ps | `make check_clock` |
-| Macro clock lead | about 50 ps | 42.7 to 68.7 ps slow, 26.0 to 46.0 ps fast | 42.7 to 68.7 ps slow, 26.0 to 46.0 ps fast | `make check_clock` |
-| SLVT share | at most 28% of cells | 1.9% | 1.9% | `make check_vt` |
-| Static IR drop, functional | at most 3%, with 3 mW for an active and 0.3 mW for an idle macro at 1.1 GHz, 3.3 mW and 0.33 mW at 1.2 GHz | 1.73% | 1.89% | sign-off ir |
+| Setup, every mode and corner | met, at 1.2 GHz at least release 1.6's +53.3 ps | +106.7 ps | +61.1 ps | sign-off slack and corners |
+| Hold, every mode and corner | met | +8.1 ps | +8.1 ps | sign-off slack and corners |
+| Scan capture timing, 10 ns | met at both grades | setup +8,815.3 ps, hold +8.1 ps | setup +8,815.3 ps, hold +8.1 ps | sign-off slack, mode `capture` |
+| Scan capture simulation, final netlist | every captured bit as the logic computes it | 64 patterns, 977,901 bits compared, 8,851 masked behind unknown macro read data, none wrong | the same netlist | `make capture_sim` |
+| Test-control settling | `scan_en` and `scan_mode` within the test description's 2.5 ns before and 0.5 ns after an edge, `scan_en` within 1.0 ns; `bist_mode` to its register within what the south budget leaves of the 1.2 GHz period (419.83 ps), no wait after an edge | `scan_en` 0.41 ns and 50 ps after, `scan_mode` 0.46 ns and 119 ps after, `bist_mode` 251 ps and none after (slow corner) | the same layout | `make check_test_controls` |
+| Test-control trees | each at most 6 levels and without inverters in place of buffers, the three at most 507 cells | 389, 3 and 88 cells (480), 6, 3 and 5 levels, none in place of a buffer | the same layout | `make check_test_controls` |
+| Page-write words across a reset | every word of a beat taken before the first edge with `rst_n` low written | rows written with `rst_n` first low one to eight edges after their last beat, at 4, 5, 6 and 10 edges: all written | RTL | `make reset_words`, testbench reset run |
+| Clock routing rule | twice the spacing on M2 to M7 | no clock shape under the rule away from pins; 16,828 taper shapes at pin access listed, 62 of them beyond the access stub | the same layout | `make check_clock_rule` |
+| Port budgets, worst port path | external delays of 410, 455, 500, 320 and 450 ps at 1.1 GHz, the same shares of the period at 1.2 GHz (45.2%, 50.1%, 55.1%, 35.3% and 49.6%) | +106.7 ps (`s_axis_tdata` in) | +64.2 ps (`s_axis_tdata` in) | sign-off slack, `make worst_paths` with `GRADE=1g1` or `GRADE=1g2` |
+| Insertion delay, slow corner | at most 380 ps | 271.4 to 353.8 ps | 271.4 to 353.8 ps | `make check_clock` |
+| Macro clock lead | about 50 ps | 35.6 to 60.6 ps slow, 18.1 to 38.8 ps fast | 35.6 to 60.6 ps slow, 18.1 to 38.8 ps fast | `make check_clock` |
+| SLVT share | at most 28% of cells | 3.0% | 3.0% | `make check_vt` |
+| Static IR drop, functional | at most 3%, with 3 mW for an active and 0.3 mW for an idle macro at 1.1 GHz, 3.3 mW and 0.33 mW at 1.2 GHz | 1.72% | 1.88% | sign-off ir |
 | Static IR drop, BIST | at most 3%, macro power as above | 1.90% (estimate) | 2.07% (estimate) | `make check_ir_bist` |
-| Power, functional workload, solve window | at most 71.0 mW at 1.1 GHz and 77.5 mW at 1.2 GHz (release 1.6 less 18%) | 68.8 mW | 75.1 mW | sign-off power and goals |
+| Power, functional workload, solve window | at most 71.0 mW at 1.1 GHz and 77.5 mW at 1.2 GHz (release 1.6 less 18%) | 68.6 mW | 74.9 mW | sign-off power and goals |
 | Power between steps, quiet window | (a figure, no limit) | 17.9 mW | 19.6 mW | `make power_idle` |
-| Hold buffers | at most 1,000 (release 1.7's 1,533 less 35%) | 797 | 797 | `make hold_classes` |
+| Hold buffers | at most 1,000 (release 1.7's 1,533 less 35%) | 788 | 788 | `make hold_classes` |
 | Cells with two inputs on one net | none | none | none | `make check_joined_inputs` |
 | Scan chains | 16, lengths within 10 | 16 of 963 to 964 flops, flushed on the final netlist | 16 of 963 to 964 flops, flushed on the final netlist | `make scan_flush` |
-| Cells at LANES = 4 | about 55,000, at most 110,000 | 57,455 synthesized, 64,135 placed (800 of them spares) | 57,455 synthesized, 64,135 placed (800 of them spares) | sign-off size, `make check_vt` |
-| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 62.63%, 62.83% with the spares, die 288.954 x 181.440 um (52,428 um2) | 62.63%, 62.83% with the spares, die 288.954 x 181.440 um (52,428 um2) | `make check_floorplan`, sign-off goals |
-| Spare cells | about 1%, every row site within 30 um of every type | 800 cells in 40 clusters (1.24%), all unused, farthest site 29.5 um | 800 cells in 40 clusters (1.24%), all unused, farthest site 29.5 um | `make check_spares` |
+| Cells at LANES = 4 | about 55,000, at most 110,000 | 57,381 synthesized, 64,930 placed (800 of them spares) | 57,381 synthesized, 64,930 placed (800 of them spares) | sign-off size, `make check_vt` |
+| Starting utilization, outline | 62%, 1.6:1, die at most 52,430 um2 | 62.62%, 62.82% with the spares, die 288.954 x 181.440 um (52,428 um2) | 62.62%, 62.82% with the spares, die 288.954 x 181.440 um (52,428 um2) | `make check_floorplan`, sign-off goals |
+| Spare cells | about 1%, every row site within 30 um of every type | 800 cells in 40 clusters (1.23%), all unused, farthest site 29.5 um | 800 cells in 40 clusters (1.23%), all unused, farthest site 29.5 um | `make check_spares` |
 | Six-sweep solve, strobe to first output beat | 6,400 cycles | 6,204 | 6,204 | testbench workload run, sign-off bench (`runs/signoff.csv`) |
 | Ten-sweep solve | 10,500 cycles | 10,300 | 10,300 | testbench workload run, sign-off bench |
 | Memory BIST, all 36 macros, nine at once | 12,000 cycles | 10,245 | 10,245 | testbench bist run, RTL and final netlist |
 | Line and branch coverage | 90% | 99.6%, 98.7% | 99.6%, 98.7% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
 | Equivalence, final netlist against RTL | proved | proved | proved | sign-off equiv and rtl, `make equiv` |
-| Router violations, DRC, LVS | none | none (drc: 64,297 stock markers, not judged) | none (drc: 64,297 stock markers, not judged) | sign-off drc and lvs, `make check_flow` |
+| Router violations, DRC, LVS | none | none (drc: 65,116 stock markers, not judged) | none (drc: 65,116 stock markers, not judged) | sign-off drc and lvs, `make check_flow` |
 
 The cycle counts are those of the RTL, so they hold at either clock.
 
