@@ -701,17 +701,20 @@ short. Both sign-off configurations carry it as a goal on ``power_mw``.
      - Release 1.6, 1.1 / 1.2 GHz (mW)
      - Release 1.7, 1.1 / 1.2 GHz (mW)
      - Release 1.8, 1.1 / 1.2 GHz (mW)
+     - Release 1.9, 1.1 / 1.2 GHz (mW)
    * - Solve (the sign-off's window)
      - 86.9 / 94.9
      - 68.7 / 75.1
      - 68.8 / 75.1
+     - 68.6 / 74.9
    * - Quiet, between steps
      - 18.5 / 20.3
      - 17.6 / 19.3
      - 17.9 / 19.6
+     - 17.8 / 19.5
 
 Release 1.7's figures are of the layout of commit e32a5ef, release 1.8's of
-c10620b. The quiet window
+c10620b and release 1.9's of 6de9210. The quiet window
 comes from the project's own run of the same power engine on the final
 netlist (``make power_idle``). A time step of 11,000 cycles with a six-sweep
 solve spends about 6,200 cycles at solve power and the rest near the quiet

@@ -221,6 +221,17 @@ reached does not give.
      - 40 edges over the reduced capacity, none over real tracks
      - router 0
      - 33,653
+   * - Release 1.9, page-write words kept across a reset, one register for
+       ``bist_mode`` with its collar tree below it, joined inputs split
+       after repair, 6de9210 (reset-bist.rst, signoff.rst); slacks at
+       833 ps
+     - GDS, whole sign-off at both grades in four modes
+     - +48.96
+     - 0
+     - +9.01
+     - 49 edges over the reduced capacity, none over real tracks
+     - router 0
+     - 33,752
 
 Overflow is the global placer's final density overflow up to placement and
 the global router's after that. Routed slacks are the router's own on its

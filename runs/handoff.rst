@@ -3,8 +3,8 @@ Hand-off test figures
 
 These are the test figures of the final database that chip integration and
 the test engineers take with the views. All come from the layout of commit
-c10620b (release 1.8, one layout for the 1.1 and 1.2 GHz grades), built by
-``make signoff`` from a clean checkout of c10620b (signoff.rst).
+6de9210 (release 1.9, one layout for the 1.1 and 1.2 GHz grades), built by
+``make signoff`` from a clean checkout of 6de9210 (signoff.rst).
 
 Memory BIST on the final netlist
 --------------------------------
@@ -45,21 +45,23 @@ comparing every bit at ``scan_out``:
 
    chain length listed   output checked wrong unknown
        0    963    963 inverted    3149     0       0
-       1    963    963 inverted    3149     0       0
-       2    964    964     true    3148     0       0
+       1    964    964     true    3148     0       0
+       2    963    963 inverted    3149     0       0
      ...
-   lengths 963 to 964, 15414 flops on chains, 15414 scan flops in the netlist beside 80 spare flops
+   lengths 963 to 964, 15418 flops on chains, 15418 scan flops in the netlist beside 80 spare flops
    scan_flush: passed, 16 chains, 4112 shift cycles, seed 1
 
 ``make scan_flush_broken`` failed as it must on a copy with one scan input
 tied high (chain 7, 1,563 wrong bits) and on one with two neighbouring scan
-inputs swapped (chain 3, 962 flops shifted for 963 listed).
+inputs swapped (chain 3, 963 flops shifted for 964 listed).
 
 Memory collars on the final netlist
 -----------------------------------
 
 ``make check_collar`` checks that each macro input sees exactly one
-multiplexer selected by ``bist_mode`` and that nothing sits in series between
+multiplexer selected by ``bist_mode``'s register beside its pin
+(``bist_mode_taken``, whose D is the pin through buffers) and that nothing
+sits in series between
 a macro's read data and its functional capture register:
 
 .. code-block:: text
@@ -84,31 +86,34 @@ clocked once (the test description, section Capture):
 .. code-block:: text
 
    patterns                   64 (zeros 1, ones 1, reset 4, random 58, of which 33 picked for the clock gates)
-   unloaded bits              986496
-     compared                 977901, of which 42861 behind macro read data
-     masked, coefficient RAM read data unknown        5207
-     masked, vector register file read data unknown   3388
+   unloaded bits              986752
+     compared                 977901, of which 42605 behind macro read data
+     masked, coefficient RAM read data unknown        4835
+     masked, vector register file read data unknown   4016
      mismatched               0, unknown where known 0
-   flops seen 0 and 1         15304 of 15414
+   flops seen 0 and 1         15329 of 15418
    clock gates                118 of 118 seen enabled and disabled
    capture_sim: passed, 64 patterns, 977901 bits compared, seed 1
 
 ``make capture_sim_bad`` failed as it must with one expected bit flipped (1
-mismatched bit) and on a copy with one flop's data input tied low (4
+mismatched bit) and on a copy with one flop's data input tied low (43
 mismatched bits at that flop). The test controls' planned trees, measured by
-``make check_test_controls`` on the same layout (380, 3 and 81 cells, 6, 3
-and 5 levels, none but ``bist_mode``'s eight complements an inverter):
+``make check_test_controls`` on the same layout (389, 3 and 88 cells, 6, 3
+and 5 levels, none but ``bist_mode``'s nine complements an inverter).
+``bist_mode``'s row is its pin's path into its register, from the mean clock
+arrival, against the 419.83 ps that its budget leaves; its latest and
+earliest columns are the collar and control gates below the register:
 
 .. code-block:: text
 
    control    corner loads                                    latest earliest   settle     hold
-   scan_en    slow   15414 scan flop SE, 118 clock gate SE     449.9    314.4    436.1     -0.2
-   scan_mode  slow   2 reset bypass                            137.3    114.8    519.8    -85.6
-   bist_mode  slow   1190 gates                                395.6    257.5    668.1    -15.6
-   scan_en    fast   15414 scan flop SE, 118 clock gate SE     292.2    184.1    274.4     -3.8
-   scan_mode  fast   2 reset bypass                             80.0     67.6    281.5    -62.7
-   bist_mode  fast   1190 gates                                244.2    154.0    398.0    -36.2
-   times in ps, settle against the 10000 ps period, allowance 2.5 ns, hold-off 0.5 ns
+   scan_en    slow   15418 scan flop SE, 118 clock gate SE     440.7    306.3    407.0    -49.8
+   scan_mode  slow   2 reset bypass                            137.6    115.0    462.0   -118.5
+   bist_mode  slow   1192 gates                                758.0    489.0    250.9     71.8
+   scan_en    fast   15418 scan flop SE, 118 clock gate SE     280.8    178.1    251.1    -37.2
+   scan_mode  fast   2 reset bypass                             79.8     67.2    244.1    -86.9
+   bist_mode  fast   1192 gates                                454.2    285.7    134.9     23.4
+   times in ps, settle against the 10000 ps period, allowance 2.5 ns, hold-off 0.5 ns; bist_mode from the mean clock arrival, allowance 0.41983 ns, hold-off 0
 
 Not shown here
 --------------
@@ -116,7 +121,7 @@ Not shown here
 Stuck-at fault coverage is not measured, since no fault simulator is
 installed. The capture simulation has no delays, so capture timing rests on
 the sign-off's ``capture`` mode. The BIST IR drop estimate (``make
-check_ir_bist``) gives 1.90% at 1.1 GHz and 2.07% at 1.2 GHz on this layout
+check_ir_bist``) gives 1.89% at 1.1 GHz and 2.06% at 1.2 GHz on this layout
 (signoff.rst). The 80 spare flops
 are on no chain and their clocks are tied, so neither the scan simulations
 nor the BIST runs exercise them.

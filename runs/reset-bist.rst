@@ -125,3 +125,57 @@ buffers of one signal, and the placer's buffer removal merged them (``make
 joined_inputs_record``). The flow now gives such a pin a buffer of its own
 after global placement and after each repair (``flow/joined_inputs.tcl``);
 on t4 it split one pin at global placement.
+
+Release run
+-----------
+
+The clean checkout of 6de9210 rebuilt t4's layout (the same final DEF) and
+``make signoff SIGNOFF_FLAGS="-j 4 --record"`` ended SIGNOFF PASS at both
+grades in four modes, 28 passed each (signoff.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8
+     - Release 1.9
+   * - Setup, 1.1 / 1.2 GHz
+     - +97.9 / +59.5 ps
+     - +106.7 / +61.1 ps
+   * - Hold
+     - +10.2 ps
+     - +8.1 ps
+   * - Power, 1.1 / 1.2 GHz
+     - 68.75 / 75.11 mW
+     - 68.58 / 74.92 mW
+   * - Hold buffers (``make hold_classes``)
+     - 797
+     - 788 (macro inputs 157, functional D 349, input ports 168, scan hops
+       94, ``scan_in`` 20)
+   * - Test-control trees
+     - 464 cells
+     - 480 cells (``bist_mode`` 88 below its register)
+   * - Insertion delay, slow corner
+     - 232.2 to 315.1 ps
+     - 271.4 to 353.8 ps
+   * - Synthesized cells, wire
+     - 57,455, 667,681 um
+     - 57,381, 669,119 um
+
+Every project check passed but one. ``make macro_clocks`` failed both runs
+with 304 unknown-edge faults in the cycles after the testbench's first
+reset: the monitor armed at the first edge with ``rst_n`` high, and the
+unreset write path still carried the unknown words of power-up until the
+parser's queue was cleared and the load bus had flushed. The monitor now
+arms 12 edges later, once, and both runs pass on the same RTL with both bad
+copies failing. The first edges after power-up are therefore not judged.
+
+A rehearsal of CI on 0d6a4e0 failed the unit benches. The parser's
+``queue_room`` assertion fired on the edge of the clear after the power-up
+reset, in two of the four random runs, which start from a random state: the
+count was still the power-up value on that edge, although the clear empties
+the queue and the first push lands in it. The assertion now leaves that edge
+out. The fault copy ``parser_loading_condition`` of the unit script no
+longer applied to the changed line and now names it. Synthesis of the
+corrected RTL gives a netlist byte for byte equal to 6de9210's, so the
+layout stands.

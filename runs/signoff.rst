@@ -121,6 +121,18 @@ scan capture. The figures of the last run stand in
    * - c10620b, ``--release`` at both grades (run at a7a7c54), release 1.8
      - PASS at both grades
      - none (29 passed each, record 20 of 20)
+   * - e4deba9, trial t2 of release 1.9, ``--only timing`` at 1.2 GHz
+     - PASS
+     - none; setup +44.6 ps on a collar path from ``bist_mode_taken``,
+       under the +53.3 ps target, so the layout was not taken
+   * - 6de9210, clean checkout (``make signoff``), release 1.9
+     - PASS at both grades
+     - none in the sign-off; the project check ``macro_clocks`` failed
+       (the power-up words of the unreset write path, fixed in the monitor
+       at 4ef0743 and passing there)
+   * - 6de9210, ``--release`` at both grades (run at 4509cb7), release 1.9
+     - PASS at both grades
+     - none (29 passed each, record 20 of 20)
 
 The first run's failures and their fixes are in route.rst. In the second
 run the multipliers' carry-save registers were listed as retimed, and the
@@ -135,6 +147,88 @@ out, so the port buffers are now held.
 
 Last run
 --------
+
+Layout of commit 6de9210 (release 1.9: page-write words kept across a reset,
+one register for ``bist_mode`` with the pin timed as an input), built by
+``make signoff SIGNOFF_FLAGS="-j 4 --record"`` from a clean checkout of
+6de9210 with ``build/`` empty. The make ran the two grades' sign-offs side
+by side, each in four modes:
+
+.. code-block:: text
+
+   lsv (1.1 GHz):
+   PASS  lock, size, structure, design, placement, lvs, equiv, crossings, rtl,
+         coverage, grid, macros (11 of 11)
+   PASS  bench (15 of 15), parasitics, electrical (25 of 25), slack (72 of 72),
+         corners (17 of 17), power, ir, exceptions, constrained (33 of 33),
+         clocks (20 of 20), sdc (38 of 38), routing, gatesim (24 of 24),
+         drc (3 of 3), mutants, goals (5 of 5)
+   SIGNOFF PASS lsv: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+   lsv-1g2 (1.2 GHz): the same checks
+   SIGNOFF PASS lsv-1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+                faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Setup slack, worst mode and corner
+     - +106.7 ps (``s_axis_tdata[16]`` to ``page_header_taken``)
+     - +61.1 ps (lane 3's row adder)
+   * - Hold slack, worst mode and corner
+     - +8.1 ps
+     - +8.1 ps
+   * - Scan capture, setup (slow) and hold (fast)
+     - +8,815.3 ps, +8.1 ps
+     - the same
+   * - Power, functional workload (goal)
+     - 68.58 mW (at most 71.0 mW)
+     - 74.92 mW (at most 77.5 mW)
+   * - Static IR drop, functional
+     - 1.72% (12.1 mV)
+     - 1.88% (13.2 mV)
+   * - Static IR drop, BIST, project check
+     - 1.89% at worst
+     - 2.06% at worst
+   * - Wire length
+     - 669,119 um
+     - the same
+   * - Sign-off drc
+     - pass, 65,116 stock markers
+     - the same
+   * - Mutants caught
+     - 93.3% of all, 80.0% in control logic
+     - the same
+
+The record check wrote the figures of each name to ``runs/signoff.csv``.
+The project's own checks ran in the same ``make signoff``, each with its bad
+input failing as it must, and passed but one: ``make macro_clocks`` failed
+both runs with 304 unknown-edge faults in the cycles after the testbench's
+first reset. The coefficient write path has no reset from this release, so
+that words taken before a reset still reach the macros, and it carried the
+unknown words of power-up until the parser's queue was cleared and the load
+bus had flushed, up to 12 edges after ``rst_n`` rose, while the monitor
+armed at the first edge with ``rst_n`` high. The monitor now arms 12 edges
+after that edge, once (tests/clocks/README.rst), and both runs pass on
+6de9210's RTL with both bad copies failing. The new ``make reset_words``
+passed. The quiet-window power is 17.8 mW at 1.1 GHz and 19.5 mW at
+1.2 GHz.
+
+The views came from a clone of 4509cb7, which holds the record and changes
+no layout input since 6de9210, with that layout copied in. There ``make -k
+views check_views check_views_bad`` built every view, passed every check at
+both grades, every model figure within 1 ps of the flat timing, and saw
+every bad copy fail (``views/README.rst``). ``bist_mode`` now has setup and
+hold arcs in the functional and BIST models (-106.9 ps and 198.4 ps at the
+slow corner). In the same clone ``signoff run --release`` ran on both
+configurations side by side: SIGNOFF PASS at each grade, 29 passed, the lock
+check and the record's 20 figures among them.
+
+Release 1.8
+-----------
 
 Layout of commit c10620b (release 1.8, the buffer recovery: synthesis
 without joined-input gates, planned test-control trees, chains ordered by

@@ -41,9 +41,9 @@ macros rests on their typical-only views.
 | Macro clock lead | about 50 ps | 35.6 to 60.6 ps slow, 18.1 to 38.8 ps fast | 35.6 to 60.6 ps slow, 18.1 to 38.8 ps fast | `make check_clock` |
 | SLVT share | at most 28% of cells | 3.0% | 3.0% | `make check_vt` |
 | Static IR drop, functional | at most 3%, with 3 mW for an active and 0.3 mW for an idle macro at 1.1 GHz, 3.3 mW and 0.33 mW at 1.2 GHz | 1.72% | 1.88% | sign-off ir |
-| Static IR drop, BIST | at most 3%, macro power as above | 1.90% (estimate) | 2.07% (estimate) | `make check_ir_bist` |
+| Static IR drop, BIST | at most 3%, macro power as above | 1.89% (estimate) | 2.06% (estimate) | `make check_ir_bist` |
 | Power, functional workload, solve window | at most 71.0 mW at 1.1 GHz and 77.5 mW at 1.2 GHz (release 1.6 less 18%) | 68.6 mW | 74.9 mW | sign-off power and goals |
-| Power between steps, quiet window | (a figure, no limit) | 17.9 mW | 19.6 mW | `make power_idle` |
+| Power between steps, quiet window | (a figure, no limit) | 17.8 mW | 19.5 mW | `make power_idle` |
 | Hold buffers | at most 1,000 (release 1.7's 1,533 less 35%) | 788 | 788 | `make hold_classes` |
 | Cells with two inputs on one net | none | none | none | `make check_joined_inputs` |
 | Scan chains | 16, lengths within 10 | 16 of 963 to 964 flops, flushed on the final netlist | 16 of 963 to 964 flops, flushed on the final netlist | `make scan_flush` |
@@ -73,6 +73,7 @@ The cycle counts are those of the RTL, so they hold at either clock.
 | 1.6 | 8705fd0 | Scan capture timed as a fourth mode and simulated on the final netlist, a clock rule the kit can draw, measured with the test-control trees | SIGNOFF PASS at both grades in four modes, every project check passing; release runs PASS at both grades |
 | 1.7 | e32a5ef | Power 21% lower: a clock gate for each coefficient macro, one read for most coefficient words, gated packer registers; power goals | SIGNOFF PASS at both grades in four modes with the power goals; every project check passing but the views' Liberty check (one hold arc 5.1 ps over its 5 ps tolerance); release runs PASS at both grades |
 | 1.8 | c10620b | Buffer recovery: planned test-control trees, chains ordered by clock-gate domain, hold repair off near-critical nets, no gate with two inputs on one net; 797 hold buffers (1,533), +59.5 ps at 1.2 GHz (+39.5) | SIGNOFF PASS at both grades in four modes with the power goals, every project check and every view check passing; release runs PASS at both grades |
+| 1.9 | 6de9210 | Page-write words taken before a reset are written; one register of `bist_mode`, timed as an input, for every register and collar that acts on it | SIGNOFF PASS at both grades in four modes with the power goals; every project check passing, the coefficient clock monitor after a fix of its start (run record); every view check passing; release runs PASS at both grades |
 
 Each release's change, runs and open items are given in `doc/releases.rst`.
 
@@ -81,21 +82,22 @@ Each release's change, runs and open items are given in `doc/releases.rst`.
 Each item is described in `doc/releases.rst`.
 
 - The testbench run `bist_strobe_last` fails on the RTL and is kept as a listed miss (`tests/misses.txt`).
-- The sign-off's mutant draw leaves five survivors; two parser mutants change the currents in a legal case that the locked testbench lacks (`tb/README.rst`).
-- The functional D pin hold buffers (305) follow where the clock tree builder splits communicating gate domains near its root, which no flow setting controls.
-- The input-port hold buffers (333) leave their endpoints a median 44 ps of hold slack, since one hold buffer is a coarse step.
+- The sign-off's mutant draw leaves six survivors; two parser mutants change the currents in a legal case that the locked testbench lacks (`tb/README.rst`), and one, in the parser's reset counter, takes another state on the way to the same edge, which no port can see (judged by reading).
+- The functional D pin hold buffers (349) follow where the clock tree builder splits communicating gate domains near its root, which no flow setting controls.
+- The input-port hold buffers (168) are a coarse step each: on release 1.8 they left their endpoints a median 44 ps of hold slack (not measured again).
 - The sign-off neither names nor times the spare cells, so the project's spare check alone holds them.
-- The sign-off does not judge the clock rule's wider spacing, and its drc reads 111 of 551 windows by default (64,297 stock markers, not judged).
-- Stuck-at fault coverage is not measured, and the capture simulation has no delays (110 flops only ever captured one value).
+- The sign-off does not judge the clock rule's wider spacing, and its drc reads 111 of 551 windows by default (65,116 stock markers, not judged).
+- Stuck-at fault coverage is not measured, and the capture simulation has no delays (89 flops only ever captured one value).
 - The clock nets keep the least width; their crosstalk is not analysed.
 - Two coefficient words a row on average are read twice (0.37 mW).
-- The wire length is 667,681 um, 10,041 um more than release 1.7, about the longer scan hops of the new chain order.
+- The coefficient clock monitor does not judge the first 12 edges after the first reset, while the unreset write path still holds the words of power-up.
+- No project test checks the page-write words that a `bist_mode` pulse loses or the edges of `s_axis_tready` around it; the test description gives them from a simulation that is not kept.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 testbench and its listed miss, mutants, coverage, the four-state reset
-check, the unit benches, the vector copy checker, the whole flow through the
+check, the unit benches, the reset testbench of page-write words, the vector copy checker, the whole flow through the
 GDS, the floorplan, spare, flow, clock, Vt, collar, scan and document-table
 checks, the scan capture simulation, the test-control check (settling,
 depth and inverters), the clock rule check, the coefficient macro clock
