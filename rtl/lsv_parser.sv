@@ -626,7 +626,8 @@ module lsv_parser #(
   header_flags_framed: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (step_header_taken == step_header_framed) && (page_header_taken == page_header_framed));
 
+  // The clear after a reset empties the queue on the edge of its first push
   queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(entry_push && queue_count == 2'(DEPTH) && !queue_pop));
+    !(entry_push && queue_count == 2'(DEPTH) && !queue_pop && !queue_clear));
 
 endmodule

@@ -154,7 +154,7 @@ if build parser_voltage_entry parser_tb "$out/faults/parser_voltage_entry.sv" te
 fi
 
 # The queued-entry marks broken as in the sign-off's mutant draw
-fault parser_loading_condition rtl/lsv_parser.sv 'if (queue_step_entry\[slot\] \&\& queue_accepted\[slot\]) begin' 'if (1'"'"'b0) begin'
+fault parser_loading_condition rtl/lsv_parser.sv 'if (queue_step_entry\[slot\] \&\& queue_accepted\[slot\] \&\& !queue_old) begin' 'if (1'"'"'b0) begin'
 if build parser_loading_condition parser_tb "$out/faults/parser_loading_condition.sv" tests/unit/io/parser_tb.sv; then
   run parser_loading_condition parser_tb fail +test=queued
 fi
