@@ -50,8 +50,12 @@ record and changes no layout input, with that layout copied in, built and
 checked every view at both grades (``bist_mode`` now has setup and hold
 arcs in the functional and BIST models) and ran the release runs
 (``--release``): SIGNOFF PASS at both grades, 29 passed each with the
-record's 20 figures matching. The run records are reset-bist.rst,
-signoff.rst, handoff.rst and ci.rst under ``runs/``.
+record's 20 figures matching. The parser's ``queue_room`` assertion, which
+fired in the unit benches on the edge of the clear after a random power-up
+state, was corrected at 7ef6e3b, whose netlist is byte for byte that of
+6de9210; CI on a fresh clone of 7ef6e3b passed all 37 parts in about 52 min.
+The run records are reset-bist.rst, signoff.rst, handoff.rst and ci.rst
+under ``runs/``.
 
 Open after release 1.9:
 

@@ -5,10 +5,10 @@ Continuous integration
 output in ``build/ci-parts/PART.log``, and closes with the count of parts that
 passed and failed. ``.ci/run`` installs the packages that the checks use and
 calls it. The figures below come from one run of ``.ci/run`` in a fresh clone
-of commit a7a7c54 (release 1.8, the layout of c10620b with its sign-off
-record and the view hooks) with an empty home folder, while the project's
-checks of the release's clean-checkout sign-off and its release runs ran
-beside it on the same machine.
+of commit 7ef6e3b (release 1.9, the layout of 6de9210 with its sign-off
+record and the parser's assertion fix, which leaves the netlist unchanged)
+with an empty home folder, while another clone's simulations ran beside it
+on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -20,19 +20,19 @@ beside it on the same machine.
    * - ``bench``
      - sign-off lock, design and testbench runs
      - pass
-     - 53
+     - 97
    * - ``misses``
      - the listed miss ``bist_strobe_last`` on the RTL, failing with its recorded lines
      - pass
-     - 1
+     - 2
    * - ``mutants``
      - sign-off mutants
      - pass
-     - 333
+     - 570
    * - ``coverage``
      - sign-off coverage
      - pass
-     - 61
+     - 104
    * - ``xcheck``
      - four-state reset check
      - pass
@@ -40,7 +40,7 @@ beside it on the same machine.
    * - ``copy_check``
      - the vector copy bound checker on the bench
      - pass
-     - 2
+     - 3
    * - ``copy_check_bad``
      - the checker in lane 2 set to expect the other copy, which must fail there
      - pass
@@ -48,59 +48,59 @@ beside it on the same machine.
    * - ``unit``
      - unit testbenches with their fault runs
      - pass
-     - 259
+     - 491
    * - ``flow``
      - the whole flow through the GDS, synthesis and layout at the 1.2 GHz grade
      - pass
-     - 170
+     - 311
    * - ``check_floorplan``
      - floorplan and scan targets, utilization with the spares, and its two fault runs
      - pass
-     - 11
+     - 17
    * - ``check_spares_placed``
      - spare cells on the placed DEF
      - pass
-     - 5
+     - 8
    * - ``check_spares_bad``
      - the spare check on three broken copies, which must fail
      - pass
-     - 14
+     - 22
    * - ``check_flow``
      - routed design against the flow's rules at both corners, and its fault run
      - pass
-     - 220
+     - 363
    * - ``early``
      - sign-off early run on the placed DEF
      - pass
-     - 163
+     - 267
    * - ``early@1g2``
      - sign-off early run on the placed DEF at the 1.2 GHz grade
      - pass
-     - 148
+     - 247
    * - ``equiv``
      - equivalence of the final netlist, and its fault run
      - pass
-     - 70
+     - 118
    * - ``scan_flush``
      - scan shift simulation of all 16 chains on the final netlist
      - pass
-     - 2
+     - 3
    * - ``scan_flush_broken``
      - the same on two broken copies, which must fail
      - pass
-     - 5
+     - 10
    * - ``check_clock``
      - clock insertion and macro lead at both corners
      - pass
-     - 9
+     - 13
    * - ``check_clock@1g2``
      - the clock check under the 1.2 GHz constraints
      - pass
-     - 9
+     - 14
    * - ``check_clock_bad``
      - the same with the limit lowered to 200 ps, which must fail
      - pass
-     - 5
+     - 7
    * - ``check_vt``
      - SLVT share of the routed cells
      - pass
@@ -108,64 +108,74 @@ beside it on the same machine.
    * - ``check_vt_bad``
      - the same on a copy with the RVT cells swapped to SLVT, which must fail
      - pass
-     - 3
+     - 4
    * - ``check_collar``
      - memory collar structure on the final netlist
      - pass
-     - 10
+     - 16
    * - ``check_collar_bad``
      - the same on two broken copies, which must fail
      - pass
-     - 20
+     - 33
    * - ``docs_bad``
      - pin, chain and spare table scripts on broken inputs, which must fail
      - pass
-     - 6
+     - 10
    * - ``check_test_controls``
      - settling time and wait after an edge of the ``scan_en``, ``scan_mode`` and ``bist_mode`` trees at both corners, and each tree's depth and inverters
      - pass
-     - 10
+     - 17
    * - ``check_test_controls_bad``
      - the same with 0.2 ns allowed, with a wait of 0.01 ns, with a depth limit of 3, on a copy with two stand-in inverters and on one with unmarked bypass gates, each of which must fail
      - pass
-     - 23
+     - 44
    * - ``check_clock_rule``
      - the clock nets against their routing rule on the final DEF
      - pass
-     - 26
+     - 38
    * - ``check_clock_rule_bad``
      - the same on four broken copies, which must fail
      - pass
-     - 94
+     - 143
    * - ``capture_sim``
      - scan capture simulation of 64 patterns on the final netlist
      - pass
-     - 23
+     - 33
    * - ``capture_sim_bad``
      - the same with one expected bit flipped and on a netlist with one data input cut, which must fail
      - pass
-     - 44
+     - 68
    * - ``macro_clocks``
      - the coefficient macro clock monitor on the workload and bist runs
      - pass
-     - 2
+     - 3
    * - ``macro_clocks_bad``
      - the monitor on two bad copies of the lane (page pair on one gate, no word reuse), each failing
      - pass
-     - 2
+     - 4
    * - ``check_joined_inputs``
      - cells with two inputs on one net in the final netlist
      - pass
-     - 2
+     - 3
    * - ``check_joined_inputs_bad``
      - the same check on a copy with one NAND2 input moved onto its other input's net, failing
      - pass
+     - 3
+   * - ``reset_words``
+     - the reset testbench of page-write words (``tests/reset/``), with its flipped-bit run, which must fail
+     - pass
      - 2
 
-The whole run took 30 min 13 s, and the closing line was ``36 passed, 0
-failed``. A second run, on a fresh clone of dfbc648 (records since), also
-ended ``36 passed, 0 failed``. Release 1.8 added the joined-input check and
-its bad copy.
+The whole run took about 52 min (its parts add up to 51 min 33 s), and the closing line was ``37 passed, 0
+failed``. Release 1.9 added ``reset_words``. A rehearsal on a fresh clone of
+0d6a4e0 failed ``unit`` (33 passed, 4 failed): the parser's ``queue_room``
+assertion fired on the edge of the clear after the power-up reset in two of
+the four random runs, and one fault copy no longer matched the line it
+edits; 7ef6e3b fixes both (reset-bist.rst). The rehearsal was stopped
+once the fix was in, in its part ``equiv``.
+
+Release 1.8's runs, on fresh clones of a7a7c54 and dfbc648, ended ``36
+passed, 0 failed`` in about 30 min. Release 1.8 added the joined-input check and its bad copy.
 
 Release 1.7's runs, on fresh clones of 99e51ab and dcbf9dc, ended ``34
 passed, 0 failed`` in 32 min 19 s and 31 min 15 s. Release 1.7 added the
