@@ -1377,10 +1377,10 @@ task automatic run_clear_window();
 endtask
 
 // Strobes under bist_mode (the interface description, The step strobe, Strobes under bist_mode).
-// A strobe is judged by bist_mode on the edge after the strobe edge. With bist_mode first sampled 1
-// on edge R and last sampled 1 on edge F, a refused strobe sampled on R - 1 to F - 1 is ignored,
-// unless a solve is running or its current packet is waiting or being sent, which stays an
-// overrun. Strobes on R - 2 or earlier and on F or later are judged as without bist_mode.
+// A strobe is judged by bist_mode as sampled on its own edge. With bist_mode first sampled 1 on
+// edge R and last sampled 1 on edge F, a refused strobe sampled on R to F is ignored, unless a
+// solve is running or its current packet is waiting or being sent, which stays an overrun.
+// Strobes on R - 1 or earlier and on F + 1 or later are judged as without bist_mode.
 localparam int PULSE_EDGES = 40;
 localparam longint MODE_KEPT = -1;
 localparam longint MODE_HELD = 0;
