@@ -487,12 +487,20 @@ Reset
 through a two-stage synchronizer, so the registers take the reset on the
 third rising edge with ``rst_n`` low. A transfer on that edge or on the two
 before it still completes at the ports, since ``tvalid`` and ``tready`` were
-high through the cycle before it, and is then abandoned. From the cycle
-after the third edge, while in reset:
+high through the cycle before it, and is then abandoned, except that the
+words of a page-write beat taken on the first two are written (see below).
+From the cycle after the third edge, while in reset:
 
 - ``s_axis_tready``, ``m_axis_tvalid``, the status outputs, ``bist_done`` and
   ``bist_pass`` are low, so no port accepts or offers a transfer;
 - strobes and ``bist_start`` are ignored.
+
+Strobes and ``bist_start`` sampled on the first two rising edges that sample
+``rst_n`` high are still ignored. From the third edge on they are acted on.
+With ``U1`` the first edge that samples ``rst_n`` high and no step data
+loaded, a strobe sampled on ``U1`` or ``U1 + 1`` is ignored and one sampled
+on ``U1 + 2`` is an overrun. With ``bist_mode`` at 1, a ``bist_start`` pulse
+on ``U1`` or ``U1 + 1`` starts nothing and one on ``U1 + 2`` starts a run.
 
 ``s_axis_tready`` is high in the cycle before the fourth rising edge that
 samples ``rst_n`` high, so a beat offered then is taken on that edge, as a
