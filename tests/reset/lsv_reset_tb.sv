@@ -1,4 +1,4 @@
-// Page-write words around a reset, at the ports of lsv
+// Page-write words and the edges of a reset, at the ports of lsv
 
 `timescale 1ns/1ps
 
@@ -11,13 +11,19 @@ module lsv_reset_tb;
   localparam int FIRST_ROW = 63;
   localparam int PLACEMENTS = 40;
   localparam int CUT_ROW = 40;
+  localparam int EDGE_ROWS = 18;
+  localparam int ACTING_EDGE = 2;
+  localparam int FIRST_TAKEN_EDGE = 3;
   localparam int STEP_LIMIT = 8000;
-  localparam int RUN_LIMIT = 40000;
+  localparam int BIST_LIMIT = 12000;
+  localparam int RUN_LIMIT = 100000;
   localparam logic [31:0] BLOCK_ID = 32'h4C535631;
   localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [7:0] REG_ERRORS = 8'h04;
   localparam logic [7:0] REG_STEP_COUNT = 8'h05;
   localparam logic [7:0] REG_OVERRUN_COUNT = 8'h07;
   localparam logic [31:0] STATUS_COLD = 32'h00000004;
+  localparam logic [31:0] STATUS_BIST_RUN = 32'h00000008;
 
   // Lines of the data file
   localparam int BASE_LINE = 1;
@@ -27,7 +33,10 @@ module lsv_reset_tb;
   localparam int VOLTAGE_LINE = CUT_LINE + 2 * ROW_BEATS;
   localparam int FIRST_PACKET_LINE = VOLTAGE_LINE + ROW_BEATS;
   localparam int SECOND_PACKET_LINE = FIRST_PACKET_LINE + PACKET_BEATS;
-  localparam int DATA_LINES = SECOND_PACKET_LINE + PACKET_BEATS;
+  localparam int EDGE_LINE = SECOND_PACKET_LINE + PACKET_BEATS;
+  localparam int THIRD_PACKET_LINE = EDGE_LINE + EDGE_ROWS * ROW_BEATS;
+  localparam int WRITTEN_PACKET_LINE = THIRD_PACKET_LINE + PACKET_BEATS;
+  localparam int DATA_LINES = WRITTEN_PACKET_LINE + PACKET_BEATS;
 
   logic         clk;
   logic         rst_n;
@@ -86,6 +95,14 @@ module lsv_reset_tb;
   string        case_name;
   logic [127:0] data [0:DATA_LINES - 1];
 
+  // Options: one case alone, an expected bit flipped, and expectations or drives moved for the
+  // runs that must fail
+  int           only;
+  int           flip_row;
+  logic         r3_written;
+  int           end_shift;
+  int           skew;
+
   function automatic void fail(string what);
     failures++;
     if (failures <= 60)
@@ -93,6 +110,7 @@ module lsv_reset_tb;
   endfunction
 
   task automatic finish_run();
+    $display("reset testbench: %0d cycles", edge_number);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -116,9 +134,12 @@ module lsv_reset_tb;
     end
   end
 
-  // Edges, and the edges of a reset counted from R1
+  // Edges, the edges of a reset counted from R1, U1, and the edges that sample the pulses
   int low_edges;
   int first_low_edge;
+  int first_high_edge;
+  int strobe_edge;
+  int bist_start_edge;
 
   always @(posedge clk) begin
     edge_number = edge_number + 1;
@@ -127,8 +148,14 @@ module lsv_reset_tb;
       if (low_edges == 1)
         first_low_edge = edge_number;
     end else begin
+      if (low_edges > 0)
+        first_high_edge = edge_number;
       low_edges = 0;
     end
+    if (step_strobe === 1'b1)
+      strobe_edge = edge_number;
+    if (bist_start === 1'b1)
+      bist_start_edge = edge_number;
     if (edge_number > RUN_LIMIT) begin
       fail("run limit reached");
       finish_run();
@@ -142,6 +169,8 @@ module lsv_reset_tb;
   int           gap;
   int           gap_left;
   int           beats_taken;
+  int           taken_edge;
+  int           previous_taken_edge;
   int           last_beat_edge;
   int           header_edge;
   logic         in_packet;
@@ -160,6 +189,8 @@ module lsv_reset_tb;
     s_axis_tlast = s_axis_tvalid ? offer_last[0] : 1'b0;
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       beats_taken++;
+      previous_taken_edge = taken_edge;
+      taken_edge = edge_number + 1;
       if (!in_packet)
         header_edge = edge_number + 1;
       in_packet = !offer_last[0];
@@ -209,6 +240,17 @@ module lsv_reset_tb;
                      low_edges, s_axis_tready, m_axis_tvalid, status_busy, status_done,
                      status_fallback, status_error, bist_done, bist_pass));
 
+  // Outputs seen high after a release, for the cases that start nothing
+  logic busy_seen;
+  logic bist_done_seen;
+
+  always @(negedge clk) begin
+    if (status_busy !== 1'b0)
+      busy_seen = 1'b1;
+    if (bist_done !== 1'b0)
+      bist_done_seen = 1'b1;
+  end
+
   // Packets
   function automatic logic [127:0] page_write_header(int first_row, int count);
     return {8'h02, 97'd0, 7'(count), 2'd0, 6'(first_row), 6'd0, 2'd0};
@@ -235,6 +277,29 @@ module lsv_reset_tb;
                      {8'h84, 56'd0, expected, 16'd0, address, 8'd0}, beat, last));
   endtask
 
+  // Hold rst_n low to EDGES edges, with a strobe sampled on R4 when STROBE is set
+  task automatic hold_reset(int edges, logic strobe);
+    while (low_edges < edges) begin
+      @(negedge clk);
+      step_strobe = strobe && low_edges == RESET_TAKEN_EDGE;
+    end
+    step_strobe = 1'b0;
+  endtask
+
+  // Raise rst_n for U1 on the next edge, with a STATUS read offered in the last cycle with rst_n low
+  int release_edge;
+  int taken_at_release;
+
+  task automatic release_reset(logic read);
+    if (read)
+      offer({8'h04, 104'd0, REG_STATUS, 8'd0}, 1'b1);
+    taken_at_release = beats_taken;
+    release_edge = edge_number + 1;
+    rst_n = 1'b1;
+    busy_seen = 1'b0;
+    bist_done_seen = 1'b0;
+  endtask
+
   // A reset from the falling edge after edge AFTER of the last beat's, EDGES edges long, with a
   // strobe sampled on R4 and a STATUS read offered in the last cycle with rst_n low
   task automatic reset_block(int after, int edges);
@@ -246,25 +311,22 @@ module lsv_reset_tb;
     if (first_low_edge != last_beat_edge + after)
       fail($sformatf("bench: R1 on edge %0d, expected L + %0d with L %0d", first_low_edge, after,
                      last_beat_edge));
-    while (low_edges < edges) begin
-      @(negedge clk);
-      step_strobe = low_edges == RESET_TAKEN_EDGE;
-    end
-    step_strobe = 1'b0;
-    offer({8'h04, 104'd0, REG_STATUS, 8'd0}, 1'b1);
-    rst_n = 1'b1;
+    hold_reset(edges, 1'b1);
+    release_reset(1'b1);
     check_status_after_reset();
   endtask
 
-  // The read offered through the reset must be the first beat taken and be answered
+  // The read offered through the reset must be the first beat taken, on U1 + 3, and be answered
   task automatic check_status_after_reset();
     logic [127:0] beat;
     logic         last;
-    int           taken_before = beats_taken;
     wait_sent();
-    if (beats_taken != taken_before + 1)
+    if (beats_taken != taken_at_release + 1)
       fail($sformatf("%0d beats taken after the reset, expected the read alone",
-                     beats_taken - taken_before));
+                     beats_taken - taken_at_release));
+    else if (header_edge != release_edge + FIRST_TAKEN_EDGE - end_shift)
+      fail($sformatf("read through the reset taken on edge %0d (U1 + %0d), expected U1 + %0d",
+                     header_edge, header_edge - release_edge, FIRST_TAKEN_EDGE - end_shift));
     take(beat, last, "the STATUS read offered through the reset");
     if (beat !== {8'h84, 56'd0, STATUS_COLD, 16'd0, REG_STATUS, 8'd0} || last !== 1'b1)
       fail($sformatf("STATUS read through the reset: response expected %h got %h",
@@ -324,19 +386,157 @@ module lsv_reset_tb;
     end
   endfunction
 
+  // Fourth case: row r has its last beat on R(r mod 3 + 1) of a reset of 4, 5 or 10 edges, rows 0
+  // to 8 with two idle cycles a beat and rows 9 to 17 at full rate
+  int edge_on [EDGE_ROWS];
+  int edge_edges [EDGE_ROWS];
+  int edge_gap [EDGE_ROWS];
+  int edge_rows_written;
+  logic reloaded;
+
+  function automatic void plan_edge_rows();
+    int lengths [3] = '{4, 5, 10};
+    for (int row = 0; row < EDGE_ROWS; row++) begin
+      edge_on[row] = row % 3 + 1;
+      edge_edges[row] = lengths[(row / 3) % 3];
+      edge_gap[row] = row < 9 ? 2 : 0;
+    end
+  endfunction
+
+  function automatic string rate_name(int beat_gap);
+    return beat_gap == 0 ? "full rate" : "two idle cycles a beat";
+  endfunction
+
   function automatic string row_origin(int row);
+    if (row < edge_rows_written)
+      return $sformatf("last beat on R%0d, %0d edges, %s, expected %s", edge_on[row], edge_edges[row],
+                       rate_name(edge_gap[row]),
+                       edge_on[row] < RESET_TAKEN_EDGE || r3_written ? "written" : "left out");
+    if (reloaded)
+      return "base page";
     if (row == FIRST_ROW)
       return "written, R1 on L + 1, 4 edges";
     if (row < placements_written)
       return $sformatf("written, R1 on L + %0d, %0d edges, %s", placement_after[row],
-                       placement_edges[row], placement_gap[row] == 0 ? "full rate" : "two idle cycles a beat");
+                       placement_edges[row], rate_name(placement_gap[row]));
     if (row == CUT_ROW && cut_written)
       return "written, R1 on L + 1 inside a two-row write";
     return "not written";
   endfunction
 
-  int only;
-  int flip_row;
+  // A one-row write of ROW whose last beat is taken on edge R<ON> of an EDGES-long reset. The last
+  // beat is due one beat spacing after the one before it, so rst_n falls when that one is taken.
+  task automatic write_into_reset(int row, int on, int edges);
+    int start = beats_taken;
+    int target;
+    page_write(row, 1, EDGE_LINE + row * ROW_BEATS);
+    wait (beats_taken == start + ROW_BEATS);
+    target = 2 * taken_edge - previous_taken_edge - (on - 1) + skew;
+    if (target <= edge_number)
+      fail($sformatf("bench: R1 due on edge %0d, already past", target));
+    while (edge_number < target - 1)
+      @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    hold_reset(edges, 1'b1);
+    gap = 0;
+    if (beats_taken != start + ROW_BEATS + 1 || last_beat_edge != first_low_edge + on - 1)
+      fail($sformatf("bench: row %0d's last beat on edge %0d, meant R%0d with R1 on edge %0d", row,
+                     beats_taken == start + ROW_BEATS + 1 ? last_beat_edge : -1, on, first_low_edge));
+    $display("case 4: row %0d written from edge %0d, last beat on edge %0d, R%0d of %0d edges, %s",
+             row, header_edge, last_beat_edge, last_beat_edge - first_low_edge + 1, edges,
+             rate_name(edge_gap[row]));
+    release_reset(1'b1);
+    check_status_after_reset();
+  endtask
+
+  // U1 must be the edge after the one on which the bench raised rst_n, and the pulse must be
+  // sampled OFFSET edges after it
+  task automatic check_pulse_edge(string pulse, int pulse_edge, int offset);
+    if (first_high_edge != release_edge || pulse_edge != release_edge + offset)
+      fail($sformatf("bench: %s sampled on edge %0d with U1 on edge %0d, meant U1 + %0d with U1 on edge %0d",
+                     pulse, pulse_edge, first_high_edge, offset, release_edge));
+  endtask
+
+  // Fifth case: a 4-edge reset from idle, then one strobe on U1 + OFFSET with no step data
+  task automatic strobe_after_reset(int offset);
+    logic overrun = offset >= ACTING_EDGE - end_shift;
+    case_name = $sformatf("case 5, strobe on U1 + %0d", offset);
+    rst_n = 1'b0;
+    @(negedge clk);
+    hold_reset(4, 1'b0);
+    release_reset(1'b1);
+    strobe_edge = -1;
+    repeat (offset + skew)
+      @(negedge clk);
+    step_strobe = 1'b1;
+    @(negedge clk);
+    step_strobe = 1'b0;
+    check_pulse_edge("strobe", strobe_edge, offset);
+    check_status_after_reset();
+    read_register(REG_STEP_COUNT, 32'd0, "STEP_COUNT");
+    read_register(REG_OVERRUN_COUNT, 32'(overrun), "OVERRUN_COUNT");
+    read_register(REG_ERRORS, 32'(overrun), "ERRORS");
+    repeat (50)
+      @(negedge clk);
+    if (status_error !== overrun)
+      fail($sformatf("status_error %b, expected %b", status_error, overrun));
+    if (busy_seen)
+      fail("status_busy rose after the reset");
+    if (out_data.size() != 0)
+      fail($sformatf("%0d output beats after the reads, expected none", out_data.size()));
+    $display("case 5: U1 on edge %0d, strobe on edge %0d (U1 + %0d), expected %s", first_high_edge,
+             strobe_edge, strobe_edge - first_high_edge, overrun ? "an overrun" : "ignored");
+  endtask
+
+  // Sixth case: bist_mode held at 1 through a 4-edge reset, then one bist_start on U1 + OFFSET. A
+  // run must raise bist_done within its limit. Without one bist_done must stay low for longer than
+  // that, and STATUS read after bist_mode falls tells whether a run completed.
+  task automatic bist_start_after_reset(int offset);
+    logic start = offset >= ACTING_EDGE - end_shift;
+    case_name = $sformatf("case 6, bist_start on U1 + %0d", offset);
+    bist_mode = 1'b1;
+    repeat (4)
+      @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    hold_reset(4, 1'b0);
+    release_reset(1'b0);
+    bist_start_edge = -1;
+    repeat (offset + skew)
+      @(negedge clk);
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    check_pulse_edge("bist_start", bist_start_edge, offset);
+    if (start) begin
+      while (bist_done !== 1'b1 && edge_number - bist_start_edge < BIST_LIMIT)
+        @(negedge clk);
+      if (bist_done !== 1'b1)
+        fail($sformatf("bist_done did not rise within %0d cycles of bist_start", BIST_LIMIT));
+      else if (bist_pass !== 1'b1)
+        fail($sformatf("bist_pass %b with bist_done", bist_pass));
+      $display("case 6: U1 on edge %0d, bist_start on edge %0d (U1 + %0d), %s", first_high_edge,
+               bist_start_edge, bist_start_edge - first_high_edge, bist_done === 1'b1 ?
+               $sformatf("bist_done after edge %0d (%0d cycles)", edge_number, edge_number - bist_start_edge) :
+               $sformatf("bist_done low to edge %0d", edge_number));
+      repeat (20)
+        @(negedge clk);
+    end else begin
+      while (edge_number - bist_start_edge < BIST_LIMIT + 100)
+        @(negedge clk);
+      if (bist_done_seen)
+        fail($sformatf("bist_done rose within %0d cycles of bist_start", BIST_LIMIT + 100));
+      $display("case 6: U1 on edge %0d, bist_start on edge %0d (U1 + %0d), bist_done low to edge %0d",
+               first_high_edge, bist_start_edge, bist_start_edge - first_high_edge, edge_number);
+    end
+    bist_mode = 1'b0;
+    repeat (4)
+      @(negedge clk);
+    read_register(REG_STATUS, STATUS_COLD | (start ? STATUS_BIST_RUN : 32'd0),
+                  "STATUS after bist_mode fell");
+  endtask
+
   int cut_taken;
 
   initial begin
@@ -351,6 +551,13 @@ module lsv_reset_tb;
     beats_taken = 0;
     last_beat_edge = 0;
     header_edge = 0;
+    taken_edge = 0;
+    previous_taken_edge = 0;
+    first_high_edge = 0;
+    strobe_edge = -1;
+    bist_start_edge = -1;
+    busy_seen = 1'b0;
+    bist_done_seen = 1'b0;
     in_packet = 1'b0;
     case_name = "load";
     rst_n = 1'b0;
@@ -371,6 +578,13 @@ module lsv_reset_tb;
       only = 0;
     if (!$value$plusargs("flip_row=%d", flip_row))
       flip_row = -1;
+    r3_written = $test$plusargs("r3_written");
+    end_shift = $test$plusargs("early_end") ? 1 : 0;
+    if (!$value$plusargs("skew=%d", skew))
+      skew = 0;
+    plan_edge_rows();
+    edge_rows_written = 0;
+    reloaded = 1'b0;
     if (!$value$plusargs("cases=%s", path)) begin
       fail("no +cases=FILE");
       finish_run();
@@ -381,59 +595,88 @@ module lsv_reset_tb;
       finish_run();
     end
 
-    // Reset at the minimum length from time 0, then page 0 whole
+    // Reset at the minimum length from time 0
     case_name = "first reset";
     while (low_edges < 4)
       @(negedge clk);
-    offer({8'h04, 104'd0, REG_STATUS, 8'd0}, 1'b1);
-    rst_n = 1'b1;
+    release_reset(1'b1);
     check_status_after_reset();
-    case_name = "page load";
-    page_write(0, ROWS, BASE_LINE);
-    wait_sent();
 
-    // First case: row 63 at full rate, R1 on L + 1, the minimum length
-    case_name = "case 1";
-    page_write(FIRST_ROW, 1, FIRST_ROW_LINE);
-    wait_sent();
-    $display("case 1: row %0d written from edge %0d to edge %0d, R1 on L + 1, 4 edges", FIRST_ROW,
-             header_edge, last_beat_edge);
-    reset_block(1, 4);
-    step(FIRST_PACKET_LINE, flip_row);
-    if (only == 1)
-      finish_run();
-
-    // Second case: 40 placements, one row each
-    case_name = "case 2";
-    for (int placement = 0; placement < PLACEMENTS; placement++) begin
-      gap = placement_gap[placement];
-      page_write(placement, 1, PLACEMENT_LINE + placement * ROW_BEATS);
+    // First case: page 0 whole, then row 63 at full rate, R1 on L + 1, the minimum length
+    if (only == 0 || only == 1) begin
+      case_name = "page load";
+      page_write(0, ROWS, BASE_LINE);
       wait_sent();
-      gap = 0;
-      $display("case 2: row %0d written from edge %0d to edge %0d, %s", placement, header_edge,
-               last_beat_edge, row_origin(placement));
-      reset_block(placement_after[placement], placement_edges[placement]);
-      placements_written++;
+      case_name = "case 1";
+      page_write(FIRST_ROW, 1, FIRST_ROW_LINE);
+      wait_sent();
+      $display("case 1: row %0d written from edge %0d to edge %0d, R1 on L + 1, 4 edges", FIRST_ROW,
+               header_edge, last_beat_edge);
+      reset_block(1, 4);
+      step(FIRST_PACKET_LINE, flip_row);
     end
 
-    // Third case: a reset inside a two-row write, R1 on the edge after row 40's last beat while
-    // row 41 (unchanged words) is still offered. The read through the reset must be taken as a
-    // header, the strobe on R4 must be ignored, and the step after it must be a cold start.
-    case_name = "case 3";
-    page_write(CUT_ROW, 2, CUT_LINE);
-    cut_written = 1'b1;
-    wait (offer_data.size() == ROW_BEATS);
-    last_beat_edge = edge_number + 1;
-    cut_taken = beats_taken;
-    $display("case 3: row %0d written from edge %0d to edge %0d, R1 on L + 1 inside row %0d", CUT_ROW,
-             header_edge, last_beat_edge, CUT_ROW + 1);
-    reset_block(1, 4);
-    $display("case 3: %0d of row %0d's beats taken on R1 to R3", beats_taken - cut_taken - 1, CUT_ROW + 1);
-    read_register(REG_STEP_COUNT, 32'd0, "STEP_COUNT after the strobe in reset");
-    read_register(REG_OVERRUN_COUNT, 32'd0, "OVERRUN_COUNT after the strobe in reset");
-    case_name = "step after cases 2 and 3";
-    step(SECOND_PACKET_LINE, -1);
+    // Second case: 40 placements, one row each
+    if (only == 0) begin
+      case_name = "case 2";
+      for (int placement = 0; placement < PLACEMENTS; placement++) begin
+        gap = placement_gap[placement];
+        page_write(placement, 1, PLACEMENT_LINE + placement * ROW_BEATS);
+        wait_sent();
+        gap = 0;
+        $display("case 2: row %0d written from edge %0d to edge %0d, %s", placement, header_edge,
+                 last_beat_edge, row_origin(placement));
+        reset_block(placement_after[placement], placement_edges[placement]);
+        placements_written++;
+      end
 
+      // Third case: a reset inside a two-row write, R1 on the edge after row 40's last beat while
+      // row 41 (unchanged words) is still offered. The read through the reset must be taken as a
+      // header, the strobe on R4 must be ignored, and the step after it must be a cold start.
+      case_name = "case 3";
+      page_write(CUT_ROW, 2, CUT_LINE);
+      cut_written = 1'b1;
+      wait (offer_data.size() == ROW_BEATS);
+      last_beat_edge = edge_number + 1;
+      cut_taken = beats_taken;
+      $display("case 3: row %0d written from edge %0d to edge %0d, R1 on L + 1 inside row %0d", CUT_ROW,
+               header_edge, last_beat_edge, CUT_ROW + 1);
+      reset_block(1, 4);
+      $display("case 3: %0d of row %0d's beats taken on R1 to R3", beats_taken - cut_taken - 1, CUT_ROW + 1);
+      read_register(REG_STEP_COUNT, 32'd0, "STEP_COUNT after the strobe in reset");
+      read_register(REG_OVERRUN_COUNT, 32'd0, "OVERRUN_COUNT after the strobe in reset");
+      case_name = "step after cases 2 and 3";
+      step(SECOND_PACKET_LINE, -1);
+    end
+
+    // Fourth case: page 0 whole again, then 18 one-row writes with the last beat on R1 to R3
+    if (only == 0 || only == 4) begin
+      case_name = "case 4 page load";
+      page_write(0, ROWS, BASE_LINE);
+      wait_sent();
+      reloaded = 1'b1;
+      case_name = "case 4";
+      for (int row = 0; row < EDGE_ROWS; row++) begin
+        gap = edge_gap[row];
+        write_into_reset(row, edge_on[row], edge_edges[row]);
+        edge_rows_written++;
+      end
+      case_name = "step after case 4";
+      step(r3_written ? WRITTEN_PACKET_LINE : THIRD_PACKET_LINE, -1);
+    end
+
+    // Fifth case: a strobe on U1, U1 + 1 and U1 + 2, each after its own reset
+    if (only == 0 || only == 5)
+      for (int offset = 0; offset <= 2; offset++)
+        strobe_after_reset(offset);
+
+    // Sixth case: bist_start on U1, U1 + 1 and U1 + 2 under bist_mode, each after its own reset.
+    // It runs last, because a completed run clears the coefficient pages.
+    if (only == 0 || only == 6)
+      for (int offset = 0; offset <= 2; offset++)
+        bist_start_after_reset(offset);
+
+    case_name = "end";
     repeat (50) @(negedge clk);
     if (out_data.size() != 0)
       fail($sformatf("%0d output beats that no request asked for", out_data.size()));

@@ -1,4 +1,4 @@
-# Page-write words around a reset, at the block's ports
+# Page-write words and the edges of a reset, at the block's ports
 
 RESET_WORDS_DIR := $(BUILD)/reset-words
 

@@ -19,6 +19,14 @@ FIRST_ROW = 63
 PLACEMENTS = 40
 CUT_ROWS = (40, 41)
 
+# Fourth case: page 0 loaded again, then rows 0 to 17 written with their last beat taken on R1, R2
+# or R3 in turn. Rows whose last beat comes on R3 keep the base words in it.
+EDGE_ROWS = 18
+
+
+def edge_on_r3(row):
+    return row % 3 == 2
+
 
 def bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
@@ -44,6 +52,21 @@ def coupled_row(row, slot):
     words[52 + row % 4] = bits(-0.125)
     words[56 + row % 4] = bits(-0.0625)
     words[60 + row % 3] = bits(-0.03125)
+    return words
+
+
+def edge_row(row):
+    """A new slot and terms in the last three beats, two of them in the last beat.
+
+    A beat is written as two 64-bit words, taken as lanes 0 and 1 and lanes 2 and 3, so the last
+    beat has one term in each pair, of different sizes, to tell a lost half from a lost beat.
+    """
+    words = [0] * ROWS
+    words[row] = bits(2.5 + row / 64.0)
+    words[52 + row % 4] = bits(-0.125)
+    words[56 + row % 4] = bits(-0.0625)
+    words[60 + row % 2] = bits(-0.1875)
+    words[62 + row % 2] = bits(-0.09375)
     return words
 
 
@@ -99,7 +122,31 @@ def main():
     lines += model.lane_beats(volts)
     lines += first_packet + second_packet
 
-    for name, result in (("first", first), ("second", second)):
+    # Fourth case, against the base page. The rows are also solved with their last beat lost and
+    # with one half of it lost, to check that each of these moves the row's current.
+    base = base_page()
+    written = [list(words) for words in base]
+    kept = [list(words) for words in base]
+    losses = [[list(words) for words in base] for _ in range(3)]
+    for row in range(EDGE_ROWS):
+        words = edge_row(row)
+        lines += row_beats(words)
+        written[row] = list(words)
+        for loss, (low, high) in zip(losses, ((60, 64), (60, 62), (62, 64))):
+            loss[row] = list(words)
+            loss[row][low:high] = base[row][low:high]
+        kept[row] = losses[0][row] if edge_on_r3(row) else written[row]
+    third_packet, third = packet(kept, volts)
+    written_packet, all_written = packet(written, volts)
+    lines += third_packet + written_packet
+
+    outcomes = [all_written["currents"]] + [packet(loss, volts)[1]["currents"] for loss in losses]
+    for row in range(EDGE_ROWS):
+        if len({currents[row] for currents in outcomes}) != len(outcomes):
+            sys.exit(f"reset_cases: row {row}'s current does not show every loss of its last beat")
+
+    steps = (("first", first), ("second", second), ("third", third), ("R3-written", all_written))
+    for name, result in steps:
         if result["sweeps"] != 6 or result["nonfinite"]:
             sys.exit(f"reset_cases: the {name} step runs {result['sweeps']} sweeps, the bench expects 6")
 
