@@ -504,7 +504,8 @@ on ``U1`` or ``U1 + 1`` starts nothing and one on ``U1 + 2`` starts a run.
 
 ``s_axis_tready`` is high in the cycle before the fourth rising edge that
 samples ``rst_n`` high, so a beat offered then is taken on that edge, as a
-header.
+header. With ``bist_mode`` at 1 it stays low, as for any input traffic while
+``bist_mode`` is 1 (see Requests on one resource).
 
 A reset clears all control state, the registers to their reset values, the
 step-data ready state and the BIST results, and makes the next step a cold

@@ -5,6 +5,21 @@ Each release is described as its own commit holds it. Some files and make
 targets named below, such as the ECO inputs, the ECO targets and the
 sign-off configuration of release 1.4, stand only in that commit.
 
+After release 1.9
+-----------------
+
+The interface description's Reset section now says that the words of a
+page-write beat taken on the first or second edge with ``rst_n`` low are
+written, that strobes and ``bist_start`` sampled on the first two edges that
+sample ``rst_n`` high are ignored and are acted on from the third, and that
+``s_axis_tready`` stays low after a reset while ``bist_mode`` is 1. These
+describe release 1.9's RTL, which is unchanged, as is its layout. The reset
+testbench (``make reset_words``) now takes rows' last beats on each of the
+three reset edges, and strobes and ``bist_start`` on each of the first three
+edges after the reset. It passes on release 1.9's RTL and fails on release
+1.8's with 36 lines. The locked testbench's run file changed only in the
+comment above ``PULSE_EDGES``, which now gives the rule its checks hold.
+
 Release 1.9
 -----------
 

@@ -34,7 +34,7 @@ macros rests on their typical-only views.
 | Scan capture simulation, final netlist | every captured bit as the logic computes it | 64 patterns, 977,901 bits compared, 8,851 masked behind unknown macro read data, none wrong | the same netlist | `make capture_sim` |
 | Test-control settling | `scan_en` and `scan_mode` within the test description's 2.5 ns before and 0.5 ns after an edge, `scan_en` within 1.0 ns; `bist_mode` to its register within what the south budget leaves of the 1.2 GHz period (419.83 ps), no wait after an edge | `scan_en` 0.41 ns and 50 ps after, `scan_mode` 0.46 ns and 119 ps after, `bist_mode` 251 ps and none after (slow corner) | the same layout | `make check_test_controls` |
 | Test-control trees | each at most 6 levels and without inverters in place of buffers, the three at most 507 cells | 389, 3 and 88 cells (480), 6, 3 and 5 levels, none in place of a buffer | the same layout | `make check_test_controls` |
-| Page-write words across a reset | every word of a beat taken before the first edge with `rst_n` low written | rows written with `rst_n` first low one to eight edges after their last beat, at 4, 5, 6 and 10 edges: all written | RTL | `make reset_words`, testbench reset run |
+| Page-write words across a reset, and its end | every word of a beat taken before the third edge with `rst_n` low written, none of one taken on it; strobes and `bist_start` ignored on the first two edges that sample `rst_n` high, acted on from the third | rows written with `rst_n` first low one to eight edges after their last beat, at 4, 5, 6 and 10 edges: all written; last beats on the first, second and third edge low at 4, 5 and 10 edges: written, written, left out; a strobe on U1, U1 + 1 ignored and on U1 + 2 an overrun, `bist_start` on U1, U1 + 1 starting nothing and on U1 + 2 a run (testbench of 714242b on this RTL) | RTL | `make reset_words`, testbench reset run |
 | Clock routing rule | twice the spacing on M2 to M7 | no clock shape under the rule away from pins; 16,828 taper shapes at pin access listed, 62 of them beyond the access stub | the same layout | `make check_clock_rule` |
 | Port budgets, worst port path | external delays of 410, 455, 500, 320 and 450 ps at 1.1 GHz, the same shares of the period at 1.2 GHz (45.2%, 50.1%, 55.1%, 35.3% and 49.6%) | +106.7 ps (`s_axis_tdata` in) | +64.2 ps (`s_axis_tdata` in) | sign-off slack, `make worst_paths` with `GRADE=1g1` or `GRADE=1g2` |
 | Insertion delay, slow corner | at most 380 ps | 271.4 to 353.8 ps | 271.4 to 353.8 ps | `make check_clock` |
