@@ -174,6 +174,13 @@ the four random runs, and one fault copy no longer matched the line it
 edits; 7ef6e3b fixes both (reset-bist.rst). The rehearsal was stopped
 once the fix was in, in its part ``equiv``.
 
+After release 1.9, a fresh clone of a6783b1, which adds the reset
+testbench's cases of the reset's edges and its five new runs that must fail,
+ended ``37 passed, 0 failed`` in about 46 min (its parts add up to 45 min
+43 s) with nothing else running on the machine. ``reset_words`` took 5 s
+there for its seven runs, ``bench`` 73 s with the locked run file's new
+comment.
+
 Release 1.8's runs, on fresh clones of a7a7c54 and dfbc648, ended ``36
 passed, 0 failed`` in about 30 min. Release 1.8 added the joined-input check and its bad copy.
 
